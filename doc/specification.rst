@@ -1,0 +1,248 @@
+Rubicon-SFP specification
+=========================
+
+Rubicon-SFP is the motion-compensated subfield projector of a monochrome micro-LED microdisplay controller. The panel shows each frame as eight weighted PWM subfields. With a fixed code, a moving edge breaks into false contours, because the eye tracks the edge while the subfields are shown at different times. The block shifts each subfield of each pixel along that pixel's motion vector by the subfield's temporal offset from mid-frame, so that the tracking eye integrates the right gray level.
+
+The block takes one source pixel per ``core_clk`` cycle at 79 MHz, looks up its subfield code, interpolates its motion vector, projects each subfield to its destination, scatters the result into one SRAM bank per subfield, and drains finished lines to the subfield sequencer. It is one flat level, ``rubicon_sfp``, on sky130hd, with ten SRAM macros. The ports and registers are defined in the interface description, which this document does not repeat.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   pix_* --> sfp_input --> sfp_coder (code table) --+
+                                                     +--> sfp_drain (op merge) --> sfp_distribute --> sfp_lane[s] --> sfp_bank[s] --> sfo_*
+   vec_* --> sfp_vector (vector store) -------------+
+   reg_* --> sfp_regs (ctl_clk) --> working settings in the core
+
+======================  =========  =============================================================================
+Unit                    Module     Job
+======================  =========  =============================================================================
+Input stage             sfp_input  Pixel handshake, x and y counters, line and frame control, the 80-cycle drain gap
+Coder                   sfp_coder  Code table lookup, subfield bits and weights
+Vector unit             sfp_vector Vector store, confidence threshold, bilinear interpolation
+Drain control           sfp_drain  Clear sweep after reset, drain scheduling and credits, merge of pixel and drain operations
+Distribution            sfp_distribute  Equal-depth register tree from the centre to every slice
+Projection lane         sfp_lane   Scales the vector by the subfield offset, forms the destination, drops it outside the frame
+Scatter bank            sfp_bank   Read-modify-write pipeline with forwarding, drain-clear, hole fill, output byte buffer
+Register port           sfp_regs   Register file on ``ctl_clk``, handshakes into the core domain, code table access
+Wrappers                sfp_sram_256x32, sfp_sram_512x32, sfp_clock_gate, sfp_sync
+======================  =========  =============================================================================
+
+A slice ``s`` (0 to 7) is one lane and one bank, and serves subfield ``s`` and output byte ``s``. ``LANES`` (6 to 8, default 8) sets how many slices project. With six, slices 0 and 1 (the two lightest subfields) keep their banks and drain but write every pixel at its source position, with the same pipeline depth.
+
+Every slice sees the same operation in the same cycle, so the eight banks and the drain work in lockstep. An operation is a pixel operation, a drain operation (read, clear and send one word) or a sweep operation (clear one word without sending it).
+
+Formats
+-------
+
+Code table entry
+~~~~~~~~~~~~~~~~
+
+The code table has 256 entries of 32 bits, indexed by the gray level.
+
+==========  ===================================================================
+Bits        Field
+==========  ===================================================================
+7:0         Subfield code. Bit ``s`` is the value of subfield ``s``
+31:8        Arbitration weights. The weight of subfield ``s`` is bits ``8+3s+2 : 8+3s``
+==========  ===================================================================
+
+A weight of 0 in the table is used as 1, so that the coder never produces a hole. The weight of an entry decides collisions in its subfield's bank (see below).
+
+Vector interpolation
+~~~~~~~~~~~~~~~~~~~~
+
+An incoming vector is clipped to ``vx`` in -63 .. 63 and ``vy`` in -4 .. 4, so the field values -64, -8 .. -5 and 5 .. 7 are legal. A vector whose confidence is below the working ``THRESHOLD`` is used as (0, 0). The threshold is applied when the vector is read, so a vector stored before a frame start uses the threshold of the frame that reads it.
+
+Each vector belongs to the centre of its 8x8 block (pixel ``8c + 3.5``, line ``8r + 3.5``). A pixel at column ``x`` of line ``y`` uses the four nearest block centres. With ``i = x mod 8`` and ``c = floor(x / 8)``:
+
+* if ``i < 4``, the left column is ``c - 1``, the right column ``c`` and the right weight ``2i + 9``
+* otherwise the left column is ``c``, the right column ``c + 1`` and the right weight ``2i - 7``
+
+The rows follow the same rule with ``j = y mod 8`` and ``r = floor(y / 8)``: the upper row is ``r - 1`` or ``r`` and the lower row ``r`` or ``r + 1``, with the lower weight ``2j + 9`` or ``2j - 7``. Columns are clipped to 0 .. 79 and rows to 0 .. ``R - 1``, which repeats the edge vectors. Weights are in sixteenths, and the other weight of each pair is 16 minus this one.
+
+The interpolated vector has 8 fraction bits and is exact:
+
+.. code-block:: text
+
+   top    = (16 - hr) * V[upper][left] + hr * V[upper][right]
+   bottom = (16 - hr) * V[lower][left] + hr * V[lower][right]
+   v256   = (16 - vr) * top + vr * bottom
+
+for each component, where ``hr`` and ``vr`` are the right and lower weights. ``vx256`` lies in -16,128 .. 16,128 and ``vy256`` in -1,024 .. 1,024.
+
+Projection
+~~~~~~~~~~
+
+Subfield ``s`` has a working offset ``o`` in 1/64 frame, clipped to -32 .. 32 (at most half a frame either way). The shift is rounded to the nearest whole pixel and line, halves upwards:
+
+.. code-block:: text
+
+   dx = floor((vx256 * o + 8192) / 16384)
+   dy = floor((vy256 * o + 8192) / 16384), clipped to -2 .. 2
+
+so ``dx`` lies in -31 .. 32. The destination is ``x' = x + dx`` on line ``y' = y + dy``. A destination with ``x'`` outside 0 .. 639 or ``y'`` outside 0 .. ``LINES - 1`` is dropped. With six lanes, slices 0 and 1 use ``dx = dy = 0``.
+
+Bank word
+~~~~~~~~~
+
+A bank holds six line slots of 80 words (words 0 to 479 of 512). Destination line ``d`` uses slot ``d mod 6``, and pixel ``x'`` lies in word ``80 * (d mod 6) + floor(x' / 8)`` as entry ``x' mod 8``. Entry ``e`` is bits ``4e+3 : 4e`` of the word: the subfield bit above a 3-bit weight. Weight 0 marks a hole.
+
+Collisions
+~~~~~~~~~~
+
+A pixel's entry replaces the stored entry only if its weight is strictly greater. On equal weights the earlier pixel in source order stays. Pixels reach the banks in source order, so this is the order of transfer at ``pix_*``.
+
+Hole fill
+~~~~~~~~~
+
+When line ``d`` of bank ``s`` is drained, each hole takes, in this order:
+
+#. the nearest written entry on its left in the same line,
+#. otherwise the leftmost written entry of the line (the nearest on its right),
+#. otherwise, when the line has no written entry at all, the same pixel of the line that bank ``s`` sent before it in the same frame (line ``d - 1`` after its own fill), and 0 for line 0 of a frame.
+
+A written entry sends its own bit. Step 2 is the fix for a fast pan: with a uniform shift of 31 pixels to the right, columns 0 to 30 of every line are holes with no written entry on their left, and a fill from the line above would copy 0 down the whole frame. The bank keeps, for each slot, the column and bit of its leftmost written entry, updated at the merge of every pixel operation that wins, so the fill of the first words needs no look-ahead.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The output of a frame is fully defined by the rules above, applied to the pixels in source order, the frame's vectors and the working settings of the frame. The testbench's scoreboard is a model written from this section and the interface description.
+
+Pipeline
+--------
+
+A pixel takes about ten cycles from its transfer to its bank read. All timing below is in ``core_clk`` cycles.
+
+==================  ======================================================================================
+Stage               Work
+==================  ======================================================================================
+Input register      ``pix_*`` registered at the pins, then a two-entry skid buffer
+Issue               x and y assigned, line and frame rules applied, code table read address registered
+Table read          Read data after the falling edge, captured at the next rising edge
+Coder               Eight bits and weights registered
+Vector              Window of four vectors, two interpolation stages beside the coder
+Root                ``sfp_drain`` merges the pixel operation or a drain or sweep operation
+Distribution        Two register hops from the centre to each slice, equal depth
+Lane                Input register, multiply, destination and range check, bank address
+Bank                Read, capture, merge with forwarding, write
+Output              Hole fill, byte buffer, output register beside the pin
+==================  ======================================================================================
+
+Scatter bank
+~~~~~~~~~~~~
+
+Every operation is a read-modify-write that takes one cycle of both SRAM ports. An operation whose address is registered by the SRAM at edge ``t`` is captured at ``t + 1``, merged and registered at ``t + 2``, and written on port 0 at ``t + 3``. A read and a write of one address at the same edge give undefined read data. A younger operation on the same word therefore takes the newest of the merged words of the three operations ahead of it from the forwarding table, and its own read data only when none of them matches. The merge of a drain or sweep operation writes 0. The forwarded word of a drain operation goes to the hole fill.
+
+The read data comes 0.38 to 0.53 ns after the falling edge in the typical-only model, so the capture register sits beside the read port and does nothing else. The weight compare, entry merge and forwarding select form one single-cycle loop, which is kept inside the slice's read channel.
+
+Drain and line slots
+~~~~~~~~~~~~~~~~~~~~
+
+Destination line ``d`` is complete once every pixel of source line ``d + 2`` has been issued. Its slot is needed again for line ``d + 6``, which source line ``d + 4`` is the first to write. The rules are:
+
+* After source line ``n`` has been issued, line ``n - 2`` may be drained. After the frame's last line, every remaining line may be drained.
+* ``pix_ready`` is low for 80 cycles after every line, so the root has 80 free cycles per line, exactly one line of drain operations.
+* Before the first pixel of source line ``n + 1`` is issued, every drain operation of line ``n - 3`` has been issued.
+* Drain operations are issued in free root cycles, in line and word order, and only while the output buffer has room for every drain operation in flight and this one. The room does not depend on ``sfo_ready``, so the first word of a frame appears even if the sequencer waits for ``sfo_valid``.
+
+The output capacity is the byte buffer plus the output register. A drain operation is counted from its issue until its word is transferred at ``sfo_*``, so the count needs no knowledge of the pipeline depth. With a buffer of 16 entries the capacity covers the pipeline, and a sink that is always ready takes one word per cycle.
+
+When a drain spills into the next line because ``sfo_ready`` was low, the third rule holds the input. The drain of a line that has no pixel written is the same as any other.
+
+Frame control
+~~~~~~~~~~~~~
+
+A frame begins when the block accepts a pixel with ``pix_frame_start`` and all output lines of the previous frame have been issued. At that point the core copies committed settings into its working copies. The frame ends after ``LINES`` source lines and the drain of its last lines, or at an early frame start, which ends the frame and drains every written line first. Between the end of a frame and the next frame start, pixels are discarded.
+
+Vector store
+~~~~~~~~~~~~
+
+The vector store is a 256x32 macro holding three block rows of 80 vectors, one vector to a word: row ``r`` of a frame is in slot ``r mod 3`` (word ``80 * (r mod 3) + c``). The rows in use are the two that the current line interpolates between, and the third is loading. Row ``r + 1`` loads into the slot of row ``r - 2``, which line ``8r - 4`` no longer reads. A lookup therefore never reads a slot that is being written. At a frame end, every slot becomes free and the next frame starts again at slot 0.
+
+The vector unit keeps the four vectors of the current column pair for the current two rows in registers and prefetches the next column pair from port 1 while the pixels of the current one are issued. The 80-cycle gap at each line start gives time to load the first pair.
+
+Code table
+~~~~~~~~~~
+
+The code table is a 256x32 macro. Pixel lookups use port 1 in every issue cycle. Register accesses use port 0 in the core domain: a write is done in the cycle it arrives from the register port, with no stall, and a lookup of the same address in that cycle takes the written entry through a bypass.
+
+Clocks, resets and modes
+------------------------
+
+================  ===============  ================  ======================================
+Mode              ``core_clk``     ``ctl_clk``       Case analysis
+================  ===============  ================  ======================================
+``func``          12.66 ns         50 ns, async      ``test_mode`` = 0, ``scan_en`` = 0
+``shift``         50 ns            50 ns             ``test_mode`` = 1, ``scan_en`` = 1
+================  ===============  ================  ======================================
+
+Setup uncertainty is 0.38 ns and hold uncertainty 50 ps in both modes. Every crossing between the domains is a two-stage synchronizer or held data qualified by one, bounded by ``set_max_delay`` of one core period.
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. ``test_mode`` forces the synchronized resets inactive, so the scan chains control every flip-flop.
+
+The register port crosses into the core with two four-phase handshakes, each a request level synchronized into the core and an acknowledge level synchronized back, with the data held by the control side:
+
+* Core access (``TABLE_DATA``, ``STATUS``): address, write flag and data are held while the request is high. The core does the access, holds the read data and raises its acknowledge.
+* Commit: the control domain copies the settings into a committed set, held while the request is high. The core copies that set into its working registers at the next frame start and then acknowledges.
+
+A reset of one domain alone leaves the other running. A control reset drops the request, so the core sees it fall and drops its acknowledge. A core reset drops the acknowledge, and an access that was waiting starts again after the reset. The minimum reset lengths in the interface description cover these synchronizers.
+
+After ``core_rst_n`` is released, ``sfp_drain`` issues 480 sweep operations, one for each slot word, before ``pix_ready`` first rises, so the banks hold no data from before the reset.
+
+Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``sfp_clock_gate``, test enable on ``scan_en``) cut the clock of register groups that hold still for many cycles: each bank's previous-line shift register (which moves only on drain operations), the vector window, and the register file. Every flip-flop is a scan flip-flop, on four chains stitched by location from west to east, with the control-domain flops at the head of chain 0 and a lockup latch where a chain changes clock.
+
+Throughput and latency
+----------------------
+
+A 640-pixel line takes 640 pixel cycles and 80 drain cycles, 720 in all. 640 x 480 at 180 Hz needs 480 x 720 x 180 = 62.2 M cycles per second, 79% of 79 MHz, which leaves 23% of a frame time for the frame's last drains and the source's vertical blanking.
+
+Line ``d`` is drained in the gap after source line ``d + 2``. Its last word leaves ``2 x 720 + 640 + 80`` cycles plus the pipeline depth (about 25 cycles) after its first pixel, about 2,185 cycles, against the sequencer's limit of four line times plus 32 cycles (2,912).
+
+The testbench's sustained workload prints ``FIGURE line_cycles N``, the longest span in cycles between the first accepted pixels of consecutive lines of a frame with the source always valid and the sink always ready, and ``FIGURE line_latency_cycles N``, the longest span from a source line's first accepted pixel to the transfer of the last word of the output line with the same number.
+
+Memories
+--------
+
+=========================  ===================================  =====================  ========================  ======================
+Instance                   Macro                                Use                    Port 0 (read/write)       Port 1 (read)
+=========================  ===================================  =====================  ========================  ======================
+``u_bank`` (8, one a slice) ``sky130_sram_2kbyte_1rw1r_32x512_8`` Scatter bank          merged or cleared word    read of each operation
+``u_code_table``           ``sky130_sram_1kbyte_1rw1r_32x256_8`` Code table            register accesses         pixel lookup
+``u_vector_store``         ``sky130_sram_1kbyte_1rw1r_32x256_8`` Three block rows      incoming vectors          interpolation reads
+=========================  ===================================  =====================  ========================  ======================
+
+Word use is 480 of 512 in a bank, 240 of 256 in the vector store, and 32 of 32 bits in the code table. The macros' Liberty is typical only, so every figure on an SRAM path is an estimate, and timing derates the macros by 10%.
+
+Floorplan
+---------
+
+The block is a strip of aspect 4.5:1 between the motion estimator (north) and the sequencer (south). Its area gives a starting utilization of 45%, counted as sign-off counts it (standard cells, taps and macros over the core) at the first placement with scan. The macros cover 2.66 mm2 (eight banks of 683.1 x 416.5 um and two tables of 479.8 x 397.5 um).
+
+The eight banks stand in one row across the strip, rotated by 90 degrees (416.5 um wide, 683.1 um tall), vertically centred, with a band above and below. They are mirrored in pairs so that the read ports of banks 0 and 1, 2 and 3, 4 and 5, 6 and 7 face a shared read channel that holds the lane, bank pipeline and drain logic of both slices. The write ports face write channels. The centre zone between banks 3 and 4 holds the code table and the vector store near the north pins, with the input stage, coder, vector unit, drain control and distribution root below them. The register port and the control clock domain sit at the west end. The north band carries the distribution east and west, and the south band the output bytes to their pins below each read channel.
+
+Signals use met1 to met4, and met5 carries power only. A rotated bank's supply ring has its met4 bars along its long edges, which run east-west after rotation, so the grid lays a met5 strap exactly over each bar. The banks share their bar heights, so four full-length straps serve all eight.
+
+The pin order and the measured outline are given in the integration notes. Timing at placement, with scan flip-flops, clock gates, 5% OCV and the uncertainty in, must come within 5% of the period before RTL freeze.
+
+Timing budget
+~~~~~~~~~~~~~
+
+==================================================  ===========================================  ====================================
+Path                                                Available at ss, 1.60 V, 100 C               Plan
+==================================================  ===========================================  ====================================
+Pixel and vector pins to first register             12.66 - 5.1 - 0.38 = 7.18 ns                 register at the pins
+Register to ``sfo_*`` pin                           12.66 - 5.7 - 0.38 = 6.58 ns                 output register beside its pin
+``sfo_ready`` to the 65 output register enables     7.18 ns for about 2.2 mm                     buffered along the south band
+SRAM read data to capture register                  half a period less the SRAM delay, derate,   capture only, beside the read port
+                                                    uncertainty and setup, about 5 ns
+Distribution hop                                    one period for at most 1.4 mm                two equal hops centre to slice
+Merge and forwarding loop                           one period                                   local to the read channel
+Register port                                       50 - 25 - 0.38 = 24.62 ns
+==================================================  ===========================================  ====================================
+
+Verification
+------------
+
+The bank pipeline was model-checked before its RTL was written (see the model checking section). The testbench is self-checking against the reference model. Its runs, and the review findings that each covers, are listed in the design review table.

@@ -1,0 +1,70 @@
+// SRAM model: sky130_sram_2kbyte_1rw1r_32x512_8
+`timescale 1ns/1ps
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  input         clk0,
+  input         csb0,
+  input         web0,
+  input  [3:0]  wmask0,
+  input  [8:0]  addr0,
+  input  [31:0] din0,
+  output reg [31:0] dout0,
+  input         clk1,
+  input         csb1,
+  input  [8:0]  addr1,
+  output reg [31:0] dout1
+);
+
+  reg [31:0] mem [0:511];
+
+  reg        csb0_reg;
+  reg        web0_reg;
+  reg [3:0]  wmask0_reg;
+  reg [8:0]  addr0_reg;
+  reg [31:0] din0_reg;
+  reg        csb1_reg;
+  reg [8:0]  addr1_reg;
+  reg        clash_reg;
+
+  // Match the kit model: inputs registered at the rising edge, access at the
+  // falling edge, read data 3 ns later, unknown from 1 ns after the next edge.
+  // The kit model prints every access, which slows long runs.
+
+  // register port 0
+  always @(posedge clk0) begin
+    csb0_reg <= csb0;
+    web0_reg <= web0;
+    wmask0_reg <= wmask0;
+    addr0_reg <= addr0;
+    din0_reg <= din0;
+    dout0 <= #1 32'bx;
+  end
+
+  // register port 1
+  always @(posedge clk1) begin
+    csb1_reg <= csb1;
+    addr1_reg <= addr1;
+    clash_reg <= !csb0 && !web0 && !csb1 && (addr0 == addr1);
+    dout1 <= #1 32'bx;
+  end
+
+  // access port 0 at the falling edge
+  always @(negedge clk0) begin
+    if (!csb0_reg && web0_reg)
+      dout0 <= #3 mem[addr0_reg];
+    if (!csb0_reg && !web0_reg) begin
+      if (wmask0_reg[0]) mem[addr0_reg][7:0] <= din0_reg[7:0];
+      if (wmask0_reg[1]) mem[addr0_reg][15:8] <= din0_reg[15:8];
+      if (wmask0_reg[2]) mem[addr0_reg][23:16] <= din0_reg[23:16];
+      if (wmask0_reg[3]) mem[addr0_reg][31:24] <= din0_reg[31:24];
+    end
+  end
+
+  // Read port 1 at the falling edge. A read of the word that port 0 writes
+  // in the same cycle returns the inverted old word, so that a design that
+  // uses such a read fails its checks.
+  always @(negedge clk1) begin
+    if (!csb1_reg)
+      dout1 <= #3 (clash_reg ? ~mem[addr1_reg] : mem[addr1_reg]);
+  end
+
+endmodule
