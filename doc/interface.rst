@@ -95,7 +95,7 @@ Bits          Field   Meaning
 
 ``vec_frame_start`` must be high with the first vector (block row 0, column 0) of every frame and low with every other vector.
 
-The vector field runs one block row ahead of the pixels. A frame with ``R`` block rows (``R`` is ``LINES`` / 8 rounded up) needs row ``r + 1`` complete before source line ``8r + 4``. The block admits rows 0 and 1 of a frame as soon as the previous frame has ended, and row ``r + 1`` (for ``r`` of 1 or more) once source line ``8r - 4`` has started. At source line ``y`` it therefore admits the first ``min(R, floor((y + 4) / 8) + 2)`` rows of the frame. A line whose rows are not complete waits with ``pix_ready`` low until they are.
+The vector field runs one block row ahead of the pixels. A frame with ``R`` block rows (``R`` is ``LINES`` / 8 rounded up) needs row ``r + 1`` complete before source line ``8r + 4``. The block admits row 0 of a frame as soon as the previous frame has ended, row 1 once the frame has opened (see the registers), and row ``r + 1`` (for ``r`` of 1 or more) once source line ``8r - 4`` has started. From the frame's opening, at source line ``y``, it therefore admits the first ``min(R, floor((y + 4) / 8) + 2)`` rows of the frame. ``R`` is taken from the ``LINES`` of the frame, which is known only once the frame has opened, so only row 0 is admitted before. A line whose rows are not complete waits with ``pix_ready`` low until they are.
 
 Vectors are aligned to frames by ``vec_frame_start``. After ``core_rst_n`` is released, and after every frame ends (normally or by an early frame start), the block accepts and discards vectors until one with ``vec_frame_start``, which becomes row 0, column 0 of the next frame. A vector with ``vec_frame_start`` that arrives before the current frame has ended is held, with ``vec_ready`` low, until the frame ends. Vectors beyond the frame's ``R`` rows are held in the same way and then discarded. Discarded vectors set a status bit.
 
@@ -118,7 +118,7 @@ The register port is a four-phase handshake on ``ctl_clk``:
 #. You lower ``reg_req``, and may change the other inputs.
 #. The block lowers ``reg_ack``. You may raise ``reg_req`` for the next access once ``reg_ack`` is low.
 
-``reg_ack`` rises at least one cycle after ``reg_req``. An access to a register in the control domain completes in two or three ``ctl_clk`` cycles. An access that needs the core (``TABLE_DATA`` and ``STATUS``) crosses into the core domain and back and takes about eight ``ctl_clk`` cycles. It is not acknowledged while the core is in reset, and completes once ``core_rst_n`` has been released.
+``reg_ack`` rises at least one cycle after ``reg_req``. An access to a register in the control domain completes in two or three ``ctl_clk`` cycles. An access that needs the core (``TABLE_DATA`` and ``STATUS``) crosses into the core domain and back and takes about eight ``ctl_clk`` cycles. An access that the core has not completed when ``core_rst_n`` is asserted is not acknowledged while the core is in reset, and completes once ``core_rst_n`` has been released. One that the core completed just before can still be acknowledged in the first three ``ctl_clk`` cycles after ``core_rst_n`` falls, because its acknowledge is already in the synchronizer.
 
 Registers
 ---------
@@ -140,7 +140,7 @@ Address  Name             Access  Reset      Fields
          ``OFFSET7``
 =======  ===============  ======  =========  ================================================================
 
-``CONTROL``, ``LINES``, ``THRESHOLD`` and ``OFFSET0`` to ``OFFSET7`` are settings. A write changes only the control domain's copy. A write of 1 to ``COMMIT`` bit 0 marks the settings for transfer. The core copies them at the start of the next frame (when it accepts the frame's first pixel) and then clears the pending bit. A commit that is acknowledged at least 10 ``ctl_clk`` cycles before a frame's first pixel is accepted takes effect in that frame. While a commit is pending, a write to a setting or to ``COMMIT`` is acknowledged only after the commit has completed. The core keeps its working copies through a control reset.
+``CONTROL``, ``LINES``, ``THRESHOLD`` and ``OFFSET0`` to ``OFFSET7`` are settings. A write changes only the control domain's copy. A write of 1 to ``COMMIT`` bit 0 marks the settings for transfer. The core copies them when it opens the next frame and then clears the pending bit. A frame opens once the previous frame has ended, a pixel with ``pix_frame_start`` is waiting at the pins and row 0 of the frame's vectors is stored. The block then loads the vectors for line 0 and accepts that pixel at most 40 ``core_clk`` cycles after the opening, so that line 0 starts without a bubble. A commit that is acknowledged at least 10 ``ctl_clk`` cycles before a frame's first pixel is accepted takes effect in that frame. One acknowledged after the first pixel is accepted takes effect in a later frame. While a commit is pending, a write to a setting or to ``COMMIT`` is acknowledged only after the commit has completed. The core keeps its working copies through a control reset.
 
 ``STATUS`` bits (each set by its event, cleared by writing 1 or by ``core_rst_n``):
 
@@ -180,7 +180,8 @@ Register access while the core is in reset                      Control-domain r
 Control reset during a core access                              The access may be done or not done in the core. No other core state changes.
 Core reset during a core access                                 The access completes after the core reset. A write may be done twice, and a
                                                                 ``STATUS`` read may return the value from before or after the reset.
-Commit and frame start in the same cycle                        The commit takes effect in that frame or in the next one.
+Commit near a frame start                                       Within 10 ``ctl_clk`` cycles before the frame's first pixel is accepted, the
+                                                                commit takes effect in that frame or in the next one.
 ==============================================================  ==========================================================================
 
 Resets
