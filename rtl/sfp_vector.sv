@@ -90,22 +90,29 @@ module sfp_vector (
   assign row_end = store_next & (load_column == 7'(COLUMNS - 1));
 
   // Admit rows by the current line
+  // Admit only row 0 before the frame opens, because R depends on the LINES that the opening loads.
+  // Take R from work_lines rather than row_count, which lags by a cycle and would let a lowered LINES admit row 1.
   logic [6:0] row_count;
   logic [6:0] admit_rows;
   logic [6:0] line_rows;
   logic [6:0] frame_rows;
+  logic       frame_admits;
 
   assign line_rows = 7'(({1'b0, current_line} + 10'd4) >> 3) + 7'd2;
-  assign frame_rows = frame_active ? line_rows : 7'd2;
+  assign frame_rows = 7'(({1'b0, work_lines} + 10'd7) >> 3);
+  assign frame_admits = frame_active & ~frame_end;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       row_count <= 7'd60;
-      admit_rows <= 7'd2;
+      admit_rows <= 7'd1;
       frame_active <= 1'b0;
     end else begin
-      row_count <= 7'(({1'b0, work_lines} + 10'd7) >> 3);
-      admit_rows <= (frame_rows < row_count) ? frame_rows : row_count;
+      row_count <= frame_rows;
+      if (!frame_admits)
+        admit_rows <= 7'd1;
+      else
+        admit_rows <= (line_rows < frame_rows) ? line_rows : frame_rows;
       frame_active <= frame_open | (frame_active & ~frame_end);
     end
   end
@@ -199,8 +206,12 @@ module sfp_vector (
   // Vector store
   logic        read_enable;
   logic [7:0]  read_address;
-  logic [31:0] store_read_data;
   logic [31:0] store_unused_data;
+
+  // Leave bits 31:16 of the read port unread, because only bits 15:0 of a vector store word are written
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] store_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   sfp_sram_256x32 u_vector_store (
     .clk0   (clock),
@@ -602,8 +613,19 @@ module sfp_vector (
       expected_x <= issue_x + 10'd1;
   end
 
+  // Arm the checks after reset
+  // Gate the checks with this flag rather than reset_n, to keep reset_n a purely asynchronous net.
+  logic checks_armed;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      checks_armed <= 1'b0;
+    else
+      checks_armed <= 1'b1;
+  end
+
   always @(posedge clock) begin
-    if (reset_n) begin
+    if (checks_armed) begin
       store_slot_free: assert (!(read_enable && store_write && read_slot == write_slot))
         else $error("vector store slot %0d read while it is written", read_slot);
       window_loaded: assert (!issue_valid || (window_filled && issue_y == window_line))
