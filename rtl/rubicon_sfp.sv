@@ -1,7 +1,7 @@
 // Rubicon-SFP subfield projector
 
 module rubicon_sfp #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,0 +1,1798 @@
+// Rubicon-SFP testbench
+
+`timescale 1ns/1ps
+
+package sfp_bench;
+  import sfp_reference::*;
+
+  localparam int IMAGE_TEXTURE = 0;
+  localparam int IMAGE_WHITE = 1;
+  localparam int IMAGE_RANDOM = 2;
+  localparam int IMAGE_FOLLOW = 3;
+  localparam int IMAGE_STRIPES = 4;
+
+  localparam int FIELD_WORKLOAD = 1;
+  localparam int FIELD_RAMP = 2;
+  localparam int FIELD_PAN = 3;
+  localparam int FIELD_EDGE = 4;
+  localparam int FIELD_RANDOM = 5;
+  localparam int FIELD_FOLD = 6;
+  localparam int FIELD_EXTREME = 7;
+  localparam int FIELD_EDGES = 8;
+  localparam int FIELD_VERTICAL = 9;
+
+  localparam int PACE_FAST = 0;
+  localparam int PACE_RANDOM = 1;
+  localparam int PACE_SLOW = 2;
+
+  localparam int TABLE_MAIN = 0;
+  localparam int TABLE_RELOAD = 1;
+  localparam int TABLE_EQUAL = 2;
+  localparam int TABLE_RANDOM = 3;
+
+  typedef struct {
+    int frame;
+    int y;
+    int length;
+    bit frame_start;
+    bit line_start;
+    int image;
+    int valid_percent;
+    int idle_before;
+  } line_plan_t;
+
+  typedef struct {
+    int frame;
+    int rows;
+    int field;
+    int pace;
+    int parameter_value;
+    int late_row;
+    int late_cycles;
+  } vector_plan_t;
+
+  typedef struct {
+    bit write;
+    bit [7:0] addr;
+    bit [31:0] data;
+  } access_t;
+
+  // Stimulus generation and bench bookkeeping, kept in a class so that Verilator
+  // compiles each routine once instead of inlining it at every call.
+  class sfp_stimulus;
+    int seed;
+    bit [63:0] random_state;
+    int errors;
+    line_plan_t line_queue [$];
+    vector_plan_t vector_queue [$];
+    int image_frame;
+    int vector_frame;
+    int follow_index;
+    bit [31:0] table_main [256];
+    bit [31:0] table_reload [256];
+    access_t access_queue [$];
+    int accesses_submitted;
+    int accesses_finished;
+    bit [31:0] access_rdata;
+    bit access_done;
+    bit [31:0] results [int];
+    bit completed [int];
+
+    function new(int seed);
+      this.seed = seed;
+      random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hd6e8_feb8_6659_fd93);
+      errors = 0;
+      image_frame = 0;
+      vector_frame = 0;
+      follow_index = 0;
+      accesses_submitted = 0;
+      accesses_finished = 0;
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      $display("ERROR %0t: %s", $realtime, text);
+    endfunction
+
+    function int submit(bit write, bit [7:0] addr, bit [31:0] data);
+      access_t access;
+      access.write = write;
+      access.addr = addr;
+      access.data = data;
+      access_queue.push_back(access);
+      accesses_submitted++;
+      return accesses_submitted;
+    endfunction
+
+    function int unsigned random_word();
+      bit [63:0] z;
+      random_state = random_state + 64'h9e37_79b9_7f4a_7c15;
+      z = random_state;
+      z = (z ^ (z >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+      z = (z ^ (z >> 27)) * 64'h94d0_49bb_1331_11eb;
+      return z[63:32] ^ z[31:0];
+    endfunction
+
+    function int random_range(int low, int high);
+      return low + int'(random_word() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(random_word() % 100) < percent;
+    endfunction
+
+    function int unsigned mix(int unsigned a, int unsigned b, int unsigned c);
+      bit [31:0] h;
+      h = a * 32'h9e37_79b1 ^ b * 32'h85eb_ca6b ^ c * 32'hc2b2_ae35 ^ seed;
+      h = h ^ (h >> 15);
+      h = h * 32'h2c1b_3c6d;
+      h = h ^ (h >> 12);
+      h = h * 32'h297a_2d39;
+      return h ^ (h >> 15);
+    endfunction
+
+    function bit [7:0] image_gray(int image, int frame, int x, int y);
+      int unsigned h;
+      case (image)
+        IMAGE_WHITE: return 8'hff;
+        IMAGE_RANDOM: return 8'(mix(frame * 1024 + x, y, 3));
+        IMAGE_STRIPES: return ((x / 8 + y / 4) % 2) ? 8'hff : 8'h00;
+        IMAGE_FOLLOW: begin
+          h = mix(frame, x, y);
+          if (h % 4 == 0)
+            return 8'(h >> 8);
+          return 8'(follow_index + int'(h % 3) - 1);
+        end
+        default: begin
+          h = mix(frame / 4, (x + 3 * frame) / 16, y / 16);
+          if (h % 5 == 0)
+            return 8'(h >> 8);
+          return 8'((x + 3 * frame) * 2 + y * 3 + ((h % 3) * 40));
+        end
+      endcase
+    endfunction
+
+    function void push_frame(int image, int lines, int valid_percent, int idle_first);
+      for (int y = 0; y < lines; y++) begin
+        line_plan_t plan;
+        plan.frame = image_frame;
+        plan.y = y;
+        plan.length = PIXELS;
+        plan.frame_start = (y == 0);
+        plan.line_start = 1;
+        plan.image = image;
+        plan.valid_percent = valid_percent;
+        plan.idle_before = (y == 0) ? idle_first : 0;
+        line_queue.push_back(plan);
+      end
+      image_frame++;
+    endfunction
+
+    function bit [15:0] make_vector(int vx, int vy, int confidence);
+      bit [6:0] x_field;
+      bit [3:0] y_field;
+      x_field = 7'(vx);
+      y_field = 4'(vy);
+      return {x_field, y_field, 5'(confidence)};
+    endfunction
+
+    function bit [15:0] field_vector(vector_plan_t plan, int row, int column);
+      int unsigned h;
+      int vx, vy;
+      h = mix(plan.frame, row, column);
+      case (plan.field)
+        FIELD_WORKLOAD: begin
+          if (h % 9 == 0)
+            return 16'(h >> 8);
+          if (row >= 10 && row < 30 && column >= 20 + 2 * plan.frame && column < 45 + 2 * plan.frame)
+            return make_vector(-40 + int'(h % 3), -3, 28);
+          if (row >= 35 && row < 50 && column >= 50 && column < 70)
+            return make_vector((h % 2) ? 63 : -64, (h % 4 < 2) ? 7 : -8, 31);
+          if (row >= 52)
+            return make_vector((column % 2) ? 30 : -30, int'(h % 9) - 4, 20 + int'(h % 12));
+          return make_vector(12 + plan.frame % 3, 1, 3 + int'(h % 29));
+        end
+        FIELD_RAMP:
+          return make_vector(0, (row <= 1) ? 0 : plan.parameter_value, 31);
+        FIELD_PAN:
+          return make_vector(plan.parameter_value, 0, 31);
+        FIELD_EDGE: begin
+          if (column == 0)
+            return make_vector(63, 0, 31);
+          if (column == COLUMNS - 1)
+            return make_vector(-64, 0, 31);
+          return make_vector(0, 0, 31);
+        end
+        FIELD_RANDOM:
+          return 16'(h >> 4);
+        FIELD_FOLD: begin
+          vx = (column % 2) ? -plan.parameter_value : plan.parameter_value;
+          vy = (row % 2) ? 1 : -1;
+          return make_vector(vx, vy, 31);
+        end
+        FIELD_EXTREME: begin
+          int vx_values [8] = '{-64, 63, -63, 0, 62, -1, 1, 40};
+          int vy_values [8] = '{-8, 7, 5, -5, 4, -4, 0, 6};
+          return make_vector(vx_values[(row + column) % 8], vy_values[(row * 3 + column / 2) % 8], 14 + int'(h % 5));
+        end
+        FIELD_EDGES: begin
+          vx = (column < 4) ? -63 : ((column >= COLUMNS - 4) ? 63 : 0);
+          vy = (row == 0) ? -8 : ((row == plan.rows - 1) ? 7 : 0);
+          return make_vector(vx, vy, 31);
+        end
+        FIELD_VERTICAL:
+          return make_vector(0, plan.parameter_value, 31);
+        default:
+          return make_vector(0, 0, 31);
+      endcase
+    endfunction
+
+    function void push_vectors(int rows, int field, int pace, int parameter_value = 0);
+      vector_plan_t plan;
+      plan.frame = vector_frame;
+      plan.rows = rows;
+      plan.field = field;
+      plan.pace = pace;
+      plan.parameter_value = parameter_value;
+      plan.late_row = -1;
+      plan.late_cycles = 0;
+      vector_queue.push_back(plan);
+      vector_frame++;
+    endfunction
+
+    function bit [31:0] table_value(int kind, int index);
+      bit [31:0] value;
+      case (kind)
+        TABLE_MAIN: value = table_main[index];
+        TABLE_RELOAD: value = table_reload[index];
+        TABLE_EQUAL: begin
+          // Weights 0 and 1 alternate, and 0 counts as 1, so every pixel ties
+          value[7:0] = index[7:0];
+          for (int s = 0; s < SLICES; s++)
+            value[8 + 3 * s +: 3] = 3'((index + s) % 2);
+        end
+        default: value = random_word();
+      endcase
+      return value;
+    endfunction
+  endclass
+
+endpackage
+
+module rubicon_sfp_tb;
+  import sfp_reference::*;
+  import sfp_bench::*;
+
+  localparam int LANES = 6;
+  localparam real CTL_PERIOD = 50.0;
+  localparam real CORE_RESET_MIN = 200.0;
+  localparam real CTL_RESET_MIN = 100.0;
+  localparam int LINE_CYCLE_LIMIT = 720;
+  localparam int LATENCY_LIMIT = 2912;
+  localparam int SWEEP_CYCLES = 480;
+  localparam int CORE_ACCESS_LIMIT = 16;
+  localparam int DRAIN_GAP = 80;
+
+  localparam int SINK_READY = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_WAIT_VALID = 2;
+  localparam int SINK_STALLS = 3;
+  localparam int SINK_LINE_STALLS = 4;
+
+  // Run options
+  string test_name = "workload";
+  int seed = 1;
+  real core_period = 12.66;
+  real ctl_phase = 0.0;
+
+  // Ports
+  logic core_clk = 0;
+  logic core_rst_n = 1;
+  logic pix_valid = 0;
+  logic pix_ready;
+  logic [7:0] pix_gray = 0;
+  logic pix_line_start = 0;
+  logic pix_frame_start = 0;
+  logic vec_valid = 0;
+  logic vec_ready;
+  logic [15:0] vec_data = 0;
+  logic vec_frame_start = 0;
+  logic sfo_valid;
+  logic sfo_ready = 0;
+  logic [63:0] sfo_data;
+  logic sfo_frame_start;
+  logic ctl_clk = 0;
+  logic ctl_rst_n = 1;
+  logic reg_req = 0;
+  logic reg_write = 0;
+  logic [7:0] reg_addr = 0;
+  logic [31:0] reg_wdata = 0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [3:0] scan_in = 0;
+  logic [3:0] scan_out;
+
+  rubicon_sfp dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .pix_valid       (pix_valid),
+    .pix_ready       (pix_ready),
+    .pix_gray        (pix_gray),
+    .pix_line_start  (pix_line_start),
+    .pix_frame_start (pix_frame_start),
+    .vec_valid       (vec_valid),
+    .vec_ready       (vec_ready),
+    .vec_data        (vec_data),
+    .vec_frame_start (vec_frame_start),
+    .sfo_valid       (sfo_valid),
+    .sfo_ready       (sfo_ready),
+    .sfo_data        (sfo_data),
+    .sfo_frame_start (sfo_frame_start),
+    .ctl_clk         (ctl_clk),
+    .ctl_rst_n       (ctl_rst_n),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  sfp_model model;
+  sfp_stimulus stim;
+  bit [31:0] table_main [256];
+  bit [31:0] table_reload [256];
+
+  // Failure handling
+
+
+  function automatic int total_errors();
+    return ((stim == null) ? 0 : stim.errors) + ((model == null) ? 0 : model.errors);
+  endfunction
+
+  bit stop_requested = 0;
+
+  task automatic finish_run();
+    int errors;
+    errors = total_errors();
+    $display("%s: %0d words in %0d lines of %0d frames checked, %0d pixels, %0d discarded, %0d vectors discarded",
+             test_name, model.words_checked, model.lines_checked, model.frames_checked, model.pixels_recorded,
+             model.pixels_discarded, model.vectors_discarded);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%s: %0d errors, %0d of them in the bench stimulus", test_name, errors, model.bench_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Stop early so that the first error stays near the end of the log
+  always @(posedge core_clk)
+    if (total_errors() >= 20 && !stop_requested) begin
+      $display("%s: stopping after 20 errors", test_name);
+      stop_requested = 1;
+    end
+
+  initial begin
+    wait (stop_requested);
+    finish_run();
+  end
+
+  // Clocks
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    $timeformat(-9, 2, " ns", 0);
+    stim = new(seed);
+    ctl_phase = 1.0 + real'(stim.mix(seed, 7, 11) % 4800) / 100.0;
+    model = new(LANES);
+    void'($value$plusargs("verbose=%d", model.verbose));
+    $readmemh("tests/cases/code_table.hex", table_main);
+    $readmemh("tests/cases/code_table_reload.hex", table_reload);
+    stim.table_main = table_main;
+    stim.table_reload = table_reload;
+    $display("%s: seed %0d, core_clk %0.3f ns, ctl_clk %0.1f ns with phase %0.2f ns", test_name, seed, core_period, CTL_PERIOD, ctl_phase);
+    fork
+      begin
+        #0.5;
+        forever #(core_period / 2.0) core_clk = ~core_clk;
+      end
+      begin
+        #(ctl_phase);
+        forever begin
+          ctl_clk = ~ctl_clk;
+          #(CTL_PERIOD / 2.0);
+        end
+      end
+    join_none
+  end
+
+  longint cycle = 0;
+  realtime last_core_edge = 0.0;
+  realtime last_ctl_edge = 0.0;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    last_core_edge = $realtime;
+  end
+
+  always @(posedge ctl_clk)
+    last_ctl_edge = $realtime;
+
+  // Rising ctl_clk edges in (from, to]
+  function automatic int ctl_edges_between(realtime from, realtime to);
+    longint first, last;
+    first = longint'($floor((from - ctl_phase) / CTL_PERIOD));
+    last = longint'($floor((to - ctl_phase + 0.001) / CTL_PERIOD));
+    return int'(last - first);
+  endfunction
+
+  // Resets
+
+  realtime core_reset_time = -1.0e30;
+  realtime core_release_time = -1.0e30;
+  longint core_release_cycle = 0;
+  realtime ctl_reset_time = -1.0e30;
+  realtime ctl_release_time = -1.0e30;
+  int core_resets = 0;
+  int ctl_resets = 0;
+  bit core_reset_seen = 0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_time = $realtime;
+    core_resets++;
+    core_reset_seen = 1;
+    model.core_reset($realtime);
+    #0.5;
+    if (pix_ready !== 1'b0 || vec_ready !== 1'b0 || sfo_valid !== 1'b0)
+      stim.fail($sformatf("core reset: pix_ready %b vec_ready %b sfo_valid %b, expected low at once", pix_ready, vec_ready, sfo_valid));
+  end
+
+  always @(posedge core_rst_n) begin
+    core_release_time = $realtime;
+    core_release_cycle = cycle;
+  end
+
+  bit master_abort = 0;
+
+  always @(negedge ctl_rst_n) begin
+    ctl_reset_time = $realtime;
+    ctl_resets++;
+    reg_req = 0;
+    master_abort = 1;
+    model.ctl_reset($realtime);
+    #0.5;
+    if (reg_ack !== 1'b0)
+      stim.fail("control reset: reg_ack not low at once");
+  end
+
+  always @(posedge ctl_rst_n)
+    ctl_release_time = $realtime;
+
+  // Outputs move only at their clock edges or at a reset
+  always @(pix_ready or vec_ready or sfo_valid or sfo_frame_start or sfo_data)
+    if ($realtime > 1.0 && $realtime != last_core_edge && $realtime != core_reset_time)
+      stim.fail("core-domain output changed between core_clk edges");
+
+  always @(reg_ack or reg_rdata)
+    if ($realtime > 1.0 && $realtime != last_ctl_edge && $realtime != ctl_reset_time)
+      stim.fail("reg_ack or reg_rdata changed between ctl_clk edges");
+
+  // Core-side monitor
+
+  bit pace_check = 0;
+  bit latency_check = 0;
+  int max_line_cycles = 0;
+  int line_spans = 0;
+  longint last_activity = 0;
+  longint line_start_cycle [$];
+  longint line_end_cycle [$];
+  int monitor_frame = -1;
+  longint last_vector_cycle = -10;
+  longint gap_until = -1;
+  bit previous_stalled = 0;
+  logic [63:0] previous_data;
+  logic previous_frame_start;
+  int output_words = 0;
+
+  bit reset_at_last_edge = 0;
+
+  always @(posedge core_clk) begin
+    reset_at_last_edge <= !core_rst_n;
+    if (!core_rst_n) begin
+      if (reset_at_last_edge && (pix_ready !== 1'b0 || vec_ready !== 1'b0 || sfo_valid !== 1'b0))
+        stim.fail($sformatf("pix_ready %b vec_ready %b sfo_valid %b during core reset", pix_ready, vec_ready, sfo_valid));
+      previous_stalled = 0;
+      gap_until = -1;
+    end
+    else if (core_reset_seen) begin
+      if (pix_ready === 1'b1 && cycle - core_release_cycle < SWEEP_CYCLES)
+        stim.fail($sformatf("pix_ready high %0d cycles after core reset release, before the bank sweep", cycle - core_release_cycle));
+
+      // Pixel transfer
+      if (pix_ready === 1'b1 && cycle <= gap_until)
+        stim.fail($sformatf("pix_ready high %0d cycles after the last pixel of a line", DRAIN_GAP - (gap_until - cycle)));
+      if (pix_valid && pix_ready === 1'b1) begin
+        int x, y;
+        last_activity = cycle;
+        y = model.pixel(pix_gray, pix_line_start, pix_frame_start, $realtime, cycle, x);
+        if (y >= 0) begin
+          if (model.current_frame_number() != monitor_frame) begin
+            monitor_frame = model.current_frame_number();
+            line_start_cycle.delete();
+            line_end_cycle.delete();
+          end
+          if (x == 0) begin
+            line_start_cycle.push_back(cycle);
+            if (y > 0 && line_start_cycle.size() == y + 1) begin
+              int span;
+              span = int'(cycle - line_start_cycle[y - 1]);
+              if (pace_check) begin
+                line_spans++;
+                if (span > max_line_cycles)
+                  max_line_cycles = span;
+                if (span > LINE_CYCLE_LIMIT)
+                  stim.fail($sformatf("source line %0d started %0d cycles after line %0d", y, span, y - 1));
+              end
+            end
+          end
+          if (x == 620)
+            line_stall_until = cycle + sink_stall_length;
+          if (x == PIXELS - 1) begin
+            line_end_cycle.push_back(cycle);
+            gap_until = cycle + DRAIN_GAP;
+          end
+        end
+      end
+
+      // Vector transfer
+      if (vec_valid && vec_ready === 1'b1) begin
+        last_activity = cycle;
+        if (cycle == last_vector_cycle + 1)
+          stim.fail("vectors accepted in consecutive cycles");
+        last_vector_cycle = cycle;
+        model.vector(vec_data, vec_frame_start, $realtime, cycle);
+      end
+
+      // Output transfer and hold
+      if (previous_stalled && (sfo_valid !== 1'b1 || sfo_data !== previous_data || sfo_frame_start !== previous_frame_start))
+        stim.fail($sformatf("output word changed or withdrawn before it was taken (valid %b data %016h, was %016h)", sfo_valid, sfo_data, previous_data));
+      if (sfo_valid === 1'b1 && sfo_ready) begin
+        last_activity = cycle;
+        output_words++;
+        void'(model.output_word(sfo_data, sfo_frame_start, $realtime, cycle, latency_check, LATENCY_LIMIT));
+      end
+      previous_stalled = (sfo_valid === 1'b1) && !sfo_ready;
+      previous_data = sfo_data;
+      previous_frame_start = sfo_frame_start;
+    end
+  end
+
+  // Register port monitor
+
+  realtime request_rise_time = 0.0;
+  realtime request_fall_time = 0.0;
+  bit request_write = 0;
+  bit [7:0] request_addr = 0;
+  bit [31:0] ack_rdata = 0;
+  bit ack_is_read = 0;
+  int ack_kind = 0;
+  int accesses_checked = 0;
+  int core_access_max_cycles = 0;
+
+  always @(posedge reg_req) begin
+    request_rise_time = $realtime;
+    request_write = reg_write;
+    request_addr = reg_addr;
+    model.reg_request(reg_write, reg_addr, reg_wdata, $realtime);
+  end
+
+  always @(negedge reg_req)
+    request_fall_time = $realtime;
+
+  always @(posedge reg_ack) begin
+    realtime now;
+    bit [31:0] expected, dont_care;
+    int cycles;
+    now = $realtime;
+    last_activity = cycle;
+    if (!ctl_rst_n)
+      stim.fail("reg_ack rose during control reset");
+    if (!reg_req)
+      stim.fail("reg_ack rose with reg_req low");
+    ack_kind = model.reg_complete(now, expected, dont_care);
+    cycles = ctl_edges_between(request_rise_time, now);
+    if (cycles < 2)
+      stim.fail($sformatf("reg_ack rose %0d ctl_clk cycles after reg_req", cycles));
+    if (ack_kind == 0 && cycles > 3)
+      stim.fail($sformatf("control register 0x%02h acknowledged after %0d ctl_clk cycles", request_addr, cycles));
+    if (ack_kind == 1) begin
+      int core_cycles;
+      // An acknowledge already in its synchronizer when the core reset is asserted can
+      // still arrive in the next two ctl_clk cycles, so only later ones fail.
+      if (!core_rst_n && ctl_edges_between(core_reset_time, now) > 2)
+        stim.fail($sformatf("core register 0x%02h acknowledged during core reset, %0d ctl_clk edges after it was asserted",
+                            request_addr, ctl_edges_between(core_reset_time, now)));
+      core_cycles = (core_release_time > request_rise_time) ? ctl_edges_between(core_release_time, now) : cycles;
+      if (core_cycles > core_access_max_cycles)
+        core_access_max_cycles = core_cycles;
+      if (core_cycles > CORE_ACCESS_LIMIT)
+        stim.fail($sformatf("core register 0x%02h acknowledged after %0d ctl_clk cycles", request_addr, core_cycles));
+    end
+    ack_is_read = !request_write;
+    #1;
+    ack_rdata = reg_rdata;
+    accesses_checked++;
+    if (!request_write && ((reg_rdata ^ expected) & ~dont_care) != 0)
+      stim.fail($sformatf("read of 0x%02h returned %08h, expected %08h (don't care %08h)", request_addr, reg_rdata, expected, dont_care));
+  end
+
+  always @(negedge reg_ack)
+    if (ctl_rst_n && $realtime != ctl_reset_time) begin
+      int cycles;
+      if (reg_req)
+        stim.fail("reg_ack fell while reg_req was high");
+      cycles = ctl_edges_between(request_fall_time, $realtime);
+      if (cycles < 1 || cycles > CORE_ACCESS_LIMIT)
+        stim.fail($sformatf("reg_ack fell %0d ctl_clk cycles after reg_req", cycles));
+    end
+
+  bit ctl_reset_at_last_edge = 0;
+
+  always @(posedge ctl_clk) begin
+    ctl_reset_at_last_edge <= !ctl_rst_n;
+    if (!ctl_rst_n && ctl_reset_at_last_edge && reg_ack !== 1'b0)
+      stim.fail("reg_ack high during control reset");
+    if (reg_ack === 1'b1 && ack_is_read && $realtime > request_rise_time + CTL_PERIOD && reg_rdata !== ack_rdata && reg_req)
+      stim.fail("reg_rdata changed while reg_ack was high");
+  end
+
+  // Register master
+
+  int table_guard_index = -1;
+  realtime frame_start_hold_until = 0.0;
+
+  // One process drives the port, so that forked callers queue behind each other
+  initial begin
+    access_t access;
+    int waited;
+    forever begin
+      while (stim.access_queue.size() == 0)
+        @(posedge ctl_clk);
+      access = stim.access_queue.pop_front();
+      stim.access_done = 0;
+      stim.access_rdata = 0;
+      while (!ctl_rst_n || reg_ack !== 1'b0)
+        @(posedge ctl_clk);
+      #2;
+      master_abort = 0;
+      // Keep the source off an entry whose value changes, where either value is allowed
+      if (access.write && access.addr == ADDR_TABLE_DATA && access.data != model.table_entry[model.ctl_index]) begin
+        table_guard_index = model.ctl_index;
+        #30;
+      end
+      if (access.write && access.addr == ADDR_COMMIT && access.data[0] && !model.commit_pending)
+        frame_start_hold_until = 1.0e30;
+      reg_write = access.write;
+      reg_addr = access.addr;
+      reg_wdata = access.data;
+      reg_req = 1;
+      waited = 0;
+      while (reg_ack !== 1'b1 && !master_abort) begin
+        @(posedge ctl_clk or posedge master_abort or posedge reg_ack);
+        if (reg_ack !== 1'b1 && !master_abort && $realtime == last_ctl_edge)
+          waited++;
+        if (waited > 400 && !stop_requested) begin
+          stim.fail($sformatf("register access to 0x%02h not acknowledged after 400 ctl_clk cycles", access.addr));
+          stop_requested = 1;
+        end
+      end
+      table_guard_index = -1;
+      if (master_abort) begin
+        if (frame_start_hold_until > 1.0e29)
+          frame_start_hold_until = $realtime + 10 * CTL_PERIOD + 2.0;
+      end
+      else begin
+        if (access.write && access.addr == ADDR_COMMIT && access.data[0])
+          frame_start_hold_until = $realtime + 10 * CTL_PERIOD + 2.0;
+        #1;
+        stim.access_rdata = reg_rdata;
+        @(posedge ctl_clk);
+        #2;
+        if (!master_abort) begin
+          reg_req = 0;
+          while (reg_ack !== 1'b0 && !master_abort)
+            @(posedge ctl_clk or posedge master_abort);
+          stim.access_done = !master_abort;
+        end
+      end
+      stim.accesses_finished++;
+      stim.results[stim.accesses_finished] = stim.access_rdata;
+      stim.completed[stim.accesses_finished] = stim.access_done;
+    end
+  end
+
+  task automatic reg_access(input bit write, input bit [7:0] addr, input bit [31:0] data, output bit [31:0] rdata,
+                            output bit done);
+    int ticket;
+    ticket = stim.submit(write, addr, data);
+    while (stim.accesses_finished < ticket)
+      @(posedge ctl_clk);
+    rdata = stim.results[ticket];
+    done = stim.completed[ticket];
+  endtask
+
+  task automatic reg_write_task(bit [7:0] addr, bit [31:0] data);
+    bit [31:0] rdata;
+    bit done;
+    reg_access(1, addr, data, rdata, done);
+  endtask
+
+  task automatic reg_read_task(bit [7:0] addr, output bit [31:0] rdata);
+    bit done;
+    reg_access(0, addr, 0, rdata, done);
+  endtask
+
+  // Code tables
+
+
+  task automatic load_table(int kind);
+    reg_write_task(ADDR_TABLE_INDEX, 0);
+    for (int e = 0; e < 256; e++)
+      reg_write_task(ADDR_TABLE_DATA, stim.table_value(kind, e));
+  endtask
+
+  // Settings
+
+  task automatic configure(int lines, int threshold, int offsets [SLICES], bit enable);
+    reg_write_task(ADDR_LINES, lines);
+    reg_write_task(ADDR_THRESHOLD, threshold);
+    for (int s = 0; s < SLICES; s++)
+      reg_write_task(8'(ADDR_OFFSET0 + s), 32'(offsets[s]) & 32'h7f);
+    reg_write_task(ADDR_CONTROL, 32'(enable));
+    reg_write_task(ADDR_COMMIT, 1);
+  endtask
+
+  task automatic expect_status(bit [5:0] must_set, bit [5:0] must_clear);
+    bit [31:0] value;
+    reg_read_task(ADDR_STATUS, value);
+    if ((value[5:0] & must_set) != must_set || (value[5:0] & must_clear) != 0)
+      stim.fail($sformatf("STATUS %03h, expected bits %02h set and %02h clear", value, must_set, must_clear));
+    reg_write_task(ADDR_STATUS, 32'h3f);
+  endtask
+
+  // Pixel source
+
+  line_plan_t source_line;
+  bit source_has_line = 0;
+  int source_x = 0;
+  int source_idle = 0;
+
+  function automatic void drive_pixel();
+    bit [7:0] gray;
+    gray = stim.image_gray(source_line.image, source_line.frame, source_x, source_line.y);
+    if (table_guard_index >= 0 && int'(gray) == table_guard_index)
+      gray = gray ^ 8'h01;
+    pix_gray = gray;
+    pix_line_start = source_line.line_start && source_x == 0;
+    pix_frame_start = source_line.frame_start && source_x == 0;
+  endfunction
+
+  bit pixel_taken = 0;
+
+  function automatic void source_sample();
+    pixel_taken = source_has_line && pix_valid && pix_ready === 1'b1;
+    if (pixel_taken) begin
+      source_x++;
+      if (source_x == source_line.length)
+        source_has_line = 0;
+      else if (source_line.valid_percent < 0)
+        source_idle = source_x % (-source_line.valid_percent);
+    end
+  endfunction
+
+  function automatic void source_drive();
+    if (!source_has_line && stim.line_queue.size() > 0) begin
+      source_line = stim.line_queue.pop_front();
+      source_has_line = 1;
+      source_x = 0;
+      source_idle = source_line.idle_before;
+    end
+    if (!source_has_line) begin
+      pix_valid = 0;
+      return;
+    end
+    if (source_idle > 0) begin
+      source_idle--;
+      pix_valid = 0;
+      return;
+    end
+    if (source_line.frame_start && source_x == 0 && !pix_valid && $realtime < frame_start_hold_until) begin
+      pix_valid = 0;
+      return;
+    end
+    if (!pix_valid || pixel_taken)
+      pix_valid = (source_line.valid_percent < 0) || stim.chance(source_line.valid_percent);
+    drive_pixel();
+  endfunction
+
+  function automatic bit source_idle_now();
+    return !source_has_line && stim.line_queue.size() == 0;
+  endfunction
+
+  // Vector source
+
+  vector_plan_t vector_plan;
+  bit vector_has_plan = 0;
+  int vector_index = 0;
+  int vector_gap = 0;
+
+  // A vector may go out once the source line it waits for has started, spread so that
+  // the row completes about 400 cycles before the line that first needs it.
+  function automatic bit loading_current_frame();
+    return model.loading_current() && model.current_frame_number() == monitor_frame;
+  endfunction
+
+  function automatic bit vector_release(vector_plan_t plan, int index);
+    int row, column, line;
+    row = index / COLUMNS;
+    column = index % COLUMNS;
+    if (plan.late_row >= 0 && row == plan.late_row) begin
+      line = 8 * (row - 1) + 3;
+      return loading_current_frame() && line_end_cycle.size() > line && cycle >= line_end_cycle[line] + plan.late_cycles;
+    end
+    if (plan.pace != PACE_SLOW || row < 2)
+      return 1;
+    line = 8 * (row - 1) - 4;
+    return loading_current_frame() && line_start_cycle.size() > line && cycle >= line_start_cycle[line] + 66 * column;
+  endfunction
+
+  bit vector_taken = 0;
+
+  function automatic void vector_sample();
+    vector_taken = vector_has_plan && vec_valid && vec_ready === 1'b1;
+    if (vector_taken) begin
+      vector_index++;
+      vector_gap = (vector_plan.pace == PACE_RANDOM) ? stim.random_range(0, 14) : 0;
+      if (vector_index == vector_plan.rows * COLUMNS)
+        vector_has_plan = 0;
+    end
+  endfunction
+
+  function automatic void vector_drive();
+    if (!vector_has_plan && stim.vector_queue.size() > 0) begin
+      vector_plan = stim.vector_queue.pop_front();
+      vector_has_plan = 1;
+      vector_index = 0;
+      vector_gap = 0;
+    end
+    if (!vector_has_plan) begin
+      vec_valid = 0;
+      return;
+    end
+    if (vec_valid && !vector_taken)
+      return;
+    if (vector_gap > 0) begin
+      vector_gap--;
+      vec_valid = 0;
+      return;
+    end
+    if (!vector_release(vector_plan, vector_index)) begin
+      vec_valid = 0;
+      return;
+    end
+
+    // Mark the wait that a late row forces on its line
+    if (vector_index == vector_plan.late_row * COLUMNS && !vec_valid)
+      model.status_event(STATUS_VECTOR_WAIT, $realtime, 1);
+    vec_valid = 1;
+    vec_data = stim.field_vector(vector_plan, vector_index / COLUMNS, vector_index % COLUMNS);
+    vec_frame_start = (vector_index == 0);
+  endfunction
+
+  // Output sink
+
+  int sink_mode = SINK_READY;
+  int sink_percent = 50;
+  int sink_stall = 0;
+  int sink_stall_length = 0;
+  longint line_stall_until = -1;
+
+  function automatic void sink_drive();
+    case (sink_mode)
+      SINK_READY: sfo_ready = 1;
+      SINK_RANDOM: sfo_ready = stim.chance(sink_percent);
+      SINK_WAIT_VALID: sfo_ready = (sfo_valid === 1'b1) && !sfo_ready;
+      SINK_LINE_STALLS: sfo_ready = cycle > line_stall_until;
+      default: begin
+        if (sink_stall > 0) begin
+          sink_stall--;
+          sfo_ready = 0;
+        end
+        else if (stim.random_word() % 2000 == 0) begin
+          sink_stall = stim.random_range(200, 3000);
+          sfo_ready = 0;
+        end
+        else
+          sfo_ready = stim.chance(sink_percent);
+      end
+    endcase
+  endfunction
+
+  // Drive every core-side input 1 ns after the edge
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      source_sample();
+      vector_sample();
+      #1;
+      source_drive();
+      vector_drive();
+      sink_drive();
+    end
+  end
+
+  // Watchdogs
+
+  real watchdog_ns = 2.0e6;
+  longint idle_limit = 200000;
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns)
+      #(1000.0);
+    stim.fail($sformatf("watchdog: %s still running at %0.0f ns", test_name, $realtime));
+    stop_requested = 1;
+  end
+
+  always @(posedge core_clk)
+    if (cycle - last_activity > idle_limit && !stop_requested) begin
+      stim.fail($sformatf("watchdog: no transfer for %0d cycles", idle_limit));
+      stop_requested = 1;
+    end
+
+  // Test steps
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ctl_cycles(int count);
+    repeat (count) @(posedge ctl_clk);
+  endtask
+
+  task automatic wait_source_idle();
+    while (!source_idle_now())
+      repeat (8) @(posedge core_clk);
+  endtask
+
+  task automatic wait_frame_line(int frame, int line);
+    while (model.current_frame_number() < frame ||
+           (model.current_frame_number() == frame && model.current_source_line() >= 0 && model.current_source_line() < line))
+      repeat (8) @(posedge core_clk);
+  endtask
+
+  task automatic wait_frame_pixel(int frame, int line, int x);
+    while (!(model.current_frame_number() == frame && model.current_position() >= line * 1024 + x))
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_frame_closed(int frame);
+    while (!(model.current_frame_number() > frame || (model.current_frame_number() == frame && model.current_closed())))
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_source_at(int line, int x);
+    while (model.current_position() < line * 1024 + x)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_drained(int limit = 100000);
+    int waited;
+    waited = 0;
+    while (model.lines_outstanding() > 0) begin
+      repeat (8) @(posedge core_clk);
+      waited += 8;
+      if (waited > limit) begin
+        stim.fail($sformatf("%0d output lines still outstanding after %0d cycles", model.lines_outstanding(), limit));
+        stop_requested = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_frame_done();
+    wait_source_idle();
+    wait_cycles(4);
+    wait_drained();
+  endtask
+
+  task automatic power_up(real core_length = 400.0, real ctl_length = 300.0);
+    #3;
+    core_rst_n = 0;
+    ctl_rst_n = 0;
+    #(ctl_length);
+    ctl_rst_n = 1;
+    #(core_length - ctl_length);
+    core_rst_n = 1;
+    wait_ctl_cycles(4);
+  endtask
+
+  task automatic pulse_core_reset(real length);
+    core_rst_n = 0;
+    #(length);
+    core_rst_n = 1;
+  endtask
+
+  task automatic pulse_ctl_reset(real length);
+    ctl_rst_n = 0;
+    #(length);
+    ctl_rst_n = 1;
+  endtask
+
+  function automatic void offsets_set(output int offsets [SLICES], input int a, b, c, d, e, f, g, h);
+    offsets = '{a, b, c, d, e, f, g, h};
+  endfunction
+
+  task automatic require_checked(int frames);
+    if (model.frames_checked < frames)
+      stim.fail($sformatf("only %0d frames checked, expected at least %0d", model.frames_checked, frames));
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int offsets [SLICES];
+    watchdog_ns = 1.2e7;
+    power_up();
+    load_table(TABLE_MAIN);
+    offsets_set(offsets, -32, -24, -16, -8, 8, 16, 24, 32);
+    configure(480, 4, offsets, 1);
+    model.status_allow(STATUS_VECTOR_WAIT);
+    pace_check = 1;
+    latency_check = 1;
+    stim.push_vectors(60, FIELD_WORKLOAD, PACE_RANDOM);
+    stim.push_frame(IMAGE_TEXTURE, 480, 100, 0);
+    for (int y = 0; y < 480; y += 120) begin
+      wait_frame_line(0, y);
+      $display("workload: source line %0d at cycle %0d, %0d words checked", y, cycle, model.words_checked);
+    end
+    wait_frame_done();
+    expect_status(6'h00, 6'h0f);
+    require_checked(1);
+    if (line_spans < 479)
+      stim.fail($sformatf("only %0d line spans measured", line_spans));
+    $display("FIGURE line_cycles %0d", max_line_cycles);
+    $display("FIGURE line_latency_cycles %0d", model.max_latency);
+  endtask
+
+  task automatic run_backpressure();
+    int offsets [SLICES];
+    watchdog_ns = 4.0e6;
+    power_up();
+    load_table(TABLE_MAIN);
+    offsets_set(offsets, -20, 32, -32, 12, 28, -9, 5, 17);
+    configure(24, 2, offsets, 1);
+    model.status_allow(STATUS_VECTOR_WAIT);
+
+    // Random sfo_ready every cycle
+    sink_mode = SINK_RANDOM;
+    sink_percent = 50;
+    stim.push_vectors(3, FIELD_WORKLOAD, PACE_RANDOM);
+    stim.push_frame(IMAGE_TEXTURE, 24, 100, 0);
+    $display("backpressure: sfo_ready random at 50%%");
+    wait_frame_done();
+
+    // Sink that waits for sfo_valid
+    sink_mode = SINK_WAIT_VALID;
+    stim.push_vectors(3, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 24, 100, 200);
+    $display("backpressure: sfo_ready raised only after sfo_valid");
+    wait_frame_done();
+
+    // Long stalls that push drains into the next lines
+    sink_mode = SINK_STALLS;
+    sink_percent = 90;
+    stim.push_vectors(3, FIELD_WORKLOAD, PACE_RANDOM);
+    stim.push_frame(IMAGE_TEXTURE, 24, 100, 100);
+    stim.push_vectors(3, FIELD_FOLD, PACE_RANDOM, 9);
+    stim.push_frame(IMAGE_RANDOM, 24, 85, 100);
+    $display("backpressure: long stalls");
+    fork
+      begin
+        for (int k = 0; k < 6; k++) begin
+          wait_cycles(stim.random_range(800, 4000));
+          sink_stall = stim.random_range(700, 2500);
+        end
+      end
+    join_none
+    wait_frame_done();
+
+    // Slow sink
+    sink_mode = SINK_RANDOM;
+    sink_percent = 8;
+    stim.push_vectors(3, FIELD_RANDOM, PACE_RANDOM);
+    stim.push_frame(IMAGE_TEXTURE, 24, 100, 0);
+    $display("backpressure: sfo_ready at 8%%");
+    wait_frame_done();
+    sink_mode = SINK_READY;
+    expect_status(6'h00, 6'h0f);
+    require_checked(5);
+  endtask
+
+  task automatic run_holes();
+    int offsets [SLICES];
+    watchdog_ns = 4.0e6;
+    power_up();
+    load_table(TABLE_MAIN);
+    model.status_allow(STATUS_VECTOR_WAIT);
+
+    // Vertical ramp under a static block row
+    offsets_set(offsets, 28, 24, 20, 32, -28, -20, 12, 28);
+    configure(32, 0, offsets, 1);
+    stim.push_vectors(4, FIELD_RAMP, PACE_FAST, 4);
+    stim.push_frame(IMAGE_RANDOM, 32, 100, 0);
+    $display("holes: vertical ramp under a static row");
+    wait_frame_done();
+
+    // Large shift at the line start
+    offsets_set(offsets, 32, 32, 31, 32, 16, -32, 32, 24);
+    configure(32, 0, offsets, 1);
+    stim.push_vectors(4, FIELD_EDGE, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 32, 100, 300);
+    $display("holes: shift of 32 at the line start");
+    wait_frame_done();
+
+    // Fast pan on a white image
+    offsets_set(offsets, 32, 32, 32, 32, 32, 32, 32, 32);
+    configure(32, 0, offsets, 1);
+    stim.push_vectors(4, FIELD_PAN, PACE_FAST, 62);
+    stim.push_frame(IMAGE_WHITE, 32, 100, 300);
+    $display("holes: pan of +62 at offset +32 on white");
+    wait_frame_done();
+
+    // Pan with negative offsets, holes at the right end
+    offsets_set(offsets, -32, -32, -32, -32, -32, -32, -32, -32);
+    configure(32, 0, offsets, 1);
+    stim.push_vectors(4, FIELD_PAN, PACE_FAST, 62);
+    stim.push_frame(IMAGE_STRIPES, 32, 100, 300);
+    $display("holes: pan of +62 at offset -32");
+    wait_frame_done();
+
+    // Whole empty lines at the top and bottom of the frame
+    offsets_set(offsets, 32, -32, 32, -32, 16, -16, 32, -32);
+    configure(32, 0, offsets, 1);
+    stim.push_vectors(4, FIELD_VERTICAL, PACE_FAST, 4);
+    stim.push_frame(IMAGE_RANDOM, 32, 100, 300);
+    $display("holes: whole lines empty at the top and bottom");
+    wait_frame_done();
+    expect_status(6'h00, 6'h0f);
+    require_checked(5);
+  endtask
+
+  task automatic run_vectors();
+    int offsets [SLICES];
+    watchdog_ns = 4.0e6;
+    power_up();
+    load_table(TABLE_MAIN);
+    offsets_set(offsets, -32, -24, -16, -8, 8, 16, 24, 32);
+    configure(40, 3, offsets, 1);
+
+    // Slowest legal pace
+    pace_check = 1;
+    latency_check = 1;
+    stim.push_vectors(5, FIELD_WORKLOAD, PACE_SLOW);
+    stim.push_frame(IMAGE_TEXTURE, 40, 100, 0);
+    $display("vectors: rows at the slowest legal pace");
+    wait_frame_done();
+    pace_check = 0;
+    latency_check = 0;
+    expect_status(6'h00, 6'h2f);
+    if (line_spans < 39)
+      stim.fail("vectors: line spans of the paced frame not measured");
+
+    // Late row
+    stim.push_vectors(5, FIELD_RANDOM, PACE_FAST);
+    stim.vector_queue[stim.vector_queue.size() - 1].late_row = 3;
+    stim.vector_queue[stim.vector_queue.size() - 1].late_cycles = 600;
+    stim.push_frame(IMAGE_RANDOM, 40, 100, 200);
+    $display("vectors: row 3 late");
+    wait_frame_done();
+    model.status_event(STATUS_VECTOR_WAIT, $realtime - 1.0e5, 1);
+    expect_status(6'h20, 6'h0f);
+
+    // Field values beyond the clip, offsets beyond the clip
+    reg_write_task(8'(ADDR_OFFSET0 + 0), 32'h3f);
+    reg_write_task(8'(ADDR_OFFSET0 + 1), 32'h40);
+    reg_write_task(8'(ADDR_OFFSET0 + 2), 32'h21);
+    reg_write_task(8'(ADDR_OFFSET0 + 3), 32'h5f);
+    reg_write_task(8'(ADDR_OFFSET0 + 4), 32'h20);
+    reg_write_task(8'(ADDR_OFFSET0 + 5), 32'h60);
+    reg_write_task(8'(ADDR_OFFSET0 + 6), 32'h01);
+    reg_write_task(8'(ADDR_OFFSET0 + 7), 32'h7f);
+    reg_write_task(ADDR_THRESHOLD, 16);
+    reg_write_task(ADDR_COMMIT, 1);
+    stim.push_vectors(5, FIELD_EXTREME, PACE_RANDOM);
+    stim.push_frame(IMAGE_RANDOM, 40, 100, 200);
+    $display("vectors: field values -64, -8, +7, +5 and offsets beyond 32");
+    wait_frame_done();
+
+    // Lines register below the clip gives an 8-line frame with one row
+    reg_write_task(ADDR_LINES, 3);
+    reg_write_task(ADDR_THRESHOLD, 0);
+    reg_write_task(ADDR_COMMIT, 1);
+    stim.push_vectors(1, FIELD_EXTREME, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 200);
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 100);
+    $display("vectors: LINES 3 used as 8");
+    wait_frame_done();
+    model.status_allow(STATUS_VECTOR_WAIT);
+    expect_status(6'h00, 6'h0f);
+    require_checked(5);
+  endtask
+
+  task automatic run_table_reload();
+    int offsets [SLICES];
+    bit [31:0] value;
+    watchdog_ns = 4.0e6;
+    power_up();
+    load_table(TABLE_MAIN);
+    offsets_set(offsets, 3, -7, 11, -15, 19, -23, 27, -31);
+    configure(32, 1, offsets, 1);
+    model.status_allow(STATUS_VECTOR_WAIT);
+    pace_check = 1;
+    latency_check = 1;
+    for (int f = 0; f < 4; f++) begin
+      stim.push_vectors(4, FIELD_WORKLOAD, PACE_RANDOM);
+      stim.push_frame(IMAGE_FOLLOW, 32, 100, 0);
+    end
+
+    // Reload during traffic, the source following the entry being written
+    wait_source_at(1, 0);
+    $display("table_reload: reloading 256 entries at cycle %0d", cycle);
+    reg_write_task(ADDR_TABLE_INDEX, 0);
+    for (int e = 0; e < 256; e++) begin
+      stim.follow_index = e;
+      reg_write_task(ADDR_TABLE_DATA, stim.table_value(TABLE_RELOAD, e));
+    end
+    $display("table_reload: reload done at cycle %0d, reading entries back", cycle);
+    reg_write_task(ADDR_TABLE_INDEX, 250);
+    for (int e = 0; e < 12; e++)
+      reg_read_task(ADDR_TABLE_DATA, value);
+    reg_read_task(ADDR_TABLE_INDEX, value);
+    if (value != 6)
+      stim.fail($sformatf("TABLE_INDEX %0d after 12 reads from 250", value));
+
+    // Back to the first table, this time downwards through the index
+    for (int e = 255; e >= 0; e -= 1) begin
+      stim.follow_index = e;
+      reg_write_task(ADDR_TABLE_INDEX, e);
+      reg_write_task(ADDR_TABLE_DATA, stim.table_value(TABLE_MAIN, e));
+    end
+    $display("table_reload: second reload done at cycle %0d", cycle);
+
+    // Rewrite entries with their own values while the source sends them, so that lookups
+    // meet writes of the same entry in the same cycle and the result is defined
+    reg_write_task(ADDR_TABLE_INDEX, 0);
+    for (int e = 0; e < 256; e++) begin
+      stim.follow_index = e;
+      reg_write_task(ADDR_TABLE_DATA, table_main[e]);
+    end
+    $display("table_reload: rewrite in place done at cycle %0d", cycle);
+    wait_frame_done();
+    pace_check = 0;
+    latency_check = 0;
+    expect_status(6'h00, 6'h0f);
+    require_checked(4);
+  endtask
+
+  task automatic run_ctl_reset();
+    int offsets [SLICES];
+    bit [31:0] value, entry;
+    bit done;
+    watchdog_ns = 4.0e6;
+    power_up();
+
+    // Reset values, field widths and unlisted addresses
+    $display("ctl_reset: register reset values and fields");
+    for (int a = 0; a < 8; a++)
+      reg_read_task(8'(a), value);
+    for (int s = 0; s < SLICES; s++)
+      reg_read_task(8'(ADDR_OFFSET0 + s), value);
+    reg_read_task(8'h08, value);
+    reg_read_task(8'h0f, value);
+    reg_read_task(8'h18, value);
+    reg_read_task(8'hff, value);
+    reg_write_task(ADDR_CONTROL, 32'hffff_fffe);
+    reg_write_task(ADDR_LINES, 32'hffff_ffff);
+    reg_write_task(ADDR_THRESHOLD, 32'hffff_ffff);
+    reg_write_task(ADDR_TABLE_INDEX, 32'hffff_ff5a);
+    reg_write_task(ADDR_IDENT, 32'h0);
+    reg_write_task(8'h09, 32'hffff_ffff);
+    reg_write_task(8'h13, 32'hffff_ffc5);
+    for (int a = 0; a < 8; a++)
+      reg_read_task(8'(a), value);
+    reg_read_task(8'h09, value);
+    reg_read_task(8'h13, value);
+
+    load_table(TABLE_MAIN);
+    offsets_set(offsets, 30, -30, 20, -20, 10, -10, 32, -32);
+    configure(24, 5, offsets, 1);
+    model.status_allow(STATUS_VECTOR_WAIT);
+    for (int f = 0; f < 2; f++) begin
+      stim.push_vectors(3, FIELD_WORKLOAD, PACE_RANDOM);
+      stim.push_frame(IMAGE_TEXTURE, 24, 100, 100);
+    end
+
+    // Control reset alone, mid-frame, then an access at once
+    wait_frame_pixel(0, 4, 300);
+    $display("ctl_reset: control reset at source line 4");
+    pulse_ctl_reset(CTL_RESET_MIN);
+    reg_read_task(ADDR_IDENT, value);
+    reg_read_task(ADDR_LINES, value);
+    reg_read_task(ADDR_CONTROL, value);
+
+    // Mid-handshake of control and core accesses, each followed by an access at once
+    for (int k = 0; k < 8; k++) begin
+      bit [7:0] addr;
+      bit write;
+      int cycles;
+      addr = (k % 4 == 0) ? ADDR_IDENT : ((k % 4 == 3) ? ADDR_STATUS : ADDR_TABLE_DATA);
+      write = (k % 4 == 2);
+      cycles = (k % 4 == 0) ? 2 : 9;
+      reg_write_task(ADDR_TABLE_INDEX, 8'(17 * k + 3));
+      entry = table_main[17 * k + 3];
+      wait_cycles(stim.random_range(0, 40));
+      $display("ctl_reset: control reset during %s of 0x%02h", write ? "a write" : "a read", addr);
+      fork
+        reg_access(write, addr, entry, value, done);
+        begin
+          wait (reg_req === 1'b1);
+          #(real'(stim.random_range(0, cycles * 50)));
+          pulse_ctl_reset(CTL_RESET_MIN + real'(stim.random_range(0, 30)));
+        end
+      join
+      reg_read_task(ADDR_TABLE_INDEX, value);
+      reg_read_task(ADDR_TABLE_DATA, value);
+    end
+    wait_frame_done();
+    $display("ctl_reset: two frames done on the working settings");
+
+    // The core still runs its working settings until a new commit
+    stim.push_vectors(3, FIELD_RANDOM, PACE_RANDOM);
+    stim.push_frame(IMAGE_RANDOM, 24, 100, 100);
+    wait_frame_done();
+    reg_read_task(ADDR_COMMIT, value);
+    offsets_set(offsets, -5, 5, -15, 15, -25, 25, -32, 32);
+    configure(16, 9, offsets, 1);
+    stim.push_vectors(2, FIELD_RANDOM, PACE_RANDOM);
+    stim.push_frame(IMAGE_RANDOM, 16, 100, 100);
+    wait_frame_done();
+    expect_status(6'h00, 6'h0f);
+    require_checked(4);
+  endtask
+
+  task automatic run_core_reset();
+    int offsets [SLICES];
+    bit [31:0] value;
+    bit done;
+    watchdog_ns = 4.0e6;
+    power_up();
+    load_table(TABLE_MAIN);
+    offsets_set(offsets, -32, 20, -12, 4, 32, -20, 12, -4);
+    configure(24, 2, offsets, 1);
+    model.status_allow(STATUS_VECTOR_WAIT);
+    stim.push_vectors(3, FIELD_WORKLOAD, PACE_RANDOM);
+    stim.push_frame(IMAGE_TEXTURE, 24, 100, 0);
+    wait_frame_done();
+
+    // Mid-line reset while row 2 is still to come from the vector source
+    stim.push_vectors(3, FIELD_WORKLOAD, PACE_RANDOM);
+    stim.push_vectors(3, FIELD_RANDOM, PACE_RANDOM);
+    stim.push_frame(IMAGE_RANDOM, 24, 100, 100);
+    wait_frame_pixel(1, 3, 300);
+    $display("core_reset: core reset at source line 3, pixel %0d, vector %0d", model.current_position() % 1024, vector_index);
+    pulse_core_reset(CORE_RESET_MIN + real'(stim.random_range(0, 100)));
+    configure(24, 2, offsets, 1);
+    wait_source_idle();
+    stim.push_frame(IMAGE_TEXTURE, 24, 100, 50);
+    wait_frame_done();
+    expect_status(6'h10, 6'h05);
+    $display("core_reset: frame after the reset checked");
+
+    // Reset during a core access, and a core access in the first cycle after a reset
+    for (int k = 0; k < 3; k++) begin
+      bit [7:0] addr;
+      addr = (k == 1) ? ADDR_STATUS : ADDR_TABLE_DATA;
+      reg_write_task(ADDR_TABLE_INDEX, 8'(40 + k));
+      $display("core_reset: core reset during %s of 0x%02h", (k == 2) ? "a write" : "a read", addr);
+      fork
+        reg_access(k == 2, addr, table_main[40 + k] ^ 32'h0000_0100, value, done);
+        begin
+          wait (reg_req === 1'b1);
+          #(real'(stim.random_range(0, 6)) * CTL_PERIOD + real'(stim.random_range(0, 49)));
+          pulse_core_reset(CORE_RESET_MIN);
+        end
+      join
+      if (!done)
+        stim.fail("core_reset: access across a core reset did not complete");
+      wait_cycles(100);
+      $display("core_reset: core access in the first cycle after a core reset");
+      @(posedge ctl_clk);
+      #1;
+      pulse_core_reset(CORE_RESET_MIN);
+      reg_read_task(ADDR_TABLE_DATA, value);
+    end
+    if (model.table_entry[42] != (table_main[42] ^ 32'h0000_0100))
+      stim.fail("core_reset: table write across a core reset was lost");
+
+    // A frame after the resets, which uses the changed entry
+    configure(24, 2, offsets, 1);
+    stim.push_vectors(3, FIELD_RANDOM, PACE_RANDOM);
+    stim.push_frame(IMAGE_RANDOM, 24, 100, 50);
+    wait_frame_done();
+
+    // Reset while the last lines drain and the next frame's rows wait
+    stim.push_vectors(3, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 24, 100, 100);
+    stim.push_vectors(3, FIELD_RANDOM, PACE_RANDOM);
+    wait_frame_closed(model.frame_count);
+    wait_cycles(stim.random_range(1, 150));
+    $display("core_reset: core reset during the drain of the last lines");
+    pulse_core_reset(CORE_RESET_MIN);
+    configure(24, 2, offsets, 1);
+    stim.push_frame(IMAGE_RANDOM, 24, 100, 50);
+    wait_frame_done();
+    require_checked(4);
+  endtask
+
+  task automatic run_frame_edges();
+    int offsets [SLICES];
+    bit [31:0] value;
+    bit done;
+    watchdog_ns = 4.0e6;
+    power_up();
+    load_table(TABLE_MAIN);
+    offsets_set(offsets, 32, -32, 24, -24, 16, -16, 8, -8);
+    configure(16, 0, offsets, 1);
+    model.status_allow(STATUS_VECTOR_WAIT);
+
+    // Normal frame with off-frame destinations at all four edges
+    stim.push_vectors(2, FIELD_EDGES, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 16, 100, 0);
+    $display("frame_edges: destinations off all four edges");
+    wait_frame_done();
+    expect_status(6'h00, 6'h0f);
+
+    // Early frame start inside line 9, then inside line 0
+    stim.push_vectors(2, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 10, 100, 0);
+    stim.line_queue[stim.line_queue.size() - 1].length = 300;
+    stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 1, 100, 0);
+    stim.line_queue[stim.line_queue.size() - 1].length = 100;
+    stim.push_vectors(2, FIELD_EDGES, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 16, 100, 0);
+    $display("frame_edges: early frame starts after lines 9 and 0");
+    wait_frame_done();
+    expect_status(6'h01, 6'h02);
+
+    // Late frame start
+    stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 18, 100, 0);
+    $display("frame_edges: late frame start");
+    wait_frame_done();
+    expect_status(6'h02, 6'h05);
+
+    // Short line and long line
+    stim.push_vectors(2, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 16, 100, 0);
+    stim.line_queue[stim.line_queue.size() - 11].length = 300;
+    stim.line_queue[stim.line_queue.size() - 9].length = 700;
+    $display("frame_edges: short line 5 and long line 7");
+    wait_frame_done();
+    expect_status(6'h0c, 6'h03);
+
+    // Commit at a frame start, 10 ctl_clk cycles ahead
+    offsets_set(offsets, -3, 9, -27, 31, 0, 17, -11, 25);
+    configure(24, 7, offsets, 1);
+    stim.push_vectors(3, FIELD_EXTREME, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 24, 100, 0);
+    $display("frame_edges: commit of 24 lines 10 ctl_clk cycles before the frame start");
+    wait_frame_done();
+
+    // A setting write while a commit is pending waits for the frame start
+    reg_write_task(ADDR_LINES, 16);
+    reg_write_task(ADDR_COMMIT, 1);
+    reg_read_task(ADDR_COMMIT, value);
+    if (value[0] != 1)
+      stim.fail("frame_edges: COMMIT does not read 1 while pending");
+    stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 16, 100, 100);
+    reg_write_task(ADDR_THRESHOLD, 0);
+    $display("frame_edges: write held by a pending commit acknowledged at cycle %0d", cycle);
+    wait_frame_done();
+    reg_read_task(ADDR_COMMIT, value);
+
+    // Commit while a frame start waits for its first vector row
+    stim.push_frame(IMAGE_TEXTURE, 16, 100, 0);
+    wait_cycles(300);
+    offsets_set(offsets, 29, -29, 19, -19, 9, -9, 32, -32);
+    for (int s = 0; s < SLICES; s++)
+      reg_write_task(8'(ADDR_OFFSET0 + s), 32'(offsets[s]) & 32'h7f);
+    reg_write_task(ADDR_COMMIT, 1);
+    wait_ctl_cycles(20);
+    stim.push_vectors(2, FIELD_WORKLOAD, PACE_FAST);
+    $display("frame_edges: commit while the frame start waits for row 0");
+    wait_frame_done();
+
+    // Disabled frame, then enabled again
+    reg_write_task(ADDR_CONTROL, 0);
+    reg_write_task(ADDR_COMMIT, 1);
+    stim.push_vectors(2, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 16, 100, 0);
+    wait_source_idle();
+    wait_cycles(3000);
+    reg_read_task(ADDR_STATUS, value);
+    if (value[8] != 0)
+      stim.fail("frame_edges: STATUS bit 8 set in a disabled frame");
+    reg_write_task(ADDR_CONTROL, 1);
+    reg_write_task(ADDR_COMMIT, 1);
+    stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 16, 100, 0);
+    $display("frame_edges: disabled frame, then enabled");
+    wait_frame_done();
+    reg_read_task(ADDR_STATUS, value);
+    if (value[8] != 1)
+      stim.fail("frame_edges: STATUS bit 8 clear in an enabled frame");
+    expect_status(6'h00, 6'h0f);
+    require_checked(9);
+  endtask
+
+  task automatic run_resets();
+    int offsets [SLICES];
+    bit [31:0] value;
+    bit done;
+    watchdog_ns = 6.0e6;
+    power_up(CORE_RESET_MIN, CTL_RESET_MIN);
+    load_table(TABLE_MAIN);
+    offsets_set(offsets, 13, -13, 26, -26, 32, -32, 7, -7);
+    configure(16, 3, offsets, 1);
+    model.status_allow(STATUS_VECTOR_WAIT);
+    stim.push_vectors(2, FIELD_RANDOM, PACE_RANDOM);
+    stim.push_frame(IMAGE_RANDOM, 16, 100, 0);
+    wait_frame_done();
+
+    // Sweep each reset over the cycles of a core register access
+    for (int kind = 0; kind < 3; kind++)
+      for (int k = 0; k < 12; k++) begin
+        real start;
+        int index;
+        index = stim.random_range(0, 255);
+        reg_write_task(ADDR_TABLE_INDEX, index);
+        start = real'(k) * CTL_PERIOD + real'(stim.random_range(0, 49));
+        fork
+          reg_access(0, ADDR_TABLE_DATA, 0, value, done);
+          begin
+            wait (reg_req === 1'b1);
+            #(start);
+            fork
+              if (kind != 1)
+                pulse_core_reset(CORE_RESET_MIN);
+              if (kind != 0)
+                pulse_ctl_reset(CTL_RESET_MIN);
+            join
+          end
+        join
+        if (kind == 0 && !done)
+          stim.fail($sformatf("resets: access not completed after a core reset %0.1f ns into it", start));
+        if (done && value != table_main[index])
+          stim.fail($sformatf("resets: TABLE_DATA %08h after a reset, expected %08h", value, table_main[index]));
+        reg_read_task(ADDR_TABLE_INDEX, value);
+        reg_read_task(ADDR_IDENT, value);
+      end
+    $display("resets: sweep over a core access done, %0d core and %0d control resets", core_resets, ctl_resets);
+    configure(16, 3, offsets, 1);
+
+    // Resets from random states of traffic, each followed by a checked frame
+    for (int k = 0; k < 3; k++) begin
+      int kind, target;
+      kind = k % 3;
+      target = model.frame_count;
+      stim.push_vectors(2, FIELD_RANDOM, PACE_RANDOM);
+      stim.push_frame(IMAGE_RANDOM, 16, stim.random_range(70, 100), stim.random_range(0, 300));
+      sink_mode = (k % 2) ? SINK_RANDOM : SINK_READY;
+      sink_percent = 60;
+      wait_frame_pixel(target, stim.random_range(1, 14), stim.random_range(0, 600));
+      wait_cycles(stim.random_range(0, 200));
+      $display("resets: %s reset at cycle %0d", kind == 0 ? "core" : (kind == 1 ? "control" : "core and control"), cycle);
+      fork
+        if (kind != 1)
+          pulse_core_reset(CORE_RESET_MIN);
+        if (kind != 0)
+          pulse_ctl_reset(CTL_RESET_MIN);
+      join
+      if (kind == 1)
+        wait_frame_done();
+      else
+        wait_source_idle();
+      if (kind != 0) begin
+        reg_read_task(ADDR_LINES, value);
+        if (value != 480)
+          stim.fail("resets: LINES not at its reset value after a control reset");
+      end
+      sink_mode = SINK_READY;
+      configure(16, 3, offsets, 1);
+      stim.push_vectors(2, FIELD_RANDOM, PACE_RANDOM);
+      stim.push_frame(IMAGE_TEXTURE, 16, 100, 50);
+      wait_frame_done();
+    end
+    require_checked(5);
+  endtask
+
+  task automatic run_bank_hazards();
+    int offsets [SLICES];
+    watchdog_ns = 6.0e6;
+    power_up();
+    load_table(TABLE_EQUAL);
+    offsets_set(offsets, 32, 16, -32, 24, 8, -16, 31, 32);
+    configure(16, 0, offsets, 1);
+    model.status_allow(STATUS_VECTOR_WAIT);
+
+    // Equal weights and steep folds
+    for (int f = 0; f < 2; f++) begin
+      stim.push_vectors(2, FIELD_FOLD, PACE_FAST, 16 << f);
+      stim.push_frame(IMAGE_RANDOM, 16, 60 + 30 * f, 0);
+    end
+    $display("bank_hazards: equal weights and folds");
+    wait_frame_done();
+
+    // Random stalls that push drains into lines with gaps
+    sink_mode = SINK_STALLS;
+    sink_percent = 70;
+    sink_stall = 600;
+    stim.push_vectors(2, FIELD_FOLD, PACE_RANDOM, 12);
+    stim.push_frame(IMAGE_RANDOM, 16, 60, 0);
+    $display("bank_hazards: random stalls");
+    wait_frame_done();
+    sink_mode = SINK_READY;
+    run_hazard_cases();
+    require_checked(6);
+  endtask
+
+  // Directed bank hazards. A fold of +8/-8 between block columns at offset 32 moves every
+  // pixel of an 8-pixel span onto one entry, and the gap pattern spaces consecutive pixels
+  // 1, 2, 3 and 4 cycles apart.
+  task automatic run_hazard_cases();
+    int offsets [SLICES];
+    offsets_set(offsets, 32, 32, 16, 32, -32, 32, 8, 32);
+    configure(16, 0, offsets, 1);
+
+    // Same entry at distances of 1 to 4 cycles
+    load_table(TABLE_RANDOM);
+    stim.push_vectors(2, FIELD_FOLD, PACE_FAST, 8);
+    stim.push_frame(IMAGE_RANDOM, 16, -4, 0);
+    $display("bank_hazards: one entry written at distances of 1 to 4 cycles");
+    wait_frame_done();
+
+    // Equal weights at the same distances
+    load_table(TABLE_EQUAL);
+    stim.push_vectors(2, FIELD_FOLD, PACE_FAST, 8);
+    stim.push_frame(IMAGE_RANDOM, 16, -4, 0);
+    $display("bank_hazards: equal weights at distances of 1 to 4 cycles");
+    wait_frame_done();
+
+    // Drain operations between pixel writes to one word
+    sink_mode = SINK_LINE_STALLS;
+    sink_stall_length = 160;
+    stim.push_vectors(2, FIELD_FOLD, PACE_FAST, 8);
+    stim.push_frame(IMAGE_RANDOM, 16, -4, 0);
+    $display("bank_hazards: drains between writes to one word");
+    wait_frame_done();
+    sink_mode = SINK_READY;
+  endtask
+
+  task automatic run_soak();
+    int offsets [SLICES];
+    int lines;
+    bit [31:0] value;
+    watchdog_ns = 8.0e6;
+    power_up();
+    load_table(TABLE_RANDOM);
+    model.status_allow(STATUS_VECTOR_WAIT);
+    model.status_allow(STATUS_VECTOR_DISCARD);
+    model.status_allow(STATUS_SHORT_LINE);
+    model.status_allow(STATUS_LONG_LINE);
+    model.status_allow(STATUS_EARLY_FRAME);
+    model.status_allow(STATUS_LATE_FRAME);
+    lines = 8;
+    for (int f = 0; f < 8; f++) begin
+      int sent, event_kind, target;
+      lines = stim.random_range(8, 32);
+      foreach (offsets[s])
+        offsets[s] = stim.random_range(-40, 40);
+      configure(lines, stim.random_range(0, 31), offsets, f % 5 != 3);
+      if (f % 4 == 2) begin
+        reg_write_task(ADDR_TABLE_INDEX, stim.random_range(0, 255));
+        for (int e = 0; e < 20; e++)
+          reg_write_task(ADDR_TABLE_DATA, stim.random_word());
+      end
+      sink_mode = stim.random_range(0, 3);
+      sink_percent = stim.random_range(20, 90);
+      event_kind = stim.random_range(0, 5);
+      sent = lines;
+      if (event_kind == 1)
+        sent = stim.random_range(1, lines - 1);
+      if (event_kind == 2)
+        sent = lines + stim.random_range(1, 3);
+      target = model.frame_count;
+      stim.push_vectors((lines + 7) / 8, (f % 2) ? FIELD_RANDOM : FIELD_FOLD, stim.random_range(0, 1), stim.random_range(1, 40));
+      stim.push_frame(stim.random_range(0, 2), sent, stim.random_range(60, 100), stim.random_range(0, 400));
+      if (event_kind == 1)
+        stim.line_queue[stim.line_queue.size() - 1].length = stim.random_range(1, 640);
+      if (event_kind == 3 && lines > 4)
+        stim.line_queue[stim.line_queue.size() - 2].length = stim.random_range(1, 639);
+      if (event_kind == 4)
+        stim.line_queue[stim.line_queue.size() - 2].length = stim.random_range(641, 900);
+      $display("soak: frame %0d, %0d lines, %0d sent, case %0d, sink %0d", f, lines, sent, event_kind, sink_mode);
+      if (event_kind == 5 && f > 0) begin
+        wait_frame_pixel(target, stim.random_range(0, lines - 1), stim.random_range(0, 600));
+        if (f % 2)
+          pulse_core_reset(CORE_RESET_MIN + real'(stim.random_range(0, 200)));
+        else
+          pulse_ctl_reset(CTL_RESET_MIN + real'(stim.random_range(0, 200)));
+      end
+      if (event_kind != 1)
+        wait_frame_done();
+      else begin
+        wait_source_idle();
+        wait_cycles(20);
+      end
+      reg_read_task(ADDR_STATUS, value);
+      reg_write_task(ADDR_STATUS, 32'h3f);
+    end
+    sink_mode = SINK_READY;
+    configure(16, 0, offsets, 1);
+    stim.push_vectors(2, FIELD_WORKLOAD, PACE_RANDOM);
+    stim.push_frame(IMAGE_TEXTURE, 16, 100, 0);
+    wait_frame_done();
+    require_checked(4);
+  endtask
+
+  initial begin
+    #0.1;
+    $display("%s: starting", test_name);
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "holes": run_holes();
+      "vectors": run_vectors();
+      "table_reload": run_table_reload();
+      "ctl_reset": run_ctl_reset();
+      "core_reset": run_core_reset();
+      "frame_edges": run_frame_edges();
+      "resets": run_resets();
+      "bank_hazards": run_bank_hazards();
+      "soak": run_soak();
+      default: stim.fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(200);
+    if (model.lines_outstanding() != 0)
+      stim.fail($sformatf("%0d output lines never sent", model.lines_outstanding()));
+    if (model.words_checked == 0)
+      stim.fail("no output word was checked");
+    $display("%s: %0d register accesses checked, longest core access %0d ctl_clk cycles", test_name, accesses_checked, core_access_max_cycles);
+    stop_requested = 1;
+  end
+
+endmodule
