@@ -17,5 +17,13 @@ bench:
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff_test
 
+# Run what CI runs: the bench with its mutants, then the flow through placement
+ci: test ci-flow
+
+# Rebuild everything to GDS and run the whole sign-off
+signoff:
+	@echo "make signoff: the clock tree, routing and GDS stages are not in the flow yet, so there is nothing to sign off"
+	@exit 1
+
 clean:
 	rm -rf build/*

@@ -53,7 +53,7 @@
       "tests/cases/code_table.hex",
       "tests/cases/code_table_reload.hex"
     ],
-    "seconds": 40,
+    "seconds": 25,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=backpressure +seed=2",
@@ -76,7 +76,12 @@
     "sky130_sram_1kbyte_1rw1r_32x256_8"
   ],
   "platform": "sky130hd",
-  "flow": null,
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rubicon_sfp_func.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",

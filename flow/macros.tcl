@@ -1,0 +1,63 @@
+# Macro placement
+
+source $env(FLOW_ROOT)/flow/common.tcl
+open_stage 2_1_floorplan
+set macros [find_macros]
+set plan [strip_plan]
+lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
+
+# Centre the banks vertically
+# Their pin centres lie 0.19 um above a multiple of 0.68 um in the macro.
+# Rotated, they then meet the met3 tracks (0.34 + k * 0.68) when the bank's
+# lower edge lies 0.15 um above a multiple of 0.68 um.
+set bank_height [dict get $plan bank_height]
+set bank_y [expr {$core_y0 + ($core_y1 - $core_y0 - $bank_height) / 2}]
+set bank_y [expr {floor(($bank_y - 0.15) / 0.68) * 0.68 + 0.15}]
+
+# Mirror the banks in pairs
+# R90 puts port 0 (write) on the east face and port 1 (read) on the west
+# face, R270 the reverse. Even banks read towards the east, odd banks towards
+# the west, so each pair shares the read channel between them.
+for {set slice 0} {$slice < 8} {incr slice} {
+    set orientation [expr {$slice % 2 ? "R90" : "R270"}]
+    set x [lindex [dict get $plan bank$slice] 0]
+    set inst [dict get $macros bank$slice]
+    $inst setOrient $orientation
+    $inst setLocation [dbu $x] [dbu $bank_y]
+    puts [format "macros: bank %d at (%.3f, %.3f) %s" $slice $x $bank_y $orientation]
+}
+
+# Place the tables in the centre zone near the north edge
+# Mirrored about x, port 1 (lookups) faces south towards the logic and port 0
+# (writes) faces the north pins.
+set table_y [expr {$core_y1 - $env(TABLE_NORTH_GAP) - [dict get $plan table_height]}]
+set table_y [expr {floor($table_y / 0.68) * 0.68}]
+set table_x [lindex [dict get $plan tables] 0]
+foreach name {code_table vector_store} {
+    set inst [dict get $macros $name]
+    $inst setOrient MX
+    $inst setLocation [dbu $table_x] [dbu $table_y]
+    puts [format "macros: %s at (%.3f, %.3f) MX" $name $table_x $table_y]
+    set table_x [expr {$table_x + [dict get $plan table_width] + $env(TABLE_SPACING)}]
+}
+
+# Fix the macros and keep cells off their edges
+# The keep-out is a ring of four blockages, not one box over the macro, since
+# the global placer adds up blockage and macro areas without their overlap.
+# The placement point of a rotated macro is the lower left corner of its
+# rotated outline, as in DEF.
+set halo $env(MACRO_HALO)
+foreach inst [dict values $macros] {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set x0 [microns [$box xMin]]
+    set y0 [microns [$box yMin]]
+    set x1 [microns [$box xMax]]
+    set y1 [microns [$box yMax]]
+    create_blockage -region [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] $y0]
+    create_blockage -region [list [expr {$x0 - $halo}] $y1 [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+    create_blockage -region [list [expr {$x0 - $halo}] $y0 $x0 $y1]
+    create_blockage -region [list $x1 $y0 [expr {$x1 + $halo}] $y1]
+}
+
+save_stage 2_2_macros

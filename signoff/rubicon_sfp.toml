@@ -1,0 +1,77 @@
+include = "signoff/rubicon_sfp.limits.toml"
+design = "design.json"
+
+[vars]
+odb = "build/flow/6_final.odb"
+
+[files]
+synth = "build/orfs/results/sky130hd/rubicon_sfp/base/1_2_yosys.v"
+odb = "$odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rubicon_sfp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rubicon_sfp_shift.sdc"]
+
+# SRAMs, with the run-time views that flow/views.tcl writes
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { typical = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
+model = ["models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { typical = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
+model = ["models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "The SRAM views limit slew on address and mask pins to 0.04 ns, the top of their own tables, which no standard cell can drive. The SDC sets 1.0 ns for every net in its place."
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "Both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ctl_rst_n"]
+modes = ["shift"]
+reason = "In the test modes test_mode holds the synchronized resets inactive, so the raw resets reach only the synchronizers' clear pins."
+
+# Register port handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_waiting", "u_regs.core_acknowledge", "u_regs.commit_request", "u_regs.commit_acknowledge"]
+reason = "Request and acknowledge levels of the two four-phase handshakes between ctl_clk and core_clk, one for register accesses that need the core and one for the commit of new settings."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_request_*"]
+reason = "Address, data and kind of a core access, held in the ctl_clk domain from before the request level rises until its acknowledge falls. The core loads them on the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.committed_*"]
+reason = "Committed settings, held while a commit is pending. The core copies them into its working settings on the synchronized commit request at a frame start."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_read_data"]
+reason = "Read data of a core access, held in the core domain from before the acknowledge level rises until the request falls. The ctl_clk side loads reg_rdata on the synchronized acknowledge."
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the plain flops after the floorplan and the chains are stitched by location after global placement, so scan_out is tied low in the RTL and synthesis."
