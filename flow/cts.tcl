@@ -1,0 +1,46 @@
+# Clock tree
+
+source $env(FLOW_ROOT)/flow/common.tcl
+source $env(FLOW_ROOT)/flow/route_common.tcl
+open_stage 3_4_repair
+set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock met3-$env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+report_stage placed
+
+# Split inverters at the sinks
+repair_clock_inverters
+
+# Build the trees of core_clk and ctl_clk
+# The tree gets no non-default rule, because repair after the tree stops on
+# one (ODB-0445, GRT-0183 on sky130hd).
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+puts "cts: building the trees"
+clock_tree_synthesis \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    -apply_ndr none
+
+# Legalize the clock buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Budget the ports against the built tree
+read_constraints
+report_stage tree
+
+# Repair setup and hold at both corners
+puts "cts: repairing setup and hold"
+repair_timing -setup -hold \
+    -setup_margin $env(SETUP_SLACK_MARGIN) \
+    -hold_margin $env(HOLD_SLACK_MARGIN)
+
+# Legalize the repair
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_stage cts
+
+save_stage 4_1_cts

@@ -1,0 +1,116 @@
+# Global and detailed routing
+
+source $env(FLOW_ROOT)/flow/common.tcl
+source $env(FLOW_ROOT)/flow/route_common.tcl
+set reports $env(STAGE_DIR)/reports
+file mkdir $reports
+
+# Legalize and reroute what a repair changed
+proc reroute_changes {congestion} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+}
+
+if {$env(ROUTE_STEP) eq "global"} {
+    set ::clock_tree_built 1
+    open_stage 4_1_cts
+
+    # Keep signals off met5, which carries the grid
+    set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock met3-$env(MAX_ROUTING_LAYER)
+
+    # Reserve room on the lower layers
+    # These are set here and not before placement, because the placer reads
+    # them too and packs the cells around them.
+    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met2 0.35
+    set_global_routing_layer_adjustment met3 0.1
+    set_global_routing_layer_adjustment met4 0.1
+
+    # Route
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set congestion $reports/congestion.rpt
+    file delete $congestion
+    puts "route: global route"
+    global_route -congestion_report_file $congestion -allow_congestion -verbose
+    estimate_parasitics -global_routing
+    read_constraints
+    report_stage routed
+
+    # Repair slew and capacitance on the routes
+    # The wide margins leave room for the antenna diodes, which are added
+    # after this repair and load the same long nets.
+    puts "route: repairing slew and capacitance"
+    repair_design -slew_margin 50 -cap_margin 50
+    reroute_changes $congestion
+
+    # Repair setup and hold on the routes
+    puts "route: repairing setup and hold"
+    estimate_parasitics -global_routing
+    repair_timing -setup -hold \
+        -setup_margin $env(SETUP_SLACK_MARGIN) \
+        -hold_margin $env(HOLD_SLACK_MARGIN)
+    reroute_changes $congestion
+
+    # Add diodes on long nets
+    puts "route: antenna repair"
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    check_placement -verbose
+    global_connect
+
+    # Time on the global routes
+    estimate_parasitics -global_routing
+    read_constraints
+    report_stage groute
+    save_stage 5_1_grt
+    save_picture
+
+    if {[file exists $congestion] && [file size $congestion] > 0} {
+        puts "route: global route left congestion, see $congestion"
+    } else {
+        puts "route: no congestion left"
+    }
+} elseif {$env(ROUTE_STEP) eq "detailed"} {
+    set ::clock_tree_built 1
+    open_stage 5_1_grt
+    if {![grt::have_routes]} {
+        error "route: 5_1_grt.odb holds no global routes"
+    }
+
+    # Start only from an uncongested global route that nearly meets setup
+    # The router leaves no congestion report when every gcell fits.
+    set congestion $reports/congestion.rpt
+    if {[file exists $congestion] && [file size $congestion] > 0} {
+        error "route: global route left congestion ($congestion), detailed route is not started"
+    }
+    estimate_parasitics -global_routing
+    read_constraints
+    set setup [sta::worst_slack -max -corner slow]
+    if {$setup < $env(ROUTE_SETUP_LIMIT)} {
+        error "route: setup WNS $setup ns is below $env(ROUTE_SETUP_LIMIT) ns, detailed route is not started"
+    }
+    puts "route: setup WNS $setup ns on the global routes, no congestion"
+
+    # Route
+    set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock met3-$env(MAX_ROUTING_LAYER)
+    puts "route: detailed route"
+    detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    puts "route: $violations DRC violations after detailed route"
+    check_antennas -report_file $reports/antennas.rpt
+
+    # Save before extraction, which drops the router's patches
+    save_stage 5_2_route
+    save_picture
+
+    # Time on extracted wires
+    extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+    read_constraints
+    report_stage droute
+
+    if {$violations > 0} {
+        error "route: $violations DRC violations remain"
+    }
+} else {
+    error "route: ROUTE_STEP must be global or detailed, not $env(ROUTE_STEP)"
+}
