@@ -1,7 +1,9 @@
 Testbench
 =========
 
-The testbench ``rubicon_sfp_tb`` drives ``rubicon_sfp`` only through its ports and checks every output word against a reference model that was written from the specification and the interface description, not from the RTL. Verilator (``--binary --timing``) builds it from ``tb/sfp_reference.sv``, ``tb/rubicon_sfp_tb.sv`` and the two SRAM models in ``models/``. It reads its code tables from ``tests/cases/``. Every run prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+The testbench ``rubicon_sfp_tb`` drives ``rubicon_sfp`` only through its ports and checks every output word against a reference model that was written from the specification and the interface description, not from the RTL. Verilator (``--binary --timing``) builds it from ``tb/sfp_reference.sv``, ``tb/rubicon_sfp_tb.sv`` and the two SRAM models in ``models/``. It reads its code tables from ``tests/cases/``. Every run prints its progress and a summary of the words, lines, frames and core cycles it checked, and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+
+The bench has its own copy of ``LANES`` (6, as in the RTL). With six lanes the model writes every pixel of slices 0 and 1 at its source position (``dx = dy = 0``), whatever their offset registers hold.
 
 Structure
 ---------
@@ -9,12 +11,12 @@ Structure
 The bench contains these parts:
 
 * Clocks. ``core_clk`` runs at the period given by ``+period_ns``. ``ctl_clk`` runs at 50 ns with a phase between 1 and 49 ns drawn from ``+seed``, so every run crosses the domains at a different alignment.
-* A pixel source that sends frames line by line, always valid, with random gaps, or with fixed gaps of 0 to 3 cycles. It can shorten, lengthen, add and drop lines.
+* A pixel source that sends frames line by line, always valid, with random gaps, or with fixed gaps of 0 to 3 cycles. It can shorten, lengthen, add and drop lines, and it can place given gray levels and gaps on given pixels.
 * A vector source that plays the motion estimator. It sends each frame's rows in raster order with ``vec_frame_start`` on the first vector and obeys ``vec_ready``. It can send at full rate, at a random pace, at the slowest legal pace (row ``r + 1`` spread over the eight lines from line ``8r - 4``, finishing about 400 cycles before line ``8r + 4``) or with one row late.
-* A sink with five ``sfo_ready`` patterns. These are always ready, random every cycle, ready only after it has seen ``sfo_valid``, random long stalls, and a 160-cycle stall from pixel 620 of every line.
+* A sink with six ``sfo_ready`` patterns. These are always ready, random every cycle, ready only after it has seen ``sfo_valid``, random long stalls, a stall of set length from pixel 620 of every line, and a single hold until a given cycle.
 * A register master for the four-phase handshake on ``ctl_clk``. Accesses from several test threads are queued and run one at a time.
 * Monitors on both clocks, which feed every transfer to the reference model and check the handshake rules.
-* Two watchdogs. One limits the simulated time of each run, and the other fails a run when nothing is transferred for 200,000 cycles.
+* Two watchdogs. One limits the simulated time of each run, and the other fails a run when nothing is transferred for 40,000 cycles.
 
 All core-side inputs change 1 ns after the ``core_clk`` edge, and register inputs 2 ns after the ``ctl_clk`` edge.
 
@@ -32,11 +34,25 @@ The reference model (package ``sfp_reference``) is fed only with what the monito
 
 An output line is computed when its first word is transferred. By then every source line that can reach it has been accepted, which the model also checks. When ``core_rst_n`` is asserted during a frame, the rest of that frame is dropped from the expected stream. An early frame start after line ``k`` shortens the frame to lines 0 to ``min(k + 2, LINES - 1)``.
 
-The interface description leaves some outcomes open. Rather than accept either result, the bench keeps these cases out of its stimulus, and the model reports a bench error if one occurs:
+Commit timing
+~~~~~~~~~~~~~
+
+The core takes a commit when it opens a frame, and it accepts the frame's first pixel at most 40 cycles later. The bench cannot see the opening, only that pixel, so the model applies the rule of the interface description (Registers) in this way:
+
+* A commit acknowledged at least 10 ``ctl_clk`` cycles before the frame's first pixel is accepted is taken by that frame. One acknowledged after that pixel is taken by a later frame.
+* A commit acknowledged within the last 10 cycles may be taken by either frame. The model allows both settings until ``COMMIT`` is read. A 0 read during the frame means that the frame took the commit. A 1 read more than 20 ``ctl_clk`` cycles after line 1 began means that it did not. The bench makes this read by itself, and the frame must not reach line 2 before it.
+* A setting write held by a pending commit, or a ``COMMIT`` read of 0, can complete before the model has seen the frame that takes the commit. The first pixel of the next frame must then be accepted within 40 cycles of that acknowledge.
+
+Row 1 of a frame's vectors may be admitted only after the frame opens. Since the opening is not visible either, a row 1 vector accepted before the model has seen the frame start must be followed by the frame's first pixel within 40 cycles.
+
+Stimulus rules
+~~~~~~~~~~~~~~
+
+The interface description leaves some outcomes open. Apart from the commit lead above, the bench keeps these cases out of its stimulus rather than accept either result, and the model reports a bench error if one occurs:
 
 * A pixel whose code table entry is being changed between ``reg_req`` and ``reg_ack`` is never sent. The source moves its gray level by one for the length of the access. Writes that leave an entry unchanged are not avoided, so lookups do meet them in the same cycle.
-* A frame start that is not yet presented is held back until 10 ``ctl_clk`` cycles after the acknowledge of a commit.
-* A control reset is never applied while a commit is pending, during a ``STATUS`` clear, or during a code table write that would change the entry.
+* A frame start that is not yet presented is held back until 10 ``ctl_clk`` cycles after the acknowledge of a commit. Only the two directed cases of the commit lead release it earlier.
+* A control reset is never applied while a commit is pending, during a ``STATUS`` clear, or during a code table write that would change the entry. A core reset is never applied while a commit is completing.
 
 Checks
 ------
@@ -49,12 +65,17 @@ Output words                                    Every word in order with all 64 
 Output hold                                     While ``sfo_valid`` is high and ``sfo_ready`` low, ``sfo_valid`` stays high and
                                                 ``sfo_data`` and ``sfo_frame_start`` do not change
 Drain order                                     No word of output line ``d`` before source line ``d + 2`` has ended
+Slot reuse                                      When source line ``y`` (4 or more) takes its pixel 3, at most 20 words of
+                                                lines 0 to ``y - 4`` are still to be sent
+Drain rate                                      The 80 words of a line in 80 consecutive cycles wherever the line pace is
+                                                checked
 Reset outputs                                   ``pix_ready``, ``vec_ready`` and ``sfo_valid`` low 0.5 ns after ``core_rst_n``
                                                 falls and at every edge of the reset. ``reg_ack`` likewise for ``ctl_rst_n``
 Bank sweep                                      ``pix_ready`` low for 480 cycles after ``core_rst_n`` rises
 Drain gap                                       ``pix_ready`` low for the 80 cycles after pixel 639 of a line
 Vector rate                                     No vectors in consecutive cycles
-Vector admission                                Row ``r`` only while fewer than ``min(R, floor((y + 4) / 8) + 2)`` rows are in
+Vector admission                                Row ``r`` only while fewer than ``min(R, floor((y + 4) / 8) + 2)`` rows are in,
+                                                and row 1 only after the frame opens
 Registered outputs                              Core outputs change only at ``core_clk`` edges, and ``reg_ack`` and
                                                 ``reg_rdata`` only at ``ctl_clk`` edges, apart from their resets
 Register timing                                 ``reg_ack`` rises 2 or 3 ``ctl_clk`` cycles after ``reg_req`` for a control
@@ -63,122 +84,184 @@ Register timing                                 ``reg_ack`` rises 2 or 3 ``ctl_c
 Core access in reset                            ``TABLE_DATA`` and ``STATUS`` are not acknowledged during the core reset
 Register values                                 Every read is compared with the model, and ``reg_rdata`` is stable while
                                                 ``reg_ack`` is high
-Commit hold                                     A setting or ``COMMIT`` write made while a commit is pending is acknowledged
-                                                only after the frame start that takes the commit
+Commit                                          The frame's settings as described under commit timing. A setting or
+                                                ``COMMIT`` write made while a commit is pending is acknowledged only after
+                                                the core has taken the commit
 Line pace                                       ``line_cycles`` at most 720 where the source is always valid, the sink always
                                                 ready and the vectors ahead
 Latency                                         Output line ``d`` complete at most 2,912 cycles after source line ``d`` began,
                                                 under the same conditions
 ==============================================  ==================================================================================
 
-Two of these rules read the interface description in a particular way, which you should know when a check fires:
+The slot reuse limit is the output capacity of 17 words (16 in the byte buffer and one in the output register) and 3 more for drains that can be issued while the line's first pixel waits in the input stage. Pixel 3 is used because the input register and the skid buffer take the first three pixels of the line that ends a short line before that line may start.
+
+Some of these rules read the interface description in a particular way, which you should know when a check fires:
 
 * Vector admission counts the line that is about to be issued as started. Once pixel 639 of line ``y - 1`` has been accepted, the block may admit the rows of line ``y`` during the drain gap.
 * A core access whose acknowledge is already in its synchronizer when ``core_rst_n`` falls may still complete in the next two ``ctl_clk`` cycles. The control side cannot see the core reset any sooner. Later acknowledges during the reset fail the run, and the read data is checked either way.
+* Drain rate follows from the line pace. With the source always valid the root is free only in the 80-cycle gap, so a line that drains with a bubble falls behind by one word in every line.
 
 Runs
 ----
 
-The runs are listed in the ``bench`` entry of ``design.json`` and in ``tb/bench.json``. Apart from the workload, they use 8 to 40 lines per frame to keep the total time short.
+The runs are listed in the ``bench`` entry of ``design.json`` and in ``tb/bench.json``, which must stay identical. Apart from the workload, most frames have 8 lines (one block row) and a few have 16 or 24, which keeps the total time near 25 s. The columns R1 to R7 and S1 to S4 refer to the findings of the design review.
 
 =======================  ==================================================================================  =====================
 Run                      What it does                                                                        Covers
 =======================  ==================================================================================  =====================
 ``+test=workload``       One full 640 x 480 frame with mixed motion, collisions, shifts of up to 32 pixels   Throughput, latency,
-                         and 2 lines, low-confidence blocks and out-of-range field values. The source is     activity for power
-                         always valid and the sink always ready. Prints ``FIGURE line_cycles`` and
+                         and 2 lines, low-confidence blocks and out-of-range field values. The source is     drain rate, activity
+                         always valid and the sink always ready. Prints ``FIGURE line_cycles`` and           for power
                          ``FIGURE line_latency_cycles``
-``+test=backpressure``   ``sfo_ready`` random every cycle, a sink that waits for ``sfo_valid``, long stalls   R1, S1
-                         that push drains into the next lines, and a sink ready 8% of the time
-``+test=holes``          Vertical ramp under a static block row, a shift of 32 at the line start, a pan of   R2, S2
-                         +62 at offset +32 on a white image and at offset -32, and whole empty lines at the
-                         top and bottom of a frame
-``+test=vectors``        Rows at the slowest legal pace with ``line_cycles`` checked, row 3 late (status     R3, R7
-                         bit 5), field values -64, -8, +7 and +5, offset registers beyond +-32, a threshold
-                         of 16 against confidences of 14 to 18, and ``LINES`` = 3 used as 8
-``+test=table_reload``   Two full reloads of the code table during traffic with the source sending the       R4
-                         entry just written and the entry about to be written, ``TABLE_DATA`` reads, and a
-                         rewrite in place that makes lookups meet writes of the same entry
+``+test=backpressure``   ``sfo_ready`` random every cycle and long stalls that push drains into the next     R1, S1
+                         lines (16-line frames), then a sink that waits for ``sfo_valid`` and a sink ready
+                         8% of the time (8-line frames)
+``+test=holes``          Vertical ramp under a static block row (24 lines), a shift of 32 at the line        R2, S2
+                         start, a pan of +62 at offset +32 on a white image and at offset -32, and whole
+                         empty lines at the top and bottom of a 16-line frame
+``+test=vectors``        Rows at the slowest legal pace over 24 lines with ``line_cycles`` checked, row 1    R3, R7
+                         late (status bit 5), field values -64, -8, +7 and +5, offset registers beyond
+                         +-32, a threshold of 16 against confidences of 14 to 18, and ``LINES`` = 3 used
+                         as 8
+``+test=table_reload``   Two full reloads of the code table and a rewrite in place, while 8-line frames      R4
+                         keep coming and the source sends the entry just written and the entry about to
+                         be written. ``TABLE_DATA`` reads
 ``+test=ctl_reset``      Register reset values and field widths, control resets mid-frame and during         R5
-                         control and core accesses with an access right after each, and a frame after the
-                         resets that still runs on the working settings
-``+test=core_reset``     Core reset at line 3 while row 2 is still to come, during core accesses, just       R6, S3, S4
-                         before an access in its first cycle, and while the last lines drain
-``+test=frame_edges``    Early frame starts inside lines 9 and 0, a late frame start, short and long lines,  R6, S4
-                         destinations off all four edges, a commit 10 ``ctl_clk`` cycles before a frame, a
-                         commit while a frame start waits for row 0, a write held by a pending commit, and
-                         a disabled frame
+                         control and core accesses with an access right after each, a frame after the
+                         resets that still runs on the working settings, then a new commit
+``+test=core_reset``     Core reset at line 3 of a 24-line frame while row 2 is still to come, during core   R6, S3, S4
+                         accesses, just before an access in its first cycle, and while the last lines
+                         drain
+``+test=frame_edges``    Early frame starts inside lines 9 and 0, a late frame start with a short and a      R6, S4, commit
+                         long line, destinations off all four edges, a commit 10 ``ctl_clk`` cycles before   timing
+                         a frame, a write held by a pending commit, a commit while a frame start waits for
+                         row 0, a commit and held write while the next frame start waits for the end of
+                         the frame (a disabled frame), and two commits inside the 10-cycle lead
 ``+test=resets``         Each reset at its minimum length, alone and with the other, swept over 12 cycles    Resets
                          of a core access, then from random states of traffic, each followed by a frame
-``+test=bank_hazards``   Equal weights, 8-pixel folds onto one entry (vectors of +8 and -8 in alternate      Bank pipeline
-                         block columns at offset 32), pixels 1 to 4 cycles apart, and drains forced between
-                         pixel writes by a stall at the end of every line
-``+test=soak``           Eight frames of 8 to 32 lines with random settings, tables, fields, gaps, sink      All of the above
+``+test=bank_hazards``   Equal weights, 8-pixel folds onto one entry, pixels 1 to 4 cycles apart with        Bank pipeline
+                         drains forced between pixel writes by a 200-cycle sink stall at the end of every
+                         line, weights of 1 and 7 at the same distances, and the model counterexamples
+``+test=soak``           Eight frames of 8 to 12 lines with random settings, tables, fields, gaps, sink      All of the above
                          patterns, frame edges and resets
 =======================  ==================================================================================  =====================
+
+Model counterexamples
+---------------------
+
+The bank pipeline model (see the specification, Verification) gave seven counterexamples, which ``tests/cases/model_counterexamples.txt`` describes as operations on one bank word. Each has a directed case. The forwarding cases share one 16-line frame in ``bank_hazards``, each in its own block columns. Slice 6 runs at offset 32, and the block vectors were chosen so that consecutive pixels land on entries 1 and 0 of the tracked word and on the word beside it. Earlier pixels of the line write the other six entries with weight 7, and none writes entries 0 and 1. Before the frame drains, the bench confirms from the model that every operation landed where it was planned and came with the planned spacing, and afterwards it compares the output byte with the expected one.
+
+==============================  ===========================================================================  ====================
+Counterexample                  Case                                                                         Run
+==============================  ===========================================================================  ====================
+``forward_stale_read``          Word 5 of line 2: entry 1 {1,1}, another word, entry 0 {0,1} at t, t+1,      ``bank_hazards``
+                                t+2, and again with entry 0 at t+1 and at t+3. Byte 0x02
+``forward_same_edge_write``     Entry 1 {1,1} at t and entry 0 {0,1} at t+3 and, in a second word, at t+4.   ``bank_hazards``
+                                Byte 0x02
+``forward_table_depth``         Entry 1 {1,1}, entry 0 {1,1}, another word, entry 0 {0,1} at t to t+3. Byte  ``bank_hazards``
+                                0x03
+``forward_youngest_match``      Entry 1 {1,1}, entry 0 {1,1}, entry 0 {0,1} at t to t+2. Byte 0x03. The      ``bank_hazards``
+                                drain form uses a source line 14 of 18 pixels, moved up two lines, whose
+                                last two pixels write entries 1 and 0 of word 0 of line 12 just before that
+                                line drains
+``line_start_hold``             8-line frame with the source always valid and static vectors. ``sfo_ready``  ``bank_hazards``
+                                is low from the end of line 2 for four line times, so line 4 must wait for
+                                the drain of line 0. Slot reuse and output words checked
+``drain_rate``                  The full frame with the source always valid and the sink always ready.       ``workload``
+                                Drain rate and ``line_cycles`` 720 checked
+``credit_count``                The 200-cycle sink stall from pixel 620 of every line, which starts with     ``bank_hazards``
+                                ``sfo_valid`` low before the first drain of the gap
+==============================  ===========================================================================  ====================
+
+Each case is named in the log of ``bank_hazards`` with its word and the spacing that was reached.
 
 Results
 -------
 
-These are the results on the RTL as of this writing. The workload prints ``line_cycles`` 720 and ``line_latency_cycles`` 2,175. The eleven runs simulate about 1.7 million core cycles and take between 29 and 41 s together on the build machine, depending on how busy it is.
+These are the results on the current RTL (``LANES`` = 6). Every run passes. The workload prints ``line_cycles`` 720 and ``line_latency_cycles`` 2,175. The times were taken with the bench built as sign-off builds it, one run after another, on a lightly loaded build machine.
 
-=======================  ======  ============  ======  =================================================================
-Run                      Result  Words         Frames  Note
-=======================  ======  ============  ======  =================================================================
-``workload``             pass    38,400        1
-``backpressure``         pass    9,600         5
-``holes``                pass    12,800        5
-``vectors``              pass    12,800        5       Failed on an earlier RTL, see below
-``table_reload``         pass    10,240        4
-``ctl_reset``            pass    7,040         4
-``core_reset``           pass    9,537         4       80 vectors discarded after the reset, as required
-``frame_edges``          fail    12,080        10      Commit completes before the frame start is accepted
-``resets``               pass    7,680         5
-``bank_hazards``         pass    7,680         6
-``soak``                 pass    10,640        7
-=======================  ======  ============  ======  =================================================================
+=======================  ======  ======  ======  ======  =========  ========
+Run                      Result  Words   Lines   Frames  Cycles     Time (s)
+=======================  ======  ======  ======  ======  =========  ========
+``workload``             pass    38,400  480     1       357,272    6.7
+``backpressure``         pass    3,840   48      4       63,071     1.1
+``holes``                pass    5,120   64      5       60,084     1.2
+``vectors``              pass    5,760   72      5       66,262     1.1
+``table_reload``         pass    4,480   56      7       56,979     1.3
+``ctl_reset``            pass    3,200   40      3       43,628     0.7
+``core_reset``           pass    3,707   46      4       54,993     0.8
+``frame_edges``          pass    7,600   95      11      88,912     1.4
+``resets``               pass    3,478   43      5       66,655     1.3
+``bank_hazards``         pass    5,120   64      7       95,683     2.6
+``soak``                 pass    6,160   77      8       108,377    2.8
+Total                                                    1,061,916  21.1
+=======================  ======  ======  ======  ======  =========  ========
 
-The ``frame_edges`` failure is a design fault. A ``THRESHOLD`` write is made while a commit is pending. It is acknowledged at 1,084,160 ns, about 5 cycles before the frame's first pixel is accepted at cycle 85,641. During that time ``pix_ready`` is low while the frame waits for vector row 0. The interface description says the core copies the settings when it accepts the frame's first pixel, so the pending bit may not clear, and the held write may not complete, before that transfer. The same run passes its other commit case, in which a commit acknowledged while a frame start waits for row 0 takes effect in that frame.
-
-An earlier RTL failed ``vectors``. With ``LINES`` = 8 (one block row), it took the next frame's ``vec_frame_start`` vector as row 1 before the 8-line frame had started, and that frame's output was wrong from line 0. The current RTL passes this case.
+The eleven runs simulate 1.06 million core cycles, against 1.64 million before the frames were shortened. In the same session the earlier runs took 28.5 and 37.6 s and these runs 21.1 and 23.7 s, so the 29 to 41 s seen before on a busy machine becomes about 19 to 27 s. In ``frame_edges`` the frame released at the acknowledge took its commit, and the frame released at the request left it to the next frame.
 
 Fault injection
 ---------------
 
-Each fault below was put into a private copy of the RTL, and all eleven runs were made against it. Note that ``vectors`` and ``frame_edges`` were failing on the RTL of that time anyway, so they are counted only where they failed with a different error.
+Each fault below was put into a private copy of the RTL, and all eleven runs were made against it.
 
 ===============================  ===========================================================  =================================
 Fault                            Change                                                       Runs that failed
 ===============================  ===========================================================  =================================
 Collision on equal weight        ``>`` becomes ``>=`` in the merge                            11 of 11
 No forwarding at distance 1      Merged word of the previous operation never taken            11 of 11
+No forwarding at distance 2      Middle forwarding entry never taken                          10 of 11
 No forwarding at distance 3      Oldest forwarding entry never taken                          10 of 11 (RTL assertion fired)
+Oldest match first               Forwarding prefers the oldest matching entry                 11 of 11
 No leftmost fill                 Holes left of the first written entry take the line above    11 of 11
-No fill from above               Empty lines take 0 instead of the line above                 5 of 11
+No fill from above               Empty lines take 0 instead of the line above                 ``holes``, ``frame_edges``,
+                                                                                              ``bank_hazards``
 Ignore ``sfo_ready``             Output registers load every cycle                            ``backpressure``, ``resets``,
                                                                                               ``bank_hazards``, ``soak``
 Threshold off by one             Confidence equal to the threshold is dropped                 9 of 11
 ``vx`` = -64 not clipped         Field value -64 used as is                                   10 of 11
 No seeking after reset           Vectors not discarded until ``vec_frame_start``              11 of 11 (watchdog)
 Control reset clears settings    Working settings reset by ``ctl_rst_n``                      ``ctl_reset``, ``resets``
-Early frame one line short       Lines up to ``k + 1`` instead of ``k + 2``                   ``frame_edges``, ``soak``
+Early frame one line short       Lines up to ``k + 1`` instead of ``k + 2``                   ``frame_edges``
 No table bypass                  Lookup in the cycle of a write reads the macro               ``table_reload``
-Short bank sweep                 Sweep ends after three slots                                 ``core_reset``, ``resets``,
-                                                                                              ``soak``
+Short bank sweep                 Sweep ends after three slots                                 ``core_reset``, ``resets``
 Drain gap of 79                  ``pix_ready`` rises one cycle early                          11 of 11
 No frame marker                  ``sfo_frame_start`` stuck at 0                               11 of 11
 Rounding down                    ``8191`` instead of ``8192`` in the horizontal shift         10 of 11
 Line shift clipped to 3          ``dy`` clip at 3 instead of 2                                None
+Line one early                   A line starts when only lines up to ``n - 4`` have drained   ``backpressure``,
+                                                                                              ``bank_hazards``, ``soak``
+Credit of 3                      Drains held once 3 words are in flight                       ``workload``, ``vectors``,
+                                                                                              ``table_reload``
+Commit without opening           Settings taken as soon as the commit arrives                 ``frame_edges``
+Row 1 before opening             Two rows admitted before the frame opens                     ``vectors``, ``core_reset``
 ===============================  ===========================================================  =================================
 
-The last fault cannot be seen at the ports. With ``vy`` clipped to 4 and the offset to 32, the line shift never exceeds 2, so the clip in the lane is redundant.
+The line shift fault cannot be seen at the ports. With ``vy`` clipped to 4 and the offset to 32, the line shift never exceeds 2, so the clip in the lane is redundant. The last two faults were run only against some runs: commit without opening against ``frame_edges``, and row 1 before opening against ``backpressure``, ``holes``, ``vectors`` and ``core_reset``.
+
+Sign-off mutants
+----------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. The bench catches 25 of the 30 (83.3%, against a bar of 85%) and 19 of the 20 (95%, against 70%), so the check fails on the first draw. Before the case for a held write at the end of a frame was added to ``frame_edges``, the control draw stood at 18 of 20. That case catches a shortened settle count in the input stage (``sfp_input.sv``, line 341). With it, the frame opened and took its commit about 155 cycles before its first pixel was accepted.
+
+These survivors cannot be caught at the ports:
+
+* ``sfp_drain.sv`` line 84, ``work_enable`` stuck at 1 in the credit test. Drains of a disabled frame then wait for output room. This shows only when the sink holds back words of the frame before, and the interface description sets no pace for that case.
+* ``sfp_sram_512x32.sv`` line 18, ``csb1`` of bank 3 stuck at 0. Port 1 then also reads in idle cycles, and nothing uses that data. Sign-off sets such mutants aside by rule, but its analysis did not finish for this one.
+* ``sfp_coder.sv`` line 86, bit 10 of the captured table entry stuck at 1. That is the top weight bit of subfield 0. With six lanes slice 0 writes every pixel at its own position, so its weights never meet in a collision.
+* ``sfp_lane.sv`` line 210 (``lane_valid`` of slice 0) and ``sfp_vector.sv`` line 443 (``partial_valid``), each never reset. Each reloads at the first clock edge of a reset from a register that is already cleared, while everything it feeds stays in reset for at least two more cycles.
+* ``sfp_sync.sv`` line 14, the first stage of the core request synchronizer never reset. It follows the request during a core reset, so a waiting core access starts one cycle sooner after the release. No rule at the ports bounds that delay.
 
 Known weaknesses
 ----------------
 
-* ``LANES`` is a parameter of the bench (8). The bench cannot read it from the design, so you must change it by hand if the RTL default changes.
+* ``LANES`` is a parameter of the bench (6). The bench cannot read it from the design, so you must change it by hand if the RTL default changes.
+* Most frames have one block row. Interpolation between rows is exercised by the workload and by the frames of 16 and 24 lines, and ``FIELD_EDGES`` alternates ``vy`` by column so that one row still reaches the top and bottom edges.
+* The directed commit cases rely on the RTL opening a frame about 26 cycles before its first pixel. If that changes, the acknowledge may no longer fall inside the lead, and ``frame_edges`` fails with a message that the lead was not reached rather than passing silently.
+* The bench takes a ``COMMIT`` read of 1 more than 20 ``ctl_clk`` cycles after line 1 as proof that a frame did not take its commit. The interface description does not bound how soon the pending bit clears.
+* The model counterexamples on a build with a write register (write at ``t+4``) are run only as the extra distance of ``forward_same_edge_write``, because the RTL has one build.
+* The design review names a core reset at line 200 for S3. The bench resets at line 3 of a 24-line frame while row 2 is still to come, which needs the same realignment by ``vec_frame_start`` in a much shorter frame.
 * Status bit 5 (line waited) is checked as set only where a row is made late on purpose, and as clear only after the slowest legal pace. Elsewhere either value is accepted.
 * A ``STATUS`` read that overlaps a core reset or lies within 2 us of an event accepts either value of the affected bits. A ``COMMIT`` read between a frame start and line 1 of that frame accepts either value.
 * For an entry whose value changes, the code table switch-over is checked only for pixels accepted before ``reg_req`` and after ``reg_ack``. Between the two, the bench sends no pixel of that entry.
 * The bench does not check ``sfo_data`` while ``sfo_valid`` is low, and holds ``scan_in``, ``scan_en`` and ``test_mode`` at 0. Scan has its own shift simulation.
-* The model checker's counterexample file (``tests/cases/model_counterexamples.txt``) did not exist when these runs were made. The bank hazards run contains directed cases for the hazards that the pipeline model covers, and each counterexample still has to be added to it as its own case.
+* Verilator has no unknown values, so the SRAM model's undefined read data becomes a random value. The bench finds its use through the data check, not through an X on ``sfo_data``.

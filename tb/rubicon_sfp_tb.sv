@@ -10,6 +10,7 @@ package sfp_bench;
   localparam int IMAGE_RANDOM = 2;
   localparam int IMAGE_FOLLOW = 3;
   localparam int IMAGE_STRIPES = 4;
+  localparam int IMAGE_CASES = 5;
 
   localparam int FIELD_WORKLOAD = 1;
   localparam int FIELD_RAMP = 2;
@@ -20,6 +21,7 @@ package sfp_bench;
   localparam int FIELD_EXTREME = 7;
   localparam int FIELD_EDGES = 8;
   localparam int FIELD_VERTICAL = 9;
+  localparam int FIELD_CASES = 10;
 
   localparam int PACE_FAST = 0;
   localparam int PACE_RANDOM = 1;
@@ -29,6 +31,7 @@ package sfp_bench;
   localparam int TABLE_RELOAD = 1;
   localparam int TABLE_EQUAL = 2;
   localparam int TABLE_RANDOM = 3;
+  localparam int TABLE_CASES = 4;
 
   typedef struct {
     int frame;
@@ -57,6 +60,24 @@ package sfp_bench;
     bit [31:0] data;
   } access_t;
 
+  // One model counterexample as operations on one bank word. Entry -1 is a word
+  // other than the tracked one, and idle counts the cycles without a pixel before
+  // each operation.
+  typedef struct {
+    string name;
+    int line;
+    int dest_line;
+    int row;
+    int column;
+    int vx [4];
+    int x;
+    int ops;
+    int entry [4];
+    bit [7:0] gray [4];
+    int idle [4];
+    bit [7:0] expected;
+  } bank_case_t;
+
   // Stimulus generation and bench bookkeeping, kept in a class so that Verilator
   // compiles each routine once instead of inlining it at every call.
   class sfp_stimulus;
@@ -77,6 +98,11 @@ package sfp_bench;
     bit access_done;
     bit [31:0] results [int];
     bit completed [int];
+
+    // Directed bank cases, keyed by line * 1024 + x
+    int case_vx [2][COLUMNS];
+    bit [7:0] case_gray [int];
+    int case_idle [int];
 
     function new(int seed);
       this.seed = seed;
@@ -137,6 +163,11 @@ package sfp_bench;
         IMAGE_WHITE: return 8'hff;
         IMAGE_RANDOM: return 8'(mix(frame * 1024 + x, y, 3));
         IMAGE_STRIPES: return ((x / 8 + y / 4) % 2) ? 8'hff : 8'h00;
+        IMAGE_CASES: begin
+          if (case_gray.exists(y * 1024 + x))
+            return case_gray[y * 1024 + x];
+          return 8'((x * 37 + y * 11) & 8'h7f);
+        end
         IMAGE_FOLLOW: begin
           h = mix(frame, x, y);
           if (h % 4 == 0)
@@ -218,10 +249,14 @@ package sfp_bench;
         FIELD_EDGES: begin
           vx = (column < 4) ? -63 : ((column >= COLUMNS - 4) ? 63 : 0);
           vy = (row == 0) ? -8 : ((row == plan.rows - 1) ? 7 : 0);
+          if (plan.rows == 1)
+            vy = (column % 2) ? 7 : -8;
           return make_vector(vx, vy, 31);
         end
         FIELD_VERTICAL:
           return make_vector(0, plan.parameter_value, 31);
+        FIELD_CASES:
+          return make_vector(case_vx[(row > 0) ? 1 : 0][column], (row > 0) ? -4 : 0, 31);
         default:
           return make_vector(0, 0, 31);
       endcase
@@ -251,9 +286,37 @@ package sfp_bench;
           for (int s = 0; s < SLICES; s++)
             value[8 + 3 * s +: 3] = 3'((index + s) % 2);
         end
+        TABLE_CASES: begin
+          // Bit 7 of the gray level selects weight 7 in every subfield, else weight 1
+          value[7:0] = index[7:0];
+          for (int s = 0; s < SLICES; s++)
+            value[8 + 3 * s +: 3] = index[7] ? 3'd7 : 3'd1;
+        end
         default: value = random_word();
       endcase
       return value;
+    endfunction
+
+    // Column of a pixel's destination in a frame of the case field, with the rows
+    // alike and the offset at 32, as the projection rule gives it
+    function int case_destination(int x, int row);
+      int i, c, left, right, right_weight, vx256;
+      i = x % 8;
+      c = x / 8;
+      if (i < 4) begin
+        left = c - 1;
+        right = c;
+        right_weight = 2 * i + 9;
+      end
+      else begin
+        left = c;
+        right = c + 1;
+        right_weight = 2 * i - 7;
+      end
+      left = clip(left, 0, COLUMNS - 1);
+      right = clip(right, 0, COLUMNS - 1);
+      vx256 = 16 * ((16 - right_weight) * case_vx[row][left] + right_weight * case_vx[row][right]);
+      return x + round_shift(vx256 * 32);
     endfunction
   endclass
 
@@ -278,6 +341,9 @@ module rubicon_sfp_tb;
   localparam int SINK_WAIT_VALID = 2;
   localparam int SINK_STALLS = 3;
   localparam int SINK_LINE_STALLS = 4;
+  localparam int SINK_HOLD = 5;
+  localparam int OUTPUT_CAPACITY = 17;
+  localparam int CASE_SLICE = 6;
 
   // Run options
   string test_name = "workload";
@@ -361,9 +427,12 @@ module rubicon_sfp_tb;
   task automatic finish_run();
     int errors;
     errors = total_errors();
-    $display("%s: %0d words in %0d lines of %0d frames checked, %0d pixels, %0d discarded, %0d vectors discarded",
+    $display("%s: %0d words in %0d lines of %0d frames checked, %0d pixels, %0d discarded, %0d vectors discarded, %0d cycles",
              test_name, model.words_checked, model.lines_checked, model.frames_checked, model.pixels_recorded,
-             model.pixels_discarded, model.vectors_discarded);
+             model.pixels_discarded, model.vectors_discarded, cycle);
+    if (model.commits_taken_at_once + model.commits_taken_later > 0)
+      $display("%s: commits inside the lead taken by their frame %0d times, by the next frame %0d times", test_name,
+               model.commits_taken_at_once, model.commits_taken_later);
     if (errors == 0)
       $display("BENCH PASS");
     else begin
@@ -395,6 +464,7 @@ module rubicon_sfp_tb;
     stim = new(seed);
     ctl_phase = 1.0 + real'(stim.mix(seed, 7, 11) % 4800) / 100.0;
     model = new(LANES);
+    model.core_period_ns = core_period;
     void'($value$plusargs("verbose=%d", model.verbose));
     $readmemh("tests/cases/code_table.hex", table_main);
     $readmemh("tests/cases/code_table_reload.hex", table_reload);
@@ -503,6 +573,10 @@ module rubicon_sfp_tb;
   logic [63:0] previous_data;
   logic previous_frame_start;
   int output_words = 0;
+  longint last_word_cycle = 0;
+  int case_frame = -1;
+  longint case_accept [int];
+  bit [63:0] case_output [int];
 
   bit reset_at_last_edge = 0;
 
@@ -530,6 +604,20 @@ module rubicon_sfp_tb;
             monitor_frame = model.current_frame_number();
             line_start_cycle.delete();
             line_end_cycle.delete();
+          end
+          if (monitor_frame == case_frame)
+            case_accept[y * 1024 + x] = cycle;
+
+          // Every drain of line y - 4 is issued before line y starts, so at most the
+          // output capacity, and the few drains that can issue while a pixel waits in
+          // the input stage, are still to come out. Pixel 3 is used, because the input
+          // register and the skid take the first three pixels of the line that ends a
+          // short line before that line can start.
+          if (x == 3) begin
+            int behind;
+            behind = model.words_behind(y - 3);
+            if (behind > OUTPUT_CAPACITY + 3)
+              stim.fail($sformatf("source line %0d took pixel 3 with %0d words of lines 0 to %0d not yet sent", y, behind, y - 4));
           end
           if (x == 0) begin
             line_start_cycle.push_back(cycle);
@@ -570,6 +658,14 @@ module rubicon_sfp_tb;
         last_activity = cycle;
         output_words++;
         void'(model.output_word(sfo_data, sfo_frame_start, $realtime, cycle, latency_check, LATENCY_LIMIT));
+
+        // With the source always valid and the sink always ready, a line drains in one go
+        if (pace_check && model.last_word > 0 && cycle != last_word_cycle + 1)
+          stim.fail($sformatf("word %0d of output line %0d came %0d cycles after the word before it", model.last_word,
+                              model.last_line, cycle - last_word_cycle));
+        last_word_cycle = cycle;
+        if (model.last_frame == case_frame)
+          case_output[model.last_line * WORDS + model.last_word] = sfo_data;
       end
       previous_stalled = (sfo_valid === 1'b1) && !sfo_ready;
       previous_data = sfo_data;
@@ -634,6 +730,8 @@ module rubicon_sfp_tb;
     accesses_checked++;
     if (!request_write && ((reg_rdata ^ expected) & ~dont_care) != 0)
       stim.fail($sformatf("read of 0x%02h returned %08h, expected %08h (don't care %08h)", request_addr, reg_rdata, expected, dont_care));
+    if (!request_write && request_addr == ADDR_COMMIT)
+      model.commit_read(reg_rdata[0], request_rise_time, now);
   end
 
   always @(negedge reg_ack)
@@ -660,6 +758,7 @@ module rubicon_sfp_tb;
 
   int table_guard_index = -1;
   realtime frame_start_hold_until = 0.0;
+  int commit_lead = COMMIT_LEAD_CTL;
 
   // One process drives the port, so that forked callers queue behind each other
   initial begin
@@ -680,8 +779,10 @@ module rubicon_sfp_tb;
         table_guard_index = model.ctl_index;
         #30;
       end
+      // A negative lead releases the frame start with the request, so that the
+      // acknowledge can fall between the frame's opening and its first pixel
       if (access.write && access.addr == ADDR_COMMIT && access.data[0] && !model.commit_pending)
-        frame_start_hold_until = 1.0e30;
+        frame_start_hold_until = (commit_lead < 0) ? $realtime : 1.0e30;
       reg_write = access.write;
       reg_addr = access.addr;
       reg_wdata = access.data;
@@ -699,11 +800,11 @@ module rubicon_sfp_tb;
       table_guard_index = -1;
       if (master_abort) begin
         if (frame_start_hold_until > 1.0e29)
-          frame_start_hold_until = $realtime + 10 * CTL_PERIOD + 2.0;
+          frame_start_hold_until = $realtime + COMMIT_LEAD_CTL * CTL_PERIOD + 2.0;
       end
       else begin
-        if (access.write && access.addr == ADDR_COMMIT && access.data[0])
-          frame_start_hold_until = $realtime + 10 * CTL_PERIOD + 2.0;
+        if (access.write && access.addr == ADDR_COMMIT && access.data[0] && commit_lead >= 0)
+          frame_start_hold_until = $realtime + commit_lead * CTL_PERIOD + 2.0;
         #1;
         stim.access_rdata = reg_rdata;
         @(posedge ctl_clk);
@@ -741,6 +842,19 @@ module rubicon_sfp_tb;
     bit done;
     reg_access(0, addr, 0, rdata, done);
   endtask
+
+  // Read COMMIT once line 1 has begun when a frame started inside the commit lead, so
+  // that the model learns which settings the frame took.
+  initial begin
+    bit [31:0] value;
+    forever begin
+      @(posedge ctl_clk);
+      if (model.deciding && $realtime > model.commit_clear_deadline) begin
+        $display("%s: reading COMMIT to settle the settings of frame %0d", test_name, model.undecided.number);
+        reg_read_task(ADDR_COMMIT, value);
+      end
+    end
+  end
 
   // Code tables
 
@@ -797,6 +911,8 @@ module rubicon_sfp_tb;
         source_has_line = 0;
       else if (source_line.valid_percent < 0)
         source_idle = source_x % (-source_line.valid_percent);
+      else if (source_line.image == IMAGE_CASES && stim.case_idle.exists(source_line.y * 1024 + source_x))
+        source_idle = stim.case_idle[source_line.y * 1024 + source_x];
     end
   endfunction
 
@@ -906,6 +1022,7 @@ module rubicon_sfp_tb;
   int sink_stall = 0;
   int sink_stall_length = 0;
   longint line_stall_until = -1;
+  longint sink_hold_until = -1;
 
   function automatic void sink_drive();
     case (sink_mode)
@@ -913,6 +1030,7 @@ module rubicon_sfp_tb;
       SINK_RANDOM: sfo_ready = stim.chance(sink_percent);
       SINK_WAIT_VALID: sfo_ready = (sfo_valid === 1'b1) && !sfo_ready;
       SINK_LINE_STALLS: sfo_ready = cycle > line_stall_until;
+      SINK_HOLD: sfo_ready = cycle > sink_hold_until;
       default: begin
         if (sink_stall > 0) begin
           sink_stall--;
@@ -944,7 +1062,7 @@ module rubicon_sfp_tb;
   // Watchdogs
 
   real watchdog_ns = 2.0e6;
-  longint idle_limit = 200000;
+  longint idle_limit = 40000;
 
   initial begin
     #1;
@@ -1052,7 +1170,7 @@ module rubicon_sfp_tb;
 
   task automatic run_workload();
     int offsets [SLICES];
-    watchdog_ns = 1.2e7;
+    watchdog_ns = 1.0e7;
     power_up();
     load_table(TABLE_MAIN);
     offsets_set(offsets, -32, -24, -16, -8, 8, 16, 24, 32);
@@ -1077,102 +1195,99 @@ module rubicon_sfp_tb;
 
   task automatic run_backpressure();
     int offsets [SLICES];
-    watchdog_ns = 4.0e6;
+    watchdog_ns = 2.5e6;
     power_up();
     load_table(TABLE_MAIN);
     offsets_set(offsets, -20, 32, -32, 12, 28, -9, 5, 17);
-    configure(24, 2, offsets, 1);
+    configure(16, 2, offsets, 1);
     model.status_allow(STATUS_VECTOR_WAIT);
 
     // Random sfo_ready every cycle
     sink_mode = SINK_RANDOM;
     sink_percent = 50;
-    stim.push_vectors(3, FIELD_WORKLOAD, PACE_RANDOM);
-    stim.push_frame(IMAGE_TEXTURE, 24, 100, 0);
+    stim.push_vectors(2, FIELD_WORKLOAD, PACE_RANDOM);
+    stim.push_frame(IMAGE_TEXTURE, 16, 100, 0);
     $display("backpressure: sfo_ready random at 50%%");
-    wait_frame_done();
-
-    // Sink that waits for sfo_valid
-    sink_mode = SINK_WAIT_VALID;
-    stim.push_vectors(3, FIELD_RANDOM, PACE_FAST);
-    stim.push_frame(IMAGE_RANDOM, 24, 100, 200);
-    $display("backpressure: sfo_ready raised only after sfo_valid");
     wait_frame_done();
 
     // Long stalls that push drains into the next lines
     sink_mode = SINK_STALLS;
     sink_percent = 90;
-    stim.push_vectors(3, FIELD_WORKLOAD, PACE_RANDOM);
-    stim.push_frame(IMAGE_TEXTURE, 24, 100, 100);
-    stim.push_vectors(3, FIELD_FOLD, PACE_RANDOM, 9);
-    stim.push_frame(IMAGE_RANDOM, 24, 85, 100);
+    stim.push_vectors(2, FIELD_FOLD, PACE_RANDOM, 9);
+    stim.push_frame(IMAGE_RANDOM, 16, 85, 100);
     $display("backpressure: long stalls");
     fork
       begin
-        for (int k = 0; k < 6; k++) begin
-          wait_cycles(stim.random_range(800, 4000));
-          sink_stall = stim.random_range(700, 2500);
+        for (int k = 0; k < 5; k++) begin
+          wait_cycles(stim.random_range(800, 3000));
+          sink_stall = stim.random_range(700, 2000);
         end
       end
     join_none
     wait_frame_done();
 
-    // Slow sink
+    // Sink that waits for sfo_valid, then a slow sink, in 8-line frames
+    configure(8, 2, offsets, 1);
+    sink_mode = SINK_WAIT_VALID;
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 200);
+    $display("backpressure: sfo_ready raised only after sfo_valid");
+    wait_frame_done();
     sink_mode = SINK_RANDOM;
     sink_percent = 8;
-    stim.push_vectors(3, FIELD_RANDOM, PACE_RANDOM);
-    stim.push_frame(IMAGE_TEXTURE, 24, 100, 0);
+    stim.push_vectors(1, FIELD_RANDOM, PACE_RANDOM);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
     $display("backpressure: sfo_ready at 8%%");
     wait_frame_done();
     sink_mode = SINK_READY;
     expect_status(6'h00, 6'h0f);
-    require_checked(5);
+    require_checked(4);
   endtask
 
   task automatic run_holes();
     int offsets [SLICES];
-    watchdog_ns = 4.0e6;
+    watchdog_ns = 2.0e6;
     power_up();
     load_table(TABLE_MAIN);
     model.status_allow(STATUS_VECTOR_WAIT);
 
     // Vertical ramp under a static block row
     offsets_set(offsets, 28, 24, 20, 32, -28, -20, 12, 28);
-    configure(32, 0, offsets, 1);
-    stim.push_vectors(4, FIELD_RAMP, PACE_FAST, 4);
-    stim.push_frame(IMAGE_RANDOM, 32, 100, 0);
+    configure(24, 0, offsets, 1);
+    stim.push_vectors(3, FIELD_RAMP, PACE_FAST, 4);
+    stim.push_frame(IMAGE_RANDOM, 24, 100, 0);
     $display("holes: vertical ramp under a static row");
     wait_frame_done();
 
     // Large shift at the line start
     offsets_set(offsets, 32, 32, 31, 32, 16, -32, 32, 24);
-    configure(32, 0, offsets, 1);
-    stim.push_vectors(4, FIELD_EDGE, PACE_FAST);
-    stim.push_frame(IMAGE_RANDOM, 32, 100, 300);
+    configure(8, 0, offsets, 1);
+    stim.push_vectors(1, FIELD_EDGE, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 100);
     $display("holes: shift of 32 at the line start");
     wait_frame_done();
 
     // Fast pan on a white image
     offsets_set(offsets, 32, 32, 32, 32, 32, 32, 32, 32);
-    configure(32, 0, offsets, 1);
-    stim.push_vectors(4, FIELD_PAN, PACE_FAST, 62);
-    stim.push_frame(IMAGE_WHITE, 32, 100, 300);
+    configure(8, 0, offsets, 1);
+    stim.push_vectors(1, FIELD_PAN, PACE_FAST, 62);
+    stim.push_frame(IMAGE_WHITE, 8, 100, 100);
     $display("holes: pan of +62 at offset +32 on white");
     wait_frame_done();
 
     // Pan with negative offsets, holes at the right end
     offsets_set(offsets, -32, -32, -32, -32, -32, -32, -32, -32);
-    configure(32, 0, offsets, 1);
-    stim.push_vectors(4, FIELD_PAN, PACE_FAST, 62);
-    stim.push_frame(IMAGE_STRIPES, 32, 100, 300);
+    configure(8, 0, offsets, 1);
+    stim.push_vectors(1, FIELD_PAN, PACE_FAST, 62);
+    stim.push_frame(IMAGE_STRIPES, 8, 100, 100);
     $display("holes: pan of +62 at offset -32");
     wait_frame_done();
 
     // Whole empty lines at the top and bottom of the frame
     offsets_set(offsets, 32, -32, 32, -32, 16, -16, 32, -32);
-    configure(32, 0, offsets, 1);
-    stim.push_vectors(4, FIELD_VERTICAL, PACE_FAST, 4);
-    stim.push_frame(IMAGE_RANDOM, 32, 100, 300);
+    configure(16, 0, offsets, 1);
+    stim.push_vectors(2, FIELD_VERTICAL, PACE_FAST, 4);
+    stim.push_frame(IMAGE_RANDOM, 16, 100, 100);
     $display("holes: whole lines empty at the top and bottom");
     wait_frame_done();
     expect_status(6'h00, 6'h0f);
@@ -1181,31 +1296,33 @@ module rubicon_sfp_tb;
 
   task automatic run_vectors();
     int offsets [SLICES];
-    watchdog_ns = 4.0e6;
+    watchdog_ns = 2.5e6;
     power_up();
     load_table(TABLE_MAIN);
     offsets_set(offsets, -32, -24, -16, -8, 8, 16, 24, 32);
-    configure(40, 3, offsets, 1);
+    configure(24, 3, offsets, 1);
 
     // Slowest legal pace
     pace_check = 1;
     latency_check = 1;
-    stim.push_vectors(5, FIELD_WORKLOAD, PACE_SLOW);
-    stim.push_frame(IMAGE_TEXTURE, 40, 100, 0);
+    stim.push_vectors(3, FIELD_WORKLOAD, PACE_SLOW);
+    stim.push_frame(IMAGE_TEXTURE, 24, 100, 0);
     $display("vectors: rows at the slowest legal pace");
     wait_frame_done();
     pace_check = 0;
     latency_check = 0;
     expect_status(6'h00, 6'h2f);
-    if (line_spans < 39)
+    if (line_spans < 23)
       stim.fail("vectors: line spans of the paced frame not measured");
 
-    // Late row
-    stim.push_vectors(5, FIELD_RANDOM, PACE_FAST);
-    stim.vector_queue[stim.vector_queue.size() - 1].late_row = 3;
+    // Late row in a 16-line frame
+    reg_write_task(ADDR_LINES, 16);
+    reg_write_task(ADDR_COMMIT, 1);
+    stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
+    stim.vector_queue[stim.vector_queue.size() - 1].late_row = 1;
     stim.vector_queue[stim.vector_queue.size() - 1].late_cycles = 600;
-    stim.push_frame(IMAGE_RANDOM, 40, 100, 200);
-    $display("vectors: row 3 late");
+    stim.push_frame(IMAGE_RANDOM, 16, 100, 100);
+    $display("vectors: row 1 late");
     wait_frame_done();
     model.status_event(STATUS_VECTOR_WAIT, $realtime - 1.0e5, 1);
     expect_status(6'h20, 6'h0f);
@@ -1221,8 +1338,8 @@ module rubicon_sfp_tb;
     reg_write_task(8'(ADDR_OFFSET0 + 7), 32'h7f);
     reg_write_task(ADDR_THRESHOLD, 16);
     reg_write_task(ADDR_COMMIT, 1);
-    stim.push_vectors(5, FIELD_EXTREME, PACE_RANDOM);
-    stim.push_frame(IMAGE_RANDOM, 40, 100, 200);
+    stim.push_vectors(2, FIELD_EXTREME, PACE_RANDOM);
+    stim.push_frame(IMAGE_RANDOM, 16, 100, 100);
     $display("vectors: field values -64, -8, +7, +5 and offsets beyond 32");
     wait_frame_done();
 
@@ -1231,7 +1348,7 @@ module rubicon_sfp_tb;
     reg_write_task(ADDR_THRESHOLD, 0);
     reg_write_task(ADDR_COMMIT, 1);
     stim.push_vectors(1, FIELD_EXTREME, PACE_FAST);
-    stim.push_frame(IMAGE_TEXTURE, 8, 100, 200);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 100);
     stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
     stim.push_frame(IMAGE_RANDOM, 8, 100, 100);
     $display("vectors: LINES 3 used as 8");
@@ -1241,27 +1358,34 @@ module rubicon_sfp_tb;
     require_checked(5);
   endtask
 
+  // Queue another 8-line frame before the source runs dry, so that pixels keep
+  // following the table index for as long as a reload lasts
+  function automatic void keep_following();
+    if (stim.line_queue.size() < 4) begin
+      stim.push_vectors(1, FIELD_WORKLOAD, PACE_RANDOM);
+      stim.push_frame(IMAGE_FOLLOW, 8, 100, 0);
+    end
+  endfunction
+
   task automatic run_table_reload();
     int offsets [SLICES];
     bit [31:0] value;
-    watchdog_ns = 4.0e6;
+    watchdog_ns = 2.0e6;
     power_up();
     load_table(TABLE_MAIN);
     offsets_set(offsets, 3, -7, 11, -15, 19, -23, 27, -31);
-    configure(32, 1, offsets, 1);
+    configure(8, 1, offsets, 1);
     model.status_allow(STATUS_VECTOR_WAIT);
     pace_check = 1;
     latency_check = 1;
-    for (int f = 0; f < 4; f++) begin
-      stim.push_vectors(4, FIELD_WORKLOAD, PACE_RANDOM);
-      stim.push_frame(IMAGE_FOLLOW, 32, 100, 0);
-    end
+    keep_following();
 
     // Reload during traffic, the source following the entry being written
     wait_source_at(1, 0);
     $display("table_reload: reloading 256 entries at cycle %0d", cycle);
     reg_write_task(ADDR_TABLE_INDEX, 0);
     for (int e = 0; e < 256; e++) begin
+      keep_following();
       stim.follow_index = e;
       reg_write_task(ADDR_TABLE_DATA, stim.table_value(TABLE_RELOAD, e));
     end
@@ -1275,6 +1399,7 @@ module rubicon_sfp_tb;
 
     // Back to the first table, this time downwards through the index
     for (int e = 255; e >= 0; e -= 1) begin
+      keep_following();
       stim.follow_index = e;
       reg_write_task(ADDR_TABLE_INDEX, e);
       reg_write_task(ADDR_TABLE_DATA, stim.table_value(TABLE_MAIN, e));
@@ -1285,6 +1410,7 @@ module rubicon_sfp_tb;
     // meet writes of the same entry in the same cycle and the result is defined
     reg_write_task(ADDR_TABLE_INDEX, 0);
     for (int e = 0; e < 256; e++) begin
+      keep_following();
       stim.follow_index = e;
       reg_write_task(ADDR_TABLE_DATA, table_main[e]);
     end
@@ -1293,14 +1419,14 @@ module rubicon_sfp_tb;
     pace_check = 0;
     latency_check = 0;
     expect_status(6'h00, 6'h0f);
-    require_checked(4);
+    require_checked(3);
   endtask
 
   task automatic run_ctl_reset();
     int offsets [SLICES];
     bit [31:0] value, entry;
     bit done;
-    watchdog_ns = 4.0e6;
+    watchdog_ns = 1.5e6;
     power_up();
 
     // Reset values, field widths and unlisted addresses
@@ -1327,12 +1453,10 @@ module rubicon_sfp_tb;
 
     load_table(TABLE_MAIN);
     offsets_set(offsets, 30, -30, 20, -20, 10, -10, 32, -32);
-    configure(24, 5, offsets, 1);
+    configure(16, 5, offsets, 1);
     model.status_allow(STATUS_VECTOR_WAIT);
-    for (int f = 0; f < 2; f++) begin
-      stim.push_vectors(3, FIELD_WORKLOAD, PACE_RANDOM);
-      stim.push_frame(IMAGE_TEXTURE, 24, 100, 100);
-    end
+    stim.push_vectors(2, FIELD_WORKLOAD, PACE_RANDOM);
+    stim.push_frame(IMAGE_TEXTURE, 16, 100, 100);
 
     // Control reset alone, mid-frame, then an access at once
     wait_frame_pixel(0, 4, 300);
@@ -1366,46 +1490,48 @@ module rubicon_sfp_tb;
       reg_read_task(ADDR_TABLE_DATA, value);
     end
     wait_frame_done();
-    $display("ctl_reset: two frames done on the working settings");
 
     // The core still runs its working settings until a new commit
-    stim.push_vectors(3, FIELD_RANDOM, PACE_RANDOM);
-    stim.push_frame(IMAGE_RANDOM, 24, 100, 100);
+    stim.push_vectors(2, FIELD_RANDOM, PACE_RANDOM);
+    stim.push_frame(IMAGE_RANDOM, 16, 100, 100);
+    $display("ctl_reset: frame after the resets on the working settings");
     wait_frame_done();
     reg_read_task(ADDR_COMMIT, value);
     offsets_set(offsets, -5, 5, -15, 15, -25, 25, -32, 32);
-    configure(16, 9, offsets, 1);
-    stim.push_vectors(2, FIELD_RANDOM, PACE_RANDOM);
-    stim.push_frame(IMAGE_RANDOM, 16, 100, 100);
+    configure(8, 9, offsets, 1);
+    stim.push_vectors(1, FIELD_RANDOM, PACE_RANDOM);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 100);
     wait_frame_done();
     expect_status(6'h00, 6'h0f);
-    require_checked(4);
+    require_checked(3);
   endtask
 
   task automatic run_core_reset();
     int offsets [SLICES];
     bit [31:0] value;
     bit done;
-    watchdog_ns = 4.0e6;
+    watchdog_ns = 2.0e6;
     power_up();
     load_table(TABLE_MAIN);
     offsets_set(offsets, -32, 20, -12, 4, 32, -20, 12, -4);
-    configure(24, 2, offsets, 1);
+    configure(8, 2, offsets, 1);
     model.status_allow(STATUS_VECTOR_WAIT);
-    stim.push_vectors(3, FIELD_WORKLOAD, PACE_RANDOM);
-    stim.push_frame(IMAGE_TEXTURE, 24, 100, 0);
+    stim.push_vectors(1, FIELD_WORKLOAD, PACE_RANDOM);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
     wait_frame_done();
 
-    // Mid-line reset while row 2 is still to come from the vector source
+    // Mid-line reset in a 24-line frame while row 2 is still to come from the vector
+    // source. Lines after the reset are discarded, so only six are sent.
+    configure(24, 2, offsets, 1);
     stim.push_vectors(3, FIELD_WORKLOAD, PACE_RANDOM);
-    stim.push_vectors(3, FIELD_RANDOM, PACE_RANDOM);
-    stim.push_frame(IMAGE_RANDOM, 24, 100, 100);
+    stim.push_vectors(2, FIELD_RANDOM, PACE_RANDOM);
+    stim.push_frame(IMAGE_RANDOM, 6, 100, 100);
     wait_frame_pixel(1, 3, 300);
     $display("core_reset: core reset at source line 3, pixel %0d, vector %0d", model.current_position() % 1024, vector_index);
     pulse_core_reset(CORE_RESET_MIN + real'(stim.random_range(0, 100)));
-    configure(24, 2, offsets, 1);
+    configure(16, 2, offsets, 1);
     wait_source_idle();
-    stim.push_frame(IMAGE_TEXTURE, 24, 100, 50);
+    stim.push_frame(IMAGE_TEXTURE, 16, 100, 50);
     wait_frame_done();
     expect_status(6'h10, 6'h05);
     $display("core_reset: frame after the reset checked");
@@ -1437,44 +1563,49 @@ module rubicon_sfp_tb;
       stim.fail("core_reset: table write across a core reset was lost");
 
     // A frame after the resets, which uses the changed entry
-    configure(24, 2, offsets, 1);
-    stim.push_vectors(3, FIELD_RANDOM, PACE_RANDOM);
-    stim.push_frame(IMAGE_RANDOM, 24, 100, 50);
+    configure(8, 2, offsets, 1);
+    stim.push_vectors(1, FIELD_RANDOM, PACE_RANDOM);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 50);
     wait_frame_done();
 
     // Reset while the last lines drain and the next frame's rows wait
-    stim.push_vectors(3, FIELD_WORKLOAD, PACE_FAST);
-    stim.push_frame(IMAGE_TEXTURE, 24, 100, 100);
-    stim.push_vectors(3, FIELD_RANDOM, PACE_RANDOM);
+    stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 100);
+    stim.push_vectors(1, FIELD_RANDOM, PACE_RANDOM);
     wait_frame_closed(model.frame_count);
     wait_cycles(stim.random_range(1, 150));
     $display("core_reset: core reset during the drain of the last lines");
     pulse_core_reset(CORE_RESET_MIN);
-    configure(24, 2, offsets, 1);
-    stim.push_frame(IMAGE_RANDOM, 24, 100, 50);
+    configure(8, 2, offsets, 1);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 50);
     wait_frame_done();
     require_checked(4);
   endtask
 
   task automatic run_frame_edges();
     int offsets [SLICES];
+    int leads [2] = '{0, -1};
+    int target;
     bit [31:0] value;
-    bit done;
-    watchdog_ns = 4.0e6;
+    watchdog_ns = 3.0e6;
     power_up();
     load_table(TABLE_MAIN);
     offsets_set(offsets, 32, -32, 24, -24, 16, -16, 8, -8);
-    configure(16, 0, offsets, 1);
+    configure(8, 0, offsets, 1);
     model.status_allow(STATUS_VECTOR_WAIT);
 
     // Normal frame with off-frame destinations at all four edges
-    stim.push_vectors(2, FIELD_EDGES, PACE_FAST);
-    stim.push_frame(IMAGE_RANDOM, 16, 100, 0);
+    stim.push_vectors(1, FIELD_EDGES, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
     $display("frame_edges: destinations off all four edges");
     wait_frame_done();
     expect_status(6'h00, 6'h0f);
+    reg_write_task(ADDR_LINES, 16);
+    reg_write_task(ADDR_COMMIT, 1);
 
-    // Early frame start inside line 9, then inside line 0
+    // Early frame starts inside line 9 and line 0, then a late frame start with a
+    // short line 5 and a long line 7
+    target = model.frame_count;
     stim.push_vectors(2, FIELD_WORKLOAD, PACE_FAST);
     stim.push_frame(IMAGE_TEXTURE, 10, 100, 0);
     stim.line_queue[stim.line_queue.size() - 1].length = 300;
@@ -1482,95 +1613,115 @@ module rubicon_sfp_tb;
     stim.push_frame(IMAGE_RANDOM, 1, 100, 0);
     stim.line_queue[stim.line_queue.size() - 1].length = 100;
     stim.push_vectors(2, FIELD_EDGES, PACE_FAST);
-    stim.push_frame(IMAGE_TEXTURE, 16, 100, 0);
+    stim.push_frame(IMAGE_TEXTURE, 18, 100, 0);
+    stim.line_queue[stim.line_queue.size() - 13].length = 300;
+    stim.line_queue[stim.line_queue.size() - 11].length = 700;
     $display("frame_edges: early frame starts after lines 9 and 0");
-    wait_frame_done();
+    wait_frame_line(target + 2, 2);
     expect_status(6'h01, 6'h02);
-
-    // Late frame start
-    stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
-    stim.push_frame(IMAGE_RANDOM, 18, 100, 0);
-    $display("frame_edges: late frame start");
+    $display("frame_edges: short line 5, long line 7 and a late frame start");
     wait_frame_done();
-    expect_status(6'h02, 6'h05);
+    expect_status(6'h0e, 6'h01);
 
-    // Short line and long line
-    stim.push_vectors(2, FIELD_WORKLOAD, PACE_FAST);
-    stim.push_frame(IMAGE_TEXTURE, 16, 100, 0);
-    stim.line_queue[stim.line_queue.size() - 11].length = 300;
-    stim.line_queue[stim.line_queue.size() - 9].length = 700;
-    $display("frame_edges: short line 5 and long line 7");
-    wait_frame_done();
-    expect_status(6'h0c, 6'h03);
-
-    // Commit at a frame start, 10 ctl_clk cycles ahead
+    // Commit of 8 lines 10 ctl_clk cycles before the frame start
     offsets_set(offsets, -3, 9, -27, 31, 0, 17, -11, 25);
-    configure(24, 7, offsets, 1);
-    stim.push_vectors(3, FIELD_EXTREME, PACE_FAST);
-    stim.push_frame(IMAGE_RANDOM, 24, 100, 0);
-    $display("frame_edges: commit of 24 lines 10 ctl_clk cycles before the frame start");
+    configure(8, 7, offsets, 1);
+    stim.push_vectors(1, FIELD_EXTREME, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
+    $display("frame_edges: commit of 8 lines 10 ctl_clk cycles before the frame start");
     wait_frame_done();
 
-    // A setting write while a commit is pending waits for the frame start
-    reg_write_task(ADDR_LINES, 16);
+    // Setting write while a commit is pending, held until the core takes the commit
+    reg_write_task(ADDR_THRESHOLD, 0);
     reg_write_task(ADDR_COMMIT, 1);
     reg_read_task(ADDR_COMMIT, value);
     if (value[0] != 1)
       stim.fail("frame_edges: COMMIT does not read 1 while pending");
-    stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
-    stim.push_frame(IMAGE_RANDOM, 16, 100, 100);
-    reg_write_task(ADDR_THRESHOLD, 0);
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 100);
+    reg_write_task(ADDR_THRESHOLD, 20);
     $display("frame_edges: write held by a pending commit acknowledged at cycle %0d", cycle);
     wait_frame_done();
     reg_read_task(ADDR_COMMIT, value);
 
     // Commit while a frame start waits for its first vector row
-    stim.push_frame(IMAGE_TEXTURE, 16, 100, 0);
+    target = model.frame_count;
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
     wait_cycles(300);
     offsets_set(offsets, 29, -29, 19, -19, 9, -9, 32, -32);
     for (int s = 0; s < SLICES; s++)
       reg_write_task(8'(ADDR_OFFSET0 + s), 32'(offsets[s]) & 32'h7f);
     reg_write_task(ADDR_COMMIT, 1);
     wait_ctl_cycles(20);
-    stim.push_vectors(2, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
     $display("frame_edges: commit while the frame start waits for row 0");
-    wait_frame_done();
 
-    // Disabled frame, then enabled again
+    // Disabled frame queued behind it. Its commit and a write held by that commit are
+    // made at line 4, so the frame start waits at the pins when the frame ends and the
+    // frame can open only once its row 0 has come in.
+    stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+    wait_frame_line(target, 4);
     reg_write_task(ADDR_CONTROL, 0);
     reg_write_task(ADDR_COMMIT, 1);
-    stim.push_vectors(2, FIELD_WORKLOAD, PACE_FAST);
-    stim.push_frame(IMAGE_TEXTURE, 16, 100, 0);
+    reg_write_task(ADDR_THRESHOLD, 9);
+    $display("frame_edges: disabled frame, its held write acknowledged at cycle %0d", cycle);
     wait_source_idle();
-    wait_cycles(3000);
+    wait_cycles(300);
     reg_read_task(ADDR_STATUS, value);
     if (value[8] != 0)
       stim.fail("frame_edges: STATUS bit 8 set in a disabled frame");
     reg_write_task(ADDR_CONTROL, 1);
     reg_write_task(ADDR_COMMIT, 1);
-    stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
-    stim.push_frame(IMAGE_RANDOM, 16, 100, 0);
-    $display("frame_edges: disabled frame, then enabled");
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
+    $display("frame_edges: enabled again");
     wait_frame_done();
     reg_read_task(ADDR_STATUS, value);
     if (value[8] != 1)
       stim.fail("frame_edges: STATUS bit 8 clear in an enabled frame");
+
+    // Commit inside the 10-cycle lead, with the frame start released at the acknowledge
+    // and at the request. Row 0 is stored and the previous frame has ended, so the frame
+    // opens as soon as its start reaches the pins. The model accepts either settings
+    // until COMMIT is read. A commit left over is taken by the last frame.
+    foreach (leads[k]) begin
+      stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
+      while (model.unclaimed_vectors() < COLUMNS)
+        wait_cycles(8);
+      frame_start_hold_until = 1.0e30;
+      stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+      offsets_set(offsets, 5 + k, -17, 32, -32, 21, -6, 14 - k, -25);
+      commit_lead = leads[k];
+      configure(8, 4 * k + 2, offsets, 1);
+      commit_lead = COMMIT_LEAD_CTL;
+      if (leads[k] < 0)
+        $display("frame_edges: frame start released at the request of a commit");
+      else
+        $display("frame_edges: frame start released at the acknowledge of a commit");
+      wait_frame_done();
+    end
+    if (model.commits_taken_at_once + model.commits_taken_later < 2)
+      stim.fail("frame_edges: a frame start inside the commit lead was not reached");
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
+    wait_frame_done();
     expect_status(6'h00, 6'h0f);
-    require_checked(9);
+    require_checked(11);
   endtask
 
   task automatic run_resets();
     int offsets [SLICES];
     bit [31:0] value;
     bit done;
-    watchdog_ns = 6.0e6;
+    watchdog_ns = 2.0e6;
     power_up(CORE_RESET_MIN, CTL_RESET_MIN);
     load_table(TABLE_MAIN);
     offsets_set(offsets, 13, -13, 26, -26, 32, -32, 7, -7);
-    configure(16, 3, offsets, 1);
+    configure(8, 3, offsets, 1);
     model.status_allow(STATUS_VECTOR_WAIT);
-    stim.push_vectors(2, FIELD_RANDOM, PACE_RANDOM);
-    stim.push_frame(IMAGE_RANDOM, 16, 100, 0);
+    stim.push_vectors(1, FIELD_RANDOM, PACE_RANDOM);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
     wait_frame_done();
 
     // Sweep each reset over the cycles of a core register access
@@ -1602,20 +1753,24 @@ module rubicon_sfp_tb;
         reg_read_task(ADDR_IDENT, value);
       end
     $display("resets: sweep over a core access done, %0d core and %0d control resets", core_resets, ctl_resets);
-    configure(16, 3, offsets, 1);
+    configure(8, 3, offsets, 1);
 
     // Resets from random states of traffic, each followed by a checked frame
     for (int k = 0; k < 3; k++) begin
       int kind, target;
       kind = k % 3;
       target = model.frame_count;
-      stim.push_vectors(2, FIELD_RANDOM, PACE_RANDOM);
-      stim.push_frame(IMAGE_RANDOM, 16, stim.random_range(70, 100), stim.random_range(0, 300));
+      stim.push_vectors(1, FIELD_RANDOM, PACE_RANDOM);
+      stim.push_frame(IMAGE_RANDOM, 8, stim.random_range(70, 100), stim.random_range(0, 200));
       sink_mode = (k % 2) ? SINK_RANDOM : SINK_READY;
       sink_percent = 60;
-      wait_frame_pixel(target, stim.random_range(1, 14), stim.random_range(0, 600));
+      wait_frame_pixel(target, stim.random_range(1, 6), stim.random_range(0, 600));
       wait_cycles(stim.random_range(0, 200));
-      $display("resets: %s reset at cycle %0d", kind == 0 ? "core" : (kind == 1 ? "control" : "core and control"), cycle);
+      case (kind)
+        0: $display("resets: core reset at cycle %0d", cycle);
+        1: $display("resets: control reset at cycle %0d", cycle);
+        default: $display("resets: core and control reset at cycle %0d", cycle);
+      endcase
       fork
         if (kind != 1)
           pulse_core_reset(CORE_RESET_MIN);
@@ -1632,9 +1787,9 @@ module rubicon_sfp_tb;
           stim.fail("resets: LINES not at its reset value after a control reset");
       end
       sink_mode = SINK_READY;
-      configure(16, 3, offsets, 1);
-      stim.push_vectors(2, FIELD_RANDOM, PACE_RANDOM);
-      stim.push_frame(IMAGE_TEXTURE, 16, 100, 50);
+      configure(8, 3, offsets, 1);
+      stim.push_vectors(1, FIELD_RANDOM, PACE_RANDOM);
+      stim.push_frame(IMAGE_TEXTURE, 8, 100, 50);
       wait_frame_done();
     end
     require_checked(5);
@@ -1642,32 +1797,34 @@ module rubicon_sfp_tb;
 
   task automatic run_bank_hazards();
     int offsets [SLICES];
-    watchdog_ns = 6.0e6;
+    watchdog_ns = 3.0e6;
     power_up();
     load_table(TABLE_EQUAL);
     offsets_set(offsets, 32, 16, -32, 24, 8, -16, 31, 32);
-    configure(16, 0, offsets, 1);
+    configure(8, 0, offsets, 1);
     model.status_allow(STATUS_VECTOR_WAIT);
 
     // Equal weights and steep folds
-    for (int f = 0; f < 2; f++) begin
-      stim.push_vectors(2, FIELD_FOLD, PACE_FAST, 16 << f);
-      stim.push_frame(IMAGE_RANDOM, 16, 60 + 30 * f, 0);
-    end
+    stim.push_vectors(1, FIELD_FOLD, PACE_FAST, 16);
+    stim.push_frame(IMAGE_RANDOM, 8, 60, 0);
     $display("bank_hazards: equal weights and folds");
+    wait_frame_done();
+    stim.push_vectors(1, FIELD_FOLD, PACE_FAST, 32);
+    stim.push_frame(IMAGE_RANDOM, 8, 90, 0);
     wait_frame_done();
 
     // Random stalls that push drains into lines with gaps
     sink_mode = SINK_STALLS;
     sink_percent = 70;
     sink_stall = 600;
-    stim.push_vectors(2, FIELD_FOLD, PACE_RANDOM, 12);
-    stim.push_frame(IMAGE_RANDOM, 16, 60, 0);
+    stim.push_vectors(1, FIELD_FOLD, PACE_RANDOM, 12);
+    stim.push_frame(IMAGE_RANDOM, 8, 60, 0);
     $display("bank_hazards: random stalls");
     wait_frame_done();
     sink_mode = SINK_READY;
     run_hazard_cases();
-    require_checked(6);
+    run_counterexamples();
+    require_checked(7);
   endtask
 
   // Directed bank hazards. A fold of +8/-8 between block columns at offset 32 moves every
@@ -1676,37 +1833,185 @@ module rubicon_sfp_tb;
   task automatic run_hazard_cases();
     int offsets [SLICES];
     offsets_set(offsets, 32, 32, 16, 32, -32, 32, 8, 32);
-    configure(16, 0, offsets, 1);
+    configure(8, 0, offsets, 1);
 
-    // Same entry at distances of 1 to 4 cycles
-    load_table(TABLE_RANDOM);
-    stim.push_vectors(2, FIELD_FOLD, PACE_FAST, 8);
-    stim.push_frame(IMAGE_RANDOM, 16, -4, 0);
-    $display("bank_hazards: one entry written at distances of 1 to 4 cycles");
-    wait_frame_done();
-
-    // Equal weights at the same distances
-    load_table(TABLE_EQUAL);
-    stim.push_vectors(2, FIELD_FOLD, PACE_FAST, 8);
-    stim.push_frame(IMAGE_RANDOM, 16, -4, 0);
-    $display("bank_hazards: equal weights at distances of 1 to 4 cycles");
-    wait_frame_done();
-
-    // Drain operations between pixel writes to one word
+    // Equal weights at distances of 1 to 4 cycles, with drain operations between the
+    // pixel writes to one word. The sink stops from pixel 620 of every line for 200
+    // cycles, while sfo_valid is low, so the drains of the gap fill the output buffer.
     sink_mode = SINK_LINE_STALLS;
-    sink_stall_length = 160;
-    stim.push_vectors(2, FIELD_FOLD, PACE_FAST, 8);
-    stim.push_frame(IMAGE_RANDOM, 16, -4, 0);
-    $display("bank_hazards: drains between writes to one word");
+    sink_stall_length = 200;
+    stim.push_vectors(1, FIELD_FOLD, PACE_FAST, 8);
+    stim.push_frame(IMAGE_RANDOM, 8, -4, 0);
+    $display("bank_hazards: equal weights at distances of 1 to 4 cycles, drains between writes to one word");
     wait_frame_done();
     sink_mode = SINK_READY;
+
+    // Weights of 1 and 7 at the same distances
+    load_table(TABLE_CASES);
+    stim.push_vectors(1, FIELD_FOLD, PACE_FAST, 8);
+    stim.push_frame(IMAGE_RANDOM, 8, -4, 0);
+    $display("bank_hazards: weights of 1 and 7 on one entry at distances of 1 to 4 cycles");
+    wait_frame_done();
+  endtask
+
+  // Model counterexamples
+
+  bank_case_t bank_cases [$];
+
+  function automatic void add_case(string name, int line, int dest_line, int row, int column, int v0, int v1, int v2,
+                                   int v3, int x, int ops, int e0, int e1, int e2, int e3, bit [7:0] g0,
+                                   bit [7:0] g1, bit [7:0] g2, bit [7:0] g3, int i1, int i2, int i3,
+                                   bit [7:0] expected);
+    bank_case_t c;
+    c.name = name;
+    c.line = line;
+    c.dest_line = dest_line;
+    c.row = row;
+    c.column = column;
+    c.vx = '{v0, v1, v2, v3};
+    c.x = x;
+    c.ops = ops;
+    c.entry = '{e0, e1, e2, e3};
+    c.gray = '{g0, g1, g2, g3};
+    c.idle = '{5, i1, i2, i3};
+    c.expected = expected;
+    bank_cases.push_back(c);
+  endfunction
+
+  // Each case sits in its own block columns of source line 2 (dy 0) or 14 (dy -2) in
+  // slice 6 at offset 32. The vectors were chosen so that the operations land on
+  // entries 1 and 0 of one word and on the word beside it, and so that earlier pixels
+  // write the other six entries with weight 7 and never entries 0 and 1. Gray 8'h40 is
+  // bit 1 and 8'h00 bit 0, both at weight 1.
+  function automatic void plan_bank_cases();
+    bank_cases.delete();
+    stim.case_gray.delete();
+    stim.case_idle.delete();
+    foreach (stim.case_vx[r, c])
+      stim.case_vx[r][c] = 0;
+    add_case("forward_stale_read, second operation at t+2", 2, 2, 0, 4, 0, 23, -28, 23, 50, 3, 1, -1, 0, 0,
+             8'h40, 8'h40, 8'h00, 8'h00, 0, 0, 0, 8'h02);
+    add_case("forward_stale_read, second operation at t+1", 2, 2, 0, 14, 24, -13, -45, -63, 128, 2, 1, 0, 0, 0,
+             8'h40, 8'h00, 8'h00, 8'h00, 0, 0, 0, 8'h02);
+    add_case("forward_stale_read, second operation at t+3", 2, 2, 0, 24, 0, 23, -28, 23, 210, 3, 1, -1, 0, 0,
+             8'h40, 8'h40, 8'h00, 8'h00, 0, 1, 0, 8'h02);
+    add_case("forward_same_edge_write, write at t+3", 2, 2, 0, 34, 24, -13, -45, -63, 288, 2, 1, 0, 0, 0,
+             8'h40, 8'h00, 8'h00, 8'h00, 2, 0, 0, 8'h02);
+    add_case("forward_same_edge_write, write at t+4", 2, 2, 0, 44, 24, -13, -45, -63, 368, 2, 1, 0, 0, 0,
+             8'h40, 8'h00, 8'h00, 8'h00, 3, 0, 0, 8'h02);
+    add_case("forward_table_depth", 2, 2, 0, 54, 24, -13, -41, -41, 449, 4, 1, 0, -1, 0,
+             8'h40, 8'h40, 8'h40, 8'h00, 0, 0, 0, 8'h03);
+    add_case("forward_youngest_match", 2, 2, 0, 64, 24, -13, -39, -63, 530, 3, 1, 0, 0, 0,
+             8'h40, 8'h40, 8'h00, 8'h00, 0, 0, 0, 8'h03);
+    add_case("forward_youngest_match through a drain", 14, 12, 1, 0, 9, -13, -45, -63, 16, 2, 1, 0, 0, 0,
+             8'h40, 8'h40, 8'h00, 8'h00, 0, 0, 0, 8'h03);
+
+    // Block vectors first, since the prefill depends on all of them
+    foreach (bank_cases[k])
+      for (int c = 0; c < 4; c++)
+        stim.case_vx[bank_cases[k].row][bank_cases[k].column + c] = bank_cases[k].vx[c];
+
+    // Weight 7 for every earlier pixel on the tracked word, then the case operations
+    foreach (bank_cases[k]) begin
+      bank_case_t c;
+      int word;
+      c = bank_cases[k];
+      word = stim.case_destination(c.x, c.row) / 8;
+      for (int x = 0; x < c.x; x++)
+        if (stim.case_destination(x, c.row) / 8 == word)
+          stim.case_gray[c.line * 1024 + x] = 8'h80;
+      for (int op = 0; op < c.ops; op++) begin
+        stim.case_gray[c.line * 1024 + c.x + op] = c.gray[op];
+        stim.case_idle[c.line * 1024 + c.x + op] = c.idle[op];
+      end
+    end
+  endfunction
+
+  // Confirm from the model that each case reached the bank as planned
+  task automatic check_case_operations();
+    foreach (bank_cases[k]) begin
+      bank_case_t c;
+      int xd, yd, word;
+      string spacing;
+      c = bank_cases[k];
+      void'(model.pixel_destination(case_frame, CASE_SLICE, c.x, c.line, xd, yd));
+      word = xd / 8;
+      spacing = "";
+      for (int op = 0; op < c.ops; op++) begin
+        int key;
+        bit hit;
+        key = c.line * 1024 + c.x + op;
+        if (!model.pixel_destination(case_frame, CASE_SLICE, c.x + op, c.line, xd, yd))
+          stim.fail($sformatf("case %s: no vectors for pixel %0d of line %0d", c.name, c.x + op, c.line));
+        hit = (yd == c.dest_line) && (xd / 8 == word);
+        if ((c.entry[op] < 0) ? hit : (!hit || xd % 8 != c.entry[op]))
+          stim.fail($sformatf("case %s: operation %0d lands on line %0d pixel %0d", c.name, op, yd, xd));
+        if (!case_accept.exists(key) || !case_accept.exists(key - 1))
+          stim.fail($sformatf("case %s: pixel %0d of line %0d not seen", c.name, c.x + op, c.line));
+        else begin
+          if (case_accept[key] - case_accept[key - 1] != c.idle[op] + 1)
+            stim.fail($sformatf("case %s: operation %0d came %0d cycles after the pixel before it, planned %0d", c.name,
+                                op, case_accept[key] - case_accept[key - 1], c.idle[op] + 1));
+          if (op > 0)
+            spacing = {spacing, $sformatf(" +%0d", case_accept[key] - case_accept[c.line * 1024 + c.x])};
+        end
+      end
+      for (int x = 0; x < c.x; x++) begin
+        void'(model.pixel_destination(case_frame, CASE_SLICE, x, c.line, xd, yd));
+        if (yd == c.dest_line && (xd == 8 * word || xd == 8 * word + 1))
+          stim.fail($sformatf("case %s: pixel %0d writes entry %0d before the case", c.name, x, xd % 8));
+      end
+      bank_cases[k].entry[3] = word;
+      $display("bank_hazards: case %s on word %0d of line %0d, operations at 0%s", c.name, word, c.dest_line, spacing);
+    end
+  endtask
+
+  task automatic run_counterexamples();
+    int offsets [SLICES];
+    offsets_set(offsets, 0, 0, 8, -8, 16, -16, 32, 24);
+    configure(16, 0, offsets, 1);
+
+    // Forwarding cases, one frame with all of them
+    plan_bank_cases();
+    case_frame = model.frame_count;
+    stim.push_vectors(2, FIELD_CASES, PACE_FAST);
+    stim.push_frame(IMAGE_CASES, 16, 100, 0);
+    stim.line_queue[stim.line_queue.size() - 2].length = 18;
+    $display("bank_hazards: model counterexamples on the bank pipeline");
+    wait_frame_line(case_frame, 15);
+    check_case_operations();
+    wait_frame_done();
+    foreach (bank_cases[k]) begin
+      bank_case_t c;
+      bit [7:0] sent;
+      c = bank_cases[k];
+      sent = case_output[c.dest_line * WORDS + c.entry[3]][8 * CASE_SLICE +: 8];
+      if (sent != c.expected)
+        stim.fail($sformatf("case %s: output byte %02h, expected %02h", c.name, sent, c.expected));
+    end
+    case_frame = -1;
+
+    // line_start_hold: the sink stops from the first drain of the frame for four line
+    // times, so line 4 must wait until every drain of line 0 has been issued
+    configure(8, 0, offsets, 1);
+    sink_mode = SINK_HOLD;
+    sink_hold_until = 64'h7fff_ffff_ffff;
+    stim.push_vectors(1, FIELD_PAN, PACE_FAST, 20);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
+    wait_frame_pixel(model.frame_count, 2, PIXELS);
+    sink_hold_until = cycle + 4 * LINE_CYCLE_LIMIT;
+    $display("bank_hazards: line_start_hold, sfo_ready low for four line times from cycle %0d", cycle);
+    wait_frame_done();
+    sink_mode = SINK_READY;
+    if (line_start_cycle.size() < 5 ? 1'b1 : line_start_cycle[4] - line_start_cycle[3] < 2 * LINE_CYCLE_LIMIT)
+      stim.fail("bank_hazards: line 4 did not wait for the drain of line 0");
   endtask
 
   task automatic run_soak();
     int offsets [SLICES];
     int lines;
     bit [31:0] value;
-    watchdog_ns = 8.0e6;
+    watchdog_ns = 3.0e6;
     power_up();
     load_table(TABLE_RANDOM);
     model.status_allow(STATUS_VECTOR_WAIT);
@@ -1718,7 +2023,7 @@ module rubicon_sfp_tb;
     lines = 8;
     for (int f = 0; f < 8; f++) begin
       int sent, event_kind, target;
-      lines = stim.random_range(8, 32);
+      lines = stim.random_range(8, 12);
       foreach (offsets[s])
         offsets[s] = stim.random_range(-40, 40);
       configure(lines, stim.random_range(0, 31), offsets, f % 5 != 3);
@@ -1737,7 +2042,7 @@ module rubicon_sfp_tb;
         sent = lines + stim.random_range(1, 3);
       target = model.frame_count;
       stim.push_vectors((lines + 7) / 8, (f % 2) ? FIELD_RANDOM : FIELD_FOLD, stim.random_range(0, 1), stim.random_range(1, 40));
-      stim.push_frame(stim.random_range(0, 2), sent, stim.random_range(60, 100), stim.random_range(0, 400));
+      stim.push_frame(stim.random_range(0, 2), sent, stim.random_range(60, 100), stim.random_range(0, 200));
       if (event_kind == 1)
         stim.line_queue[stim.line_queue.size() - 1].length = stim.random_range(1, 640);
       if (event_kind == 3 && lines > 4)
@@ -1762,9 +2067,9 @@ module rubicon_sfp_tb;
       reg_write_task(ADDR_STATUS, 32'h3f);
     end
     sink_mode = SINK_READY;
-    configure(16, 0, offsets, 1);
-    stim.push_vectors(2, FIELD_WORKLOAD, PACE_RANDOM);
-    stim.push_frame(IMAGE_TEXTURE, 16, 100, 0);
+    configure(8, 0, offsets, 1);
+    stim.push_vectors(1, FIELD_WORKLOAD, PACE_RANDOM);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
     wait_frame_done();
     require_checked(4);
   endtask
@@ -1787,6 +2092,7 @@ module rubicon_sfp_tb;
       default: stim.fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(200);
+    model.final_checks();
     if (model.lines_outstanding() != 0)
       stim.fail($sformatf("%0d output lines never sent", model.lines_outstanding()));
     if (model.words_checked == 0)

@@ -14,6 +14,12 @@ package sfp_reference;
   localparam int MAX_LINES = 480;
   localparam int BUFFERS = 4;
 
+  // The core takes a commit when it opens a frame, up to OPENING_CYCLES before it
+  // accepts the frame's first pixel, which is all the bench sees. A commit acknowledged
+  // less than COMMIT_LEAD_CTL ctl_clk cycles before that pixel can go to either frame.
+  localparam int OPENING_CYCLES = 40;
+  localparam int COMMIT_LEAD_CTL = 10;
+
   // Status events can reach the register some way behind their port event, so a read
   // or clear closer than this to an event accepts either value of the bit.
   localparam real STATUS_MARGIN_NS = 2000.0;
@@ -85,9 +91,11 @@ package sfp_reference;
   class sfp_vector_set;
     bit [15:0] data [$];
     int owner;
+    longint row1_cycle;
 
     function new();
       owner = -1;
+      row1_cycle = -1;
     endfunction
   endclass
 
@@ -128,7 +136,7 @@ package sfp_reference;
       last_line = 0;
       sent_lines = settings.lines;
       buffer = -1;
-      first_pixel_cycle = new[settings.lines];
+      first_pixel_cycle = new[MAX_LINES];
       takes_commit = 0;
       vectors = null;
       projected_lines = 0;
@@ -151,6 +159,7 @@ package sfp_reference;
     bit [6:0] ctl_offset [SLICES];
 
     // commit
+    real core_period_ns;
     bit commit_pending;
     settings_t commit_settings;
     realtime commit_ack_time;
@@ -158,6 +167,19 @@ package sfp_reference;
     realtime commit_clear_deadline;
     settings_t working;
     realtime enable_change_time;
+
+    // A commit seen to complete before the model has seen the frame that takes it
+    bit commit_done_early;
+    settings_t done_settings;
+    realtime done_time;
+
+    // A frame that started within COMMIT_LEAD_CTL cycles of a commit acknowledge. The
+    // flag mirrors the handle, because Verilator can drop a handle test inside ||.
+    bit deciding;
+    sfp_frame undecided;
+    settings_t undecided_old;
+    int commits_taken_at_once;
+    int commits_taken_later;
 
     // access in flight
     bit access_open;
@@ -206,6 +228,11 @@ package sfp_reference;
     realtime status_clear_ack [STATUS_BITS];
     bit status_may [STATUS_BITS];
 
+    // last word transferred
+    int last_frame;
+    int last_line;
+    int last_word;
+
     // figures
     longint max_latency;
     int latency_lines;
@@ -234,6 +261,9 @@ package sfp_reference;
       input_buffer = 0;
       words_frame = -1;
       words_line = -1;
+      last_frame = -1;
+      last_line = -1;
+      last_word = -1;
       max_latency = 0;
       latency_lines = 0;
       words_checked = 0;
@@ -242,10 +272,17 @@ package sfp_reference;
       pixels_recorded = 0;
       pixels_discarded = 0;
       vectors_discarded = 0;
+      core_period_ns = 12.66;
       commit_pending = 0;
       commit_taken_time = -NEVER;
       commit_clear_deadline = -NEVER;
       enable_change_time = -NEVER;
+      commit_done_early = 0;
+      done_time = -NEVER;
+      deciding = 0;
+      undecided = null;
+      commits_taken_at_once = 0;
+      commits_taken_later = 0;
       access_open = 0;
       reset_control_registers();
       working = reset_settings();
@@ -336,6 +373,9 @@ package sfp_reference;
       expected[8] = working.enable;
       if (enable_change_time > request - STATUS_MARGIN_NS)
         dont_care[8] = 1;
+      if (deciding)
+        if (undecided_old.enable != working.enable)
+          dont_care[8] = 1;
     endfunction
 
     // Code table
@@ -365,7 +405,7 @@ package sfp_reference;
       access_addr = addr;
       access_data = data;
       access_request_time = now;
-      access_pending_commit = write && commit_pending && (is_setting(addr) || addr == ADDR_COMMIT);
+      access_pending_commit = write && (commit_pending || deciding) && (is_setting(addr) || addr == ADDR_COMMIT);
       if (write && addr == ADDR_TABLE_DATA) begin
         table_busy_index = ctl_index;
         table_busy_value = data;
@@ -384,9 +424,16 @@ package sfp_reference;
       end
       access_open = 0;
       kind = is_core_access(access_addr) ? 1 : 0;
+      // A held write completes only after the core has taken the commit. Before the
+      // model has seen that frame, the frame's first pixel must follow within the
+      // opening window, which start_frame checks.
       if (access_pending_commit) begin
         kind = 2;
-        if (commit_pending || commit_taken_time < access_request_time)
+        if (commit_pending)
+          commit_completed(now);
+        else if (deciding)
+          resolve_commit(1, now);
+        else if (commit_taken_time < access_request_time)
           error($sformatf("write to 0x%02h acknowledged while a commit was pending", access_addr));
       end
       if (access_write) begin
@@ -424,6 +471,8 @@ package sfp_reference;
             expected = {31'b0, commit_pending};
             if (!commit_pending && commit_clear_deadline > access_request_time)
               dont_care[0] = 1;
+            if (commit_pending || deciding)
+              dont_care[0] = 1;
           end
           ADDR_LINES: expected = {23'b0, ctl_lines};
           ADDR_THRESHOLD: expected = {27'b0, ctl_threshold};
@@ -455,9 +504,79 @@ package sfp_reference;
         table_busy_index = -1;
         access_open = 0;
       end
-      if (commit_pending)
+      if (commit_pending || deciding)
         bench_error("control reset while a commit is pending");
       reset_control_registers();
+    endfunction
+
+    // Commit completion
+
+    // Evidence that the core has taken the pending commit: a held write acknowledged,
+    // or COMMIT read as 0. The frame that takes it has opened but not yet been seen.
+    function void commit_completed(realtime now);
+      commit_done_early = 1;
+      done_settings = commit_settings;
+      done_time = now;
+      commit_pending = 0;
+      if (verbose > 0)
+        $display("model: commit acknowledged at %0.1f ns seen complete at %0.1f ns, before its frame", commit_ack_time, now);
+    endfunction
+
+    // Settle a frame that started inside the commit lead
+    function void resolve_commit(bit taken, realtime now);
+      sfp_frame frame;
+      frame = undecided;
+      deciding = 0;
+      undecided = null;
+      if (undecided_old.enable != frame.settings.enable)
+        enable_change_time = now;
+      if (taken) begin
+        commits_taken_at_once++;
+        $display("model: frame %0d took the commit acknowledged %0.1f ns before its first pixel", frame.number,
+                 commit_taken_time - commit_ack_time);
+      end
+      else begin
+        commits_taken_later++;
+        $display("model: frame %0d left the commit acknowledged %0.1f ns before its first pixel to the next frame",
+                 frame.number, commit_taken_time - commit_ack_time);
+        frame.settings = undecided_old;
+        frame.takes_commit = 0;
+        working = undecided_old;
+        commit_pending = 1;
+        commit_taken_time = -NEVER;
+        commit_clear_deadline = -NEVER;
+      end
+
+      // Vectors let in under either row count must fit the one that applies
+      frame.rows = (frame.settings.lines + 7) / 8;
+      if (frame.vectors != null)
+        if (frame.vectors.data.size() > admitted_rows(frame) * COLUMNS)
+          error($sformatf("frame %0d: %0d vectors accepted, more than its %0d rows allow at source line %0d",
+                          frame.number, frame.vectors.data.size(), admitted_rows(frame), frame.current_line));
+    endfunction
+
+    // The bench reports every COMMIT read here, after the register check
+    function void commit_read(bit value, realtime request, realtime ack);
+      if (!value) begin
+        if (commit_pending)
+          commit_completed(ack);
+        else if (deciding)
+          resolve_commit(1, ack);
+      end
+      else if (deciding)
+        if (request >= commit_clear_deadline)
+          resolve_commit(0, ack);
+    endfunction
+
+    // Checks that only the end of a run can make
+    function void final_checks();
+      if (commit_done_early)
+        error($sformatf("commit seen complete at %0.1f ns, but no frame started", done_time));
+      if (deciding)
+        bench_error($sformatf("frame %0d: commit never resolved", undecided.number));
+      if (active_set != null)
+        if (active_set.owner < 0 && active_set.row1_cycle >= 0)
+          error($sformatf("vector row 1 accepted at cycle %0d, but no frame opened", active_set.row1_cycle));
     endfunction
 
     // Core reset
@@ -477,6 +596,11 @@ package sfp_reference;
         status_clear(b, now, now);
       if (!commit_pending && commit_taken_time > now - 20 * CTL_PERIOD_NS)
         bench_error("core reset while a commit was completing");
+      if (commit_done_early || deciding)
+        bench_error("core reset while a commit was completing");
+      commit_done_early = 0;
+      deciding = 0;
+      undecided = null;
     endfunction
 
     // Pixel input
@@ -512,23 +636,55 @@ package sfp_reference;
 
     function void start_frame(realtime now, longint cycle);
       sfp_frame frame;
-      bit takes_commit;
+      bit takes_commit, either;
+      int clear_lines;
+      settings_t previous;
       takes_commit = 0;
-      if (commit_pending) begin
-        if (now < commit_ack_time + 10 * CTL_PERIOD_NS)
-          bench_error($sformatf("frame start %0.1f ns after a commit acknowledge", now - commit_ack_time));
-        if (working.enable != commit_settings.enable)
-          enable_change_time = now;
+      either = 0;
+      previous = working;
+      if (deciding)
+        bench_error($sformatf("frame start before the commit of frame %0d was resolved", undecided.number));
+
+      // Commit already seen complete, so this frame opened with it
+      if (commit_done_early) begin
+        if (now > done_time + OPENING_CYCLES * core_period_ns + 1.0)
+          error($sformatf("commit seen complete at %0.1f ns, %0.1f ns before the first pixel of the frame that takes it",
+                          done_time, now - done_time));
+        working = done_settings;
+        commit_done_early = 0;
+        takes_commit = 1;
+      end
+
+      // Pending commit, taken for certain outside the lead and either way inside it
+      else if (commit_pending) begin
         working = commit_settings;
         commit_pending = 0;
+        takes_commit = 1;
+        either = now < commit_ack_time + COMMIT_LEAD_CTL * CTL_PERIOD_NS;
+      end
+      if (takes_commit) begin
+        if (working.enable != previous.enable)
+          enable_change_time = now;
         commit_taken_time = now;
         commit_clear_deadline = NEVER;
-        takes_commit = 1;
       end
       frame = new(frame_count, working);
       frame.takes_commit = takes_commit;
+      clear_lines = frame.settings.lines;
+      if (either) begin
+        deciding = 1;
+        undecided = frame;
+        undecided_old = previous;
+        if ((previous.lines + 7) / 8 > frame.rows)
+          frame.rows = (previous.lines + 7) / 8;
+        if (previous.lines > clear_lines)
+          clear_lines = previous.lines;
+        if (verbose > 0)
+          $display("model: frame %0d starts %0.1f ns after a commit acknowledge, either settings allowed", frame.number,
+                   now - commit_ack_time);
+      end
       retire_frames();
-      frame.buffer = acquire_buffer(frame.settings.lines);
+      frame.buffer = acquire_buffer(clear_lines);
       frame_count++;
       if (verbose > 0)
         $display("model: frame %0d starts at cycle %0d, %s", frame.number, cycle, settings_text(frame.settings));
@@ -537,12 +693,18 @@ package sfp_reference;
         active_set.owner = frame.number;
         if (active_set.data.size() > 80 * frame.rows)
           error($sformatf("frame %0d: %0d vectors accepted before its start, more than its %0d rows", frame.number, active_set.data.size(), frame.rows));
+        if (active_set.row1_cycle >= 0 && cycle - active_set.row1_cycle > OPENING_CYCLES)
+          error($sformatf("frame %0d: vector row 1 accepted %0d cycles before the frame's first pixel, before the frame opened",
+                          frame.number, cycle - active_set.row1_cycle));
       end
       frames.push_back(frame);
       current = frame;
     endfunction
 
     function void close_frame(bit early, realtime now);
+      if (deciding)
+        if (current.number == undecided.number)
+          bench_error($sformatf("frame %0d ended before its commit was resolved", current.number));
       current.closed = 1;
       current.closed_early = early;
       current.last_line = current.current_line;
@@ -564,6 +726,9 @@ package sfp_reference;
         current.first_pixel_cycle[current.current_line] = cycle;
       if (current.current_line == 1 && current.next_x == 0 && current.takes_commit)
         commit_clear_deadline = now + 20 * CTL_PERIOD_NS;
+      if (deciding && current.current_line == 2 && current.next_x == 0)
+        if (current.number == undecided.number)
+          bench_error($sformatf("frame %0d reached line 2 before its commit was resolved", current.number));
       pixels_recorded++;
       current.next_x++;
       if (current.next_x == PIXELS) begin
@@ -640,7 +805,8 @@ package sfp_reference;
     // Vector input
 
     // The line about to be issued counts as started, which admits the next row in the
-    // drain gap before its first pixel.
+    // drain gap before its first pixel. Before the model sees a frame start, row 1 is
+    // let through here and checked against the opening window in start_frame.
     function int admitted_rows(sfp_frame frame);
       int rows, line;
       if (frame == null)
@@ -707,6 +873,8 @@ package sfp_reference;
         return;
       end
       index = active_set.data.size();
+      if (owner == null && index == COLUMNS)
+        active_set.row1_cycle = cycle;
       if (index / COLUMNS >= admitted_rows(owner))
         error($sformatf("vector row %0d accepted at source line %0d, only %0d rows may be admitted", index / COLUMNS,
                         (owner == null) ? -1 : owner.current_line, admitted_rows(owner)));
@@ -885,6 +1053,9 @@ package sfp_reference;
       end
       d = frame.out_line;
       w = frame.out_word;
+      last_frame = frame.number;
+      last_line = d;
+      last_word = w;
       if (frame.closed && d >= frame.sent_lines) begin
         error($sformatf("frame %0d: output beyond its %0d lines", frame.number, frame.sent_lines));
         return 0;
@@ -934,6 +1105,75 @@ package sfp_reference;
       return 1;
     endfunction
 
+    // Words of the first lines of the open frame that have not been sent yet
+    function int words_behind(int lines);
+      if (!frame_open() || lines <= 0)
+        return 0;
+      if (!current.settings.enable)
+        return 0;
+      return lines * WORDS - (current.out_line * WORDS + current.out_word);
+    endfunction
+
+    function sfp_frame find_frame(int number);
+      foreach (frames[f])
+        if (frames[f].number == number)
+          return frames[f];
+      return null;
+    endfunction
+
+    // Destination of one pixel in slice s, or 0 when the frame's rows are not in
+    function bit pixel_destination(int number, int s, int x, int y, output int xd, output int yd);
+      sfp_frame frame;
+      int upper, lower, lower_weight, left, right, right_weight, vx256, vy256;
+      int upper_x [COLUMNS], upper_y [COLUMNS], lower_x [COLUMNS], lower_y [COLUMNS];
+      xd = -1;
+      yd = -1;
+      frame = find_frame(number);
+      if (frame == null)
+        return 0;
+      if (y % 8 < 4) begin
+        upper = y / 8 - 1;
+        lower = y / 8;
+        lower_weight = 2 * (y % 8) + 9;
+      end
+      else begin
+        upper = y / 8;
+        lower = y / 8 + 1;
+        lower_weight = 2 * (y % 8) - 7;
+      end
+      upper = clip(upper, 0, frame.rows - 1);
+      lower = clip(lower, 0, frame.rows - 1);
+      if (frame.vectors == null ? 1'b1 : frame.vectors.data.size() < (lower + 1) * COLUMNS)
+        return 0;
+      decode_row(frame, upper, upper_x, upper_y);
+      decode_row(frame, lower, lower_x, lower_y);
+      if (x % 8 < 4) begin
+        left = x / 8 - 1;
+        right = x / 8;
+        right_weight = 2 * (x % 8) + 9;
+      end
+      else begin
+        left = x / 8;
+        right = x / 8 + 1;
+        right_weight = 2 * (x % 8) - 7;
+      end
+      left = clip(left, 0, COLUMNS - 1);
+      right = clip(right, 0, COLUMNS - 1);
+      vx256 = (16 - lower_weight) * ((16 - right_weight) * upper_x[left] + right_weight * upper_x[right]) +
+              lower_weight * ((16 - right_weight) * lower_x[left] + right_weight * lower_x[right]);
+      vy256 = (16 - lower_weight) * ((16 - right_weight) * upper_y[left] + right_weight * upper_y[right]) +
+              lower_weight * ((16 - right_weight) * lower_y[left] + right_weight * lower_y[right]);
+      if (s < SLICES - lanes) begin
+        xd = x;
+        yd = y;
+      end
+      else begin
+        xd = x + round_shift(vx256 * frame.settings.offset[s]);
+        yd = y + clip(round_shift(vy256 * frame.settings.offset[s]), -2, 2);
+      end
+      return 1;
+    endfunction
+
     // Lines of closed, enabled frames that have not been sent yet
     function int lines_outstanding();
       int count;
@@ -963,6 +1203,12 @@ package sfp_reference;
       if (current.vectors == null)
         return 0;
       return current.vectors == active_set;
+    endfunction
+
+    function int unclaimed_vectors();
+      if (!set_unclaimed())
+        return 0;
+      return active_set.data.size();
     endfunction
 
     function int current_frame_number();
