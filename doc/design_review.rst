@@ -33,7 +33,7 @@ S1     A sequencer that waits for ``sfo_valid`` before raising           serious
 S2     A fast pan (+62 pixels per frame at offset +1/2) leaves columns   serious   Each slot keeps its leftmost written entry, which fills the holes   ``+test=holes`` (white image, uniform pan)
        0 to 30 without a left neighbour, and a fill from above copies             on its left
        0 through the whole frame
-S3     The vector port has no frame marker, so after a core reset or a   serious   ``vec_frame_start`` marks the first vector of a frame. After a     ``+test=core_reset`` (reset at line 200 with the
+S3     The vector port has no frame marker, so after a core reset or a   serious   ``vec_frame_start`` marks the first vector of a frame. After a     ``+test=core_reset`` (core reset mid-frame with the
        short frame the stored rows stay offset from the pixels                    reset or frame end, vectors are discarded until it arrives         vector source running)
 S4     After a short frame or core reset, the sequencer can find a       serious   ``sfo_frame_start`` marks the first word of each frame              ``+test=frame_edges``, ``+test=core_reset``
        frame boundary only by counting, so the image stays displaced

@@ -29,7 +29,7 @@ Register port           sfp_regs   Register file on ``ctl_clk``, handshakes into
 Wrappers                sfp_sram_256x32, sfp_sram_512x32, sfp_clock_gate, sfp_sync
 ======================  =========  =============================================================================
 
-A slice ``s`` (0 to 7) is one lane and one bank, and serves subfield ``s`` and output byte ``s``. ``LANES`` (6 to 8, default 8) sets how many slices project. With six, slices 0 and 1 (the two lightest subfields) keep their banks and drain but write every pixel at its source position, with the same pipeline depth.
+A slice ``s`` (0 to 7) is one lane and one bank, and serves subfield ``s`` and output byte ``s``. ``LANES`` (6 to 8, set to 6 after the first synthesis) sets how many slices project. With six, slices 0 and 1 (the two lightest subfields) keep their banks and drain but write every pixel at its source position, with the same pipeline depth.
 
 Every slice sees the same operation in the same cycle, so the eight banks and the drain work in lockstep. An operation is a pixel operation, a drain operation (read, clear and send one word) or a sweep operation (clear one word without sending it).
 

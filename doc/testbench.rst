@@ -104,7 +104,7 @@ Some of these rules read the interface description in a particular way, which yo
 Runs
 ----
 
-The runs are listed in the ``bench`` entry of ``design.json`` and in ``tb/bench.json``, which must stay identical. Apart from the workload, most frames have 8 lines (one block row) and a few have 16 or 24, which keeps the total time near 25 s. The columns R1 to R7 and S1 to S4 refer to the findings of the design review.
+The runs are listed in the ``bench`` entry of ``design.json`` and in ``tb/bench.json``, which must stay identical. Apart from the workload, most frames have 8 lines (one block row) and a few have 16 or 24, to keep the runs short. In the Covers column, R1 to R7 and S1 to S4 are the findings of the design review.
 
 =======================  ==================================================================================  =====================
 Run                      What it does                                                                        Covers
@@ -149,7 +149,7 @@ Run                      What it does                                           
 Model counterexamples
 ---------------------
 
-The bank pipeline model (see the specification, Verification) gave seven counterexamples, which ``tests/cases/model_counterexamples.txt`` describes as operations on one bank word. Each has a directed case. The forwarding cases share one 16-line frame in ``bank_hazards``, each in its own block columns. Slice 6 runs at offset 32, and the block vectors were chosen so that consecutive pixels land on entries 1 and 0 of the tracked word and on the word beside it. Earlier pixels of the line write the other six entries with weight 7, and none writes entries 0 and 1. Before the frame drains, the bench confirms from the model that every operation landed where it was planned and came with the planned spacing, and afterwards it compares the output byte with the expected one.
+The bank pipeline model (see the specification, Verification) gave seven counterexamples, which ``tests/cases/model_counterexamples.txt`` describes as operations on one bank word. Each has a directed case. The forwarding cases share one 16-line frame in ``bank_hazards``, each in its own block columns. Slice 6 runs at offset 32, and the block vectors were chosen so that consecutive pixels land on entries 1 and 0 of the tracked word and on the word beside it. Earlier pixels of the line write the other six entries with weight 7, and none writes entries 0 and 1. Line 2 uses slot 2, as line 14 of the counterexamples does. Before the frame drains, the bench confirms from the model that every operation landed where it was planned and came with the planned spacing, and afterwards it compares the output byte with the expected one.
 
 ==============================  ===========================================================================  ====================
 Counterexample                  Case                                                                         Run
@@ -202,7 +202,7 @@ The eleven runs simulate 1.06 million core cycles, against 1.64 million before t
 Fault injection
 ---------------
 
-Each fault below was put into a private copy of the RTL, and all eleven runs were made against it.
+Each fault below was put into a private copy of the RTL, and all eleven runs were made against it, apart from the last two.
 
 ===============================  ===========================================================  =================================
 Fault                            Change                                                       Runs that failed
@@ -236,12 +236,12 @@ Commit without opening           Settings taken as soon as the commit arrives   
 Row 1 before opening             Two rows admitted before the frame opens                     ``vectors``, ``core_reset``
 ===============================  ===========================================================  =================================
 
-The line shift fault cannot be seen at the ports. With ``vy`` clipped to 4 and the offset to 32, the line shift never exceeds 2, so the clip in the lane is redundant. The last two faults were run only against some runs: commit without opening against ``frame_edges``, and row 1 before opening against ``backpressure``, ``holes``, ``vectors`` and ``core_reset``.
+The line shift fault cannot be seen at the ports. With ``vy`` clipped to 4 and the offset to 32, the line shift never exceeds 2, so the clip in the lane is redundant. Commit without opening was run against ``frame_edges`` only, and row 1 before opening against ``backpressure``, ``holes``, ``vectors`` and ``core_reset``.
 
 Sign-off mutants
 ----------------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. The bench catches 25 of the 30 (83.3%, against a bar of 85%) and 19 of the 20 (95%, against 70%), so the check fails on the first draw. Before the case for a held write at the end of a frame was added to ``frame_edges``, the control draw stood at 18 of 20. That case catches a shortened settle count in the input stage (``sfp_input.sv``, line 341). With it, the frame opened and took its commit about 155 cycles before its first pixel was accepted.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. The bench catches 25 of the 30 (83.3%, against a bar of 85%) and 19 of the 20 (95%, against 70%), so the check fails on the first draw. Before the case for a held write at the end of a frame was added to ``frame_edges``, the control draw stood at 18 of 20. That case catches a shortened settle count in the input stage (``sfp_input.sv``, line 341). Under that mutant the frame opened and took its commit about 155 cycles before its first pixel was accepted.
 
 These survivors cannot be caught at the ports:
 

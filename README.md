@@ -20,14 +20,15 @@ Each figure names the run that made it (see `runs/runs.csv`) and the commit it w
 | Core clock after the tree and global route | WNS >= 0 | WNS -0.489 ns, TNS -0.489 ns (one clock-gating check) | `first_route`, a3c164b |
 | Hold at ss and ff, 50 ps uncertainty | WNS >= 0 | +0.051 ns after the tree, -0.461 ns after global route with antenna diodes | `first_route`, a3c164b |
 | Hold buffers | under 8% of cell area (2.5% planned) | 0.43% after the tree, 0.64% at global route | `first_route`, a3c164b |
-| Line of 640 pixels, drain included | at most 720 cycles | 720 (`FIGURE line_cycles`) | bench `+test=workload`, signoff bench check, COMMIT |
-| Output line latency | at most 2,912 cycles | 2,175 (`FIGURE line_latency_cycles`) | bench `+test=workload`, signoff bench check, COMMIT |
+| Line of 640 pixels, drain included | at most 720 cycles | 720 (`FIGURE line_cycles`) | bench `+test=workload`, signoff bench check, d5ed633 |
+| Output line latency | at most 2,912 cycles | 2,175 (`FIGURE line_latency_cycles`) | bench `+test=workload`, signoff bench check, d5ed633 |
 | Starting utilization | 45%, counted as sign-off counts it | 45.60% at legalization (core 5,721.02 x 1,272.96 um) | `leaf_anchor`, 2f293bc |
 | Cells | about 34,000 planned, `LANES` 6 to 8 | 46,106 at `LANES` 6 and 51,049 at 8 (flow synthesis); 33,637 and 36,518 with generic mapping | `first_placement`, bbf8a32 |
 | Signals on met1 to met4 | met5 power only | held by the floorplan check (38 of 38 items) | `leaf_anchor`, 2f293bc |
 | Global route overflow | none | 0 | `first_route`, a3c164b |
 | Static IR drop per rail | 3% | not run | |
 | DRC, LVS, antennas | clean | not run | |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), control passed | signoff `mutants`, bench of d5ed633 |
 | Sign-off | SIGNOFF PASS | not run whole; `--early` on the placed database gives SIGNOFF PARTIAL with 5 of 5 checks passed | `leaf_anchor`, 2f293bc |
 
 ## Closed and open
@@ -48,6 +49,7 @@ Open:
 * Global route leaves setup and hold misses after the antenna diodes, and detailed route, GDS, IR drop, DRC, LVS and the whole sign-off run have not been done.
 * `make signoff` fails, because the stages after global route are missing.
 * RTL freeze is not declared, and the outline is not fixed.
+* Mutants: 25 of 30 caught over all modules (85% needed), so `rubicon_sfp:mutants:all` stands in `signoff/pending`. The control-logic draw passes.
 * Coverage is not yet run in CI. It starts at RTL freeze.
 
 ## Using the repository
