@@ -56,8 +56,8 @@ export TABLE_NORTH_GAP = 40
 
 # Scan
 # The chains are stitched by location after global placement, by the
-# script that SCAN_STITCH_TCL names. Until then none is expected.
-export SCAN_STITCH_TCL ?=
+# script that SCAN_STITCH_TCL names.
+export SCAN_STITCH_TCL ?= $(FLOW_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 4
 
 # Power grid
@@ -79,3 +79,6 @@ export HOLD_SLACK_MARGIN = 0.05
 export MAX_ROUTING_LAYER = met4
 export MIN_ROUTING_LAYER = met1
 export NUM_CORES ?= 8
+
+# Fill
+export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

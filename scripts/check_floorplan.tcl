@@ -84,6 +84,22 @@ proc sinks_through_buffers {net} {
     return $found
 }
 
+# Scan output port that a net reaches through buffers
+proc scan_output_behind {net} {
+    foreach term [$net getBTerms] {
+        if {[string match scan_out* [$term getName]]} { return [$term getName] }
+    }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] || ![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_} [[[$pin getInst] getMaster] getName]]} continue
+        set output [[$pin getInst] findITerm X]
+        if {[$output getNet] ne "NULL"} {
+            set port [scan_output_behind [$output getNet]]
+            if {$port ne ""} { return $port }
+        }
+    }
+    return ""
+}
+
 proc is_scan_flop {master} {
     return [regexp {^sky130_fd_sc_hd__s(e?df)} [$master getName]]
 }
@@ -335,25 +351,33 @@ foreach pin [sinks_through_buffers [[$block findBTerm scan_en] getNet]] {
 verdict "scan enable tree" [expr {$reached == $scan}] "scan_en reaches $reached of $scan scan enables through buffers"
 
 # Chains
+# The walk steps through lockup latches, which add no flop to the length.
 set expected [expr {[setting SCAN_STITCH_TCL] eq "" ? 0 : [setting SCAN_CHAINS]}]
 set lengths {}
+set walks {}
 for {set chain 0} {$chain < 4} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
+    set lockups 0
+    set ending ""
     set seen {}
     while {$net ne "NULL"} {
         set next "NULL"
+        set port [scan_output_behind $net]
+        if {$port ne ""} { set ending $port }
         foreach pin [sinks_through_buffers $net] {
-            if {[[$pin getMTerm] getName] ne "SCD"} continue
-            set flop [$pin getInst]
-            if {[dict exists $seen [$flop getName]]} break
-            dict set seen [$flop getName] 1
-            incr length
-            set next [[$flop findITerm Q] getNet]
+            set cell [$pin getInst]
+            set lockup [expr {[[$pin getMTerm] getName] eq "D" && [string match sky130_fd_sc_hd__dl* [[$cell getMaster] getName]]}]
+            if {[[$pin getMTerm] getName] ne "SCD" && !$lockup} continue
+            if {[dict exists $seen [$cell getName]]} break
+            dict set seen [$cell getName] 1
+            if {$lockup} { incr lockups } else { incr length }
+            set next [[$cell findITerm Q] getNet]
         }
         set net $next
     }
     if {$length > 0} { lappend lengths $length }
+    dict set walks $chain [list $length $lockups $ending]
 }
 set balanced 1
 if {[llength $lengths] > 0} {
@@ -363,6 +387,33 @@ if {[llength $lengths] > 0} {
 }
 verdict "scan chains" [expr {[llength $lengths] == $expected && $balanced}] \
     "[llength $lengths] chains stitched (lengths $lengths), $expected expected by the flow settings"
+
+# Chains against the stitch's chain file
+# Each chain must end on its own scan_out and keep the flop and lockup
+# counts that the stitch wrote.
+if {$expected > 0} {
+    set chain_file [file join [setting STAGE_DIR] scan_chains.txt]
+    set listed {}
+    if {[file exists $chain_file]} {
+        set stream [open $chain_file]
+        while {[gets $stream line] >= 0} {
+            set fields [split $line " "]
+            if {[lindex $fields 0] eq "chain"} { dict set listed [lindex $fields 1] [lrange $fields 2 5] }
+        }
+        close $stream
+    }
+    for {set chain 0} {$chain < $expected} {incr chain} {
+        lassign [dict get $walks $chain] length lockups ending
+        if {[dict exists $listed $chain]} {
+            lassign [dict get $listed $chain] in_port out_port listed_length listed_lockups
+        } else {
+            lassign {- - - -} in_port out_port listed_length listed_lockups
+        }
+        verdict "scan chain $chain" [expr {$ending eq "scan_out\[$chain\]" && $out_port eq $ending \
+            && $length == $listed_length && $lockups == $listed_lockups}] \
+            "$length flops and $lockups lockup latches to [expr {$ending eq "" ? "no scan output" : $ending}], chain file $listed_length and $listed_lockups to $out_port"
+    }
+}
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} { exit 1 }

@@ -2,12 +2,12 @@ include = "signoff/rubicon_sfp.limits.toml"
 design = "design.json"
 
 [vars]
-odb = "build/flow/6_final.odb"
+odb = "build/route/6_final.odb"
 
 [files]
 synth = "build/orfs/results/sky130hd/rubicon_sfp/base/1_2_yosys.v"
 odb = "$odb"
-gds = "build/flow/6_final.gds"
+gds = "build/route/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -35,6 +35,12 @@ model = ["models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 [[timing.macro_pin]]
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
 reason = "The SRAM views limit slew on address and mask pins to 0.04 ns, the top of their own tables, which no standard cell can drive. The SDC sets 1.0 ns for every net in its place."
+
+# Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latch where chain 0 passes from ctl_clk to core_clk. It is transparent while the launching clock is low and lies on the scan path only."
 
 # Resets
 [[crossing]]
@@ -75,3 +81,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the plain flops after the floorplan and the chains are stitched by location after global placement, so scan_out is tied low in the RTL and synthesis."
+
+# Coverage
+[[coverage.exclude]]
+module = "sfp_lane"
+text = ["assign shift_y = whole_y > 5'sd2 ? 3'sd2 : whole_y < -5'sd2 ? -3'sd2 : whole_y[2:0];"]
+reason = "No input reaches either clipped arm of the line shift. The vector unit clips vy to -4 .. 4 and the register port clips every offset to -32 .. 32, so vy256 lies in -1,024 .. 1,024, the product in -32,768 .. 32,768 and the rounded shift in -2 .. 2. The clip is a redundant guard, which the fault injection in the Testbench document (Fault injection) also shows: a clip at 3 fails no run."
+
+# Faults of the project
+[[fault]]
+patch = "tests/cases/disabled_frame_credit.patch"
+fails = "bench"

@@ -32,4 +32,28 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Break scan chain 1 after its first flop, or start a stray chain on
+# scan_in[1] where none is stitched
+set scan_net [[$block findBTerm "scan_in\[1\]"] getNet]
+set head ""
+foreach pin [$scan_net getITerms] {
+    if {[[$pin getMTerm] getName] eq "SCD"} { set head [$pin getInst] }
+}
+if {$head ne ""} {
+    foreach pin [[[$head findITerm Q] getNet] getITerms] {
+        if {[[$pin getMTerm] getName] eq "SCD"} {
+            $pin disconnect
+            puts "fault: scan chain 1 cut after [$head getName]"
+        }
+    }
+} else {
+    foreach inst [$block getInsts] {
+        if {[regexp {^sky130_fd_sc_hd__s(e?df)} [[$inst getMaster] getName]]} {
+            [$inst findITerm SCD] connect $scan_net
+            puts "fault: scan_in\[1\] stitched to [$inst getName]"
+            break
+        }
+    }
+}
+
 write_db $env(FAULT_DB)
