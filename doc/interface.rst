@@ -156,7 +156,7 @@ Bit  Event
 8    Read only: the working ``ENABLE``
 ===  =======================================================================
 
-``ENABLE`` gates only the projection and the output. With the working ``ENABLE`` at 0, pixels and vectors are accepted and paced exactly as when it is 1, but nothing is written to the banks and nothing is sent. The code table has no reset, so you must load all 256 entries before the first enable.
+``ENABLE`` gates only the projection and the output. With the working ``ENABLE`` at 0, pixels and vectors are accepted and paced exactly as when it is 1, but nothing is written to the banks and nothing is sent. A frame with ``ENABLE`` at 0 sends nothing, so ``sfo_ready`` never holds it back, even while words of the frame before are still waiting. The code table has no reset, so you must load all 256 entries before the first enable.
 
 Where requests meet
 -------------------

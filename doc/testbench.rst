@@ -13,7 +13,7 @@ The bench contains these parts:
 * Clocks. ``core_clk`` runs at the period given by ``+period_ns``. ``ctl_clk`` runs at 50 ns with a phase between 1 and 49 ns drawn from ``+seed``, so every run crosses the domains at a different alignment.
 * A pixel source that sends frames line by line, always valid, with random gaps, or with fixed gaps of 0 to 3 cycles. It can shorten, lengthen, add and drop lines, and it can place given gray levels and gaps on given pixels.
 * A vector source that plays the motion estimator. It sends each frame's rows in raster order with ``vec_frame_start`` on the first vector and obeys ``vec_ready``. It can send at full rate, at a random pace, at the slowest legal pace (row ``r + 1`` spread over the eight lines from line ``8r - 4``, finishing about 400 cycles before line ``8r + 4``) or with one row late.
-* A sink with six ``sfo_ready`` patterns. These are always ready, random every cycle, ready only after it has seen ``sfo_valid``, random long stalls, a stall of set length from pixel 620 of every line, and a single hold until a given cycle.
+* A sink with seven ``sfo_ready`` patterns. These are always ready, random every cycle, ready only after it has seen ``sfo_valid``, random long stalls, a stall of set length from pixel 620 of every line, a single hold until a given cycle, and a hold of set length once a given frame has only its last 17 words left to send.
 * A register master for the four-phase handshake on ``ctl_clk``. Accesses from several test threads are queued and run one at a time.
 * Monitors on both clocks, which feed every transfer to the reference model and check the handshake rules.
 * Two watchdogs. One limits the simulated time of each run, and the other fails a run when nothing is transferred for 40,000 cycles.
@@ -89,6 +89,9 @@ Commit                                          The frame's settings as describe
                                                 the core has taken the commit
 Line pace                                       ``line_cycles`` at most 720 where the source is always valid, the sink always
                                                 ready and the vectors ahead
+Disabled frame pace                             With ``ENABLE`` at 0, the source always valid and the row in, every line
+                                                starts at most 720 cycles after the line before, while the sink holds the
+                                                last 17 words of the frame before
 Latency                                         Output line ``d`` complete at most 2,912 cycles after source line ``d`` began,
                                                 under the same conditions
 ==============================================  ==================================================================================
@@ -113,9 +116,10 @@ Run                      What it does                                           
                          and 2 lines, low-confidence blocks and out-of-range field values. The source is     drain rate, activity
                          always valid and the sink always ready. Prints ``FIGURE line_cycles`` and           for power
                          ``FIGURE line_latency_cycles``
-``+test=backpressure``   ``sfo_ready`` random every cycle and long stalls that push drains into the next     R1, S1
+``+test=backpressure``   ``sfo_ready`` random every cycle and long stalls that push drains into the next     R1, S1, enable
                          lines (16-line frames), then a sink that waits for ``sfo_valid`` and a sink ready
-                         8% of the time (8-line frames)
+                         8% of the time (8-line frames), then a disabled frame while the sink holds the
+                         last 17 words of the enabled frame before it for nine line times
 ``+test=holes``          Vertical ramp under a static block row (24 lines), a shift of 32 at the line        R2, S2
                          start, a pan of +62 at offset +32 on a white image and at offset -32, and whole
                          empty lines at the top and bottom of a 16-line frame
@@ -183,21 +187,21 @@ These are the results on the current RTL (``LANES`` = 6). Every run passes. The 
 =======================  ======  ======  ======  ======  =========  ========
 Run                      Result  Words   Lines   Frames  Cycles     Time (s)
 =======================  ======  ======  ======  ======  =========  ========
-``workload``             pass    38,400  480     1       357,272    6.7
-``backpressure``         pass    3,840   48      4       63,071     1.1
-``holes``                pass    5,120   64      5       60,084     1.2
-``vectors``              pass    5,760   72      5       66,262     1.1
-``table_reload``         pass    4,480   56      7       56,979     1.3
-``ctl_reset``            pass    3,200   40      3       43,628     0.7
+``workload``             pass    38,400  480     1       357,272    7.6
+``backpressure``         pass    5,120   64      6       82,150     1.2
+``holes``                pass    5,120   64      5       60,084     1.1
+``vectors``              pass    5,760   72      5       66,262     1.0
+``table_reload``         pass    4,480   56      7       56,979     1.1
+``ctl_reset``            pass    3,200   40      3       43,628     0.6
 ``core_reset``           pass    3,707   46      4       54,993     0.8
-``frame_edges``          pass    7,600   95      11      88,912     1.4
+``frame_edges``          pass    7,600   95      11      88,912     1.6
 ``resets``               pass    3,478   43      5       66,655     1.3
-``bank_hazards``         pass    5,120   64      7       95,683     2.6
-``soak``                 pass    6,160   77      8       108,377    2.8
-Total                                                    1,061,916  21.1
+``bank_hazards``         pass    5,120   64      7       95,683     2.7
+``soak``                 pass    6,160   77      8       108,377    2.7
+Total                                                    1,080,995  21.8
 =======================  ======  ======  ======  ======  =========  ========
 
-The eleven runs simulate 1.06 million core cycles, against 1.64 million before the frames were shortened. In the same session the earlier runs took 28.5 and 37.6 s and these runs 21.1 and 23.7 s, so the 29 to 41 s seen before on a busy machine becomes about 19 to 27 s. In ``frame_edges`` the frame released at the acknowledge took its commit, and the frame released at the request left it to the next frame.
+The eleven runs simulate 1.08 million core cycles, against 1.64 million before the frames were shortened. The disabled frame behind a held sink added 19,079 cycles and about 0.1 s to ``backpressure``. Sign-off, which runs three at a time, reports 27.0 s of simulation for all eleven. In ``frame_edges`` the frame released at the acknowledge took its commit, and the frame released at the request left it to the next frame.
 
 Fault injection
 ---------------
@@ -232,28 +236,32 @@ Line one early                   A line starts when only lines up to ``n - 4`` h
                                                                                               ``bank_hazards``, ``soak``
 Credit of 3                      Drains held once 3 words are in flight                       ``workload``, ``vectors``,
                                                                                               ``table_reload``
+Credits hold a disabled frame    ``!work_enable`` dropped from the credit test of the drain   ``backpressure``
+                                 control
 Commit without opening           Settings taken as soon as the commit arrives                 ``frame_edges``
 Row 1 before opening             Two rows admitted before the frame opens                     ``vectors``, ``core_reset``
 ===============================  ===========================================================  =================================
+
+The credit fault is kept as a patch, ``tests/cases/disabled_frame_credit.patch``, for the sign-off fault check. Under it line 4 of the disabled frame starts 4,209 cycles after line 3.
 
 The line shift fault cannot be seen at the ports. With ``vy`` clipped to 4 and the offset to 32, the line shift never exceeds 2, so the clip in the lane is redundant. Commit without opening was run against ``frame_edges`` only, and row 1 before opening against ``backpressure``, ``holes``, ``vectors`` and ``core_reset``.
 
 Sign-off mutants
 ----------------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. The bench catches 25 of the 30 (83.3%, against a bar of 85%) and 19 of the 20 (95%, against 70%), so the check fails on the first draw. Before the case for a held write at the end of a frame was added to ``frame_edges``, the control draw stood at 18 of 20. That case catches a shortened settle count in the input stage (``sfp_input.sv``, line 341). Under that mutant the frame opened and took its commit about 155 cycles before its first pixel was accepted.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. The bench catches 26 of the 30 (86.7%, against a bar of 85%) and 19 of the 20 (95%, against 70%). The disabled frame behind a held sink in ``backpressure`` catches ``work_enable`` stuck at 1 in the credit test of the drain control (``sfp_drain.sv``, line 84), which survived before. Before the case for a held write at the end of a frame was added to ``frame_edges``, the control draw stood at 18 of 20. That case catches a shortened settle count in the input stage (``sfp_input.sv``, line 341). Under that mutant the frame opened and took its commit about 155 cycles before its first pixel was accepted.
 
 These survivors cannot be caught at the ports:
 
-* ``sfp_drain.sv`` line 84, ``work_enable`` stuck at 1 in the credit test. Drains of a disabled frame then wait for output room. This shows only when the sink holds back words of the frame before, and the interface description sets no pace for that case.
 * ``sfp_sram_512x32.sv`` line 18, ``csb1`` of bank 3 stuck at 0. Port 1 then also reads in idle cycles, and nothing uses that data. Sign-off sets such mutants aside by rule, but its analysis did not finish for this one.
 * ``sfp_coder.sv`` line 86, bit 10 of the captured table entry stuck at 1. That is the top weight bit of subfield 0. With six lanes slice 0 writes every pixel at its own position, so its weights never meet in a collision.
 * ``sfp_lane.sv`` line 210 (``lane_valid`` of slice 0) and ``sfp_vector.sv`` line 443 (``partial_valid``), each never reset. Each reloads at the first clock edge of a reset from a register that is already cleared, while everything it feeds stays in reset for at least two more cycles.
-* ``sfp_sync.sv`` line 14, the first stage of the core request synchronizer never reset. It follows the request during a core reset, so a waiting core access starts one cycle sooner after the release. No rule at the ports bounds that delay.
+* ``sfp_sync.sv`` line 14, the core request synchronizer never reset. It follows the request during a core reset, so a waiting core access starts up to two cycles sooner after the release. No rule at the ports bounds that delay.
 
 Known weaknesses
 ----------------
 
+* The disabled frame pace check reads "paced exactly as when it is 1" in the interface description (Registers) as a pace that ``sfo_ready`` cannot slow down, because a disabled frame sends nothing and its clears are sweep operations, which need no output room. The interface description does not say this in words.
 * ``LANES`` is a parameter of the bench (6). The bench cannot read it from the design, so you must change it by hand if the RTL default changes.
 * Most frames have one block row. Interpolation between rows is exercised by the workload and by the frames of 16 and 24 lines, and ``FIELD_EDGES`` alternates ``vy`` by column so that one row still reaches the top and bottom edges.
 * The directed commit cases rely on the RTL opening a frame about 26 cycles before its first pixel. If that changes, the acknowledge may no longer fall inside the lead, and ``frame_edges`` fails with a message that the lead was not reached rather than passing silently.

@@ -342,6 +342,7 @@ module rubicon_sfp_tb;
   localparam int SINK_STALLS = 3;
   localparam int SINK_LINE_STALLS = 4;
   localparam int SINK_HOLD = 5;
+  localparam int SINK_KEEP = 6;
   localparam int OUTPUT_CAPACITY = 17;
   localparam int CASE_SLICE = 6;
 
@@ -1023,6 +1024,8 @@ module rubicon_sfp_tb;
   int sink_stall_length = 0;
   longint line_stall_until = -1;
   longint sink_hold_until = -1;
+  int keep_frame = -1;
+  int keep_cycles = 0;
 
   function automatic void sink_drive();
     case (sink_mode)
@@ -1031,6 +1034,13 @@ module rubicon_sfp_tb;
       SINK_WAIT_VALID: sfo_ready = (sfo_valid === 1'b1) && !sfo_ready;
       SINK_LINE_STALLS: sfo_ready = cycle > line_stall_until;
       SINK_HOLD: sfo_ready = cycle > sink_hold_until;
+      SINK_KEEP: begin
+        // Take words until the frame's last OUTPUT_CAPACITY words are left, then hold them
+        if (sink_hold_until < 0 && model.words_unsent(keep_frame) >= 0 &&
+            model.words_unsent(keep_frame) <= OUTPUT_CAPACITY)
+          sink_hold_until = cycle + keep_cycles;
+        sfo_ready = sink_hold_until < 0 || cycle > sink_hold_until;
+      end
       default: begin
         if (sink_stall > 0) begin
           sink_stall--;
@@ -1240,8 +1250,57 @@ module rubicon_sfp_tb;
     $display("backpressure: sfo_ready at 8%%");
     wait_frame_done();
     sink_mode = SINK_READY;
+    run_disabled_behind_hold(offsets);
     expect_status(6'h00, 6'h0f);
-    require_checked(4);
+    require_checked(6);
+  endtask
+
+  // A disabled frame sends nothing, so words of the frame before that the sink holds
+  // back must not slow it down. The sink takes the enabled frame down to its last 17
+  // words, which fill the output capacity, and holds them for nine line times while the
+  // disabled frame runs with the source always valid and its row in.
+  task automatic run_disabled_behind_hold(int offsets [SLICES]);
+    int target;
+    longint span;
+    target = model.frame_count;
+    keep_frame = target;
+    keep_cycles = 9 * LINE_CYCLE_LIMIT;
+    sink_hold_until = -1;
+    sink_mode = SINK_KEEP;
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    wait_frame_line(target, 2);
+    configure(8, 2, offsets, 0);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
+    $display("backpressure: disabled frame while the sink holds the last %0d words of the frame before", OUTPUT_CAPACITY);
+    wait_frame_closed(target + 1);
+
+    // Check the pace of the disabled frame before the next frame clears the line starts
+    if (sink_hold_until < 0 || line_start_cycle.size() != 8)
+      stim.fail($sformatf("backpressure: disabled frame not reached under a held sink (%0d line starts)", line_start_cycle.size()));
+    else begin
+      int slow;
+      slow = 0;
+      for (int y = 1; y < 8; y++) begin
+        span = line_start_cycle[y] - line_start_cycle[y - 1];
+        if (span > LINE_CYCLE_LIMIT) begin
+          slow++;
+          stim.fail($sformatf("backpressure: line %0d of the disabled frame started %0d cycles after line %0d while the sink held words of the frame before",
+                              y, span, y - 1));
+        end
+      end
+      if (slow == 0 && line_start_cycle[7] > sink_hold_until)
+        stim.fail("backpressure: sink released before the last line of the disabled frame");
+      $display("backpressure: disabled frame ran at %0d cycles a line, sink held until cycle %0d",
+               int'((line_start_cycle[7] - line_start_cycle[0]) / 7), sink_hold_until);
+    end
+    wait_frame_done();
+    sink_mode = SINK_READY;
+    configure(8, 2, offsets, 1);
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+    wait_frame_done();
   endtask
 
   task automatic run_holes();

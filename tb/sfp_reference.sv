@@ -1121,6 +1121,17 @@ package sfp_reference;
       return null;
     endfunction
 
+    // Words of a closed frame still to be sent, or -1 while it is open or unknown
+    function int words_unsent(int number);
+      sfp_frame frame;
+      frame = find_frame(number);
+      if (frame == null)
+        return -1;
+      if (!frame.closed || frame.aborted || !frame.settings.enable)
+        return -1;
+      return (frame.sent_lines - frame.out_line) * WORDS - frame.out_word;
+    endfunction
+
     // Destination of one pixel in slice s, or 0 when the frame's rows are not in
     function bit pixel_destination(int number, int s, int x, int y, output int xd, output int yd);
       sfp_frame frame;
