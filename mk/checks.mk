@@ -1,0 +1,58 @@
+# Project checks on a flow database
+
+CHECKS_DIR = $(FLOW_ROOT)/build/checks
+CHECKS_OPENROAD = openroad -no_init -exit -threads 2
+CHECK_DB ?= $(ROUTE_DIR)/6_final.odb
+CHECK_FAULT_DB ?= $(FLOW_ROOT)/build/route/4_1_cts.odb
+CHECK_FAULT_DIR = $(CHECKS_DIR)/faults
+
+.PHONY: checks check-hold-share check-utilization check-port-clocks \
+    checks-fault check-hold-share-fault check-utilization-fault check-port-clocks-fault
+
+checks: check-hold-share check-utilization check-port-clocks
+
+check-hold-share:
+	CHECK_DB=$(CHECK_DB) $(CHECKS_OPENROAD) scripts/report_hold_share.tcl
+
+check-utilization:
+	CHECK_DB=$(CHECK_DB) $(CHECKS_OPENROAD) scripts/report_utilization.tcl
+
+check-port-clocks:
+	mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$(CHECK_DB) CHECK_OUT=$(CHECKS_DIR)/port_clocks $(CHECKS_OPENROAD) scripts/report_port_clocks.tcl
+
+# Show each check failing on a database with a known fault
+checks-fault: check-hold-share-fault check-utilization-fault check-port-clocks-fault
+
+# Run a check on a faulty database: $(1) database, $(2) settings, $(3)
+# script, $(4) the FAIL line that the fault must cause
+define check_fault
+	@CHECK_DB=$(1) $(2) $(CHECKS_OPENROAD) $(3) > $(1:.odb=.log) 2>&1; echo $$? > $(1:.odb=.status)
+	@grep "FAIL" $(1:.odb=.log) || true
+	@if [ "$$(cat $(1:.odb=.status))" != 0 ] && grep -q "$(4)" $(1:.odb=.log); then \
+	    echo "$@: the check failed on the faulty database, as it must"; \
+	else \
+	    echo "$@: the check did not report the fault"; exit 1; \
+	fi
+endef
+
+check-hold-share-fault:
+	mkdir -p $(CHECK_FAULT_DIR)
+	FAULT_SOURCE_DB=$(CHECK_FAULT_DB) FAULT_DB=$(CHECK_FAULT_DIR)/hold_share.odb \
+	    $(CHECKS_OPENROAD) tests/cases/checks_hold_share_fault.tcl
+	$(call check_fault,$(CHECK_FAULT_DIR)/hold_share.odb,,scripts/report_hold_share.tcl,^hold_share: FAIL hold buffers are)
+	FAULT_SOURCE_DB=$(CHECK_FAULT_DB) FAULT_DB=$(CHECK_FAULT_DIR)/hold_names.odb \
+	    $(CHECKS_OPENROAD) tests/cases/checks_hold_names_fault.tcl
+	$(call check_fault,$(CHECK_FAULT_DIR)/hold_names.odb,,scripts/report_hold_share.tcl,^hold_share: FAIL can't compute)
+
+check-utilization-fault:
+	mkdir -p $(CHECK_FAULT_DIR)
+	FAULT_SOURCE_DB=$(CHECK_FAULT_DB) FAULT_DB=$(CHECK_FAULT_DIR)/utilization.odb \
+	    $(CHECKS_OPENROAD) tests/cases/checks_utilization_fault.tcl
+	$(call check_fault,$(CHECK_FAULT_DIR)/utilization.odb,,scripts/report_utilization.tcl,^utilization: FAIL can't compute)
+
+check-port-clocks-fault:
+	mkdir -p $(CHECK_FAULT_DIR)
+	FAULT_SOURCE_DB=$(CHECK_FAULT_DB) FAULT_DB=$(CHECK_FAULT_DIR)/port_clocks.odb \
+	    $(CHECKS_OPENROAD) tests/cases/checks_port_clocks_fault.tcl
+	$(call check_fault,$(CHECK_FAULT_DIR)/port_clocks.odb,CHECK_OUT=$(CHECK_FAULT_DIR)/port_clocks,scripts/report_port_clocks.tcl,^port_clocks: FAIL core_clk fast.*pin_gray\[7\])
