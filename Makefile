@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/rubicon_sfp.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test bench mutants model signoff ci clean
+.PHONY: all test bench mutants model signoff signoff-scan-sim ci clean
 
 all: test
 
@@ -13,17 +13,28 @@ include $(sort $(wildcard mk/*.mk))
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_bench
 
-# Run the bench with mutants as well
+# Run the bench with coverage and mutants as well
 test:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff_test
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_test
 
 # Run what CI runs: the bench with its mutants, then the flow through placement
-ci: test ci-flow
+ci: test xcheck xcheck-fault ci-flow
 
-# Rebuild everything to GDS and run the whole sign-off
-signoff:
-	@echo "make signoff: the clock tree, routing and GDS stages are not in the flow yet, so there is nothing to sign off"
-	@exit 1
+# Rebuild everything to GDS and run the whole sign-off, then the
+# project's own checks of what the command does not measure
+OWN_CHECKS ?= signoff-scan-sim xcheck xcheck-layout checks
+
+# Shift through every chain of the final database
+signoff-scan-sim:
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(ROUTE_DIR)/6_final.odb SCAN_CHAIN_FILE=$(STAGE_DIR)/scan_chains.txt
+
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

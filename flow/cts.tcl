@@ -23,7 +23,10 @@ clock_tree_synthesis \
     -apply_ndr none
 
 # Legalize the clock buffers
+# The clocks are propagated ahead of the estimate, which skips ideal
+# clock nets and would leave the new tree without wires.
 detailed_placement
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Budget the ports against the built tree

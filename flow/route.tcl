@@ -38,11 +38,19 @@ if {$env(ROUTE_STEP) eq "global"} {
     report_stage routed
 
     # Repair slew and capacitance on the routes
-    # The wide margins leave room for the antenna diodes, which are added
-    # after this repair and load the same long nets.
+    # The wide margins leave room for the antenna diodes, which load the
+    # same long nets.
     puts "route: repairing slew and capacitance"
     repair_design -slew_margin 50 -cap_margin 50
     reroute_changes $congestion
+
+    # Add diodes on long nets before timing repair
+    # Diodes added after the repair broke a clock-gating check and hold on
+    # the first pass, so the repair now sees them.
+    puts "route: antenna repair"
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    check_placement -verbose
+    global_connect
 
     # Repair setup and hold on the routes
     puts "route: repairing setup and hold"
@@ -52,9 +60,9 @@ if {$env(ROUTE_STEP) eq "global"} {
         -hold_margin $env(HOLD_SLACK_MARGIN)
     reroute_changes $congestion
 
-    # Add diodes on long nets
-    puts "route: antenna repair"
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    # Protect the nets that the timing repair rerouted
+    puts "route: antenna repair after timing repair"
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
     check_placement -verbose
     global_connect
 
@@ -97,7 +105,19 @@ if {$env(ROUTE_STEP) eq "global"} {
     detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
     set violations [drt::detailed_route_num_drvs]
     puts "route: $violations DRC violations after detailed route"
-    check_antennas -report_file $reports/antennas.rpt
+
+    # Repair what the detailed routes still break, once
+    set antennas [check_antennas -report_file $reports/antennas.rpt]
+    puts "route: $antennas antenna violations after detailed route"
+    if {$antennas > 0} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
+        check_placement -verbose
+        global_connect
+        detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+        set violations [drt::detailed_route_num_drvs]
+        set antennas [check_antennas -report_file $reports/antennas.rpt]
+        puts "route: $violations DRC violations and $antennas antenna violations after the antenna round"
+    }
 
     # Save before extraction, which drops the router's patches
     save_stage 5_2_route

@@ -94,8 +94,8 @@ check-floorplan-fault: legalize
 flow-image: repair
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=runs/rubicon_sfp_placed.png $(FLOW_OPENROAD) flow/image.tcl
 
-# Judge the placed database's constraints and taps
-flow-early: repair
-	signoff run signoff/rubicon_sfp.toml --early $(STAGE_DIR)/3_4_repair.odb --out build/signoff_early
+# Judge the legalized database's constraints and taps
+flow-early: legalize
+	signoff run signoff/rubicon_sfp.toml --early $(STAGE_DIR)/3_3_legal.odb --out build/signoff_early
 
-ci-flow: repair check-floorplan check-floorplan-fault flow-early
+ci-flow: legalize check-floorplan check-floorplan-fault flow-early

@@ -1,8 +1,9 @@
 # Clock tree and routing targets
 
-ROUTE_DIR = $(FLOW_ROOT)/build/route
+ROUTE_DIR ?= $(FLOW_ROOT)/build/route
 ROUTE_ENV = STAGE_DIR=$(ROUTE_DIR) QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(FLOW_ROOT)/runs/rubicon_sfp_route.png
 ROUTE_OPENROAD = openroad -no_init -exit -threads 4
+DROUTE_OPENROAD = openroad -no_init -exit -threads 8
 ROUTE_MEMORY_KB = 16777216
 ROUTE_COMMON = flow/common.tcl flow/route_common.tcl flow/stage.sh constraints/rubicon_sfp_func.sdc constraints/rubicon_sfp_flow.sdc
 CTS_SETTINGS = $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(name)=$($(name)))
@@ -12,16 +13,16 @@ ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT)
 # least this, in ns.
 export ROUTE_SETUP_LIMIT = -0.1
 
-.PHONY: cts groute droute
+.PHONY: route-copy cts groute droute
 
 # Work on a copy, so that the placement stages can be rerun meanwhile.
-# Remove build/route to take a fresh one.
-$(ROUTE_DIR)/3_4_repair.odb: | $(STAGE_DIR)/3_4_repair.odb
-	mkdir -p $(ROUTE_DIR)
-	cp $(STAGE_DIR)/3_4_repair.odb $@.tmp
-	mv $@.tmp $@
+# The copy is renewed when the placed database's content changes.
+route-copy: repair
+	@mkdir -p $(ROUTE_DIR)
+	@cmp -s $(STAGE_DIR)/3_4_repair.odb $(ROUTE_DIR)/3_4_repair.odb || \
+	    { cp $(STAGE_DIR)/3_4_repair.odb $(ROUTE_DIR)/3_4_repair.odb.tmp && mv $(ROUTE_DIR)/3_4_repair.odb.tmp $(ROUTE_DIR)/3_4_repair.odb; }
 
-cts: $(ROUTE_DIR)/3_4_repair.odb
+cts: route-copy
 	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/cts.stamp "$(CTS_SETTINGS)" flow/cts.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/3_4_repair.odb -- \
 	    env $(ROUTE_ENV) $(ROUTE_OPENROAD) flow/cts.tcl
 	@grep '^timing:\|^cells:' $(ROUTE_DIR)/logs/cts.log
@@ -33,5 +34,37 @@ groute: cts
 
 droute: groute
 	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/droute.stamp "$(ROUTE_SETTINGS)" flow/route.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/groute.stamp -- \
-	    env $(ROUTE_ENV) ROUTE_STEP=detailed $(ROUTE_OPENROAD) flow/route.tcl
+	    env $(ROUTE_ENV) ROUTE_STEP=detailed $(DROUTE_OPENROAD) flow/route.tcl
 	@grep '^timing:\|^cells:\|^route:' $(ROUTE_DIR)/logs/droute.log
+
+# Fill, views and GDS
+FINAL_SOURCE ?= 5_3_eco
+KLAYOUT_TECH = $(ROUTE_DIR)/klayout.lyt
+KIT_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+.PHONY: eco final gds
+
+# Repair the last timing misses on the routed database
+eco: droute
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/eco.stamp "$(CTS_SETTINGS)" flow/eco.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/droute.stamp -- \
+	    env $(ROUTE_ENV) $(DROUTE_OPENROAD) flow/eco.tcl
+	@grep '^timing:\|^cells:\|^eco:' $(ROUTE_DIR)/logs/eco.log
+
+final: eco
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/final.stamp "FINAL_SOURCE=$(FINAL_SOURCE) FILL_CELLS=$(FILL_CELLS)" flow/final.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/eco.stamp -- \
+	    env $(ROUTE_ENV) FINAL_SOURCE=$(FINAL_SOURCE) FILL_CELLS="$(FILL_CELLS)" $(ROUTE_OPENROAD) flow/final.tcl
+	@grep '^timing:\|^cells:' $(ROUTE_DIR)/logs/final.log
+
+# Stream the GDS with the kit's layer table
+# The LEF paths in the layer table count from the DEF's folder, so the
+# table is written beside the DEF.
+gds: final
+	@flow/stage.sh $(ROUTE_DIR)/gds.stamp "" $(ROUTE_DIR)/final.stamp -- \
+	    sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	        --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(KLAYOUT_TECH) \
+	        --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS) \
+	        --reference-dir $(ROUTE_DIR) && \
+	    klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(ROUTE_DIR)/6_final.def \
+	        -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(ROUTE_DIR)/6_final.gds \
+	        -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
+	@grep -i "warn\|error" $(ROUTE_DIR)/logs/gds.log | head -20 || true

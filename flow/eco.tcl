@@ -1,0 +1,87 @@
+# Timing ECO on the routed database
+
+source $env(FLOW_ROOT)/flow/common.tcl
+source $env(FLOW_ROOT)/flow/route_common.tcl
+set ::clock_tree_built 1
+open_stage 5_2_route
+set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock met3-$env(MAX_ROUTING_LAYER)
+set reports $env(STAGE_DIR)/reports
+set block [ord::get_db_block]
+
+# Time on extracted wires
+extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+read_constraints
+report_stage eco_before
+set setup [sta::worst_slack -max -corner slow]
+set hold [sta::worst_slack -min -corner fast]
+if {$setup >= $env(SETUP_SLACK_MARGIN) && $hold >= 0.0} {
+    puts "eco: setup $setup ns and hold $hold ns already met, nothing to change"
+    save_stage 5_3_eco
+    exit
+}
+
+# Note every cell's master and place before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair on the extracted wires
+puts "eco: repairing setup and hold"
+global_route -start_incremental
+repair_timing -setup -hold \
+    -setup_margin $env(SETUP_SLACK_MARGIN) \
+    -hold_margin $env(HOLD_SLACK_MARGIN)
+
+# Find new and resized cells
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        dict set changed $name $inst
+    }
+}
+puts "eco: [dict size $changed] new or resized cells"
+
+# Legalize with every other cell locked, so that only these move
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+
+# Reroute the nets whose pins changed
+set nets {}
+foreach inst [dict values $changed] {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] $net
+    }
+}
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $nets] nets to reroute"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+puts "eco: $violations DRC violations and $antennas antenna violations after the ECO route"
+save_stage 5_3_eco
+
+# Time the result
+extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+read_constraints
+report_stage eco
+if {$violations > 0} {
+    error "eco: $violations DRC violations remain"
+}
