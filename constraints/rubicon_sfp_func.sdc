@@ -54,8 +54,11 @@ set_output_delay {*}$control_outside -max 25.0 $control_outputs
 set_output_delay {*}$control_outside -min 0.0 $control_outputs
 
 # Scan ports
-set_input_delay {*}$core_outside -max 6.33 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
+# Chain 0 starts in the control domain, so its scan input is timed there.
+set_input_delay {*}$control_outside -max 25.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$control_outside -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$core_outside -max 6.33 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core_outside -max 6.33 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 

@@ -100,12 +100,23 @@ proc strip_plan {} {
     set order {west bank0 read bank1 write bank2 read bank3 centre tables centre bank4 read bank5 write bank6 read bank7 east}
     set count {read 0 write 0 centre 0}
     foreach zone $order {
+        set start [snap_up $x 0.46]
         switch -glob $zone {
-            bank* { set size $bank_width }
+            bank* {
+                set size $bank_width
+
+                # Keep a met4 track or half track 0.12 um inside both bank edges
+                # The rotated banks' pins are reached by a via3 on that track.
+                # Its met3 pad must clear the macro's met3 blockage 0.62 um
+                # inside the edge and its met4 pad must overlap the pin, which
+                # leaves 0.09 to 0.13 um. The bank width is 0.24 um above a
+                # multiple of 0.46 um, so 0.12 um suits both edges.
+                set start [expr {[snap_up [expr {$x - 0.34}] 0.46] + 0.34}]
+            }
             tables { set size [expr {2 * $table_width + $spacing}] }
             default { set size [expr {$unit * [dict get $weights $zone]}] }
         }
-        set range [list [snap_up $x 0.46] [snap_up [expr {$x + $size}] 0.46]]
+        set range [list $start [snap_up [expr {$x + $size}] 0.46]]
         if {[dict exists $count $zone]} {
             dict set plan $zone[dict get $count $zone] $range
             dict incr count $zone

@@ -8,10 +8,15 @@ ROUTE_MEMORY_KB = 16777216
 ROUTE_COMMON = flow/common.tcl flow/route_common.tcl flow/stage.sh constraints/rubicon_sfp_func.sdc constraints/rubicon_sfp_flow.sdc
 CTS_SETTINGS = $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(name)=$($(name)))
 ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT)
+DROUTE_SETTINGS = $(ROUTE_SETTINGS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION)
 
 # Detailed routing starts only from a global route whose setup WNS is at
 # least this, in ns.
 export ROUTE_SETUP_LIMIT = -0.1
+
+# The router's violations level off by its tenth round, and later rounds
+# take longer each without clearing them.
+export DROUTE_END_ITERATION = 10
 
 .PHONY: route-copy cts groute droute
 
@@ -28,13 +33,13 @@ cts: route-copy
 	@grep '^timing:\|^cells:' $(ROUTE_DIR)/logs/cts.log
 
 groute: cts
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/groute.stamp "$(ROUTE_SETTINGS)" flow/route.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/cts.stamp -- \
-	    env $(ROUTE_ENV) ROUTE_STEP=global $(ROUTE_OPENROAD) flow/route.tcl
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/groute.stamp "$(ROUTE_SETTINGS)" flow/groute.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/cts.stamp -- \
+	    env $(ROUTE_ENV) $(ROUTE_OPENROAD) flow/groute.tcl
 	@grep '^timing:\|^cells:\|^route:' $(ROUTE_DIR)/logs/groute.log
 
 droute: groute
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/droute.stamp "$(ROUTE_SETTINGS)" flow/route.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/groute.stamp -- \
-	    env $(ROUTE_ENV) ROUTE_STEP=detailed $(DROUTE_OPENROAD) flow/route.tcl
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/droute.stamp "$(DROUTE_SETTINGS)" flow/droute.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/groute.stamp -- \
+	    env $(ROUTE_ENV) $(DROUTE_OPENROAD) flow/droute.tcl
 	@grep '^timing:\|^cells:\|^route:' $(ROUTE_DIR)/logs/droute.log
 
 # Fill, views and GDS
@@ -42,11 +47,11 @@ FINAL_SOURCE ?= 5_3_eco
 KLAYOUT_TECH = $(ROUTE_DIR)/klayout.lyt
 KIT_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
-.PHONY: eco final gds
+.PHONY: eco final gds gds-only
 
 # Repair the last timing misses on the routed database
 eco: droute
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/eco.stamp "$(CTS_SETTINGS)" flow/eco.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/droute.stamp -- \
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/eco.stamp "$(DROUTE_SETTINGS)" flow/eco.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/droute.stamp -- \
 	    env $(ROUTE_ENV) $(DROUTE_OPENROAD) flow/eco.tcl
 	@grep '^timing:\|^cells:\|^eco:' $(ROUTE_DIR)/logs/eco.log
 
@@ -58,8 +63,10 @@ final: eco
 # Stream the GDS with the kit's layer table
 # The LEF paths in the layer table count from the DEF's folder, so the
 # table is written beside the DEF.
-gds: final
-	@flow/stage.sh $(ROUTE_DIR)/gds.stamp "" $(ROUTE_DIR)/final.stamp -- \
+gds: final gds-only
+
+gds-only:
+	@flow/stage.sh $(ROUTE_DIR)/gds.stamp "" $(ROUTE_DIR)/6_final.def $(ADDITIONAL_LEFS) -- \
 	    sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	        --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(KLAYOUT_TECH) \
 	        --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS) \
