@@ -60,3 +60,10 @@ set_output_delay {*}$control_outside -min 0.0 $control_outputs
 # them to one core period and drop hold, which the synchronizer covers.
 set_max_delay 12.66 -ignore_clock_latency -from [get_ports {core_rst_n ctl_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n}]
+
+# Functional crossings
+# In shift every flop takes its scan input, so a path between the clocks
+# that ends at a D pin captures nothing, and its hold check is dropped. The
+# chain's own crossing ends at a scan input and stays timed.
+set_false_path -hold -from [get_clocks ctl_clk] -through [get_pins -hierarchical */D] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -through [get_pins -hierarchical */D] -to [get_clocks ctl_clk]

@@ -117,9 +117,19 @@ Target         Database                                Work
 ``scan``       ``2_5_scan.odb``                        Scan flops, scan enables on ``scan_en``
 ``pdn``        ``2_6_pdn.odb``                         Power grid
 ``blockages``  ``3_1_blockages.odb``                   Soft blockages in narrow gaps
-``place``      ``3_2_global.odb``                      Seeds by zone, global placement, trees of wide nets
+``place``      ``3_2_global.odb``                      Seeds by zone, global placement, trees of wide nets, scan chains
 ``legalize``   ``3_3_legal.odb``                       Detailed placement
 ``repair``     ``3_4_repair.odb``                      Slew, capacitance and setup repair at the slow corner
+``cts``        ``build/route/4_1_cts.odb``             Clock trunks and local trees, setup and hold repair at both corners
+``groute``     ``build/route/5_1_grt.odb``             Global route, slew and antenna repair, setup and hold repair
+``droute``     ``build/route/5_2_route.odb``           Detailed route, ten rounds at most
+``eco``        ``build/route/5_3_eco.odb``             Timing and antenna repair on the extracted routes
+``final``      ``build/route/6_final.odb``             Fill cells, DEF, netlist, SPEF, SDC
+``gds``        ``build/route/6_final.gds``             GDS streamed by KLayout with the kit's layer table
 =============  ======================================  ===========================================================
 
-``make check-floorplan`` holds the legalized database to the targets above, and ``make flow-early`` runs the early sign-off on the repaired one. The scan chains are not stitched yet. ``SCAN_STITCH_TCL`` in ``flow/config.mk`` names the script that will stitch them after global placement, and the check then expects four chains.
+``make check-floorplan`` holds the legalized database to the targets above, including the four scan chains, and ``make flow-early`` runs the early sign-off on it. The stages from ``cts`` on work on a copy of the repaired database under ``build/route/``, which is renewed when the repaired database's content changes.
+
+The chains are stitched by ``flow/scan_stitch.tcl`` inside the placement stage, after global placement. Chain 0 starts with the 275 ``ctl_clk`` flops at the west end and passes into ``core_clk`` through a lockup latch (``scan_lockup_0_0``, a ``dlxtn_1`` that is transparent while ``ctl_clk`` is low). The ``core_clk`` flops are cut into four bands of equal count from north to south, and each chain runs east along the north half of its band and back west along the south half, so that both of its ends lie near the scan pins on the west edge. Every chain holds 3,223 flops. The chain order is written to ``build/flow/scan_chains.txt``, which ``make scan-sim`` reads.
+
+The banks stand 0.34 um above a multiple of 0.46 um in x. Their rotated met4 pins are then reached by a via3 on a met4 track or half track 0.12 um inside both edges, where the via's met3 pad clears the macro's met3 blockage and its met4 pad overlaps the pin. At other offsets the router leaves spacing and overlap violations at every bank edge.

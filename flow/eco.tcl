@@ -3,13 +3,19 @@
 source $env(FLOW_ROOT)/flow/common.tcl
 source $env(FLOW_ROOT)/flow/route_common.tcl
 set ::clock_tree_built 1
+
+# Extract the routes in a session of their own
+# Extraction here would drop the router's patches and leave wires that the
+# incremental router refuses (DRT-1010).
+exec env EXTRACT_SOURCE=5_2_route openroad -no_init -exit $env(FLOW_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
+
 open_stage 5_2_route
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock met3-$env(MAX_ROUTING_LAYER)
 set reports $env(STAGE_DIR)/reports
 set block [ord::get_db_block]
 
-# Time on extracted wires
-extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# Time on the extracted wires
+read_spef $env(STAGE_DIR)/5_2_route.spef
 read_constraints
 report_stage eco_before
 set setup [sta::worst_slack -max -corner slow]

@@ -28,7 +28,7 @@ route-copy: repair
 	    { cp $(STAGE_DIR)/3_4_repair.odb $(ROUTE_DIR)/3_4_repair.odb.tmp && mv $(ROUTE_DIR)/3_4_repair.odb.tmp $(ROUTE_DIR)/3_4_repair.odb; }
 
 cts: route-copy
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/cts.stamp "$(CTS_SETTINGS)" flow/cts.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/3_4_repair.odb -- \
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/cts.stamp "$(CTS_SETTINGS)" flow/cts.tcl flow/clock_trunk.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/3_4_repair.odb -- \
 	    env $(ROUTE_ENV) $(ROUTE_OPENROAD) flow/cts.tcl
 	@grep '^timing:\|^cells:' $(ROUTE_DIR)/logs/cts.log
 
@@ -51,7 +51,7 @@ KIT_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach macr
 
 # Repair the last timing misses on the routed database
 eco: droute
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/eco.stamp "$(DROUTE_SETTINGS)" flow/eco.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/droute.stamp -- \
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/eco.stamp "$(DROUTE_SETTINGS)" flow/eco.tcl flow/extract.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/droute.stamp -- \
 	    env $(ROUTE_ENV) $(DROUTE_OPENROAD) flow/eco.tcl
 	@grep '^timing:\|^cells:\|^eco:' $(ROUTE_DIR)/logs/eco.log
 

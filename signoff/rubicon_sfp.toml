@@ -3,11 +3,12 @@ design = "design.json"
 
 [vars]
 odb = "build/route/6_final.odb"
+gds = "build/route/6_final.gds"
 
 [files]
 synth = "build/orfs/results/sky130hd/rubicon_sfp/base/1_2_yosys.v"
 odb = "$odb"
-gds = "build/route/6_final.gds"
+gds = "$gds"
 
 [[mode]]
 name = "func"
