@@ -516,7 +516,11 @@ module rubicon_sfp_tb;
   realtime ctl_release_time = -1.0e30;
   int core_resets = 0;
   int ctl_resets = 0;
+
+  // Judge the outputs of a domain only once its reset has been asserted. A gate-level
+  // run from a random start can move them before that, even at time 0.
   bit core_reset_seen = 0;
+  bit ctl_reset_seen = 0;
 
   always @(negedge core_rst_n) begin
     core_reset_time = $realtime;
@@ -538,6 +542,7 @@ module rubicon_sfp_tb;
   always @(negedge ctl_rst_n) begin
     ctl_reset_time = $realtime;
     ctl_resets++;
+    ctl_reset_seen = 1;
     reg_req = 0;
     master_abort = 1;
     model.ctl_reset($realtime);
@@ -551,11 +556,11 @@ module rubicon_sfp_tb;
 
   // Outputs move only at their clock edges or at a reset
   always @(pix_ready or vec_ready or sfo_valid or sfo_frame_start or sfo_data)
-    if ($realtime > 1.0 && $realtime != last_core_edge && $realtime != core_reset_time)
+    if (core_reset_seen && $realtime != last_core_edge && $realtime != core_reset_time)
       stim.fail("core-domain output changed between core_clk edges");
 
   always @(reg_ack or reg_rdata)
-    if ($realtime > 1.0 && $realtime != last_ctl_edge && $realtime != ctl_reset_time)
+    if (ctl_reset_seen && $realtime != last_ctl_edge && $realtime != ctl_reset_time)
       stim.fail("reg_ack or reg_rdata changed between ctl_clk edges");
 
   // Core-side monitor
@@ -696,7 +701,7 @@ module rubicon_sfp_tb;
   always @(negedge reg_req)
     request_fall_time = $realtime;
 
-  always @(posedge reg_ack) begin
+  always @(posedge reg_ack) if (ctl_reset_seen) begin
     realtime now;
     bit [31:0] expected, dont_care;
     int cycles;
@@ -736,7 +741,7 @@ module rubicon_sfp_tb;
   end
 
   always @(negedge reg_ack)
-    if (ctl_rst_n && $realtime != ctl_reset_time) begin
+    if (ctl_reset_seen && ctl_rst_n && $realtime != ctl_reset_time) begin
       int cycles;
       if (reg_req)
         stim.fail("reg_ack fell while reg_req was high");
@@ -749,10 +754,12 @@ module rubicon_sfp_tb;
 
   always @(posedge ctl_clk) begin
     ctl_reset_at_last_edge <= !ctl_rst_n;
-    if (!ctl_rst_n && ctl_reset_at_last_edge && reg_ack !== 1'b0)
-      stim.fail("reg_ack high during control reset");
-    if (reg_ack === 1'b1 && ack_is_read && $realtime > request_rise_time + CTL_PERIOD && reg_rdata !== ack_rdata && reg_req)
-      stim.fail("reg_rdata changed while reg_ack was high");
+    if (ctl_reset_seen) begin
+      if (!ctl_rst_n && ctl_reset_at_last_edge && reg_ack !== 1'b0)
+        stim.fail("reg_ack high during control reset");
+      if (reg_ack === 1'b1 && ack_is_read && $realtime > request_rise_time + CTL_PERIOD && reg_rdata !== ack_rdata && reg_req)
+        stim.fail("reg_rdata changed while reg_ack was high");
+    end
   end
 
   // Register master
@@ -771,7 +778,7 @@ module rubicon_sfp_tb;
       access = stim.access_queue.pop_front();
       stim.access_done = 0;
       stim.access_rdata = 0;
-      while (!ctl_rst_n || reg_ack !== 1'b0)
+      while (!ctl_reset_seen || !ctl_rst_n || reg_ack !== 1'b0)
         @(posedge ctl_clk);
       #2;
       master_abort = 0;
