@@ -65,5 +65,5 @@ set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n}]
 # In shift every flop takes its scan input, so a path between the clocks
 # that ends at a D pin captures nothing, and its hold check is dropped. The
 # chain's own crossing ends at a scan input and stays timed.
-set_false_path -hold -from [get_clocks ctl_clk] -through [get_pins -hierarchical */D] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -through [get_pins -hierarchical */D] -to [get_clocks ctl_clk]
+set_false_path -hold -from [get_clocks ctl_clk] -to [get_pins -of_objects [all_registers -clock core_clk] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins -of_objects [all_registers -clock ctl_clk] -filter "lib_pin_name == D"]

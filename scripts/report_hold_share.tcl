@@ -7,11 +7,12 @@ set limit 8.0
 
 # The repair names each hold buffer hold<N> at the end of its hierarchical
 # name. The other repairs may also place delay cells, as buffers on long
-# wires (wire<N>), so a delay cell that carries none of their names either
+# wires (wire<N>), and the clock trunks balance their groups with them
+# (pad_<group>_<N>), so a delay cell that carries none of these names
 # means that the pattern has gone out of date.
 set name_pattern {^hold[0-9]+$}
 set delay_pattern {^sky130_fd_sc_hd__(dlygate|dlymetal|clkdlybuf)}
-set other_pattern {^(wire|load_slew|max_cap|max_length|split|rebuffer|clone|delaybuf)[0-9_]}
+set other_pattern {^(wire|load_slew|max_cap|max_length|split|rebuffer|clone|delaybuf|pad)[0-9_]}
 
 if {[catch {
     set tree [open_check_timing]
