@@ -226,6 +226,24 @@ Signals use met1 to met4, and met5 carries power only. A rotated bank's supply r
 
 The pin order and the measured outline are given in the integration notes. Timing at placement, with scan flip-flops, clock gates, 5% OCV and the uncertainty in, must come within 5% of the period before RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands in commit 2f293bc of the repository. The outline that the starting utilization of 45% gives is fixed with it:
+
+==========================  ==============================
+Figure                      Value
+==========================  ==============================
+Die                         5,741.26 x 1,294.72 um
+Core                        5,721.02 x 1,272.96 um (4.49:1)
+Standard cells at placement 47,646 cells, 589,759 um2
+Tap cells                   58,884 cells, 73,676 um2
+Macros                      2,657,733 um2
+Utilization                 45.60%
+==========================  ==============================
+
+The utilization counts standard cells, taps and macros over the core, as sign-off counts it, in the first placement with the scan flops and the stitched chains. From now on an RTL change needs a reason from a report, a review or a failing test.
+
 Timing budget
 ~~~~~~~~~~~~~
 

@@ -10,17 +10,13 @@ report_stage placed
 # Split inverters at the sinks
 repair_clock_inverters
 
-# Build the trees of core_clk and ctl_clk
-# The tree gets no non-default rule, because repair after the tree stops on
+# Build the trunks and the local trees of core_clk and ctl_clk
+# The trees get no non-default rule, because repair after the tree stops on
 # one (ODB-0445, GRT-0183 on sky130hd).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-puts "cts: building the trees"
-clock_tree_synthesis \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -sink_clustering_enable \
-    -repair_clock_nets \
-    -apply_ndr none
+source $env(FLOW_ROOT)/flow/clock_trunk.tcl
+puts "cts: building the trunks and trees"
+build_clock_trunks
 
 # Legalize the clock buffers
 # The clocks are propagated ahead of the estimate, which skips ideal

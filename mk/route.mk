@@ -6,7 +6,7 @@ ROUTE_OPENROAD = openroad -no_init -exit -threads 4
 DROUTE_OPENROAD = openroad -no_init -exit -threads 8
 ROUTE_MEMORY_KB = 16777216
 ROUTE_COMMON = flow/common.tcl flow/route_common.tcl flow/stage.sh constraints/rubicon_sfp_func.sdc constraints/rubicon_sfp_flow.sdc
-CTS_SETTINGS = $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(name)=$($(name)))
+CTS_SETTINGS = $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO,$(name)=$($(name)))
 ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT)
 DROUTE_SETTINGS = $(ROUTE_SETTINGS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION)
 
@@ -75,3 +75,23 @@ gds-only:
 	        -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(ROUTE_DIR)/6_final.gds \
 	        -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
 	@grep -i "warn\|error" $(ROUTE_DIR)/logs/gds.log | head -20 || true
+
+# Show the trunk builder stopping on an open clock pin and on groups that
+# it cannot balance
+TRUNK_FAULT_DIR = $(FLOW_ROOT)/build/clock_faults
+
+.PHONY: clock-trunk-fault
+
+clock-trunk-fault: route-copy
+	@mkdir -p $(TRUNK_FAULT_DIR)
+	@cp $(ROUTE_DIR)/3_4_repair.odb $(TRUNK_FAULT_DIR)/3_4_repair.odb
+	@status=0; for fault in open_clock_pin no_delay_cells; do \
+	    log=$(TRUNK_FAULT_DIR)/$$fault.log; \
+	    if env STAGE_DIR=$(TRUNK_FAULT_DIR) TRUNK_FAULT=$$fault $(ROUTE_OPENROAD) tests/cases/clock_trunk_faults.tcl > $$log 2>&1; then \
+	        echo "clock-trunk-fault: $$fault was not caught"; status=1; \
+	    elif grep -q "clock_trunk: .*\(not under a trunk\|spread above\)" $$log; then \
+	        echo "clock-trunk-fault: $$fault stopped the builder, as it must"; \
+	    else \
+	        echo "clock-trunk-fault: $$fault stopped for another reason"; tail -n 3 $$log; status=1; \
+	    fi; \
+	done; exit $$status

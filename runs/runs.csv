@@ -4,3 +4,8 @@ repair_wide_nets,placement repair (stopped),,,,0.0997,,
 first_placement,placement repair,2.049,0.000,0.005,0.0997,,3354910
 leaf_anchor,placement repair,1.938,0.000,0.005,0.0997,,3364772
 first_route,global route,-0.489,-0.489,-0.461,0,,3452366
+antenna_first,global route,0.055,0.000,0.042,0,,
+bank_pin_access,detailed route (stopped in round 11),,,,0,602,
+scan_stitch,placement repair,1.936,0.000,0.005,,,3366697
+first_signoff,GDS and whole sign-off,-0.860,-0.860,-3.202,0,547,3462864
+trunk_route,ECO and GDS; timing and layout checks,0.204,0.000,-0.006,0,290,3465591
