@@ -70,7 +70,7 @@ Open:
 * IR drop is computed with each supply fed over all of its met5 pins, which shows little. The bumps of the chip are not known to the block.
 * The cell count (46,096 synthesized) is above the plan's 34,000, which counted generic gates.
 * `runs/signoff.csv` has no row yet, so the `record` check fails until a passing layout is recorded.
-* CI runs in about 25 minutes, above the 20-minute aim.
+* CI from a clean clone of 99bf4eb with an empty HOME took 991 s and passed.
 
 
 ## Using the repository
