@@ -57,6 +57,7 @@ Closed:
 * The designed clock trunks with local trees from their taps and the SRAM clock pins on the local trees. Hold buffers are 0.35% of the cell area.
 * The flow to GDS with a database after each stage (`cts`, `groute`, `droute`, `eco`, `final`, `gds`), the antenna repair ahead of timing repair at global route, and a scripted ECO stage on the routed database that times on extracted SPEF.
 * A whole `signoff run` in both modes at the slow, typical and fast corners, and the project's own checks in `make signoff`: scan shift simulation, reset X check in Icarus, hold-buffer share, utilization and port-register clocks, each seen to fail on a bad input.
+* CI from a clean clone of 99bf4eb with an empty HOME took 991 s and passed.
 
 Open:
 
@@ -70,7 +71,6 @@ Open:
 * IR drop is computed with each supply fed over all of its met5 pins, which shows little. The bumps of the chip are not known to the block.
 * The cell count (46,096 synthesized) is above the plan's 34,000, which counted generic gates.
 * `runs/signoff.csv` has no row yet, so the `record` check fails until a passing layout is recorded.
-* CI from a clean clone of 99bf4eb with an empty HOME took 991 s and passed.
 
 
 ## Using the repository
