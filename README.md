@@ -64,6 +64,7 @@ Open:
 * Not signed off. The items below stand in `signoff/pending` with their figures.
 * Timing on `trunk_route` in func: hold -0.006 ns at ff on inputs of `u_vector`. Shift mode was not finished when this was written. The synchronized core reset still crosses about 3 mm of buffer tree, which left only 1.93 ns of recovery slack at ss.
 * Pin access at the rotated banks: the bank offset took the router's markers from 600 to 145, but wrong-way met4 jogs beside the banks remain, and the antenna round of the ECO adds markers around its diodes (290 at the end). DRC width markers on met4 at the bank edges come from the same access.
+* In `trunk_route` the sign-off's shift-mode timing sessions were still running after 37 minutes, with the earlier `-through` form of the D-pin hold exception; the present form (D pins by register clock) has been timed only in the early run, so its cost in a whole run is not known.
 * 25 nets still break the antenna ratio after the ECO stage's antenna round.
 * The trunks balance their groups with `clkdlybuf4s` delay cells, which the kit update bans.
 * `flow/clock_trunk.tcl` was changed after the routed run (chain heads of `clkbuf_16` ahead of the delay cells, direct taps, column hubs), and that version has been taken only to global route on the earlier placement, where the core_clk port registers again lie up to 0.685 ns from the mean at ss: two centre branches in the channel between bank 3 and the code table route at about four times their estimated load. The trunks are balanced on placement estimates at the slow corner only.
