@@ -26,6 +26,25 @@ for {set pair 0} {$pair < 4} {incr pair} {
     dict set seeds branch$pair [list [expr {($read_x + $centre_x) / 2}] [expr {$bank_y1 + 40}]]
 }
 
+# Find the flops of ctl_clk, behind its clock gates too
+set control_flops {}
+set queue [list [$block findNet ctl_clk]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+            lappend queue [[$inst findITerm GCLK] getNet]
+        } else {
+            dict set control_flops [$inst getName] 1
+        }
+    }
+}
+if {![dict size $control_flops]} { error "place: ctl_clk reaches no flop" }
+lassign [dict get $plan west] west_x0 west_x1
+
 # Hold the distribution leaves at the head of their read channel
 # Their hop carries the operation from the branch in the north band to the
 # slice. Left free, they and the lanes behind them gather at the distribution
@@ -48,6 +67,17 @@ foreach inst [$block getInsts] {
         set zone branch$pair
     } elseif {[regexp {^g_slice\\?\[(\d+)\\?\]\.} $name -> slice]} {
         set zone pair[expr {$slice / 2}]
+    } elseif {[dict exists $control_flops $name]} {
+        # Hold the control-clock flops in the west zone
+        # Left free, the placer draws them to the core registers that load
+        # their settings, far from the register port and the ctl_clk pin.
+        set x [expr {$west_x0 + 10 + ($west_x1 - $west_x0 - 20) * rand()}]
+        set y [expr {$middle_y + 500 * (rand() - 0.5)}]
+        $inst setLocation [dbu $x] [dbu $y]
+        $inst setPlacementStatus FIRM
+        lappend leaves $inst
+        incr seeded
+        continue
     } elseif {[string match u_regs/* $name]} {
         set zone west
     } else {
@@ -58,7 +88,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus $status
     incr seeded
 }
-puts "place: $seeded cells seeded in their zones, [llength $leaves] distribution leaf flops held"
+puts "place: $seeded cells seeded in their zones, [llength $leaves] distribution leaf and control flops held"
 
 # Leave the nets of thousands of sinks (scan_en, the synchronized reset)
 # to trees of their own. repair_design runs for over ten minutes on each,

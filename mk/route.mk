@@ -42,6 +42,11 @@ droute: groute
 	    env $(ROUTE_ENV) $(DROUTE_OPENROAD) flow/droute.tcl
 	@grep '^timing:\|^cells:\|^route:' $(ROUTE_DIR)/logs/droute.log
 
+# The ECO repairs hold to this margin, in ns. Sign-off times the fast
+# corner on its own minimum-RC extraction, which read up to 56 ps less
+# hold slack than the flow's nominal extraction on the trunk run.
+export ECO_HOLD_MARGIN = 0.1
+
 # Fill, views and GDS
 FINAL_SOURCE ?= 5_3_eco
 KLAYOUT_TECH = $(ROUTE_DIR)/klayout.lyt
@@ -51,8 +56,8 @@ KIT_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach macr
 
 # Repair the last timing misses on the routed database
 eco: droute
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/eco.stamp "$(DROUTE_SETTINGS)" flow/eco.tcl flow/extract.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/droute.stamp -- \
-	    env $(ROUTE_ENV) $(DROUTE_OPENROAD) flow/eco.tcl
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/eco.stamp "$(DROUTE_SETTINGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" flow/eco.tcl flow/extract.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/droute.stamp -- \
+	    env $(ROUTE_ENV) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) $(DROUTE_OPENROAD) flow/eco.tcl
 	@grep '^timing:\|^cells:\|^eco:' $(ROUTE_DIR)/logs/eco.log
 
 final: eco

@@ -31,7 +31,7 @@ Each figure names the run that made it (see `runs/runs.csv` and the records besi
 | Starting utilization | 45% | 45.60% at legalization with the chains stitched (sign-off's count) | `scan_stitch`, 675c5eb |
 | Outline | aspect 4.5:1 | die 5,741.26 x 1,294.72 um, core 5,721.02 x 1,272.96 um (4.49:1) | `scan_stitch` |
 | Utilization at the end | | 47.65% (own check, sign-off's count) | `trunk_route` |
-| Cells | about 34,000 planned | 46,096 synthesized with the flow's mapping at `LANES` 6 (the plan counted generic gates); 63,778 standard cells at the end, with clock, repair and hold buffers and diodes, taps and fill not counted | `first_signoff`, `trunk_route` |
+| Cells | about 34,000 planned | 46,106 synthesized (46,096 standard cells and the ten macros) with the flow's mapping at `LANES` 6 (the plan counted generic gates); 63,778 standard cells at the end, with clock, repair and hold buffers and diodes, taps and fill not counted | `first_signoff`, `trunk_route` |
 | Signals on met1 to met4, met5 power only | no signal above met4 | held by the floorplan check and the `routing` check's layer item | `trunk_route` |
 | Static IR drop per rail | within 3% | 0.12% on VDD and VSS (estimate; fed over the 17 met5 pin shapes of each net) | `first_signoff` |
 | Power | | 169 mW on the workload at ss (estimate, SRAMs at 6 and 2 mW) | `first_signoff` |
@@ -70,7 +70,7 @@ Open:
 * `flow/clock_trunk.tcl` was changed after the routed run (chain heads of `clkbuf_16` ahead of the delay cells, direct taps, column hubs), and that version has been taken only to global route on the earlier placement, where the core_clk port registers again lie up to 0.685 ns from the mean at ss: two centre branches in the channel between bank 3 and the code table route at about four times their estimated load. The trunks are balanced on placement estimates at the slow corner only.
 * 260 of the 275 `ctl_clk` flops are placed near the code table (x 1,725 to 2,386 um) and not in the west zone that the floorplan gives the register port, so the `ctl_clk` trunk runs 2.3 mm.
 * IR drop is computed with each supply fed over all of its met5 pins, which shows little. The bumps of the chip are not known to the block.
-* The cell count (46,096 synthesized) is above the plan's 34,000, which counted generic gates.
+* The cell count (46,106 synthesized) is above the plan's 34,000, which counted generic gates.
 * `runs/signoff.csv` has no row yet, so the `record` check fails until a passing layout is recorded.
 
 
