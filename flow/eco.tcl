@@ -28,12 +28,44 @@ if {$setup >= $env(SETUP_SLACK_MARGIN) && $hold >= $env(HOLD_SLACK_MARGIN) && $a
     exit
 }
 
-# Keep the routed database if a round of the router stops
-# The router can stop on a pin that a new cell has cut off (DRT-1231).
+# Keep the last routed database if a round of the router stops
+set ::kept 5_2_route
 proc keep_routed {stage message} {
-    puts "eco: WARNING the $stage stopped ($message), so the routed database is kept unchanged"
-    file copy -force $::env(STAGE_DIR)/5_2_route.odb $::env(STAGE_DIR)/5_3_eco.odb
+    puts "eco: WARNING the $stage stopped ($message), so $::kept.odb is kept"
+    if {$::kept ne "5_3_eco"} {
+        file copy -force $::env(STAGE_DIR)/$::kept.odb $::env(STAGE_DIR)/5_3_eco.odb
+    }
     exit 0
+}
+
+# Route the changed nets, and reroute the nets of pins that lose their
+# access points
+# The router can stop on a pin of an untouched cell beside a new one
+# (DRT-1231). Its net's wires are then destroyed, so that the pin is reached
+# afresh, and the route is run again.
+proc route_changes {stage} {
+    set reports $::env(STAGE_DIR)/reports
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set log $reports/eco_${stage}_route.log
+        set command [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
+            -droute_end_iter $::env(DROUTE_END_ITERATION)]
+        if {![catch {tee -file $log $command} message]} {
+            return
+        }
+        set handle [open $log]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+        close $handle
+        if {![llength $pins]} { keep_routed "$stage round" $message }
+        foreach {-> name} $pins {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { keep_routed "$stage round" "no net at $name" }
+            set wire [[$iterm getNet] getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            puts "eco: $name has no access point, its net is routed afresh"
+        }
+    }
+    keep_routed "$stage round" "pins still without access points after $attempt attempts"
 }
 
 # Note every cell's master and place before the repair
@@ -88,26 +120,25 @@ foreach net [dict values $nets] {
 }
 puts "eco: [dict size $nets] nets to reroute"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $env(DROUTE_END_ITERATION)} message]} {
-    keep_routed "timing round" $message
-}
+route_changes timing
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 puts "eco: $violations DRC violations and $antennas antenna violations after the timing round"
+save_stage 5_3_eco
+set ::kept 5_3_eco
 
 # Protect the nets that the routes still leave open to antenna damage
-if {$antennas > 0} {
+# A second round serves the nets whose new routes break the rule again.
+for {set round 1} {$round <= 2 && $antennas > 0} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
     check_placement -verbose
     global_connect
-    if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $env(DROUTE_END_ITERATION)} message]} {
-        keep_routed "antenna round" $message
-    }
+    route_changes antenna$round
     set violations [drt::detailed_route_num_drvs]
     set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-    puts "eco: $violations DRC violations and $antennas antenna violations after the antenna round"
+    puts "eco: $violations DRC violations and $antennas antenna violations after antenna round $round"
+    save_stage 5_3_eco
 }
-save_stage 5_3_eco
 
 # Time the result
 extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules

@@ -37,3 +37,5 @@ Fix
 ---
 
 ``strip_plan`` in ``flow/common.tcl`` now starts each bank zone at the first x that is 0.34 um above a multiple of 0.46 um, which moved every bank 0.12 um west of the earlier plan. The tables and the other zones are unchanged. The router's via-in-pin options (``-via_in_pin_bottom_layer met3 -via_in_pin_top_layer met4``) changed nothing in the trial.
+
+The second cause is treated in the record of the blocked pin band.

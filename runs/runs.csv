@@ -9,3 +9,5 @@ bank_pin_access,detailed route (stopped in round 11),,,,0,602,
 scan_stitch,placement repair,1.936,0.000,0.005,,,3366697
 first_signoff,GDS and whole sign-off,-0.860,-0.860,-3.202,0,547,3462864
 trunk_route,ECO and GDS; timing and layout checks,0.204,0.000,-0.006,0,290,3465591
+band_chip_blockage,detailed route trial (6 rounds),,,,,666,
+bank_band,detailed route trial (10 rounds),,,,,0,
