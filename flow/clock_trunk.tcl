@@ -11,6 +11,13 @@ set ::tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_
 set ::cluster_gap 400.0
 set ::narrowest_channel 60.0
 
+# Cells that the kit update bans. The tree builder draws its dummy loads
+# from every inverter that is not marked dont-use, clkinv_1 among them.
+set ::banned_cells {
+    sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*
+    sky130_fd_sc_hd__mux4* sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1
+}
+
 # Branches and local trees
 # Each tap drives a compact region, so that the tree builder gives all its
 # sinks the same depth. A trunk node drives its branches through hubs beside
@@ -23,27 +30,26 @@ set ::hub_fanout 8
 set ::direct_reach 300.0
 set ::column_gap 100.0
 
-# Delay cells for balancing, with their delay in ns at the slow corner into
-# 10 fF. The balancing replaces these by the delays that it measures. The
-# clkdlybuf4s cells are the _2 sizes, whose sharper edges make the delay of
-# a chain predictable enough for the balancing to settle within 50 ps. With
-# the _1 sizes it stayed 0.1 to 0.2 ns off.
+# Cells for balancing, with their delay in ns at the slow corner into the
+# next one. The balancing replaces these by the delays that it measures. Only
+# clock buffers are used, because the kit update bans the delay cells and the
+# smallest clock buffer and inverter. A clkbuf_4 gives the most delay for its
+# area, and a clkbuf_2 is about 50 ps faster. The groups beside the root lack
+# up to 4.7 ns, which takes a chain of about 20.
 set ::pad_cells {
-    sky130_fd_sc_hd__clkbuf_2 0.249
-    sky130_fd_sc_hd__clkbuf_4 0.278
-    sky130_fd_sc_hd__clkdlybuf4s18_2 0.396
-    sky130_fd_sc_hd__clkdlybuf4s15_2 0.422
-    sky130_fd_sc_hd__clkdlybuf4s25_2 0.548
-    sky130_fd_sc_hd__clkdlybuf4s50_2 0.949
+    sky130_fd_sc_hd__clkbuf_2 0.19
+    sky130_fd_sc_hd__clkbuf_4 0.24
 }
-set ::pad_limit 6
+set ::pad_limit 24
 set ::pad_floor 0.22
 set ::balance_passes 8
 set ::balance_tolerance 0.025
+set ::pad_rework 0.4
+set ::reroute_passes 5
 
 # Balancing at the slow corner leaves the heavily padded groups near the root
-# up to 0.19 ns early at the fast corner, since the wire-loaded trunk stages
-# of the far groups scale less between corners than delay cells do. The limit
+# up to 0.2 ns early at the fast corner, since the wire-loaded trunk stages
+# of the far groups scale less between corners than pad cells do. The limit
 # on the spread of the group means at either corner leaves room for that.
 set ::balance_limit 0.25
 
@@ -292,8 +298,8 @@ proc hub_net {node} {
 
 # Lay a branch from a net at a point and record it as a group that the
 # balancing pads on its own
-proc lay_group {clock branch net point band_y} {
-    set path [band_path $point [dict get $branch point] $band_y]
+proc lay_group {clock branch net point band_y {path ""}} {
+    if {$path eq ""} { set path [band_path $point [dict get $branch point] $band_y] }
     set insts [lay_branch [dict get $branch name] $net $path [expr {[path_length $path] > $::direct_reach}]]
     foreach iterm [dict get $branch pins] { $iterm connect [output_net [lindex $insts end]] }
     lappend ::trunk_groups [dict create name [dict get $branch name] clock $clock \
@@ -341,11 +347,71 @@ proc hang_branches {clock nodes branches band_y} {
             set point [list $column $band_y]
             set hub [lindex [lay_branch hub_${node_name}_at_$column [hub_net $node] [list [list $node_x $node_y] $point] 1] end]
             set column_node [list [$hub getName] {*}$point [output_net $hub]]
-            foreach branch $shared {
-                set net [expr {[llength $shared] <= $::hub_fanout ? [output_net $hub] : [hub_net $column_node]}]
+            lassign [split_drops $point $shared $band_y] drops others
+            set fanout [expr {[llength $others] + [dict size $drops]}]
+            foreach branch $others {
+                set net [expr {$fanout <= $::hub_fanout ? [output_net $hub] : [hub_net $column_node]}]
                 lay_group $clock $branch $net $point $band_y
             }
+            dict for {drop_x list} $drops {
+                set net [expr {$fanout <= $::hub_fanout ? [output_net $hub] : [hub_net $column_node]}]
+                lay_drop $clock hub_${node_name}_at_${column}_drop $net $point $drop_x $list $band_y
+            }
         }
+    }
+}
+
+# Sort the branches from a column point on the band into drops that share a
+# run down (or up) a free column, {x {{end_y path branch} ...}} for two or
+# more that run within the column gap of each other, and the others
+proc split_drops {point branches band_y} {
+    set runs {}
+    set others {}
+    foreach branch $branches {
+        set path [band_path $point [dict get $branch point] $band_y]
+        if {[llength $path] > 2 && abs([lindex $path 4 1] - $band_y) > $::direct_reach} {
+            lappend runs [list [lindex $path 4 0] [lindex $path 4 1] $path $branch]
+        } else {
+            lappend others $branch
+        }
+    }
+    set columns {}
+    set last ""
+    foreach run [lsort -real -index 0 $runs] {
+        lassign $run x end_y path branch
+        if {$last eq "" || $x - $last > $::column_gap} { set column $x }
+        dict lappend columns $column [list $end_y $path $branch]
+        set last $x
+    }
+    set drops {}
+    dict for {column list} $columns {
+        if {[llength $list] < 2} {
+            lappend others {*}[lmap run $list {lindex $run 2}]
+        } else {
+            dict set drops $column $list
+        }
+    }
+    return [list $drops $others]
+}
+
+# Lay one run down a column for branches that share it, as far as the end
+# nearest the band, and hang the branches there. Without it, each branch
+# runs a wire of its own down the channel beside the macros, and the router
+# takes the wires that do not fit there around the banks, at three to six
+# times their length.
+proc lay_drop {clock name net point drop_x runs band_y} {
+    set ranked [lsort -real -index 0 [lmap run $runs { list [expr {abs([lindex $run 0] - $band_y)}] {*}$run }]]
+    set split [list $drop_x [lindex $ranked 0 1]]
+    set path [list $point [list $drop_x $band_y] $split]
+    set insts [lay_branch $name $net $path 1]
+    set split_net [output_net [lindex $insts end]]
+    puts [format "clock_trunk: %-48s to (%7.1f, %6.1f) um, %d branches, %d buffers" $name {*}$split [llength $runs] [llength $insts]]
+    set split_node [list $name {*}$split $split_net]
+    foreach run $runs {
+        lassign $run end_y path branch
+        set net [expr {[llength $runs] <= $::hub_fanout ? $split_net : [hub_net $split_node]}]
+        set tail [list $split [list [lindex $path 4 0] [lindex $split 1]] {*}[lrange $path 4 end]]
+        lay_group $clock $branch $net $split $band_y $tail
     }
 }
 
@@ -542,7 +608,10 @@ proc walk_tree {net} {
     return [list $sinks $leaves]
 }
 
-# Hang each macro clock pin on the ungated leaf net whose driver is nearest
+# Hang each macro clock pin on a buffer of its own beside the nearest driver
+# of an ungated leaf net, with the same cell and input as that driver. On the
+# leaf net itself, the wire to the macro slowed the flops' clock edges there
+# to 170 ps at the typical corner, and the macro pin's to 230 ps.
 proc hang_macro_pins {} {
     set leaves {}
     foreach group $::trunk_groups {
@@ -555,14 +624,29 @@ proc hang_macro_pins {} {
             }
         }
     }
+    # Hang a pin straight on a tap that drives its own sinks, because the
+    # pads go in front of the tap and would miss a buffer beside it
+    set drivers {}
+    set lasts {}
+    foreach group $::trunk_groups { dict set lasts [[dict get $group last] getName] 1 }
     foreach entry $::trunk_macro_pins {
         set iterm [dict get $entry iterm]
         set clock [dict get $entry clock]
         if {![dict exists $leaves $clock]} { error "clock_trunk: no leaf net of $clock for [$iterm getName]" }
         set ranked [lmap leaf [dict get $leaves $clock] { list [distance $leaf [dict get $entry point]] [lindex $leaf 2] }]
         lassign [lindex [lsort -real -index 0 $ranked] 0] gap net
-        $iterm connect $net
-        puts [format "clock_trunk: %s on %s, driver %.0f um away" [$iterm getName] [$net getName] $gap]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set leaf [$term getInst] }
+        }
+        if {[dict exists $lasts [$leaf getName]]} {
+            dict set drivers [$net getName] $net
+        } elseif {![dict exists $drivers [$net getName]]} {
+            set buffer [add_buffer macro_[clean_name [$leaf getName]] [[$leaf getMaster] getName] \
+                {*}[inst_point $leaf] [[$leaf findITerm A] getNet]]
+            dict set drivers [$net getName] [output_net $buffer]
+        }
+        $iterm connect [dict get $drivers [$net getName]]
+        puts [format "clock_trunk: %s beside %s, driver %.0f um away" [$iterm getName] [$net getName] $gap]
     }
 }
 
@@ -601,8 +685,8 @@ proc group_arrivals {scene} {
     return $means
 }
 
-# The fewest delay cells whose delays add up closest to delay, the slowest
-# first, so that a clock buffer drives the branch's last buffer
+# The fewest pad cells whose delays add up closest to delay, the slowest
+# first
 proc choose_pads {delay} {
     set best {}
     set best_error $delay
@@ -627,7 +711,7 @@ proc choose_pads {delay} {
     return [lreverse [lmap i $best { lindex $::pad_cells [expr {2 * $i}] }]]
 }
 
-# Delay cells of a group, without the clock buffer that receives its chain
+# Pad cells of a group, without the clkbuf_16 that heads its chain
 proc pad_masters {group} {
     return [lrange [lmap inst [dict get $group pads] {[$inst getMaster] getName}] 1 end]
 }
@@ -636,7 +720,7 @@ proc pad_delay {group} {
     return [tcl::mathop::+ 0.0 {*}[lmap master [pad_masters $group] { dict get $::pad_cells $master }]]
 }
 
-# Change a group's delay cells by one or two steps, each swapping, adding
+# Change a group's pad cells by one or two steps, each swapping, adding
 # or dropping a cell, for the change that comes closest to what the group
 # lacks. Small steps keep the rest of the chain, whose delay depends on its
 # order and slews, as it is.
@@ -683,7 +767,7 @@ proc compare_pads {a b} {
     return [expr {[dict get $::pad_cells $a] < [dict get $::pad_cells $b] ? 1 : -1}]
 }
 
-# Replace the nominal delay of each kind of delay cell in use by its mean
+# Replace the nominal delay of each kind of pad cell in use by its mean
 # measured delay at the slow corner
 proc calibrate_pads {} {
     set samples {}
@@ -699,13 +783,13 @@ proc calibrate_pads {} {
     }
 }
 
-# Replace the delay cells in front of a group's last buffer, and return the
+# Replace the pad cells in front of a group's last buffer, and return the
 # group. They go beside it, in the region that it serves, since the rows
 # around the trunk nodes fill up with the hubs and branch buffers. Where the
 # last buffer stands between macros, they go in front of the first buffer,
-# and beside its driver if that one stands there too. A clock buffer heads
-# the chain, because a delay cell's small gate at the end of a long branch
-# drew up to 66 antenna diodes at global route.
+# and beside its driver if that one stands there too. A clkbuf_16 heads the
+# chain, because a small gate at the end of a long branch drew up to 66
+# antenna diodes at global route.
 proc set_pads {group masters} {
     if {[llength $masters]} { set masters [concat [list $::trunk_cell] $masters] }
     set last [dict get $group last]
@@ -745,70 +829,140 @@ proc set_pads {group masters} {
     return $group
 }
 
-# Pad the groups of each clock to the latest one without its delay cells, plus
-# the pad floor, at the slow corner. The floor gives every group a delay cell
-# or two, so that the later passes can trim it in steps of 20 to 30 ps. The
-# first pass pads each group for what it lacks, and the later ones change a
-# delay cell or two in the groups still off by more than the tolerance.
-# Each pass measures on legal places.
+# Plan the pads of the groups of each clock for the latest one without its
+# pads, plus the pad floor, at the slow corner. The floor gives every group a
+# pad cell or two, so that the later passes can trim it in steps of 50 ps. A
+# fresh plan, or a group that lacks more than the rework limit, gets a new
+# chain, and the others change a cell or two. Return the worst offset and
+# the new chains by group name.
+proc plan_pads {label fresh} {
+    set now [group_arrivals slow]
+    calibrate_pads
+    set targets {}
+    foreach group $::trunk_groups {
+        set clock [dict get $group clock]
+        set bare [expr {[dict get $now [dict get $group name]] - [pad_delay $group]}]
+        if {![dict exists $targets $clock] || $bare + $::pad_floor > [dict get $targets $clock time]} {
+            dict set targets $clock [dict create time [expr {$bare + $::pad_floor}] name [dict get $group name]]
+        }
+    }
+    set worst 0.0
+    set worst_name ""
+    set changes {}
+    foreach group $::trunk_groups {
+        set name [dict get $group name]
+        set lack [expr {[dict get $targets [dict get $group clock] time] - [dict get $now $name]}]
+        if {abs($lack) > $worst} {
+            set worst [expr {abs($lack)}]
+            set worst_name $name
+        }
+        if {[info exists ::trunk_verbose]} {
+            puts [format "clock_trunk: %s %-48s %.3f ns, lacks %+.3f, pads %.3f: %s" $label $name \
+                [dict get $now $name] $lack [pad_delay $group] \
+                [lmap master [pad_masters $group] { regsub {sky130_fd_sc_hd__} $master "" }]]
+        }
+        if {abs($lack) <= $::balance_tolerance} continue
+        if {$fresh || abs($lack) > $::pad_rework} {
+            set masters [choose_pads [expr {[pad_delay $group] + $lack}]]
+        } else {
+            set masters [adjust_pads [pad_masters $group] $lack]
+        }
+        if {$masters ne [pad_masters $group]} { dict set changes $name $masters }
+    }
+    puts [format "clock_trunk: %s, %s sets the target of %.3f ns, %s is %.3f ns off, %d groups to pad again" \
+        $label [dict get $targets core_clk name] [dict get $targets core_clk time] $worst_name $worst [dict size $changes]]
+    return [list $worst $changes]
+}
+
+proc apply_pads {changes} {
+    set groups {}
+    foreach group $::trunk_groups {
+        if {[dict exists $changes [dict get $group name]]} {
+            set group [set_pads $group [dict get $changes [dict get $group name]]]
+        }
+        lappend groups $group
+    }
+    set ::trunk_groups $groups
+}
+
+# Balance the groups on legal places
 proc balance_groups {} {
     for {set pass 1} {$pass <= $::balance_passes} {incr pass} {
         detailed_placement
         estimate_parasitics -placement
-        set now [group_arrivals slow]
-        calibrate_pads
-        set targets {}
-        foreach group $::trunk_groups {
-            set clock [dict get $group clock]
-            set bare [expr {[dict get $now [dict get $group name]] - [pad_delay $group]}]
-            if {![dict exists $targets $clock] || $bare + $::pad_floor > [dict get $targets $clock time]} {
-                dict set targets $clock [dict create time [expr {$bare + $::pad_floor}] name [dict get $group name]]
-            }
-        }
-        set worst 0.0
-        set worst_name ""
-        set changed 0
-        set groups {}
-        foreach group $::trunk_groups {
-            set lack [expr {[dict get $targets [dict get $group clock] time] - [dict get $now [dict get $group name]]}]
-            if {abs($lack) > $worst} {
-                set worst [expr {abs($lack)}]
-                set worst_name [dict get $group name]
-            }
-            if {[info exists ::trunk_verbose]} {
-                puts [format "clock_trunk: pass %d %-48s %.3f ns, lacks %+.3f, pads %.3f: %s" $pass [dict get $group name] \
-                    [dict get $now [dict get $group name]] $lack [pad_delay $group] \
-                    [lmap master [pad_masters $group] { regsub {sky130_fd_sc_hd__} $master "" }]]
-            }
-            if {abs($lack) > $::balance_tolerance && $pass < $::balance_passes} {
-                set masters [pad_masters $group]
-                if {$pass == 1} {
-                    set masters [choose_pads [expr {[pad_delay $group] + $lack}]]
-                } else {
-                    set masters [adjust_pads $masters $lack]
-                }
-                if {$masters ne [pad_masters $group]} {
-                    set group [set_pads $group $masters]
-                    incr changed
-                }
-            }
-            lappend groups $group
-        }
-        set ::trunk_groups $groups
-        puts [format "clock_trunk: balance pass %d, %s sets the target of %.3f ns, %s is %.3f ns off, %d groups padded again" \
-            $pass [dict get $targets core_clk name] [dict get $targets core_clk time] $worst_name $worst $changed]
-        if {$worst <= $::balance_tolerance || $changed == 0} break
+        lassign [plan_pads "balance pass $pass" [expr {$pass == 1}]] worst changes
+        if {$worst <= $::balance_tolerance || ![dict size $changes] || $pass == $::balance_passes} break
+        apply_pads $changes
     }
 }
 
-# Report the group means at both corners and hold their spread to the limit
-proc check_balance {} {
-    detailed_placement
+# Balance the groups again on the global routes, since the routed branches
+# can be far heavier than estimated. The pads are changed inside an
+# incremental route, which routes only the nets that changed or moved.
+proc rebalance_groups {congestion} {
+    load_groups
+    set_propagated_clock [all_clocks]
+    for {set pass 1} {$pass <= $::reroute_passes} {incr pass} {
+        estimate_parasitics -global_routing
+        lassign [plan_pads "reroute pass $pass" 0] worst changes
+        if {$worst <= $::balance_tolerance || ![dict size $changes] || $pass == $::reroute_passes} break
+        global_route -start_incremental
+        apply_pads $changes
+        detailed_placement
+        global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+    }
+
+    # Estimate on placement once before the routes again. The estimate on the
+    # routes alone leaves the nets that the pads changed marked as stale, and
+    # the next repair stops on them (EST-0104).
     estimate_parasitics -placement
+    check_balance global_routing
+}
+
+# Keep the groups in the database for the balancing on global routes. Their
+# pads are found again by name.
+proc save_groups {} {
+    set block [ord::get_db_block]
+    set value [lmap group $::trunk_groups {
+        list [dict get $group name] [dict get $group clock] [[dict get $group root] getName] [[dict get $group last] getName]
+    }]
+    set property [odb::dbStringProperty_find $block trunk_groups]
+    if {$property eq "NULL"} {
+        odb::dbStringProperty_create $block trunk_groups $value
+    } else {
+        $property setValue $value
+    }
+}
+
+proc load_groups {} {
+    set block [ord::get_db_block]
+    set property [odb::dbStringProperty_find $block trunk_groups]
+    if {$property eq "NULL" || ![llength [$property getValue]]} {
+        error "clock_trunk: the database holds no trunk groups"
+    }
+    set ::trunk_groups {}
+    foreach entry [$property getValue] {
+        lassign $entry name clock root_name last_name
+        set root [$block findInst $root_name]
+        set last [$block findInst $last_name]
+        if {$root eq "NULL" || $last eq "NULL"} { error "clock_trunk: group $name has lost its buffers" }
+        set pads {}
+        for {set index 1} {[set inst [$block findInst pad_${name}_$index]] ne "NULL"} {incr index} {
+            lappend pads $inst
+        }
+        lappend ::trunk_groups [dict create name $name clock $clock root $root last $last pads $pads]
+    }
+    puts "clock_trunk: [llength $::trunk_groups] groups read from the database"
+}
+
+# Report the group means at both corners and hold their spread to the limit
+proc check_balance {{parasitics placement}} {
+    if {$parasitics eq "placement"} { detailed_placement }
+    estimate_parasitics -$parasitics
     set arrivals [dict create slow [group_arrivals slow] fast [group_arrivals fast]]
     foreach group $::trunk_groups {
         set name [dict get $group name]
-        puts [format "clock_trunk: %-48s slow %.3f ns, fast %.3f ns, %d delay cells" $name \
+        puts [format "clock_trunk: %-48s slow %.3f ns, fast %.3f ns, %d pad cells" $name \
             [dict get $arrivals slow $name] [dict get $arrivals fast $name] [llength [dict get $group pads]]]
     }
     set failed {}
@@ -870,6 +1024,7 @@ proc build_clock_trunks {} {
     # one (ODB-0445, GRT-0183 on sky130hd).
     set nets [concat [tree_nets core_clk] [tree_nets ctl_clk]]
     puts "clock_trunk: building local trees on [llength $nets] nets"
+    set_dont_use $::banned_cells
     clock_tree_synthesis \
         -clk_nets [join [lmap net $nets {$net getName}] " "] \
         -buf_list $::tree_cells \
@@ -877,6 +1032,7 @@ proc build_clock_trunks {} {
         -sink_clustering_enable \
         -repair_clock_nets \
         -apply_ndr none
+    unset_dont_use $::banned_cells
 
     # Hang the macros on the trees and check that every sink is under them
     hang_macro_pins
@@ -886,5 +1042,6 @@ proc build_clock_trunks {} {
     set_propagated_clock [all_clocks]
     balance_groups
     check_balance
+    save_groups
     report_trunk
 }

@@ -9,7 +9,8 @@ file mkdir $reports
 proc reroute_changes {congestion} {
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion
+    file delete $congestion
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 }
 
 set ::clock_tree_built 1
@@ -33,6 +34,11 @@ file delete $congestion
 puts "route: global route"
 global_route -congestion_report_file $congestion -allow_congestion -verbose
 estimate_parasitics -global_routing
+
+# Balance the clock groups again on the routes
+source $env(FLOW_ROOT)/flow/clock_trunk.tcl
+puts "route: balancing the clock groups on the routes"
+rebalance_groups $congestion
 read_constraints
 report_stage routed
 
@@ -51,6 +57,14 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 
+# Repair the slew that the diodes cause
+# Up to nine diodes on one long net left 2.6 ns of slew at global route
+# on the clean-checkout run.
+puts "route: repairing slew and capacitance after the diodes"
+estimate_parasitics -global_routing
+repair_design -slew_margin 50 -cap_margin 50
+reroute_changes $congestion
+
 # Repair setup and hold on the routes
 puts "route: repairing setup and hold"
 estimate_parasitics -global_routing
@@ -64,6 +78,9 @@ puts "route: antenna repair after timing repair"
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
 check_placement -verbose
 global_connect
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+reroute_changes $congestion
 
 # Time on the global routes
 estimate_parasitics -global_routing

@@ -32,9 +32,14 @@ cts: route-copy
 	    env $(ROUTE_ENV) $(ROUTE_OPENROAD) flow/cts.tcl
 	@grep '^timing:\|^cells:' $(ROUTE_DIR)/logs/cts.log
 
+# Global route repairs hold to this margin, in ns. Extraction after
+# detailed routing read 0.20 to 0.30 ns less hold slack than the global
+# routes on the trunk runs.
+export GROUTE_HOLD_MARGIN = 0.2
+
 groute: cts
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/groute.stamp "$(ROUTE_SETTINGS)" flow/groute.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/cts.stamp -- \
-	    env $(ROUTE_ENV) $(ROUTE_OPENROAD) flow/groute.tcl
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/groute.stamp "$(ROUTE_SETTINGS) GROUTE_HOLD_MARGIN=$(GROUTE_HOLD_MARGIN)" flow/groute.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/cts.stamp -- \
+	    env $(ROUTE_ENV) HOLD_SLACK_MARGIN=$(GROUTE_HOLD_MARGIN) $(ROUTE_OPENROAD) flow/groute.tcl
 	@grep '^timing:\|^cells:\|^route:' $(ROUTE_DIR)/logs/groute.log
 
 droute: groute
@@ -98,5 +103,23 @@ clock-trunk-fault: route-copy
 	        echo "clock-trunk-fault: $$fault stopped the builder, as it must"; \
 	    else \
 	        echo "clock-trunk-fault: $$fault stopped for another reason"; tail -n 3 $$log; status=1; \
+	    fi; \
+	done; exit $$status
+
+# Show the rebalance on the global routes stopping on a group record that
+# is lost and on a group that its pads no longer balance
+BALANCE_FAULT_DIR = $(FLOW_ROOT)/build/balance_faults
+
+.PHONY: clock-balance-fault
+
+clock-balance-fault: cts
+	@mkdir -p $(BALANCE_FAULT_DIR)
+	@cp $(ROUTE_DIR)/4_1_cts.odb $(BALANCE_FAULT_DIR)/4_1_cts.odb
+	@status=0; for fault in lost_groups unpadded_group; do \
+	    log=$(BALANCE_FAULT_DIR)/$$fault.log; \
+	    if env STAGE_DIR=$(BALANCE_FAULT_DIR) BALANCE_FAULT=$$fault $(ROUTE_OPENROAD) tests/cases/clock_balance_faults.tcl > $$log 2>&1; then \
+	        grep "^fault:" $$log; echo "clock-balance-fault: $$fault stopped the rebalance, as it must"; \
+	    else \
+	        echo "clock-balance-fault: $$fault was not caught"; tail -n 3 $$log; status=1; \
 	    fi; \
 	done; exit $$status

@@ -21,7 +21,7 @@ switch $env(TRUNK_FAULT) {
     }
     no_delay_cells {
         set ::pad_limit 0
-        puts "fault: the balancing may use no delay cells"
+        puts "fault: the balancing may use no pad cells"
     }
     default {
         error "fault: unknown TRUNK_FAULT $env(TRUNK_FAULT)"
