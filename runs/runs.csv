@@ -11,3 +11,4 @@ first_signoff,GDS and whole sign-off,-0.860,-0.860,-3.202,0,547,3462864
 trunk_route,ECO and GDS; timing and layout checks,0.204,0.000,-0.006,0,290,3465591
 band_chip_blockage,detailed route trial (6 rounds),,,,,666,
 bank_band,detailed route trial (10 rounds),,,,,0,
+clean_signoff,GDS and whole sign-off from a clean checkout,1.375,0.000,-0.353,0,148,3464801
