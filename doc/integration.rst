@@ -108,7 +108,7 @@ Each stage is an OpenROAD script in ``flow/`` that saves its database under ``bu
 =============  ======================================  ===========================================================
 Target         Database                                Work
 =============  ======================================  ===========================================================
-``views``      ``build/views/``                        SRAM LEF with gate areas, Liberty without the 0.04 ns limit
+``views``      ``build/views/``                        SRAM LEF with gate areas and the bank's met4 pin-band blockage, Liberty without the 0.04 ns limit
 ``synth``      ``build/orfs/results/.../1_synth.odb``  Synthesis through ORFS
 ``floorplan``  ``2_1_floorplan.odb``                   Outline from the measured area, tracks
 ``macros``     ``2_2_macros.odb``                      Banks and tables, keep-outs
