@@ -34,8 +34,9 @@ cts: route-copy
 
 # Global route repairs hold to this margin, in ns. Extraction after
 # detailed routing read 0.20 to 0.30 ns less hold slack than the global
-# routes on the trunk runs.
-export GROUTE_HOLD_MARGIN = 0.2
+# routes on the trunk runs, but a margin of 0.2 ns put 4,981 endpoints
+# under repair, far more hold buffers than the kit update leaves room for.
+export GROUTE_HOLD_MARGIN = 0.1
 
 groute: cts
 	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/groute.stamp "$(ROUTE_SETTINGS) GROUTE_HOLD_MARGIN=$(GROUTE_HOLD_MARGIN)" flow/groute.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/cts.stamp -- \

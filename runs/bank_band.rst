@@ -60,3 +60,5 @@ Open
 ----
 
 The route with the band left 197 nets over the antenna ratio against 173 without it. The extra ones are met4 ratios at bank input pins of 1,100 to 3,400, from met4 runs away from the bank that reach the pin through met3. The ECO stage's antenna rounds are left to protect them. DRC and LVS were not run on this trial route.
+
+A whole run of the flow with the band (``band_route``, the earlier trunk builder, hold repaired to 0.2 ns at global route) was stopped in the global route's hold repair. On its global routes before repair, setup was -0.445 ns and hold -0.330 ns, and 4,981 endpoints lay under the 0.2 ns margin, so the margin was set back to 0.1 ns.

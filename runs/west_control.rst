@@ -34,4 +34,4 @@ Of the 215 markers after detailed routing, 148 were the met4 spacing markers at 
 Follow-up
 ---------
 
-Global routing now repairs hold to 0.2 ns, so that the ECO has little left to do, and the pin-band blockage removes the bank-edge markers. The ECO's incremental route itself still needs a remedy for large repairs, for example rerouting the neighbours of each new cell or routing again from the guides.
+Global routing now repairs hold to 0.1 ns (0.2 ns put 4,981 endpoints under repair), and the pin-band blockage removes the bank-edge markers. The ECO's incremental route itself still needs a remedy for large repairs, for example rerouting the neighbours of each new cell or routing again from the guides.

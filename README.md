@@ -66,8 +66,8 @@ Closed:
 Open:
 
 * Not signed off. The misses stand in `signoff/pending` with their figures from `clean_signoff`.
-* The changes after b7dd93a (control flops in the west zone, blocked pin band, slew repair after the diodes, hold margins of 0.2 ns at global route and 0.1 ns in the ECO, the reworked trunk builder and its rebalance on the global routes, the ECO's reroute on DRT-1231) have not been through a whole run together. The trunk builder's own whole global-route stage stopped on congestion (GRT-0232) in an incremental reroute after `repair_design` before those reroutes were allowed to report congestion; where the congestion lies is not known. Its pad chains are up to 22 clock buffers long.
-* In run `west_control` (west-zone placement, earlier trunks), the ECO's incremental route after 172 new cells and three rerouted reset nets ended with 966 router markers, met1 and met2 shorts between new cells and their neighbours among them. The ECO stage therefore still degrades routing when it has much to repair, and the 0.2 ns hold margin at global route is meant to leave it little.
+* The changes after b7dd93a (control flops in the west zone, blocked pin band, slew repair after the diodes, hold margins of 0.1 ns at global route and in the ECO, the reworked trunk builder and its rebalance on the global routes, the ECO's reroute on DRT-1231) have not been through a whole run together. The trunk builder's own whole global-route stage stopped on congestion (GRT-0232) in an incremental reroute after `repair_design` before those reroutes were allowed to report congestion; where the congestion lies is not known. Its pad chains are up to 22 clock buffers long.
+* In run `west_control` (west-zone placement, earlier trunks), the ECO's incremental route after 172 new cells and three rerouted reset nets ended with 966 router markers, met1 and met2 shorts between new cells and their neighbours among them. The ECO stage therefore still degrades routing when it has much to repair. A hold margin of 0.2 ns at global route, meant to leave it little, put 4,981 endpoints under repair and was set back to 0.1 ns.
 * The same run left a cluster of about 60 met1 and met2 markers in the north band of read channel 1 (`g_slice[2].u_lane`, x 1,730 to 1,760 um).
 * The route with the blocked pin band left 197 nets over the antenna ratio before any ECO, the extra ones at bank input pins reached through met3 from met4 runs away from the bank.
 * The balancing is done at the slow corner; the heavily padded groups near the root are about 0.2 ns early at the fast corner.
