@@ -61,7 +61,7 @@ Closed:
 * The flow to GDS with a database after each stage (`cts`, `groute`, `droute`, `eco`, `final`, `gds`) and a scripted ECO stage on the routed database that times on extracted SPEF.
 * `make signoff` from a clean checkout: the whole `signoff run` in both modes at the slow, typical and fast corners, and the project's own checks (scan shift simulation, reset X check in Icarus, hold-buffer share, utilization and port-register clocks), each seen to fail on a bad input.
 * LVS clean, and DRC down to one marker, on the clean-checkout run.
-* CI from a clean clone of 206a78d with an empty HOME took 903 s and passed (later commits change records and documents only).
+* CI from a clean clone of 206a78d with an empty HOME took 903 s and passed (later commits change records, documents and the global-route hold margin only).
 
 Open:
 
