@@ -142,6 +142,8 @@ Address  Name             Access  Reset      Fields
 
 ``CONTROL``, ``LINES``, ``THRESHOLD`` and ``OFFSET0`` to ``OFFSET7`` are settings. A write changes only the control domain's copy. A write of 1 to ``COMMIT`` bit 0 marks the settings for transfer. The core copies them when it opens the next frame and then clears the pending bit. A frame opens once the previous frame has ended, a pixel with ``pix_frame_start`` is waiting at the pins and row 0 of the frame's vectors is stored. The block then loads the vectors for line 0 and accepts that pixel at most 40 ``core_clk`` cycles after the opening, so that line 0 starts without a bubble. A commit that is acknowledged at least 10 ``ctl_clk`` cycles before a frame's first pixel is accepted takes effect in that frame. One acknowledged after the first pixel is accepted takes effect in a later frame. While a commit is pending, a write to a setting or to ``COMMIT`` is acknowledged only after the commit has completed. The core keeps its working copies through a control reset.
 
+A core reset alone clears the working copies, and the core then takes the last committed set again. The control domain sees the core's working copies cleared and marks a commit pending, and the core loads the committed set when it opens its first frame after the reset, so that frame runs with the settings that were committed before the reset. ``COMMIT`` reads 1 until then, and writes to settings wait as for any pending commit. After a control reset, and until the first commit that follows it, there is nothing to take again, and a core reset leaves the working copies at their reset values.
+
 ``STATUS`` bits (each set by its event, cleared by writing 1 or by ``core_rst_n``):
 
 ===  =======================================================================
@@ -182,6 +184,12 @@ Core reset during a core access                                 The access compl
                                                                 ``STATUS`` read may return the value from before or after the reset.
 Commit near a frame start                                       Within 10 ``ctl_clk`` cycles before the frame's first pixel is accepted, the
                                                                 commit takes effect in that frame or in the next one.
+Control reset with a commit pending                             The committed set has no reset. A frame that opens before the core sees the
+                                                                request fall (up to 4 ``core_clk`` cycles after ``ctl_rst_n`` falls) takes
+                                                                the whole set. A later frame keeps the working copies. They are never a mix
+                                                                of the two.
+Core reset with settings committed                              The first frame after the reset runs with the committed set, whether the
+                                                                reset came mid-frame, between frames or with a commit pending.
 ==============================================================  ==========================================================================
 
 Resets
@@ -192,11 +200,11 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 =================  ==========================================  ================================================================================
 Reset              Minimum length                              Effect
 =================  ==========================================  ================================================================================
-``core_rst_n``     4 ``ctl_clk`` cycles (200 ns)               Clears the core, its working settings and status. ``pix_ready``, ``vec_ready``
-                                                               and ``sfo_valid`` go low at once. After release every bank is cleared (480
-                                                               cycles), and then pixels are discarded until a frame start and vectors until
-                                                               ``vec_frame_start``. The code table keeps its contents. The control domain
-                                                               keeps running.
+``core_rst_n``     4 ``ctl_clk`` cycles (200 ns)               Clears the core, its working settings (the committed set is loaded again at the
+                                                               first frame) and status. ``pix_ready``, ``vec_ready`` and ``sfo_valid`` go low
+                                                               at once. After release every bank is cleared (480 cycles), and then pixels are
+                                                               discarded until a frame start and vectors until ``vec_frame_start``. The code
+                                                               table keeps its contents. The control domain keeps running.
 ``ctl_rst_n``      2 ``ctl_clk`` cycles (100 ns)               Clears the register file to its reset values. ``reg_ack`` goes low at once.
                                                                The core keeps running with its working settings.
 =================  ==========================================  ================================================================================

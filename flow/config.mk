@@ -49,7 +49,6 @@ export SYNTH_ARGS = -noabc
 # Floorplan
 export CORE_UTILIZATION = 45
 export UTILIZATION_BAND = 1.5
-export CORE_ASPECT = 4.5
 export MACRO_HALO = 10
 export TABLE_SPACING = 40
 export TABLE_NORTH_GAP = 40

@@ -29,24 +29,19 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %.0f um2 of cells with %d flops as scan flops, %.0f um2 of macros" $cell_area $flops $macro_area]
 
-# Size the core for the target utilization
-# Taps come one per 28 um of row (tapcell -distance 14 in a checkerboard),
-# a share of the area outside the macros that the target must include.
-set tap [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
-set row_height 2.72
-set tap_share [expr {[microns [$tap getWidth]] * [microns [$tap getHeight]] / ($row_height * 28.0)}]
-set utilization [expr {$env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
-set core_width [snap_up [expr {sqrt($core_area * $env(CORE_ASPECT))}] 0.46]
-set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
-puts [format "floorplan: core %.2f x %.2f um (%.3f mm2), taps %.2f%% of the free area" \
-    $core_width $core_height [expr {$core_width * $core_height / 1e6}] [expr {100 * $tap_share}]]
-
-# Set the outline
+# Set the outline fixed at RTL freeze
+# The die is the strip that the chip reserves, 4.5:1 at the area that the
+# starting utilization gave at freeze. The core sits inside it on the site
+# and row grid, 22 sites and 4 rows in from each edge.
+set die_width 5783.12
+set die_height 1286.56
 set margin_x [expr {22 * 0.46}]
-set margin_y [expr {4 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set margin_y [expr {4 * 2.72}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+puts [format "floorplan: die %.2f x %.2f um (%.3f mm2, %.3f:1), core %.2f x %.2f um, %.2f%% at the cells' area" \
+    $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}] \
+    $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

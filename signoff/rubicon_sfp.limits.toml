@@ -79,3 +79,15 @@ max = 720
 [[goal]]
 figure = "bench_line_latency_cycles"
 max = 2912
+
+# Outline fixed at RTL freeze: 45% starting utilization, aspect 4.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 7396000
+max = 7471000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 4.455
+max = 4.545
