@@ -229,20 +229,20 @@ The pin order and the measured outline are given in the integration notes. Timin
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as it stands in commit 2f293bc of the repository. The outline that the starting utilization of 45% gives is fixed with it:
+The RTL is frozen as it stands in commit 2f293bc of the repository, with one later change for two review findings (S5 and S6 in the design review). The outline is fixed with it, as a pair of numbers in the floorplan script, so that no later netlist can move it.
 
-==========================  ==============================
+At freeze the floorplan sized the core for 45% from the synthesized cells, counted at the size of their scan twins, and from the taps and macros. That gave a core of 7.28 mm2, 45.60% at the first placement with scan as sign-off counts it (standard cells, taps and macros over the core), and a die of 7.43 mm2 with the margins. The strip that the chip reserves is the die, so the die takes the 4.5:1 aspect at that area, about 5,783 x 1,285 um. The core is laid inside it on the site grid (0.46 um) and the row grid (2.72 um), 22 sites and 4 rows in from each edge, and the die follows from the core.
+
+==========================  ===================================================
 Figure                      Value
-==========================  ==============================
-Die                         5,741.26 x 1,294.72 um
-Core                        5,721.02 x 1,272.96 um (4.49:1)
-Standard cells at placement 47,646 cells, 589,759 um2
-Tap cells                   58,884 cells, 73,676 um2
+==========================  ===================================================
+Die                         5,783.12 x 1,286.56 um (7.440 mm2, 4.495:1)
+Core                        5,762.88 x 1,264.80 um (12,528 sites, 465 rows)
 Macros                      2,657,733 um2
-Utilization                 45.60%
-==========================  ==============================
+Utilization                 45.57% at the first placement with scan
+==========================  ===================================================
 
-The utilization counts standard cells, taps and macros over the core, as sign-off counts it, in the first placement with the scan flops and the stitched chains. From now on an RTL change needs a reason from a report, a review or a failing test.
+A first pass had a die of 5,741.26 x 1,294.72 um (4.43:1), because the core rather than the die was given the aspect. From now on an RTL change needs a reason from a report, a review or a failing test.
 
 Timing budget
 ~~~~~~~~~~~~~
