@@ -1,135 +1,228 @@
-Rubicon-SFP integration notes
+Rubicon-SFP integration guide
 =============================
 
-Rubicon-SFP is a hard block of 5,741.26 x 1,294.72 um on sky130hd, placed as a strip between the motion estimator on its north edge and the subfield sequencer on its south edge. It has one supply pair, ``VDD`` and ``VSS``, whose pins are the met5 straps of its grid. Its signal pins lie on met2 (north and south edges) and met3 (west edge), and its signals are routed on met1 to met4 only. The east edge has no pins.
+Rubicon-SFP is a hard block on sky130hd, placed as a strip between the motion estimator on its north edge and the subfield sequencer on its south edge, with its register port on the west edge. It runs on two clocks, ``core_clk`` at 79 MHz and ``ctl_clk`` at 20 MHz, holds ten SRAM macros and has one supply pair. Its signals are routed on met1 to met4, and met5 carries only its supply straps, which are also its supply pins. This guide tells you how to place, connect, constrain and time the block in your chip, and how to build its views.
 
-Outline
--------
+Outline and orientation
+-----------------------
 
-The outline follows from the measured area of the synthesized netlist, so it moves with the RTL until RTL freeze. The floorplan stage counts every standard cell, every flop at the size of its scan twin and the ten macros, and adds the tap cells, which come one per 28 um of row (``tapcell -distance 14``). With ``A`` the cell area, ``M`` the macro area, ``t`` the tap share of the area outside the macros (1.64%) and ``u`` the utilization target, the core area is ``(A + M (1 - t)) / (u - t)``. Its width is the square root of 4.5 times that area, rounded up to the site width, and its height is the rest, rounded up to the row height.
+The outline was fixed at RTL freeze and does not follow the netlist any more. The core sits inside the die on the site and row grid, 22 sites (0.46 um each) in from the west and east edges and 4 rows (2.72 um each) in from the south and north edges.
 
-=====================================  ================================
-Figure                                 Value
-=====================================  ================================
-Cell area with scan flops (``A``)      539,230 um2
-Macro area (``M``)                     2,657,733 um2
-Utilization target (``u``)             45%, counted as sign-off counts it
-Core                                   5,721.02 x 1,272.96 um
-Core margin, west and east             10.12 um
-Core margin, south and north           10.88 um
-Die                                    5,741.26 x 1,294.72 um
-=====================================  ================================
+==========================  ============================================
+Figure                      Value
+==========================  ============================================
+Die                         5,783.12 x 1,286.56 um (7.440 mm2, 4.495:1)
+Core margin, west and east  22 x 0.46 = 10.12 um
+Core margin, south, north   4 x 2.72 = 10.88 um
+Core                        5,762.88 x 1,264.80 um
+==========================  ============================================
 
-Note that the figures above are those of the RTL as synthesized at the time of this floorplan (46,106 cells with ``LANES`` at 6). You must take the outline from ``build/flow/logs/floorplan.log`` of the frozen RTL.
+You must place the block unrotated (R0), with its origin at the lower left corner of the die, so that the north pins face the motion estimator and the south pins the sequencer. The east edge has no pins.
+
+Note that the database of the clean sign-off run (``runs/clean_signoff.rst``) was built before the outline was fixed and measures 5,741.26 x 1,294.72 um. Pin positions and strap heights taken from it are therefore examples only. Take every position from the pin list of the frozen block (see `Views`_).
 
 Zones
------
+~~~~~
 
-The banks stand in one row, rotated, at one height (lower edge at y = 305.47 um), so that a band of about 295 um stays free above and below them. Even banks are placed R270 and odd banks R90, so that the read ports (port 1) of banks 0 and 1, 2 and 3, 4 and 5, 6 and 7 face a shared read channel. The code table and the vector store stand mirrored about x (MX) in the centre zone, 40 um below the north edge of the core, with their lookup ports facing south. The slack beside the macros is shared out with weights of 1.5 for the west zone, 2 for each read channel and 1 for each write channel.
+The banks stand in one row across the strip, rotated and vertically centred, so that a band stays free above and below them. Even banks are placed R270 and odd banks R90, so that the read ports of banks 0 and 1, 2 and 3, 4 and 5, 6 and 7 face a shared read channel. The code table and the vector store stand mirrored about x (MX) in the centre zone, 40 um below the north edge of the core, with their lookup ports facing south. The slack beside the macros is shared out with weights of 1.5 for the west zone, 2 for each read channel and 1 for each write channel. The floorplan log gives the x range of every zone.
 
-=================  ====================  ===========================================================================================
-Zone               x (um)                Contents
-=================  ====================  ===========================================================================================
-West zone          10.12 to 154.10       Register port, ``ctl_clk`` domain, write side of bank 0
-Bank 0             154.10 to 570.64
-Read channel 0/1   570.64 to 762.22      Banks 0 and 1 pipelines, drain and output bytes 0 and 1
-Bank 1             762.22 to 1,178.76
-Write channel 1/2  1,178.76 to 1,274.66
-Bank 2             1,274.66 to 1,691.20
-Read channel 2/3   1,691.20 to 1,882.78  Slices 2 and 3
-Bank 3             1,882.78 to 2,299.32
-Centre zone        2,299.32 to 3,490.48  Code table, vector store, input stage, coder, vector unit, distribution root, drain control
-Bank 4             3,490.48 to 3,907.02
-Read channel 4/5   3,907.02 to 4,098.60  Slices 4 and 5
-Bank 5             4,098.60 to 4,515.14
-Write channel 5/6  4,515.14 to 4,611.04
-Bank 6             4,611.04 to 5,027.58
-Read channel 6/7   5,027.58 to 5,219.16  Slices 6 and 7
-Bank 7             5,219.16 to 5,635.70
-East zone          5,635.70 to 5,731.14  Write side of bank 7
-=================  ====================  ===========================================================================================
+=================  ===========================================================================================
+Zone               Contents
+=================  ===========================================================================================
+West zone          Register port, ``ctl_clk`` domain, write side of bank 0
+Bank 0
+Read channel 0/1   Bank pipelines of slices 0 and 1, drain, output bytes 0 and 1
+Bank 1
+Write channel 1/2
+Bank 2
+Read channel 2/3   Slices 2 and 3
+Bank 3
+Centre zone        Code table, vector store, input stage, coder, vector unit, distribution root, drain control
+Bank 4
+Read channel 4/5   Slices 4 and 5
+Bank 5
+Write channel 5/6
+Bank 6
+Read channel 6/7   Slices 6 and 7
+Bank 7
+East zone          Write side of bank 7
+=================  ===========================================================================================
 
-The lower edge of each bank lies 0.15 um above a multiple of 0.68 um. The pin centres of both macros lie 0.19 um above a multiple of 0.68 um in the macro's own frame, so that the rotated pins of a bank then sit on the met3 tracks. Every macro has a hard keep-out of 10 um on all four sides. The 40 um gap between the two tables and the gap between the tables and the north edge are covered by soft blockages.
-
-With ``LANES`` at 6, slices 0 and 1 have no lane, so read channel 0/1 holds only their bank pipelines. The distribution leaf registers of each pair are held at the head of its read channel, in the north band, during global placement, and the lanes are placed beside them.
+Every macro has a keep-out of 10 um on all four sides. The lower edge of each bank lies 0.15 um above a multiple of 0.68 um, and its west edge 0.34 um above a multiple of 0.46 um, so that the rotated pins of the banks lie on the met3 tracks and are reached on met4 through a via3 0.12 um inside the bank edge. The met4 pin band of every rotated bank is blocked to other wiring.
 
 Pins
 ----
 
-The north pins lie on met2 at a pitch of 9.2 um, west to east in the order below, with ``core_clk`` above the gap between the two tables (x = 2,895.01 um).
+The signal pins lie on met2 along the north and south edges (0.28 x 2.0 um) and on met3 along the west edge (2.0 x 0.30 um), each on a routing track. Your wiring must reach them from outside the die, because the block is obstructed on every layer (see `Views`_).
 
-=====  ==================================================
-Order  Pins, west to east
-=====  ==================================================
-1      ``pix_gray[0]`` to ``pix_gray[7]``
-9      ``pix_line_start``, ``pix_frame_start``, ``pix_valid``, ``pix_ready``
-13     ``core_clk``, ``core_rst_n``
-15     ``vec_ready``, ``vec_valid``, ``vec_frame_start``
-18     ``vec_data[0]`` to ``vec_data[15]``
-=====  ==================================================
+=====  =====  =====================================================================================================
+Edge   Layer  Arrangement
+=====  =====  =====================================================================================================
+North  met2   Pixel, clock, reset and vector pins at a pitch of 9.2 um, ``core_clk`` above the gap between the tables
+South  met2   Output byte ``s`` (``sfo_data[8s+7:8s]``) below the read channel that holds lane ``s``, 16 pins to a
+              channel at a pitch of 4.6 um centred on it. ``sfo_valid``, ``sfo_ready`` and ``sfo_frame_start`` at
+              9.2 um below the centre zone
+West   met3   Register port, control clock and reset, test and scan pins at a pitch of 6.8 um, centred on the core
+=====  =====  =====================================================================================================
 
-The south pins lie on met2. Output byte ``s`` (``sfo_data[8s+7:8s]``, bit ``8s`` westmost) lies below the read channel that holds lane ``s``, so bytes 0 and 1 are below read channel 0/1, and so on. The 16 bits below each read channel are centred on it at a pitch of 4.6 um. ``sfo_valid``, ``sfo_ready`` and ``sfo_frame_start`` lie west to east at a pitch of 9.2 um around the south centre (x = 2,885.81 to 2,904.41 um).
+The table below gives the order of the pins along each edge. It is the order that the block proposes for agreement with the motion estimator and the subfield sequencer. No agreement on it has been recorded yet, so you must check it against the pin list of the frozen block before you fix your own pins.
 
-The west pins lie on met3 at a pitch of 6.8 um, north to south in the order below, centred on the core's height.
+.. include:: integration_pins.rst
 
-=====  ==================================================
-Order  Pins, north to south
-=====  ==================================================
-1      ``ctl_clk``, ``ctl_rst_n``, ``reg_req``, ``reg_write``, ``reg_ack``
-6      ``reg_addr[0]`` to ``reg_addr[7]``
-14     ``reg_wdata[0]`` to ``reg_wdata[31]``
-46     ``reg_rdata[0]`` to ``reg_rdata[31]``
-78     ``test_mode``, ``scan_en``
-80     ``scan_in[0]`` to ``scan_in[3]``
-84     ``scan_out[0]`` to ``scan_out[3]``
-=====  ==================================================
+Budgets at the pins
+~~~~~~~~~~~~~~~~~~~
 
-Power grid
-----------
+Each budget is the share of the clock period that lies outside the block, counted from the mean arrival of the clock at the block's registers. The written SDC of each mode names one register clock pin near that mean as the reference of every input and output delay. Every minimum delay is 0 ns, so an input must not change before that arrival plus the block's hold time, which the timing models give.
 
-The grid has met1 rails on every row, met4 straps in pairs every 120 um over the logic zones and met5 straps in pairs across the whole strip. The met5 straps are the block's supply pins, and your grid must feed them from above. A rotated bank has the met4 bars of its supply ring along its short edges, which then run east-west, so four full-length met5 straps lie exactly over them, at the same heights for all eight banks.
+===============================================  =========  ===========  ============  ========
+Pins                                             Clock      Input delay  Output delay  Inside
+===============================================  =========  ===========  ============  ========
+``pix_*`` and ``vec_*`` inputs, ``sfo_ready``    core_clk   5.1 ns                     7.18 ns
+``sfo_*`` outputs, ``pix_ready``, ``vec_ready``  core_clk                5.7 ns        6.58 ns
+``reg_*``                                        ctl_clk    25 ns        25 ns         24.62 ns
+``scan_in[1]`` to ``scan_in[3]``, ``scan_out``   core_clk   6.33 ns      6.33 ns
+``scan_in[0]``                                   ctl_clk    25 ns
+Every port in shift mode                         its clock  25 ns        25 ns
+===============================================  =========  ===========  ============  ========
 
-==========================  ===================  =========================
-met5 strap                  y centre (um)        Net
-==========================  ===================  =========================
-Lower bank bar, outer       307.70               ``VSS``
-Lower bank bar, inner       311.10               ``VDD``
-Upper bank bar, inner       982.94               ``VDD``
-Upper bank bar, outer       986.34               ``VSS``
-==========================  ===================  =========================
+The inside figure is the period less the outside budget and the 0.38 ns of setup uncertainty. The block is timed with a ``sky130_fd_sc_hd__buf_4`` driving every input and 10 fF on every output, and you must stay within the same drive and load at your end or time the pins again. Every input except ``sfo_ready`` is registered at its pin, and every output comes from a register beside its pin. ``sfo_ready`` enables the 65 output registers along the south band. The port functions and handshakes are given in the interface description (``doc/interface.rst``).
 
-The regular met5 pairs lie at a pitch of 84.83 um, which is one eighth of the distance between the lower and upper bank straps, so that each regular pair lies half a pitch from them. All met5 straps are 1.6 um wide. The tables stand unrotated, and the regular straps cross their vertical met4 bars.
+Supplies
+--------
 
-Building the floorplan
-----------------------
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V. The cells' ``VPWR`` and ``VPB`` and the SRAMs' ``vccd1`` are joined to ``VDD`` inside the block, and ``VGND``, ``VNB`` and ``vssd1`` to ``VSS``. You connect your chip's core supply (``vccd1`` and ``vssd1`` in the SRAMs' naming) to these two pins.
 
-Each stage is an OpenROAD script in ``flow/`` that saves its database under ``build/flow/``, and ``make`` redoes a stage only when the content of its scripts, its settings in ``flow/config.mk`` or the stage before it has changed. You can run any stage by its name.
+The grid of the block has met1 rails on every row, met4 straps in pairs every 120 um over the logic zones and met5 straps in pairs across the whole core. The met5 straps are the supply pins, 1.6 um wide, and run from the west edge of the core to its east edge, so they end 10.12 um inside the die on both sides. A rotated bank has the met4 bars of its supply ring along its short edges, which then run east-west, so four straps lie exactly over those bars, at the same heights for all eight banks (``VSS`` below ``VDD`` on the lower bars, ``VDD`` below ``VSS`` on the upper ones). The regular pairs lie at a pitch of 84.83 um, one eighth of the distance between the outer bank straps, so that every regular pair lies half a pitch from the bank straps. The pin list gives the height of every strap.
+
+Your chip's met5 grid feeds the block through these straps. sky130 has no metal above met5, so your grid cannot cross the block on a layer of its own, and the abstract obstructs met5 over the whole block apart from the pins. You can do either of the following:
+
+* Run your met5 straps at exactly the heights and widths of the block's straps, so that they lie on the pins.
+* Bring met5 stubs across the 10.12 um margin to the ends of the straps at the west and east edges.
+
+Note that the IR drop figure below assumes that each net is fed along the whole length of every one of its straps. If you feed only the strap ends, the drop along the 5.76 mm straps is larger, and you must analyse it with your own feed points.
+
+Clocks and resets
+-----------------
+
+=============  ============  ==========  =====================================================================
+Clock          Pin           Period      Use
+=============  ============  ==========  =====================================================================
+``core_clk``   north         12.66 ns    Every pixel, vector, bank and output register, and the SRAMs
+``ctl_clk``    west, first   50 ns       Register port and register file, asynchronous to ``core_clk``
+=============  ============  ==========  =====================================================================
+
+Both clocks have 0.38 ns of setup uncertainty and 50 ps of hold uncertainty, and 5% of variation on cells and nets. Every path between the two clocks is a two-stage synchronizer or held data that one qualifies, bounded by ``set_max_delay`` of one core period without a hold check. You need no timing between the two clocks at your level.
+
+Each clock enters a designed trunk with local trees from its taps. The timing models carry the block's clock insertion delay at each corner. Your tree must allow for it at the block's clock pins, and you must balance the clocks of your registers on the block's ports against the block's registers, not against the pin.
+
+Both resets, ``core_rst_n`` and ``ctl_rst_n``, are asserted low asynchronously and released through a two-stage synchronizer in their own domain. They are bounded to one core period with no hold check. ``core_rst_n`` must stay low for at least 4 ``ctl_clk`` cycles and ``ctl_rst_n`` for at least 2. The interface description gives what each reset does.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, on four chains of 3,223 flops each, stitched by location so that both ends of every chain lie near the scan pins on the west edge. Chain 0 starts with the 275 ``ctl_clk`` flops and passes into ``core_clk`` through a lockup latch (``scan_lockup_0_0``), which is why ``scan_in[0]`` is timed on ``ctl_clk``. The flow writes the order of every chain to ``build/flow/scan_chains.txt``.
+
+=============  ==========================  ==========================================
+Pin            Functional mode             Shift mode
+=============  ==========================  ==========================================
+``test_mode``  0                           1, holds the synchronized resets inactive
+``scan_en``    0                           1, selects the scan inputs, opens the clock gates
+``core_clk``   12.66 ns                    50 ns, from the same source as ``ctl_clk``
+``ctl_clk``    50 ns, asynchronous         50 ns
+=============  ==========================  ==========================================
+
+In functional mode you must hold ``test_mode`` and ``scan_en`` low. In shift mode both clocks must come from one tester source, because chain 0 passes from one clock to the other.
+
+Views
+-----
+
+The views are built from a routed database and are not kept in the repository. ``make handoff`` builds them for the frozen block from ``build/route``, and ``make handoff-eco`` builds them with the same recipe for the kit-update ECO from ``build/eco``. Neither target runs the flow: a missing database stops them with a message. Each view also has a target of its own, ``handoff-NAME`` for the frozen block and ``handoff-eco-NAME`` for the ECO.
+
+===========  ======================================================  ==========================================================
+Target name  File in ``build/handoff/frozen`` or ``eco``             Contents
+===========  ======================================================  ==========================================================
+``gds``      ``rubicon_sfp.gds``                                     The layout, a copy of ``6_final.gds``
+``lef``      ``rubicon_sfp.lef``                                     Abstract with every pin and one obstruction on each layer
+``netlist``  ``rubicon_sfp.v``, ``rubicon_sfp_power.v``              Flat netlist, and the same with supply pins, both without
+                                                                     fill and tap cells
+``spef``     ``rubicon_sfp_CORNER.spef``                             Parasitics of the corner, extracted as sign-off extracts
+``sdc``      ``rubicon_sfp_func.sdc``, ``rubicon_sfp_shift.sdc``     Constraints of each mode as written out for the block
+``lib``      ``rubicon_sfp_CORNER.lib``                              Timing model of the corner
+``pins``     ``rubicon_sfp_pins.csv``                                Pin list, and the order table of this guide
+===========  ======================================================  ==========================================================
+
+The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, with the kit's Liberty of the same name and the maximum, nominal and minimum extraction rules in that order. The following make variables move the inputs and outputs:
+
+=======================  ======================  ==========================================================
+Variable                 Default                 Meaning
+=======================  ======================  ==========================================================
+``HANDOFF_SOURCE``       ``build/route``         Folder with ``6_final.odb`` and ``6_final.gds`` of the frozen block
+``HANDOFF_ECO_SOURCE``   ``build/eco``           The same for the ECO
+``HANDOFF_VIEWS``        ``build/views``         Run-time SRAM views (LEF and typical Liberty)
+``HANDOFF_DIR``          ``build/handoff``       Where the views are written
+=======================  ======================  ==========================================================
+
+Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build takes about 15 minutes.
+
+Note the following about the views:
+
+* The database is flattened once, and the clock tree's escaped slashes are written plainly, so that the netlist, the SPEF and the SDC name every cell and net in the same form. The SPEF declares ``|`` as its divider, because the flat names keep their module path with a slash (``g_slice[6].u_lane/net1``). You must read it with that divider.
+* Each timing model is written in an OpenROAD session that holds its corner alone. With several corners loaded, the fast model would take the slow corner's clock-to-output and hide hold misses at your level.
+* The models are written from the functional SDC without its ``set_driving_cell`` lines (``rubicon_sfp_func_CORNER.model.sdc`` beside them), because ``write_timing_model`` adds a port's driving cell to every arc from it, the clock port's included. Your own drivers come on top of the model's arcs.
+* The written SDC holds the reference pin of every port delay. Read it only with the netlist and SPEF of the same build.
+* ``make pin-table`` builds the pin list of the frozen block and copies its order table into ``doc/integration_pins.rst``, which is committed.
+
+Timing and IR drop
+------------------
+
+Every figure below names the run that made it. The frozen block has not yet been through a whole sign-off run, so its row holds the figures of the earlier clean sign-off run (``runs/clean_signoff.rst``, on the database of b7dd93a with the earlier outline). They will be replaced by those of the frozen block's own run. The ECO has not been measured yet.
+
+==================================  ============================================  ==================
+Figure                              Frozen block                                  ECO
+==================================  ============================================  ==================
+Run                                 ``clean_signoff`` (b7dd93a), to be replaced   not yet measured
+Setup, func, ss / tt / ff           +1.375 / +3.984 / +4.514 ns                   not yet measured
+Setup, shift, ss                    +11.133 ns                                    not yet measured
+Hold, func and shift, ss / tt / ff  -0.353 / -0.316 / -0.206 ns                   not yet measured
+Static IR drop per rail             0.118% (2.13 mV), estimate                    not yet measured
+Power on the workload at ss         174 mW (93 mW in the macros), estimate        not yet measured
+==================================  ============================================  ==================
+
+The hold misses of the clean run lie on one ``ctl_clk`` scan path into ``u_regs/write_data_in[8]`` behind a clock slew of 1.36 ns. The block is not signed off while they stand, and the timing models of a database with such a miss carry it into your analysis.
+
+SRAM models
+-----------
+
+The SRAMs have a typical view only (1.8 V, 25 C). Sign-off, the flow and the timing models of every corner use that view, derated by 10% early and late as the SDC sets it, in place of a real slow or fast view. Every figure that rests on an SRAM arc is therefore an estimate:
+
+* Paths that start or end at an SRAM pin, in every mode and corner, including the slack figures above where such a path binds.
+* The SRAM arcs inside the timing models of all three corners, in particular the paths from ``pix_*`` and ``vec_*`` into the code table and the vector store and from the banks to the ``sfo_*`` registers.
+* The power figure and the IR drop, which use the SRAMs' typical Liberty and a fixed power per macro.
+
+Rebuilding the block
+--------------------
+
+Each stage is an OpenROAD script in ``flow/`` that saves its database under ``build/flow/`` or ``build/route/``. ``make`` redoes a stage only when the content of its scripts, its settings in ``flow/config.mk`` or the stage before it has changed, and you can run any stage by its name.
 
 =============  ======================================  ===========================================================
 Target         Database                                Work
 =============  ======================================  ===========================================================
 ``views``      ``build/views/``                        SRAM LEF with gate areas and the bank's met4 pin-band blockage, Liberty without the 0.04 ns limit
-``synth``      ``build/orfs/results/.../1_synth.odb``  Synthesis through ORFS
-``floorplan``  ``2_1_floorplan.odb``                   Outline from the measured area, tracks
+``synth``      ``1_synth.odb``                         Synthesis through ORFS
+``floorplan``  ``2_1_floorplan.odb``                   Fixed outline, tracks
 ``macros``     ``2_2_macros.odb``                      Banks and tables, keep-outs
 ``pins``       ``2_3_pins.odb``                        Pin order above
 ``taps``       ``2_4_taps.odb``                        Tap cells
 ``scan``       ``2_5_scan.odb``                        Scan flops, scan enables on ``scan_en``
 ``pdn``        ``2_6_pdn.odb``                         Power grid
 ``blockages``  ``3_1_blockages.odb``                   Soft blockages in narrow gaps
-``place``      ``3_2_global.odb``                      Seeds by zone, global placement, trees of wide nets, scan chains
+``place``      ``3_2_global.odb``                      Global placement, trees of wide nets, scan chains
 ``legalize``   ``3_3_legal.odb``                       Detailed placement
 ``repair``     ``3_4_repair.odb``                      Slew, capacitance and setup repair at the slow corner
-``cts``        ``build/route/4_1_cts.odb``             Clock trunks and local trees, setup and hold repair at both corners
+``cts``        ``build/route/4_1_cts.odb``             Clock trunks and local trees, setup and hold repair
 ``groute``     ``build/route/5_1_grt.odb``             Global route, slew and antenna repair, setup and hold repair
-``droute``     ``build/route/5_2_route.odb``           Detailed route, ten rounds at most
+``droute``     ``build/route/5_2_route.odb``           Detailed route
 ``eco``        ``build/route/5_3_eco.odb``             Timing and antenna repair on the extracted routes
 ``final``      ``build/route/6_final.odb``             Fill cells, DEF, netlist, SPEF, SDC
 ``gds``        ``build/route/6_final.gds``             GDS streamed by KLayout with the kit's layer table
 =============  ======================================  ===========================================================
-
-``make check-floorplan`` holds the legalized database to the targets above, including the four scan chains, and ``make flow-early`` runs the early sign-off on it. The stages from ``cts`` on work on a copy of the repaired database under ``build/route/``, which is renewed when the repaired database's content changes.
-
-The chains are stitched by ``flow/scan_stitch.tcl`` inside the placement stage, after global placement. Chain 0 starts with the 275 ``ctl_clk`` flops at the west end and passes into ``core_clk`` through a lockup latch (``scan_lockup_0_0``, a ``dlxtn_1`` that is transparent while ``ctl_clk`` is low). The ``core_clk`` flops are cut into four bands of equal count from north to south, and each chain runs east along the north half of its band and back west along the south half, so that both of its ends lie near the scan pins on the west edge. Every chain holds 3,223 flops. The chain order is written to ``build/flow/scan_chains.txt``, which ``make scan-sim`` reads.
-
-The banks stand 0.34 um above a multiple of 0.46 um in x. Their rotated met4 pins are then reached by a via3 on a met4 track or half track 0.12 um inside both edges, where the via's met3 pad clears the macro's met3 blockage and its met4 pad overlaps the pin. At other offsets the router leaves spacing and overlap violations at every bank edge.

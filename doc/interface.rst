@@ -214,4 +214,4 @@ The core's minimum covers the synchronizer of its acknowledge into the control d
 Integration
 -----------
 
-Pin order on each edge, the scan chains and the hand-off views are given in the integration notes.
+Pin order on each edge, the scan chains and the hand-off views are given in the integration guide.

@@ -54,6 +54,9 @@ handoff_run = mkdir -p $(HANDOFF_OUT)/logs && echo "handoff: running $(1), log i
 
 .PHONY: $(addprefix handoff-build-,$(HANDOFF_PARTS))
 
+# Drop a view whose step failed, so that the next run redoes it
+.DELETE_ON_ERROR:
+
 handoff-build-all: handoff-build-gds handoff-build-lef handoff-build-netlist handoff-build-spef handoff-build-sdc handoff-build-lib handoff-build-pins
 	@echo "handoff: views of $(HANDOFF_SOURCE) in $(HANDOFF_OUT)"
 

@@ -92,6 +92,7 @@ You need the installed tools of this machine: OpenROAD, Yosys with `read_slang`,
 | `make scan-sim`, `scan-sim-fault` | Shifts a pattern through every chain of a database's netlist in Icarus, and shows it failing on a broken chain |
 | `make xcheck`, `xcheck-netlist`, `xcheck-layout` (and `-fault`) | The four-state reset check in Icarus on the RTL, the synthesized netlist or a database's netlist: no handshake or framing output is unknown after reset |
 | `make checks`, `checks-fault` | Hold-buffer share (under 8%), utilization as sign-off counts it, and clock arrival of the port registers against their clock's mean |
+| `make handoff`, `handoff-eco` | The hand-off views (GDS, abstract LEF, netlists, SPEF and timing model at ss, tt and ff, SDC of each mode, pin list) of the frozen block from `build/route` or of the ECO from `build/eco`, in `build/handoff/`; `make pin-table` copies the pin order into the integration guide |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before the first run.
 
@@ -105,4 +106,4 @@ Make `build/` a link to a folder outside the checkout (for example under `/var/c
 | `doc/model_checking.rst` | The Murphi models and what they found |
 | `doc/testbench.rst` | Bench runs and what each covers |
 | `doc/design_review.rst` | Review findings and the test or run that covers each |
-| `doc/integration.rst` | Outline, zones, pin order and hand-off notes |
+| `doc/integration.rst` | Integration guide: outline, pins and budgets, supplies, clocks, scan, views and their figures |
