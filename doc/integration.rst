@@ -53,7 +53,7 @@ Every macro has a keep-out of 10 um on all four sides. The lower edge of each ba
 Pins
 ----
 
-The signal pins lie on met2 along the north and south edges (0.28 x 2.0 um) and on met3 along the west edge (2.0 x 0.30 um), each on a routing track. Your wiring must reach them from outside the die, because the block is obstructed on every layer (see `Views`_).
+The signal pins lie on met2 along the north and south edges (0.28 x 2.0 um) and on met3 along the west edge (2.0 x 0.30 um), each on a routing track. Your wiring must reach them from outside the die, because the block is obstructed on every layer up to met4 (see `Views`_).
 
 =====  =====  =====================================================================================================
 Edge   Layer  Arrangement
@@ -94,7 +94,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V. The cells' ``VPWR`
 
 The grid of the block has met1 rails on every row, met4 straps in pairs every 120 um over the logic zones and met5 straps in pairs across the whole core. The met5 straps are the supply pins, 1.6 um wide, and run from the west edge of the core to its east edge, so they end 10.12 um inside the die on both sides. A rotated bank has the met4 bars of its supply ring along its short edges, which then run east-west, so four straps lie exactly over those bars, at the same heights for all eight banks (``VSS`` below ``VDD`` on the lower bars, ``VDD`` below ``VSS`` on the upper ones). The regular pairs lie at a pitch of 84.83 um, one eighth of the distance between the outer bank straps, so that every regular pair lies half a pitch from the bank straps. The pin list gives the height of every strap.
 
-Your chip's met5 grid feeds the block through these straps. sky130 has no metal above met5, so your grid cannot cross the block on a layer of its own, and the abstract obstructs met5 over the whole block apart from the pins. You can do either of the following:
+Your chip's met5 grid feeds the block through these straps. sky130 has no metal above met5, so your grid cannot cross the block on a layer of its own. The abstract obstructs every layer up to met4 over the whole block and has no obstruction on met5, whose only shapes are the supply pins, so any met5 of yours over the block must keep clear of every strap that it does not join. You can feed the straps in either of these ways:
 
 * Run your met5 straps at exactly the heights and widths of the block's straps, so that they lie on the pins.
 * Bring met5 stubs across the 10.12 um margin to the ends of the straps at the west and east edges.
@@ -113,7 +113,7 @@ Clock          Pin           Period      Use
 
 Both clocks have 0.38 ns of setup uncertainty and 50 ps of hold uncertainty, and 5% of variation on cells and nets. Every path between the two clocks is a two-stage synchronizer or held data that one qualifies, bounded by ``set_max_delay`` of one core period without a hold check. You need no timing between the two clocks at your level.
 
-Each clock enters a designed trunk with local trees from its taps. The timing models carry the block's clock insertion delay at each corner. Your tree must allow for it at the block's clock pins, and you must balance the clocks of your registers on the block's ports against the block's registers, not against the pin.
+Each clock enters a designed trunk with local trees from its taps. The timing models carry the block's clock insertion delay at each corner, as the minimum and maximum clock tree path of each clock pin. Your tree must allow for it at the block's clock pins, and you must balance the clocks of your registers on the block's ports against the block's registers, not against the pin.
 
 Both resets, ``core_rst_n`` and ``ctl_rst_n``, are asserted low asynchronously and released through a two-stage synchronizer in their own domain. They are bounded to one core period with no hold check. ``core_rst_n`` must stay low for at least 4 ``ctl_clk`` cycles and ``ctl_rst_n`` for at least 2. The interface description gives what each reset does.
 
@@ -142,7 +142,7 @@ The views are built from a routed database and are not kept in the repository. `
 Target name  File in ``build/handoff/frozen`` or ``eco``             Contents
 ===========  ======================================================  ==========================================================
 ``gds``      ``rubicon_sfp.gds``                                     The layout, a copy of ``6_final.gds``
-``lef``      ``rubicon_sfp.lef``                                     Abstract with every pin and one obstruction on each layer
+``lef``      ``rubicon_sfp.lef``                                     Abstract with every pin, one obstruction a layer to met4
 ``netlist``  ``rubicon_sfp.v``, ``rubicon_sfp_power.v``              Flat netlist, and the same with supply pins, both without
                                                                      fill and tap cells
 ``spef``     ``rubicon_sfp_CORNER.spef``                             Parasitics of the corner, extracted as sign-off extracts
@@ -162,7 +162,7 @@ Variable                 Default                 Meaning
 ``HANDOFF_DIR``          ``build/handoff``       Where the views are written
 =======================  ======================  ==========================================================
 
-Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build takes about 15 minutes.
+Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build takes about 10 minutes.
 
 Note the following about the views:
 
@@ -170,6 +170,7 @@ Note the following about the views:
 * Each timing model is written in an OpenROAD session that holds its corner alone. With several corners loaded, the fast model would take the slow corner's clock-to-output and hide hold misses at your level.
 * The models are written from the functional SDC without its ``set_driving_cell`` lines (``rubicon_sfp_func_CORNER.model.sdc`` beside them), because ``write_timing_model`` adds a port's driving cell to every arc from it, the clock port's included. Your own drivers come on top of the model's arcs.
 * The written SDC holds the reference pin of every port delay. Read it only with the netlist and SPEF of the same build.
+* The pin list is comma-separated, with one line for every pin shape under a header line, and begins with a comment line that names the script and the database. Its columns are ``name``, ``direction``, ``use``, ``edge``, ``order``, ``layer``, and the centre (``x_um``, ``y_um``) and size (``width_um``, ``height_um``) of the shape. North and south pins are numbered west to east, west pins north to south, and the met5 supply straps (edge ``area``) south to north.
 * ``make pin-table`` builds the pin list of the frozen block and copies its order table into ``doc/integration_pins.rst``, which is committed.
 
 Timing and IR drop

@@ -36,9 +36,8 @@ if {$dropped == 0} { error "handoff: no set_driving_cell found in $constraints" 
 puts "handoff: dropped $dropped driving cells"
 read_sdc $model_constraints
 
-# Report the corner's slack as a check on what the model rests on
-report_worst_slack -max
-report_worst_slack -min
+# Report the corner's slack, which the model carries to the top
+puts [format "handoff: worst slack at %s, setup %.3f ns, hold %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
 
 write_timing_model -library_name rubicon_sfp_$corner -cell_name rubicon_sfp \
     $env(HANDOFF_OUT)/rubicon_sfp_$corner.lib

@@ -2,6 +2,8 @@
 
 # Load every corner, so that the port budgets count from the register
 # nearest the mean clock arrival at all three
+# The SRAMs' typical view stands in every corner, so the reader warns that
+# its library exists already (STA-1140).
 define_corners {*}$env(HANDOFF_CORNERS)
 foreach corner $env(HANDOFF_CORNERS) {
     read_liberty -corner $corner $env(KIT_LIB_DIR)/sky130_fd_sc_hd__$corner.lib
