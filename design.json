@@ -65,7 +65,8 @@
       "+test=frame_edges +seed=8",
       "+test=resets +seed=9",
       "+test=bank_hazards +seed=10",
-      "+test=soak +seed=11"
+      "+test=soak +seed=11",
+      "+test=commit_resets +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

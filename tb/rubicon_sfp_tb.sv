@@ -199,6 +199,22 @@ package sfp_bench;
       image_frame++;
     endfunction
 
+    // Lines that continue the frame pushed last
+    function void push_lines(int image, int first, int count);
+      for (int y = first; y < first + count; y++) begin
+        line_plan_t plan;
+        plan.frame = image_frame - 1;
+        plan.y = y;
+        plan.length = PIXELS;
+        plan.frame_start = 0;
+        plan.line_start = 1;
+        plan.image = image;
+        plan.valid_percent = 100;
+        plan.idle_before = 0;
+        line_queue.push_back(plan);
+      end
+    endfunction
+
     function bit [15:0] make_vector(int vx, int vy, int confidence);
       bit [6:0] x_field;
       bit [3:0] y_field;
@@ -535,6 +551,7 @@ module rubicon_sfp_tb;
   always @(posedge core_rst_n) begin
     core_release_time = $realtime;
     core_release_cycle = cycle;
+    model.core_release($realtime);
   end
 
   bit master_abort = 0;
@@ -857,7 +874,7 @@ module rubicon_sfp_tb;
     bit [31:0] value;
     forever begin
       @(posedge ctl_clk);
-      if (model.deciding && $realtime > model.commit_clear_deadline) begin
+      if (model.deciding && !model.undecided_by_reset && $realtime > model.commit_clear_deadline) begin
         $display("%s: reading COMMIT to settle the settings of frame %0d", test_name, model.undecided.number);
         reg_read_task(ADDR_COMMIT, value);
       end
@@ -876,6 +893,8 @@ module rubicon_sfp_tb;
   // Settings
 
   task automatic configure(int lines, int threshold, int offsets [SLICES], bit enable);
+    if (model.reload_waiting())
+      model.bench_error("settings written after a core reset, before a frame has taken the committed set again");
     reg_write_task(ADDR_LINES, lines);
     reg_write_task(ADDR_THRESHOLD, threshold);
     for (int s = 0; s < SLICES; s++)
@@ -1574,6 +1593,7 @@ module rubicon_sfp_tb;
 
   task automatic run_core_reset();
     int offsets [SLICES];
+    int target;
     bit [31:0] value;
     bit done;
     watchdog_ns = 2.0e6;
@@ -1587,22 +1607,26 @@ module rubicon_sfp_tb;
     wait_frame_done();
 
     // Mid-line reset in a 24-line frame while row 2 is still to come from the vector
-    // source. Lines after the reset are discarded, so only six are sent.
+    // source. Lines after the reset are discarded, so only six are sent. The first frame
+    // after a core reset takes the committed set, so the 16 lines are committed before it.
     configure(24, 2, offsets, 1);
     stim.push_vectors(3, FIELD_WORKLOAD, PACE_RANDOM);
     stim.push_vectors(2, FIELD_RANDOM, PACE_RANDOM);
     stim.push_frame(IMAGE_RANDOM, 6, 100, 100);
+    wait_frame_pixel(1, 0, 100);
+    configure(16, 2, offsets, 1);
     wait_frame_pixel(1, 3, 300);
     $display("core_reset: core reset at source line 3, pixel %0d, vector %0d", model.current_position() % 1024, vector_index);
     pulse_core_reset(CORE_RESET_MIN + real'(stim.random_range(0, 100)));
-    configure(16, 2, offsets, 1);
     wait_source_idle();
     stim.push_frame(IMAGE_TEXTURE, 16, 100, 50);
     wait_frame_done();
     expect_status(6'h10, 6'h05);
     $display("core_reset: frame after the reset checked");
 
-    // Reset during a core access, and a core access in the first cycle after a reset
+    // Reset during a core access, and a core access in the first cycle after a reset,
+    // with the settings of the frame after them committed
+    configure(8, 2, offsets, 1);
     for (int k = 0; k < 3; k++) begin
       bit [7:0] addr;
       addr = (k == 1) ? ADDR_STATUS : ADDR_TABLE_DATA;
@@ -1629,20 +1653,21 @@ module rubicon_sfp_tb;
       stim.fail("core_reset: table write across a core reset was lost");
 
     // A frame after the resets, which uses the changed entry
-    configure(8, 2, offsets, 1);
     stim.push_vectors(1, FIELD_RANDOM, PACE_RANDOM);
     stim.push_frame(IMAGE_RANDOM, 8, 100, 50);
     wait_frame_done();
 
     // Reset while the last lines drain and the next frame's rows wait
+    target = model.frame_count;
     stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
     stim.push_frame(IMAGE_TEXTURE, 8, 100, 100);
     stim.push_vectors(1, FIELD_RANDOM, PACE_RANDOM);
-    wait_frame_closed(model.frame_count);
+    wait_frame_line(target, 1);
+    configure(8, 2, offsets, 1);
+    wait_frame_closed(target);
     wait_cycles(stim.random_range(1, 150));
     $display("core_reset: core reset during the drain of the last lines");
     pulse_core_reset(CORE_RESET_MIN);
-    configure(8, 2, offsets, 1);
     stim.push_frame(IMAGE_RANDOM, 8, 100, 50);
     wait_frame_done();
     require_checked(4);
@@ -1830,6 +1855,10 @@ module rubicon_sfp_tb;
       stim.push_frame(IMAGE_RANDOM, 8, stim.random_range(70, 100), stim.random_range(0, 200));
       sink_mode = (k % 2) ? SINK_RANDOM : SINK_READY;
       sink_percent = 60;
+      if (kind == 0) begin
+        wait_frame_pixel(target, 0, 100);
+        configure(8, 3, offsets, 1);
+      end
       wait_frame_pixel(target, stim.random_range(1, 6), stim.random_range(0, 600));
       wait_cycles(stim.random_range(0, 200));
       case (kind)
@@ -1853,7 +1882,8 @@ module rubicon_sfp_tb;
           stim.fail("resets: LINES not at its reset value after a control reset");
       end
       sink_mode = SINK_READY;
-      configure(8, 3, offsets, 1);
+      if (kind != 0)
+        configure(8, 3, offsets, 1);
       stim.push_vectors(1, FIELD_RANDOM, PACE_RANDOM);
       stim.push_frame(IMAGE_TEXTURE, 8, 100, 50);
       wait_frame_done();
@@ -2073,6 +2103,17 @@ module rubicon_sfp_tb;
       stim.fail("bank_hazards: line 4 did not wait for the drain of line 0");
   endtask
 
+  // Send the frame that takes the committed set again after a core reset, before any
+  // setting is written, because those writes wait for that frame to open.
+  task automatic run_reloaded_frame();
+    int lines;
+    lines = model.commit_settings.lines;
+    $display("%s: frame of %0d lines on the committed set after the core reset", test_name, lines);
+    stim.push_vectors((lines + 7) / 8, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, lines, 100, 0);
+    wait_frame_done();
+  endtask
+
   task automatic run_soak();
     int offsets [SLICES];
     int lines;
@@ -2131,12 +2172,253 @@ module rubicon_sfp_tb;
       end
       reg_read_task(ADDR_STATUS, value);
       reg_write_task(ADDR_STATUS, 32'h3f);
+      if (model.reload_waiting())
+        run_reloaded_frame();
     end
     sink_mode = SINK_READY;
     configure(8, 0, offsets, 1);
     stim.push_vectors(1, FIELD_WORKLOAD, PACE_RANDOM);
     stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
     wait_frame_done();
+    require_checked(4);
+  endtask
+
+  // Control reset with a commit pending, and core resets with settings committed
+
+  localparam int SWEEP_FIRST = -3;
+  localparam int SWEEP_LAST = 3;
+  localparam int RELEASE_CYCLES = 8;
+
+  // Commit the enabled or the disabled set of the sweep. They differ in every setting.
+  task automatic commit_sweep_set(bit enable);
+    int offsets [SLICES];
+    if (enable) begin
+      offsets_set(offsets, 27, -13, 32, -32, 19, -7, 11, -25);
+      configure(8, 3, offsets, 1);
+    end
+    else begin
+      offsets_set(offsets, -30, 30, -18, 18, -4, 4, 25, -11);
+      configure(9, 20, offsets, 0);
+    end
+  endtask
+
+  // Lines of a frame with the source always valid and the sink always ready start
+  // exactly LINE_CYCLE_LIMIT cycles apart
+  task automatic check_frame_pace(string label, int lines);
+    if (line_start_cycle.size() != lines)
+      stim.fail($sformatf("%s: %0d lines started, expected %0d", label, line_start_cycle.size(), lines));
+    for (int y = 1; y < line_start_cycle.size(); y++)
+      if (line_start_cycle[y] - line_start_cycle[y - 1] != LINE_CYCLE_LIMIT)
+        stim.fail($sformatf("%s: line %0d started %0d cycles after line %0d, expected %0d", label, y,
+                            line_start_cycle[y] - line_start_cycle[y - 1], y - 1, LINE_CYCLE_LIMIT));
+  endtask
+
+  task automatic check_register_reset_values(string label);
+    bit [7:0] addresses [5] = '{ADDR_CONTROL, ADDR_COMMIT, ADDR_LINES, ADDR_THRESHOLD, ADDR_TABLE_INDEX};
+    bit [31:0] resets [5] = '{0, 0, 480, 0, 0};
+    bit [31:0] value;
+    foreach (addresses[a]) begin
+      reg_read_task(addresses[a], value);
+      if (value != resets[a])
+        stim.fail($sformatf("%s: register 0x%02h reads %08h after the control reset, expected %08h", label, addresses[a], value, resets[a]));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      reg_read_task(8'(ADDR_OFFSET0 + s), value);
+      if (value != 0)
+        stim.fail($sformatf("%s: OFFSET%0d reads %08h after the control reset, expected 0", label, s, value));
+    end
+  endtask
+
+  // Sweep a control reset over the opening of a frame that has a commit pending. The
+  // frame start is released at a fixed core_clk edge and the reset is asserted k cycles
+  // later. The frame takes the old or the new set, which STATUS bit 8 tells apart
+  // because exactly one of the two is enabled, and the model then checks every setting.
+  task automatic run_commit_at_ctl_reset();
+    int taken [2] = '{0, 0};
+    int first_new = 1000;
+    int last_old = -1000;
+    bit [31:0] value;
+    commit_sweep_set(1);
+    stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+    wait_frame_done();
+    pace_check = 1;
+    for (int k = SWEEP_FIRST; k <= SWEEP_LAST; k++) begin
+      bit new_enable, took_new;
+      int target, lines;
+      realtime release_time;
+      string label;
+      label = $sformatf("commit_resets: control reset %0d cycles after the frame start", k);
+      target = model.frame_count;
+      new_enable = !model.working.enable;
+
+      // Commit the other set with row 0 stored and the frame start held
+      stim.push_vectors(2, FIELD_WORKLOAD, PACE_FAST);
+      while (model.unclaimed_vectors() < COLUMNS)
+        wait_cycles(8);
+      commit_sweep_set(new_enable);
+      frame_start_hold_until = 1.0e30;
+      wait_ctl_cycles(COMMIT_LEAD_CTL + 2);
+      stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+
+      // Release the frame start and assert the control reset k cycles later
+      @(posedge core_clk);
+      release_time = $realtime + RELEASE_CYCLES * core_period + 1.0;
+      frame_start_hold_until = release_time - 0.5;
+      #(release_time - $realtime + real'(k) * core_period);
+      $display("%s released at %0.2f ns, control reset at %0.2f ns, commit of enable %0d", label, release_time, $realtime, new_enable);
+      pulse_ctl_reset(CTL_RESET_MIN);
+      check_register_reset_values(label);
+
+      // Settle the frame's set before line 2
+      wait_frame_line(target, 1);
+      if (!model.deciding || !model.undecided_by_reset || model.current_frame_number() != target) begin
+        stim.fail($sformatf("%s: frame %0d did not start within %0d cycles of the control reset", label, target,
+                            CTL_RESET_SEEN_CYCLES + OPENING_CYCLES));
+        stop_requested = 1;
+        return;
+      end
+      reg_read_task(ADDR_STATUS, value);
+      model.settle_by_enable(value[8], $realtime);
+      took_new = value[8] == new_enable;
+      taken[took_new]++;
+      if (took_new && k < first_new)
+        first_new = k;
+      if (!took_new && k > last_old)
+        last_old = k;
+      lines = model.working.lines;
+      if (took_new)
+        $display("%s: frame %0d took the committed set (%s)", label, target, settings_text(model.working));
+      else
+        $display("%s: frame %0d kept the working set (%s)", label, target, settings_text(model.working));
+      if (lines > 8)
+        stim.push_lines(IMAGE_TEXTURE, 8, lines - 8);
+      wait_frame_done();
+      check_frame_pace(label, lines);
+
+      // The next frame keeps the set without a commit
+      stim.push_vectors((lines + 7) / 8, FIELD_RANDOM, PACE_FAST);
+      stim.push_frame(IMAGE_RANDOM, lines, 100, 0);
+      wait_frame_line(target + 1, 2);
+      reg_read_task(ADDR_STATUS, value);
+      if (value[8] != model.working.enable)
+        stim.fail($sformatf("%s: the next frame runs with ENABLE %0d, expected %0d", label, value[8], model.working.enable));
+      reg_read_task(ADDR_COMMIT, value);
+      if (value[0] != 0)
+        stim.fail($sformatf("%s: COMMIT reads 1 with no commit since the control reset", label));
+      wait_frame_done();
+      check_frame_pace($sformatf("%s, next frame", label), lines);
+    end
+    pace_check = 0;
+    $display("commit_resets: committed set taken %0d times, working set kept %0d times, last kept at %0d cycles, first taken at %0d cycles",
+             taken[1], taken[0], last_old, first_new);
+    if (taken[0] == 0 || taken[1] == 0)
+      stim.fail("commit_resets: the control reset sweep did not reach the frame opening from both sides");
+    else if (last_old > first_new)
+      stim.fail("commit_resets: the working set was kept at a later control reset than one where the committed set was taken");
+  endtask
+
+  // A core reset alone takes the committed set again at the first frame after it. After
+  // a control reset and no commit, a core reset leaves the working copies at reset.
+  task automatic run_core_reset_reload();
+    int offsets [SLICES];
+    int target, checked;
+    bit [31:0] value;
+    bit write_done;
+    longint write_cycle;
+    offsets_set(offsets, -32, 21, -9, 30, 14, -26, 7, -18);
+    configure(8, 2, offsets, 1);
+    stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+    wait_frame_done();
+
+    // Core reset at line 3 of an enabled frame
+    target = model.frame_count;
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
+    wait_frame_pixel(target, 3, 320);
+    $display("commit_resets: core reset at line 3 of frame %0d with settings committed", target);
+    pulse_core_reset(CORE_RESET_MIN);
+    wait_source_idle();
+    wait_ctl_cycles(RELOAD_SETTLE_CTL + 2);
+    reg_read_task(ADDR_COMMIT, value);
+    if (value[0] != 1)
+      stim.fail("commit_resets: COMMIT reads 0 after a core reset with settings committed, expected 1 until the next frame opens");
+
+    // A setting write waits until the first frame opens
+    checked = model.frames_checked;
+    write_done = 0;
+    fork
+      begin
+        reg_write_task(ADDR_THRESHOLD, 9);
+        write_done = 1;
+        write_cycle = cycle;
+      end
+    join_none
+    wait_ctl_cycles(40);
+    if (write_done)
+      stim.fail("commit_resets: THRESHOLD write acknowledged after a core reset, before the next frame opened");
+    target = model.frame_count;
+    stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+    wait (write_done);
+    $display("commit_resets: THRESHOLD write acknowledged at cycle %0d, frame %0d started %s", write_cycle, target,
+             (model.frame_count > target) ? "before" : "not yet");
+    wait_frame_done();
+    reg_read_task(ADDR_COMMIT, value);
+    if (value[0] != 0)
+      stim.fail("commit_resets: COMMIT still reads 1 after the first frame after the core reset");
+
+    // The next frame keeps the committed set
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
+    wait_frame_line(target + 1, 2);
+    reg_read_task(ADDR_STATUS, value);
+    if (value[8] != 1)
+      stim.fail("commit_resets: ENABLE not taken again after the core reset");
+    wait_frame_done();
+    if (model.frames_checked < checked + 2)
+      stim.fail($sformatf("commit_resets: %0d of the 2 frames after the core reset were sent in full", model.frames_checked - checked));
+    $display("commit_resets: frames %0d and %0d after the core reset ran on the committed set", target, target + 1);
+
+    // Control reset, then a core reset with no commit between them
+    pulse_ctl_reset(CTL_RESET_MIN);
+    target = model.frame_count;
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
+    wait_frame_pixel(target, 4, 100);
+    $display("commit_resets: core reset at line 4 of frame %0d after a control reset", target);
+    pulse_core_reset(CORE_RESET_MIN);
+    wait_source_idle();
+    wait_ctl_cycles(RELOAD_SETTLE_CTL + 2);
+    reg_read_task(ADDR_COMMIT, value);
+    if (value[0] != 0)
+      stim.fail("commit_resets: COMMIT reads 1 after a core reset with nothing committed since the control reset");
+    reg_write_task(ADDR_THRESHOLD, 9);
+
+    // The frame after runs disabled on 480 lines, so an early frame start ends it
+    target = model.frame_count;
+    stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+    wait_frame_line(target, 2);
+    reg_read_task(ADDR_STATUS, value);
+    if (value[8] != 0)
+      stim.fail("commit_resets: ENABLE set after a control reset and a core reset with no commit");
+    wait_source_idle();
+    configure(8, 2, offsets, 1);
+    stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+    wait_frame_done();
+    expect_status(6'h01, 6'h0e);
+    $display("commit_resets: frame %0d ran disabled and sent nothing, frame %0d took the new commit", target, target + 1);
+  endtask
+
+  task automatic run_commit_resets();
+    watchdog_ns = 3.0e6;
+    power_up(CORE_RESET_MIN, CTL_RESET_MIN);
+    load_table(TABLE_MAIN);
+    run_commit_at_ctl_reset();
+    run_core_reset_reload();
     require_checked(4);
   endtask
 
@@ -2155,6 +2437,7 @@ module rubicon_sfp_tb;
       "resets": run_resets();
       "bank_hazards": run_bank_hazards();
       "soak": run_soak();
+      "commit_resets": run_commit_resets();
       default: stim.fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(200);

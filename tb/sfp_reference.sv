@@ -20,6 +20,14 @@ package sfp_reference;
   localparam int OPENING_CYCLES = 40;
   localparam int COMMIT_LEAD_CTL = 10;
 
+  // A control reset reaches the core's commit request within this many core_clk cycles,
+  // so a frame that opens in that time may still take a pending commit.
+  localparam int CTL_RESET_SEEN_CYCLES = 4;
+
+  // After a core reset the control domain needs some cycles to mark the committed set
+  // pending again. The bench keeps setting writes and COMMIT reads out of that time.
+  localparam int RELOAD_SETTLE_CTL = 10;
+
   // Status events can reach the register some way behind their port event, so a read
   // or clear closer than this to an event accepts either value of the bit.
   localparam real STATUS_MARGIN_NS = 2000.0;
@@ -168,6 +176,13 @@ package sfp_reference;
     settings_t working;
     realtime enable_change_time;
 
+    // Committed set taken again after a core reset, and a commit cut by a control reset
+    bit committed_valid;
+    bit reloaded;
+    realtime reload_settle_time;
+    bit reset_commit;
+    realtime reset_commit_time;
+
     // A commit seen to complete before the model has seen the frame that takes it
     bit commit_done_early;
     settings_t done_settings;
@@ -178,6 +193,7 @@ package sfp_reference;
     bit deciding;
     sfp_frame undecided;
     settings_t undecided_old;
+    bit undecided_by_reset;
     int commits_taken_at_once;
     int commits_taken_later;
 
@@ -281,6 +297,12 @@ package sfp_reference;
       done_time = -NEVER;
       deciding = 0;
       undecided = null;
+      undecided_by_reset = 0;
+      committed_valid = 0;
+      reloaded = 0;
+      reload_settle_time = -NEVER;
+      reset_commit = 0;
+      reset_commit_time = -NEVER;
       commits_taken_at_once = 0;
       commits_taken_later = 0;
       access_open = 0;
@@ -405,7 +427,10 @@ package sfp_reference;
       access_addr = addr;
       access_data = data;
       access_request_time = now;
-      access_pending_commit = write && (commit_pending || deciding) && (is_setting(addr) || addr == ADDR_COMMIT);
+      access_pending_commit = write && (commit_pending || (deciding && !undecided_by_reset)) &&
+                              (is_setting(addr) || addr == ADDR_COMMIT);
+      if (access_pending_commit && reloaded && now < reload_settle_time)
+        bench_error($sformatf("write to 0x%02h before the committed set was marked pending again", addr));
       if (write && addr == ADDR_TABLE_DATA) begin
         table_busy_index = ctl_index;
         table_busy_value = data;
@@ -442,6 +467,7 @@ package sfp_reference;
           ADDR_COMMIT:
             if (access_data[0]) begin
               commit_pending = 1;
+              committed_valid = 1;
               commit_settings = control_settings();
               commit_ack_time = now;
               commit_clear_deadline = NEVER;
@@ -471,7 +497,7 @@ package sfp_reference;
             expected = {31'b0, commit_pending};
             if (!commit_pending && commit_clear_deadline > access_request_time)
               dont_care[0] = 1;
-            if (commit_pending || deciding)
+            if (commit_pending || (deciding && !undecided_by_reset))
               dont_care[0] = 1;
           end
           ADDR_LINES: expected = {23'b0, ctl_lines};
@@ -504,8 +530,21 @@ package sfp_reference;
         table_busy_index = -1;
         access_open = 0;
       end
-      if (commit_pending || deciding)
-        bench_error("control reset while a commit is pending");
+      if (deciding && !undecided_by_reset)
+        bench_error("control reset while a commit inside the lead is unresolved");
+
+      // The committed set has no reset, so a frame that opens before the core sees the
+      // request fall still takes all of it
+      if (commit_pending) begin
+        reset_commit = 1;
+        reset_commit_time = now;
+        if (verbose > 0)
+          $display("model: control reset with a commit pending, %s", settings_text(commit_settings));
+      end
+      commit_pending = 0;
+      reloaded = 0;
+      committed_valid = 0;
+      commit_clear_deadline = -NEVER;
       reset_control_registers();
     endfunction
 
@@ -530,7 +569,20 @@ package sfp_reference;
       undecided = null;
       if (undecided_old.enable != frame.settings.enable)
         enable_change_time = now;
-      if (taken) begin
+      if (undecided_by_reset) begin
+        undecided_by_reset = 0;
+        if (taken)
+          $display("model: frame %0d took the committed set, first pixel %0.1f ns after a control reset", frame.number,
+                   commit_taken_time - reset_commit_time);
+        else
+          $display("model: frame %0d kept the working set, first pixel %0.1f ns after a control reset", frame.number,
+                   commit_taken_time - reset_commit_time);
+        if (!taken) begin
+          frame.settings = undecided_old;
+          working = undecided_old;
+        end
+      end
+      else if (taken) begin
         commits_taken_at_once++;
         $display("model: frame %0d took the commit acknowledged %0.1f ns before its first pixel", frame.number,
                  commit_taken_time - commit_ack_time);
@@ -555,8 +607,26 @@ package sfp_reference;
                           frame.number, frame.vectors.data.size(), admitted_rows(frame), frame.current_line));
     endfunction
 
+    // Settle a frame that opened at a control reset from the working ENABLE that STATUS
+    // bit 8 shows, since COMMIT is cleared by that reset
+    function void settle_by_enable(bit enable, realtime now);
+      if (!deciding || !undecided_by_reset) begin
+        bench_error("no frame waits to be settled after a control reset");
+        return;
+      end
+      if (undecided.settings.enable == undecided_old.enable) begin
+        bench_error("the working and committed sets have the same ENABLE, so STATUS cannot tell them apart");
+        return;
+      end
+      resolve_commit(enable == undecided.settings.enable, now);
+    endfunction
+
     // The bench reports every COMMIT read here, after the register check
     function void commit_read(bit value, realtime request, realtime ack);
+      if (deciding && undecided_by_reset)
+        return;
+      if (!value && reloaded && ack < reload_settle_time)
+        return;
       if (!value) begin
         if (commit_pending)
           commit_completed(ack);
@@ -598,9 +668,34 @@ package sfp_reference;
         bench_error("core reset while a commit was completing");
       if (commit_done_early || deciding)
         bench_error("core reset while a commit was completing");
+
+      // Take the committed set again at the first frame, unless a control reset has
+      // cleared the register file since the last commit
+      if (committed_valid && !commit_pending) begin
+        commit_pending = 1;
+        reloaded = 1;
+        commit_ack_time = now;
+        commit_clear_deadline = NEVER;
+        if (verbose > 0)
+          $display("model: core reset, committed set pending again, %s", settings_text(commit_settings));
+      end
+      if (reloaded)
+        reload_settle_time = NEVER;
       commit_done_early = 0;
       deciding = 0;
       undecided = null;
+      undecided_by_reset = 0;
+      reset_commit = 0;
+    endfunction
+
+    function void core_release(realtime now);
+      if (reloaded)
+        reload_settle_time = now + RELOAD_SETTLE_CTL * CTL_PERIOD_NS;
+    endfunction
+
+    // Setting writes wait until the first frame after a core reset takes the committed set
+    function bit reload_waiting();
+      return reloaded && commit_pending;
     endfunction
 
     // Pixel input
@@ -662,6 +757,20 @@ package sfp_reference;
         takes_commit = 1;
         either = now < commit_ack_time + COMMIT_LEAD_CTL * CTL_PERIOD_NS;
       end
+
+      // Commit cut by a control reset, which this frame takes whole or not at all
+      else if (reset_commit) begin
+        if (now <= reset_commit_time + (CTL_RESET_SEEN_CYCLES + OPENING_CYCLES + 1) * core_period_ns) begin
+          working = commit_settings;
+          either = 1;
+          undecided_by_reset = 1;
+          commit_taken_time = now;
+          if (working.enable != previous.enable)
+            enable_change_time = now;
+        end
+      end
+      reset_commit = 0;
+      reloaded = 0;
       if (takes_commit) begin
         if (working.enable != previous.enable)
           enable_change_time = now;
