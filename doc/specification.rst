@@ -189,6 +189,8 @@ The register port crosses into the core with two four-phase handshakes, each a r
 
 A reset of one domain alone leaves the other running. A control reset drops the request, so the core sees it fall and drops its acknowledge. A core reset drops the acknowledge, and an access that was waiting starts again after the reset. The minimum reset lengths in the interface description cover these synchronizers.
 
+A core reset alone also clears the working copies, and the core then takes the last committed set again. The core sets a flag (``settings_missing``) at the reset and clears it when it next loads a committed set. Once the control domain sees the flag through its own synchronizer, it marks a commit pending, provided a commit has been made since the last control reset and none is pending already. The core loads the committed set when it opens its first frame after the reset. ``COMMIT`` reads 1 until then, and writes to settings wait as for any pending commit. A core reset of the minimum length raises the request before the core leaves reset, so the core has it by the time its first frame can open. After a control reset, and until the first commit that follows it, there is nothing to take again, and a core reset leaves the working copies at their reset values.
+
 After ``core_rst_n`` is released, ``sfp_drain`` issues 480 sweep operations, one for each slot word, before ``pix_ready`` first rises, so the banks hold no data from before the reset.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``sfp_clock_gate``, test enable on ``scan_en``) cut the clock of register groups that hold still for many cycles: each bank's previous-line shift register (which moves only on drain operations), the vector window, and the register file. Every flip-flop is a scan flip-flop, on four chains stitched by location from west to east, with the control-domain flops at the head of chain 0 and a lockup latch where a chain changes clock.

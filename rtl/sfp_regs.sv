@@ -88,6 +88,8 @@ module sfp_regs (
   logic        core_request_write;
   logic [7:0]  core_request_address;
   logic [31:0] core_request_data;
+  logic        settings_missing;
+  logic        settings_missing_synced;
 
   sfp_sync u_core_request_sync (
     .clock    (core_clk),
@@ -115,6 +117,13 @@ module sfp_regs (
     .reset_n  (control_reset_n),
     .data_in  (commit_acknowledge),
     .data_out (commit_acknowledge_synced)
+  );
+
+  sfp_sync u_settings_missing_sync (
+    .clock    (ctl_clk),
+    .reset_n  (control_reset_n),
+    .data_in  (settings_missing),
+    .data_out (settings_missing_synced)
   );
 
   // Register the port inputs
@@ -283,16 +292,29 @@ module sfp_regs (
 
   // Start and finish the commit
   logic commit_start;
+  logic reload_start;
+  logic commit_made;
 
   assign commit_start = local_done & write_in & is_commit & write_data_in[0];
 
+  // Commit the held set again after a core reset has cleared the working settings. The flag falls at the core edge
+  // that raises the acknowledge, so it arrives here at most one cycle after it, while the acknowledge keeps the
+  // commit pending for two more cycles once the request falls. One reload therefore raises the request once.
+  assign reload_start = settings_missing_synced & commit_made & ~commit_pending;
+
   always_ff @(posedge ctl_clk or negedge control_reset_n) begin
-    if (!control_reset_n)
+    if (!control_reset_n) begin
       commit_request <= 1'b0;
-    else if (commit_start)
-      commit_request <= 1'b1;
-    else if (commit_acknowledge_synced)
-      commit_request <= 1'b0;
+      commit_made <= 1'b0;
+    end else begin
+      if (commit_start || reload_start)
+        commit_request <= 1'b1;
+      else if (commit_acknowledge_synced)
+        commit_request <= 1'b0;
+
+      if (commit_start)
+        commit_made <= 1'b1;
+    end
   end
 
   // Clip and hold the committed set
@@ -355,6 +377,14 @@ module sfp_regs (
       end
       commit_acknowledge <= commit_request_synced & (commit_acknowledge | commit_load);
     end
+  end
+
+  // Mark the working settings lost until the next load
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n)
+      settings_missing <= 1'b1;
+    else if (commit_load)
+      settings_missing <= 1'b0;
   end
 
   // Take the core access
