@@ -353,11 +353,12 @@ module sfp_input (
   end
 
   // Rows needed by the current line
+  // Reset to the values of line 0 at 480 lines. Zeros would let the first frame open before row 0 is stored.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      rows_total <= '0;
-      lower_rows <= '0;
-      needed_rows <= '0;
+      rows_total <= 6'd60;
+      lower_rows <= 7'd1;
+      needed_rows <= 7'd1;
       rows_ok <= 1'b0;
     end else begin
       rows_total <= 6'((work_lines + 9'd7) >> 3);
