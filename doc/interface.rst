@@ -142,7 +142,7 @@ Address  Name             Access  Reset      Fields
 
 ``CONTROL``, ``LINES``, ``THRESHOLD`` and ``OFFSET0`` to ``OFFSET7`` are settings. A write changes only the control domain's copy. A write of 1 to ``COMMIT`` bit 0 marks the settings for transfer. The core copies them when it opens the next frame and then clears the pending bit. A frame opens once the previous frame has ended, a pixel with ``pix_frame_start`` is waiting at the pins and row 0 of the frame's vectors is stored. The block then loads the vectors for line 0 and accepts that pixel at most 40 ``core_clk`` cycles after the opening, so that line 0 starts without a bubble. A commit that is acknowledged at least 10 ``ctl_clk`` cycles before a frame's first pixel is accepted takes effect in that frame. One acknowledged after the first pixel is accepted takes effect in a later frame. While a commit is pending, a write to a setting or to ``COMMIT`` is acknowledged only after the commit has completed. The core keeps its working copies through a control reset.
 
-A core reset alone clears the working copies, and the core then takes the last committed set again. The control domain sees the core's working copies cleared and marks a commit pending, and the core loads the committed set when it opens its first frame after the reset, so that frame runs with the settings that were committed before the reset. ``COMMIT`` reads 1 until then, and writes to settings wait as for any pending commit. After a control reset, and until the first commit that follows it, there is nothing to take again, and a core reset leaves the working copies at their reset values.
+A core reset alone clears the working copies, and the core then takes the last committed set again without waiting for video. The control domain sees the working copies cleared and marks a commit pending, and the core loads the committed set as soon as it sees that request. ``COMMIT`` reads 1 from at most 4 ``ctl_clk`` cycles after ``core_rst_n`` falls until at most 10 ``ctl_clk`` cycles after it is released, and writes to settings and to ``COMMIT`` wait until then, as for any pending commit. No frame can open that early, so the first frame after the reset runs with the settings that were committed before it. In the same way, any commit that the core sees before its first frame after a core reset is loaded at once, and later commits wait for a frame start. After a control reset, and until the first commit that follows it, there is nothing to take again, and a core reset leaves the working copies at their reset values.
 
 ``STATUS`` bits (each set by its event, cleared by writing 1 or by ``core_rst_n``):
 
@@ -177,8 +177,10 @@ Two pixels on different entries of one bank word                Both are kept. T
 Drain of a line against late writes to it                       Every pixel of source lines up to ``d + 2`` reaches line ``d`` before it is
                                                                 drained. No later pixel can write line ``d``.
 Equal weights of different subfields                            Independent. Each subfield has its own bank.
-Register access while the core is in reset                      Control-domain registers are served at once. ``TABLE_DATA`` and ``STATUS``
-                                                                wait until the core is out of reset.
+Register access while the core is in reset                      Control-domain registers are served at once, except that writes to settings
+                                                                and to ``COMMIT`` wait for the reload of the committed set, which ends at
+                                                                most 10 ``ctl_clk`` cycles after ``core_rst_n`` is released. ``TABLE_DATA``
+                                                                and ``STATUS`` wait until the core is out of reset.
 Control reset during a core access                              The access may be done or not done in the core. No other core state changes.
 Core reset during a core access                                 The access completes after the core reset. A write may be done twice, and a
                                                                 ``STATUS`` read may return the value from before or after the reset.
@@ -188,8 +190,10 @@ Control reset with a commit pending                             The committed se
                                                                 request fall (up to 4 ``core_clk`` cycles after ``ctl_rst_n`` falls) takes
                                                                 the whole set. A later frame keeps the working copies. They are never a mix
                                                                 of the two.
-Core reset with settings committed                              The first frame after the reset runs with the committed set, whether the
-                                                                reset came mid-frame, between frames or with a commit pending.
+Core reset with settings committed                              The core loads the committed set again before its first frame, so that
+                                                                frame runs with it, whether the reset came mid-frame, between frames or
+                                                                with a commit pending. A ``COMMIT`` write made during the reload waits
+                                                                for it and then takes effect at a frame start.
 ==============================================================  ==========================================================================
 
 Resets
@@ -200,11 +204,12 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 =================  ==========================================  ================================================================================
 Reset              Minimum length                              Effect
 =================  ==========================================  ================================================================================
-``core_rst_n``     4 ``ctl_clk`` cycles (200 ns)               Clears the core, its working settings (the committed set is loaded again at the
-                                                               first frame) and status. ``pix_ready``, ``vec_ready`` and ``sfo_valid`` go low
-                                                               at once. After release every bank is cleared (480 cycles), and then pixels are
-                                                               discarded until a frame start and vectors until ``vec_frame_start``. The code
-                                                               table keeps its contents. The control domain keeps running.
+``core_rst_n``     4 ``ctl_clk`` cycles (200 ns)               Clears the core, its working settings (the committed set is loaded again at most
+                                                               10 ``ctl_clk`` cycles after release) and status. ``pix_ready``, ``vec_ready``
+                                                               and ``sfo_valid`` go low at once. After release every bank is cleared (480
+                                                               cycles), and then pixels are discarded until a frame start and vectors until
+                                                               ``vec_frame_start``. The code table keeps its contents. The control domain
+                                                               keeps running.
 ``ctl_rst_n``      2 ``ctl_clk`` cycles (100 ns)               Clears the register file to its reset values. ``reg_ack`` goes low at once.
                                                                The core keeps running with its working settings.
 =================  ==========================================  ================================================================================

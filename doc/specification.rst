@@ -185,11 +185,11 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 The register port crosses into the core with two four-phase handshakes, each a request level synchronized into the core and an acknowledge level synchronized back, with the data held by the control side:
 
 * Core access (``TABLE_DATA``, ``STATUS``): address, write flag and data are held while the request is high. The core does the access, holds the read data and raises its acknowledge.
-* Commit: the control domain copies the settings into a committed set, held while the request is high. The core copies that set into its working registers at the next frame start and then acknowledges.
+* Commit: the control domain copies the settings into a committed set, held while the request is high. The core copies that set into its working registers at the next frame start, or at once before its first frame after a core reset, and then acknowledges.
 
 A reset of one domain alone leaves the other running. A control reset drops the request, so the core sees it fall and drops its acknowledge. A core reset drops the acknowledge, and an access that was waiting starts again after the reset. The minimum reset lengths in the interface description cover these synchronizers.
 
-A core reset alone also clears the working copies, and the core then takes the last committed set again. The core sets a flag (``settings_missing``) at the reset and clears it when it next loads a committed set. Once the control domain sees the flag through its own synchronizer, it marks a commit pending, provided a commit has been made since the last control reset and none is pending already. The core loads the committed set when it opens its first frame after the reset. ``COMMIT`` reads 1 until then, and writes to settings wait as for any pending commit. A core reset of the minimum length raises the request before the core leaves reset, so the core has it by the time its first frame can open. After a control reset, and until the first commit that follows it, there is nothing to take again, and a core reset leaves the working copies at their reset values.
+A core reset alone also clears the working copies, and the core then takes the last committed set again. The core sets a flag (``settings_missing``) at the reset and clears it when it next loads a committed set. Once the control domain sees the flag through its own synchronizer, it marks a commit pending, provided a commit has been made since the last control reset and none is pending already. While the flag is set and no frame has opened since the reset, the core loads a committed set in the cycle the synchronized request arrives rather than at a frame start. The working copies therefore still change only between frames, and a request that arrives in the cycle of the first opening is loaded at that opening. A core reset of the minimum length raises the request before the core leaves reset, so the reload completes, and ``COMMIT`` reads 0 again, at most 10 ``ctl_clk`` cycles after ``core_rst_n`` is released. Writes to settings and to ``COMMIT`` wait until then, as for any pending commit, and one that was held behind the reload takes effect at a frame start. The core has loaded the set within 5 ``core_clk`` cycles of its release, long before row 0 of the first frame's vectors can be stored, so that frame runs with the committed set. After a control reset, and until the first commit that follows it, there is nothing to take again, and a core reset leaves the working copies at their reset values. A control reset during the reload drops the request, so the core either has loaded the whole committed set or keeps its reset values.
 
 After ``core_rst_n`` is released, ``sfp_drain`` issues 480 sweep operations, one for each slot word, before ``pix_ready`` first rises, so the banks hold no data from before the reset.
 

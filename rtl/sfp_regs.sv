@@ -357,9 +357,12 @@ module sfp_regs (
   end
 
   // Load the working settings at a frame start
+  // Until the first frame after a core reset, load as soon as the request arrives. The reload then completes
+  // without video, and no frame can be running yet.
   logic commit_load;
+  logic frame_opened;
 
-  assign commit_load = frame_open & commit_request_synced & ~commit_acknowledge;
+  assign commit_load = (frame_open | (settings_missing & ~frame_opened)) & commit_request_synced & ~commit_acknowledge;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -385,6 +388,14 @@ module sfp_regs (
       settings_missing <= 1'b1;
     else if (commit_load)
       settings_missing <= 1'b0;
+  end
+
+  // Note the first frame since the core reset
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n)
+      frame_opened <= 1'b0;
+    else if (frame_open)
+      frame_opened <= 1'b1;
   end
 
   // Take the core access
