@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second reading of the plan against the requirements added four cases (S1 to S4). Every finding below changed the plan or the specification, and each has the bench run or flow run that covers it. Bench runs are named by their ``+test`` plusarg (see the testbench page).
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second reading of the plan against the requirements added six cases (S1 to S6). Every finding below changed the plan or the specification, and each has the bench run or flow run that covers it. Bench runs are named by their ``+test`` plusarg (see the testbench page).
 
 =====  ==============================================================  ========  ==================================================================  ====================================================
 Id     Failing case                                                    Severity  Fix                                                                 Covered by
@@ -37,6 +37,12 @@ S3     The vector port has no frame marker, so after a core reset or a   serious
        short frame the stored rows stay offset from the pixels                    reset or frame end, vectors are discarded until it arrives         vector source running)
 S4     After a short frame or core reset, the sequencer can find a       serious   ``sfo_frame_start`` marks the first word of each frame              ``+test=frame_edges``, ``+test=core_reset``
        frame boundary only by counting, so the image stays displaced
+S5     A control reset that meets a frame opening with a commit        serious   The committed set has no reset. A frame that opens before the core  ``+test=commit_resets`` (control reset swept over a
+       pending loads part of the committed set, so the frame runs                sees the request fall takes all of it, and a later frame keeps the  frame opening in ``core_clk`` steps)
+       with a mix of the old and new settings                                    working copies
+S6     A core reset alone leaves the block disabled on 480 lines       serious   The core loads the last committed set again at most 10 ``ctl_clk``  ``+test=commit_resets`` (core reset mid-frame and
+       while ``CONTROL`` reads enabled, until software commits again             cycles after the release, before its first frame. ``COMMIT`` reads  between frames, then after a control reset)
+                                                                                 1 and setting writes wait until then
 =====  ==============================================================  ========  ==================================================================  ====================================================
 
 Checked and found sound: the six-slot line ring, including a drain that spills into the next gap; the 720-cycle line and the 79% frame load; a latency of about 2,185 cycles against 2,912; the forwarding window of three merged words; the word fits (480 of 512, 240 of 256, 32 of 32 bits); the port budgets (7.18, 6.58 and 24.62 ns) and the macro area of 2.66 mm2.

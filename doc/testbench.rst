@@ -42,6 +42,8 @@ The core takes a commit when it opens a frame, and it accepts the frame's first 
 * A commit acknowledged at least 10 ``ctl_clk`` cycles before the frame's first pixel is accepted is taken by that frame. One acknowledged after that pixel is taken by a later frame.
 * A commit acknowledged within the last 10 cycles may be taken by either frame. The model allows both settings until ``COMMIT`` is read. A 0 read during the frame means that the frame took the commit. A 1 read more than 20 ``ctl_clk`` cycles after line 1 began means that it did not. The bench makes this read by itself, and the frame must not reach line 2 before it.
 * A setting write held by a pending commit, or a ``COMMIT`` read of 0, can complete before the model has seen the frame that takes the commit. The first pixel of the next frame must then be accepted within 40 cycles of that acknowledge.
+* A control reset with a commit pending lets the next frame take the whole committed set if its first pixel is accepted within 45 cycles of the reset (4 for the core to see the request fall, 40 for the opening and one of margin). ``COMMIT`` is cleared by that reset, so the bench reads ``STATUS`` during line 1 instead and settles the frame by bit 8, which works only when the two sets differ in ``ENABLE``. A later frame keeps the working copies.
+* A core reset makes the last committed set pending again, unless a control reset came after the last commit. The model loads it at the release and allows either value of ``COMMIT`` and ``STATUS`` bit 8 for the next 10 ``ctl_clk`` cycles. Setting and ``COMMIT`` writes requested in that time may be held, and must be acknowledged within 13 cycles of the release. A commit made after a core reset and before the first frame is loaded at once.
 
 Row 1 of a frame's vectors may be admitted only after the frame opens. Since the opening is not visible either, a row 1 vector accepted before the model has seen the frame start must be followed by the frame's first pixel within 40 cycles.
 
@@ -52,7 +54,7 @@ The interface description leaves some outcomes open. Apart from the commit lead 
 
 * A pixel whose code table entry is being changed between ``reg_req`` and ``reg_ack`` is never sent. The source moves its gray level by one for the length of the access. Writes that leave an entry unchanged are not avoided, so lookups do meet them in the same cycle.
 * A frame start that is not yet presented is held back until 10 ``ctl_clk`` cycles after the acknowledge of a commit. Only the two directed cases of the commit lead release it earlier.
-* A control reset is never applied while a commit is pending, during a ``STATUS`` clear, or during a code table write that would change the entry. A core reset is never applied while a commit is completing.
+* A control reset is never applied while a commit is pending (apart from the sweep in ``commit_resets``), during a ``STATUS`` clear, or during a code table write that would change the entry. A core reset is never applied while a commit is completing.
 
 Checks
 ------
@@ -107,7 +109,7 @@ Some of these rules read the interface description in a particular way, which yo
 Runs
 ----
 
-The runs are listed in the ``bench`` entry of ``design.json`` and in ``tb/bench.json``, which must stay identical. Apart from the workload, most frames have 8 lines (one block row) and a few have 16 or 24, to keep the runs short. In the Covers column, R1 to R7 and S1 to S4 are the findings of the design review.
+The runs are listed in the ``bench`` entry of ``design.json`` and in ``tb/bench.json``, which must stay identical. Apart from the workload, most frames have 8 lines (one block row) and a few have 16 or 24, to keep the runs short. In the Covers column, R1 to R7 and S1 to S6 are the findings of the design review.
 
 =======================  ==================================================================================  =====================
 Run                      What it does                                                                        Covers
@@ -148,6 +150,12 @@ Run                      What it does                                           
                          line, weights of 1 and 7 at the same distances, and the model counterexamples
 ``+test=soak``           Eight frames of 8 to 12 lines with random settings, tables, fields, gaps, sink      All of the above
                          patterns, frame edges and resets
+``+test=commit_resets``  A control reset swept from 3 ``core_clk`` cycles before to 3 after the release of   S5, S6
+                         a frame start that has a commit pending, with an enabled set of 8 lines and a
+                         disabled set of 9 lines that differ in every setting. Each frame runs on one whole
+                         set, the next frame keeps it, the register file reads its reset values and lines
+                         start exactly 720 cycles apart. Then core resets mid-frame and between frames with
+                         settings committed, and one after a control reset with no commit
 =======================  ==================================================================================  =====================
 
 Model counterexamples
@@ -198,15 +206,16 @@ Run                      Result  Words   Lines   Frames  Cycles     Time (s)
 ``resets``               pass    3,478   43      5       66,655     1.3
 ``bank_hazards``         pass    5,120   64      7       95,683     2.7
 ``soak``                 pass    6,160   77      8       108,377    2.7
-Total                                                    1,080,995  21.8
+``commit_resets``        pass    10,480  131     16      159,501    2.3
+Total                                                    1,240,496  24.1
 =======================  ======  ======  ======  ======  =========  ========
 
-The eleven runs simulate 1.08 million core cycles, against 1.64 million before the frames were shortened. The disabled frame behind a held sink added 19,079 cycles and about 0.1 s to ``backpressure``. Sign-off, which runs three at a time, reports 27.0 s of simulation for all eleven. In ``frame_edges`` the frame released at the acknowledge took its commit, and the frame released at the request left it to the next frame.
+The eleven runs simulate 1.08 million core cycles, against 1.64 million before the frames were shortened. The disabled frame behind a held sink added 19,079 cycles and about 0.1 s to ``backpressure``. Sign-off, which runs three at a time, reports 27.0 s of simulation for all eleven. ``commit_resets`` adds 159,501 cycles, and with ``-j 4`` sign-off reports 27.8 s for all twelve. In ``frame_edges`` the frame released at the acknowledge took its commit, and the frame released at the request left it to the next frame. In ``commit_resets`` a control reset up to the cycle of the release left the working set in place, and one asserted 1 to 3 cycles after it let the frame take the committed set.
 
 Fault injection
 ---------------
 
-Each fault below was put into a private copy of the RTL, and all eleven runs were made against it, apart from the last two.
+Each fault below was put into a private copy of the RTL, and all eleven runs were made against it, apart from the last four.
 
 ===============================  ===========================================================  =================================
 Fault                            Change                                                       Runs that failed
@@ -240,11 +249,13 @@ Credits hold a disabled frame    ``!work_enable`` dropped from the credit test o
                                  control
 Commit without opening           Settings taken as soon as the commit arrives                 ``frame_edges``
 Row 1 before opening             Two rows admitted before the frame opens                     ``vectors``, ``core_reset``
+Committed lines reset            ``committed_lines`` cleared to 480 by ``ctl_rst_n``          ``commit_resets``
+No reload after a core reset     The RTL before the S6 change (commit ``47c6be2``)            ``commit_resets`` (12 runs made)
 ===============================  ===========================================================  =================================
 
 The credit fault is kept as a patch, ``tests/cases/disabled_frame_credit.patch``, for the sign-off fault check. Under it line 4 of the disabled frame starts 4,209 cycles after line 3.
 
-The line shift fault cannot be seen at the ports. With ``vy`` clipped to 4 and the offset to 32, the line shift never exceeds 2, so the clip in the lane is redundant. Commit without opening was run against ``frame_edges`` only, and row 1 before opening against ``backpressure``, ``holes``, ``vectors`` and ``core_reset``.
+The line shift fault cannot be seen at the ports. With ``vy`` clipped to 4 and the offset to 32, the line shift never exceeds 2, so the clip in the lane is redundant. Commit without opening was run against ``frame_edges`` only, and row 1 before opening against ``backpressure``, ``holes``, ``vectors`` and ``core_reset``. Under the committed lines fault the frame that took the committed set at a control reset 1 cycle after the release ran on 480 lines, so the frame after it waited 1,223 cycles for line 1 and ``STATUS`` showed an early frame start. Under the RTL before the S6 change, ``STATUS`` bit 8 read 0 after the first core reset and the frame after it sent nothing (``ENABLE not loaded again after a core reset with settings committed``), and the other eleven runs passed.
 
 Sign-off mutants
 ----------------
@@ -262,6 +273,8 @@ Known weaknesses
 ----------------
 
 * The disabled frame pace check reads "paced exactly as when it is 1" in the interface description (Registers) as a pace that ``sfo_ready`` cannot slow down, because a disabled frame sends nothing and its clears are sweep operations, which need no output room. The interface description does not say this in words.
+* The control reset sweep tells the two sets apart by ``STATUS`` bit 8, so one set is always disabled. A disabled frame that took the enabled set's offsets with the disabled set's ``ENABLE`` and ``LINES`` cannot be seen. Every other mix changes the output words, the frame length or the line pace.
+* The sweep covers 3 cycles on either side of the release. If the RTL opens a frame later than that, ``commit_resets`` fails with a message that the sweep did not reach the opening from both sides.
 * ``LANES`` is a parameter of the bench (6). The bench cannot read it from the design, so you must change it by hand if the RTL default changes.
 * Most frames have one block row. Interpolation between rows is exercised by the workload and by the frames of 16 and 24 lines, and ``FIELD_EDGES`` alternates ``vy`` by column so that one row still reaches the top and bottom edges.
 * The directed commit cases rely on the RTL opening a frame about 26 cycles before its first pixel. If that changes, the acknowledge may no longer fall inside the lead, and ``frame_edges`` fails with a message that the lead was not reached rather than passing silently.

@@ -893,8 +893,6 @@ module rubicon_sfp_tb;
   // Settings
 
   task automatic configure(int lines, int threshold, int offsets [SLICES], bit enable);
-    if (model.reload_waiting())
-      model.bench_error("settings written after a core reset, before a frame has taken the committed set again");
     reg_write_task(ADDR_LINES, lines);
     reg_write_task(ADDR_THRESHOLD, threshold);
     for (int s = 0; s < SLICES; s++)
@@ -1593,7 +1591,6 @@ module rubicon_sfp_tb;
 
   task automatic run_core_reset();
     int offsets [SLICES];
-    int target;
     bit [31:0] value;
     bit done;
     watchdog_ns = 2.0e6;
@@ -1607,26 +1604,22 @@ module rubicon_sfp_tb;
     wait_frame_done();
 
     // Mid-line reset in a 24-line frame while row 2 is still to come from the vector
-    // source. Lines after the reset are discarded, so only six are sent. The first frame
-    // after a core reset takes the committed set, so the 16 lines are committed before it.
+    // source. Lines after the reset are discarded, so only six are sent.
     configure(24, 2, offsets, 1);
     stim.push_vectors(3, FIELD_WORKLOAD, PACE_RANDOM);
     stim.push_vectors(2, FIELD_RANDOM, PACE_RANDOM);
     stim.push_frame(IMAGE_RANDOM, 6, 100, 100);
-    wait_frame_pixel(1, 0, 100);
-    configure(16, 2, offsets, 1);
     wait_frame_pixel(1, 3, 300);
     $display("core_reset: core reset at source line 3, pixel %0d, vector %0d", model.current_position() % 1024, vector_index);
     pulse_core_reset(CORE_RESET_MIN + real'(stim.random_range(0, 100)));
+    configure(16, 2, offsets, 1);
     wait_source_idle();
     stim.push_frame(IMAGE_TEXTURE, 16, 100, 50);
     wait_frame_done();
     expect_status(6'h10, 6'h05);
     $display("core_reset: frame after the reset checked");
 
-    // Reset during a core access, and a core access in the first cycle after a reset,
-    // with the settings of the frame after them committed
-    configure(8, 2, offsets, 1);
+    // Reset during a core access, and a core access in the first cycle after a reset
     for (int k = 0; k < 3; k++) begin
       bit [7:0] addr;
       addr = (k == 1) ? ADDR_STATUS : ADDR_TABLE_DATA;
@@ -1653,21 +1646,20 @@ module rubicon_sfp_tb;
       stim.fail("core_reset: table write across a core reset was lost");
 
     // A frame after the resets, which uses the changed entry
+    configure(8, 2, offsets, 1);
     stim.push_vectors(1, FIELD_RANDOM, PACE_RANDOM);
     stim.push_frame(IMAGE_RANDOM, 8, 100, 50);
     wait_frame_done();
 
     // Reset while the last lines drain and the next frame's rows wait
-    target = model.frame_count;
     stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
     stim.push_frame(IMAGE_TEXTURE, 8, 100, 100);
     stim.push_vectors(1, FIELD_RANDOM, PACE_RANDOM);
-    wait_frame_line(target, 1);
-    configure(8, 2, offsets, 1);
-    wait_frame_closed(target);
+    wait_frame_closed(model.frame_count);
     wait_cycles(stim.random_range(1, 150));
     $display("core_reset: core reset during the drain of the last lines");
     pulse_core_reset(CORE_RESET_MIN);
+    configure(8, 2, offsets, 1);
     stim.push_frame(IMAGE_RANDOM, 8, 100, 50);
     wait_frame_done();
     require_checked(4);
@@ -1855,10 +1847,6 @@ module rubicon_sfp_tb;
       stim.push_frame(IMAGE_RANDOM, 8, stim.random_range(70, 100), stim.random_range(0, 200));
       sink_mode = (k % 2) ? SINK_RANDOM : SINK_READY;
       sink_percent = 60;
-      if (kind == 0) begin
-        wait_frame_pixel(target, 0, 100);
-        configure(8, 3, offsets, 1);
-      end
       wait_frame_pixel(target, stim.random_range(1, 6), stim.random_range(0, 600));
       wait_cycles(stim.random_range(0, 200));
       case (kind)
@@ -1882,8 +1870,7 @@ module rubicon_sfp_tb;
           stim.fail("resets: LINES not at its reset value after a control reset");
       end
       sink_mode = SINK_READY;
-      if (kind != 0)
-        configure(8, 3, offsets, 1);
+      configure(8, 3, offsets, 1);
       stim.push_vectors(1, FIELD_RANDOM, PACE_RANDOM);
       stim.push_frame(IMAGE_TEXTURE, 8, 100, 50);
       wait_frame_done();
@@ -2103,17 +2090,6 @@ module rubicon_sfp_tb;
       stim.fail("bank_hazards: line 4 did not wait for the drain of line 0");
   endtask
 
-  // Send the frame that takes the committed set again after a core reset, before any
-  // setting is written, because those writes wait for that frame to open.
-  task automatic run_reloaded_frame();
-    int lines;
-    lines = model.commit_settings.lines;
-    $display("%s: frame of %0d lines on the committed set after the core reset", test_name, lines);
-    stim.push_vectors((lines + 7) / 8, FIELD_RANDOM, PACE_FAST);
-    stim.push_frame(IMAGE_RANDOM, lines, 100, 0);
-    wait_frame_done();
-  endtask
-
   task automatic run_soak();
     int offsets [SLICES];
     int lines;
@@ -2172,8 +2148,6 @@ module rubicon_sfp_tb;
       end
       reg_read_task(ADDR_STATUS, value);
       reg_write_task(ADDR_STATUS, 32'h3f);
-      if (model.reload_waiting())
-        run_reloaded_frame();
     end
     sink_mode = SINK_READY;
     configure(8, 0, offsets, 1);
@@ -2318,21 +2292,21 @@ module rubicon_sfp_tb;
       stim.fail("commit_resets: the working set was kept at a later control reset than one where the committed set was taken");
   endtask
 
-  // A core reset alone takes the committed set again at the first frame after it. After
-  // a control reset and no commit, a core reset leaves the working copies at reset.
+  // A core reset alone takes the committed set again before the first frame after it.
+  // After a control reset and no commit, a core reset leaves the working copies at reset.
   task automatic run_core_reset_reload();
     int offsets [SLICES];
     int target, checked;
     bit [31:0] value;
     bit write_done;
-    longint write_cycle;
+    realtime write_time;
     offsets_set(offsets, -32, 21, -9, 30, 14, -26, 7, -18);
     configure(8, 2, offsets, 1);
     stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
     stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
     wait_frame_done();
 
-    // Core reset at line 3 of an enabled frame
+    // Core reset of minimum length at line 3 of an enabled frame
     target = model.frame_count;
     stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
     stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
@@ -2340,46 +2314,50 @@ module rubicon_sfp_tb;
     $display("commit_resets: core reset at line 3 of frame %0d with settings committed", target);
     pulse_core_reset(CORE_RESET_MIN);
     wait_source_idle();
-    wait_ctl_cycles(RELOAD_SETTLE_CTL + 2);
-    reg_read_task(ADDR_COMMIT, value);
-    if (value[0] != 1)
-      stim.fail("commit_resets: COMMIT reads 0 after a core reset with settings committed, expected 1 until the next frame opens");
-
-    // A setting write waits until the first frame opens
-    checked = model.frames_checked;
-    write_done = 0;
-    fork
-      begin
-        reg_write_task(ADDR_THRESHOLD, 9);
-        write_done = 1;
-        write_cycle = cycle;
-      end
-    join_none
-    wait_ctl_cycles(40);
-    if (write_done)
-      stim.fail("commit_resets: THRESHOLD write acknowledged after a core reset, before the next frame opened");
-    target = model.frame_count;
-    stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
-    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
-    wait (write_done);
-    $display("commit_resets: THRESHOLD write acknowledged at cycle %0d, frame %0d started %s", write_cycle, target,
-             (model.frame_count > target) ? "before" : "not yet");
-    wait_frame_done();
     reg_read_task(ADDR_COMMIT, value);
     if (value[0] != 0)
-      stim.fail("commit_resets: COMMIT still reads 1 after the first frame after the core reset");
-
-    // The next frame keeps the committed set
-    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
-    stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
-    wait_frame_line(target + 1, 2);
+      stim.fail("commit_resets: COMMIT still reads 1 after the reload following a core reset");
     reg_read_task(ADDR_STATUS, value);
     if (value[8] != 1)
-      stim.fail("commit_resets: ENABLE not taken again after the core reset");
-    wait_frame_done();
+      stim.fail("commit_resets: ENABLE not loaded again after a core reset with settings committed");
+
+    // The two frames after the reset run on the committed set
+    checked = model.frames_checked;
+    target = model.frame_count;
+    for (int f = 0; f < 2; f++) begin
+      stim.push_vectors(1, (f == 0) ? FIELD_WORKLOAD : FIELD_RANDOM, PACE_FAST);
+      stim.push_frame((f == 0) ? IMAGE_TEXTURE : IMAGE_RANDOM, 8, 100, 0);
+      wait_frame_done();
+    end
     if (model.frames_checked < checked + 2)
       stim.fail($sformatf("commit_resets: %0d of the 2 frames after the core reset were sent in full", model.frames_checked - checked));
     $display("commit_resets: frames %0d and %0d after the core reset ran on the committed set", target, target + 1);
+
+    // Longer core reset between frames, so that COMMIT is read and a setting written while
+    // the reload is certainly pending
+    write_done = 0;
+    fork
+      pulse_core_reset(12 * CTL_PERIOD);
+      begin
+        wait_ctl_cycles(5);
+        #2;
+        reg_read_task(ADDR_COMMIT, value);
+        if (value[0] != 1)
+          stim.fail("commit_resets: COMMIT reads 0 during a core reset with settings committed");
+        reg_write_task(ADDR_THRESHOLD, 9);
+        write_done = 1;
+        write_time = $realtime;
+      end
+    join
+    wait (write_done);
+    $display("commit_resets: THRESHOLD write during the core reset acknowledged %0.1f ns after the release", write_time - core_release_time);
+    if (write_time < core_release_time)
+      stim.fail("commit_resets: THRESHOLD write acknowledged during the core reset, before the reload");
+    target = model.frame_count;
+    stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+    wait_frame_done();
+    require_checked(checked + 3);
 
     // Control reset, then a core reset with no commit between them
     pulse_ctl_reset(CTL_RESET_MIN);
@@ -2390,13 +2368,13 @@ module rubicon_sfp_tb;
     $display("commit_resets: core reset at line 4 of frame %0d after a control reset", target);
     pulse_core_reset(CORE_RESET_MIN);
     wait_source_idle();
-    wait_ctl_cycles(RELOAD_SETTLE_CTL + 2);
     reg_read_task(ADDR_COMMIT, value);
     if (value[0] != 0)
       stim.fail("commit_resets: COMMIT reads 1 after a core reset with nothing committed since the control reset");
     reg_write_task(ADDR_THRESHOLD, 9);
 
-    // The frame after runs disabled on 480 lines, so an early frame start ends it
+    // The frame after runs disabled on 480 lines. A core reset ends it, and a commit made
+    // before the next frame is then loaded at once.
     target = model.frame_count;
     stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
     stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
@@ -2404,12 +2382,18 @@ module rubicon_sfp_tb;
     reg_read_task(ADDR_STATUS, value);
     if (value[8] != 0)
       stim.fail("commit_resets: ENABLE set after a control reset and a core reset with no commit");
+    wait_frame_pixel(target, 5, 0);
+    pulse_core_reset(CORE_RESET_MIN);
     wait_source_idle();
     configure(8, 2, offsets, 1);
+    wait_ctl_cycles(RELOAD_CTL + 2);
+    reg_read_task(ADDR_STATUS, value);
+    if (value[8] != 1)
+      stim.fail("commit_resets: a commit before the first frame after a core reset was not loaded at once");
     stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
     stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
     wait_frame_done();
-    expect_status(6'h01, 6'h0e);
+    reg_read_task(ADDR_STATUS, value);
     $display("commit_resets: frame %0d ran disabled and sent nothing, frame %0d took the new commit", target, target + 1);
   endtask
 

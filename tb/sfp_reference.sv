@@ -24,9 +24,9 @@ package sfp_reference;
   // so a frame that opens in that time may still take a pending commit.
   localparam int CTL_RESET_SEEN_CYCLES = 4;
 
-  // After a core reset the control domain needs some cycles to mark the committed set
-  // pending again. The bench keeps setting writes and COMMIT reads out of that time.
-  localparam int RELOAD_SETTLE_CTL = 10;
+  // After a core reset the committed set is loaded again and COMMIT reads 0 at most this
+  // many ctl_clk cycles after core_rst_n is released. Setting writes wait until then.
+  localparam int RELOAD_CTL = 10;
 
   // Status events can reach the register some way behind their port event, so a read
   // or clear closer than this to an event accepts either value of the bit.
@@ -179,7 +179,9 @@ package sfp_reference;
     // Committed set taken again after a core reset, and a commit cut by a control reset
     bit committed_valid;
     bit reloaded;
-    realtime reload_settle_time;
+    bit settings_missing;
+    bit frame_since_reset;
+    realtime reload_done_time;
     bit reset_commit;
     realtime reset_commit_time;
 
@@ -204,6 +206,7 @@ package sfp_reference;
     bit [31:0] access_data;
     realtime access_request_time;
     bit access_pending_commit;
+    bit access_reload;
 
     // code table
     bit [31:0] table_entry [256];
@@ -300,7 +303,9 @@ package sfp_reference;
       undecided_by_reset = 0;
       committed_valid = 0;
       reloaded = 0;
-      reload_settle_time = -NEVER;
+      settings_missing = 0;
+      frame_since_reset = 0;
+      reload_done_time = -NEVER;
       reset_commit = 0;
       reset_commit_time = -NEVER;
       commits_taken_at_once = 0;
@@ -427,10 +432,9 @@ package sfp_reference;
       access_addr = addr;
       access_data = data;
       access_request_time = now;
-      access_pending_commit = write && (commit_pending || (deciding && !undecided_by_reset)) &&
+      access_reload = write && (is_setting(addr) || addr == ADDR_COMMIT) && now < reload_done_time;
+      access_pending_commit = write && (commit_pending || (deciding && !undecided_by_reset)) && !access_reload &&
                               (is_setting(addr) || addr == ADDR_COMMIT);
-      if (access_pending_commit && reloaded && now < reload_settle_time)
-        bench_error($sformatf("write to 0x%02h before the committed set was marked pending again", addr));
       if (write && addr == ADDR_TABLE_DATA) begin
         table_busy_index = ctl_index;
         table_busy_value = data;
@@ -452,6 +456,12 @@ package sfp_reference;
       // A held write completes only after the core has taken the commit. Before the
       // model has seen that frame, the frame's first pixel must follow within the
       // opening window, which start_frame checks.
+      if (access_reload) begin
+        kind = 2;
+        if (now > reload_done_time + 3 * CTL_PERIOD_NS + 1.0)
+          error($sformatf("write to 0x%02h held %0.1f ns after the core reset was released, beyond the reload",
+                          access_addr, now - reload_done_time + RELOAD_CTL * CTL_PERIOD_NS));
+      end
       if (access_pending_commit) begin
         kind = 2;
         if (commit_pending)
@@ -471,6 +481,16 @@ package sfp_reference;
               commit_settings = control_settings();
               commit_ack_time = now;
               commit_clear_deadline = NEVER;
+
+              // Before the first frame after a core reset the core loads a commit at once
+              if (settings_missing && !frame_since_reset) begin
+                if (working.enable != commit_settings.enable)
+                  enable_change_time = now + RELOAD_CTL * CTL_PERIOD_NS;
+                working = commit_settings;
+                commit_pending = 0;
+                settings_missing = 0;
+                commit_clear_deadline = now + RELOAD_CTL * CTL_PERIOD_NS;
+              end
             end
           ADDR_LINES: ctl_lines = access_data[8:0];
           ADDR_THRESHOLD: ctl_threshold = access_data[4:0];
@@ -535,7 +555,7 @@ package sfp_reference;
 
       // The committed set has no reset, so a frame that opens before the core sees the
       // request fall still takes all of it
-      if (commit_pending) begin
+      if (commit_pending && !reloaded) begin
         reset_commit = 1;
         reset_commit_time = now;
         if (verbose > 0)
@@ -625,7 +645,7 @@ package sfp_reference;
     function void commit_read(bit value, realtime request, realtime ack);
       if (deciding && undecided_by_reset)
         return;
-      if (!value && reloaded && ack < reload_settle_time)
+      if (!value && reloaded)
         return;
       if (!value) begin
         if (commit_pending)
@@ -669,18 +689,17 @@ package sfp_reference;
       if (commit_done_early || deciding)
         bench_error("core reset while a commit was completing");
 
-      // Take the committed set again at the first frame, unless a control reset has
+      // Take the last committed set again after the release, unless a control reset has
       // cleared the register file since the last commit
-      if (committed_valid && !commit_pending) begin
+      settings_missing = 1;
+      frame_since_reset = 0;
+      if (committed_valid) begin
         commit_pending = 1;
         reloaded = 1;
         commit_ack_time = now;
         commit_clear_deadline = NEVER;
-        if (verbose > 0)
-          $display("model: core reset, committed set pending again, %s", settings_text(commit_settings));
+        reload_done_time = NEVER;
       end
-      if (reloaded)
-        reload_settle_time = NEVER;
       commit_done_early = 0;
       deciding = 0;
       undecided = null;
@@ -689,13 +708,18 @@ package sfp_reference;
     endfunction
 
     function void core_release(realtime now);
-      if (reloaded)
-        reload_settle_time = now + RELOAD_SETTLE_CTL * CTL_PERIOD_NS;
-    endfunction
-
-    // Setting writes wait until the first frame after a core reset takes the committed set
-    function bit reload_waiting();
-      return reloaded && commit_pending;
+      if (!reloaded)
+        return;
+      if (verbose > 0)
+        $display("model: core reset released, committed set loaded again, %s", settings_text(commit_settings));
+      if (working.enable != commit_settings.enable)
+        enable_change_time = now + RELOAD_CTL * CTL_PERIOD_NS;
+      working = commit_settings;
+      commit_pending = 0;
+      reloaded = 0;
+      settings_missing = 0;
+      reload_done_time = now + RELOAD_CTL * CTL_PERIOD_NS;
+      commit_clear_deadline = reload_done_time;
     endfunction
 
     // Pixel input
@@ -770,7 +794,7 @@ package sfp_reference;
         end
       end
       reset_commit = 0;
-      reloaded = 0;
+      frame_since_reset = 1;
       if (takes_commit) begin
         if (working.enable != previous.enable)
           enable_change_time = now;
