@@ -140,7 +140,7 @@ Address  Name             Access  Reset      Fields
          ``OFFSET7``
 =======  ===============  ======  =========  ================================================================
 
-``CONTROL``, ``LINES``, ``THRESHOLD`` and ``OFFSET0`` to ``OFFSET7`` are settings. A write changes only the control domain's copy. A write of 1 to ``COMMIT`` bit 0 marks the settings for transfer. The core copies them when it opens the next frame and then clears the pending bit. A frame opens once the previous frame has ended, a pixel with ``pix_frame_start`` is waiting at the pins and row 0 of the frame's vectors is stored. The block then loads the vectors for line 0 and accepts that pixel at most 40 ``core_clk`` cycles after the opening, so that line 0 starts without a bubble. A commit that is acknowledged at least 10 ``ctl_clk`` cycles before a frame's first pixel is accepted takes effect in that frame. One acknowledged after the first pixel is accepted takes effect in a later frame. While a commit is pending, a write to a setting or to ``COMMIT`` is acknowledged only after the commit has completed. The core keeps its working copies through a control reset.
+``CONTROL``, ``LINES``, ``THRESHOLD`` and ``OFFSET0`` to ``OFFSET7`` are settings. A write changes only the control domain's copy. A write of 1 to ``COMMIT`` bit 0 marks the settings for transfer. The core copies them when it opens the next frame and then clears the pending bit. A frame opens once the previous frame has ended, the banks have been cleared after a core reset, a pixel with ``pix_frame_start`` is waiting at the pins and row 0 of the frame's vectors is stored. The block then loads the vectors for line 0 and accepts that pixel at most 40 ``core_clk`` cycles after the opening, so that line 0 starts without a bubble. A commit that is acknowledged at least 10 ``ctl_clk`` cycles before a frame's first pixel is accepted takes effect in that frame. One acknowledged after the first pixel is accepted takes effect in a later frame. While a commit is pending, a write to a setting or to ``COMMIT`` is acknowledged only after the commit has completed. The core keeps its working copies through a control reset.
 
 A core reset alone clears the working copies, and the core then takes the last committed set again without waiting for video. The control domain sees the working copies cleared and marks a commit pending, and the core loads the committed set as soon as it sees that request. ``COMMIT`` reads 1 from at most 4 ``ctl_clk`` cycles after ``core_rst_n`` falls until at most 10 ``ctl_clk`` cycles after it is released, and writes to settings and to ``COMMIT`` wait until then, as for any pending commit. No frame can open that early, so the first frame after the reset runs with the settings that were committed before it. In the same way, any commit that the core sees before its first frame after a core reset is loaded at once, and later commits wait for a frame start. After a control reset, and until the first commit that follows it, there is nothing to take again, and a core reset leaves the working copies at their reset values.
 

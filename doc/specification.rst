@@ -154,7 +154,7 @@ When a drain spills into the next line because ``sfo_ready`` was low, the third 
 Frame control
 ~~~~~~~~~~~~~
 
-A frame opens when all output lines of the previous frame have been issued, a pixel with ``pix_frame_start`` is waiting at the pins and row 0 of the frame's vectors is stored. At that point the core copies committed settings into its working copies, and the vector unit loads the window for line 0 before the pixel is accepted, so line 0 starts without a bubble. The frame ends after ``LINES`` source lines and the drain of its last lines, or at an early frame start, which ends the frame and drains every written line first. Between the end of a frame and the next frame start, pixels are discarded.
+A frame opens when all output lines of the previous frame have been issued, the banks have been cleared after a core reset, a pixel with ``pix_frame_start`` is waiting at the pins and row 0 of the frame's vectors is stored. At that point the core copies committed settings into its working copies, and the vector unit loads the window for line 0 before the pixel is accepted, so line 0 starts without a bubble. The frame ends after ``LINES`` source lines and the drain of its last lines, or at an early frame start, which ends the frame and drains every written line first. Between the end of a frame and the next frame start, pixels are discarded.
 
 Vector store
 ~~~~~~~~~~~~

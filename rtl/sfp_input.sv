@@ -193,7 +193,7 @@ module sfp_input (
           end else begin
             discard = 1'b1;
           end
-        end else if (offer_frame && rows_ok && settled) begin
+        end else if (offer_frame && rows_ok && settled && sweep_done) begin
           open_now = 1'b1;
         end
       end

@@ -1,2 +1,2 @@
-# Drop the reset of the sweep done flag in the drain control
-/^      sweep_done <= 1'b0;$/d
+# Drop the reset of the output valid flag in every bank
+/^      out_valid <= 1'b0;$/d
