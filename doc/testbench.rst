@@ -206,11 +206,11 @@ Run                      Result  Words   Lines   Frames  Cycles     Time (s)
 ``resets``               pass    3,478   43      5       66,655     1.3
 ``bank_hazards``         pass    5,120   64      7       95,683     2.7
 ``soak``                 pass    6,160   77      8       108,377    2.7
-``commit_resets``        pass    10,480  131     16      159,501    2.3
-Total                                                    1,240,496  24.1
+``commit_resets``        pass    10,480  131     16      159,525    2.3
+Total                                                    1,240,520  24.1
 =======================  ======  ======  ======  ======  =========  ========
 
-The eleven runs simulate 1.08 million core cycles, against 1.64 million before the frames were shortened. The disabled frame behind a held sink added 19,079 cycles and about 0.1 s to ``backpressure``. Sign-off, which runs three at a time, reports 27.0 s of simulation for all eleven. ``commit_resets`` adds 159,501 cycles, and with ``-j 4`` sign-off reports 27.8 s for all twelve. In ``frame_edges`` the frame released at the acknowledge took its commit, and the frame released at the request left it to the next frame. In ``commit_resets`` a control reset up to the cycle of the release left the working set in place, and one asserted 1 to 3 cycles after it let the frame take the committed set.
+The eleven runs simulate 1.08 million core cycles, against 1.64 million before the frames were shortened. The disabled frame behind a held sink added 19,079 cycles and about 0.1 s to ``backpressure``. Sign-off, which runs three at a time, reports 27.0 s of simulation for all eleven. ``commit_resets`` adds 159,525 cycles, and with ``-j 4`` sign-off reported 27.8 s and 30.2 s for all twelve in two runs. In ``frame_edges`` the frame released at the acknowledge took its commit, and the frame released at the request left it to the next frame. In ``commit_resets`` a control reset up to the cycle of the release left the working set in place, and one asserted 1 to 3 cycles after it let the frame take the committed set.
 
 Fault injection
 ---------------
