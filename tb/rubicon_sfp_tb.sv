@@ -199,6 +199,22 @@ package sfp_bench;
       image_frame++;
     endfunction
 
+    // Lines that continue the frame pushed last
+    function void push_lines(int image, int first, int count);
+      for (int y = first; y < first + count; y++) begin
+        line_plan_t plan;
+        plan.frame = image_frame - 1;
+        plan.y = y;
+        plan.length = PIXELS;
+        plan.frame_start = 0;
+        plan.line_start = 1;
+        plan.image = image;
+        plan.valid_percent = 100;
+        plan.idle_before = 0;
+        line_queue.push_back(plan);
+      end
+    endfunction
+
     function bit [15:0] make_vector(int vx, int vy, int confidence);
       bit [6:0] x_field;
       bit [3:0] y_field;
@@ -535,6 +551,7 @@ module rubicon_sfp_tb;
   always @(posedge core_rst_n) begin
     core_release_time = $realtime;
     core_release_cycle = cycle;
+    model.core_release($realtime);
   end
 
   bit master_abort = 0;
@@ -857,7 +874,7 @@ module rubicon_sfp_tb;
     bit [31:0] value;
     forever begin
       @(posedge ctl_clk);
-      if (model.deciding && $realtime > model.commit_clear_deadline) begin
+      if (model.deciding && !model.undecided_by_reset && $realtime > model.commit_clear_deadline) begin
         $display("%s: reading COMMIT to settle the settings of frame %0d", test_name, model.undecided.number);
         reg_read_task(ADDR_COMMIT, value);
       end
@@ -2140,6 +2157,255 @@ module rubicon_sfp_tb;
     require_checked(4);
   endtask
 
+  // Control reset with a commit pending, and core resets with settings committed
+
+  localparam int SWEEP_FIRST = -3;
+  localparam int SWEEP_LAST = 3;
+  localparam int RELEASE_CYCLES = 8;
+
+  // Commit the enabled or the disabled set of the sweep. They differ in every setting.
+  task automatic commit_sweep_set(bit enable);
+    int offsets [SLICES];
+    if (enable) begin
+      offsets_set(offsets, 27, -13, 32, -32, 19, -7, 11, -25);
+      configure(8, 3, offsets, 1);
+    end
+    else begin
+      offsets_set(offsets, -30, 30, -18, 18, -4, 4, 25, -11);
+      configure(9, 20, offsets, 0);
+    end
+  endtask
+
+  // Lines of a frame with the source always valid and the sink always ready start
+  // exactly LINE_CYCLE_LIMIT cycles apart
+  task automatic check_frame_pace(string label, int lines);
+    if (line_start_cycle.size() != lines)
+      stim.fail($sformatf("%s: %0d lines started, expected %0d", label, line_start_cycle.size(), lines));
+    for (int y = 1; y < line_start_cycle.size(); y++)
+      if (line_start_cycle[y] - line_start_cycle[y - 1] != LINE_CYCLE_LIMIT)
+        stim.fail($sformatf("%s: line %0d started %0d cycles after line %0d, expected %0d", label, y,
+                            line_start_cycle[y] - line_start_cycle[y - 1], y - 1, LINE_CYCLE_LIMIT));
+  endtask
+
+  task automatic check_register_reset_values(string label);
+    bit [7:0] addresses [5] = '{ADDR_CONTROL, ADDR_COMMIT, ADDR_LINES, ADDR_THRESHOLD, ADDR_TABLE_INDEX};
+    bit [31:0] resets [5] = '{0, 0, 480, 0, 0};
+    bit [31:0] value;
+    foreach (addresses[a]) begin
+      reg_read_task(addresses[a], value);
+      if (value != resets[a])
+        stim.fail($sformatf("%s: register 0x%02h reads %08h after the control reset, expected %08h", label, addresses[a], value, resets[a]));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      reg_read_task(8'(ADDR_OFFSET0 + s), value);
+      if (value != 0)
+        stim.fail($sformatf("%s: OFFSET%0d reads %08h after the control reset, expected 0", label, s, value));
+    end
+  endtask
+
+  // Sweep a control reset over the opening of a frame that has a commit pending. The
+  // frame start is released at a fixed core_clk edge and the reset is asserted k cycles
+  // later. The frame takes the old or the new set, which STATUS bit 8 tells apart
+  // because exactly one of the two is enabled, and the model then checks every setting.
+  task automatic run_commit_at_ctl_reset();
+    int taken [2] = '{0, 0};
+    int first_new = 1000;
+    int last_old = -1000;
+    bit [31:0] value;
+    commit_sweep_set(1);
+    stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+    wait_frame_done();
+    pace_check = 1;
+    for (int k = SWEEP_FIRST; k <= SWEEP_LAST; k++) begin
+      bit new_enable, took_new;
+      int target, lines;
+      realtime release_time;
+      string label;
+      label = $sformatf("commit_resets: control reset %0d cycles after the frame start", k);
+      target = model.frame_count;
+      new_enable = !model.working.enable;
+
+      // Commit the other set with row 0 stored and the frame start held
+      stim.push_vectors(2, FIELD_WORKLOAD, PACE_FAST);
+      while (model.unclaimed_vectors() < COLUMNS)
+        wait_cycles(8);
+      commit_sweep_set(new_enable);
+      frame_start_hold_until = 1.0e30;
+      wait_ctl_cycles(COMMIT_LEAD_CTL + 2);
+      stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+
+      // Release the frame start and assert the control reset k cycles later
+      @(posedge core_clk);
+      release_time = $realtime + RELEASE_CYCLES * core_period + 1.0;
+      frame_start_hold_until = release_time - 0.5;
+      #(release_time - $realtime + real'(k) * core_period);
+      $display("%s released at %0.2f ns, control reset at %0.2f ns, commit of enable %0d", label, release_time, $realtime, new_enable);
+      pulse_ctl_reset(CTL_RESET_MIN);
+      check_register_reset_values(label);
+
+      // Settle the frame's set before line 2
+      wait_frame_line(target, 1);
+      if (!model.deciding || !model.undecided_by_reset || model.current_frame_number() != target) begin
+        stim.fail($sformatf("%s: frame %0d did not start within %0d cycles of the control reset", label, target,
+                            CTL_RESET_SEEN_CYCLES + OPENING_CYCLES));
+        stop_requested = 1;
+        return;
+      end
+      reg_read_task(ADDR_STATUS, value);
+      model.settle_by_enable(value[8], $realtime);
+      took_new = value[8] == new_enable;
+      taken[took_new]++;
+      if (took_new && k < first_new)
+        first_new = k;
+      if (!took_new && k > last_old)
+        last_old = k;
+      lines = model.working.lines;
+      if (took_new)
+        $display("%s: frame %0d took the committed set (%s)", label, target, settings_text(model.working));
+      else
+        $display("%s: frame %0d kept the working set (%s)", label, target, settings_text(model.working));
+      if (lines > 8)
+        stim.push_lines(IMAGE_TEXTURE, 8, lines - 8);
+      wait_frame_done();
+      check_frame_pace(label, lines);
+
+      // The next frame keeps the set without a commit
+      stim.push_vectors((lines + 7) / 8, FIELD_RANDOM, PACE_FAST);
+      stim.push_frame(IMAGE_RANDOM, lines, 100, 0);
+      wait_frame_line(target + 1, 2);
+      reg_read_task(ADDR_STATUS, value);
+      if (value[8] != model.working.enable)
+        stim.fail($sformatf("%s: the next frame runs with ENABLE %0d, expected %0d", label, value[8], model.working.enable));
+      reg_read_task(ADDR_COMMIT, value);
+      if (value[0] != 0)
+        stim.fail($sformatf("%s: COMMIT reads 1 with no commit since the control reset", label));
+      wait_frame_done();
+      check_frame_pace($sformatf("%s, next frame", label), lines);
+    end
+    pace_check = 0;
+    $display("commit_resets: committed set taken %0d times, working set kept %0d times, last kept at %0d cycles, first taken at %0d cycles",
+             taken[1], taken[0], last_old, first_new);
+    if (taken[0] == 0 || taken[1] == 0)
+      stim.fail("commit_resets: the control reset sweep did not reach the frame opening from both sides");
+    else if (last_old > first_new)
+      stim.fail("commit_resets: the working set was kept at a later control reset than one where the committed set was taken");
+  endtask
+
+  // A core reset alone takes the committed set again before the first frame after it.
+  // After a control reset and no commit, a core reset leaves the working copies at reset.
+  task automatic run_core_reset_reload();
+    int offsets [SLICES];
+    int target, checked;
+    bit [31:0] value;
+    bit write_done;
+    realtime write_time;
+    offsets_set(offsets, -32, 21, -9, 30, 14, -26, 7, -18);
+    configure(8, 2, offsets, 1);
+    stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+    wait_frame_done();
+
+    // Core reset of minimum length at line 3 of an enabled frame
+    target = model.frame_count;
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
+    wait_frame_pixel(target, 3, 320);
+    $display("commit_resets: core reset at line 3 of frame %0d with settings committed", target);
+    pulse_core_reset(CORE_RESET_MIN);
+    wait_source_idle();
+    reg_read_task(ADDR_COMMIT, value);
+    if (value[0] != 0)
+      stim.fail("commit_resets: COMMIT still reads 1 after the reload following a core reset");
+    reg_read_task(ADDR_STATUS, value);
+    if (value[8] != 1)
+      stim.fail("commit_resets: ENABLE not loaded again after a core reset with settings committed");
+
+    // The two frames after the reset run on the committed set
+    checked = model.frames_checked;
+    target = model.frame_count;
+    for (int f = 0; f < 2; f++) begin
+      stim.push_vectors(1, (f == 0) ? FIELD_WORKLOAD : FIELD_RANDOM, PACE_FAST);
+      stim.push_frame((f == 0) ? IMAGE_TEXTURE : IMAGE_RANDOM, 8, 100, 0);
+      wait_frame_done();
+    end
+    if (model.frames_checked < checked + 2)
+      stim.fail($sformatf("commit_resets: %0d of the 2 frames after the core reset were sent in full", model.frames_checked - checked));
+    $display("commit_resets: frames %0d and %0d after the core reset ran on the committed set", target, target + 1);
+
+    // Longer core reset between frames, so that COMMIT is read and a setting written while
+    // the reload is certainly pending
+    write_done = 0;
+    fork
+      pulse_core_reset(12 * CTL_PERIOD);
+      begin
+        wait_ctl_cycles(5);
+        #2;
+        reg_read_task(ADDR_COMMIT, value);
+        if (value[0] != 1)
+          stim.fail("commit_resets: COMMIT reads 0 during a core reset with settings committed");
+        reg_write_task(ADDR_THRESHOLD, 9);
+        write_done = 1;
+        write_time = $realtime;
+      end
+    join
+    wait (write_done);
+    $display("commit_resets: THRESHOLD write during the core reset acknowledged %0.1f ns after the release", write_time - core_release_time);
+    if (write_time < core_release_time)
+      stim.fail("commit_resets: THRESHOLD write acknowledged during the core reset, before the reload");
+    target = model.frame_count;
+    stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+    wait_frame_done();
+    require_checked(checked + 3);
+
+    // Control reset, then a core reset with no commit between them
+    pulse_ctl_reset(CTL_RESET_MIN);
+    target = model.frame_count;
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
+    wait_frame_pixel(target, 4, 100);
+    $display("commit_resets: core reset at line 4 of frame %0d after a control reset", target);
+    pulse_core_reset(CORE_RESET_MIN);
+    wait_source_idle();
+    reg_read_task(ADDR_COMMIT, value);
+    if (value[0] != 0)
+      stim.fail("commit_resets: COMMIT reads 1 after a core reset with nothing committed since the control reset");
+    reg_write_task(ADDR_THRESHOLD, 9);
+
+    // The frame after runs disabled on 480 lines. A core reset ends it, and a commit made
+    // before the next frame is then loaded at once.
+    target = model.frame_count;
+    stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+    wait_frame_line(target, 2);
+    reg_read_task(ADDR_STATUS, value);
+    if (value[8] != 0)
+      stim.fail("commit_resets: ENABLE set after a control reset and a core reset with no commit");
+    wait_frame_pixel(target, 5, 0);
+    pulse_core_reset(CORE_RESET_MIN);
+    wait_source_idle();
+    configure(8, 2, offsets, 1);
+    wait_ctl_cycles(RELOAD_CTL + 2);
+    reg_read_task(ADDR_STATUS, value);
+    if (value[8] != 1)
+      stim.fail("commit_resets: a commit before the first frame after a core reset was not loaded at once");
+    stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+    wait_frame_done();
+    reg_read_task(ADDR_STATUS, value);
+    $display("commit_resets: frame %0d ran disabled and sent nothing, frame %0d took the new commit", target, target + 1);
+  endtask
+
+  task automatic run_commit_resets();
+    watchdog_ns = 3.0e6;
+    power_up(CORE_RESET_MIN, CTL_RESET_MIN);
+    load_table(TABLE_MAIN);
+    run_commit_at_ctl_reset();
+    run_core_reset_reload();
+    require_checked(4);
+  endtask
+
   initial begin
     #0.1;
     $display("%s: starting", test_name);
@@ -2155,6 +2421,7 @@ module rubicon_sfp_tb;
       "resets": run_resets();
       "bank_hazards": run_bank_hazards();
       "soak": run_soak();
+      "commit_resets": run_commit_resets();
       default: stim.fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(200);
