@@ -71,7 +71,7 @@ Case                                                         Outcome
 ===========================================================  ==========================================================================
 ``pix_line_start`` before pixel 640 of a line                The line is taken as ended (short line). The missing pixels are holes.
 Pixels after pixel 639 and before the next line start        Discarded (long line).
-``pix_frame_start`` before the last line of the frame       The frame is ended (early frame start). Its written lines are drained,
+``pix_frame_start`` before the last line of the frame        The frame is ended (early frame start). Its written lines are drained,
                                                              then the new frame begins with this pixel.
 Pixels after the frame's last line, before a frame start     Discarded (late frame start).
 ===========================================================  ==========================================================================
@@ -85,13 +85,13 @@ A vector is transferred in every cycle in which ``vec_valid`` and ``vec_ready`` 
 
 ``vec_data`` holds one 8x8 block's vector, in raster order of the blocks (80 vectors per block row, 60 rows for 480 lines).
 
-============  ======  ==================================================================
-Bits          Field   Meaning
-============  ======  ==================================================================
-15:9          ``vx``  Horizontal motion, signed, whole pixels per frame. Clipped to -63 .. 63
-8:5           ``vy``  Vertical motion, signed, whole lines per frame. Clipped to -4 .. 4
-4:0           ``conf`` Confidence, 0 to 31
-============  ======  ==================================================================
+============  ========  ==================================================================
+Bits          Field     Meaning
+============  ========  ==================================================================
+15:9          ``vx``    Horizontal motion, signed, whole pixels per frame. Clipped to -63 .. 63
+8:5           ``vy``    Vertical motion, signed, whole lines per frame. Clipped to -4 .. 4
+4:0           ``conf``  Confidence, 0 to 31
+============  ========  ==================================================================
 
 ``vec_frame_start`` must be high with the first vector (block row 0, column 0) of every frame and low with every other vector.
 
@@ -125,20 +125,20 @@ Registers
 
 Addresses that are not listed read as 0, and writes to them are ignored. Every access is acknowledged.
 
-=======  ===============  ======  =========  ================================================================
-Address  Name             Access  Reset      Fields
-=======  ===============  ======  =========  ================================================================
-0x00     ``CONTROL``      RW      0          bit 0 ``ENABLE``
-0x01     ``COMMIT``       RW      0          Write 1 to bit 0 to commit the settings. Read: bit 0 is 1 while a commit is pending
-0x02     ``LINES``        RW      480        bits 8:0 lines per frame, used clipped to 8 .. 480
-0x03     ``THRESHOLD``    RW      0          bits 4:0 confidence threshold
-0x04     ``TABLE_INDEX``  RW      0          bits 7:0 code table index
-0x05     ``TABLE_DATA``   RW      none       Code table entry at ``TABLE_INDEX``. Every access increments ``TABLE_INDEX`` by 1 (wrapping)
-0x06     ``STATUS``       RW1C    0          Event bits in the core domain. Write 1 to clear a bit
-0x07     ``IDENT``        R       0x5346_5001 Block identifier
-0x10+s   ``OFFSET0`` ..   RW      0          bits 6:0 signed offset of subfield ``s`` in 1/64 frame, used clipped to -32 .. 32
+=======  ===============  ======  ===========  ================================================================
+Address  Name             Access  Reset        Fields
+=======  ===============  ======  ===========  ================================================================
+0x00     ``CONTROL``      RW      0            bit 0 ``ENABLE``
+0x01     ``COMMIT``       RW      0            Write 1 to bit 0 to commit the settings. Read: bit 0 is 1 while a commit is pending
+0x02     ``LINES``        RW      480          bits 8:0 lines per frame, used clipped to 8 .. 480
+0x03     ``THRESHOLD``    RW      0            bits 4:0 confidence threshold
+0x04     ``TABLE_INDEX``  RW      0            bits 7:0 code table index
+0x05     ``TABLE_DATA``   RW      none         Code table entry at ``TABLE_INDEX``. Every access increments ``TABLE_INDEX`` by 1 (wrapping)
+0x06     ``STATUS``       RW1C    0            Event bits in the core domain. Write 1 to clear a bit
+0x07     ``IDENT``        R       0x5346_5001  Block identifier
+0x10+s   ``OFFSET0`` ..   RW      0            bits 6:0 signed offset of subfield ``s`` in 1/64 frame, used clipped to -32 .. 32
          ``OFFSET7``
-=======  ===============  ======  =========  ================================================================
+=======  ===============  ======  ===========  ================================================================
 
 ``CONTROL``, ``LINES``, ``THRESHOLD`` and ``OFFSET0`` to ``OFFSET7`` are settings. A write changes only the control domain's copy. A write of 1 to ``COMMIT`` bit 0 marks the settings for transfer. The core copies them when it opens the next frame and then clears the pending bit. A frame opens once the previous frame has ended, the banks have been cleared after a core reset, a pixel with ``pix_frame_start`` is waiting at the pins and row 0 of the frame's vectors is stored. The block then loads the vectors for line 0 and accepts that pixel at most 40 ``core_clk`` cycles after the opening, so that line 0 starts without a bubble. A commit that is acknowledged at least 10 ``ctl_clk`` cycles before a frame's first pixel is accepted takes effect in that frame. One acknowledged after the first pixel is accepted takes effect in a later frame. While a commit is pending, a write to a setting or to ``COMMIT`` is acknowledged only after the commit has completed. The core keeps its working copies through a control reset.
 

@@ -15,19 +15,22 @@ Data flow
    vec_* --> sfp_vector (vector store) -------------+
    reg_* --> sfp_regs (ctl_clk) --> working settings in the core
 
-======================  =========  =============================================================================
-Unit                    Module     Job
-======================  =========  =============================================================================
-Input stage             sfp_input  Pixel handshake, x and y counters, line and frame control, the 80-cycle drain gap
-Coder                   sfp_coder  Code table lookup, subfield bits and weights
-Vector unit             sfp_vector Vector store, confidence threshold, bilinear interpolation
-Drain control           sfp_drain  Clear sweep after reset, drain scheduling and credits, merge of pixel and drain operations
-Distribution            sfp_distribute  Equal-depth register tree from the centre to every slice
-Projection lane         sfp_lane   Scales the vector by the subfield offset, forms the destination, drops it outside the frame
-Scatter bank            sfp_bank   Read-modify-write pipeline with forwarding, drain-clear, hole fill, output byte buffer
-Register port           sfp_regs   Register file on ``ctl_clk``, handshakes into the core domain, code table access
-Wrappers                sfp_sram_256x32, sfp_sram_512x32, sfp_clock_gate, sfp_sync
-======================  =========  =============================================================================
+======================  ================  =============================================================================
+Unit                    Module            Job
+======================  ================  =============================================================================
+Input stage             sfp_input         Pixel handshake, x and y counters, line and frame control, the 80-cycle drain gap
+Coder                   sfp_coder         Code table lookup, subfield bits and weights
+Vector unit             sfp_vector        Vector store, confidence threshold, bilinear interpolation
+Drain control           sfp_drain         Clear sweep after reset, drain scheduling and credits, merge of pixel and drain operations
+Distribution            sfp_distribute    Equal-depth register tree from the centre to every slice
+Projection lane         sfp_lane          Scales the vector by the subfield offset, forms the destination, drops it outside the frame
+Scatter bank            sfp_bank          Read-modify-write pipeline with forwarding, drain-clear, hole fill, output byte buffer
+Register port           sfp_regs          Register file on ``ctl_clk``, handshakes into the core domain, code table access
+Wrappers                sfp_sram_256x32,
+                        sfp_sram_512x32,
+                        sfp_clock_gate,
+                        sfp_sync
+======================  ================  =============================================================================
 
 A slice ``s`` (0 to 7) is one lane and one bank, and serves subfield ``s`` and output byte ``s``. ``LANES`` (6 to 8, set to 6 after the first synthesis) sets how many slices project. With six, slices 0 and 1 (the two lightest subfields) keep their banks and drain but write every pixel at its source position, with the same pipeline depth.
 
@@ -207,13 +210,13 @@ The testbench's sustained workload prints ``FIGURE line_cycles N``, the longest 
 Memories
 --------
 
-=========================  ===================================  =====================  ========================  ======================
-Instance                   Macro                                Use                    Port 0 (read/write)       Port 1 (read)
-=========================  ===================================  =====================  ========================  ======================
-``u_bank`` (8, one a slice) ``sky130_sram_2kbyte_1rw1r_32x512_8`` Scatter bank          merged or cleared word    read of each operation
-``u_code_table``           ``sky130_sram_1kbyte_1rw1r_32x256_8`` Code table            register accesses         pixel lookup
-``u_vector_store``         ``sky130_sram_1kbyte_1rw1r_32x256_8`` Three block rows      incoming vectors          interpolation reads
-=========================  ===================================  =====================  ========================  ======================
+===========================  =====================================  =====================  ========================  ======================
+Instance                     Macro                                  Use                    Port 0 (read/write)       Port 1 (read)
+===========================  =====================================  =====================  ========================  ======================
+``u_bank`` (8, one a slice)  ``sky130_sram_2kbyte_1rw1r_32x512_8``  Scatter bank           merged or cleared word    read of each operation
+``u_code_table``             ``sky130_sram_1kbyte_1rw1r_32x256_8``  Code table             register accesses         pixel lookup
+``u_vector_store``           ``sky130_sram_1kbyte_1rw1r_32x256_8``  Three block rows       incoming vectors          interpolation reads
+===========================  =====================================  =====================  ========================  ======================
 
 Word use is 480 of 512 in a bank, 240 of 256 in the vector store, and 32 of 32 bits in the code table. The macros' Liberty is typical only, so every figure on an SRAM path is an estimate, and timing derates the macros by 10%.
 

@@ -69,20 +69,20 @@ Root operation (``sfp_drain`` to ``sfp_distribute``)
 
 ``sfp_drain`` takes the pixel at the root if there is one, else issues a drain or sweep operation when one is due and allowed. With ``work_enable`` at 0, pixel operations are not passed on and drain operations become sweeps.
 
-=====================  =====  =========================================================================
-Signal                 Width  Meaning
-=====================  =====  =========================================================================
+=====================  ======  =========================================================================
+Signal                 Width   Meaning
+=====================  ======  =========================================================================
 ``op_valid``           1
-``op_kind``            2      0 pixel, 1 drain, 2 sweep
-``op_x``, ``op_y``     10, 9  Pixel source position
+``op_kind``            2       0 pixel, 1 drain, 2 sweep
+``op_x``, ``op_y``     10, 9   Pixel source position
 ``op_code``            8
 ``op_weight``          24
 ``op_vx``, ``op_vy``   16, 12
-``op_line``            9      Drain: destination line. Sweep: slot 0 .. 5
-``op_word``            7      Drain and sweep: word 0 .. 79
-``op_first_line``      1      Drain of line 0 of a frame (the line above is taken as 0)
-``op_frame_start``     1      Drain of word 0 of line 0 (becomes ``sfo_frame_start``)
-=====================  =====  =========================================================================
+``op_line``            9       Drain: destination line. Sweep: slot 0 .. 5
+``op_word``            7       Drain and sweep: word 0 .. 79
+``op_first_line``      1       Drain of line 0 of a frame (the line above is taken as 0)
+``op_frame_start``     1       Drain of word 0 of line 0 (becomes ``sfo_frame_start``)
+=====================  ======  =========================================================================
 
 ``sfp_drain`` counts drain operations from issue until their word is transferred at the output (``sfo_valid`` and ``sfo_ready``), and issues one only while the count is below ``OUTPUT_CAPACITY`` = 17 (a 16-entry byte buffer and the output register).
 
