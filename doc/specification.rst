@@ -220,6 +220,39 @@ Instance                     Macro                                  Use         
 
 Word use is 480 of 512 in a bank, 240 of 256 in the vector store, and 32 of 32 bits in the code table. The macros' Liberty is typical only, so every figure on an SRAM path is an estimate, and timing derates the macros by 10%.
 
+Size
+----
+
+The first estimate counted generic gates and came to about 34,000 cells with eight lanes. Synthesis with the flow's mapping (an area script that maps for delay, no adder cells) counted 51,049 cells at ``LANES`` 8 and 46,285 at ``LANES`` 6, which the block uses. The planned size is therefore about 46,000 cells. The function is neither cut nor padded to reach the first estimate.
+
+========================================================  ==============  ===============================
+Part                                                      First estimate  Synthesized at ``LANES`` 6
+========================================================  ==============  ===============================
+Lanes and banks, with the previous-line shift registers   26,000          36,985
+Input stage, coder, vector unit, distribution, drain       6,000           6,794
+Register port and crossings                                2,000           1,786
+Top level and cells not assigned to a unit                                 40
+Total                                                     34,000          46,285
+========================================================  ==============  ===============================
+
+By unit, from the synthesis report (macros counted as one cell each):
+
+===========================================  =========  ===========================================================
+Unit                                         Cells      Note
+===========================================  =========  ===========================================================
+Scatter banks 0 to 7 (``sfp_bank``)          20,149     2,493 to 2,526 each, with the shift register and SRAM
+Projection lanes 2 to 7 (``sfp_lane``)       16,836     2,802 each, 2,826 for lane 7
+Bypass lanes 0 and 1 (``sfp_lane``)          680        332 and 348
+Vector unit (``sfp_vector``)                 3,362      with the vector store
+Register port (``sfp_regs``)                 1,786      with the synchronizers
+Distribution (``sfp_distribute``)            1,091
+Input stage (``sfp_input``)                  1,061
+Drain control (``sfp_drain``)                795
+Coder (``sfp_coder``)                        485        with the code table
+===========================================  =========  ===========================================================
+
+The count lies above the first estimate in the lanes and banks, by 42%. The other parts are within 15% of it.
+
 Floorplan
 ---------
 
