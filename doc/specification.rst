@@ -260,6 +260,27 @@ Merge and forwarding loop                           one period                  
 Register port                                       50 - 25 - 0.38 = 24.62 ns
 ==================================================  ===========================================  ====================================
 
+Kit update
+~~~~~~~~~~
+
+The layout is finished against an updated kit. A yield review bans the delay cells, the four-input multiplexers and the drive-1 clock buffer and inverter, and the wire capacitance of met1 to met4 rises by 10%. ``make kit-update`` writes the updated Liberty and extraction rules under ``build/kit``, and prints the cells that each pattern bans:
+
+===============================  ===================================================================================
+Pattern                          Banned cells (``sky130_fd_sc_hd__`` left out)
+===============================  ===================================================================================
+``dlygate*``                     dlygate4sd1_1, dlygate4sd2_1, dlygate4sd3_1
+``dlymetal*``                    dlymetal6s2s_1, dlymetal6s4s_1, dlymetal6s6s_1
+``clkdlybuf*``                   clkdlybuf4s15_1, clkdlybuf4s15_2, clkdlybuf4s18_1, clkdlybuf4s18_2,
+                                 clkdlybuf4s25_1, clkdlybuf4s25_2, clkdlybuf4s50_1, clkdlybuf4s50_2
+``mux4_*``                       mux4_1, mux4_2, mux4_4
+``clkbuf_1``                     clkbuf_1
+``clkinv_1``                     clkinv_1
+===============================  ===================================================================================
+
+The banned cells stay in the updated Liberty, marked ``dont_use``, because the ECO must time the frozen database that still holds them and sign-off reads the synthesised netlist, which holds clkbuf_1 and clkinv_1, through the same files. No banned instance may remain in the final database, which ``make check-banned`` checks.
+
+The update is taken by an ECO on the frozen routed database. Macros, pins and the power grid must not change, at least 90% of the frozen standard cells must keep their location, and the hold buffers must stay under 8% of the standard-cell area. Every timing target above must hold with the new capacitance.
+
 Verification
 ------------
 
