@@ -63,3 +63,95 @@ check-banned-fault:
 	else \
 	    echo "check-banned-fault: the check failed for another reason"; tail -n 3 $$log; exit 1; \
 	fi
+
+# The ECO builds here from the frozen final database
+ECO_DIR = $(FLOW_ROOT)/build/eco
+ECO_SOURCE ?= $(ROUTE_DIR)/6_final.odb
+ECO_OPENROAD = openroad -no_init -exit -threads 6
+ECO_LIBS = SLOW_LIB_FILES="$(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)" \
+    FAST_LIB_FILES="$(KIT_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)" \
+    DONT_USE_CELLS="$(DONT_USE_CELLS) $(KIT_BANNED)"
+ECO_ENV = STAGE_DIR=$(ECO_DIR) KIT_DIR=$(KIT_DIR) ECO_SOURCE=$(ECO_SOURCE) QT_QPA_PLATFORM=offscreen \
+    IMAGE_FILE=$(ECO_DIR)/rubicon_sfp_eco.png HOLD_SLACK_MARGIN=$(KIT_ECO_HOLD_MARGIN) $(ECO_LIBS)
+ECO_KLAYOUT_TECH = $(ECO_DIR)/klayout.lyt
+
+# The ECO repairs hold to this margin, in ns. It times on the sign-off
+# rules at each corner, so the margin covers only the new routes.
+export KIT_ECO_HOLD_MARGIN = 0.05
+
+.PHONY: kit-eco kit-eco-final kit-eco-gds eco-checks eco-signoff
+
+kit-eco: kit-update
+	@mkdir -p $(ECO_DIR)
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ECO_DIR)/kit_eco.stamp "$(DROUTE_SETTINGS) KIT_ECO_HOLD_MARGIN=$(KIT_ECO_HOLD_MARGIN) $(KIT_BANNED)" \
+	    flow/kit_eco.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(KIT_DIR)/kit.stamp $(ECO_SOURCE) -- \
+	    env $(ECO_ENV) $(ECO_OPENROAD) flow/kit_eco.tcl
+	@grep '^timing:\|^cells:\|^kit_eco:' $(ECO_DIR)/logs/kit_eco.log
+
+kit-eco-final: kit-eco
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ECO_DIR)/kit_final.stamp "FILL_CELLS=$(FILL_CELLS)" \
+	    flow/kit_final.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(ECO_DIR)/kit_eco.stamp -- \
+	    env $(ECO_ENV) FILL_CELLS="$(FILL_CELLS)" $(ROUTE_OPENROAD) flow/kit_final.tcl
+	@grep '^timing:\|^cells:' $(ECO_DIR)/logs/kit_final.log
+
+# Stream the ECO's GDS with the layer table beside its DEF
+kit-eco-gds: kit-eco-final
+	@flow/stage.sh $(ECO_DIR)/kit_gds.stamp "" $(ECO_DIR)/6_final.def $(ADDITIONAL_LEFS) -- \
+	    sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	        --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(ECO_KLAYOUT_TECH) \
+	        --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS) \
+	        --reference-dir $(ECO_DIR) && \
+	    klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(ECO_DIR)/6_final.def \
+	        -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(ECO_DIR)/6_final.gds \
+	        -rd tech_file=$(ECO_KLAYOUT_TECH) -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
+	@grep -i "warn\|error" $(ECO_DIR)/logs/kit_gds.log | head -20 || true
+
+# Own checks of the ECO result
+ECO_CHECK_DB ?= $(ECO_DIR)/6_final.odb
+ECO_SIGNOFF_CONFIG = signoff/rubicon_sfp_eco.toml
+
+eco-checks:
+	@status=0; \
+	for check in check-banned check-fixed check-hold-share; do \
+	    $(MAKE) --no-print-directory $$check CHECK_DB=$(ECO_CHECK_DB) $(ECO_LIBS) || { echo "eco-checks: $$check FAILED"; status=1; }; \
+	done; exit $$status
+
+# Macros, pins, outline and supply wiring equal the frozen database's
+# List the layout of a database: $(1) database, $(2) list
+define list_fixed
+	CHECK_DB=$(1) CHECK_OUT=$(2) $(CHECKS_OPENROAD) scripts/report_fixed_layout.tcl > $(2:.txt=.log) 2>&1 || { tail -n 3 $(2:.txt=.log); exit 1; }; \
+	grep "^fixed_layout:" $(2:.txt=.log)
+endef
+
+.PHONY: check-fixed check-fixed-fault
+
+check-fixed:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call list_fixed,$(ECO_SOURCE),$(CHECKS_DIR)/fixed_frozen.txt)
+	@$(call list_fixed,$(CHECK_DB),$(CHECKS_DIR)/fixed_eco.txt)
+	@if cmp -s $(CHECKS_DIR)/fixed_frozen.txt $(CHECKS_DIR)/fixed_eco.txt; then \
+	    echo "fixed_layout: PASS macros, pins, outline and supply wiring equal the frozen database's"; \
+	else \
+	    diff $(CHECKS_DIR)/fixed_frozen.txt $(CHECKS_DIR)/fixed_eco.txt | grep '^[<>]' | head -n 6; \
+	    echo "fixed_layout: FAIL $$(diff $(CHECKS_DIR)/fixed_frozen.txt $(CHECKS_DIR)/fixed_eco.txt | grep -c '^[<>]') lines differ from the frozen database"; \
+	    exit 1; \
+	fi
+
+check-fixed-fault:
+	@mkdir -p $(CHECK_FAULT_DIR)
+	@FAULT_SOURCE_DB=$(ECO_SOURCE) FAULT_DB=$(CHECK_FAULT_DIR)/fixed_layout.odb \
+	    $(CHECKS_OPENROAD) tests/cases/fixed_layout_fault.tcl | grep "^fault:"
+	@if $(MAKE) --no-print-directory check-fixed CHECK_DB=$(CHECK_FAULT_DIR)/fixed_layout.odb > $(CHECK_FAULT_DIR)/fixed_layout.log 2>&1; then \
+	    echo "check-fixed-fault: the moved macro was not caught"; exit 1; \
+	elif grep -q "^fixed_layout: FAIL [0-9]* lines differ" $(CHECK_FAULT_DIR)/fixed_layout.log; then \
+	    grep "^[<>]\|FAIL" $(CHECK_FAULT_DIR)/fixed_layout.log; echo "check-fixed-fault: the check failed on the moved macro, as it must"; \
+	else \
+	    echo "check-fixed-fault: the check failed for another reason"; tail -n 3 $(CHECK_FAULT_DIR)/fixed_layout.log; exit 1; \
+	fi
+
+# Sign off the ECO level after the frozen one
+eco-signoff: kit-eco-gds
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || { echo "make eco-signoff: eco-checks FAILED"; status=1; }; \
+	exit $$status
