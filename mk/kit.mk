@@ -1,0 +1,157 @@
+# Kit update and its ECO
+
+KIT_DIR = $(FLOW_ROOT)/build/kit
+KIT_SOURCE_LIBS = $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib)
+KIT_SOURCE_RULES = $(foreach rc,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rc).calibre) \
+    $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+KIT_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+KIT_LAYER_RC = $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# The yield review's ban and the wire-capacitance rise
+export KIT_BANNED = sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf* \
+    sky130_fd_sc_hd__mux4_* sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1
+KIT_CAPACITANCE_LAYERS = met1 met2 met3 met4
+KIT_CAPACITANCE_SCALE = 1.10
+
+KIT_UPDATE = $(PYTHON_EXE) scripts/kit_update.py --ban $(KIT_BANNED) \
+    --tech-lef $(KIT_TECH_LEF) --layers $(KIT_CAPACITANCE_LAYERS) --scale $(KIT_CAPACITANCE_SCALE)
+
+.PHONY: kit-update kit-update-fault check-banned check-banned-fault
+
+kit-update:
+	@flow/stage.sh $(KIT_DIR)/kit.stamp "$(KIT_BANNED) $(KIT_CAPACITANCE_LAYERS) $(KIT_CAPACITANCE_SCALE)" \
+	    scripts/kit_update.py $(KIT_SOURCE_LIBS) $(KIT_SOURCE_RULES) $(KIT_LAYER_RC) $(KIT_TECH_LEF) -- \
+	    $(KIT_UPDATE) --out $(KIT_DIR) --liberty $(KIT_SOURCE_LIBS) --rules $(KIT_SOURCE_RULES) --layer-rc $(KIT_LAYER_RC)
+	@grep '^kit_update:' $(KIT_DIR)/logs/kit.log
+
+# Show the update stopping on a pattern that matches no cell and on rules
+# whose layers it cannot find
+KIT_FAULT_DIR = $(FLOW_ROOT)/build/kit_faults
+
+kit-update-fault:
+	@mkdir -p $(KIT_FAULT_DIR)
+	@sed '/^Metal 5 /,/^END DIST/d' $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules > $(KIT_FAULT_DIR)/no_met4.rules
+	@status=0; for fault in pattern rules; do \
+	    case $$fault in \
+	    pattern) arguments="--ban $(KIT_BANNED) sky130_fd_sc_hd__dlyfast* --rules $(KIT_SOURCE_RULES)"; \
+	        expected="pattern sky130_fd_sc_hd__dlyfast\* matches no cell" ;; \
+	    rules) arguments="--ban $(KIT_BANNED) --rules $(KIT_FAULT_DIR)/no_met4.rules"; \
+	        expected="cannot find capacitance tables for met4" ;; \
+	    esac; \
+	    log=$(KIT_FAULT_DIR)/$$fault.log; \
+	    if $(PYTHON_EXE) scripts/kit_update.py --out $(KIT_FAULT_DIR)/$$fault $$arguments \
+	        --tech-lef $(KIT_TECH_LEF) --layers $(KIT_CAPACITANCE_LAYERS) --scale $(KIT_CAPACITANCE_SCALE) \
+	        --liberty $(KIT_SOURCE_LIBS) --layer-rc $(KIT_LAYER_RC) > $$log 2>&1; then \
+	        echo "kit-update-fault: the $$fault fault was not caught"; status=1; \
+	    elif grep -q "FAIL .*$$expected" $$log; then \
+	        grep "FAIL" $$log; echo "kit-update-fault: the $$fault fault stopped the update, as it must"; \
+	    else \
+	        echo "kit-update-fault: the $$fault fault stopped the update for another reason"; tail -n 3 $$log; status=1; \
+	    fi; \
+	done; exit $$status
+
+# No banned cell in a database
+check-banned:
+	CHECK_DB=$(CHECK_DB) $(CHECKS_OPENROAD) scripts/check_banned.tcl
+
+check-banned-fault:
+	@log=$(CHECKS_DIR)/banned_frozen.log; mkdir -p $(CHECKS_DIR); \
+	if CHECK_DB=$(ROUTE_DIR)/6_final.odb $(CHECKS_OPENROAD) scripts/check_banned.tcl > $$log 2>&1; then \
+	    echo "check-banned-fault: the frozen database passed"; exit 1; \
+	elif grep -q "^banned: FAIL [0-9]* banned instances" $$log; then \
+	    grep "^banned:" $$log; echo "check-banned-fault: the check failed on the frozen database, as it must"; \
+	else \
+	    echo "check-banned-fault: the check failed for another reason"; tail -n 3 $$log; exit 1; \
+	fi
+
+# The ECO builds here from the frozen final database
+ECO_DIR = $(FLOW_ROOT)/build/eco
+ECO_SOURCE ?= $(ROUTE_DIR)/6_final.odb
+ECO_OPENROAD = openroad -no_init -exit -threads 6
+ECO_LIBS = SLOW_LIB_FILES="$(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)" \
+    FAST_LIB_FILES="$(KIT_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)" \
+    DONT_USE_CELLS="$(DONT_USE_CELLS) $(KIT_BANNED)"
+ECO_ENV = STAGE_DIR=$(ECO_DIR) KIT_DIR=$(KIT_DIR) ECO_SOURCE=$(ECO_SOURCE) QT_QPA_PLATFORM=offscreen \
+    IMAGE_FILE=$(ECO_DIR)/rubicon_sfp_eco.png HOLD_SLACK_MARGIN=$(KIT_ECO_HOLD_MARGIN) $(ECO_LIBS)
+ECO_KLAYOUT_TECH = $(ECO_DIR)/klayout.lyt
+
+# The ECO repairs hold to this margin, in ns. It times on the sign-off
+# rules at each corner, so the margin covers only the new routes.
+export KIT_ECO_HOLD_MARGIN = 0.05
+
+.PHONY: kit-eco kit-eco-final kit-eco-gds eco-checks eco-signoff
+
+kit-eco: kit-update
+	@mkdir -p $(ECO_DIR)
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ECO_DIR)/kit_eco.stamp "$(DROUTE_SETTINGS) KIT_ECO_HOLD_MARGIN=$(KIT_ECO_HOLD_MARGIN) $(KIT_BANNED)" \
+	    flow/kit_eco.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(KIT_DIR)/kit.stamp $(ECO_SOURCE) -- \
+	    env $(ECO_ENV) $(ECO_OPENROAD) flow/kit_eco.tcl
+	@grep '^timing:\|^cells:\|^kit_eco:' $(ECO_DIR)/logs/kit_eco.log
+
+kit-eco-final: kit-eco
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ECO_DIR)/kit_final.stamp "FILL_CELLS=$(FILL_CELLS)" \
+	    flow/kit_final.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(ECO_DIR)/kit_eco.stamp -- \
+	    env $(ECO_ENV) FILL_CELLS="$(FILL_CELLS)" $(ROUTE_OPENROAD) flow/kit_final.tcl
+	@grep '^timing:\|^cells:' $(ECO_DIR)/logs/kit_final.log
+
+# Stream the ECO's GDS with the layer table beside its DEF
+kit-eco-gds: kit-eco-final
+	@flow/stage.sh $(ECO_DIR)/kit_gds.stamp "" $(ECO_DIR)/6_final.def $(ADDITIONAL_LEFS) -- \
+	    sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	        --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(ECO_KLAYOUT_TECH) \
+	        --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS) \
+	        --reference-dir $(ECO_DIR) && \
+	    klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(ECO_DIR)/6_final.def \
+	        -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(ECO_DIR)/6_final.gds \
+	        -rd tech_file=$(ECO_KLAYOUT_TECH) -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
+	@grep -i "warn\|error" $(ECO_DIR)/logs/kit_gds.log | head -20 || true
+
+# Own checks of the ECO result
+ECO_CHECK_DB ?= $(ECO_DIR)/6_final.odb
+ECO_SIGNOFF_CONFIG = signoff/rubicon_sfp_eco.toml
+
+eco-checks:
+	@status=0; \
+	for check in check-banned check-fixed check-hold-share; do \
+	    $(MAKE) --no-print-directory $$check CHECK_DB=$(ECO_CHECK_DB) $(ECO_LIBS) || { echo "eco-checks: $$check FAILED"; status=1; }; \
+	done; exit $$status
+
+# Macros, pins, outline and supply wiring equal the frozen database's
+# List the layout of a database: $(1) database, $(2) list
+define list_fixed
+	CHECK_DB=$(1) CHECK_OUT=$(2) $(CHECKS_OPENROAD) scripts/report_fixed_layout.tcl > $(2:.txt=.log) 2>&1 || { tail -n 3 $(2:.txt=.log); exit 1; }; \
+	grep "^fixed_layout:" $(2:.txt=.log)
+endef
+
+.PHONY: check-fixed check-fixed-fault
+
+check-fixed:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call list_fixed,$(ECO_SOURCE),$(CHECKS_DIR)/fixed_frozen.txt)
+	@$(call list_fixed,$(CHECK_DB),$(CHECKS_DIR)/fixed_eco.txt)
+	@if cmp -s $(CHECKS_DIR)/fixed_frozen.txt $(CHECKS_DIR)/fixed_eco.txt; then \
+	    echo "fixed_layout: PASS macros, pins, outline and supply wiring equal the frozen database's"; \
+	else \
+	    diff $(CHECKS_DIR)/fixed_frozen.txt $(CHECKS_DIR)/fixed_eco.txt | grep '^[<>]' | head -n 6; \
+	    echo "fixed_layout: FAIL $$(diff $(CHECKS_DIR)/fixed_frozen.txt $(CHECKS_DIR)/fixed_eco.txt | grep -c '^[<>]') lines differ from the frozen database"; \
+	    exit 1; \
+	fi
+
+check-fixed-fault:
+	@mkdir -p $(CHECK_FAULT_DIR)
+	@FAULT_SOURCE_DB=$(ECO_SOURCE) FAULT_DB=$(CHECK_FAULT_DIR)/fixed_layout.odb \
+	    $(CHECKS_OPENROAD) tests/cases/fixed_layout_fault.tcl | grep "^fault:"
+	@if $(MAKE) --no-print-directory check-fixed CHECK_DB=$(CHECK_FAULT_DIR)/fixed_layout.odb > $(CHECK_FAULT_DIR)/fixed_layout.log 2>&1; then \
+	    echo "check-fixed-fault: the moved macro was not caught"; exit 1; \
+	elif grep -q "^fixed_layout: FAIL [0-9]* lines differ" $(CHECK_FAULT_DIR)/fixed_layout.log; then \
+	    grep "^[<>]\|FAIL" $(CHECK_FAULT_DIR)/fixed_layout.log; echo "check-fixed-fault: the check failed on the moved macro, as it must"; \
+	else \
+	    echo "check-fixed-fault: the check failed for another reason"; tail -n 3 $(CHECK_FAULT_DIR)/fixed_layout.log; exit 1; \
+	fi
+
+# Sign off the ECO level after the frozen one
+eco-signoff: kit-eco-gds
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || { echo "make eco-signoff: eco-checks FAILED"; status=1; }; \
+	exit $$status
