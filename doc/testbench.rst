@@ -260,13 +260,14 @@ The line shift fault cannot be seen at the ports. With ``vy`` clipped to 4 and t
 Sign-off mutants
 ----------------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. The bench catches 26 of the 30 (86.7%, against a bar of 85%) and 19 of the 20 (95%, against 70%). The disabled frame behind a held sink in ``backpressure`` catches ``work_enable`` stuck at 1 in the credit test of the drain control (``sfp_drain.sv``, line 84), which survived before. Before the case for a held write at the end of a frame was added to ``frame_edges``, the control draw stood at 18 of 20. That case catches a shortened settle count in the input stage (``sfp_input.sv``, line 341). Under that mutant the frame opened and took its commit about 155 cycles before its first pixel was accepted.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. The bench catches 26 of the 30 (86.7%, against a bar of 85%) and 18 of the 20 (90%, against 70%). The control draw was 19 of 20 before the first frame after a core reset was made to wait for row 0 and the bank sweep, which changed the draw. The disabled frame behind a held sink in ``backpressure`` catches ``work_enable`` stuck at 1 in the credit test of the drain control (``sfp_drain.sv``, line 84), which survived before. Before the case for a held write at the end of a frame was added to ``frame_edges``, the control draw stood at 18 of 20. That case catches a shortened settle count in the input stage (``sfp_input.sv``, line 341). Under that mutant the frame opened and took its commit about 155 cycles before its first pixel was accepted.
 
 These survivors cannot be caught at the ports:
 
 * ``sfp_sram_512x32.sv`` line 18, ``csb1`` of bank 3 stuck at 0. Port 1 then also reads in idle cycles, and nothing uses that data. Sign-off sets such mutants aside by rule, but its analysis did not finish for this one.
 * ``sfp_coder.sv`` line 86, bit 10 of the captured table entry stuck at 1. That is the top weight bit of subfield 0. With six lanes slice 0 writes every pixel at its own position, so its weights never meet in a collision.
 * ``sfp_lane.sv`` line 210 (``lane_valid`` of slice 0) and ``sfp_vector.sv`` line 443 (``partial_valid``), each never reset. Each reloads at the first clock edge of a reset from a register that is already cleared, while everything it feeds stays in reset for at least two more cycles.
+* ``sfp_input.sv`` line 357, ``rows_ok`` never reset. It keeps its old value only until the first clock edge after the release, when it is loaded from the cleared row count, and no frame can open until the bank sweep has ended 480 cycles later.
 * ``sfp_sync.sv`` line 14, the core request synchronizer never reset. It follows the request during a core reset, so a waiting core access starts up to two cycles sooner after the release. No rule at the ports bounds that delay.
 
 Known weaknesses
