@@ -193,6 +193,76 @@ After ``core_rst_n`` is released, ``sfp_drain`` issues 480 sweep operations, one
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``sfp_clock_gate``, test enable on ``scan_en``) cut the clock of register groups that hold still for many cycles: each bank's previous-line shift register (which moves only on drain operations), the vector window, and the register file. Every flip-flop is a scan flip-flop, on four chains stitched by location from west to east, with the control-domain flops at the head of chain 0 and a lockup latch where a chain changes clock.
 
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the north pin between the two tables and feeds a binary trunk along the north band, in the 30 um of rows above the tables (y = 1,260.5 um). Two side drivers at the pin split the clock east and west. Each side splits twice more, and each end of the trunk is a tap, a ``clkbuf_16`` on the band over one cluster of sinks. A tap drives the leaf drivers of its cluster: one ``clkbuf_16`` for each region of about 700 ungated sinks, placed at the centre of that region, and the cluster's clock gates, which are moved to the centre of the flops that they gate. The tree builder then finishes a local tree on the output net of every leaf driver. The SRAM clock pins hang on those local trees beside their flops.
+
+The clusters are bounded by the middles of banks 1, 2, 3, 4, 5 and 6, so that each one holds a channel and the bands beside it. The end zones belong to the outer read channels, and the centre zone is one cluster. A cluster whose sink centre lies west of the pin is served from the west side. Every branch point stands at the centre of the sinks that it serves, gated flops included.
+
+============  ===============  ======  =========  ==========  ======  =============  ==============
+Tap           Span, x (um)     Flops   SRAM pins  Gates       Sinks   Centre x (um)  Leaf drivers
+============  ===============  ======  =========  ==========  ======  =============  ==============
+``west``      10 to 980        1,405   3          2 (1,280)   2,688   706            2 and 2 gates
+``write0``    980 to 1,496     142     2          0           144     1,102          1
+``read1``     1,496 to 2,110   1,267   2          1 (640)     1,909   1,818          2 and 1 gate
+``centre``    2,110 to 3,723   1,395   6          2 (771)     2,172   2,552          2 and 2 gates
+``read2``     3,723 to 4,337   1,335   2          2 (1,280)   2,617   4,071          2 and 2 gates
+``write1``    4,337 to 4,852   315     2          0           317     4,481          1
+``east``      4,852 to 5,773   1,507   3          2 (1,280)   2,790   5,274          2 and 2 gates
+============  ===============  ======  =========  ==========  ======  =============  ==============
+
+The counts are those of the legalized placement of the fixed outline, with the gated flops in brackets. The control flops in the west zone are on ``ctl_clk`` and are not listed.
+
+Branch points and matched length
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+==============================  ===============  ================================================
+Node                            x (um)           Serves
+==============================  ===============  ================================================
+Side drivers                    2,916.5          the west and the east half
+West first branch point         1,601            ``west``, ``write0``, ``read1``, ``centre``
+East first branch point         4,680            ``read2``, ``write1``, ``east``
+West second branch points       726 and 2,208    ``west`` and ``write0``, ``read1`` and ``centre``
+East second branch points       4,115 and 5,274  ``read2`` and ``write1``, ``east`` alone
+==============================  ===============  ================================================
+
+The east side has three clusters, so ``east`` is reached through a second branch point with one output. Every tap is the fourth stage from the pin and every leaf driver the fifth. The trunk length of a tap is the wire along the band from the pin, through its branch points, to the point over the centre of its cluster. Before lengthening it ranges from 2,211 um (``west``) to 2,695 um (``write1``, whose branch point at 4,115 um lies west of it). Every shorter path is laid longer to 2,695 um within 5% (135 um). Its tap stands beyond the centre of the cluster, as seen from its branch point, by half the missing length, so that the wire runs past the cluster and back. The largest offset is 242 um (``west``). Where the centre of a cluster lies over a macro (``centre``, over the code table), the lengths are measured on the path down the nearest free column.
+
+Stages and cells
+^^^^^^^^^^^^^^^^
+
+Every trunk stage is a ``clkbuf_16``, the strongest clock buffer in the kit. The same cell at every stage of every path makes the paths scale alike from ss to ff. The long nets need no repeaters, because up to 1.8 mm a repeater adds more intrinsic delay than it saves in load. The delays below are at ss, from the Liberty tables with the placement estimate for met3 (0.157 ohm and 0.215 fF per um).
+
+====================  ==========  =================================  ===============  ============
+Stage                 Cells       Drives                             Wire (um)        Delay (ns)
+====================  ==========  =================================  ===============  ============
+Side drivers          2           a first branch point               1,315 / 1,764    0.55 to 0.67
+First branch points   2           two second branch points           1,159 / 1,482    0.70 to 0.83
+Second branch points  4           one or two taps                    170 to 800       0.40 to 0.62
+Taps                  7           the leaf drivers of the cluster    900 to 1,500     0.55 to 0.68
+Leaf drivers          12 and 9    the root of a local tree           up to 300        0.45 to 0.51
+Local tree            builder     640 to 750 sinks, three levels     within region    about 1.1
+====================  ==========  =================================  ===============  ============
+
+The insertion delay at ss is therefore about 4.3 ns on placement estimates, 3.2 ns of it to the leaf driver outputs. That is above 3 to 3.5 ns, because the net of each branch point carries the wire of both of its branches, about 5.4 mm along any path in all. Extraction of the double-spaced trunk reads less coupling than the estimate, so the routed figure should be lower.
+
+The skew budget is the port-register window of 0.38 ns at every corner. At most 0.15 ns of it goes to the spread of the group means of the leaf drivers, and the rest to the skew inside the local trees. A group's remaining difference from the latest one is taken up by the size of its leaf driver (``clkbuf_8`` or ``clkbuf_16``) or by at most two balancing buffers in front of it (``clkbuf_2``, ``clkbuf_4`` or ``clkbuf_8``, 0.31 to 0.34 ns each at ss). The light groups need them: ``write0`` (144 sinks), ``write1`` (317) and the vector window gate (131). The balancing is done at ss on placement estimates, checked at ss and ff, and done again on the global routes. The local trees use ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``.
+
+No cell that the kit update bans is used in either clock network: the delay cells (``dlygate*``, ``dlymetal*``, ``clkdlybuf*``), the ``mux4`` family, ``clkbuf_1`` and ``clkinv_1``. They are dont-use while the tree builder runs, and the trunk builder stops if it finds one in either network.
+
+Routing rule
+^^^^^^^^^^^^
+
+The trunk nets, from the side drivers to the inputs of the leaf drivers, are routed on met3 and met4 with a non-default rule of double width and double spacing. They are dont-touch, because repair on a net with a non-default rule stops the flow (ODB-0445, GRT-0183). The local trees keep the default rule for the same reason.
+
+Port registers and ctl_clk
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The input registers at the north pins and the output byte registers at the south pins must see their clock within 0.38 ns of the mean of all ``core_clk`` registers at every corner. They lie in the local trees of every cluster, so the group means are balanced across the whole strip, not only among the port registers.
+
+``ctl_clk`` has a tree of its own at the west end. Its pin drives a ``clkbuf_16`` tap at the centre of the 276 control sinks (125 flops and the register file's two gates, with 151 flops). The tap drives one leaf driver and the two gates, and the window for the control port registers is 0.5 ns.
+
 Throughput and latency
 ----------------------
 
