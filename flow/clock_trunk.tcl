@@ -1,70 +1,75 @@
 # Clock trunks and local trees
 
-# Cells and spacing
-# A trunk segment of 1,460 um of met3 loads a clkbuf_16 with about 320 fF,
-# for a slew near 0.5 ns at the slow corner, which its few long stages
-# accept. A branch segment of 750 um keeps the slew near 0.3 ns.
+# Cells
 set ::trunk_cell sky130_fd_sc_hd__clkbuf_16
-set ::trunk_segment 1460.0
-set ::branch_segment 750.0
 set ::tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set ::cluster_gap 400.0
-set ::narrowest_channel 60.0
 
 # Cells that the kit update bans. The tree builder draws its dummy loads
 # from every inverter that is not marked dont-use, clkinv_1 among them.
 set ::banned_cells {
     sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*
     sky130_fd_sc_hd__mux4* sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1
+    sky130_fd_sc_hd__lpflow_clkbufkapwr_1 sky130_fd_sc_hd__lpflow_clkinvkapwr_1
 }
 
-# Branches and local trees
-# Each tap drives a compact region, so that the tree builder gives all its
-# sinks the same depth. A trunk node drives its branches through hubs beside
-# it, so that its own load does not change with the branches. A branch longer
-# than the direct reach starts with a buffer beside its hub.
-set ::region_size 350
-set ::region_extent 350.0
-set ::direct_sinks 24
-set ::hub_fanout 8
-set ::direct_reach 300.0
-set ::column_gap 100.0
+# Trunk shape
+# A leaf driver serves at most this many ungated sinks. Regions of 700
+# spread over a whole channel and the bands beside it, and their local trees
+# came 0.5 to 0.9 ns later than those of the compact gated groups, more
+# than two balancing buffers make up.
+set ::leaf_sinks 400
+set ::trunk_rule clock_trunk
 
-# Cells for balancing, with their delay in ns at the slow corner into the
-# next one. The balancing replaces these by the delays that it measures. Only
-# clock buffers are used, because the kit update bans the delay cells and the
-# smallest clock buffer and inverter. A clkbuf_4 gives the most delay for its
-# area, and a clkbuf_2 is about 50 ps faster. The groups beside the root lack
-# up to 4.7 ns, which takes a chain of about 20.
+# Balancing
+# Each tap may be a smaller buffer, each group may take at most two
+# buffers in front of its leaf driver, and its leaf driver may be a smaller
+# buffer or clock gate. The values are nominal gains in arrival at the slow
+# corner. A balancing buffer also sharpens the leaf driver's input edge, so
+# the balancing corrects them by what it measures on each group.
 set ::pad_cells {
-    sky130_fd_sc_hd__clkbuf_2 0.19
-    sky130_fd_sc_hd__clkbuf_4 0.24
+    sky130_fd_sc_hd__clkbuf_2 0.30
+    sky130_fd_sc_hd__clkbuf_8 0.27
 }
-set ::pad_limit 24
-set ::pad_floor 0.22
+set ::pad_limit 2
+set ::tap_sizes {sky130_fd_sc_hd__clkbuf_16 0.0 sky130_fd_sc_hd__clkbuf_8 0.32 sky130_fd_sc_hd__clkbuf_4 0.9}
+set ::tap_pad_cell sky130_fd_sc_hd__clkbuf_8
+set ::tap_pad_gain 0.3
+set ::tap_pad_limit 1
+set ::leaf_sizes {
+    sky130_fd_sc_hd__clkbuf_16 0.0 sky130_fd_sc_hd__clkbuf_8 0.05 sky130_fd_sc_hd__clkbuf_4 0.15
+    sky130_fd_sc_hd__clkbuf_2 0.45
+    sky130_fd_sc_hd__sdlclkp_4 0.0 sky130_fd_sc_hd__sdlclkp_2 0.08 sky130_fd_sc_hd__sdlclkp_1 0.2
+}
 set ::balance_passes 8
-set ::balance_tolerance 0.025
-set ::pad_rework 0.4
-set ::reroute_passes 5
+set ::balance_tolerance 0.02
+set ::balance_limit 0.15
 
-# Balancing at the slow corner leaves the heavily padded groups near the root
-# up to 0.2 ns early at the fast corner, since the wire-loaded trunk stages
-# of the far groups scale less between corners than pad cells do. The limit
-# on the spread of the group means at either corner leaves room for that.
-set ::balance_limit 0.25
-
-# Set ::trunk_verbose to print every group in every balance pass.
 set ::trunk_cells {}
-set ::trunk_hubs {}
+set ::trunk_nets {}
 set ::trunk_groups {}
 set ::trunk_macro_pins {}
+set ::trunk_history {}
 
 proc clean_name {name} {
     return [string trim [regsub -all {[^A-Za-z0-9]+} [regsub {/u_cell$} $name ""] _] _]
 }
 
 proc output_net {inst} {
-    return [[$inst findITerm X] getNet]
+    set term [$inst findITerm X]
+    if {$term eq "NULL"} { set term [$inst findITerm GCLK] }
+    return [$term getNet]
+}
+
+proc output_term {inst} {
+    set term [$inst findITerm X]
+    if {$term eq "NULL"} { set term [$inst findITerm GCLK] }
+    return $term
+}
+
+proc input_term {inst} {
+    set term [$inst findITerm A]
+    if {$term eq "NULL"} { set term [$inst findITerm CLK] }
+    return $term
 }
 
 proc inst_point {inst} {
@@ -92,14 +97,6 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-proc path_length {path} {
-    set total 0.0
-    foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
-        set total [expr {$total + [distance $start $end]}]
-    }
-    return $total
-}
-
 # Snap a point in microns to the nearest site, in its row's orientation
 proc place_at {inst x y} {
     set block [ord::get_db_block]
@@ -118,24 +115,28 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-proc add_buffer {name master_name x y input_net} {
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc add_buffer {name master_name x y input_net {output ""}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "clock_trunk: no cell $master_name" }
     set inst [odb::dbInst_create $block $master $name]
     place_at $inst $x $y
-    set net [odb::dbNet_create $block clknet_$name]
-    $net setSigType CLOCK
+    if {$output eq ""} { set output [new_net clknet_$name] }
     [$inst findITerm A] connect $input_net
-    [$inst findITerm X] connect $net
+    [$inst findITerm X] connect $output
     lappend ::trunk_cells $inst
     return $inst
 }
 
 # Keep-out boxes of the macros, in microns
-# Boxes closer side by side than the narrowest channel are merged, so that no
-# branch runs down the gap between the tables. The router found no room for
-# a clock wire there beside the signals from the north pins.
+# Boxes closer side by side than the narrowest channel are merged, so that
+# the gap between the tables counts as blocked.
 proc macro_boxes {} {
     if {[info exists ::trunk_macro_boxes]} { return $::trunk_macro_boxes }
     set halo $::env(MACRO_HALO)
@@ -153,7 +154,7 @@ proc macro_boxes {} {
             for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
                 lassign [lindex $boxes $i] ax0 ay0 ax1 ay1
                 lassign [lindex $boxes $j] bx0 by0 bx1 by1
-                if {$bx0 - $ax1 < $::narrowest_channel && min($ay1, $by1) > max($ay0, $by0)} {
+                if {$bx0 - $ax1 < 60.0 && min($ay1, $by1) > max($ay0, $by0)} {
                     set box [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
                     set boxes [lreplace [lreplace $boxes $j $j] $i $i $box]
                     set merged 1
@@ -166,88 +167,27 @@ proc macro_boxes {} {
     return $boxes
 }
 
-proc crosses_macro {x0 y0 x1 y1} {
+# Move a point out of any macro box to the nearest edge
+proc free_point {point} {
+    lassign $point x y
     foreach box [macro_boxes] {
-        lassign $box bx0 by0 bx1 by1
-        if {max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
-            return 1
-        }
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x - $x0}] [expr {$x0 - 5.0}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 5.0}] $y] \
+            [list [expr {$y - $y0}] $x [expr {$y0 - 5.0}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 5.0}]]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] gap x y
     }
-    return 0
-}
-
-# Move x to the nearest column where a vertical run from y0 to y1 meets no macro
-proc free_column {x y0 y1} {
-    for {set tries 0} {$tries < 10} {incr tries} {
-        set blocked {}
-        foreach box [macro_boxes] {
-            lassign $box bx0 by0 bx1 by1
-            if {$x > $bx0 && $x < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
-                set blocked $box
-                break
-            }
-        }
-        if {$blocked eq ""} { return $x }
-        lassign $blocked bx0 by0 bx1 by1
-        set x [expr {$x - $bx0 < $bx1 - $x ? $bx0 - 5.0 : $bx1 + 5.0}]
-    }
-    error "clock_trunk: no free column near x = $x"
-}
-
-# Path between two points, straight where no macro is in the way or the end
-# lies between macros, else up or down a free column to the band at band_y,
-# along it, and down or up a free column to the end
-proc band_path {from to band_y} {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    if {![crosses_macro $x0 $y0 $x1 $y1] || [crosses_macro $x1 $y1 $x1 $y1]} { return [list $from $to] }
-    set column0 [free_column $x0 $y0 $band_y]
-    set column1 [free_column $x1 $y1 $band_y]
-    if {[crosses_macro $column0 $band_y $column1 $band_y]} {
-        error "clock_trunk: the band at y = $band_y meets a macro between x = $column0 and $column1"
-    }
-    return [list $from [list $column0 $y0] [list $column0 $band_y] [list $column1 $band_y] [list $column1 $y1] $to]
-}
-
-# Lay buffers along a path, one every segment at most and the last at the
-# end. With at_start, the first one sits at the start, so that the net that
-# feeds the path carries no long wire. Intermediate buffers are named
-# ${name}_r1 and so on. Return the buffers from the first to the last.
-proc lay_branch {name input_net path {at_start 0} {segment ""}} {
-    if {$segment eq ""} { set segment $::branch_segment }
-    set total [path_length $path]
-    set count [expr {max(1, int(ceil($total / $segment - 1e-9)))}]
-    set net $input_net
-    set insts {}
-    for {set i [expr {$at_start ? 0 : 1}]} {$i <= $count} {incr i} {
-        set left [expr {$total * $i / $count}]
-        set point [lindex $path end]
-        foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
-            set length [distance $start $end]
-            if {$left <= $length + 1e-6} {
-                set part [expr {$length > 0 ? $left / $length : 0.0}]
-                set point [list [expr {[lindex $start 0] + $part * ([lindex $end 0] - [lindex $start 0])}] \
-                    [expr {[lindex $start 1] + $part * ([lindex $end 1] - [lindex $start 1])}]]
-                break
-            }
-            set left [expr {$left - $length}]
-        }
-        set inst [add_buffer [expr {$i == $count ? $name : "${name}_r[expr {$i + $at_start}]"}] $::trunk_cell {*}$point $net]
-        set net [output_net $inst]
-        lappend insts $inst
-    }
-    return $insts
+    return [list $x $y]
 }
 
 # Take the sinks off a clock port's net: flops and other cells, clock gates
-# and macros, the last kept for the local trees
+# and macros. The macros are kept for the local trees.
 proc detach_sinks {clock_net} {
-    set pins {flop {} gate {} macro {}}
+    set pins {flop {} gate {}}
     foreach iterm [$clock_net getITerms] {
         if {![$iterm isInputSignal]} continue
         set master [[$iterm getInst] getMaster]
         if {[$master isBlock]} {
-            dict lappend pins macro $iterm
             lappend ::trunk_macro_pins [dict create iterm $iterm clock [$clock_net getName] point [iterm_point $iterm]]
         } elseif {[string match *dlclkp* [$master getName]]} {
             dict lappend pins gate $iterm
@@ -259,192 +199,180 @@ proc detach_sinks {clock_net} {
     return $pins
 }
 
-# Split points {x y iterm} at the median of their wider spread until each
-# part has at most the region size and spans at most the region extent
-proc split_region {points} {
+# Points {x y} of the sinks behind a clock gate
+proc gated_points {gate} {
+    set points {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend points [inst_point [$iterm getInst]] }
+    }
+    if {![llength $points]} { error "clock_trunk: [$gate getName] gates no sinks" }
+    return $points
+}
+
+# Split points {x y ...} into a number of parts of equal size, each cut
+# across the wider spread
+proc split_points {points parts} {
+    if {$parts <= 1} { return [list $points] }
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $points] <= $::region_size && max($width, $height) <= $::region_extent} {
-        return [list $points]
-    }
     set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_region [lrange $sorted 0 [expr {$half - 1}]]] [split_region [lrange $sorted $half end]]]
+    set low [expr {$parts / 2}]
+    set cut [expr {[llength $sorted] * $low / $parts}]
+    return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+        [split_points [lrange $sorted $cut end] [expr {$parts - $low}]]]
 }
 
-# Lay the trunk from a driver along a path, a node every trunk segment at
-# most. Return the nodes {name x y net}.
-proc lay_trunk {name input_net path} {
-    set nodes {}
-    foreach inst [lay_branch $name $input_net $path 0 $::trunk_segment] {
-        lappend nodes [list [$inst getName] {*}[inst_point $inst] [output_net $inst]]
+# Sort the sinks of core_clk into clusters, bounded by the middles of banks
+# 2, 3, 4 and 5 and by the pin. The write channels and end zones fall in
+# the outer clusters. Return {name {flops {{x y iterm} ...} gates {iterm ...}
+# points {...}}} from west to east, where points holds every sink, gated or
+# not.
+proc core_clusters {pins root_x} {
+    set macros [find_macros]
+    set bounds [list $root_x]
+    foreach bank {bank2 bank3 bank4 bank5} {
+        set box [[dict get $macros $bank] getBBox]
+        lappend bounds [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    set bounds [lsort -real $bounds]
+    set names {west read1 centre_west centre_east read2 east}
+    set clusters {}
+    foreach name $names { dict set clusters $name [dict create flops {} gates {} points {}] }
+    set find {x {
+        upvar bounds bounds names names
+        set index 0
+        foreach bound $bounds {
+            if {$x < $bound} break
+            incr index
+        }
+        return [lindex $names $index]
+    }}
+    foreach iterm [dict get $pins flop] {
+        set point [inst_point [$iterm getInst]]
+        set name [apply $find [lindex $point 0]]
+        dict with clusters $name {
+            lappend flops [list {*}$point $iterm]
+            lappend points $point
+        }
+    }
+    foreach entry $::trunk_macro_pins {
+        if {[dict get $entry clock] ne "core_clk"} continue
+        set name [apply $find [lindex [dict get $entry point] 0]]
+        dict with clusters $name { lappend points [dict get $entry point] }
+    }
+    foreach iterm [dict get $pins gate] {
+        set gated [gated_points [$iterm getInst]]
+        set name [apply $find [lindex [centre_of $gated] 0]]
+        dict with clusters $name {
+            lappend gates $iterm
+            lappend points {*}$gated
+        }
+    }
+    dict for {name cluster} $clusters {
+        if {![llength [dict get $cluster points]]} { error "clock_trunk: cluster $name of core_clk holds no sinks" }
+    }
+    return $clusters
+}
+
+proc cluster_centre {clusters names} {
+    set points {}
+    foreach name $names { lappend points {*}[dict get $clusters $name points] }
+    return [centre_of $points]
+}
+
+# Split clusters, in order along the strip, into two runs of about equal
+# sink count
+proc split_clusters {clusters names} {
+    set weights [lmap name $names { llength [dict get $clusters $name points] }]
+    set total [tcl::mathop::+ {*}$weights]
+    set best 1
+    set best_gap $total
+    set sum 0
+    for {set i 1} {$i < [llength $names]} {incr i} {
+        incr sum [lindex $weights [expr {$i - 1}]]
+        if {abs($total - 2 * $sum) < $best_gap} {
+            set best $i
+            set best_gap [expr {abs($total - 2 * $sum)}]
+        }
+    }
+    return [list [lrange $names 0 [expr {$best - 1}]] [lrange $names $best end]]
+}
+
+# Move x to the nearest column where a run from the band down to y meets
+# no macro
+proc free_column {x band_y y} {
+    for {set tries 0} {$tries < 10} {incr tries} {
+        set blocked {}
+        foreach box [macro_boxes] {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $band_y > $y0 && $y < $y1} {
+                set blocked $box
+                break
+            }
+        }
+        if {$blocked eq ""} { return $x }
+        lassign $blocked x0 y0 x1 y1
+        set x [expr {$x - $x0 < $x1 - $x ? $x0 - 5.0 : $x1 + 5.0}]
+    }
+    error "clock_trunk: no free column near x = $x"
+}
+
+# Plan a branch point over clusters with levels of splitting left below it.
+# Each node is {name parent x clusters}, and a node with no levels left is
+# the tap of its one cluster, over the centre of its sinks or the nearest
+# free column. A run of one cluster above the last level gets a stage with
+# one output, which stands beside its parent, so that its own net carries
+# the whole wire to its tap and is loaded like its cousins.
+proc plan_branch {clusters names name parent parent_x levels band_y} {
+    lassign [cluster_centre $clusters $names] x y
+    if {$levels == 0} {
+        if {[llength $names] != 1} { error "clock_trunk: $name would serve [llength $names] clusters" }
+        return [list [list $name $parent [free_column $x $band_y $y] $names]]
+    }
+    if {[llength $names] == 1} { set x $parent_x }
+    set nodes [list [list $name $parent $x $names]]
+    set runs [expr {[llength $names] > 1 ? [split_clusters $clusters $names] : [list $names]}]
+    set index 0
+    foreach run $runs {
+        set child [expr {$levels == 1 ? "tap_core_[lindex $run 0]" : "${name}_$index"}]
+        lappend nodes {*}[plan_branch $clusters $run $child $name $x [expr {$levels - 1}] $band_y]
+        incr index
     }
     return $nodes
 }
 
-# Output net of a hub beside a trunk node with room for one more branch
-proc hub_net {node} {
-    lassign $node node_name node_x node_y node_net
-    if {![dict exists $::trunk_hubs $node_name] || [dict get $::trunk_hubs $node_name load] >= $::hub_fanout} {
-        set count [expr {[dict exists $::trunk_hubs $node_name] ? [dict get $::trunk_hubs $node_name count] : 0}]
-        set hub [add_buffer hub_${node_name}_$count $::trunk_cell $node_x $node_y $node_net]
-        dict set ::trunk_hubs $node_name [dict create net [output_net $hub] load 0 count [incr count]]
-    }
-    dict with ::trunk_hubs $node_name { incr load }
-    return [dict get $::trunk_hubs $node_name net]
-}
-
-# Lay a branch from a net at a point and record it as a group that the
-# balancing pads on its own
-proc lay_group {clock branch net point band_y {path ""}} {
-    if {$path eq ""} { set path [band_path $point [dict get $branch point] $band_y] }
-    set insts [lay_branch [dict get $branch name] $net $path [expr {[path_length $path] > $::direct_reach}]]
-    foreach iterm [dict get $branch pins] { $iterm connect [output_net [lindex $insts end]] }
-    lappend ::trunk_groups [dict create name [dict get $branch name] clock $clock \
-        root [lindex $insts 0] last [lindex $insts end] pads {}]
-    puts [format "clock_trunk: %-48s at (%7.1f, %6.1f) um, %4d sinks, %d buffers" \
-        [dict get $branch name] {*}[dict get $branch point] [llength [dict get $branch pins]] [llength $insts]]
-}
-
-# Hang each branch {name point pins} on a hub beside its nearest trunk node.
-# Branches that run along the band to a column that they share start from a
-# hub of their own at the column, so that the band carries one wire for them.
-# A long branch starts with a buffer beside its hub, so that no long wire
-# loads the hub.
-proc hang_branches {clock nodes branches band_y} {
-    set ::trunk_hubs {}
-    set by_node {}
-    foreach branch $branches {
-        set ranked [lmap node $nodes { list [distance [lrange $node 1 2] [dict get $branch point]] $node }]
-        dict lappend by_node [lindex [lsort -real -index 0 $ranked] 0 1] $branch
-    }
-    dict for {node list} $by_node {
-        lassign $node node_name node_x node_y node_net
-        set columns [dict create direct {}]
-        set runs {}
-        foreach branch $list {
-            set path [band_path [list $node_x $node_y] [dict get $branch point] $band_y]
-            if {[llength $path] > 2 && abs([lindex $path 3 0] - $node_x) > $::direct_reach} {
-                lappend runs [list [lindex $path 3 0] $branch]
-            } else {
-                dict lappend columns direct $branch
-            }
-        }
-        set last ""
-        foreach run [lsort -real -index 0 $runs] {
-            lassign $run x branch
-            if {$last eq "" || $x - $last > $::column_gap} { set column [format %.0f $x] }
-            dict lappend columns $column $branch
-            set last $x
-        }
-        dict for {column shared} $columns {
-            if {$column eq "direct" || [llength $shared] < 2} {
-                foreach branch $shared { lay_group $clock $branch [hub_net $node] [list $node_x $node_y] $band_y }
-                continue
-            }
-            set point [list $column $band_y]
-            set hub [lindex [lay_branch hub_${node_name}_at_$column [hub_net $node] [list [list $node_x $node_y] $point] 1] end]
-            set column_node [list [$hub getName] {*}$point [output_net $hub]]
-            lassign [split_drops $point $shared $band_y] drops others
-            set fanout [expr {[llength $others] + [dict size $drops]}]
-            foreach branch $others {
-                set net [expr {$fanout <= $::hub_fanout ? [output_net $hub] : [hub_net $column_node]}]
-                lay_group $clock $branch $net $point $band_y
-            }
-            dict for {drop_x list} $drops {
-                set net [expr {$fanout <= $::hub_fanout ? [output_net $hub] : [hub_net $column_node]}]
-                lay_drop $clock hub_${node_name}_at_${column}_drop $net $point $drop_x $list $band_y
-            }
-        }
-    }
-}
-
-# Sort the branches from a column point on the band into drops that share a
-# run down (or up) a free column, {x {{end_y path branch} ...}} for two or
-# more that run within the column gap of each other, and the others
-proc split_drops {point branches band_y} {
-    set runs {}
-    set others {}
-    foreach branch $branches {
-        set path [band_path $point [dict get $branch point] $band_y]
-        if {[llength $path] > 2 && abs([lindex $path 4 1] - $band_y) > $::direct_reach} {
-            lappend runs [list [lindex $path 4 0] [lindex $path 4 1] $path $branch]
-        } else {
-            lappend others $branch
-        }
-    }
-    set columns {}
-    set last ""
-    foreach run [lsort -real -index 0 $runs] {
-        lassign $run x end_y path branch
-        if {$last eq "" || $x - $last > $::column_gap} { set column $x }
-        dict lappend columns $column [list $end_y $path $branch]
-        set last $x
-    }
-    set drops {}
-    dict for {column list} $columns {
-        if {[llength $list] < 2} {
-            lappend others {*}[lmap run $list {lindex $run 2}]
-        } else {
-            dict set drops $column $list
-        }
-    }
-    return [list $drops $others]
-}
-
-# Lay one run down a column for branches that share it, as far as the end
-# nearest the band, and hang the branches there. Without it, each branch
-# runs a wire of its own down the channel beside the macros, and the router
-# takes the wires that do not fit there around the banks, at three to six
-# times their length.
-proc lay_drop {clock name net point drop_x runs band_y} {
-    set ranked [lsort -real -index 0 [lmap run $runs { list [expr {abs([lindex $run 0] - $band_y)}] {*}$run }]]
-    set split [list $drop_x [lindex $ranked 0 1]]
-    set path [list $point [list $drop_x $band_y] $split]
-    set insts [lay_branch $name $net $path 1]
-    set split_net [output_net [lindex $insts end]]
-    puts [format "clock_trunk: %-48s to (%7.1f, %6.1f) um, %d branches, %d buffers" $name {*}$split [llength $runs] [llength $insts]]
-    set split_node [list $name {*}$split $split_net]
-    foreach run $runs {
-        lassign $run end_y path branch
-        set net [expr {[llength $runs] <= $::hub_fanout ? $split_net : [hub_net $split_node]}]
-        set tail [list $split [list [lindex $path 4 0] [lindex $split 1]] {*}[lrange $path 4 end]]
-        lay_group $clock $branch $net $split $band_y $tail
-    }
-}
-
-# Branches to the regions of a list of flops and to the clock gates
-proc sink_branches {clock regions gates} {
-    set branches {}
-    dict for {name points} $regions {
-        lappend branches [dict create name tap_${clock}_$name point [centre_of $points] \
-            pins [lmap point $points {lindex $point 2}]]
+# Lay a tap's leaf drivers: a buffer at the centre of each region of
+# ungated sinks, and the cluster's clock gates, moved to the centre of the
+# flops that they gate. Record each as a group.
+proc lay_leaves {clock cluster_name flops gates tap_net} {
+    set parts [expr {max(1, int(ceil([llength $flops] / double($::leaf_sinks))))}]
+    set index 0
+    foreach region [split_points $flops $parts] {
+        set name leaf_${clock}_${cluster_name}_$index
+        set point [free_point [centre_of $region]]
+        set leaf [add_buffer $name $::trunk_cell {*}$point $tap_net]
+        foreach sink $region { [lindex $sink 2] connect [output_net $leaf] }
+        lappend ::trunk_groups [dict create name $name clock $clock tap $cluster_name leaf $leaf pads {}]
+        puts [format "clock_trunk: %-44s at (%7.1f, %6.1f) um, %4d sinks" $name {*}$point [llength $region]]
+        incr index
     }
     foreach iterm $gates {
         set gate [$iterm getInst]
-        lappend branches [dict create name feed_${clock}_[clean_name [$gate getName]] point [inst_point $gate] pins [list $iterm]]
-    }
-    return $branches
-}
+        set gated [gated_points $gate]
+        set point [free_point [centre_of $gated]]
+        place_at $gate {*}$point
 
-# Nets for the tree builder: the taps, and the gated nets behind the feeds.
-# A tap with few sinks drives them itself, which keeps the wires down in
-# crowded spots such as the gap between the tables.
-proc tree_nets {clock} {
-    set nets {}
-    foreach group $::trunk_groups {
-        if {[dict get $group clock] ne $clock} continue
-        set net [output_net [dict get $group last]]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
-                set net [[[$iterm getInst] findITerm GCLK] getNet]
-            }
-        }
-        if {[llength [$net getITerms]] - 1 > $::direct_sinks} { lappend nets $net }
+        # Feed each gate through a buffer of its own. The gated groups are
+        # compact, and without it their local trees came 0.4 to 0.9 ns
+        # before those of the ungated regions.
+        set feed [add_buffer feed_[clean_name [$gate getName]] $::trunk_cell {*}$point $tap_net]
+        $iterm connect [output_net $feed]
+        set name gate_${clock}_[clean_name [$gate getName]]
+        lappend ::trunk_groups [dict create name $name clock $clock tap $cluster_name leaf $gate pads {}]
+        puts [format "clock_trunk: %-44s at (%7.1f, %6.1f) um, %4d sinks" $name {*}$point [llength $gated]]
     }
-    return $nets
 }
 
 proc build_core_trunk {} {
@@ -455,134 +383,94 @@ proc build_core_trunk {} {
     set clock_net [$block findNet core_clk]
     set root_x [lindex [port_point $clock_net] 0]
     set pins [detach_sinks $clock_net]
+    if {![llength [dict get $pins flop]]} { error "clock_trunk: core_clk has no flops" }
+    set clusters [core_clusters $pins $root_x]
 
     # Run the trunk in the rows above the tables
     set tables_top [microns [[[dict get $macros code_table] getBBox] yMax]]
-    set trunk_y [expr {($tables_top + $::env(MACRO_HALO) + $core_y1) / 2}]
-    set bank_bottom [microns [[[dict get $macros bank0] getBBox] yMin]]
-    set bank_top [microns [[[dict get $macros bank0] getBBox] yMax]]
+    set band_y [expr {($tables_top + $::env(MACRO_HALO) + $core_y1) / 2}]
 
-    # Stripes at the middle of each channel, two in the centre zone
-    set centre_x0 [lindex [dict get $plan centre0] 0]
-    set centre_x1 [lindex [dict get $plan centre1] 1]
-    set stripes [dict create \
-        centre0 [expr {$centre_x0 + ($centre_x1 - $centre_x0) / 4}] \
-        centre1 [expr {$centre_x0 + 3 * ($centre_x1 - $centre_x0) / 4}]]
-    foreach zone {west read0 write0 read1 read2 write1 read3 east} {
-        lassign [dict get $plan $zone] x0 x1
-        dict set stripes $zone [expr {($x0 + $x1) / 2}]
+    # Plan each side down to the taps
+    # Both sides get as many levels as the side with more clusters needs.
+    set sides {west {} east {}}
+    dict for {name cluster} $clusters {
+        dict lappend sides [expr {[lindex [cluster_centre $clusters $name] 0] < $root_x ? "west" : "east"}] $name
     }
+    set most [tcl::mathfunc::max {*}[lmap {side names} $sides {llength $names}]]
+    set levels [expr {max(1, int(ceil(log($most) / log(2) - 1e-9)))}]
+    set nodes {}
+    dict for {side names} $sides {
+        if {![llength $names]} continue
+        lappend nodes [list trunk_core_$side "" $root_x $names]
+        lappend nodes {*}[plan_branch $clusters $names branch_core_$side trunk_core_$side $root_x $levels $band_y]
+    }
+    puts "clock_trunk: core_clk trunk of [expr {$levels + 1}] levels to [llength [dict keys $clusters]] taps"
 
-    # Sort the flops by stripe and band, and split the bands into regions
-    set bands {}
-    foreach iterm [dict get $pins flop] {
-        lassign [inst_point [$iterm getInst]] x y
-        set ranked [lmap {zone stripe_x} $stripes { list $zone [expr {abs($stripe_x - $x)}] }]
-        set band [expr {$y >= $bank_top ? "north" : ($y <= $bank_bottom ? "south" : "middle")}]
-        dict lappend bands [lindex [lsort -real -index 1 $ranked] 0 0]_$band [list $x $y $iterm]
-    }
-    if {![dict size $bands]} { error "clock_trunk: core_clk has no flops" }
-    set regions {}
-    foreach key [lsort [dict keys $bands]] {
-        set index 0
-        foreach part [split_region [dict get $bands $key]] {
-            dict set regions $key$index $part
-            incr index
+    # Lay the side drivers at the pin, then each node from its parent
+    set nets [dict create "" $clock_net]
+    foreach node $nodes {
+        lassign $node name parent x names
+        set inst [add_buffer $name $::trunk_cell $x $band_y [dict get $nets $parent]]
+        dict set nets $name [output_net $inst]
+        lappend ::trunk_nets [output_net $inst]
+        if {[string match tap_* $name]} {
+            set cluster [dict get $clusters [lindex $names 0]]
+            puts [format "clock_trunk: %-44s at (%7.1f, %6.1f) um, %4d sinks" $name $x $band_y [llength [dict get $cluster points]]]
+            lay_leaves core [lindex $names 0] [dict get $cluster flops] [dict get $cluster gates] [output_net $inst]
+        } else {
+            puts [format "clock_trunk: %-44s at (%7.1f, %6.1f) um" $name $x $band_y]
         }
     }
-    set xs [lmap {name points} $regions { lindex [centre_of $points] 0 }]
-
-    # Lay the trunk from the root to both ends, a node at each quarter point.
-    # Each side starts with a driver beside the root, so that the root drives
-    # no long wire.
-    set root [add_buffer trunk_core_root $::trunk_cell $root_x $trunk_y $clock_net]
-    set nodes [list [list [$root getName] $root_x $trunk_y [output_net $root]]]
-    set quarters [list [expr {$core_x0 + ($core_x1 - $core_x0) / 4}] [expr {$core_x0 + 3 * ($core_x1 - $core_x0) / 4}]]
-    foreach side {west east} quarter $quarters end [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] {
-        if {abs($end - $root_x) <= $::direct_reach} continue
-        set net [output_net [add_buffer trunk_core_${side}0 $::trunk_cell $root_x $trunk_y [output_net $root]]]
-        set from $root_x
-        set count 0
-        foreach anchor [list $quarter $end] {
-            if {($anchor - $from) * ($end - $root_x) <= 0 || abs($anchor - $root_x) > abs($end - $root_x)} continue
-            set parts [expr {max(1, int(ceil(abs($anchor - $from) / $::trunk_segment - 1e-9)))}]
-            for {set i 1} {$i <= $parts} {incr i} {
-                set x [expr {$from + ($anchor - $from) * $i / double($parts)}]
-                incr count
-                set inst [add_buffer trunk_core_$side$count $::trunk_cell $x $trunk_y $net]
-                set net [output_net $inst]
-                lappend nodes [list [$inst getName] $x $trunk_y $net]
-            }
-            set from $anchor
-        }
-    }
-
-    hang_branches core_clk $nodes [sink_branches core $regions [dict get $pins gate]] $trunk_y
 }
 
-# Group points {x y iterm} whose x lies within the cluster gap of each other
-proc cluster_by_x {points} {
-    set clusters {}
-    set current {}
-    set last ""
-    foreach point [lsort -real -index 0 $points] {
-        if {$last ne "" && [lindex $point 0] - $last > $::cluster_gap} {
-            lappend clusters $current
-            set current {}
+# Report the wire from the pin to each tap and from each tap to its leaf
+# drivers, on the legalized places
+proc report_lengths {} {
+    foreach inst $::trunk_cells {
+        if {![string match tap_* [$inst getName]]} continue
+        set total 0.0
+        set node $inst
+        while {1} {
+            set driver ""
+            foreach iterm [[[$node findITerm A] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} break
+            set total [expr {$total + [distance [inst_point $node] [inst_point $driver]]}]
+            set node $driver
         }
-        lappend current $point
-        set last [lindex $point 0]
+        set leaves {}
+        foreach iterm [[output_net $inst] getITerms] {
+            if {[$iterm isInputSignal]} { lappend leaves [distance [inst_point $inst] [inst_point [$iterm getInst]]] }
+        }
+        puts [format "clock_trunk: %-44s %5.0f um from the pin, leaf drivers %.0f to %.0f um further" [$inst getName] \
+            $total [tcl::mathfunc::min {*}$leaves] [tcl::mathfunc::max {*}$leaves]]
     }
-    if {[llength $current]} { lappend clusters $current }
-    return $clusters
 }
 
 proc build_control_trunk {} {
     set block [ord::get_db_block]
-    set plan [strip_plan]
-    lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
     set clock_net [$block findNet ctl_clk]
-    lassign [port_point $clock_net] port_x port_y
-    set root_x [expr {max($port_x, $core_x0)}]
-    set root_y [expr {min(max($port_y, $core_y0), $core_y1)}]
     set pins [detach_sinks $clock_net]
+    set flops [lmap iterm [dict get $pins flop] { list {*}[inst_point [$iterm getInst]] $iterm }]
+    if {![llength $flops]} { error "clock_trunk: ctl_clk has no flops" }
 
-    # Run long branches along the middle of the north band
-    set bank_top [microns [[[dict get [find_macros] bank0] getBBox] yMax]]
-    set band_y [expr {($bank_top + $::env(MACRO_HALO) + $core_y1) / 2}]
-
-    # Split each cluster of flops into regions
-    set regions {}
-    set index 0
-    set points [lmap iterm [dict get $pins flop] { list {*}[inst_point [$iterm getInst]] $iterm }]
-    if {![llength $points]} { error "clock_trunk: ctl_clk has no flops" }
-    foreach cluster [cluster_by_x $points] {
-        foreach part [split_region $cluster] {
-            dict set regions $index $part
-            incr index
-        }
-    }
-
-    # Lay the trunk from the port to above the farthest region
-    set root [add_buffer trunk_ctl_root $::trunk_cell $root_x $root_y $clock_net]
-    set nodes [list [list [$root getName] $root_x $root_y [output_net $root]]]
-    set far [lindex [lsort -real -index 0 [lmap {name points} $regions {
-        set centre [centre_of $points]
-        list [distance $centre [list $root_x $root_y]] [lindex $centre 0]
-    }]] end 1]
-    if {abs($far - $root_x) > $::direct_reach} {
-        set path [band_path [list $root_x $root_y] [list $far $band_y] $band_y]
-        set nodes [concat $nodes [lay_trunk trunk_ctl_spine [output_net $root] $path]]
-    }
-
-    hang_branches ctl_clk $nodes [sink_branches ctl $regions [dict get $pins gate]] $band_y
+    # Lay one tap at the centre of every control sink
+    set points [lmap flop $flops {lrange $flop 0 1}]
+    foreach iterm [dict get $pins gate] { lappend points {*}[gated_points [$iterm getInst]] }
+    set point [free_point [centre_of $points]]
+    set tap [add_buffer tap_ctl_west $::trunk_cell {*}$point $clock_net]
+    lappend ::trunk_nets [output_net $tap]
+    puts [format "clock_trunk: %-40s at (%7.1f, %6.1f) um, %4d sinks" tap_ctl_west {*}$point [llength $points]]
+    lay_leaves ctl west $flops [dict get $pins gate] [output_net $tap]
 }
 
 # Walk a clock tree from a net through buffers and clock gates. Return the
-# sink pins and the nets that drive sinks directly.
+# sink pins, the nets that drive sinks directly and the cells passed.
 proc walk_tree {net} {
     set sinks {}
     set leaves {}
+    set cells {}
     set queue [list $net]
     while {[llength $queue]} {
         set net [lindex $queue 0]
@@ -593,8 +481,10 @@ proc walk_tree {net} {
             set inst [$iterm getInst]
             set master [$inst getMaster]
             if {[string match *dlclkp* [$master getName]]} {
+                lappend cells $inst
                 lappend queue [[$inst findITerm GCLK] getNet]
-            } elseif {![$master isBlock] && [regexp {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|buf|inv|bufinv)_\d+$} [$master getName]]} {
+            } elseif {![$master isBlock] && [regexp {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|buf|inv|bufinv|dlygate\d+sd\d+|dlymetal\d+s\d+s|mux4)_\d+$} [$master getName]]} {
+                lappend cells $inst
                 foreach term [$inst getITerms] {
                     if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend queue [$term getNet] }
                 }
@@ -605,7 +495,7 @@ proc walk_tree {net} {
         }
         if {$leaf} { lappend leaves $net }
     }
-    return [list $sinks $leaves]
+    return [list $sinks $leaves $cells]
 }
 
 # Hang each macro clock pin on a buffer of its own beside the nearest driver
@@ -615,20 +505,22 @@ proc walk_tree {net} {
 proc hang_macro_pins {} {
     set leaves {}
     foreach group $::trunk_groups {
-        if {![string match tap_* [dict get $group name]]} continue
-        foreach net [lindex [walk_tree [output_net [dict get $group root]]] 1] {
+        if {![string match leaf_* [dict get $group name]]} continue
+        foreach net [lindex [walk_tree [output_net [dict get $group leaf]]] 1] {
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
-                    dict lappend leaves [dict get $group clock] [list {*}[inst_point [$iterm getInst]] $net]
+                    dict lappend leaves [dict get $group clock]_clk [list {*}[inst_point [$iterm getInst]] $net]
                 }
             }
         }
     }
-    # Hang a pin straight on a tap that drives its own sinks, because the
-    # pads go in front of the tap and would miss a buffer beside it
+
+    # Hang a pin straight on a leaf driver that drives its own sinks,
+    # because the balancing buffers go after the leaf driver and would
+    # miss a copy beside it
     set drivers {}
-    set lasts {}
-    foreach group $::trunk_groups { dict set lasts [[dict get $group last] getName] 1 }
+    set firsts {}
+    foreach group $::trunk_groups { dict set firsts [[dict get $group leaf] getName] 1 }
     foreach entry $::trunk_macro_pins {
         set iterm [dict get $entry iterm]
         set clock [dict get $entry clock]
@@ -636,13 +528,13 @@ proc hang_macro_pins {} {
         set ranked [lmap leaf [dict get $leaves $clock] { list [distance $leaf [dict get $entry point]] [lindex $leaf 2] }]
         lassign [lindex [lsort -real -index 0 $ranked] 0] gap net
         foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} { set leaf [$term getInst] }
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
         }
-        if {[dict exists $lasts [$leaf getName]]} {
+        if {[dict exists $firsts [$driver getName]]} {
             dict set drivers [$net getName] $net
         } elseif {![dict exists $drivers [$net getName]]} {
-            set buffer [add_buffer macro_[clean_name [$leaf getName]] [[$leaf getMaster] getName] \
-                {*}[inst_point $leaf] [[$leaf findITerm A] getNet]]
+            set buffer [add_buffer macro_[clean_name [$driver getName]] [[$driver getMaster] getName] \
+                {*}[inst_point $driver] [[$driver findITerm A] getNet]]
             dict set drivers [$net getName] [output_net $buffer]
         }
         $iterm connect [dict get $drivers [$net getName]]
@@ -675,8 +567,8 @@ proc group_arrivals {scene} {
     set means {}
     foreach group $::trunk_groups {
         set values {}
-        foreach iterm [lindex [walk_tree [output_net [dict get $group root]]] 0] {
-            set time [pin_arrival [sta::find_pin [$iterm getName]] [dict get $group clock] $scene]
+        foreach iterm [lindex [walk_tree [output_net [dict get $group leaf]]] 0] {
+            set time [pin_arrival [sta::find_pin [$iterm getName]] [dict get $group clock]_clk $scene]
             if {$time ne ""} { lappend values $time }
         }
         if {![llength $values]} { error "clock_trunk: no arrival measured under [dict get $group name] at $scene" }
@@ -685,139 +577,65 @@ proc group_arrivals {scene} {
     return $means
 }
 
-# The fewest pad cells whose delays add up closest to delay, the slowest
-# first
-proc choose_pads {delay} {
-    set best {}
-    set best_error $delay
-    set options [list {}]
-    for {set length 1} {$length <= $::pad_limit} {incr length} {
-        set longer {}
-        foreach option $options {
-            set first [expr {[llength $option] ? [lindex $option end] : 0}]
-            for {set index $first} {$index < [llength $::pad_cells] / 2} {incr index} {
-                set candidate [concat $option $index]
-                lappend longer $candidate
-                set sum 0.0
-                foreach i $candidate { set sum [expr {$sum + [lindex $::pad_cells [expr {2 * $i + 1}]]}] }
-                if {abs($sum - $delay) < $best_error - 0.005} {
-                    set best $candidate
-                    set best_error [expr {abs($sum - $delay)}]
-                }
-            }
-        }
-        set options $longer
-    }
-    return [lreverse [lmap i $best { lindex $::pad_cells [expr {2 * $i}] }]]
+# Balancing of one group: a leaf size and up to two buffers after it
+proc group_setting {group} {
+    set size [[[dict get $group leaf] getMaster] getName]
+    if {![dict exists $::leaf_sizes $size]} { set size "" }
+    return [list $size [lmap inst [dict get $group pads] {[$inst getMaster] getName}]]
 }
 
-# Pad cells of a group, without the clkbuf_16 that heads its chain
-proc pad_masters {group} {
-    return [lrange [lmap inst [dict get $group pads] {[$inst getMaster] getName}] 1 end]
-}
-
-proc pad_delay {group} {
-    return [tcl::mathop::+ 0.0 {*}[lmap master [pad_masters $group] { dict get $::pad_cells $master }]]
-}
-
-# Change a group's pad cells by one or two steps, each swapping, adding
-# or dropping a cell, for the change that comes closest to what the group
-# lacks. Small steps keep the rest of the chain, whose delay depends on its
-# order and slews, as it is.
-proc pad_steps {masters} {
-    set steps {}
-    dict for {master delay} $::pad_cells {
-        if {[llength $masters] < $::pad_limit} {
-            lappend steps [list [concat [list $master] $masters] $delay]
-        }
-        for {set i 0} {$i < [llength $masters]} {incr i} {
-            set old [dict get $::pad_cells [lindex $masters $i]]
-            if {$master ne [lindex $masters $i]} {
-                lappend steps [list [lreplace $masters $i $i $master] [expr {$delay - $old}]]
+# Every setting that a group may take
+proc settings {current} {
+    set lists [list {}]
+    if {$::pad_limit >= 1} {
+        dict for {first delay} $::pad_cells {
+            lappend lists [list $first]
+            if {$::pad_limit >= 2} {
+                dict for {second delay} $::pad_cells { lappend lists [list $first $second] }
             }
         }
     }
-    for {set i 0} {$i < [llength $masters]} {incr i} {
-        lappend steps [list [lreplace $masters $i $i] [expr {-[dict get $::pad_cells [lindex $masters $i]]}]]
+    set size [lindex $current 0]
+    set sizes [list $size]
+    if {$size ne ""} {
+        set kind [regsub {_\d+$} $size ""]
+        set sizes [lsearch -all -inline [dict keys $::leaf_sizes] ${kind}_*]
     }
-    return $steps
+    set found {}
+    foreach size $sizes {
+        foreach masters $lists { lappend found [list $size $masters] }
+    }
+    return $found
 }
 
-proc adjust_pads {masters lack} {
-    set best $masters
-    set best_error [expr {abs($lack)}]
-    foreach first [pad_steps $masters] {
-        lassign $first list effect
-        set candidates [list $first]
-        foreach second [pad_steps $list] {
-            lappend candidates [list [lindex $second 0] [expr {$effect + [lindex $second 1]}]]
-        }
-        foreach candidate $candidates {
-            lassign $candidate list change
-            if {abs($lack - $change) < $best_error - 0.005} {
-                set best $list
-                set best_error [expr {abs($lack - $change)}]
-            }
-        }
-    }
-    return [lsort -command [list compare_pads] $best]
-}
-
-proc compare_pads {a b} {
-    return [expr {[dict get $::pad_cells $a] < [dict get $::pad_cells $b] ? 1 : -1}]
-}
-
-# Replace the nominal delay of each kind of pad cell in use by its mean
-# measured delay at the slow corner
-proc calibrate_pads {} {
-    set samples {}
-    foreach group $::trunk_groups {
-        foreach inst [lrange [dict get $group pads] 1 end] {
-            set input [pin_arrival [sta::find_pin [[$inst findITerm A] getName]] [dict get $group clock] slow]
-            set output [pin_arrival [sta::find_pin [[$inst findITerm X] getName]] [dict get $group clock] slow]
-            if {$input ne "" && $output ne ""} { dict lappend samples [[$inst getMaster] getName] [expr {$output - $input}] }
-        }
-    }
-    dict for {master delays} $samples {
-        dict set ::pad_cells $master [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
-    }
-}
-
-# Replace the pad cells in front of a group's last buffer, and return the
-# group. They go beside it, in the region that it serves, since the rows
-# around the trunk nodes fill up with the hubs and branch buffers. Where the
-# last buffer stands between macros, they go in front of the first buffer,
-# and beside its driver if that one stands there too. A clkbuf_16 heads the
-# chain, because a small gate at the end of a long branch drew up to 66
-# antenna diodes at global route.
-proc set_pads {group masters} {
-    if {[llength $masters]} { set masters [concat [list $::trunk_cell] $masters] }
-    set last [dict get $group last]
-    if {[crosses_macro {*}[inst_point $last] {*}[inst_point $last]]} { set last [dict get $group root] }
-    set input [$last findITerm A]
+# Set a group's leaf size and the buffers after its leaf driver, beside it.
+# Return the group.
+proc set_setting {group setting} {
+    lassign $setting size masters
+    set leaf [dict get $group leaf]
+    set input [input_term $leaf]
     set pads [dict get $group pads]
     if {[llength $pads]} {
-        set parent [[[lindex $pads 0] findITerm A] getNet]
+        set source [[[lindex $pads 0] findITerm A] getNet]
+        set last_net [$input getNet]
         $input disconnect
-        $input connect $parent
         foreach inst $pads {
             set net [output_net $inst]
             set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $inst]
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $net
         }
+        $input connect $source
     }
-    set net [$input getNet]
-    set point [inst_point $last]
-    if {[crosses_macro {*}$point {*}$point]} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set point [inst_point [$iterm getInst]] }
-        }
+    if {$size ne "" && $size ne [[$leaf getMaster] getName]} {
+        $leaf swapMaster [[ord::get_db] findMaster $size]
     }
-    lassign $point x y
     set pads {}
+    set net [$input getNet]
+    set index 0
     foreach master $masters {
-        set inst [add_buffer pad_[dict get $group name]_[expr {[llength $pads] + 1}] $master $x $y $net]
+        incr index
+        set inst [add_buffer pad_[dict get $group name]_$index $master {*}[inst_point $leaf] $net]
         set net [output_net $inst]
         lappend pads $inst
     }
@@ -829,21 +647,62 @@ proc set_pads {group masters} {
     return $group
 }
 
-# Plan the pads of the groups of each clock for the latest one without its
-# pads, plus the pad floor, at the slow corner. The floor gives every group a
-# pad cell or two, so that the later passes can trim it in steps of 50 ps. A
-# fresh plan, or a group that lacks more than the rework limit, gets a new
-# chain, and the others change a cell or two. Return the worst offset and
-# the new chains by group name.
-proc plan_pads {label fresh} {
+# Nominal gain in group arrival of a setting
+proc setting_delay {setting} {
+    lassign $setting size masters
+    set delay [expr {$size eq "" ? 0.0 : [dict get $::leaf_sizes $size]}]
+    foreach master $masters { set delay [expr {$delay + [dict get $::pad_cells $master]}] }
+    return $delay
+}
+
+# Gain of a setting for one group: what was measured on it, else an
+# interpolation between the measured settings with the nearest nominal
+# gains, which keeps the search from swinging between settings
+proc setting_gain {name setting} {
+    set nominal [setting_delay $setting]
+    if {$nominal == 0.0} { return 0.0 }
+    if {[dict exists $::trunk_history $name seen $setting]} { return [dict get $::trunk_history $name seen $setting] }
+    set points [list {0.0 0.0}]
+    if {[dict exists $::trunk_history $name seen]} {
+        dict for {seen gain} [dict get $::trunk_history $name seen] { lappend points [list [setting_delay $seen] $gain] }
+    }
+    set points [lsort -real -index 0 $points]
+    set below [lindex $points 0]
+    set above ""
+    foreach point $points {
+        if {[lindex $point 0] <= $nominal} { set below $point } elseif {$above eq ""} { set above $point }
+    }
+    if {$above ne "" && [lindex $above 0] > [lindex $below 0]} {
+        set part [expr {($nominal - [lindex $below 0]) / ([lindex $above 0] - [lindex $below 0])}]
+        return [expr {[lindex $below 1] + $part * ([lindex $above 1] - [lindex $below 1])}]
+    }
+    set slope [expr {[lindex $below 0] > 0.0 ? min(1.5, max(0.5, [lindex $below 1] / [lindex $below 0])) : 1.0}]
+    return [expr {[lindex $below 1] + $slope * ($nominal - [lindex $below 0])}]
+}
+
+# Note the arrival of a group under its present setting. The first
+# arrival without balancing is the group's bare arrival.
+proc note_arrival {name setting arrival} {
+    if {![dict exists $::trunk_history $name bare] || [setting_delay $setting] == 0.0} {
+        dict set ::trunk_history $name bare [expr {$arrival - [setting_gain $name $setting]}]
+        return
+    }
+    dict set ::trunk_history $name seen $setting [expr {$arrival - [dict get $::trunk_history $name bare]}]
+}
+
+# Plan the settings of each clock's groups for the latest bare group, at
+# the slow corner. Return the worst offset and the new settings by group
+# name.
+proc plan_balance {label} {
     set now [group_arrivals slow]
-    calibrate_pads
     set targets {}
     foreach group $::trunk_groups {
+        set name [dict get $group name]
+        note_arrival $name [group_setting $group] [dict get $now $name]
         set clock [dict get $group clock]
-        set bare [expr {[dict get $now [dict get $group name]] - [pad_delay $group]}]
-        if {![dict exists $targets $clock] || $bare + $::pad_floor > [dict get $targets $clock time]} {
-            dict set targets $clock [dict create time [expr {$bare + $::pad_floor}] name [dict get $group name]]
+        set bare [dict get $::trunk_history $name bare]
+        if {![dict exists $targets $clock] || $bare > [dict get $targets $clock time]} {
+            dict set targets $clock [dict create time $bare name $name]
         }
     }
     set worst 0.0
@@ -851,38 +710,145 @@ proc plan_pads {label fresh} {
     set changes {}
     foreach group $::trunk_groups {
         set name [dict get $group name]
-        set lack [expr {[dict get $targets [dict get $group clock] time] - [dict get $now $name]}]
-        if {abs($lack) > $worst} {
-            set worst [expr {abs($lack)}]
+        set setting [group_setting $group]
+        set target [dict get $targets [dict get $group clock] time]
+        set offset [expr {[dict get $now $name] - $target}]
+        if {abs($offset) > $worst} {
+            set worst [expr {abs($offset)}]
             set worst_name $name
         }
         if {[info exists ::trunk_verbose]} {
-            puts [format "clock_trunk: %s %-48s %.3f ns, lacks %+.3f, pads %.3f: %s" $label $name \
-                [dict get $now $name] $lack [pad_delay $group] \
-                [lmap master [pad_masters $group] { regsub {sky130_fd_sc_hd__} $master "" }]]
+            puts [format "clock_trunk: %s %-44s %.3f ns, %+.3f, setting %s" $label $name \
+                [dict get $now $name] $offset [regsub -all {sky130_fd_sc_hd__} $setting ""]]
         }
-        if {abs($lack) <= $::balance_tolerance} continue
-        if {$fresh || abs($lack) > $::pad_rework} {
-            set masters [choose_pads [expr {[pad_delay $group] + $lack}]]
-        } else {
-            set masters [adjust_pads [pad_masters $group] $lack]
+        if {abs($offset) <= $::balance_tolerance} continue
+        set wanted [expr {$target - [dict get $::trunk_history $name bare]}]
+        set best $setting
+        set best_error [expr {abs($offset)}]
+        foreach candidate [settings $setting] {
+            set error [expr {abs([setting_gain $name $candidate] - $wanted)}]
+            if {$error < $best_error - 0.005} {
+                set best $candidate
+                set best_error $error
+            }
         }
-        if {$masters ne [pad_masters $group]} { dict set changes $name $masters }
+        if {$best ne $setting} { dict set changes $name $best }
     }
-    puts [format "clock_trunk: %s, %s sets the target of %.3f ns, %s is %.3f ns off, %d groups to pad again" \
-        $label [dict get $targets core_clk name] [dict get $targets core_clk time] $worst_name $worst [dict size $changes]]
+    dict for {clock target} $targets {
+        puts [format "clock_trunk: %s, %s sets the %s_clk target of %.3f ns" $label [dict get $target name] $clock [dict get $target time]]
+    }
+    puts [format "clock_trunk: %s, %s is %.3f ns off, %d groups to change" $label $worst_name $worst [dict size $changes]]
     return [list $worst $changes]
 }
 
-proc apply_pads {changes} {
+proc apply_balance {changes} {
     set groups {}
     foreach group $::trunk_groups {
         if {[dict exists $changes [dict get $group name]]} {
-            set group [set_pads $group [dict get $changes [dict get $group name]]]
+            set group [set_setting $group [dict get $changes [dict get $group name]]]
         }
         lappend groups $group
     }
     set ::trunk_groups $groups
+}
+
+# Mean group arrival under each tap at the slow corner
+proc tap_means {} {
+    set block [ord::get_db_block]
+    detailed_placement
+    estimate_parasitics -placement
+    set now [group_arrivals slow]
+    set means {}
+    foreach group $::trunk_groups {
+        dict lappend means tap_[dict get $group clock]_[dict get $group tap] [dict get $now [dict get $group name]]
+    }
+    dict for {name values} $means {
+        dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $means
+}
+
+proc tap_gain {setting} {
+    lassign $setting size pads
+    return [expr {[dict get $::tap_sizes $size] + $pads * $::tap_pad_gain}]
+}
+
+# Set a tap's cell and the balancing buffers in front of it
+proc set_tap {name setting} {
+    set block [ord::get_db_block]
+    lassign $setting size count
+    set tap [$block findInst $name]
+    set input [$tap findITerm A]
+    set index 1
+    set pads {}
+    while {[set pad [$block findInst pad_${name}_$index]] ne "NULL"} {
+        lappend pads $pad
+        incr index
+    }
+    if {[llength $pads]} {
+        set source [[[lindex $pads 0] findITerm A] getNet]
+        $input disconnect
+        foreach pad $pads {
+            set net [output_net $pad]
+            set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $pad]
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $net
+        }
+        $input connect $source
+    }
+    if {$size ne [[$tap getMaster] getName]} { $tap swapMaster [[ord::get_db] findMaster $size] }
+    set net [$input getNet]
+    for {set index 1} {$index <= $count} {incr index} {
+        set net [output_net [add_buffer pad_${name}_$index $::tap_pad_cell {*}[inst_point $tap] $net]]
+    }
+    if {$count} {
+        $input disconnect
+        $input connect $net
+    }
+}
+
+# Set each tap for the mean arrival of its groups against the latest tap of
+# its clock, before the groups are balanced one by one. A second pass
+# corrects the nominal gains by what the first one measured.
+proc balance_taps {} {
+    set settings {}
+    foreach size [dict keys $::tap_sizes] {
+        for {set pads 0} {$pads <= $::tap_pad_limit} {incr pads} { lappend settings [list $size $pads] }
+    }
+    set bare [tap_means]
+    set errors {}
+    set chosen {}
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        if {$pass == 2} {
+            dict for {name mean} [tap_means] {
+                set gain [tap_gain [dict get $chosen $name]]
+                if {$gain > 0.0} { dict set errors $name [expr {$mean - [dict get $bare $name] - $gain}] }
+            }
+        }
+        set latest {}
+        dict for {name mean} $bare {
+            set clock [lindex [split $name _] 1]
+            if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} { dict set latest $clock $mean }
+        }
+        dict for {name mean} $bare {
+            set wanted [expr {[dict get $latest [lindex [split $name _] 1]] - $mean}]
+            set error [expr {[dict exists $errors $name] ? [dict get $errors $name] : 0.0}]
+            set best ""
+            set best_error 1e9
+            foreach setting $settings {
+                set gain [tap_gain $setting]
+                if {$gain > 0.0} { set gain [expr {$gain + $error}] }
+                if {abs($gain - $wanted) < $best_error - 0.005} {
+                    set best $setting
+                    set best_error [expr {abs($gain - $wanted)}]
+                }
+            }
+            if {![dict exists $chosen $name] || [dict get $chosen $name] ne $best} { set_tap $name $best }
+            dict set chosen $name $best
+            puts [format "clock_trunk: pass %d, %-36s bare %.3f ns, %.3f ns early, %s and %d buffers" $pass $name $mean \
+                $wanted [regsub {sky130_fd_sc_hd__} [lindex $best 0] ""] [lindex $best 1]]
+        }
+    }
 }
 
 # Balance the groups on legal places
@@ -890,41 +856,28 @@ proc balance_groups {} {
     for {set pass 1} {$pass <= $::balance_passes} {incr pass} {
         detailed_placement
         estimate_parasitics -placement
-        lassign [plan_pads "balance pass $pass" [expr {$pass == 1}]] worst changes
+        lassign [plan_balance "balance pass $pass"] worst changes
         if {$worst <= $::balance_tolerance || ![dict size $changes] || $pass == $::balance_passes} break
-        apply_pads $changes
+        apply_balance $changes
     }
 }
 
-# Balance the groups again on the global routes, since the routed branches
-# can be far heavier than estimated. The pads are changed inside an
-# incremental route, which routes only the nets that changed or moved.
-proc rebalance_groups {congestion} {
+# Check the balance again on the global routes. Nothing is changed there,
+# because every balancing cell hangs on a trunk net, which keeps its
+# non-default rule and is dont-touch.
+proc check_routed_balance {} {
     load_groups
     set_propagated_clock [all_clocks]
-    for {set pass 1} {$pass <= $::reroute_passes} {incr pass} {
-        estimate_parasitics -global_routing
-        lassign [plan_pads "reroute pass $pass" 0] worst changes
-        if {$worst <= $::balance_tolerance || ![dict size $changes] || $pass == $::reroute_passes} break
-        global_route -start_incremental
-        apply_pads $changes
-        detailed_placement
-        global_route -end_incremental -allow_congestion -congestion_report_file $congestion
-    }
-
-    # Estimate on placement once before the routes again. The estimate on the
-    # routes alone leaves the nets that the pads changed marked as stale, and
-    # the next repair stops on them (EST-0104).
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     check_balance global_routing
 }
 
 # Keep the groups in the database for the balancing on global routes. Their
-# pads are found again by name.
+# buffers are found again by name.
 proc save_groups {} {
     set block [ord::get_db_block]
     set value [lmap group $::trunk_groups {
-        list [dict get $group name] [dict get $group clock] [[dict get $group root] getName] [[dict get $group last] getName]
+        list [dict get $group name] [dict get $group clock] [dict get $group tap] [[dict get $group leaf] getName]
     }]
     set property [odb::dbStringProperty_find $block trunk_groups]
     if {$property eq "NULL"} {
@@ -942,15 +895,14 @@ proc load_groups {} {
     }
     set ::trunk_groups {}
     foreach entry [$property getValue] {
-        lassign $entry name clock root_name last_name
-        set root [$block findInst $root_name]
-        set last [$block findInst $last_name]
-        if {$root eq "NULL" || $last eq "NULL"} { error "clock_trunk: group $name has lost its buffers" }
+        lassign $entry name clock tap leaf_name
+        set leaf [$block findInst $leaf_name]
+        if {$leaf eq "NULL"} { error "clock_trunk: group $name has lost its leaf driver" }
         set pads {}
         for {set index 1} {[set inst [$block findInst pad_${name}_$index]] ne "NULL"} {incr index} {
             lappend pads $inst
         }
-        lappend ::trunk_groups [dict create name $name clock $clock root $root last $last pads $pads]
+        lappend ::trunk_groups [dict create name $name clock $clock tap $tap leaf $leaf pads $pads]
     }
     puts "clock_trunk: [llength $::trunk_groups] groups read from the database"
 }
@@ -962,19 +914,20 @@ proc check_balance {{parasitics placement}} {
     set arrivals [dict create slow [group_arrivals slow] fast [group_arrivals fast]]
     foreach group $::trunk_groups {
         set name [dict get $group name]
-        puts [format "clock_trunk: %-48s slow %.3f ns, fast %.3f ns, %d pad cells" $name \
-            [dict get $arrivals slow $name] [dict get $arrivals fast $name] [llength [dict get $group pads]]]
+        puts [format "clock_trunk: %-40s slow %.3f ns, fast %.3f ns, %s" $name \
+            [dict get $arrivals slow $name] [dict get $arrivals fast $name] \
+            [regsub -all {sky130_fd_sc_hd__} [group_setting $group] ""]]
     }
     set failed {}
-    foreach clock {core_clk ctl_clk} {
+    foreach clock {core ctl} {
         foreach scene {slow fast} {
             set means {}
             foreach group $::trunk_groups {
                 if {[dict get $group clock] eq $clock} { lappend means [dict get $arrivals $scene [dict get $group name]] }
             }
             set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
-            puts [format "clock_trunk: %s group means spread %.3f ns at %s" $clock $spread $scene]
-            if {$spread > $::balance_limit} { lappend failed "$clock at $scene ([format %.3f $spread] ns)" }
+            puts [format "clock_trunk: %s_clk group means spread %.3f ns at %s" $clock $spread $scene]
+            if {$spread > $::balance_limit} { lappend failed "${clock}_clk at $scene ([format %.3f $spread] ns)" }
         }
     }
     if {[llength $failed]} {
@@ -982,11 +935,11 @@ proc check_balance {{parasitics placement}} {
     }
 }
 
-# Every register clock pin must sit under a trunk
+# Every register clock pin must sit under a group
 proc check_trunk_sinks {} {
     set reached {}
     foreach group $::trunk_groups {
-        foreach iterm [lindex [walk_tree [output_net [dict get $group root]]] 0] {
+        foreach iterm [lindex [walk_tree [output_net [dict get $group leaf]]] 0] {
             dict set reached [$iterm getName] 1
         }
     }
@@ -1002,10 +955,44 @@ proc check_trunk_sinks {} {
     puts "clock_trunk: [dict size $reached] clock pins under the trunks"
 }
 
+# No cell of either clock network may be one that the kit update bans
+proc check_clock_cells {} {
+    set block [ord::get_db_block]
+    set banned {}
+    set count 0
+    foreach clock {core_clk ctl_clk} {
+        foreach inst [lindex [walk_tree [$block findNet $clock]] 2] {
+            incr count
+            set master [[$inst getMaster] getName]
+            foreach pattern $::banned_cells {
+                if {[string match $pattern $master]} { lappend banned "[$inst getName] ($master)" }
+            }
+        }
+    }
+    if {[llength $banned]} {
+        error "clock_trunk: [llength $banned] clock cells are banned by the kit update: [lrange $banned 0 9]"
+    }
+    puts "clock_trunk: $count clock cells, none banned"
+}
+
+# Route the trunk nets at double width and spacing, and keep repair off them
+proc apply_trunk_rule {} {
+    set block [ord::get_db_block]
+    if {[$block findNonDefaultRule $::trunk_rule] eq "NULL"} {
+        create_ndr -name $::trunk_rule -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+    }
+    foreach net $::trunk_nets {
+        assign_ndr -ndr $::trunk_rule -net [$net getName]
+        set_dont_touch [get_nets [$net getName]]
+    }
+    puts "clock_trunk: [llength $::trunk_nets] trunk nets on rule $::trunk_rule"
+}
+
 proc report_trunk {} {
     foreach inst $::trunk_cells {
         if {[string match pad_* [$inst getName]]} continue
-        puts [format "clock_trunk: %-52s (%7.1f, %6.1f)" [$inst getName] {*}[inst_point $inst]]
+        puts [format "clock_trunk: %-52s (%7.1f, %6.1f) %s" [$inst getName] {*}[inst_point $inst] \
+            [regsub {sky130_fd_sc_hd__} [[$inst getMaster] getName] ""]]
     }
 }
 
@@ -1018,11 +1005,12 @@ proc build_clock_trunks {} {
     # drivers of the nets that it is given
     detailed_placement
     foreach inst $::trunk_cells { $inst setPlacementStatus FIRM }
+    report_lengths
+    apply_trunk_rule
 
     # Build the local trees
-    # They get no non-default rule, because repair after the tree stops on
-    # one (ODB-0445, GRT-0183 on sky130hd).
-    set nets [concat [tree_nets core_clk] [tree_nets ctl_clk]]
+    set nets {}
+    foreach group $::trunk_groups { lappend nets [output_net [dict get $group leaf]] }
     puts "clock_trunk: building local trees on [llength $nets] nets"
     set_dont_use $::banned_cells
     clock_tree_synthesis \
@@ -1034,13 +1022,20 @@ proc build_clock_trunks {} {
         -apply_ndr none
     unset_dont_use $::banned_cells
 
-    # Hang the macros on the trees and check that every sink is under them
+    # Hang the macros on the trees and check the sinks and cells
     hang_macro_pins
     check_trunk_sinks
+    check_clock_cells
 
     # Balance the groups
+    # The balancing cells hang on the trunk nets, so the nets are released
+    # for it and held again after it.
     set_propagated_clock [all_clocks]
+    foreach net $::trunk_nets { unset_dont_touch [get_nets [$net getName]] }
+    balance_taps
     balance_groups
+    foreach net $::trunk_nets { set_dont_touch [get_nets [$net getName]] }
+    check_clock_cells
     check_balance
     save_groups
     report_trunk

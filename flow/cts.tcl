@@ -11,8 +11,6 @@ report_stage placed
 repair_clock_inverters
 
 # Build the trunks and the local trees of core_clk and ctl_clk
-# The trees get no non-default rule, because repair after the tree stops on
-# one (ODB-0445, GRT-0183 on sky130hd).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source $env(FLOW_ROOT)/flow/clock_trunk.tcl
 puts "cts: building the trunks and trees"
@@ -40,6 +38,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+check_clock_cells
 report_stage cts
 
 save_stage 4_1_cts

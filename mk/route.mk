@@ -39,7 +39,7 @@ cts: route-copy
 export GROUTE_HOLD_MARGIN = 0.1
 
 groute: cts
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/groute.stamp "$(ROUTE_SETTINGS) GROUTE_HOLD_MARGIN=$(GROUTE_HOLD_MARGIN)" flow/groute.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/cts.stamp -- \
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/groute.stamp "$(ROUTE_SETTINGS) GROUTE_HOLD_MARGIN=$(GROUTE_HOLD_MARGIN)" flow/groute.tcl flow/clock_trunk.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/cts.stamp -- \
 	    env $(ROUTE_ENV) HOLD_SLACK_MARGIN=$(GROUTE_HOLD_MARGIN) $(ROUTE_OPENROAD) flow/groute.tcl
 	@grep '^timing:\|^cells:\|^route:' $(ROUTE_DIR)/logs/groute.log
 
@@ -87,8 +87,8 @@ gds-only:
 	        -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
 	@grep -i "warn\|error" $(ROUTE_DIR)/logs/gds.log | head -20 || true
 
-# Show the trunk builder stopping on an open clock pin and on groups that
-# it cannot balance
+# Show the trunk builder stopping on an open clock pin, on groups that it
+# may not balance and on balancing with banned cells
 TRUNK_FAULT_DIR = $(FLOW_ROOT)/build/clock_faults
 
 .PHONY: clock-trunk-fault
@@ -96,19 +96,19 @@ TRUNK_FAULT_DIR = $(FLOW_ROOT)/build/clock_faults
 clock-trunk-fault: route-copy
 	@mkdir -p $(TRUNK_FAULT_DIR)
 	@cp $(ROUTE_DIR)/3_4_repair.odb $(TRUNK_FAULT_DIR)/3_4_repair.odb
-	@status=0; for fault in open_clock_pin no_delay_cells; do \
+	@status=0; for fault in open_clock_pin no_balancing delay_cells; do \
 	    log=$(TRUNK_FAULT_DIR)/$$fault.log; \
 	    if env STAGE_DIR=$(TRUNK_FAULT_DIR) TRUNK_FAULT=$$fault $(ROUTE_OPENROAD) tests/cases/clock_trunk_faults.tcl > $$log 2>&1; then \
 	        echo "clock-trunk-fault: $$fault was not caught"; status=1; \
-	    elif grep -q "clock_trunk: .*\(not under a trunk\|spread above\)" $$log; then \
+	    elif grep -q "clock_trunk: .*\(not under a trunk\|spread above\|banned by the kit update\)" $$log; then \
 	        echo "clock-trunk-fault: $$fault stopped the builder, as it must"; \
 	    else \
 	        echo "clock-trunk-fault: $$fault stopped for another reason"; tail -n 3 $$log; status=1; \
 	    fi; \
 	done; exit $$status
 
-# Show the rebalance on the global routes stopping on a group record that
-# is lost and on a group that its pads no longer balance
+# Show the balance check on the global routes stopping on a group record that
+# is lost and on a group that has lost its balancing buffers
 BALANCE_FAULT_DIR = $(FLOW_ROOT)/build/balance_faults
 
 .PHONY: clock-balance-fault
@@ -119,7 +119,7 @@ clock-balance-fault: cts
 	@status=0; for fault in lost_groups unpadded_group; do \
 	    log=$(BALANCE_FAULT_DIR)/$$fault.log; \
 	    if env STAGE_DIR=$(BALANCE_FAULT_DIR) BALANCE_FAULT=$$fault $(ROUTE_OPENROAD) tests/cases/clock_balance_faults.tcl > $$log 2>&1; then \
-	        grep "^fault:" $$log; echo "clock-balance-fault: $$fault stopped the rebalance, as it must"; \
+	        grep "^fault:" $$log; echo "clock-balance-fault: $$fault stopped the check, as it must"; \
 	    else \
 	        echo "clock-balance-fault: $$fault was not caught"; tail -n 3 $$log; status=1; \
 	    fi; \

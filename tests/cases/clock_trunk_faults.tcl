@@ -19,9 +19,17 @@ switch $env(TRUNK_FAULT) {
             }
         }
     }
-    no_delay_cells {
+    no_balancing {
         set ::pad_limit 0
-        puts "fault: the balancing may use no pad cells"
+        set ::leaf_sizes {sky130_fd_sc_hd__clkbuf_16 0.0}
+        set ::tap_sizes {sky130_fd_sc_hd__clkbuf_16 0.0}
+        set ::tap_pad_limit 0
+        puts "fault: the balancing may neither add buffers nor resize taps and leaf drivers"
+    }
+    delay_cells {
+        set ::pad_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.5}
+        set ::tap_pad_cell sky130_fd_sc_hd__clkdlybuf4s50_1
+        puts "fault: the balancing may add only delay cells"
     }
     default {
         error "fault: unknown TRUNK_FAULT $env(TRUNK_FAULT)"
