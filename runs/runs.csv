@@ -15,3 +15,4 @@ clean_signoff,GDS and whole sign-off from a clean checkout,1.375,0.000,-0.353,0,
 west_control,ECO timing round (stopped in the antenna round),0.486,0.000,-0.153,0,966,
 band_route,global route hold repair (stopped),-0.445,-0.445,-0.330,,,
 kit_eco_trial,kit-update ECO timing round (1768 router markers; antenna rounds stopped),0.904,0.000,-0.039,,1768,735298
+fixed_outline,placement repair (fixed outline; S5/S6 RTL; SRAM input drivers),2.076,0.000,0.020,,,3379359
