@@ -46,3 +46,39 @@ S6     A core reset alone leaves the block disabled on 480 lines         serious
 =====  ================================================================  ========  ==================================================================  ====================================================
 
 Checked and found sound: the six-slot line ring, including a drain that spills into the next gap; the 720-cycle line and the 79% frame load; a latency of about 2,185 cycles against 2,912; the forwarding window of three merged words; the word fits (480 of 512, 240 of 256, 32 of 32 bits); the port budgets (7.18, 6.58 and 24.62 ns) and the macro area of 2.66 mm2.
+
+
+Clock plan
+----------
+
+The binary ``core_clk`` tree that replaced the first pass's linear trunk was reviewed from its written design before it was built, by a reviewer who had only the requirements and the specification. The findings, recomputed from the kit's Liberty tables with the placement estimate for met3, are below. Rows marked open wait for the clock figures of a closing run.
+
+=====  ================================================================  ========  ==================================================================  ====================================================
+Id     Failing case                                                      Severity  Fix                                                                 Covered by
+=====  ================================================================  ========  ==================================================================  ====================================================
+C1-1   Laying the shorter branches longer by a tap offset adds only      serious   Branches are no longer lengthened. Every stage is balanced by       Tap and group arrivals at ss and ff on placement and
+       half the missing wire before the tap, so five of seven taps miss            measured arrivals on its load and input slew                        global routes (open)
+       the matched 2,695 um by 6 to 9%, and the extra wire on a shared
+       branch net slows its sibling (tap arrivals 0.109 to 0.139 ns
+       apart at ss)
+C1-2   The one-output branch point of the east side drives 0.044 pF      serious   The single stage stands beside its first branch point, so that its  Group arrivals of the east cluster (open)
+       against 0.14 to 0.26 pF for the others, so the east groups                  net carries the whole wire to its tap and is loaded like the
+       arrive 0.28 ns early at ss                                                  second branch points' nets
+C1-3   Insertion of about 4.3 ns at ss against the plan's 3 to 3.5 ns.   serious   Not fixed. The tree measures 4.4 to 4.8 ns at ss on placement.      Insertion at ss, tt and ff and setup WNS of the
+       5% OCV on the part below the two side drivers costs about 0.43              Setup keeps +1.5 ns at ss after the tree                            closing run (open)
+       ns, more than the 0.38 ns setup uncertainty
+C1-4   A clock gate (``sdlclkp_4``) is 0.16 to 0.22 ns slower than a     serious   Each gate is fed by a ``clkbuf_16`` of its own beside it, so gated  Gate group arrivals (open)
+       ``clkbuf_16`` leaf driver at the same load, which the balancing             and free groups are one stage apart and balanced by measurement
+       plan leaves out
+C1-5   Balancing buffers hang on trunk nets that are dont-touch and      minor     The global-route stage only checks the balance and stops above      Balance check on the global routes, fault cases in
+       carry a non-default rule, so the promised rebalance on the                  0.45 ns                                                             ``make clock-balance-fault``
+       global routes cannot edit them
+C1-6   The ban list misses the other drive-1 clock cells,                minor     Every ``lpflow`` cell is dont-use in every stage of the flow, so    Banned-instance check of the frozen and the ECO
+       ``lpflow_clkbufkapwr_1`` and ``lpflow_clkinvkapwr_1``                       neither can appear                                                  database
+C1-7   No slew limit is stated for the trunk. Trunk slews reach 0.59 ns  minor     Not written into the plan yet                                       Clock-pin slew at tt of the closing run (open)
+       at ss, and the last level of a local tree must stay under about
+       45 fF per ``clkbuf_4`` for the 150 ps limit at the clock pins
+C1-8   The write channels hold 144 and 317 sinks, far fewer than the     minor     The write channels and end zones join the outer clusters, and       Local tree depth per group in the tree report
+       other taps, so their local trees cannot have the common depth               every leaf region holds at most 400 sinks
+       without a chain of balancing buffers
+=====  ================================================================  ========  ==================================================================  ====================================================
