@@ -21,7 +21,8 @@ test:
 ci: test xcheck xcheck-fault ci-flow
 
 # Rebuild everything to GDS and run the whole sign-off, then the
-# project's own checks of what the command does not measure
+# project's own checks of what the command does not measure, then the
+# kit-update ECO on the frozen database and its own sign-off
 OWN_CHECKS ?= signoff-scan-sim xcheck xcheck-layout checks
 
 # Shift through every chain of the final database
@@ -34,6 +35,7 @@ signoff: gds
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || { echo "make signoff: eco-signoff FAILED"; status=1; }; \
 	exit $$status
 
 clean:
