@@ -2,15 +2,15 @@
 
 Rubicon-SFP is the motion-compensated subfield projector of a monochrome micro-LED microdisplay controller. It splits each source pixel's 8-bit gray level into eight weighted PWM subfields, moves each subfield along the pixel's interpolated motion vector by that subfield's temporal offset from mid-frame, scatters the result into one SRAM bank per subfield, and sends finished lines to the subfield sequencer as 64-bit words. It is one flat block, `rubicon_sfp`, on sky130hd at 79 MHz, with ten SRAM macros.
 
-![Routed block](runs/rubicon_sfp_route.png)
+![Placed block](runs/rubicon_sfp_placed.png)
 
-The picture shows the routed block (5,741 x 1,295 um die): eight rotated banks in one row, the code table and vector store in the centre zone under the north pins and the lane and bank logic in the read channels. The met4 straps of the grid and the wiring are drawn over the cells.
+The picture shows the placed block on its fixed outline (5,783.12 x 1,286.56 um die, run `fixed_outline`): eight rotated banks in one row, the code table and vector store in the centre zone under the north pins, and the lane and bank logic in the read channels. The last routed picture, of the first pass's outline, is `runs/rubicon_sfp_route.png` (run `clean_signoff`).
 
 ## Status
 
-The block is **not signed off**. The latest whole run is `make signoff` on a clean clone of b7dd93a (run `clean_signoff`, 3 h 30 min of wall time): SIGNOFF FAIL with 22 checks passed, LVS clean apart from its stale pending row (since removed), DRC down to one marker, setup met with +1.375 ns at ss, and seven checks open: slack (hold), clocks, electrical, routing, antenna, drc and record. Changes made since then have not been through a whole run. They hold the control-clock flops in the west zone, block met4 in the pin band of the rotated banks (0 router markers instead of 145 on the same global route), repair slew after the antenna diodes, balance the clock trunks again on the global routes with clock buffers only, and make the ECO stage reroute a pin that loses access instead of dropping the ECO.
+The block is **not signed off**. The last whole run is still `make signoff` on a clean clone of b7dd93a (run `clean_signoff`): SIGNOFF FAIL with 22 checks passed and slack (hold), clocks, electrical, routing, antenna, drc and record open. Its figures stand in the table below and in `signoff/pending`.
 
-RTL freeze is declared on the RTL of 2f293bc, which no run has called to change. The outline that the 45% starting utilization gives is die 5,741.26 x 1,294.72 um and core 5,721.02 x 1,272.96 um (aspect 4.49:1), measured at 45.60% in the first placement with scan (cells, taps and macros over the core). From now on an RTL change needs a reason from a report, a review or a failing test.
+Since then the outline has been fixed as numbers in the floorplan script (die 5,783.12 x 1,286.56 um, 4.495:1, inside the locked goals of 7,396,000 to 7,471,000 um2 and 4.455 to 4.545), the RTL has one change for review findings S5 and S6 (a core reset alone takes the committed settings again before its first frame, and that frame opens only once row 0 is stored and the banks are cleared), every SRAM input is driven from a buffer beside its pin, and the linear `core_clk` trunk has been replaced by a binary tree. The new tree balances the port registers to +0.249 ns at ss and +0.125 ns at ff on the placement estimates (0.828 and 0.392 ns on the first pass), but on the global routes its group means spread 1.93 ns at ss, because the router takes the long trunk and tap nets round the table macros, so the global-route stage stops and nothing of the new flow has been routed in detail yet. The kit update, the banned-instance check, the kit-update ECO stage with its sign-off configuration and the hand-off views are in place and were tried on the first pass's routed database (runs `kit_eco_trial` and the hand-off trial in the integration guide). `make signoff` now builds and signs off both levels.
 
 ## Targets and results
 
@@ -22,17 +22,17 @@ Each figure names the run that made it (see `runs/runs.csv` and the records besi
 | Hold, 50 ps uncertainty, at ss and ff | hold WNS >= 0 | -0.353 ns at ss, -0.206 ns at ff in both modes: a ctl_clk scan path into `u_regs/write_data_in[8]`, whose clock pin has 1.36 ns of slew | `clean_signoff`, b7dd93a |
 | Port registers near their clock's mean arrival | within 0.5 ns (sign-off's bar with macros) | core_clk 1.253 ns at ss | `clean_signoff`, b7dd93a |
 | | | own check: core_clk +0.828 ns at ss, +0.392 ns at ff; ctl_clk +0.717 ns at ss (limits 0.38 and 0.5 ns) | `clean_signoff`, b7dd93a |
-| | | own check on the global routes of the new trunk builder: core_clk +0.085 ns at ss, -0.160 ns at ff; ctl_clk -0.071 ns | balance trial, 64335cc (not routed in detail) |
+| | | own check on the placement estimates after the binary tree: core_clk +0.249 ns at ss, +0.125 ns at ff; ctl_clk -0.021 ns at ss, +0.019 ns at ff (pass) | `fixed_outline` clock tree stage, d5a6ad9 |
+| | | group means of the binary tree on the global routes: 1.93 ns apart at ss, 0.73 ns at ff (stage stopped) | `fixed_outline` global route, d5a6ad9 |
 | Clock-pin slew at tt | at most 150 ps | 1,359 ps at `u_regs/write_data_in[8]`, 29 pins over | `clean_signoff`, b7dd93a |
-| | | 142.9 ps on the global routes of the new trunk builder | balance trial, 64335cc |
 | Input 5.1 ns, output 5.7 ns, register port 25 ns | budgets as specified | held by the SDC; `sdc` and `constrained` checks passed | `clean_signoff` |
 | Hold buffers | under 8% of standard-cell area | 0.21% (151 buffers), own check | `clean_signoff`, b7dd93a |
 | Line of 640 pixels, drain included | at most 720 cycles | 720 | bench `+test=workload`, `clean_signoff` |
 | Output line latency | at most 4 line times + 32 cycles (2,912) | 2,175 | bench `+test=workload`, `clean_signoff` |
-| Starting utilization | 45% | 45.60% at legalization with the chains stitched (sign-off's count) | `scan_stitch`, 675c5eb |
-| Outline | aspect 4.5:1 | die 5,741.26 x 1,294.72 um, core 5,721.02 x 1,272.96 um (4.49:1) | `scan_stitch` |
+| Starting utilization | 45% | 45.57% at legalization with the chains stitched on the fixed outline (sign-off's count, floorplan check) | `fixed_outline`, 47c6be2 |
+| Outline | die 7,396,000 to 7,471,000 um2, aspect 4.455 to 4.545 | die 5,783.12 x 1,286.56 um (7,440,411 um2, 4.495:1), core 5,762.88 x 1,264.80 um, fixed in the floorplan script | `fixed_outline`, 47c6be2 |
 | Utilization at the end | | 47.58% (own check, sign-off's count) | `clean_signoff` |
-| Cells | about 34,000 planned | 46,106 synthesized (46,096 standard cells and the ten macros) with the flow's mapping at `LANES` 6 (the plan counted generic gates); 61,619 standard cells at the end, with clock, repair and hold buffers and diodes, taps and fill not counted | `clean_signoff` |
+| Cells | about 46,000 planned (34,000 first estimate) | 46,285 synthesized at `LANES` 6 after the S5/S6 change (`fixed_outline`, 0a4350b); on the first pass 46,106 synthesized (46,096 standard cells and the ten macros) with the flow's mapping at `LANES` 6 (the plan counted generic gates); 61,619 standard cells at the end, with clock, repair and hold buffers and diodes, taps and fill not counted | `clean_signoff` |
 | Signals on met1 to met4, met5 power only | no signal above met4 | held by the floorplan check and the `routing` check's layer item | `clean_signoff` |
 | Slew and capacitance | Liberty's and 1.0 ns | 706 slew pins at ss, worst 3.48 ns at the code table's `din0[17]`, on nets loaded with antenna diodes after repair; 5 capacitance pins | `clean_signoff`, b7dd93a |
 | Static IR drop per rail | within 3% | 0.118% (2.13 mV; estimate, fed over the met5 pin shapes of each net) | `clean_signoff` |
@@ -42,9 +42,10 @@ Each figure names the run that made it (see `runs/runs.csv` and the records besi
 | | | 0 after ten rounds on the same kind of global route with the blocked pin band | `bank_band` trial, e385d0f |
 | DRC | clean | 1 m4.2 marker at the west edge of bank 5 (448 on the first pass) | `clean_signoff`, b7dd93a |
 | LVS | clean | clean (the check failed only on its stale pending row) | `clean_signoff`, b7dd93a |
-| Bench on the netlists from random starts | every run passes | 22 of 22 | `clean_signoff` |
-| Coverage | 90% of lines and branches | 100% and 100% (4 points excluded with a reason) | `clean_signoff` |
-| Mutants | 26 of 30, 14 of 20 in control | 86.7% (26 of 30) and 95% in control (19 of 20) | `clean_signoff` |
+| Bench on the RTL | every run passes | 12 of 12 runs, with `commit_resets` for S5 and S6; lines 720 cycles, latency 2,175 | `make test`, a77110f |
+| Bench on the netlists from random starts | every run passes | 22 of 22 | `clean_signoff` (before the S5/S6 change) |
+| Coverage | 90% of lines and branches | 100% and 100% (4 points excluded with a reason) | `make test`, a77110f |
+| Mutants | 26 of 30, 14 of 20 in control | 86.7% (26 of 30) and 90% in control (18 of 20) | `make test`, a77110f |
 | Scan | four chains, balanced within 10% | 4 x 3,223 flops, one lockup latch; shift simulation passes through all four chains of the final netlist | `clean_signoff`, own `scan-sim` |
 | Reset | no control output unknown after reset | passes on the RTL and on the final netlist (Icarus) | `clean_signoff`, own `xcheck`, `xcheck-layout` |
 | `make signoff` wall time | | 3 h 30 min 36 s from a clean clone, on a shared machine | `clean_signoff`, b7dd93a |
@@ -53,28 +54,25 @@ Each figure names the run that made it (see `runs/runs.csv` and the records besi
 
 Closed:
 
-* Specification, interface and review table, with the second review's four cases fixed in the specification and the RTL.
+* Specification, interface and review table, with the second review's six cases (S1 to S6) fixed in the specification and the RTL, and the clock plan's review (C1-1 to C1-8) entered with its fixes.
 * Murphi models of the bank pipeline and its messages (`make model`).
-* The whole RTL at full size with `LANES` at 6, the bench with its reference model, coverage of 100% of lines and branches, and mutants. Coverage runs in CI.
-* Scan: four chains of 3,223 flops stitched by location, one lockup latch where chain 0 passes from `ctl_clk` to `core_clk`, no chain ending on a synchronizer's early stage, and a shift simulation through every chain of the final netlist.
-* The designed clock trunks with local trees from their taps and the SRAM clock pins on the local trees.
-* The flow to GDS with a database after each stage (`cts`, `groute`, `droute`, `eco`, `final`, `gds`) and a scripted ECO stage on the routed database that times on extracted SPEF.
-* `make signoff` from a clean checkout: the whole `signoff run` in both modes at the slow, typical and fast corners, and the project's own checks (scan shift simulation, reset X check in Icarus, hold-buffer share, utilization and port-register clocks), each seen to fail on a bad input.
-* LVS clean, and DRC down to one marker, on the clean-checkout run.
-* CI from a clean clone of 206a78d with an empty HOME took 903 s and passed (later commits change records, documents and the global-route hold margin only).
+* The whole RTL at full size with `LANES` at 6, frozen on 2f293bc with one later change for S5 and S6. The bench with its reference model, coverage of 100% of lines and branches, and mutants above their bars. Coverage runs in CI.
+* The outline fixed at RTL freeze: die 5,783.12 x 1,286.56 um, derived in the specification, 45.57% at the first placement with scan.
+* Scan: four chains stitched by location, one lockup latch where chain 0 passes from `ctl_clk` to `core_clk`, no chain ending on a synchronizer's early stage, and a shift simulation through every chain of the final netlist.
+* The flow to GDS with a database after each stage, and `make signoff`, which rebuilds both levels (the frozen block and the kit-update ECO) and runs the whole `signoff run` on each with the project's own checks, each seen to fail on a bad input.
+* The kit update applied by script to a copy of the kit, the banned-instance check (fails on the first pass's database with 492 banned instances), the ECO stage and its sign-off configuration, and the hand-off views (`make handoff`, `make handoff-eco`) with the pin list and the integration guide.
+* LVS clean, and DRC down to one marker, on the clean-checkout run of the first pass.
+* CI from a clean clone of d5a6ad9 with an empty HOME took 1,172 s and passed.
 
 Open:
 
-* Not signed off. The misses stand in `signoff/pending` with their figures from `clean_signoff`.
-* The changes after b7dd93a (control flops in the west zone, blocked pin band, slew repair after the diodes, hold margins of 0.1 ns at global route and in the ECO, the reworked trunk builder and its rebalance on the global routes, the ECO's reroute on DRT-1231) have not been through a whole run together. The trunk builder's own whole global-route stage stopped on congestion (GRT-0232) in an incremental reroute after `repair_design` before those reroutes were allowed to report congestion; where the congestion lies is not known. Its pad chains are up to 22 clock buffers long.
-* In run `west_control` (west-zone placement, earlier trunks), the ECO's incremental route after 172 new cells and three rerouted reset nets ended with 966 router markers, met1 and met2 shorts between new cells and their neighbours among them. The ECO stage therefore still degrades routing when it has much to repair. A hold margin of 0.2 ns at global route, meant to leave it little, put 4,981 endpoints under repair and was set back to 0.1 ns.
-* The same run left a cluster of about 60 met1 and met2 markers in the north band of read channel 1 (`g_slice[2].u_lane`, x 1,730 to 1,760 um).
-* The route with the blocked pin band left 197 nets over the antenna ratio before any ECO, the extra ones at bank input pins reached through met3 from met4 runs away from the bank.
-* The balancing is done at the slow corner; the heavily padded groups near the root are about 0.2 ns early at the fast corner.
+* Not signed off. The misses stand in `signoff/pending` with their figures from `clean_signoff`, the last whole run.
+* The binary `core_clk` tree meets the port-register window on placement estimates but not on the global routes: the long tap nets and branch nets detour round the table macros, and the groups' means spread 1.93 ns at ss, so the global-route stage stops on its balance check. Its insertion is 4.4 to 4.8 ns at ss against the plan's 3 to 3.5 ns (C1-3), and its group spread on placement is 0.32 to 0.40 ns against a budget of 0.15 ns.
+* Nothing after the clock tree has run on the fixed outline, so antennas and slew with the SRAM input drivers, router markers, the small ECO stage and the setup margin at +10% capacitance are unmeasured on this design.
+* The kit-update ECO, tried on the first pass's database, left 1,768 router markers after its routing round (pad chains rebuilt on single sites), so no ECO GDS or ECO sign-off figure exists yet.
+* The hand-off views were built only from the first pass's database; the pin table in the integration guide came from it and must be regenerated on the frozen block.
 * IR drop is computed with each supply fed over all of its met5 pins, which the floorplan makes the block's supply pins.
 * `runs/signoff.csv` has no row yet, so the `record` check fails until a passing layout is recorded.
-* The cell count (46,106 synthesized) is above the plan's 34,000, which counted generic gates.
-
 
 ## Using the repository
 
