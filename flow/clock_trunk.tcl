@@ -43,12 +43,14 @@ set ::leaf_sizes {
 set ::balance_passes 8
 set ::balance_tolerance 0.02
 set ::balance_limit 0.15
+set ::reroute_passes 4
 
 set ::trunk_cells {}
 set ::trunk_nets {}
 set ::trunk_groups {}
 set ::trunk_macro_pins {}
 set ::trunk_history {}
+set ::trunk_strips {}
 
 proc clean_name {name} {
     return [string trim [regsub -all {[^A-Za-z0-9]+} [regsub {/u_cell$} $name ""] _] _]
@@ -343,13 +345,35 @@ proc plan_branch {clusters names name parent parent_x levels band_y} {
     return $nodes
 }
 
+# Split points {x y ...} into those beside or above the tables and the
+# others. A region that reached from below the tables up through the gap
+# between them to the north pins routed at 1.1 ns of slew on global routes,
+# 1 ns later than estimated. The few sinks there are hung on the local trees
+# after they are built.
+proc split_by_tables {points} {
+    set macros [find_macros]
+    set x0 [microns [[[dict get $macros code_table] getBBox] xMin]]
+    set x1 [microns [[[dict get $macros vector_store] getBBox] xMax]]
+    set y0 [expr {[microns [[[dict get $macros code_table] getBBox] yMin]] - $::env(MACRO_HALO)}]
+    set high {}
+    set low {}
+    foreach point $points {
+        lassign $point x y
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0} { lappend high $point } else { lappend low $point }
+    }
+    return [list $high $low]
+}
+
 # Lay a tap's leaf drivers: a buffer at the centre of each region of
 # ungated sinks, and the cluster's clock gates, moved to the centre of the
 # flops that they gate. Record each as a group.
 proc lay_leaves {clock cluster_name flops gates tap_net} {
-    set parts [expr {max(1, int(ceil([llength $flops] / double($::leaf_sinks))))}]
+    lassign [split_by_tables $flops] high low
+    if {[llength $high]} { lappend ::trunk_strips [dict create clock $clock name ${clock}_$cluster_name sinks $high] }
+    set parts [expr {max(1, int(ceil([llength $low] / double($::leaf_sinks))))}]
+    set regions [expr {[llength $low] ? [split_points $low $parts] : {}}]
     set index 0
-    foreach region [split_points $flops $parts] {
+    foreach region $regions {
         set name leaf_${clock}_${cluster_name}_$index
         set point [free_point [centre_of $region]]
         set leaf [add_buffer $name $::trunk_cell {*}$point $tap_net]
@@ -539,6 +563,32 @@ proc hang_macro_pins {} {
         }
         $iterm connect [dict get $drivers [$net getName]]
         puts [format "clock_trunk: %s beside %s, driver %.0f um away" [$iterm getName] [$net getName] $gap]
+    }
+}
+
+# Hang the sinks beside and above the tables on a buffer of their own at
+# their centre, with the same cell and input as the nearest last-level
+# buffer of a local tree, so that they see the clock at the same depth as
+# the flops below the tables
+proc hang_strip_sinks {} {
+    set drivers {}
+    foreach group $::trunk_groups {
+        foreach net [lindex [walk_tree [output_net [dict get $group leaf]]] 1] {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getInst] ne [dict get $group leaf]} {
+                    dict lappend drivers [dict get $group clock] [list {*}[inst_point [$iterm getInst]] [$iterm getInst]]
+                }
+            }
+        }
+    }
+    foreach strip $::trunk_strips {
+        set point [centre_of [lmap sink [dict get $strip sinks] {lrange $sink 0 1}]]
+        set ranked [lmap driver [dict get $drivers [dict get $strip clock]] { list [distance $driver $point] [lindex $driver 2] }]
+        lassign [lindex [lsort -real -index 0 $ranked] 0] gap driver
+        set buffer [add_buffer strip_[dict get $strip name] [[$driver getMaster] getName] {*}$point [[$driver findITerm A] getNet]]
+        foreach sink [dict get $strip sinks] { [lindex $sink 2] connect [output_net $buffer] }
+        puts [format "clock_trunk: %d sinks at (%.0f, %.0f) hang beside %s, %.0f um away" \
+            [llength [dict get $strip sinks]] {*}$point [$driver getName] $gap]
     }
 }
 
@@ -862,13 +912,31 @@ proc balance_groups {} {
     }
 }
 
-# Check the balance again on the global routes. Nothing is changed there,
-# because every balancing cell hangs on a trunk net, which keeps its
-# non-default rule and is dont-touch.
-proc check_routed_balance {} {
+# Balance the groups again on the global routes, since the local trees
+# under the tables route far heavier than estimated. Only leaf drivers and
+# the buffers in front of them change, inside an incremental route, so the
+# band nets with the non-default rule are never rerouted. The tap nets are
+# released for it and held again after it.
+proc rebalance_groups {congestion} {
     load_groups
     set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
+    set taps [get_nets clknet_tap_*]
+    unset_dont_touch $taps
+    for {set pass 1} {$pass <= $::reroute_passes} {incr pass} {
+        estimate_parasitics -global_routing
+        lassign [plan_balance "reroute pass $pass"] worst changes
+        if {$worst <= $::balance_tolerance || ![dict size $changes] || $pass == $::reroute_passes} break
+        global_route -start_incremental
+        apply_balance $changes
+        detailed_placement
+        global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+    }
+    set_dont_touch $taps
+
+    # Estimate on placement once before the routes again. The estimate on the
+    # routes alone leaves the nets that the balancing changed marked as
+    # stale, and the next repair stops on them (EST-0104).
+    estimate_parasitics -placement
     check_balance global_routing
 }
 
@@ -975,17 +1043,23 @@ proc check_clock_cells {} {
     puts "clock_trunk: $count clock cells, none banned"
 }
 
-# Route the trunk nets at double width and spacing, and keep repair off them
+# Route the band nets at double width and spacing, and keep repair off
+# every trunk net. The tap nets, which drop into the crowded channels and
+# carry the balancing cells, keep the default rule.
 proc apply_trunk_rule {} {
     set block [ord::get_db_block]
     if {[$block findNonDefaultRule $::trunk_rule] eq "NULL"} {
         create_ndr -name $::trunk_rule -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
     }
+    set count 0
     foreach net $::trunk_nets {
-        assign_ndr -ndr $::trunk_rule -net [$net getName]
+        if {![string match clknet_tap_* [$net getName]]} {
+            assign_ndr -ndr $::trunk_rule -net [$net getName]
+            incr count
+        }
         set_dont_touch [get_nets [$net getName]]
     }
-    puts "clock_trunk: [llength $::trunk_nets] trunk nets on rule $::trunk_rule"
+    puts "clock_trunk: $count band nets on rule $::trunk_rule, [llength $::trunk_nets] trunk nets dont-touch"
 }
 
 proc report_trunk {} {
@@ -1022,8 +1096,10 @@ proc build_clock_trunks {} {
         -apply_ndr none
     unset_dont_use $::banned_cells
 
-    # Hang the macros on the trees and check the sinks and cells
+    # Hang the macros and the sinks beside the tables on the trees, and
+    # check the sinks and cells
     hang_macro_pins
+    hang_strip_sinks
     check_trunk_sinks
     check_clock_cells
 

@@ -35,10 +35,10 @@ puts "route: global route"
 global_route -congestion_report_file $congestion -allow_congestion -verbose
 estimate_parasitics -global_routing
 
-# Check the clock groups' balance on the routes
+# Balance the clock groups again on the routes
 source $env(FLOW_ROOT)/flow/clock_trunk.tcl
-puts "route: checking the clock groups on the routes"
-check_routed_balance
+puts "route: balancing the clock groups on the routes"
+rebalance_groups $congestion
 read_constraints
 report_stage routed
 

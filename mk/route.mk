@@ -107,7 +107,7 @@ clock-trunk-fault: route-copy
 	    fi; \
 	done; exit $$status
 
-# Show the balance check on the global routes stopping on a group record that
+# Show the rebalance on the global routes stopping on a group record that
 # is lost and on a group that has lost its balancing buffers
 BALANCE_FAULT_DIR = $(FLOW_ROOT)/build/balance_faults
 
@@ -119,7 +119,7 @@ clock-balance-fault: cts
 	@status=0; for fault in lost_groups unpadded_group; do \
 	    log=$(BALANCE_FAULT_DIR)/$$fault.log; \
 	    if env STAGE_DIR=$(BALANCE_FAULT_DIR) BALANCE_FAULT=$$fault $(ROUTE_OPENROAD) tests/cases/clock_balance_faults.tcl > $$log 2>&1; then \
-	        grep "^fault:" $$log; echo "clock-balance-fault: $$fault stopped the check, as it must"; \
+	        grep "^fault:" $$log; echo "clock-balance-fault: $$fault stopped the rebalance, as it must"; \
 	    else \
 	        echo "clock-balance-fault: $$fault was not caught"; tail -n 3 $$log; status=1; \
 	    fi; \

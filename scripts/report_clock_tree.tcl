@@ -30,7 +30,7 @@ proc ns {seconds} { return [sta::time_sta_ui $seconds] }
 
 # Rising arrival and slew at a pin
 proc pin_figures {name} {
-    set pin [get_pins $name]
+    set pin [sta::find_pin $name]
     set arrival [get_property $pin arrival_max_rise]
     set slew [get_property $pin slew_max_rise]
     return [list [expr {$arrival eq "INF" || $arrival eq "" ? "" : $arrival}] $slew]

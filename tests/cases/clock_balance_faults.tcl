@@ -19,18 +19,18 @@ estimate_parasitics -global_routing
 
 switch $env(BALANCE_FAULT) {
     unpadded_group {
-        # Strip the balancing buffers of the group with the most
+        # Strip the balancing buffers of the group with the most and change
+        # nothing on the routes
         load_groups
         set most [lindex $::trunk_groups 0]
         foreach group $::trunk_groups {
             if {[setting_delay [group_setting $group]] > [setting_delay [group_setting $most]]} { set most $group }
         }
-        foreach net [[ord::get_db_block] getNets] {
-            if {[$net getNonDefaultRule] ne "NULL"} { unset_dont_touch [get_nets [$net getName]] }
-        }
+        unset_dont_touch [get_nets clknet_tap_*]
         global_route -start_incremental
         set_setting $most [list [lindex [group_setting $most] 0] {}]
         global_route -end_incremental -allow_congestion
+        set ::reroute_passes 1
         puts "fault: [dict get $most name] lost its [llength [dict get $most pads]] balancing buffers"
     }
     lost_groups {
@@ -43,14 +43,14 @@ switch $env(BALANCE_FAULT) {
     }
 }
 
-# Check the balance and expect the check to stop
-if {[catch {check_routed_balance} message]} {
-    puts "fault: check_routed_balance stopped: $message"
+# Rebalance and expect the builder to stop
+if {[catch {rebalance_groups $env(STAGE_DIR)/fault_congestion.rpt} message]} {
+    puts "fault: rebalance_groups stopped: $message"
     if {[regexp {clock_trunk: .*(spread above|holds no trunk groups)} $message]} {
         puts "fault: $env(BALANCE_FAULT) was caught, as it must be"
         exit 0
     }
-    puts "fault: $env(BALANCE_FAULT) stopped the check for another reason"
+    puts "fault: $env(BALANCE_FAULT) stopped the rebalance for another reason"
     exit 1
 }
 puts "fault: $env(BALANCE_FAULT) was not caught"
