@@ -30,6 +30,15 @@ Cause
 
 On the placement estimates every group lay within 0.32 ns. On the global routes most groups stayed between 4.39 and 4.80 ns at ss, but the two leaf drivers of ``centre_west`` under the code table came at 6.10 and 6.32 ns. Their tap stands on the north band above the tables, and the global router takes its net round the table macros on met3 and met4, about 1 mm longer than the straight estimate. The same was seen on a second placement with the clusters moved off the tables (1.31 ns of spread there, with other groups late). The estimate that the balancing uses does not see the macros, so the balancing is done on a wire that the router does not lay.
 
+Second attempt
+--------------
+
+The clock tree was then given the default rule on its tap nets (the double rule stays on the band nets), the sinks beside the tables were hung on the local trees below them, and the global-route stage balances the groups again on the tap nets (6532d30). The clock tree stage gave 0.315 ns at ss and 0.120 ns at ff on placement. On the global routes, after the rebalance, the group means still spread 1.117 ns at ss and 0.486 ns at ff, with ``leaf_core_east_0`` (5.41 ns), ``leaf_core_centre_east_0`` (5.23 ns) and ``leaf_core_west_3`` (5.20 ns) the latest, and the stage stopped again:
+
+.. code-block:: text
+
+   Error: groute.tcl, 41 clock_trunk: group means spread above 0.45 ns: core_clk at slow (1.117 ns), core_clk at fast (0.486 ns)
+
 Next
 ----
 

@@ -17,3 +17,4 @@ band_route,global route hold repair (stopped),-0.445,-0.445,-0.330,,,
 kit_eco_trial,kit-update ECO timing round (1768 router markers; antenna rounds stopped),0.904,0.000,-0.039,,1768,735298
 fixed_outline,placement repair (fixed outline; S5/S6 RTL; SRAM input drivers),2.076,0.000,0.020,,,3379359
 fixed_outline_groute,global route (stopped on the clock balance check: 1.93 ns at ss),,,,25,,
+fixed_outline_rebalance,global route after the rebalance on tap nets (stopped: 1.117 ns at ss),,,,,,

@@ -24,6 +24,7 @@ Each figure names the run that made it (see `runs/runs.csv` and the records besi
 | | | own check: core_clk +0.828 ns at ss, +0.392 ns at ff; ctl_clk +0.717 ns at ss (limits 0.38 and 0.5 ns) | `clean_signoff`, b7dd93a |
 | | | own check on the placement estimates after the binary tree: core_clk +0.249 ns at ss, +0.125 ns at ff; ctl_clk -0.021 ns at ss, +0.019 ns at ff (pass) | `fixed_outline` clock tree stage, d5a6ad9 |
 | | | group means of the binary tree on the global routes: 1.93 ns apart at ss, 0.73 ns at ff (stage stopped) | `fixed_outline` global route, d5a6ad9 |
+| | | the same after the rebalance on the tap nets: 1.117 ns at ss, 0.486 ns at ff (stage stopped) | `fixed_outline_rebalance`, 6532d30 |
 | Clock-pin slew at tt | at most 150 ps | 1,359 ps at `u_regs/write_data_in[8]`, 29 pins over | `clean_signoff`, b7dd93a |
 | Input 5.1 ns, output 5.7 ns, register port 25 ns | budgets as specified | held by the SDC; `sdc` and `constrained` checks passed | `clean_signoff` |
 | Hold buffers | under 8% of standard-cell area | 0.21% (151 buffers), own check | `clean_signoff`, b7dd93a |
@@ -67,7 +68,7 @@ Closed:
 Open:
 
 * Not signed off. The misses stand in `signoff/pending` with their figures from `clean_signoff`, the last whole run.
-* The binary `core_clk` tree meets the port-register window on placement estimates but not on the global routes: the long tap nets and branch nets detour round the table macros, and the groups' means spread 1.93 ns at ss, so the global-route stage stops on its balance check. Its insertion is 4.4 to 4.8 ns at ss against the plan's 3 to 3.5 ns (C1-3), and its group spread on placement is 0.32 to 0.40 ns against a budget of 0.15 ns.
+* The binary `core_clk` tree meets the port-register window on placement estimates but not on the global routes: the long tap nets and branch nets detour round the table macros, and the groups' means spread 1.93 ns at ss, so the global-route stage stops on its balance check. A rebalance of the tap nets on the global routes (6532d30) brought that to 1.117 ns at ss and 0.486 ns at ff, still above the stop of 0.45 ns. Its insertion is 4.4 to 4.8 ns at ss against the plan's 3 to 3.5 ns (C1-3), and its group spread on placement is 0.32 to 0.40 ns against a budget of 0.15 ns.
 * Nothing after the clock tree has run on the fixed outline, so antennas and slew with the SRAM input drivers, router markers, the small ECO stage and the setup margin at +10% capacitance are unmeasured on this design.
 * The kit-update ECO, tried on the first pass's database, left 1,768 router markers after its routing round (pad chains rebuilt on single sites), so no ECO GDS or ECO sign-off figure exists yet.
 * The hand-off views were built only from the first pass's database; the pin table in the integration guide came from it and must be regenerated on the frozen block.
