@@ -196,72 +196,87 @@ Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``sfp_clock_gate``, test enable
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters at the north pin between the two tables and feeds a binary trunk along the north band, in the 30 um of rows above the tables (y = 1,260.5 um). Two side drivers at the pin split the clock east and west. Each side splits twice more, and each end of the trunk is a tap, a ``clkbuf_16`` on the band over one cluster of sinks. A tap drives the leaf drivers of its cluster: one ``clkbuf_16`` for each region of about 700 ungated sinks, placed at the centre of that region, and the cluster's clock gates, which are moved to the centre of the flops that they gate. The tree builder then finishes a local tree on the output net of every leaf driver. The SRAM clock pins hang on those local trees beside their flops.
+``core_clk`` enters at the north pin between the two tables and feeds a binary trunk along the north band, in the 30 um of rows above the tables (y = 1,260.5 um). Two side drivers at the pin split the clock east and west. Each side splits twice more, and each end of the trunk is a tap, a buffer on the band over one cluster of sinks. A tap drives the leaf drivers of its cluster: a ``clkbuf_16`` at the centre of each region of at most 400 ungated sinks, and the cluster's clock gates. Each gate is moved to the centre of the flops that it gates and fed through a ``clkbuf_16`` of its own beside it. The tree builder then finishes a local tree on the output net of every leaf driver and gate. The SRAM clock pins hang on those local trees beside their flops, and so do the 20 sinks beside and above the tables (input registers at the north pins), each set on a copy of the nearest last-level buffer of the trees below the tables. A local tree that reached them through the gap between the tables routed 1 ns later than estimated.
 
-The clusters are bounded by the middles of banks 1, 2, 3, 4, 5 and 6, so that each one holds a channel and the bands beside it. The end zones belong to the outer read channels, and the centre zone is one cluster. A cluster whose sink centre lies west of the pin is served from the west side. Every branch point stands at the centre of the sinks that it serves, gated flops included.
+The clusters are bounded by the middles of banks 2, 3, 4 and 5 and by the pin, so that each read channel holds one cluster with the bands beside it, and the centre zone two. The write channels and the end zones belong to the outer clusters, because on their own they hold too few sinks (144 and 317 in the write channels) for a local tree of the common depth. A cluster west of the pin is served from the west side. Every branch point stands at the centre of the sinks that it serves, gated flops included.
 
-============  ===============  ======  =========  ==========  ======  =============  ==============
-Tap           Span, x (um)     Flops   SRAM pins  Gates       Sinks   Centre x (um)  Leaf drivers
-============  ===============  ======  =========  ==========  ======  =============  ==============
-``west``      10 to 980        1,405   3          2 (1,280)   2,688   706            2 and 2 gates
-``write0``    980 to 1,496     142     2          0           144     1,102          1
-``read1``     1,496 to 2,110   1,267   2          1 (640)     1,909   1,818          2 and 1 gate
-``centre``    2,110 to 3,723   1,395   6          2 (771)     2,172   2,552          2 and 2 gates
-``read2``     3,723 to 4,337   1,335   2          2 (1,280)   2,617   4,071          2 and 2 gates
-``write1``    4,337 to 4,852   315     2          0           317     4,481          1
-``east``      4,852 to 5,773   1,507   3          2 (1,280)   2,790   5,274          2 and 2 gates
-============  ===============  ======  =========  ==========  ======  =============  ==============
+=================  ===============  ======  =========  ==========  ======  ==========  =============
+Tap                Span, x (um)     Flops   SRAM pins  Gates       Sinks   Tap x (um)  Leaf drivers
+=================  ===============  ======  =========  ==========  ======  ==========  =============
+``west``           10 to 1,496      1,547   5          2 (1,280)   2,832   726         4 and 2 gates
+``read1``          1,496 to 2,110   1,267   2          1 (640)     1,909   1,818       4 and 1 gate
+``centre_west``    2,110 to 2,917   1,037   3          2 (771)     1,811   2,402       3 and 2 gates
+``centre_east``    2,917 to 3,723   358     3          0           361     3,431       1
+``read2``          3,723 to 4,337   1,335   2          2 (1,280)   2,617   4,071       4 and 2 gates
+``east``           4,337 to 5,773   1,822   5          2 (1,280)   3,107   5,193       5 and 2 gates
+=================  ===============  ======  =========  ==========  ======  ==========  =============
 
-The counts are those of the legalized placement of the fixed outline, with the gated flops in brackets. The control flops in the west zone are on ``ctl_clk`` and are not listed.
+The counts are those of the repaired placement of the fixed outline, with the gated flops in brackets. The control flops in the west zone are on ``ctl_clk`` and are not listed. A tap whose sink centre lies over a macro stands over the nearest free column instead (``centre_west`` west of the code table, ``centre_east`` east of the vector store).
 
-Branch points and matched length
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Branch points
+^^^^^^^^^^^^^
 
-==============================  ===============  ================================================
-Node                            x (um)           Serves
-==============================  ===============  ================================================
-Side drivers                    2,916.5          the west and the east half
-West first branch point         1,601            ``west``, ``write0``, ``read1``, ``centre``
-East first branch point         4,680            ``read2``, ``write1``, ``east``
-West second branch points       726 and 2,208    ``west`` and ``write0``, ``read1`` and ``centre``
-East second branch points       4,115 and 5,274  ``read2`` and ``write1``, ``east`` alone
-==============================  ===============  ================================================
+===========================  ========  ===================================
+Node                         x (um)    Serves
+===========================  ========  ===================================
+Side drivers                 2,916.5   the west and the east half
+West first branch point      1,520     ``west``, ``read1``, ``centre_west``
+East first branch point      4,584     ``centre_east``, ``read2``, ``east``
+West second branch point     2,125     ``read1`` and ``centre_west``
+East second branch point     3,949     ``centre_east`` and ``read2``
+Single stages                1,520     ``west``
+Single stages                4,584     ``east``
+===========================  ========  ===================================
 
-The east side has three clusters, so ``east`` is reached through a second branch point with one output. Every tap is the fourth stage from the pin and every leaf driver the fifth. The trunk length of a tap is the wire along the band from the pin, through its branch points, to the point over the centre of its cluster. Before lengthening it ranges from 2,211 um (``west``) to 2,695 um (``write1``, whose branch point at 4,115 um lies west of it). Every shorter path is laid longer to 2,695 um within 5% (135 um). Its tap stands beyond the centre of the cluster, as seen from its branch point, by half the missing length, so that the wire runs past the cluster and back. The largest offset is 242 um (``west``). Where the centre of a cluster lies over a macro (``centre``, over the code table), the lengths are measured on the path down the nearest free column.
+Each side has three clusters, so the outer cluster of each side is reached through a stage with one output. That stage stands beside its first branch point, so that its own net carries the whole wire to its tap and is loaded like the nets of the second branch points. Every tap is the fourth stage from the pin and every leaf driver the fifth. A gate is the sixth, behind its feed buffer, because without it the compact gated groups arrived 0.4 to 0.9 ns before the ungated regions.
+
+The wire from the pin to the taps is 2,205 to 2,822 um. The shorter branches are not laid longer. Each stage's delay is set by the load on its net, and extra wire on a branch that shares its net with a sibling slows both, so matched lengths do not give matched arrivals. The trunk is balanced by measured arrivals instead, as described below.
 
 Stages and cells
 ^^^^^^^^^^^^^^^^
 
-Every trunk stage is a ``clkbuf_16``, the strongest clock buffer in the kit. The same cell at every stage of every path makes the paths scale alike from ss to ff. The long nets need no repeaters, because up to 1.8 mm a repeater adds more intrinsic delay than it saves in load. The delays below are at ss, from the Liberty tables with the placement estimate for met3 (0.157 ohm and 0.215 fF per um).
+Every trunk stage is a ``clkbuf_16``, the strongest clock buffer in the kit, so that the paths scale alike from ss to ff. Up to 1.8 mm a repeater adds more intrinsic delay than it saves in load, so the long nets have none. The delays are at ss, from the Liberty tables with the placement estimate for met3 (0.157 ohm and 0.215 fF per um).
 
 ====================  ==========  =================================  ===============  ============
 Stage                 Cells       Drives                             Wire (um)        Delay (ns)
 ====================  ==========  =================================  ===============  ============
-Side drivers          2           a first branch point               1,315 / 1,764    0.55 to 0.67
-First branch points   2           two second branch points           1,159 / 1,482    0.70 to 0.83
-Second branch points  4           one or two taps                    170 to 800       0.40 to 0.62
-Taps                  7           the leaf drivers of the cluster    900 to 1,500     0.55 to 0.68
-Leaf drivers          12 and 9    the root of a local tree           up to 300        0.45 to 0.51
-Local tree            builder     640 to 750 sinks, three levels     within region    about 1.1
+Side drivers          2           a first branch point               1,396 / 1,668    0.55 to 0.67
+First branch points   2           a second branch point and a        1,500 to 1,700   0.70 to 0.85
+                                  single stage
+Second stages         4           one or two taps                    300 to 1,200     0.45 to 0.70
+Taps                  6           the leaf drivers of the cluster    1,000 to 2,500   0.55 to 0.80
+Leaf drivers          21 and 9    the root of a local tree           up to 300        0.40 to 0.55
+Local tree            builder     up to 400 ungated or 640 gated     within region    0.8 to 1.3
+                                  sinks
 ====================  ==========  =================================  ===============  ============
 
-The insertion delay at ss is therefore about 4.3 ns on placement estimates, 3.2 ns of it to the leaf driver outputs. That is above 3 to 3.5 ns, because the net of each branch point carries the wire of both of its branches, about 5.4 mm along any path in all. Extraction of the double-spaced trunk reads less coupling than the estimate, so the routed figure should be lower.
+The insertion delay at ss is therefore about 4.5 ns on placement estimates, above the 3 to 3.5 ns first aimed at. The net of each branch point carries the wire of both of its branches, and 3.5 ns would need about 0.12 fF per um of trunk wire. Because the two sides share only the pin net, the whole insertion delay is uncommon to a register pair across the halves, and 5% of OCV early and late costs about 2 x 0.05 x 4.5 = 0.45 ns of setup at ss, and about 0.19 ns of hold at ff (1.9 ns of insertion). Note that OCV does not widen the port-register window, because the derate scales every arrival alike.
 
-The skew budget is the port-register window of 0.38 ns at every corner. At most 0.15 ns of it goes to the spread of the group means of the leaf drivers, and the rest to the skew inside the local trees. A group's remaining difference from the latest one is taken up by the size of its leaf driver (``clkbuf_8`` or ``clkbuf_16``) or by at most two balancing buffers in front of it (``clkbuf_2``, ``clkbuf_4`` or ``clkbuf_8``, 0.31 to 0.34 ns each at ss). The light groups need them: ``write0`` (144 sinks), ``write1`` (317) and the vector window gate (131). The balancing is done at ss on placement estimates, checked at ss and ff, and done again on the global routes. The local trees use ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``.
+Balancing
+^^^^^^^^^
 
-No cell that the kit update bans is used in either clock network: the delay cells (``dlygate*``, ``dlymetal*``, ``clkdlybuf*``), the ``mux4`` family, ``clkbuf_1`` and ``clkinv_1``. They are dont-use while the tree builder runs, and the trunk builder stops if it finds one in either network.
+The arrivals are balanced at ss on placement estimates, in two steps. First each tap is set for the mean arrival of its groups against the latest tap: a ``clkbuf_16``, ``clkbuf_8`` or ``clkbuf_4``, with at most one ``clkbuf_8`` in front of it. Then each group, the sinks under one leaf driver, is set for the latest group by the size of its leaf driver (``clkbuf_16`` to ``clkbuf_2``, or ``sdlclkp_4`` to ``sdlclkp_1`` for a gate) and at most two balancing buffers in front of it (``clkbuf_2`` or ``clkbuf_8``). A balancing buffer also sharpens the leaf driver's input edge, so its gain differs from its own delay (0.31 to 0.35 ns at ss). The balancing measures the gain of every setting that it tries and interpolates between them.
+
+The skew budget is the port-register window of 0.38 ns at every corner. At most 0.15 ns of it goes to the spread of the group means at ss and at ff, and the rest to the skew inside the local trees. The trunk builder stops if the spread is larger. The clock tree stage builds and balances the tree. The global-route stage balances the groups again on the routes, with leaf drivers and the buffers in front of them only, and checks the same limit.
+
+No cell that the kit update bans is used in either clock network: the delay cells (``dlygate*``, ``dlymetal*``, ``clkdlybuf*``), the ``mux4`` family, ``clkbuf_1``, ``clkinv_1``, ``lpflow_clkbufkapwr_1`` and ``lpflow_clkinvkapwr_1``. They are dont-use while the tree builder runs, the flow's own list keeps every ``lpflow`` cell out, and the trunk builder stops if it finds one in either network after the tree, after the balancing and at the end of the clock tree stage.
+
+Slews
+^^^^^
+
+A register's clock pin must see at most 150 ps at tt, which the local trees meet with the builder's own limits on their last level. The trunk nets may reach 0.6 ns at ss (0.4 ns at tt), within Liberty's 1.5 ns.
 
 Routing rule
 ^^^^^^^^^^^^
 
-The trunk nets, from the side drivers to the inputs of the leaf drivers, are routed on met3 and met4 with a non-default rule of double width and double spacing. They are dont-touch, because repair on a net with a non-default rule stops the flow (ODB-0445, GRT-0183). The local trees keep the default rule for the same reason.
+The band nets, driven by the side drivers, the branch points and the single stages, are routed on met3 and met4 with a non-default rule of double width and double spacing. The tap nets, which drop into the crowded channels and carry the balancing buffers, and the local trees keep the default rule. Repair on a net with a non-default rule stops the flow (ODB-0445, GRT-0183), so every trunk net is dont-touch, and the balancing on the routes changes only cells on the tap nets, which it releases for that.
 
 Port registers and ctl_clk
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The input registers at the north pins and the output byte registers at the south pins must see their clock within 0.38 ns of the mean of all ``core_clk`` registers at every corner. They lie in the local trees of every cluster, so the group means are balanced across the whole strip, not only among the port registers.
 
-``ctl_clk`` has a tree of its own at the west end. Its pin drives a ``clkbuf_16`` tap at the centre of the 276 control sinks (125 flops and the register file's two gates, with 151 flops). The tap drives one leaf driver and the two gates, and the window for the control port registers is 0.5 ns.
+``ctl_clk`` has a tree of its own at the west end. Its pin drives a ``clkbuf_16`` tap at the centre of the 276 control sinks (125 flops and the register file's two gates, with 151 flops). The tap drives one leaf driver and the two gates, each behind its feed buffer, and the window for the control port registers is 0.5 ns.
 
 Throughput and latency
 ----------------------

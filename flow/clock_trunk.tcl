@@ -940,12 +940,14 @@ proc rebalance_groups {congestion} {
     check_balance global_routing
 }
 
-# Keep the groups in the database for the balancing on global routes. Their
-# buffers are found again by name.
+# Keep the groups in the database for the balancing on global routes, with
+# the gain last measured for each. Their buffers are found again by name.
 proc save_groups {} {
     set block [ord::get_db_block]
     set value [lmap group $::trunk_groups {
-        list [dict get $group name] [dict get $group clock] [dict get $group tap] [[dict get $group leaf] getName]
+        set name [dict get $group name]
+        list $name [dict get $group clock] [dict get $group tap] [[dict get $group leaf] getName] \
+            [format %.4f [setting_gain $name [group_setting $group]]]
     }]
     set property [odb::dbStringProperty_find $block trunk_groups]
     if {$property eq "NULL"} {
@@ -963,14 +965,16 @@ proc load_groups {} {
     }
     set ::trunk_groups {}
     foreach entry [$property getValue] {
-        lassign $entry name clock tap leaf_name
+        lassign $entry name clock tap leaf_name gain
         set leaf [$block findInst $leaf_name]
         if {$leaf eq "NULL"} { error "clock_trunk: group $name has lost its leaf driver" }
         set pads {}
         for {set index 1} {[set inst [$block findInst pad_${name}_$index]] ne "NULL"} {incr index} {
             lappend pads $inst
         }
-        lappend ::trunk_groups [dict create name $name clock $clock tap $tap leaf $leaf pads $pads]
+        set group [dict create name $name clock $clock tap $tap leaf $leaf pads $pads]
+        lappend ::trunk_groups $group
+        if {$gain ne "" && $gain != 0.0} { dict set ::trunk_history $name seen [group_setting $group] $gain }
     }
     puts "clock_trunk: [llength $::trunk_groups] groups read from the database"
 }

@@ -85,6 +85,7 @@ reroute_changes $congestion
 # Time on the global routes
 estimate_parasitics -global_routing
 read_constraints
+check_clock_cells
 report_stage groute
 save_stage 5_1_grt
 save_picture

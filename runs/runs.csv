@@ -14,3 +14,4 @@ bank_band,detailed route trial (10 rounds),,,,,0,
 clean_signoff,GDS and whole sign-off from a clean checkout,1.375,0.000,-0.353,0,148,3464801
 west_control,ECO timing round (stopped in the antenna round),0.486,0.000,-0.153,0,966,
 band_route,global route hold repair (stopped),-0.445,-0.445,-0.330,,,
+binary_tree,global route (stopped in repair),0.121,0.000,-0.295,37,,3425002

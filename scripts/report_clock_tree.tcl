@@ -23,8 +23,8 @@ if {[grt::have_routes]} {
     set source "placement"
 }
 read_constraints
-report_slack
-puts "clock_tree: $corner corner, parasitics from $source"
+puts [format "clock_tree: %s corner, parasitics from %s, setup WNS %.3f ns, hold WNS %.3f ns" $corner $source \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
 
 proc ns {seconds} { return [sta::time_sta_ui $seconds] }
 
