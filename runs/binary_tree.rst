@@ -59,7 +59,8 @@ What failed or was not run
 - The ``core_clk`` port-register check fails on the global routes at ss (+0.972 ns, 114 registers) and at ff (+0.408 ns, 7 registers), and by 8 ps at ss on placement (one register). The ``ctl_clk`` check passes.
 - Insertion at ss is 4.7 ns on placement and 5.1 ns on the routes, against 3 to 3.5 ns aimed at.
 - The global-route stage did not finish: its first ``repair_design`` was stopped after 40 minutes in iteration 0, so there is no repaired global route, and hold at the end of global routing is not known. The -0.295 ns is before repair.
-- Sign-off was not run on this tree. The balance fault cases on the global routes (``clock-balance-fault``) were not run. Of the builder fault cases, ``open_clock_pin`` and ``no_balancing`` stopped the builder, but the tree without a fault stops at the same check, so ``no_balancing`` does not yet tell them apart.
+- Sign-off was not run on this tree, and neither was the detailed route.
+- The fault cases were run by hand with the commands of their make targets, because this build folder holds no placement stages. Every one stopped the builder as it must: ``open_clock_pin`` (1 register clock pin not under a trunk), ``no_balancing`` (0.892 ns at ss), ``delay_cells`` (22 banned clock cells), ``lost_groups`` (no trunk groups) and ``unpadded_group`` (1.494 ns on the routes). The tree without a fault stops at the same spread check, so ``no_balancing`` and ``unpadded_group`` do not yet tell a fault from this tree.
 
 Next step
 ---------
