@@ -11,7 +11,7 @@ The earlier trunk ran along the north band from the pin with hubs at the quarter
 Fix
 ---
 
-The trunk is now a binary tree over six clusters of sinks, bounded by the middles of banks 2 to 5 and by the pin, with the branch points at the centres of the sinks that they serve. Every tap is the fourth stage from the pin. A tap drives leaf drivers for regions of at most 400 ungated sinks and the cluster's clock gates, each gate behind a feed buffer of its own, and the tree builder finishes the local trees. The balancing sets each tap's cell and at most one buffer ahead of it, then each group's leaf driver cell and at most two buffers ahead of it, from measured arrivals. The review of the first design changed it in several ways: the trunk lengths are no longer matched by laying wire past the taps, because the extra wire loads the nets shared with a sibling; the write channels joined the outer clusters; the band nets alone carry the non-default rule; and the two ``lpflow`` drive-1 clock cells joined the banned list.
+The trunk is now a binary tree over six clusters of sinks, bounded by the middles of banks 2 to 5 and by the pin, with the branch points at the centres of the sinks that they serve. Every tap is the fourth stage from the pin. A tap drives leaf drivers for regions of at most 400 ungated sinks and the cluster's clock gates, each gate behind a feed buffer of its own, and the tree builder finishes the local trees. The balancing sets each tap's cell and at most one buffer ahead of it, then each group's leaf driver cell and at most two buffers ahead of it, from measured arrivals. The first design changed in four ways before it was built. The trunk lengths are no longer matched by laying wire past the taps, because the extra wire loads the nets shared with a sibling and so slows both. The write channels joined the outer clusters, because on their own they held too few sinks (144 and 317). The band nets alone carry the non-default rule, so that the balancing cells on the tap nets can change on the routes. The two ``lpflow`` drive-1 clock cells joined the banned list.
 
 .. code-block:: text
 
@@ -32,23 +32,23 @@ On placement the tree comes close to its budget, but on the global routes the ta
 Results
 -------
 
-=================================================  ==================  =========================  ==========================
-Figure                                             First pass          Binary tree, clock stage   Binary tree, global routes
-=================================================  ==================  =========================  ==========================
-Insertion, mean at ss / tt / ff                    5.9 to 6.6 ns (ss)  4.71 ns (ss, port check)   5.11 / 2.93 / 2.02 ns
-Insertion range at ss                                                  4.26 to 4.96 ns            4.32 to 6.39 ns
-Spread of tap outputs at ss / tt / ff                                                         0.77 / 0.45 / 0.31 ns
-Spread of all sinks at ss / tt / ff                                    0.70 / n.m. / 0.28 ns      2.06 / 1.23 / 0.87 ns
-Spread of group means at ss / ff                                       0.370 / 0.154 ns           1.278 / 0.483 ns (tt 0.723)
-Deepest balancing                                  22 buffers          3 buffers                  3 buffers
-Largest clock-pin slew at tt, core_clk / ctl_clk   1.36 ns (ctl leaf)                             541 ps (SRAM clk0) / 106 ps
-core_clk port registers from the mean, ss / ff     1.253 ns (ss)       -0.388 / -0.128 ns         +0.972 / +0.408 ns
-ctl_clk port registers from the mean, ss / ff      0.561 ns (ss)       +0.017 / +0.018 ns         -0.021 / +0.013 ns
-Clock cells, core_clk / ctl_clk                                                               2,475 (48,235 um2) / 71 (1,383 um2)
-Clock power at ss                                                                             29.4 mW, 16.0% of 183 mW
-Setup / hold WNS                                                       +1.422 / +0.053 ns         +0.121 / -0.295 ns (before repair)
-Global-route overflow                                                                         37 (GRT-0115)
-=================================================  ==================  =========================  ==========================
+================================================  ==================  ========================  ===================================
+Figure                                            First pass          Binary tree, clock stage  Binary tree, global routes
+================================================  ==================  ========================  ===================================
+Insertion, mean at ss / tt / ff                   5.9 to 6.6 ns (ss)  4.71 ns (ss, port check)  5.11 / 2.93 / 2.02 ns
+Insertion range at ss                                                 4.26 to 4.96 ns           4.32 to 6.39 ns
+Spread of tap outputs at ss / tt / ff                                                           0.77 / 0.45 / 0.31 ns
+Spread of all sinks at ss / ff                                        0.70 / 0.28 ns            2.06 / 0.87 ns (tt 1.23)
+Spread of group means at ss / ff                                      0.370 / 0.154 ns          1.278 / 0.483 ns (tt 0.723)
+Deepest balancing                                 22 buffers          3 buffers                 3 buffers
+Largest clock-pin slew at tt, core_clk / ctl_clk  1.36 ns (ctl leaf)                            541 ps (SRAM clk0) / 106 ps
+core_clk port registers from the mean, ss / ff    1.253 ns (ss)       -0.388 / -0.128 ns        +0.972 / +0.408 ns
+ctl_clk port registers from the mean, ss / ff     0.561 ns (ss)       +0.017 / +0.018 ns        -0.021 / +0.013 ns
+Clock cells, core_clk / ctl_clk                                                                 2,475 (48,235 um2) / 71 (1,383 um2)
+Clock power at ss                                                                               29.4 mW, 16.0% of 183 mW
+Setup / hold WNS                                                      +1.422 / +0.053 ns        +0.121 / -0.295 ns (before repair)
+Global-route overflow                                                                           37 (GRT-0115)
+================================================  ==================  ========================  ===================================
 
 The clock stage's figures are from the port-register check on placement estimates (ss and ff loaded together). The spread of all sinks includes the SRAM clock pins, and the largest clock-pin slew at tt is at the vector store's ``clk0`` pin, hung on a copy of a leaf buffer 300 um from it. The slews of the flop clock pins alone were not measured. The cell count walks every buffer, inverter and gate on the clock nets, the tree builder's dummy loads among them.
 
