@@ -18,3 +18,4 @@ kit_eco_trial,kit-update ECO timing round (1768 router markers; antenna rounds s
 fixed_outline,placement repair (fixed outline; S5/S6 RTL; SRAM input drivers),2.076,0.000,0.020,,,3379359
 fixed_outline_groute,global route (stopped on the clock balance check: 1.93 ns at ss),,,,25,,
 fixed_outline_rebalance,global route after the rebalance on tap nets (stopped: 1.117 ns at ss),,,,,,
+binary_tree,global route (stopped in repair),0.121,0.000,-0.295,37,,3425002
