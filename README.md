@@ -69,6 +69,7 @@ Open:
 
 * Not signed off. The misses stand in `signoff/pending` with their figures from `clean_signoff`, the last whole run.
 * The binary `core_clk` tree meets the port-register window on placement estimates but not on the global routes: the long tap nets and branch nets detour round the table macros, and the groups' means spread 1.93 ns at ss, so the global-route stage stops on its balance check. A rebalance of the tap nets on the global routes (6532d30) brought that to 1.117 ns at ss and 0.486 ns at ff, still above the stop of 0.45 ns. Its insertion is 4.4 to 4.8 ns at ss against the plan's 3 to 3.5 ns (C1-3), and its group spread on placement is 0.32 to 0.40 ns against a budget of 0.15 ns.
+* The SRAM input drivers crowd the code table's east face and the 40 um gap between the tables: a trial global route on a separate placement had 280 gcells of overflow at x 2,700 to 2,950 um, y 800 to 1,200 um. Moving those drivers below the tables or widening the table spacing is untried. The same trial found `pix_valid` driving 0.70 pF with 2.93 ns of slew.
 * Nothing after the clock tree has run on the fixed outline, so antennas and slew with the SRAM input drivers, router markers, the small ECO stage and the setup margin at +10% capacitance are unmeasured on this design.
 * The kit-update ECO, tried on the first pass's database, left 1,768 router markers after its routing round (pad chains rebuilt on single sites), so no ECO GDS or ECO sign-off figure exists yet.
 * The hand-off views were built only from the first pass's database; the pin table in the integration guide came from it and must be regenerated on the frozen block.
