@@ -30,15 +30,18 @@ set ::pad_cells {
     sky130_fd_sc_hd__clkbuf_2 0.30
     sky130_fd_sc_hd__clkbuf_8 0.27
 }
-set ::pad_limit 2
-set ::tap_sizes {sky130_fd_sc_hd__clkbuf_16 0.0 sky130_fd_sc_hd__clkbuf_8 0.32 sky130_fd_sc_hd__clkbuf_4 0.9}
+# Taps and leaf drivers drive long nets, so they keep strong cells: a
+# weak cell whose delay placement estimates had set grew 0.6 to 1 ns slower
+# on the global routes, where the nets ran round the macros. The delay is
+# added by buffers beside the cell's input, whose own nets stay short.
+set ::pad_limit 3
+set ::tap_sizes {sky130_fd_sc_hd__clkbuf_16 0.0}
 set ::tap_pad_cell sky130_fd_sc_hd__clkbuf_8
 set ::tap_pad_gain 0.3
-set ::tap_pad_limit 1
+set ::tap_pad_limit 2
 set ::leaf_sizes {
-    sky130_fd_sc_hd__clkbuf_16 0.0 sky130_fd_sc_hd__clkbuf_8 0.05 sky130_fd_sc_hd__clkbuf_4 0.15
-    sky130_fd_sc_hd__clkbuf_2 0.45
-    sky130_fd_sc_hd__sdlclkp_4 0.0 sky130_fd_sc_hd__sdlclkp_2 0.08 sky130_fd_sc_hd__sdlclkp_1 0.2
+    sky130_fd_sc_hd__clkbuf_16 0.0 sky130_fd_sc_hd__clkbuf_8 0.05
+    sky130_fd_sc_hd__sdlclkp_4 0.0 sky130_fd_sc_hd__sdlclkp_2 0.08
 }
 set ::balance_passes 8
 set ::balance_tolerance 0.02
@@ -390,6 +393,11 @@ proc lay_leaves {clock cluster_name flops gates tap_net} {
     foreach iterm $gates {
         set gate [$iterm getInst]
         set gated [gated_points $gate]
+
+        # Start every gate at the strongest size, which the balancing may
+        # lower by one step
+        set strongest [lindex [lsearch -all -inline [dict keys $::leaf_sizes] *sdlclkp_*] 0]
+        if {[[$gate getMaster] getName] ne $strongest} { $gate swapMaster [[ord::get_db] findMaster $strongest] }
         set point [free_point [centre_of $gated]]
         place_at $gate {*}$point
 
@@ -446,6 +454,17 @@ proc build_core_trunk {} {
             set cluster [dict get $clusters [lindex $names 0]]
             puts [format "clock_trunk: %-44s at (%7.1f, %6.1f) um, %4d sinks" $name $x $band_y [llength [dict get $cluster points]]]
             lay_leaves core [lindex $names 0] [dict get $cluster flops] [dict get $cluster gates] [output_net $inst]
+
+            # Move the tap to the centre of its leaf drivers, so that the
+            # band net, on its wide rule and strong driver, carries the
+            # drop from the band and the tap net stays short
+            set points {}
+            foreach iterm [[output_net $inst] getITerms] {
+                if {[$iterm isInputSignal]} { lappend points [inst_point [$iterm getInst]] }
+            }
+            set point [free_point [centre_of $points]]
+            place_at $inst {*}$point
+            puts [format "clock_trunk: %-44s moved to (%7.1f, %6.1f) um, the centre of its leaf drivers" $name {*}$point]
         } else {
             puts [format "clock_trunk: %-44s at (%7.1f, %6.1f) um" $name $x $band_y]
         }
@@ -642,13 +661,14 @@ proc group_setting {group} {
 # Every setting that a group may take
 proc settings {current} {
     set lists [list {}]
-    if {$::pad_limit >= 1} {
-        dict for {first delay} $::pad_cells {
-            lappend lists [list $first]
-            if {$::pad_limit >= 2} {
-                dict for {second delay} $::pad_cells { lappend lists [list $first $second] }
-            }
+    set last [list {}]
+    for {set count 1} {$count <= $::pad_limit} {incr count} {
+        set longer {}
+        foreach masters $last {
+            dict for {master delay} $::pad_cells { lappend longer [list {*}$masters $master] }
         }
+        lappend lists {*}$longer
+        set last $longer
     }
     set size [lindex $current 0]
     set sizes [list $size]
@@ -808,10 +828,10 @@ proc apply_balance {changes} {
 }
 
 # Mean group arrival under each tap at the slow corner
-proc tap_means {} {
+proc tap_means {{parasitics placement}} {
     set block [ord::get_db_block]
-    detailed_placement
-    estimate_parasitics -placement
+    if {$parasitics eq "placement"} { detailed_placement }
+    estimate_parasitics -$parasitics
     set now [group_arrivals slow]
     set means {}
     foreach group $::trunk_groups {
@@ -865,21 +885,37 @@ proc set_tap {name setting} {
 # Set each tap for the mean arrival of its groups against the latest tap of
 # its clock, before the groups are balanced one by one. A second pass
 # corrects the nominal gains by what the first one measured.
-proc balance_taps {} {
+proc balance_taps {{parasitics placement} {congestion ""}} {
     set settings {}
     foreach size [dict keys $::tap_sizes] {
         for {set pads 0} {$pads <= $::tap_pad_limit} {incr pads} { lappend settings [list $size $pads] }
     }
-    set bare [tap_means]
-    set errors {}
     set chosen {}
+    set block [ord::get_db_block]
+    if {$parasitics eq "global_routing"} {
+        # On the routes, take the settings as they stand as the start: the
+        # bare arrival is the measured one less the nominal gain
+        set bare {}
+        dict for {name mean} [tap_means $parasitics] {
+            set tap [$block findInst $name]
+            set count 0
+            while {[$block findInst pad_${name}_[expr {$count + 1}]] ne "NULL"} { incr count }
+            set setting [list [[$tap getMaster] getName] $count]
+            dict set chosen $name $setting
+            dict set bare $name [expr {$mean - [tap_gain $setting]}]
+        }
+    } else {
+        set bare [tap_means $parasitics]
+    }
+    set errors {}
     for {set pass 1} {$pass <= 2} {incr pass} {
         if {$pass == 2} {
-            dict for {name mean} [tap_means] {
+            dict for {name mean} [tap_means $parasitics] {
                 set gain [tap_gain [dict get $chosen $name]]
                 if {$gain > 0.0} { dict set errors $name [expr {$mean - [dict get $bare $name] - $gain}] }
             }
         }
+        if {$parasitics eq "global_routing"} { global_route -start_incremental }
         set latest {}
         dict for {name mean} $bare {
             set clock [lindex [split $name _] 1]
@@ -900,8 +936,12 @@ proc balance_taps {} {
             }
             if {![dict exists $chosen $name] || [dict get $chosen $name] ne $best} { set_tap $name $best }
             dict set chosen $name $best
-            puts [format "clock_trunk: pass %d, %-36s bare %.3f ns, %.3f ns early, %s and %d buffers" $pass $name $mean \
+            puts [format "clock_trunk: %s pass %d, %-36s bare %.3f ns, %.3f ns early, %s and %d buffers" $parasitics $pass $name $mean \
                 $wanted [regsub {sky130_fd_sc_hd__} [lindex $best 0] ""] [lindex $best 1]]
+        }
+        if {$parasitics eq "global_routing"} {
+            detailed_placement
+            global_route -end_incremental -allow_congestion -congestion_report_file $congestion
         }
     }
 }
@@ -927,6 +967,14 @@ proc rebalance_groups {congestion} {
     set_propagated_clock [all_clocks]
     set taps [get_nets clknet_tap_*]
     unset_dont_touch $taps
+
+    # Set the taps first: a tap that placement estimates had made small
+    # can drive a tap net that the router takes round a macro, and no
+    # balancing of the groups below it makes up for that
+    set trunk [get_nets -quiet {clknet_trunk_* clknet_branch_*}]
+    if {[llength $trunk]} { unset_dont_touch $trunk }
+    balance_taps global_routing $congestion
+    if {[llength $trunk]} { set_dont_touch $trunk }
     for {set pass 1} {$pass <= $::reroute_passes} {incr pass} {
         estimate_parasitics -global_routing
         lassign [plan_balance "reroute pass $pass"] worst changes
