@@ -201,7 +201,7 @@ Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``sfp_clock_gate``, test enable
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters at the north pin between the two tables and feeds a binary trunk along the north band, in the 30 um of rows above the tables (y = 1,260.5 um). Two side drivers at the pin split the clock east and west. Each side splits twice more, and each end of the trunk is a tap, a buffer on the band over one cluster of sinks. A tap drives the leaf drivers of its cluster: a ``clkbuf_16`` at the centre of each region of at most 400 ungated sinks, and the cluster's clock gates. Each gate is moved to the centre of the flops that it gates and fed through a ``clkbuf_16`` of its own beside it. The tree builder then finishes a local tree on the output net of every leaf driver and gate. The SRAM clock pins hang on those local trees beside their flops, and so do the 20 sinks beside and above the tables (input registers at the north pins), each set on a copy of the nearest last-level buffer of the trees below the tables. A local tree that reached them through the gap between the tables routed 1 ns later than estimated.
+``core_clk`` enters at the north pin between the two tables and feeds a binary trunk along the north band, in the 30 um of rows above the tables (y = 1,260.5 um). Two side drivers at the pin split the clock east and west. Each side splits twice more along the band, and each end of the trunk is a tap, a buffer at the centre of the leaf drivers of one cluster of sinks: the last band net drops from the band down a free column to it, so that the long wire is carried on the wide rule by a ``clkbuf_16`` and the tap net stays short. A tap drives the leaf drivers of its cluster: a ``clkbuf_16`` at the centre of each region of at most 400 ungated sinks, and the cluster's clock gates. Each gate is moved to the centre of the flops that it gates and fed through a ``clkbuf_16`` of its own beside it. The tree builder then finishes a local tree on the output net of every leaf driver and gate. The SRAM clock pins hang on those local trees beside their flops, and so do the 20 sinks beside and above the tables (input registers at the north pins), each set on a copy of the nearest last-level buffer of the trees below the tables. A local tree that reached them through the gap between the tables routed 1 ns later than estimated.
 
 The clusters are bounded by the middles of banks 2, 3, 4 and 5 and by the pin, so that each read channel holds one cluster with the bands beside it, and the centre zone two. The write channels and the end zones belong to the outer clusters, because on their own they hold too few sinks (144 and 317 in the write channels) for a local tree of the common depth. A cluster west of the pin is served from the west side. Every branch point stands at the centre of the sinks that it serves, gated flops included.
 
@@ -216,7 +216,9 @@ Tap                Span, x (um)     Flops   SRAM pins  Gates       Sinks   Tap x
 ``east``           4,337 to 5,773   1,822   5          2 (1,280)   3,107   5,193       5 and 2 gates
 =================  ===============  ======  =========  ==========  ======  ==========  =============
 
-The counts are those of the repaired placement of the fixed outline, with the gated flops in brackets. The control flops in the west zone are on ``ctl_clk`` and are not listed. A tap whose sink centre lies over a macro stands over the nearest free column instead (``centre_west`` west of the code table, ``centre_east`` east of the vector store).
+The counts are those of the repaired placement of the fixed outline, with the gated flops in brackets. The control flops in the west zone are on ``ctl_clk`` and are not listed. The tap x is that of the first design, in which each tap stood on the band. Each tap now stands at the centre of its leaf drivers (run ``tap_centre``): ``west`` at (712, 534) um, ``read1`` at (1,823, 646), ``centre_west`` at (2,534, 601), ``centre_east`` at (3,073, 764), ``read2`` at (4,068, 536) and ``east`` at (5,155, 520). A point over a macro would be moved to the macro's nearest edge.
+
+In the first design the taps stood on the band, and their nets ran up to 1.3 mm down the channels to the leaf drivers. The balancing on placement estimates had made several taps and leaf drivers ``clkbuf_8`` to ``clkbuf_2``. On the global routes the router took those nets round the table macros, the weak cells drove them 0.6 to 1 ns later than estimated (1.83 ns of slew on the ``centre_west`` tap net at ss), and the group means spread 1.93 ns at ss. Balancing on the routes brought that only to 1.12 ns.
 
 Branch points
 ^^^^^^^^^^^^^
@@ -235,12 +237,12 @@ Single stages                4,584     ``east``
 
 Each side has three clusters, so the outer cluster of each side is reached through a stage with one output. That stage stands beside its first branch point, so that its own net carries the whole wire to its tap and is loaded like the nets of the second branch points. Every tap is the fourth stage from the pin and every leaf driver the fifth. A gate is the sixth, behind its feed buffer, because without it the compact gated groups arrived 0.4 to 0.9 ns before the ungated regions.
 
-The wire from the pin to the taps is 2,205 to 2,822 um. The shorter branches are not laid longer. Each stage's delay is set by the load on its net, and extra wire on a branch that shares its net with a sibling slows both, so matched lengths do not give matched arrivals. The trunk is balanced by measured arrivals instead, as described below.
+The wire from the pin to the taps, counted from cell to cell, is 2,912 to 3,701 um, and from a tap to its leaf drivers 3 to 795 um (run ``tap_centre``). The shorter branches are not laid longer. Each stage's delay is set by the load on its net, and extra wire on a branch that shares its net with a sibling slows both, so matched lengths do not give matched arrivals. The trunk is balanced by measured arrivals instead, as described below.
 
 Stages and cells
 ^^^^^^^^^^^^^^^^
 
-Every trunk stage is a ``clkbuf_16``, the strongest clock buffer in the kit, so that the paths scale alike from ss to ff. Up to 1.8 mm a repeater adds more intrinsic delay than it saves in load, so the long nets have none. The delays are at ss, from the Liberty tables with the placement estimate for met3 (0.157 ohm and 0.215 fF per um).
+Every trunk stage is a ``clkbuf_16``, the strongest clock buffer in the kit, so that the paths scale alike from ss to ff. Up to 1.8 mm a repeater adds more intrinsic delay than it saves in load, so the long nets have none. The delays are at ss, from the Liberty tables with the placement estimate for met3 (0.157 ohm and 0.215 fF per um); the wire of the second stages and taps is the half-perimeter of their nets on the cell places of run ``tap_centre``, not a routed length.
 
 ====================  ==========  =================================  ===============  ============
 Stage                 Cells       Drives                             Wire (um)        Delay (ns)
@@ -248,8 +250,10 @@ Stage                 Cells       Drives                             Wire (um)  
 Side drivers          2           a first branch point               1,396 / 1,668    0.55 to 0.67
 First branch points   2           a second branch point and a        1,500 to 1,700   0.70 to 0.85
                                   single stage
-Second stages         4           one or two taps                    300 to 1,200     0.45 to 0.70
-Taps                  6           the leaf drivers of the cluster    1,000 to 2,500   0.55 to 0.80
+Second stages         4           one or two taps, down from the     1,290 to 1,720   not estimated
+                                  band                                                again
+Taps                  6           the leaf drivers of the cluster    10 to 1,420      not estimated
+                                                                                      again
 Leaf drivers          21 and 9    the root of a local tree           up to 300        0.40 to 0.55
 Local tree            builder     up to 400 ungated or 640 gated     within region    0.8 to 1.3
                                   sinks
@@ -260,9 +264,9 @@ The insertion delay at ss is therefore about 4.5 ns on placement estimates, abov
 Balancing
 ^^^^^^^^^
 
-The arrivals are balanced at ss on placement estimates, in two steps. First each tap is set for the mean arrival of its groups against the latest tap: a ``clkbuf_16``, ``clkbuf_8`` or ``clkbuf_4``, with at most one ``clkbuf_8`` in front of it. Then each group, the sinks under one leaf driver, is set for the latest group by the size of its leaf driver (``clkbuf_16`` to ``clkbuf_2``, or ``sdlclkp_4`` to ``sdlclkp_1`` for a gate) and at most two balancing buffers in front of it (``clkbuf_2`` or ``clkbuf_8``). A balancing buffer also sharpens the leaf driver's input edge, so its gain differs from its own delay (0.31 to 0.35 ns at ss). The balancing measures the gain of every setting that it tries and interpolates between them.
+The arrivals are balanced at ss on placement estimates, in two steps. First each tap is set for the mean arrival of its groups against the latest tap, with up to two ``clkbuf_8`` in front of it; the tap itself stays a ``clkbuf_16``. Then each group, the sinks under one leaf driver, is set for the latest group by the size of its leaf driver (``clkbuf_16`` or ``clkbuf_8``, or ``sdlclkp_4`` or ``sdlclkp_2`` for a gate, which starts at ``sdlclkp_4``) and at most three balancing buffers in front of it (``clkbuf_2`` or ``clkbuf_8``). Taps and leaf drivers drive the long nets and keep strong cells, because the delay of a weak cell on such a net rests on a wire length that placement does not know; the balancing buffers stand beside the input that they feed, on nets of a few um. A balancing buffer also sharpens the leaf driver's input edge, so its gain differs from its own delay (0.31 to 0.35 ns at ss). The balancing measures the gain of every setting that it tries and interpolates between them.
 
-The skew budget is the port-register window of 0.38 ns at every corner. At most 0.15 ns of it goes to the spread of the group means at ss and at ff, and the rest to the skew inside the local trees. The tree misses that budget at ss (0.32 to 0.40 ns on placement), so the trunk builder stops only above 0.45 ns, where the spread alone would break the sign-off window of 0.5 ns. The clock tree stage builds and balances the tree. The global-route stage balances the groups again on the routes, with leaf drivers and the buffers in front of them only, and checks the same limit.
+The skew budget is the port-register window of 0.38 ns at every corner. At most 0.15 ns of it goes to the spread of the group means at ss and at ff, and the rest to the skew inside the local trees. The tree misses that budget at ss (0.158 ns on placement, 0.345 ns on the global routes, run ``tap_centre``; 0.078 and 0.141 ns at ff), so the trunk builder stops only above 0.45 ns, where the spread alone would break the sign-off window of 0.5 ns. The clock tree stage builds and balances the tree. The global-route stage sets the taps again on the routes, then the groups, with taps, leaf drivers and the buffers in front of them only, and checks the same limit.
 
 No cell that the kit update bans is used in either clock network: the delay cells (``dlygate*``, ``dlymetal*``, ``clkdlybuf*``), the ``mux4`` family, ``clkbuf_1``, ``clkinv_1``, ``lpflow_clkbufkapwr_1`` and ``lpflow_clkinvkapwr_1``. They are dont-use while the tree builder runs, the flow's own list keeps every ``lpflow`` cell out, and the trunk builder stops if it finds one in either network after the tree, after the balancing and at the end of the clock tree stage.
 
@@ -274,7 +278,7 @@ A register's clock pin must see at most 150 ps at tt, which the local trees meet
 Routing rule
 ^^^^^^^^^^^^
 
-The band nets, driven by the side drivers, the branch points and the single stages, are routed on met3 and met4 with a non-default rule of double width and double spacing. The tap nets, which drop into the crowded channels and carry the balancing buffers, and the local trees keep the default rule. Repair on a net with a non-default rule stops the flow (ODB-0445, GRT-0183), so every trunk net is dont-touch, and the balancing on the routes changes only cells on the tap nets, which it releases for that.
+The band nets, driven by the side drivers, the branch points and the single stages, down to the taps, are routed on met3 and met4 with a non-default rule of double width and double spacing. The tap nets, which carry the balancing buffers, and the local trees keep the default rule. Repair on a net with a non-default rule stops the flow (ODB-0445, GRT-0183), so every trunk net is dont-touch, and the balancing on the routes changes only the taps, the buffers in front of them and the cells on the tap nets, which it releases for that.
 
 Port registers and ctl_clk
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -397,7 +397,9 @@ proc lay_leaves {clock cluster_name flops gates tap_net} {
         # Start every gate at the strongest size, which the balancing may
         # lower by one step
         set strongest [lindex [lsearch -all -inline [dict keys $::leaf_sizes] *sdlclkp_*] 0]
-        if {[[$gate getMaster] getName] ne $strongest} { $gate swapMaster [[ord::get_db] findMaster $strongest] }
+        if {$strongest ne "" && [[$gate getMaster] getName] ne $strongest} {
+            $gate swapMaster [[ord::get_db] findMaster $strongest]
+        }
         set point [free_point [centre_of $gated]]
         place_at $gate {*}$point
 
