@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 exec env EXTRACT_SOURCE=5_2_route openroad -no_init -exit $env(FLOW_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
 
 open_stage 5_2_route
-set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock met3-$env(MAX_ROUTING_LAYER)
+route_settings
 set reports $env(STAGE_DIR)/reports
 set block [ord::get_db_block]
 
@@ -130,9 +130,7 @@ set ::kept 5_3_eco
 # Protect the nets that the routes still leave open to antenna damage
 # A second round serves the nets whose new routes break the rule again.
 for {set round 1} {$round <= 2 && $antennas > 0} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
-    check_placement -verbose
-    global_connect
+    repair_antenna_nets 3 10
     route_changes antenna$round
     set violations [drt::detailed_route_num_drvs]
     set antennas [check_antennas -report_file $reports/eco_antennas.rpt]

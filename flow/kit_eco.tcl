@@ -24,7 +24,7 @@ read_libraries
 read_db $env(ECO_SOURCE)
 prepare_timing
 source $env(KIT_DIR)/setRC.tcl
-set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock met3-$env(MAX_ROUTING_LAYER)
+route_settings
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
@@ -415,9 +415,7 @@ save_eco
 
 # Protect the nets that the new routes leave open to antenna damage
 for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
-    check_placement -verbose
-    global_connect
+    repair_antenna_nets 3 10
     route_changes antenna$round
     set violations [drt::detailed_route_num_drvs]
     set antennas [check_antennas -report_file $reports/kit_eco_antennas.rpt]

@@ -10,6 +10,39 @@ proc read_constraints {} {
     set_propagated_clock [all_clocks]
 }
 
+# Routing layers and the room reserved on them
+# Signals stay off met5, which carries the grid. The adjustments are set
+# after placement, because the placer reads them too and packs the cells
+# around them.
+#
+# The gcell rows are laid so that the banks' top edges stand 0.8 um above a
+# row boundary. With the default origin they stood 4.69 um above one, and
+# the gcells across those edges had no vertical room: the nets of the
+# drivers at the banks' top address pins overflowed there on every global
+# route. The router's gcell is 15 met2 tracks, 6.9 um.
+set ::gcell_size 6.9
+set ::gcell_edge_offset 0.8
+
+proc route_settings {} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met2 0.35
+    set_global_routing_layer_adjustment met3 0.1
+    set_global_routing_layer_adjustment met4 0.1
+    set top [microns [[[dict get [find_macros] bank0] getBBox] yMax]]
+    set origin [expr {fmod($top - $::gcell_edge_offset, $::gcell_size)}]
+    grt::set_grid_origin 0 [dbu $origin]
+    puts [format "route: gcell rows from y = %.2f um, bank tops at %.2f um" $origin $top]
+}
+
+# Legalize and reroute what a repair changed
+proc reroute_changes {congestion} {
+    global_route -start_incremental
+    detailed_placement
+    file delete $congestion
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+}
+
 proc report_stage {stage} {
     set reports $::env(STAGE_DIR)/reports
     file mkdir $reports
@@ -62,4 +95,29 @@ proc save_picture {} {
     save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
         -display_option {Misc/Instances/Names false} $::env(IMAGE_FILE)
     puts "image: wrote $::env(IMAGE_FILE)"
+}
+
+# Add diodes on the nets that break the antenna rule
+# Dont-touch nets take diodes too: the nets from the SRAM input drivers to
+# their pins, held so that no repair removes a driver, and the clock trunk
+# nets, held because repair on their non-default rule stops the flow. Both
+# are released for the diodes alone and held again after them. Return 0
+# if the repair stopped, for example on congestion in its own reroute.
+proc repair_antenna_nets {iterations ratio_margin} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    set failed [catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations $iterations -ratio_margin $ratio_margin -allow_congestion} message]
+    foreach net $held { $net setDoNotTouch 1 }
+    check_placement -verbose
+    global_connect
+    if {$failed} {
+        puts "route: WARNING antenna repair stopped: $message"
+        return 0
+    }
+    return 1
 }

@@ -4,11 +4,7 @@ source $env(FLOW_ROOT)/flow/common.tcl
 source $env(FLOW_ROOT)/flow/route_common.tcl
 set ::clock_tree_built 1
 open_stage 4_1_cts
-set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock met3-$env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+route_settings
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source $env(FLOW_ROOT)/flow/clock_trunk.tcl
 

@@ -1,0 +1,71 @@
+# Repairs on the global routes
+
+source $env(FLOW_ROOT)/flow/common.tcl
+source $env(FLOW_ROOT)/flow/route_common.tcl
+set reports $env(STAGE_DIR)/reports
+file mkdir $reports
+
+set ::clock_tree_built 1
+open_stage 5_0_grt_balanced
+route_settings
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Route again, as the stage before did on the same database
+set congestion $reports/congestion.rpt
+file delete $congestion
+puts "route: global route"
+global_route -congestion_report_file $congestion -allow_congestion
+estimate_parasitics -global_routing
+read_constraints
+report_stage balanced
+
+# Add diodes on long nets before timing repair
+# Diodes added after the repair broke a clock-gating check and hold on
+# the first pass, so the repair now sees them.
+puts "route: antenna repair"
+repair_antenna_nets 3 10
+reroute_changes $congestion
+
+# Repair the slew that the diodes cause
+# Up to nine diodes on one long net left 2.6 ns of slew at global route
+# on the clean-checkout run.
+puts "route: repairing slew and capacitance after the diodes"
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+reroute_changes $congestion
+
+# Repair setup and hold on the routes
+puts "route: repairing setup and hold"
+estimate_parasitics -global_routing
+repair_timing -setup -hold \
+    -setup_margin $env(SETUP_SLACK_MARGIN) \
+    -hold_margin $env(HOLD_SLACK_MARGIN)
+reroute_changes $congestion
+
+# Protect the nets that the timing repair rerouted
+puts "route: antenna repair after timing repair"
+repair_antenna_nets 2 10
+reroute_changes $congestion
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+reroute_changes $congestion
+
+# Time on the global routes
+estimate_parasitics -global_routing
+read_constraints
+check_clock_cells
+report_stage groute
+save_stage 5_1_grt
+save_picture
+
+# Hold the clock groups to their limit on the final global routes
+source $env(FLOW_ROOT)/flow/clock_trunk.tcl
+load_groups
+check_balance global_routing
+read_constraints
+
+if {[file exists $congestion] && [file size $congestion] > 0} {
+    puts "route: global route left congestion, see $congestion"
+} else {
+    puts "route: no congestion left"
+}
