@@ -24,7 +24,7 @@ detailed_placement
 check_placement -verbose
 
 # Route
-set congestion $reports/congestion.rpt
+set congestion $reports/congestion_balanced.rpt
 file delete $congestion
 puts "route: global route"
 global_route -congestion_report_file $congestion -allow_congestion -verbose

@@ -23,6 +23,16 @@ proc read_constraints {} {
 set ::gcell_size 6.9
 set ::gcell_edge_offset 0.8
 
+# Every call of global_route sets the origin, to 0 0 unless it is given, so
+# each call is given the origin that route_settings found.
+if {[info commands ::global_route_from_origin] eq ""} {
+    rename ::global_route ::global_route_from_origin
+    proc ::global_route {args} {
+        if {![info exists ::grid_origin]} { error "route: route_settings has not set the gcell origin" }
+        ::global_route_from_origin -grid_origin $::grid_origin {*}$args
+    }
+}
+
 proc route_settings {} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
     set_global_routing_layer_adjustment met1 0.45
@@ -31,7 +41,7 @@ proc route_settings {} {
     set_global_routing_layer_adjustment met4 0.1
     set top [microns [[[dict get [find_macros] bank0] getBBox] yMax]]
     set origin [expr {fmod($top - $::gcell_edge_offset, $::gcell_size)}]
-    grt::set_grid_origin 0 [dbu $origin]
+    set ::grid_origin [list 0 [dbu $origin]]
     puts [format "route: gcell rows from y = %.2f um, bank tops at %.2f um" $origin $top]
 }
 
