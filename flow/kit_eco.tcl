@@ -25,10 +25,6 @@ read_db $env(ECO_SOURCE)
 prepare_timing
 source $env(KIT_DIR)/setRC.tcl
 route_settings
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
 set block [ord::get_db_block]
 set db [ord::get_db]
 
