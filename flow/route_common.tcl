@@ -51,6 +51,12 @@ proc reroute_changes {congestion} {
     detailed_placement
     file delete $congestion
     global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+
+    # Estimate on placement once before the routes again. The estimate on
+    # the routes alone leaves the nets that the repair changed in a state
+    # that the next repair stops on (EST-0104).
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
 }
 
 proc report_stage {stage} {
