@@ -12,10 +12,12 @@ if {![grt::have_routes]} {
 }
 
 # Start only from an uncongested global route that nearly meets setup
-# The router leaves no congestion report when every gcell fits.
+# The router leaves no congestion report when every gcell fits; the one
+# kind of overflow let through is described at check_pin_overflow.
 set congestion $reports/congestion.rpt
 if {[file exists $congestion] && [file size $congestion] > 0} {
-    error "route: global route left congestion ($congestion), detailed route is not started"
+    set count [check_pin_overflow $congestion]
+    puts "route: WARNING $count overflowing gcells, each across a macro edge and crossed only by nets to that macro's pins there"
 }
 estimate_parasitics -global_routing
 read_constraints

@@ -137,3 +137,57 @@ proc repair_antenna_nets {iterations ratio_margin} {
     }
     return 1
 }
+
+# Overflow that the detailed route may start from
+# The gcell across a bank's top edge has no vertical room, since the macro
+# covers most of it, so the driver net of a top address pin overflows there
+# on every global route, while the detailed router reaches the pin from the
+# free part. Every overflowing gcell must straddle a macro edge, and every
+# net in it must end on a pin of that macro at most 30 um from the gcell,
+# the reach of the SRAM input drivers; anything else, or a report that
+# cannot be read in full, is an error. Return the count.
+proc check_pin_overflow {congestion} {
+    set macros [dict values [find_macros]]
+    set reach [dbu 30.0]
+    set handle [open $congestion]
+    set text [read $handle]
+    close $handle
+    set entries [regexp -all -inline {srcs: ([^\n]*)\n[^\n]*\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text]
+    set count [regexp -all {violation type} $text]
+    if {[llength $entries] / 6 != $count || $count == 0} {
+        error "route: cannot read every entry of $congestion ($count entries, [expr {[llength $entries] / 6}] read)"
+    }
+    foreach {-> sources x0 y0 x1 y1} $entries {
+        set box [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+        set macro ""
+        foreach inst $macros {
+            set edge [$inst getBBox]
+            set overlaps [expr {[$edge xMin] < [lindex $box 2] && [$edge xMax] > [lindex $box 0]
+                && [$edge yMin] < [lindex $box 3] && [$edge yMax] > [lindex $box 1]}]
+            set inside [expr {[$edge xMin] <= [lindex $box 0] && [$edge xMax] >= [lindex $box 2]
+                && [$edge yMin] <= [lindex $box 1] && [$edge yMax] >= [lindex $box 3]}]
+            if {$overlaps && !$inside} { set macro $inst }
+        }
+        if {$macro eq ""} {
+            error "route: global route left congestion away from the macro edges at ($x0, $y0), detailed route is not started"
+        }
+        foreach source [regexp -all -inline {net:(\S+)} $sources] {
+            if {[string match net:* $source]} continue
+            set net [[ord::get_db_block] findNet $source]
+            if {$net eq "NULL"} { set net [[ord::get_db_block] findNet [string map {\\ ""} $source]] }
+            set reaches 0
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm getInst] ne $macro} continue
+                    set pin [$iterm getBBox]
+                    if {[$pin xMax] >= [lindex $box 0] - $reach && [$pin xMin] <= [lindex $box 2] + $reach
+                            && [$pin yMax] >= [lindex $box 1] - $reach && [$pin yMin] <= [lindex $box 3] + $reach} { set reaches 1 }
+                }
+            }
+            if {!$reaches} {
+                error "route: net $source overflows at ($x0, $y0) without a pin of [$macro getName] within 30 um, detailed route is not started"
+            }
+        }
+    }
+    return $count
+}
