@@ -2,6 +2,7 @@
 
 source $env(FLOW_ROOT)/flow/common.tcl
 source $env(FLOW_ROOT)/flow/route_common.tcl
+source $env(FLOW_ROOT)/flow/clock_trunk.tcl
 set reports $env(STAGE_DIR)/reports
 file mkdir $reports
 
@@ -59,7 +60,6 @@ save_stage 5_1_grt
 save_picture
 
 # Hold the clock groups to their limit on the final global routes
-source $env(FLOW_ROOT)/flow/clock_trunk.tcl
 load_groups
 check_balance global_routing
 read_constraints
