@@ -11,11 +11,13 @@ open_stage 5_0_grt_balanced
 route_settings
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Route again, as the stage before did on the same database
+# Start from the routes that the stage before kept in the database
+# A fresh global route here gave other routes than the balanced ones: the
+# ctl_clk port net came out at 0.47 pF and 2 ns of slew, and the ctl_clk
+# groups 0.69 ns apart at ss.
+if {![grt::have_routes]} { error "route: 5_0_grt_balanced.odb holds no global routes" }
 set congestion $reports/congestion.rpt
-file delete $congestion
-puts "route: global route"
-global_route -congestion_report_file $congestion -allow_congestion
+file copy -force $reports/congestion_balanced.rpt $congestion
 estimate_parasitics -global_routing
 read_constraints
 report_stage balanced
