@@ -1,24 +1,14 @@
 # Repairs on the global routes
+# Sourced by the global-route stage, in its own session: the detailed
+# router refused guides that an incremental reroute had left on a database
+# read back from disk (DRT-0218 on pix_ready), and a fresh global route of
+# that database gave other routes than the balanced ones (the ctl_clk port
+# net at 0.47 pF and 2 ns of slew). The routed and balanced database is
+# still saved first, as 5_0_grt_balanced, for reading.
 
-source $env(FLOW_ROOT)/flow/common.tcl
-source $env(FLOW_ROOT)/flow/route_common.tcl
-source $env(FLOW_ROOT)/flow/clock_trunk.tcl
-set reports $env(STAGE_DIR)/reports
-file mkdir $reports
-
-set ::clock_tree_built 1
-open_stage 5_0_grt_balanced
-route_settings
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# Start from the routes that the stage before kept in the database
-# A fresh global route here gave other routes than the balanced ones: the
-# ctl_clk port net came out at 0.47 pF and 2 ns of slew, and the ctl_clk
-# groups 0.69 ns apart at ss.
-if {![grt::have_routes]} { error "route: 5_0_grt_balanced.odb holds no global routes" }
 set congestion $reports/congestion.rpt
-file copy -force $reports/congestion_balanced.rpt $congestion
-estimate_parasitics -global_routing
+file delete $congestion
+if {[file exists $reports/congestion_balanced.rpt]} { file copy $reports/congestion_balanced.rpt $congestion }
 read_constraints
 report_stage balanced
 

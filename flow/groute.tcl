@@ -49,3 +49,6 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 } else {
     puts "route: no congestion left"
 }
+
+# Repair on the same routes
+source $env(FLOW_ROOT)/flow/grepair.tcl

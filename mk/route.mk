@@ -18,7 +18,7 @@ export ROUTE_SETUP_LIMIT = -0.1
 # take longer each without clearing them.
 export DROUTE_END_ITERATION = 10
 
-.PHONY: route-copy cts groute grepair droute
+.PHONY: route-copy cts groute droute
 
 # Work on a copy, so that the placement stages can be rerun meanwhile.
 # The copy is renewed when the placed database's content changes.
@@ -39,17 +39,12 @@ cts: route-copy
 export GROUTE_HOLD_MARGIN = 0.1
 
 groute: cts
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/groute.stamp "$(ROUTE_SETTINGS) GROUTE_HOLD_MARGIN=$(GROUTE_HOLD_MARGIN)" flow/groute.tcl flow/clock_trunk.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/cts.stamp -- \
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/groute.stamp "$(ROUTE_SETTINGS) GROUTE_HOLD_MARGIN=$(GROUTE_HOLD_MARGIN)" flow/groute.tcl flow/grepair.tcl flow/clock_trunk.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/cts.stamp -- \
 	    env $(ROUTE_ENV) HOLD_SLACK_MARGIN=$(GROUTE_HOLD_MARGIN) $(ROUTE_OPENROAD) flow/groute.tcl
 	@grep '^timing:\|^cells:\|^route:' $(ROUTE_DIR)/logs/groute.log
 
-grepair: groute
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/grepair.stamp "$(ROUTE_SETTINGS) GROUTE_HOLD_MARGIN=$(GROUTE_HOLD_MARGIN)" flow/grepair.tcl flow/clock_trunk.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/groute.stamp -- \
-	    env $(ROUTE_ENV) HOLD_SLACK_MARGIN=$(GROUTE_HOLD_MARGIN) $(ROUTE_OPENROAD) flow/grepair.tcl
-	@grep '^timing:\|^cells:\|^route:' $(ROUTE_DIR)/logs/grepair.log
-
-droute: grepair
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/droute.stamp "$(DROUTE_SETTINGS)" flow/droute.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/grepair.stamp -- \
+droute: groute
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/droute.stamp "$(DROUTE_SETTINGS)" flow/droute.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/groute.stamp -- \
 	    env $(ROUTE_ENV) $(DROUTE_OPENROAD) flow/droute.tcl
 	@grep '^timing:\|^cells:\|^route:' $(ROUTE_DIR)/logs/droute.log
 
