@@ -14,24 +14,6 @@ proc read_constraints {} {
 # Signals stay off met5, which carries the grid. The adjustments are set
 # after placement, because the placer reads them too and packs the cells
 # around them.
-#
-# The gcell rows are laid so that the banks' top edges stand 0.8 um above a
-# row boundary. With the default origin they stood 4.69 um above one, and
-# the gcells across those edges had no vertical room: the nets of the
-# drivers at the banks' top address pins overflowed there on every global
-# route. The router's gcell is 15 met2 tracks, 6.9 um.
-set ::gcell_size 6.9
-set ::gcell_edge_offset 0.8
-
-# Every call of global_route sets the origin, to 0 0 unless it is given, so
-# each call is given the origin that route_settings found.
-if {[info commands ::global_route_from_origin] eq ""} {
-    rename ::global_route ::global_route_from_origin
-    proc ::global_route {args} {
-        if {![info exists ::grid_origin]} { error "route: route_settings has not set the gcell origin" }
-        ::global_route_from_origin -grid_origin $::grid_origin {*}$args
-    }
-}
 
 proc route_settings {} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
@@ -39,10 +21,6 @@ proc route_settings {} {
     set_global_routing_layer_adjustment met2 0.35
     set_global_routing_layer_adjustment met3 0.1
     set_global_routing_layer_adjustment met4 0.1
-    set top [microns [[[dict get [find_macros] bank0] getBBox] yMax]]
-    set origin [expr {fmod($top - $::gcell_edge_offset, $::gcell_size)}]
-    set ::grid_origin [list 0 [dbu $origin]]
-    puts [format "route: gcell rows from y = %.2f um, bank tops at %.2f um" $origin $top]
 }
 
 # Legalize and reroute what a repair changed
