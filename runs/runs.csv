@@ -19,3 +19,8 @@ fixed_outline,placement repair (fixed outline; S5/S6 RTL; SRAM input drivers),2.
 fixed_outline_groute,global route (stopped on the clock balance check: 1.93 ns at ss),,,,25,,
 fixed_outline_rebalance,global route after the rebalance on tap nets (stopped: 1.117 ns at ss),,,,,,
 binary_tree,global route (stopped in repair),0.121,0.000,-0.295,37,,3425002
+tap_centre_cts,clock tree (taps at their leaf drivers' centre; group means 0.158 ns apart at ss),1.552,0.000,0.051,,,697997
+tap_centre_groute,global route and repairs (group means 0.334 ns at ss; no congestion left),0.189,0.000,0.100,0,,719267
+tap_centre_droute,detailed route (47 antenna nets),0.189,0.000,0.100,,0,719267
+tap_centre_eco,ECO stage (0 antenna nets; 191 router markers left),0.649,0.000,0.101,,191,720193
+tap_centre_signoff,partial signoff run on the final layout (slack and antenna pass),0.214,0.000,0.052,,,
