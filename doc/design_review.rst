@@ -70,10 +70,10 @@ C1-3   Insertion of about 4.3 ns at ss against the plan's 3 to 3.5 ns.   serious
 C1-4   A clock gate (``sdlclkp_4``) is 0.16 to 0.22 ns slower than a     serious   Each gate is fed by a ``clkbuf_16`` of its own beside it, so gated  Gate group arrivals (open)
        ``clkbuf_16`` leaf driver at the same load, which the balancing             and free groups are one stage apart and balanced by measurement
        plan leaves out
-C1-5   Balancing buffers hang on trunk nets that are dont-touch and      minor     Only the band nets carry the rule. The tap nets, which carry the    Balance on the global routes, fault cases in ``make
-       carry a non-default rule, so the promised rebalance on the                  balancing buffers, keep the default rule, and the global-route      clock-balance-fault``
-       global routes cannot edit them                                              stage releases them to balance the groups again and stops above
-                                                                                   0.45 ns
+C1-5   Balancing buffers hang on trunk nets that are dont-touch and      minor     Only the band nets carry the rule. The tap nets, which carry the    Balance on the global routes (0.334 ns at ss, run
+       carry a non-default rule, so the promised rebalance on the                  balancing buffers, keep the default rule, and the global-route      ``tap_centre``), fault cases in ``make
+       global routes cannot edit them                                              stage releases them to set the taps and the groups again and stops  clock-balance-fault``
+                                                                                   above 0.45 ns
 C1-6   The ban list misses the other drive-1 clock cells,                minor     Every ``lpflow`` cell is dont-use in every stage of the flow, so    Banned-instance check of the frozen and the ECO
        ``lpflow_clkbufkapwr_1`` and ``lpflow_clkinvkapwr_1``                       neither can appear                                                  database
 C1-7   No slew limit is stated for the trunk. Trunk slews reach 0.59 ns  minor     Not written into the plan yet                                       Clock-pin slew at tt of the closing run (open)
