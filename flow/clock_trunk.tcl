@@ -58,7 +58,6 @@ set ::trunk_nets {}
 set ::trunk_groups {}
 set ::trunk_macro_pins {}
 set ::trunk_history {}
-set ::trunk_strips {}
 
 proc clean_name {name} {
     return [string trim [regsub -all {[^A-Za-z0-9]+} [regsub {/u_cell$} $name ""] _] _]
@@ -377,7 +376,22 @@ proc split_by_tables {points} {
 # flops that they gate. Record each as a group.
 proc lay_leaves {clock cluster_name flops gates tap_net} {
     lassign [split_by_tables $flops] high low
-    if {[llength $high]} { lappend ::trunk_strips [dict create clock $clock name ${clock}_$cluster_name sinks $high] }
+
+    # The sinks beside and above the tables form a group of their own, fed
+    # from the tap through a buffer like a gate, so that the tap's strong
+    # driver carries the long wire round the tables. Hung on a copy of the
+    # nearest buffer of a local tree below the tables, they were fed by a
+    # 400 um net at the last level, and reached 0.885 ns after the mean at
+    # ss with 1.05 ns of clock slew (run tap_centre).
+    if {[llength $high]} {
+        set name leaf_${clock}_${cluster_name}_tables
+        set point [free_point [centre_of $high]]
+        set feed [add_buffer feed_$name $::trunk_cell {*}$point $tap_net]
+        set leaf [add_buffer $name $::trunk_cell {*}$point [output_net $feed]]
+        foreach sink $high { [lindex $sink 2] connect [output_net $leaf] }
+        lappend ::trunk_groups [dict create name $name clock $clock tap $cluster_name leaf $leaf pads {}]
+        puts [format "clock_trunk: %-44s at (%7.1f, %6.1f) um, %4d sinks" $name {*}$point [llength $high]]
+    }
     set parts [expr {max(1, int(ceil([llength $low] / double($::leaf_sinks))))}]
     set regions [expr {[llength $low] ? [split_points $low $parts] : {}}]
     set index 0
@@ -589,32 +603,6 @@ proc hang_macro_pins {} {
         }
         $iterm connect [dict get $drivers [$net getName]]
         puts [format "clock_trunk: %s beside %s, driver %.0f um away" [$iterm getName] [$net getName] $gap]
-    }
-}
-
-# Hang the sinks beside and above the tables on a buffer of their own at
-# their centre, with the same cell and input as the nearest last-level
-# buffer of a local tree, so that they see the clock at the same depth as
-# the flops below the tables
-proc hang_strip_sinks {} {
-    set drivers {}
-    foreach group $::trunk_groups {
-        foreach net [lindex [walk_tree [output_net [dict get $group leaf]]] 1] {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getInst] ne [dict get $group leaf]} {
-                    dict lappend drivers [dict get $group clock] [list {*}[inst_point [$iterm getInst]] [$iterm getInst]]
-                }
-            }
-        }
-    }
-    foreach strip $::trunk_strips {
-        set point [centre_of [lmap sink [dict get $strip sinks] {lrange $sink 0 1}]]
-        set ranked [lmap driver [dict get $drivers [dict get $strip clock]] { list [distance $driver $point] [lindex $driver 2] }]
-        lassign [lindex [lsort -real -index 0 $ranked] 0] gap driver
-        set buffer [add_buffer strip_[dict get $strip name] [[$driver getMaster] getName] {*}$point [[$driver findITerm A] getNet]]
-        foreach sink [dict get $strip sinks] { [lindex $sink 2] connect [output_net $buffer] }
-        puts [format "clock_trunk: %d sinks at (%.0f, %.0f) hang beside %s, %.0f um away" \
-            [llength [dict get $strip sinks]] {*}$point [$driver getName] $gap]
     }
 }
 
@@ -1158,7 +1146,6 @@ proc build_clock_trunks {} {
     # Hang the macros and the sinks beside the tables on the trees, and
     # check the sinks and cells
     hang_macro_pins
-    hang_strip_sinks
     check_trunk_sinks
     check_clock_cells
 

@@ -74,6 +74,7 @@ export NARROW_GAP = 60
 
 # Repair
 export SRAM_DRIVER = sky130_fd_sc_hd__buf_4
+export PORT_BUFFER = sky130_fd_sc_hd__buf_4
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 export MAX_ROUTING_LAYER = met4

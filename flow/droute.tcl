@@ -35,9 +35,24 @@ detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbo
 set violations [drt::detailed_route_num_drvs]
 puts "route: $violations DRC violations after detailed route"
 
-# Count what the ECO stage is left to repair
+# Repair the antennas on the routed wires in this session
+# The router's own rounds then reroute only around the new diodes. Done in
+# the ECO stage's new session, the rounds left 191 markers and an open
+# trunk net (run tap_centre). The global-route repair runs once only, since
+# its estimate kept asking for diodes that did not help: up to 55 on one
+# 12 um SRAM address net, whose load broke the pin's slew limit.
 set antennas [check_antennas -report_file $reports/antennas.rpt]
 puts "route: $antennas antenna violations after detailed route"
+for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
+    repair_antenna_nets 1 10
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
+        -droute_end_iter $env(DROUTE_END_ITERATION)
+    set violations [drt::detailed_route_num_drvs]
+    set antennas [check_antennas -report_file $reports/antennas.rpt]
+    puts "route: $violations DRC violations and $antennas antenna violations after antenna round $round"
+}
+
+report_diodes droute
 
 # Save before extraction, which drops the router's patches
 save_stage 5_2_route

@@ -22,7 +22,7 @@ set setup [sta::worst_slack -max -corner slow]
 set hold [sta::worst_slack -min -corner fast]
 set antennas [check_antennas -report_file $reports/eco_antennas_before.rpt]
 puts "eco: setup $setup ns, hold $hold ns, $antennas antenna violations"
-if {$setup >= $env(SETUP_SLACK_MARGIN) && $hold >= $env(HOLD_SLACK_MARGIN) && $antennas == 0} {
+if {$setup >= $env(SETUP_SLACK_MARGIN) && $hold >= $env(ECO_HOLD_TRIGGER) && $antennas == 0} {
     puts "eco: nothing to change"
     save_stage 5_3_eco
     exit

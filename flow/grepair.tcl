@@ -15,9 +15,13 @@ report_stage balanced
 # Add diodes on long nets before timing repair
 # Diodes added after the repair broke a clock-gating check and hold on
 # the first pass, so the repair now sees them.
+# One round only: further rounds on the global routes' estimate stacked up
+# to 55 diodes on a 12 um SRAM address net (run tap_centre). What the
+# detailed routes still break is repaired on them, in the next stage.
 puts "route: antenna repair"
-repair_antenna_nets 3 10
+repair_antenna_nets 1 10
 reroute_changes $congestion
+report_diodes antenna
 
 # Repair the slew that the diodes cause
 # Up to nine diodes on one long net left 2.6 ns of slew at global route
@@ -37,7 +41,7 @@ reroute_changes $congestion
 
 # Protect the nets that the timing repair rerouted
 puts "route: antenna repair after timing repair"
-repair_antenna_nets 2 10
+repair_antenna_nets 1 10
 reroute_changes $congestion
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
@@ -47,6 +51,7 @@ reroute_changes $congestion
 estimate_parasitics -global_routing
 read_constraints
 check_clock_cells
+report_diodes groute
 report_stage groute
 save_stage 5_1_grt
 save_picture

@@ -10,6 +10,14 @@ open_stage 4_1_cts
 
 route_settings
 
+# Put a buffer at every port
+# Sign-off wants a buffer or pad between each switching port and the logic;
+# 87 ports met flops and gates directly (run tap_centre). The clock ports
+# are skipped, since their first cells are the trunks' drivers. The test
+# pins are free in the flow's constraints, so they are buffered too.
+puts "route: buffering the ports"
+buffer_ports -inputs -outputs -buffer_cell $env(PORT_BUFFER)
+
 # Repair slew and capacitance with a wide margin on placement estimates
 # Repair on the global routes reroutes the grid once for every net that it
 # changes, so with a wide margin there it had not finished its first round

@@ -116,6 +116,24 @@ proc repair_antenna_nets {iterations ratio_margin} {
     return 1
 }
 
+# Print the diodes and the most on one net
+proc report_diodes {stage} {
+    set counts {}
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *diode* [[$inst getMaster] getName]]} continue
+        incr total
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict incr counts [$net getName] }
+        }
+    }
+    set most 0
+    set worst ""
+    dict for {name count} $counts { if {$count > $most} { set most $count; set worst $name } }
+    puts "diodes: $stage $total on [dict size $counts] nets, at most $most on one net ($worst)"
+}
+
 # Overflow that the detailed route may start from
 # The gcell across a bank's top edge has no vertical room, since the macro
 # covers most of it, so the driver net of a top address pin overflows there

@@ -7,7 +7,7 @@ DROUTE_OPENROAD = openroad -no_init -exit -threads 8
 ROUTE_MEMORY_KB = 16777216
 ROUTE_COMMON = flow/common.tcl flow/route_common.tcl flow/stage.sh constraints/rubicon_sfp_func.sdc constraints/rubicon_sfp_flow.sdc
 CTS_SETTINGS = $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO,$(name)=$($(name)))
-ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT)
+ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) PORT_BUFFER=$(PORT_BUFFER)
 DROUTE_SETTINGS = $(ROUTE_SETTINGS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION)
 
 # Detailed routing starts only from a global route whose setup WNS is at
@@ -32,26 +32,36 @@ cts: route-copy
 	    env $(ROUTE_ENV) $(ROUTE_OPENROAD) flow/cts.tcl
 	@grep '^timing:\|^cells:' $(ROUTE_DIR)/logs/cts.log
 
-# Global route repairs hold to this margin, in ns. Extraction after
-# detailed routing read 0.20 to 0.30 ns less hold slack than the global
-# routes on the trunk runs, but a margin of 0.2 ns put 4,981 endpoints
-# under repair, far more hold buffers than the kit update leaves room for.
-export GROUTE_HOLD_MARGIN = 0.1
+# Global route repairs hold to this margin, in ns. On run tap_centre,
+# hold repaired to 0.100 ns on the global routes read 0.040 ns on the
+# flow's extraction after detailed routing, and sign-off's own extraction
+# reads about 0.05 ns less than the flow's (0.052 against 0.101 after the
+# ECO stage): 0.11 ns in all, which this margin covers. A margin of 0.2 ns
+# put 4,981 endpoints under repair on an earlier trunk, far more hold
+# buffers than the kit update leaves room for.
+export GROUTE_HOLD_MARGIN = 0.15
 
 groute: cts
 	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/groute.stamp "$(ROUTE_SETTINGS) GROUTE_HOLD_MARGIN=$(GROUTE_HOLD_MARGIN)" flow/groute.tcl flow/grepair.tcl flow/clock_trunk.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/cts.stamp -- \
 	    env $(ROUTE_ENV) HOLD_SLACK_MARGIN=$(GROUTE_HOLD_MARGIN) $(ROUTE_OPENROAD) flow/groute.tcl
-	@grep '^timing:\|^cells:\|^route:' $(ROUTE_DIR)/logs/groute.log
+	@grep '^timing:\|^cells:\|^route:\|^diodes:' $(ROUTE_DIR)/logs/groute.log
 
 droute: groute
 	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/droute.stamp "$(DROUTE_SETTINGS)" flow/droute.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/groute.stamp -- \
 	    env $(ROUTE_ENV) $(DROUTE_OPENROAD) flow/droute.tcl
-	@grep '^timing:\|^cells:\|^route:' $(ROUTE_DIR)/logs/droute.log
+	@grep '^timing:\|^cells:\|^route:\|^diodes:' $(ROUTE_DIR)/logs/droute.log
 
 # The ECO repairs hold to this margin, in ns. Sign-off times the fast
 # corner on its own minimum-RC extraction, which read up to 56 ps less
 # hold slack than the flow's nominal extraction on the trunk run.
 export ECO_HOLD_MARGIN = 0.1
+
+# The ECO stage changes the routed database only when the flow's hold
+# slack after detailed routing is below this, in ns, or setup is negative.
+# Its routing round in a new session left 191 router markers and an open
+# trunk net on run tap_centre, where the detailed route had none, so the
+# global-route margin above is meant to leave it nothing to do.
+export ECO_HOLD_TRIGGER = 0.06
 
 # Fill, views and GDS
 FINAL_SOURCE ?= 5_3_eco
@@ -62,8 +72,8 @@ KIT_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach macr
 
 # Repair the last timing misses on the routed database
 eco: droute
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/eco.stamp "$(DROUTE_SETTINGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" flow/eco.tcl flow/extract.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/droute.stamp -- \
-	    env $(ROUTE_ENV) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) $(DROUTE_OPENROAD) flow/eco.tcl
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/eco.stamp "$(DROUTE_SETTINGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_TRIGGER=$(ECO_HOLD_TRIGGER)" flow/eco.tcl flow/extract.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/droute.stamp -- \
+	    env $(ROUTE_ENV) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_TRIGGER=$(ECO_HOLD_TRIGGER) $(DROUTE_OPENROAD) flow/eco.tcl
 	@grep '^timing:\|^cells:\|^eco:' $(ROUTE_DIR)/logs/eco.log
 
 final: eco
