@@ -378,15 +378,18 @@ proc lay_leaves {clock cluster_name flops gates tap_net} {
     lassign [split_by_tables $flops] high low
 
     # The sinks beside and above the tables form a group of their own, fed
-    # from the tap through a buffer like a gate, so that the tap's strong
-    # driver carries the long wire round the tables. Hung on a copy of the
-    # nearest buffer of a local tree below the tables, they were fed by a
-    # 400 um net at the last level, and reached 0.885 ns after the mean at
-    # ss with 1.05 ns of clock slew (run tap_centre).
+    # from the tap through two buffers, so that the tap's strong driver
+    # carries the long wire round the tables and the few sinks see the
+    # depth of the larger local trees. Hung on a copy of the nearest buffer
+    # of a local tree below the tables, they were fed by a 400 um net at
+    # the last level, and reached 0.885 ns after the mean at ss with
+    # 1.05 ns of clock slew (run tap_centre). With one feed buffer, the
+    # seven sinks east of the pin stayed 0.285 ns early after balancing.
     if {[llength $high]} {
         set name leaf_${clock}_${cluster_name}_tables
         set point [free_point [centre_of $high]]
         set feed [add_buffer feed_$name $::trunk_cell {*}$point $tap_net]
+        set feed [add_buffer feed_${name}_1 $::trunk_cell {*}$point [output_net $feed]]
         set leaf [add_buffer $name $::trunk_cell {*}$point [output_net $feed]]
         foreach sink $high { [lindex $sink 2] connect [output_net $leaf] }
         lappend ::trunk_groups [dict create name $name clock $clock tap $cluster_name leaf $leaf pads {}]
