@@ -201,7 +201,7 @@ Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``sfp_clock_gate``, test enable
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters at the north pin between the two tables and feeds a binary trunk along the north band, in the 30 um of rows above the tables (y = 1,260.5 um). Two side drivers at the pin split the clock east and west. Each side splits twice more along the band, and each end of the trunk is a tap, a buffer at the centre of the leaf drivers of one cluster of sinks: the last band net drops from the band down a free column to it, so that the long wire is carried on the wide rule by a ``clkbuf_16`` and the tap net stays short. A tap drives the leaf drivers of its cluster: a ``clkbuf_16`` at the centre of each region of at most 400 ungated sinks, and the cluster's clock gates. Each gate is moved to the centre of the flops that it gates and fed through a ``clkbuf_16`` of its own beside it. The tree builder then finishes a local tree on the output net of every leaf driver and gate. The SRAM clock pins hang on those local trees beside their flops. The sinks beside and above the tables (input registers at the north pins) form a group of their own in each cluster that has them: a ``clkbuf_16`` at their centre, fed from the tap through two ``clkbuf_16`` beside it, with a local tree of its own. The two stages stand in for the depth of the larger local trees, since one left the seven sinks east of the pin 0.285 ns early after balancing. A local tree that reached them through the gap between the tables routed 1 ns later than estimated, and a copy of the nearest last-level buffer below the tables, fed by a 400 um net at the last level, reached them 0.885 ns after the mean at ss with 1.05 ns of clock slew (run ``tap_centre``).
+``core_clk`` enters at the north pin between the two tables and feeds a binary trunk along the north band, in the 30 um of rows above the tables (y = 1,260.5 um). Two side drivers at the pin split the clock east and west. Each side splits twice more along the band, and each end of the trunk is a tap, a buffer at the centre of the leaf drivers of one cluster of sinks: the last band net drops from the band down a free column to it, so that the long wire is carried on the wide rule by a ``clkbuf_16`` and the tap net stays short. A tap drives the leaf drivers of its cluster: a ``clkbuf_16`` at the centre of each region of at most 400 ungated sinks, and the cluster's clock gates. Each gate is moved to the centre of the flops that it gates and fed through a ``clkbuf_16`` of its own beside it. The tree builder then finishes a local tree on the output net of every leaf driver and gate. The SRAM clock pins hang on those local trees beside their flops. The sinks beside and above the tables (input registers at the north pins) form one group, in the cluster that holds most of them: a ``clkbuf_16`` at their centre, fed from the tap through two ``clkbuf_16`` beside it, with a local tree of its own. The two stages stand in for the depth of the larger local trees. Split at the pin into two groups, the seven sinks east of it stayed 0.285 ns early after balancing with one feed buffer, and 0.36 ns early on the global routes with two. A local tree that reached them through the gap between the tables routed 1 ns later than estimated, and a copy of the nearest last-level buffer below the tables, fed by a 400 um net at the last level, reached them 0.885 ns after the mean at ss with 1.05 ns of clock slew (run ``tap_centre``).
 
 The clusters are bounded by the middles of banks 2, 3, 4 and 5 and by the pin, so that each read channel holds one cluster with the bands beside it, and the centre zone two. The write channels and the end zones belong to the outer clusters, because on their own they hold too few sinks (144 and 317 in the write channels) for a local tree of the common depth. A cluster west of the pin is served from the west side. Every branch point stands at the centre of the sinks that it serves, gated flops included.
 

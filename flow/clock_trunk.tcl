@@ -442,6 +442,26 @@ proc build_core_trunk {} {
     if {![llength [dict get $pins flop]]} { error "clock_trunk: core_clk has no flops" }
     set clusters [core_clusters $pins $root_x]
 
+    # Put every sink beside the tables under one cluster
+    # Split at the pin, the seven sinks east of it made a group too small
+    # for its feed buffers, 0.36 ns early on the global routes with every
+    # balancing buffer in place.
+    set table_sinks {}
+    set owner ""
+    set most 0
+    dict for {name cluster} $clusters {
+        lassign [split_by_tables [dict get $cluster flops]] high low
+        lappend table_sinks {*}$high
+        dict set clusters $name flops $low
+        if {[llength $high] > $most} {
+            set most [llength $high]
+            set owner $name
+        }
+    }
+    if {$owner ne ""} {
+        dict set clusters $owner flops [concat [dict get $clusters $owner flops] $table_sinks]
+    }
+
     # Run the trunk in the rows above the tables
     set tables_top [microns [[[dict get $macros code_table] getBBox] yMax]]
     set band_y [expr {($tables_top + $::env(MACRO_HALO) + $core_y1) / 2}]
