@@ -355,6 +355,14 @@ foreach inst [$block getInsts] {
         dict set nets [$net getName] $net
     }
 }
+# Route the trunk nets afresh as well
+# A new router session reads their wide segments at the layer's default
+# width, flags a same-net spacing marker at every jog (200 on the timing
+# ECO of run tap_centre) and then moves the trunk, which left it open.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { dict set nets [$net getName] $net }
+}
+
 foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
