@@ -24,3 +24,9 @@ tap_centre_groute,global route and repairs (group means 0.334 ns at ss; no conge
 tap_centre_droute,detailed route (47 antenna nets),0.189,0.000,0.100,,0,719267
 tap_centre_eco,ECO stage (0 antenna nets; 191 router markers left),0.649,0.000,0.101,,191,720193
 tap_centre_signoff,partial signoff run on the final layout (slack and antenna pass),0.214,0.000,0.052,,,
+table_group_cts,clock tree (group means 0.162 ns apart at ss),1.555,0.000,0.051,,,698007
+table_group_groute,global route and repairs (group means 0.360 ns apart at ss; no congestion),0.299,0.000,0.150,0,,719793
+table_group_droute,detailed route with three antenna rounds in the same session (0 antenna nets),0.299,0.000,0.150,,0,720829
+table_group_eco,ECO stage on the extracted routes (nothing to change),0.467,0.000,0.097,,0,720829
+table_group_signoff,whole signoff run on the final layout (FAIL: gatesim; open: clocks slew and electrical slew),0.103,0.000,0.115,,0,720829
+table_group_kit,kit-update ECO: frozen layout timed with met1 to met4 capacitance +10% (stage crashed after its repair),-0.494,-1.709,0.121,,,720829

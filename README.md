@@ -4,13 +4,13 @@ Rubicon-SFP is the motion-compensated subfield projector of a monochrome micro-L
 
 ![Placed block](runs/rubicon_sfp_placed.png)
 
-The picture shows the placed block on its fixed outline (5,783.12 x 1,286.56 um die, run `fixed_outline`): eight rotated banks in one row, the code table and vector store in the centre zone under the north pins, and the lane and bank logic in the read channels. The routed picture of the fixed outline is `runs/rubicon_sfp_route.png` (run `tap_centre`, detailed route).
+The picture shows the placed block on its fixed outline (5,783.12 x 1,286.56 um die, run `fixed_outline`): eight rotated banks in one row, the code table and vector store in the centre zone under the north pins, and the lane and bank logic in the read channels. The routed picture of the fixed outline is `runs/rubicon_sfp_route.png` (run `table_group`, detailed route).
 
 ## Status
 
-The block is **not signed off**. The last whole run is still `make signoff` on a clean clone of b7dd93a (run `clean_signoff`, first pass's outline). The fixed outline has now been routed to GDS once (run `tap_centre`, commit 5f70169, stage by stage in one build folder, not from a clean clone) and checked by a partial `signoff run --only slack,clocks,electrical,antenna,routing` on its final layout: **slack and antenna pass** (setup +0.214 ns, hold +0.052 ns, no antenna net), while clocks (core_clk port registers 0.885 ns from the mean at ss, 20 clock pins over 150 ps at tt), electrical (40 SRAM address pins over 1 ns of slew at ss, 87 ports without a buffer) and routing (one open trunk net and three minimum-area markers left by the ECO stage's routing round) stay open. DRC, LVS, power, IR and the rest of sign-off were not run on that layout. `signoff/pending` holds the rows that stay open with their `tap_centre` figures; the slack and antenna rows were removed, since nothing fails under them any more.
+The block is **not signed off**. The last whole run from a clean clone is still `make signoff` of b7dd93a (run `clean_signoff`, first pass's outline). The fixed outline was routed to GDS again in one build folder (run `table_group`, commit 47da0a9, not a clean clone), and a whole `signoff run` on its final layout passed 24 checks, among them slack, antenna, routing, DRC, LVS, IR, power and the port-register skew. It failed on one gate-level run from a random start (`gatesim`) and stays open on clock-pin slew at tt (15 pins, 340 ps) and slew at ss (10 pins, worst 1.175 ns). The own port-register check fails at ss (0.547 ns on the flow's parasitics). `signoff/pending` holds these rows with their figures (record `runs/table_group.rst`).
 
-The clock tree now stands each tap at the centre of its leaf drivers with strong taps and leaf drivers, which brought the group means on the global routes from 1.93 ns apart at ss to 0.334 ns (record `runs/tap_centre.rst`). The global-route stage repairs slew with its wide margin on placement estimates, and releases the dont-touch nets for the diodes.
+The clock tree stands each tap at the centre of its leaf drivers with strong taps and leaf drivers, and the sinks above the tables form one group fed through two buffers. The global-route stage buffers every port, repairs antennas once and hold to a 0.15 ns margin; the antenna rounds run in the detailed-route session, so that the ECO stage had nothing to change (record `runs/table_group.rst`).
 
 ## Targets and results
 
@@ -19,39 +19,41 @@ Each figure names the run that made it (see `runs/runs.csv` and the records besi
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Core clock 12.66 ns at ss, 1.60 V, 100 C, 0.38 ns setup uncertainty, 5% OCV | setup WNS >= 0 in every mode and corner | +1.375 ns in func at ss (+3.984 tt, +4.514 ff); +11.133 ns in shift at ss | `clean_signoff`, b7dd93a |
-| Setup and hold, fixed outline | WNS >= 0 | setup +0.214 ns, hold +0.052 ns (sign-off's figures; slack check passes) | `tap_centre` partial sign-off, 5f70169 |
+| Setup and hold, fixed outline | WNS >= 0 | setup +0.103 ns at ss (+3.533 tt, +4.230 ff), hold +0.115 ns at ff (+0.217 tt, +0.453 ss), both modes; slack check passes | `table_group` sign-off, 47da0a9 |
+| Setup at +10% met1 to met4 capacitance | WNS >= 0, measured | -0.494 ns at ss (TNS -1.709 ns), flow extraction with the kit update's rules | `table_group` kit ECO, 0633efa |
 | Hold, 50 ps uncertainty, at ss and ff | hold WNS >= 0 | -0.353 ns at ss, -0.206 ns at ff in both modes: a ctl_clk scan path into `u_regs/write_data_in[8]`, whose clock pin has 1.36 ns of slew | `clean_signoff`, b7dd93a |
 | Port registers near their clock's mean arrival | within 0.5 ns (sign-off's bar with macros) | core_clk 1.253 ns at ss | `clean_signoff`, b7dd93a |
 | | | own check: core_clk +0.828 ns at ss, +0.392 ns at ff; ctl_clk +0.717 ns at ss (limits 0.38 and 0.5 ns) | `clean_signoff`, b7dd93a |
 | | | own check on the placement estimates after the binary tree: core_clk +0.249 ns at ss, +0.125 ns at ff; ctl_clk -0.021 ns at ss, +0.019 ns at ff (pass) | `fixed_outline` clock tree stage, d5a6ad9 |
 | | | group means of the binary tree on the global routes: 1.93 ns apart at ss, 0.73 ns at ff (stage stopped) | `fixed_outline` global route, d5a6ad9 |
 | | | the same after the rebalance on the tap nets: 1.117 ns at ss, 0.486 ns at ff (stage stopped) | `fixed_outline_rebalance`, 6532d30 |
-| | | core_clk port registers 0.885 ns from the mean at ss, 0.544 ns at tt (7 of 181 over, `u_input/pin_gray[*]`); group means 0.334 ns apart at ss on the global routes | `tap_centre` partial sign-off, 5f70169 |
-| Clock-pin slew at tt | at most 150 ps | 711 ps, 20 of 12,898 pins over | `tap_centre` partial sign-off, 5f70169 |
+| | | core_clk port registers 0.286 ns from the mean at ss, 0.175 ns at tt, 0.112 ns at ff; ctl_clk 0.026 ns (pass); group means 0.360 ns apart at ss on the global routes | `table_group` sign-off, 47da0a9 |
+| | | own check: core_clk `u_input/pin_gray[0]` -0.547 ns at ss (fail), -0.180 ns at ff; ctl_clk +0.028 ns | `table_group`, 47da0a9 |
+| Clock-pin slew at tt | at most 150 ps | 340 ps, 15 of 12,898 pins over (`g_slice[6].u_bank/fifo_byte[8]`) | `table_group` sign-off, 47da0a9 |
 | Clock-pin slew at tt (first pass) | at most 150 ps | 1,359 ps at `u_regs/write_data_in[8]`, 29 pins over | `clean_signoff`, b7dd93a |
 | Input 5.1 ns, output 5.7 ns, register port 25 ns | budgets as specified | held by the SDC; `sdc` and `constrained` checks passed | `clean_signoff` |
-| Hold buffers | under 8% of standard-cell area | 0.32% (234 buffers), flow count | `tap_centre` ECO stage, 5f70169 |
+| Hold buffers | under 8% of standard-cell area | 0.44% (319 buffers), own check | `table_group`, 47da0a9 |
 | Hold buffers (first pass) | under 8% of standard-cell area | 0.21% (151 buffers), own check | `clean_signoff`, b7dd93a |
 | Line of 640 pixels, drain included | at most 720 cycles | 720 | bench `+test=workload`, `clean_signoff` |
 | Output line latency | at most 4 line times + 32 cycles (2,912) | 2,175 | bench `+test=workload`, `clean_signoff` |
 | Starting utilization | 45% | 45.57% at legalization with the chains stitched on the fixed outline (sign-off's count, floorplan check) | `fixed_outline`, 47c6be2 |
 | Outline | die 7,396,000 to 7,471,000 um2, aspect 4.455 to 4.545 | die 5,783.12 x 1,286.56 um (7,440,411 um2, 4.495:1), core 5,762.88 x 1,264.80 um, fixed in the floorplan script | `fixed_outline`, 47c6be2 |
-| Utilization at the end | | 47.58% (own check, sign-off's count) | `clean_signoff` |
+| Utilization at the end | | 47.36% (own check) | `table_group`, 47da0a9 |
 | Cells | about 46,000 planned (34,000 first estimate) | 46,285 synthesized at `LANES` 6 after the S5/S6 change (`fixed_outline`, 0a4350b); on the first pass 46,106 synthesized (46,096 standard cells and the ten macros) with the flow's mapping at `LANES` 6 (the plan counted generic gates); 61,619 standard cells at the end, with clock, repair and hold buffers and diodes, taps and fill not counted | `clean_signoff` |
 | Signals on met1 to met4, met5 power only | no signal above met4 | held by the floorplan check and the `routing` check's layer item | `clean_signoff` |
-| Slew and capacitance | Liberty's and 1.0 ns | 40 slew pins at ss, worst 1.331 ns at bank 4's `addr0[8]`; 87 ports without a buffer | `tap_centre` partial sign-off, 5f70169 |
+| Slew and capacitance | Liberty's and 1.0 ns | 10 slew pins at ss, worst 1.175 ns at `u_coder/wire1828/A`; no capacitance or fanout miss; every port buffered | `table_group` sign-off, 47da0a9 |
 | Slew and capacitance (first pass) | Liberty's and 1.0 ns | 706 slew pins at ss, worst 3.48 ns at the code table's `din0[17]`, on nets loaded with antenna diodes after repair; 5 capacitance pins | `clean_signoff`, b7dd93a |
-| Static IR drop per rail | within 3% | 0.118% (2.13 mV; estimate, fed over the met5 pin shapes of each net) | `clean_signoff` |
-| Power | | 174 mW on the workload at ss (estimate, 93 mW of it in the macros at 6 and 2 mW each plus Liberty) | `clean_signoff` |
-| Antennas | none | 0 nets (1,040 on the first global route, 47 after detailed route, 0 after the ECO stage) | `tap_centre` partial sign-off, 5f70169 |
+| Static IR drop per rail | within 3% | VDD 0.09% (1.62 mV), VSS 0.0875% (estimate, fed over the met5 pin shapes of each net) | `table_group` sign-off, 47da0a9 |
+| Power | | 169.2 mW on the workload at tt (estimate, typical-only SRAM views) | `table_group` sign-off, 47da0a9 |
+| Antennas | none | 0 nets (93 after detailed route, 0 after three rounds in the same session) | `table_group` sign-off, 47da0a9 |
 | Antennas (first pass) | none | 173 nets (the ECO stage stopped on DRT-1231 and kept the routed database) | `clean_signoff`, b7dd93a |
-| Router markers | none | 0 after detailed route; 191 after the ECO stage's routing round, one open trunk net and 3 met3 minimum-area markers at sign-off | `tap_centre`, 5f70169 |
+| Router markers | none | 0; `routing` check clean | `table_group` sign-off, 47da0a9 |
 | Router markers (first pass) | none | 148 met4 spacing markers at the bank edges | `clean_signoff`, b7dd93a |
 | | | 0 after ten rounds on the same kind of global route with the blocked pin band | `bank_band` trial, e385d0f |
-| DRC | clean | 1 m4.2 marker at the west edge of bank 5 (448 on the first pass) | `clean_signoff`, b7dd93a |
-| LVS | clean | clean (the check failed only on its stale pending row) | `clean_signoff`, b7dd93a |
+| DRC | clean | clean | `table_group` sign-off, 47da0a9 |
+| LVS | clean | clean | `table_group` sign-off, 47da0a9 |
 | Bench on the RTL | every run passes | 12 of 12 runs, with `commit_resets` for S5 and S6; lines 720 cycles, latency 2,175 | `make test`, a77110f |
-| Bench on the netlists from random starts | every run passes | 22 of 22 | `clean_signoff` (before the S5/S6 change) |
+| Bench on the netlists from random starts | every run passes | 23 of 24: `bank_hazards` seed 10 fails on the synthesized netlist from one random start (`reg_ack` rises at 3.10 ns) | `table_group` sign-off, 47da0a9 |
 | Coverage | 90% of lines and branches | 100% and 100% (4 points excluded with a reason) | `make test`, a77110f |
 | Mutants | 26 of 30, 14 of 20 in control | 86.7% (26 of 30) and 90% in control (18 of 20) | `make test`, a77110f |
 | Scan | four chains, balanced within 10% | 4 x 3,223 flops, one lockup latch; shift simulation passes through all four chains of the final netlist | `clean_signoff`, own `scan-sim` |
@@ -75,7 +77,7 @@ Closed:
 Open:
 
 * Not signed off. The misses stand in `signoff/pending` with their figures from `clean_signoff`, the last whole run.
-* On the final routes of `tap_centre` the north input registers lie 0.885 ns after the `core_clk` mean at ss, and 20 clock pins exceed 150 ps at tt. Earlier, before the taps moved to their leaf drivers' centre: the binary `core_clk` tree met the port-register window on placement estimates but not on the global routes: the long tap nets and branch nets detour round the table macros, and the groups' means spread 1.93 ns at ss, so the global-route stage stops on its balance check. A rebalance of the tap nets on the global routes (6532d30) brought that to 1.117 ns at ss and 0.486 ns at ff, still above the stop of 0.45 ns. Its insertion is 4.4 to 4.8 ns at ss against the plan's 3 to 3.5 ns (C1-3), and its group spread on placement is 0.32 to 0.40 ns against a budget of 0.15 ns.
+* On the final routes of `table_group` the port registers meet sign-off's window (0.286 ns at ss) but 15 clock pins in bank 6 exceed 150 ps at tt, and the own port-register check reads 0.547 ns at ss on the flow's parasitics. On `tap_centre` the north input registers lay 0.885 ns after the `core_clk` mean at ss. Earlier, before the taps moved to their leaf drivers' centre: the binary `core_clk` tree met the port-register window on placement estimates but not on the global routes: the long tap nets and branch nets detour round the table macros, and the groups' means spread 1.93 ns at ss, so the global-route stage stops on its balance check. A rebalance of the tap nets on the global routes (6532d30) brought that to 1.117 ns at ss and 0.486 ns at ff, still above the stop of 0.45 ns. Its insertion is 4.4 to 4.8 ns at ss against the plan's 3 to 3.5 ns (C1-3), and its group spread on placement is 0.32 to 0.40 ns against a budget of 0.15 ns.
 * The SRAM input drivers crowd the code table's east face and the 40 um gap between the tables: a trial global route on a separate placement had 280 gcells of overflow at x 2,700 to 2,950 um, y 800 to 1,200 um. Moving those drivers below the tables or widening the table spacing is untried. The same trial found `pix_valid` driving 0.70 pF with 2.93 ns of slew.
 * The ECO stage's routing round still degrades the route: 191 router markers after it against 0 after the detailed route, and one trunk net left open (C3). DRC, LVS, the own checks, the setup margin at +10% capacitance and the kit-update ECO are unmeasured on the fixed outline.
 * The global route overflows at four gcells across the tops of banks 0, 2, 4 and 6, whose driver nets detour there; the detailed route starts from such overflow only at macro pins (`check_pin_overflow`). Laying the bank tops about 0.8 um above a gcell row is untried.
