@@ -48,6 +48,6 @@ What failed or was not run
 
 * The slew misses at ss are on wire buffers of ``u_coder`` and ``u_distribute`` that gained diodes in the antenna rounds after detailed routing, after the last slew repair.
 * Clock-pin slew at tt misses on 15 pins under one local tree in bank 6.
-* The gate-level run of ``bank_hazards`` on the synthesized netlist from one random start fails at 3.10 ns, at the first ``ctl_clk`` edge after the control reset is asserted. The same test passes from the two other starts, from all ones and on the final netlist. Its cause is not found yet.
+* The gate-level run of ``bank_hazards`` on the synthesized netlist from one random start fails at 3.10 ns, at the first ``ctl_clk`` edge after the control reset is asserted. The same test passes from the two other starts, from all ones and on the final netlist. In that run the control reset falls in the same time step as the first ``ctl_clk`` edge, which loads ``reg_ack`` from its random pre-reset state before the reset reaches the flop through the synchronizer, and the reset clears it again in the same instant. The bench now skips a rise in exactly that instant, as its other checks already do, while the check 0.5 ns after the reset stays. The 48 runs of the compiled bench on the synthesized netlist passed with the change, but no sign-off run has judged it yet.
 * The setup margin at +10% capacitance is negative, so the kit-update ECO must repair setup as well.
 * This was not a clean-clone ``make signoff``, and ``--record`` was not used.

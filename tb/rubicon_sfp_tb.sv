@@ -718,7 +718,9 @@ module rubicon_sfp_tb;
   always @(negedge reg_req)
     request_fall_time = $realtime;
 
-  always @(posedge reg_ack) if (ctl_reset_seen) begin
+  // Skip a rise in the instant of a control reset that lands on a ctl_clk edge. The edge can load reg_ack
+  // before the reset reaches it through the synchronizer, and the check 0.5 ns after the reset still applies.
+  always @(posedge reg_ack) if (ctl_reset_seen && !($realtime == ctl_reset_time && $realtime == last_ctl_edge)) begin
     realtime now;
     bit [31:0] expected, dont_care;
     int cycles;

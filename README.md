@@ -53,7 +53,7 @@ Each figure names the run that made it (see `runs/runs.csv` and the records besi
 | DRC | clean | clean | `table_group` sign-off, 47da0a9 |
 | LVS | clean | clean | `table_group` sign-off, 47da0a9 |
 | Bench on the RTL | every run passes | 12 of 12 runs, with `commit_resets` for S5 and S6; lines 720 cycles, latency 2,175 | `make test`, a77110f |
-| Bench on the netlists from random starts | every run passes | 23 of 24: `bank_hazards` seed 10 fails on the synthesized netlist from one random start (`reg_ack` rises at 3.10 ns) | `table_group` sign-off, 47da0a9 |
+| Bench on the netlists from random starts | every run passes | 23 of 24: `bank_hazards` seed 10 fails on the synthesized netlist from one random start (`reg_ack` rises for zero time at 3.10 ns, where the control reset falls on a `ctl_clk` edge); the bench change that skips a rise in that instant is not yet judged by a sign-off run | `table_group` sign-off, 47da0a9 |
 | Coverage | 90% of lines and branches | 100% and 100% (4 points excluded with a reason) | `make test`, a77110f |
 | Mutants | 26 of 30, 14 of 20 in control | 86.7% (26 of 30) and 90% in control (18 of 20) | `make test`, a77110f |
 | Scan | four chains, balanced within 10% | 4 x 3,223 flops, one lockup latch; shift simulation passes through all four chains of the final netlist | `clean_signoff`, own `scan-sim` |
