@@ -1073,6 +1073,74 @@ proc check_balance {{parasitics placement}} {
     }
 }
 
+# Give the registers far from their clock driver buffers of their own
+# The tree builder stops splitting a region at 15 sinks, so in a sparse
+# group a leaf net can run 300 to 460 um to a few registers, and it left
+# one register on a branch net 780 um from its driver (run table_group:
+# clock-pin slew 340 ps at tt, 150 allowed, on 15 pins). Every net of a
+# local tree with a register farther than far_sink from its driver has its
+# registers split into regions no wider than region_span, each fed by a
+# buffer at its centre. The balancing that follows sees the added stage.
+set ::far_sink 150.0
+set ::region_span 120.0
+set ::region_cell sky130_fd_sc_hd__clkbuf_8
+
+proc span_of {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_regions {points} {
+    if {[llength $points] <= 1 || [span_of $points] <= $::region_span} { return [list $points] }
+    lassign [split_points $points 2] low high
+    return [concat [split_regions $low] [split_regions $high]]
+}
+
+proc split_far_sinks {} {
+    set nets {}
+    foreach group $::trunk_groups {
+        foreach net [lindex [walk_tree [output_net [dict get $group leaf]]] 1] { dict set nets [$net getName] $net }
+    }
+    set split 0
+    set buffers 0
+    dict for {name net} $nets {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { error "clock_trunk: net $name has no driver" }
+        set origin [iterm_point [output_term $driver]]
+        set flops {}
+        set far 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [regexp {__(clkbuf|clkinv|clkinvlp|buf|inv|sdlclkp|dlclkp)_} [$master getName]]} continue
+            set point [iterm_point $iterm]
+            lappend flops [list {*}$point $iterm]
+            set far [expr {max($far, [distance $point $origin])}]
+        }
+        if {$far <= $::far_sink} continue
+        set index 0
+        foreach region [split_regions $flops] {
+            set point [free_point [centre_of $region]]
+            set buffer [add_buffer split_[clean_name $name]_$index $::region_cell {*}$point $net]
+            set ::trunk_cells [lrange $::trunk_cells 0 end-1]
+            foreach sink $region {
+                [lindex $sink 2] disconnect
+                [lindex $sink 2] connect [output_net $buffer]
+            }
+            incr index
+        }
+        puts [format "clock_trunk: %s had a register %.0f um from its driver, %d registers now on %d region buffers" \
+            $name $far [llength $flops] $index]
+        incr split
+        incr buffers $index
+    }
+    puts "clock_trunk: $split local tree nets split, $buffers region buffers"
+}
+
 # Every register clock pin must sit under a group
 proc check_trunk_sinks {} {
     set reached {}
@@ -1169,6 +1237,7 @@ proc build_clock_trunks {} {
     # Hang the macros and the sinks beside the tables on the trees, and
     # check the sinks and cells
     hang_macro_pins
+    split_far_sinks
     check_trunk_sinks
     check_clock_cells
 

@@ -41,21 +41,118 @@ puts "route: $violations DRC violations after detailed route"
 # trunk net (run tap_centre). The global-route repair runs once only, since
 # its estimate kept asking for diodes that did not help: up to 55 on one
 # 12 um SRAM address net, whose load broke the pin's slew limit.
-set antennas [check_antennas -report_file $reports/antennas.rpt]
-puts "route: $antennas antenna violations after detailed route"
-for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
-    repair_antenna_nets 1 10
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
-        -droute_end_iter $env(DROUTE_END_ITERATION)
-    set violations [drt::detailed_route_num_drvs]
+proc antenna_rounds {label} {
+    set reports $::env(STAGE_DIR)/reports
     set antennas [check_antennas -report_file $reports/antennas.rpt]
-    puts "route: $violations DRC violations and $antennas antenna violations after antenna round $round"
+    puts "route: $antennas antenna violations after $label"
+    for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
+        repair_antenna_nets 1 10
+        detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
+            -droute_end_iter $::env(DROUTE_END_ITERATION)
+        set antennas [check_antennas -report_file $reports/antennas.rpt]
+        puts "route: [drt::detailed_route_num_drvs] DRC violations and $antennas antenna violations after antenna round $round"
+    }
 }
-
+antenna_rounds "detailed route"
+set violations [drt::detailed_route_num_drvs]
 report_diodes droute
 
 # Save before extraction, which drops the router's patches
 save_stage 5_2_route
+
+# Repair on the corner extractions, in this session
+# Sign-off times the slow corner on the maximum RC rules and the fast one on
+# the minimum. The global routes' estimate read 0.62 to 0.80 ns of slew at
+# ss where those rules then gave 1.03 to 1.18 ns (1.0 allowed), on ten
+# buffer-to-buffer nets that detour round a bank (run table_group), so the
+# last slew and timing misses are repaired on the extracted wires. The
+# extraction runs in sessions of its own, since here it would drop the
+# router's patches, and the repair is routed in this session, since a new
+# one reads the trunk's wide wires at the default width and reroutes them.
+proc extract_corners {} {
+    foreach {corner rc} {slow max fast min} {
+        exec env EXTRACT_DB=$::env(STAGE_DIR)/5_2_route.odb \
+            EXTRACT_RULES=$::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre \
+            EXTRACT_SPEF=$::env(STAGE_DIR)/5_2_route_$corner.spef \
+            openroad -no_init -exit $::env(FLOW_ROOT)/flow/kit_extract.tcl >@ stdout 2>@ stderr
+        read_spef -corner $corner $::env(STAGE_DIR)/5_2_route_$corner.spef
+    }
+    read_constraints
+}
+
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+}
+
+set block [ord::get_db_block]
+for {set round 1} {$round <= $env(DROUTE_ECO_ROUNDS)} {incr round} {
+    extract_corners
+    set misses [electrical_misses]
+    set setup [sta::worst_slack -max -corner slow]
+    set hold [sta::worst_slack -min -corner fast]
+    puts [format "route: corner extraction: %d slew, capacitance or fanout misses, setup %.3f ns, hold %.3f ns" $misses $setup $hold]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/corner_electrical_$round.rpt
+    if {$misses == 0 && $setup >= 0.0 && $hold >= 0.0} break
+    if {$round == $env(DROUTE_ECO_ROUNDS)} {
+        puts "route: WARNING misses remain after $env(DROUTE_ECO_ROUNDS) repair rounds"
+        break
+    }
+
+    # Note every cell's master before the repair
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+    global_route -start_incremental
+    if {$misses > 0} {
+        repair_design -slew_margin $env(DROUTE_ECO_MARGIN) -cap_margin $env(DROUTE_ECO_MARGIN)
+    }
+    if {$setup < 0.0 || $hold < 0.0} {
+        repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.0
+    }
+
+    # Legalize the new and resized cells with every other cell locked
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            dict set changed $name $inst
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    global_connect
+
+    # Route the nets whose pins changed
+    set nets [dict create]
+    foreach inst [dict values $changed] {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    foreach net [dict values $nets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "route: repair round $round: [dict size $changed] new or resized cells, [dict size $nets] nets to reroute"
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
+        -droute_end_iter $env(DROUTE_END_ITERATION)
+    puts "route: [drt::detailed_route_num_drvs] DRC violations after repair round $round"
+    antenna_rounds "repair round $round"
+    set violations [drt::detailed_route_num_drvs]
+    report_diodes "repair_$round"
+    save_stage 5_2_route
+}
 save_picture
 
 # Time on extracted wires

@@ -8,7 +8,7 @@ ROUTE_MEMORY_KB = 16777216
 ROUTE_COMMON = flow/common.tcl flow/route_common.tcl flow/stage.sh constraints/rubicon_sfp_func.sdc constraints/rubicon_sfp_flow.sdc
 CTS_SETTINGS = $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO,$(name)=$($(name)))
 ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) PORT_BUFFER=$(PORT_BUFFER)
-DROUTE_SETTINGS = $(ROUTE_SETTINGS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION)
+DROUTE_SETTINGS = $(ROUTE_SETTINGS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION) DROUTE_ECO_ROUNDS=$(DROUTE_ECO_ROUNDS) DROUTE_ECO_MARGIN=$(DROUTE_ECO_MARGIN)
 
 # Detailed routing starts only from a global route whose setup WNS is at
 # least this, in ns.
@@ -17,6 +17,13 @@ export ROUTE_SETUP_LIMIT = -0.1
 # The router's violations level off by its tenth round, and later rounds
 # take longer each without clearing them.
 export DROUTE_END_ITERATION = 10
+
+# The detailed-route stage extracts its routes at the slow and fast corners
+# and repairs what they miss: slew, capacitance and fanout to this margin
+# in percent, setup and hold to zero. This many extractions at most, so
+# one fewer repair rounds.
+export DROUTE_ECO_ROUNDS = 3
+export DROUTE_ECO_MARGIN = 10
 
 .PHONY: route-copy cts groute droute
 
@@ -47,7 +54,7 @@ groute: cts
 	@grep '^timing:\|^cells:\|^route:\|^diodes:' $(ROUTE_DIR)/logs/groute.log
 
 droute: groute
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/droute.stamp "$(DROUTE_SETTINGS)" flow/droute.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/groute.stamp -- \
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/droute.stamp "$(DROUTE_SETTINGS)" flow/droute.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/groute.stamp -- \
 	    env $(ROUTE_ENV) $(DROUTE_OPENROAD) flow/droute.tcl
 	@grep '^timing:\|^cells:\|^route:\|^diodes:' $(ROUTE_DIR)/logs/droute.log
 
