@@ -273,7 +273,7 @@ No cell that the kit update bans is used in either clock network: the delay cell
 Slews
 ^^^^^
 
-A register's clock pin must see at most 150 ps at tt, which the local trees meet with the builder's own limits on their last level. The trunk nets may reach 0.6 ns at ss (0.4 ns at tt), within Liberty's 1.5 ns.
+A register's clock pin must see at most 150 ps at tt. The tree builder stops splitting a region once it holds 15 sinks, so in a sparse group its last net can run several hundred microns, and it can leave a register on a branch net. Such nets reached 340 ps at tt on 15 pins, 460 um from their driver and one register 780 um from it (run ``table_group``). After the local trees are built, every tree net with a register more than 150 um from its driver therefore has its registers split into regions no wider than 120 um (half-perimeter), each fed by a ``clkbuf_8`` at its centre, before the groups are balanced. The trunk nets may reach 0.6 ns at ss (0.4 ns at tt), within Liberty's 1.5 ns.
 
 Routing rule
 ^^^^^^^^^^^^

@@ -17,9 +17,22 @@ check-hold-share:
 check-utilization:
 	CHECK_DB=$(CHECK_DB) $(CHECKS_OPENROAD) scripts/report_utilization.tcl
 
+# Time the port registers on the routed wires, extracted with the slow
+# corner's maximum and the fast corner's minimum rules. The global routes'
+# estimate put u_input/pin_gray[0] 0.547 ns before the mean at ss, where
+# extraction gives 0.279 ns, and the farthest port register 0.286 ns
+# (run table_group).
+PORT_CLOCKS_DIR = $(CHECKS_DIR)/port_clocks
+RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
 check-port-clocks:
-	mkdir -p $(CHECKS_DIR)
-	CHECK_DB=$(CHECK_DB) CHECK_OUT=$(CHECKS_DIR)/port_clocks $(CHECKS_OPENROAD) scripts/report_port_clocks.tcl
+	mkdir -p $(PORT_CLOCKS_DIR)
+	EXTRACT_DB=$(CHECK_DB) EXTRACT_RULES=$(RCX_RULES).max.calibre EXTRACT_SPEF=$(PORT_CLOCKS_DIR)/slow.spef \
+	    $(CHECKS_OPENROAD) flow/kit_extract.tcl > $(PORT_CLOCKS_DIR)/extract_slow.log 2>&1
+	EXTRACT_DB=$(CHECK_DB) EXTRACT_RULES=$(RCX_RULES).min.calibre EXTRACT_SPEF=$(PORT_CLOCKS_DIR)/fast.spef \
+	    $(CHECKS_OPENROAD) flow/kit_extract.tcl > $(PORT_CLOCKS_DIR)/extract_fast.log 2>&1
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF_SLOW=$(PORT_CLOCKS_DIR)/slow.spef CHECK_SPEF_FAST=$(PORT_CLOCKS_DIR)/fast.spef \
+	    CHECK_OUT=$(PORT_CLOCKS_DIR) $(CHECKS_OPENROAD) scripts/report_port_clocks.tcl
 
 # Show each check failing on a database with a known fault
 checks-fault: check-hold-share-fault check-utilization-fault check-port-clocks-fault

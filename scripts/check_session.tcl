@@ -56,7 +56,14 @@ proc open_check_timing {} {
         set_propagated_clock [all_clocks]
     }
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
-    if {[grt::have_routes]} {
+    if {[info exists ::env(CHECK_SPEF_SLOW)]} {
+        foreach corner {slow fast} {
+            set spef $::env(CHECK_SPEF_[string toupper $corner])
+            if {![file readable $spef]} { error "parasitics $spef are missing" }
+            read_spef -corner $corner $spef
+        }
+        set source "extraction"
+    } elseif {[grt::have_routes]} {
         estimate_parasitics -global_routing
         set source "global routes"
     } else {
