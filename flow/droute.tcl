@@ -80,18 +80,23 @@ proc extract_corners {} {
     read_constraints
 }
 
-proc electrical_misses {} {
-    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+# Count the slew, capacitance and fanout misses in a report of them
+# sta::max_fanout_violation_count stops the session with signal 11 here.
+proc electrical_misses {report} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+    set handle [open $report]
+    set count [regexp -all {\(VIOLATED\)} [read $handle]]
+    close $handle
+    return $count
 }
 
 set block [ord::get_db_block]
 for {set round 1} {$round <= $env(DROUTE_ECO_ROUNDS)} {incr round} {
     extract_corners
-    set misses [electrical_misses]
+    set misses [electrical_misses $reports/corner_electrical_$round.rpt]
     set setup [sta::worst_slack -max -corner slow]
     set hold [sta::worst_slack -min -corner fast]
     puts [format "route: corner extraction: %d slew, capacitance or fanout misses, setup %.3f ns, hold %.3f ns" $misses $setup $hold]
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/corner_electrical_$round.rpt
     if {$misses == 0 && $setup >= 0.0 && $hold >= 0.0} break
     if {$round == $env(DROUTE_ECO_ROUNDS)} {
         puts "route: WARNING misses remain after $env(DROUTE_ECO_ROUNDS) repair rounds"
