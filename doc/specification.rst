@@ -285,7 +285,7 @@ Port registers and ctl_clk
 
 The input registers at the north pins and the output byte registers at the south pins must see their clock within 0.38 ns of the mean of all ``core_clk`` registers at every corner. They lie in the local trees of every cluster, so the group means are balanced across the whole strip, not only among the port registers.
 
-``ctl_clk`` has a tree of its own at the west end. Its pin drives a ``clkbuf_16`` tap at the centre of the 276 control sinks (125 flops and the register file's two gates, with 151 flops). The tap drives one leaf driver and the two gates, each behind its feed buffer, and the window for the control port registers is 0.5 ns.
+``ctl_clk`` has a tree of its own at the west end. Its pin drives a ``clkbuf_16`` root beside the pin, and the root drives a ``clkbuf_16`` tap at the centre of the 276 control sinks (125 flops and the register file's two gates, with 151 flops). The tap drives one leaf driver and the two gates, each behind its feed buffer, and the window for the control port registers is 0.5 ns.
 
 Throughput and latency
 ----------------------

@@ -545,8 +545,16 @@ proc build_control_trunk {} {
     # Lay one tap at the centre of every control sink
     set points [lmap flop $flops {lrange $flop 0 1}]
     foreach iterm [dict get $pins gate] { lappend points {*}[gated_points [$iterm getInst]] }
+    # Drive the net to the tap from a root buffer at the pin
+    # Driven by the pin, that net took a detour of about 2,000 um on one
+    # global route (0.48 pF) and reached 2.1 ns of slew at ss (run
+    # split_leaves). The root's net joins the trunk and its wide rule.
+    set root_point [free_point [port_point $clock_net]]
+    set root [add_buffer root_ctl $::trunk_cell {*}$root_point $clock_net]
+    lappend ::trunk_nets [output_net $root]
+    puts [format "clock_trunk: %-40s at (%7.1f, %6.1f) um" root_ctl {*}$root_point]
     set point [free_point [centre_of $points]]
-    set tap [add_buffer tap_ctl_west $::trunk_cell {*}$point $clock_net]
+    set tap [add_buffer tap_ctl_west $::trunk_cell {*}$point [output_net $root]]
     lappend ::trunk_nets [output_net $tap]
     puts [format "clock_trunk: %-40s at (%7.1f, %6.1f) um, %4d sinks" tap_ctl_west {*}$point [llength $points]]
     lay_leaves ctl west $flops [dict get $pins gate] [output_net $tap]

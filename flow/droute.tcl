@@ -70,6 +70,9 @@ save_stage 5_2_route
 # router's patches, and the repair is routed in this session, since a new
 # one reads the trunk's wide wires at the default width and reroutes them.
 proc extract_corners {} {
+    # Estimate on placement first: the repair stops on corner parasitics
+    # read over the global routes' estimate (EST-0104, RSZ-0074)
+    estimate_parasitics -placement
     foreach {corner rc} {slow max fast min} {
         exec env EXTRACT_DB=$::env(STAGE_DIR)/5_2_route.odb \
             EXTRACT_RULES=$::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre \
@@ -90,8 +93,107 @@ proc electrical_misses {report} {
     return $count
 }
 
+# Split the routed nets whose far pins see too much slew
+# repair_design only resizes their drivers: such a net detours round a
+# bank and is slow through its own wire, and the Steiner estimate that the
+# repair buffers by sees none of the detour. A buffer goes at the point of
+# the route farthest from both the driver and the slow pin, and takes the
+# slow pin and the loads nearer to it than to the driver, so that each
+# half carries about half the wire. Clock, supply and dont-touch nets are left alone.
+proc slow_pins {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set pins {}
+    set section ""
+    foreach line [split $text \n] {
+        if {[regexp {^max (\w+)} $line -> section]} continue
+        if {$section eq "slew" && [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    return $pins
+}
+
+proc route_points {net} {
+    set points {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_POINT} {
+            lappend points [$decoder getPoint]
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+            lappend points [lrange [$decoder getPoint_ext] 0 1]
+        }
+    }
+    return $points
+}
+
+proc inside_macro {x y} {
+    foreach inst [dict values [find_macros]] {
+        set box [$inst getBBox]
+        if {$x > [$box xMin] - [dbu 10.0] && $x < [$box xMax] + [dbu 10.0] &&
+            $y > [$box yMin] - [dbu 10.0] && $y < [$box yMax] + [dbu 10.0]} { return 1 }
+    }
+    return 0
+}
+
+proc split_slow_nets {report} {
+    set block [ord::get_db_block]
+    set done {}
+    set count 0
+    foreach name [slow_pins $report] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $done [$net getName]]} continue
+        dict set done [$net getName] 1
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getWire] eq "NULL" || [llength [$net getBTerms]]} continue
+        set driver ""
+        set loads {}
+        foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
+            set term [sta::sta_to_db_pin $net_pin]
+            if {[$term isOutputSignal]} { set driver $term } elseif {[$term isInputSignal]} { lappend loads [list $term $net_pin] }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+
+        # Find the route point farthest from both ends
+        lassign [$driver getAvgXY] -> dx dy
+        lassign [$iterm getAvgXY] -> lx ly
+        set best ""
+        set reach -1
+        foreach point [route_points $net] {
+            lassign $point x y
+            if {[inside_macro $x $y]} continue
+            set gap [expr {min(abs($x - $dx) + abs($y - $dy), abs($x - $lx) + abs($y - $ly))}]
+            if {$gap > $reach} {
+                set reach $gap
+                set best $point
+            }
+        }
+        if {$best eq ""} continue
+        lassign $best bx by
+
+        # Move the loads nearer the split point than the driver
+        set moved {}
+        foreach load $loads {
+            lassign $load term net_pin
+            lassign [$term getAvgXY] -> x y
+            if {$term eq $iterm || abs($x - $bx) + abs($y - $by) < abs($x - $dx) + abs($y - $dy)} { lappend moved $net_pin }
+        }
+        if {![llength $moved]} continue
+        incr count
+        set name slew_split_${::eco_round}_$count
+        insert_buffer -buffer_cell $::env(DROUTE_ECO_BUFFER) -load_pins $moved -location [list [microns $bx] [microns $by]] \
+            -buffer_name $name -net_name ${name}_net
+        puts [format "route: split %s at (%.1f, %.1f) um, %d loads moved" [$net getName] [microns $bx] [microns $by] [llength $moved]]
+    }
+    return $count
+}
+
 set block [ord::get_db_block]
 for {set round 1} {$round <= $env(DROUTE_ECO_ROUNDS)} {incr round} {
+    set ::eco_round $round
     extract_corners
     set misses [electrical_misses $reports/corner_electrical_$round.rpt]
     set setup [sta::worst_slack -max -corner slow]
@@ -110,6 +212,7 @@ for {set round 1} {$round <= $env(DROUTE_ECO_ROUNDS)} {incr round} {
     global_route -start_incremental
     if {$misses > 0} {
         repair_design -slew_margin $env(DROUTE_ECO_MARGIN) -cap_margin $env(DROUTE_ECO_MARGIN)
+        split_slow_nets $reports/corner_electrical_$round.rpt
     }
     if {$setup < 0.0 || $hold < 0.0} {
         repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.0
@@ -122,6 +225,11 @@ for {set round 1} {$round <= $env(DROUTE_ECO_ROUNDS)} {incr round} {
         if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
             dict set changed $name $inst
         }
+    }
+    if {![dict size $changed]} {
+        global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+        puts "route: the repair changed no cell, so the misses stand"
+        break
     }
     set locked {}
     foreach inst [$block getInsts] {
