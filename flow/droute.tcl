@@ -191,6 +191,11 @@ proc split_slow_nets {report} {
     return $count
 }
 
+# Keep the congestion report's path in a variable of its own
+# The router keeps the path it was given and writes to it in later
+# incremental routes, so a temporary string left a report named after an
+# instance in the working folder.
+set eco_congestion $reports/eco_congestion.rpt
 set block [ord::get_db_block]
 for {set round 1} {$round <= $env(DROUTE_ECO_ROUNDS)} {incr round} {
     set ::eco_round $round
@@ -227,7 +232,7 @@ for {set round 1} {$round <= $env(DROUTE_ECO_ROUNDS)} {incr round} {
         }
     }
     if {![dict size $changed]} {
-        global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+        global_route -end_incremental -allow_congestion -congestion_report_file $eco_congestion
         puts "route: the repair changed no cell, so the misses stand"
         break
     }
@@ -257,7 +262,7 @@ for {set round 1} {$round <= $env(DROUTE_ECO_ROUNDS)} {incr round} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     puts "route: repair round $round: [dict size $changed] new or resized cells, [dict size $nets] nets to reroute"
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $eco_congestion
     detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
         -droute_end_iter $env(DROUTE_END_ITERATION)
     puts "route: [drt::detailed_route_num_drvs] DRC violations after repair round $round"
