@@ -30,3 +30,9 @@ table_group_droute,detailed route with three antenna rounds in the same session 
 table_group_eco,ECO stage on the extracted routes (nothing to change),0.467,0.000,0.097,,0,720829
 table_group_signoff,whole signoff run on the final layout (FAIL: gatesim; open: clocks slew and electrical slew),0.103,0.000,0.115,,0,720829
 table_group_kit,kit-update ECO: frozen layout timed with met1 to met4 capacitance +10% (stage crashed after its repair),-0.494,-1.709,0.121,,,720829
+split_leaves_groute,global route after splitting the far-flung local clock nets,0.333,0.000,0.136,0,,720214
+split_leaves_droute,detailed route (stopped at the first repair on corner extractions: EST-0104),,,,,0,
+corner_repair_groute,global route with the ctl_clk root buffer,0.027,0.000,0.144,0,,720435
+corner_repair_droute,detailed route and three corner extractions with two repair rounds in the same session,0.037,0.000,0.054,,0,
+corner_repair_eco,ECO stage on the extracted routes (nothing to change),0.145,0.000,0.068,,0,721637
+corner_repair_signoff,whole signoff run on the final layout (FAIL: electrical on two SRAM address pins),0.037,0.000,0.054,,0,721637

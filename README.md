@@ -4,13 +4,13 @@ Rubicon-SFP is the motion-compensated subfield projector of a monochrome micro-L
 
 ![Placed block](runs/rubicon_sfp_placed.png)
 
-The picture shows the placed block on its fixed outline (5,783.12 x 1,286.56 um die, run `fixed_outline`): eight rotated banks in one row, the code table and vector store in the centre zone under the north pins, and the lane and bank logic in the read channels. The routed picture of the fixed outline is `runs/rubicon_sfp_route.png` (run `table_group`, detailed route).
+The picture shows the placed block on its fixed outline (5,783.12 x 1,286.56 um die, run `fixed_outline`): eight rotated banks in one row, the code table and vector store in the centre zone under the north pins, and the lane and bank logic in the read channels. The routed picture of the fixed outline is `runs/rubicon_sfp_route.png` (run `corner_repair`, detailed route).
 
 ## Status
 
-The block is **not signed off**. The last whole run from a clean clone is still `make signoff` of b7dd93a (run `clean_signoff`, first pass's outline). The fixed outline was routed to GDS again in one build folder (run `table_group`, commit 47da0a9, not a clean clone), and a whole `signoff run` on its final layout passed 24 checks, among them slack, antenna, routing, DRC, LVS, IR, power and the port-register skew. It failed on one gate-level run from a random start (`gatesim`) and stays open on clock-pin slew at tt (15 pins, 340 ps) and slew at ss (10 pins, worst 1.175 ns). The own port-register check fails at ss (0.547 ns on the flow's parasitics). `signoff/pending` holds these rows with their figures (record `runs/table_group.rst`).
+The block is **not signed off**. The last whole run from a clean clone is still `make signoff` of b7dd93a (run `clean_signoff`, first pass's outline). The fixed outline was routed to GDS again in one build folder with the scripts of c470eeb (run `corner_repair`, not a clean clone), and a whole `signoff run` on its final layout passed 28 checks, among them slack, clocks (clock-pin slew and port-register skew), gatesim, antenna, routing, DRC, LVS, IR and power. It failed only on slew at ss at two address pins of bank 3 (worst 1.254 ns), whose held driver nets the router took round the bank's top edge. The own port-register check misses its 0.380 ns by 2 ps at ss (0.382 ns). `signoff/pending` holds these rows with their figures (record `runs/corner_repair.rst`).
 
-The clock tree stands each tap at the centre of its leaf drivers with strong taps and leaf drivers, and the sinks above the tables form one group fed through two buffers. The global-route stage buffers every port, repairs antennas once and hold to a 0.15 ns margin; the antenna rounds run in the detailed-route session, so that the ECO stage had nothing to change (record `runs/table_group.rst`).
+The clock tree stands each tap at the centre of its leaf drivers, splits local tree nets that reach registers far from their driver, and drives the `ctl_clk` tap from a root buffer at the pin. The detailed-route stage repairs antennas in its own session, then extracts its routes with the corner rules that sign-off uses and splits the nets that are still too slow, in the same session, so that the ECO stage had nothing to change (records `runs/split_leaves.rst`, `runs/corner_repair.rst`).
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ Each figure names the run that made it (see `runs/runs.csv` and the records besi
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Core clock 12.66 ns at ss, 1.60 V, 100 C, 0.38 ns setup uncertainty, 5% OCV | setup WNS >= 0 in every mode and corner | +1.375 ns in func at ss (+3.984 tt, +4.514 ff); +11.133 ns in shift at ss | `clean_signoff`, b7dd93a |
-| Setup and hold, fixed outline | WNS >= 0 | setup +0.103 ns at ss (+3.533 tt, +4.230 ff), hold +0.115 ns at ff (+0.217 tt, +0.453 ss), both modes; slack check passes | `table_group` sign-off, 47da0a9 |
+| Setup and hold, fixed outline | WNS >= 0 | setup +0.037 ns at ss (+3.435 tt, +4.225 ff), hold +0.054 ns at ff (+0.165 tt, +0.494 ss), both modes; slack check passes | `corner_repair` sign-off, c470eeb |
 | Setup at +10% met1 to met4 capacitance | WNS >= 0, measured | -0.494 ns at ss (TNS -1.709 ns), flow extraction with the kit update's rules | `table_group` kit ECO, 0633efa |
 | Hold, 50 ps uncertainty, at ss and ff | hold WNS >= 0 | -0.353 ns at ss, -0.206 ns at ff in both modes: a ctl_clk scan path into `u_regs/write_data_in[8]`, whose clock pin has 1.36 ns of slew | `clean_signoff`, b7dd93a |
 | Port registers near their clock's mean arrival | within 0.5 ns (sign-off's bar with macros) | core_clk 1.253 ns at ss | `clean_signoff`, b7dd93a |
@@ -28,32 +28,36 @@ Each figure names the run that made it (see `runs/runs.csv` and the records besi
 | | | group means of the binary tree on the global routes: 1.93 ns apart at ss, 0.73 ns at ff (stage stopped) | `fixed_outline` global route, d5a6ad9 |
 | | | the same after the rebalance on the tap nets: 1.117 ns at ss, 0.486 ns at ff (stage stopped) | `fixed_outline_rebalance`, 6532d30 |
 | | | core_clk port registers 0.286 ns from the mean at ss, 0.175 ns at tt, 0.112 ns at ff; ctl_clk 0.026 ns (pass); group means 0.360 ns apart at ss on the global routes | `table_group` sign-off, 47da0a9 |
-| | | own check: core_clk `u_input/pin_gray[0]` -0.547 ns at ss (fail), -0.180 ns at ff; ctl_clk +0.028 ns | `table_group`, 47da0a9 |
-| Clock-pin slew at tt | at most 150 ps | 340 ps, 15 of 12,898 pins over (`g_slice[6].u_bank/fifo_byte[8]`) | `table_group` sign-off, 47da0a9 |
+| | | own check: core_clk `u_input/pin_gray[0]` -0.547 ns at ss (fail), -0.180 ns at ff; ctl_clk +0.028 ns, on the global routes' estimate; on the corner extractions the farthest is +0.286 ns at ss (pass) | `table_group`, 47da0a9 and b059935 |
+| | | core_clk port registers 0.382 ns from the mean at ss, 0.234 ns at tt, 0.160 ns at ff; ctl_clk 0.132 ns (pass) | `corner_repair` sign-off, c470eeb |
+| | | own check on the corner extractions: core_clk `u_regs/work_offset[4]` +0.382 ns at ss (fail by 2 ps), +0.160 ns at ff; ctl_clk -0.132 ns | `corner_repair`, c470eeb |
+| Clock-pin slew at tt | at most 150 ps | 111.3 ps, none of 12,898 pins over | `corner_repair` sign-off, c470eeb |
+| | | 340 ps, 15 of 12,898 pins over (`g_slice[6].u_bank/fifo_byte[8]`) | `table_group` sign-off, 47da0a9 |
 | Clock-pin slew at tt (first pass) | at most 150 ps | 1,359 ps at `u_regs/write_data_in[8]`, 29 pins over | `clean_signoff`, b7dd93a |
 | Input 5.1 ns, output 5.7 ns, register port 25 ns | budgets as specified | held by the SDC; `sdc` and `constrained` checks passed | `clean_signoff` |
-| Hold buffers | under 8% of standard-cell area | 0.44% (319 buffers), own check | `table_group`, 47da0a9 |
+| Hold buffers | under 8% of standard-cell area | 0.49% (358 buffers), own check | `corner_repair`, c470eeb |
 | Hold buffers (first pass) | under 8% of standard-cell area | 0.21% (151 buffers), own check | `clean_signoff`, b7dd93a |
 | Line of 640 pixels, drain included | at most 720 cycles | 720 | bench `+test=workload`, `clean_signoff` |
 | Output line latency | at most 4 line times + 32 cycles (2,912) | 2,175 | bench `+test=workload`, `clean_signoff` |
 | Starting utilization | 45% | 45.57% at legalization with the chains stitched on the fixed outline (sign-off's count, floorplan check) | `fixed_outline`, 47c6be2 |
 | Outline | die 7,396,000 to 7,471,000 um2, aspect 4.455 to 4.545 | die 5,783.12 x 1,286.56 um (7,440,411 um2, 4.495:1), core 5,762.88 x 1,264.80 um, fixed in the floorplan script | `fixed_outline`, 47c6be2 |
-| Utilization at the end | | 47.36% (own check) | `table_group`, 47da0a9 |
+| Utilization at the end | | 47.37% (own check) | `corner_repair`, c470eeb |
 | Cells | about 46,000 planned (34,000 first estimate) | 46,285 synthesized at `LANES` 6 after the S5/S6 change (`fixed_outline`, 0a4350b); on the first pass 46,106 synthesized (46,096 standard cells and the ten macros) with the flow's mapping at `LANES` 6 (the plan counted generic gates); 61,619 standard cells at the end, with clock, repair and hold buffers and diodes, taps and fill not counted | `clean_signoff` |
 | Signals on met1 to met4, met5 power only | no signal above met4 | held by the floorplan check and the `routing` check's layer item | `clean_signoff` |
-| Slew and capacitance | Liberty's and 1.0 ns | 10 slew pins at ss, worst 1.175 ns at `u_coder/wire1828/A`; no capacitance or fanout miss; every port buffered | `table_group` sign-off, 47da0a9 |
+| Slew and capacitance | Liberty's and 1.0 ns | 2 slew pins at ss, worst 1.254 ns at bank 3's `addr1[4]`; no capacitance or fanout miss; every port buffered | `corner_repair` sign-off, c470eeb |
+| | | 10 slew pins at ss, worst 1.175 ns at `u_coder/wire1828/A` | `table_group` sign-off, 47da0a9 |
 | Slew and capacitance (first pass) | Liberty's and 1.0 ns | 706 slew pins at ss, worst 3.48 ns at the code table's `din0[17]`, on nets loaded with antenna diodes after repair; 5 capacitance pins | `clean_signoff`, b7dd93a |
-| Static IR drop per rail | within 3% | VDD 0.09% (1.62 mV), VSS 0.0875% (estimate, fed over the met5 pin shapes of each net) | `table_group` sign-off, 47da0a9 |
-| Power | | 169.2 mW on the workload at tt (estimate, typical-only SRAM views) | `table_group` sign-off, 47da0a9 |
-| Antennas | none | 0 nets (93 after detailed route, 0 after three rounds in the same session) | `table_group` sign-off, 47da0a9 |
+| Static IR drop per rail | within 3% | VDD 0.091% (1.63 mV), VSS 0.088% (estimate, fed over the met5 pin shapes of each net) | `corner_repair` sign-off, c470eeb |
+| Power | | 169.5 mW on the workload at tt (estimate, typical-only SRAM views) | `corner_repair` sign-off, c470eeb |
+| Antennas | none | 0 nets (101 after detailed route, 0 after two rounds in the same session) | `corner_repair` sign-off, c470eeb |
 | Antennas (first pass) | none | 173 nets (the ECO stage stopped on DRT-1231 and kept the routed database) | `clean_signoff`, b7dd93a |
-| Router markers | none | 0; `routing` check clean | `table_group` sign-off, 47da0a9 |
+| Router markers | none | 0 after the detailed route and after each repair round; `routing` check clean | `corner_repair` sign-off, c470eeb |
 | Router markers (first pass) | none | 148 met4 spacing markers at the bank edges | `clean_signoff`, b7dd93a |
 | | | 0 after ten rounds on the same kind of global route with the blocked pin band | `bank_band` trial, e385d0f |
-| DRC | clean | clean | `table_group` sign-off, 47da0a9 |
-| LVS | clean | clean | `table_group` sign-off, 47da0a9 |
+| DRC | clean | clean | `corner_repair` sign-off, c470eeb |
+| LVS | clean | clean | `corner_repair` sign-off, c470eeb |
 | Bench on the RTL | every run passes | 12 of 12 runs, with `commit_resets` for S5 and S6; lines 720 cycles, latency 2,175 | `make test`, a77110f |
-| Bench on the netlists from random starts | every run passes | 23 of 24: `bank_hazards` seed 10 fails on the synthesized netlist from one random start (`reg_ack` rises for zero time at 3.10 ns, where the control reset falls on a `ctl_clk` edge); the bench change that skips a rise in that instant is not yet judged by a sign-off run | `table_group` sign-off, 47da0a9 |
+| Bench on the netlists from random starts | every run passes | 24 of 24, with the bench skipping a `reg_ack` rise only in the instant that the control reset lands on a `ctl_clk` edge | `corner_repair` sign-off, c470eeb |
 | Coverage | 90% of lines and branches | 100% and 100% (4 points excluded with a reason) | `make test`, a77110f |
 | Mutants | 26 of 30, 14 of 20 in control | 86.7% (26 of 30) and 90% in control (18 of 20) | `make test`, a77110f |
 | Scan | four chains, balanced within 10% | 4 x 3,223 flops, one lockup latch; shift simulation passes through all four chains of the final netlist | `clean_signoff`, own `scan-sim` |
@@ -73,18 +77,17 @@ Closed:
 * The kit update applied by script to a copy of the kit, the banned-instance check (fails on the first pass's database with 492 banned instances), the ECO stage and its sign-off configuration, and the hand-off views (`make handoff`, `make handoff-eco`) with the pin list and the integration guide.
 * LVS clean, and DRC down to one marker, on the clean-checkout run of the first pass.
 * CI from a clean clone of d5a6ad9 with an empty HOME took 1,172 s and passed.
+* On the fixed outline (run `corner_repair`, one build folder): setup and hold in both modes at every corner, clock-pin slew at tt (111 ps), port-register skew, every gate-level run, antennas, routing, DRC, LVS, IR drop and power pass sign-off.
 
 Open:
 
-* Not signed off. The misses stand in `signoff/pending` with their figures from `clean_signoff`, the last whole run.
-* On the final routes of `table_group` the port registers meet sign-off's window (0.286 ns at ss) but 15 clock pins in bank 6 exceed 150 ps at tt, and the own port-register check reads 0.547 ns at ss on the flow's parasitics. On `tap_centre` the north input registers lay 0.885 ns after the `core_clk` mean at ss. Earlier, before the taps moved to their leaf drivers' centre: the binary `core_clk` tree met the port-register window on placement estimates but not on the global routes: the long tap nets and branch nets detour round the table macros, and the groups' means spread 1.93 ns at ss, so the global-route stage stops on its balance check. A rebalance of the tap nets on the global routes (6532d30) brought that to 1.117 ns at ss and 0.486 ns at ff, still above the stop of 0.45 ns. Its insertion is 4.4 to 4.8 ns at ss against the plan's 3 to 3.5 ns (C1-3), and its group spread on placement is 0.32 to 0.40 ns against a budget of 0.15 ns.
-* The SRAM input drivers crowd the code table's east face and the 40 um gap between the tables: a trial global route on a separate placement had 280 gcells of overflow at x 2,700 to 2,950 um, y 800 to 1,200 um. Moving those drivers below the tables or widening the table spacing is untried. The same trial found `pix_valid` driving 0.70 pF with 2.93 ns of slew.
-* The ECO stage's routing round still degrades the route: 191 router markers after it against 0 after the detailed route, and one trunk net left open (C3). DRC, LVS, the own checks, the setup margin at +10% capacitance and the kit-update ECO are unmeasured on the fixed outline.
-* The global route overflows at four gcells across the tops of banks 0, 2, 4 and 6, whose driver nets detour there; the detailed route starts from such overflow only at macro pins (`check_pin_overflow`). Laying the bank tops about 0.8 um above a gcell row is untried.
-* The kit-update ECO, tried on the first pass's database, left 1,768 router markers after its routing round (pad chains rebuilt on single sites), so no ECO GDS or ECO sign-off figure exists yet.
+* Not signed off, and no clean-clone `make signoff` has run on the fixed outline. The misses stand in `signoff/pending` with their figures from `corner_repair`.
+* Slew at ss on two address pins of bank 3 (1.254 and 1.063 ns). Their SRAM drivers stand 13 um above the pins, but the gcell across the bank's top edge has no vertical room, so the router reached them over loops of up to 800 um on met1 and met2, and the nets are held. Laying the bank tops about 0.8 um above a gcell row, or routing such a net afresh in the repair round, is untried.
+* The own port-register check reads 0.382 ns at ss for `u_regs/work_offset[4]`, 2 ps over its 0.380 ns (sign-off's bar is 0.5 ns). The group means spread 0.383 ns at ss on the global routes.
+* The kit-update ECO now routes clean with a full reroute of the signal nets on the ECO placement (0 markers, 0 antennas, setup +0.115 ns at ss and hold +0.036 ns at ff on the updated rules, no banned cell), tried on the `table_group` database. Its final stage stops on 47 slew pins at ss on the scan-enable and reset trees and on SRAM input nets, so no ECO GDS or ECO sign-off exists yet.
 * The hand-off views were built only from the first pass's database; the pin table in the integration guide came from it and must be regenerated on the frozen block.
 * IR drop is computed with each supply fed over all of its met5 pins, which the floorplan makes the block's supply pins.
-* `runs/signoff.csv` has no row yet, so the `record` check fails until a passing layout is recorded.
+* `runs/signoff.csv` is written only by a run on a passing layout, so the `record` check stays open.
 
 ## Using the repository
 
