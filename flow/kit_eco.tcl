@@ -1,4 +1,4 @@
-# Kit update ECO
+# Kit update ECO cells and placement
 
 source $env(FLOW_ROOT)/flow/common.tcl
 source $env(FLOW_ROOT)/flow/route_common.tcl
@@ -276,10 +276,12 @@ global_connect
 report_stage kit_replaced
 
 # Repair what the edits and the new capacitance break
+# The frozen nets keep their extracted parasitics and the changed ones take
+# the wire-load model, so the setup margin covers the changed nets' routes.
 puts "kit_eco: repairing slew, capacitance and timing"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold \
-    -setup_margin $env(SETUP_SLACK_MARGIN) \
+    -setup_margin $env(KIT_ECO_SETUP_MARGIN) \
     -hold_margin $env(HOLD_SLACK_MARGIN)
 
 # Find new and resized cells
@@ -306,127 +308,33 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
 
-# Count the changes against the frozen database
-proc count_changes {} {
-    set added 0
-    set resized 0
-    set moved 0
-    set kept 0
-    set names [dict create]
-    foreach inst [$::block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
-        set name [$inst getName]
-        dict set names $name 1
-        if {![dict exists $::before $name]} {
-            incr added
-            continue
-        }
-        lassign [dict get $::before $name] old location orient
-        if {$old ne [$master getName]} { incr resized }
-        if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-            incr moved
-        } else {
-            incr kept
-        }
-    }
-    set removed [expr {[dict size $::before] - [llength [$::block getInsts]] + $added}]
-    puts [format "kit_eco: cells: %d added, %d removed, %d resized, %d moved; %d of %d frozen standard cells (%.2f%%) keep their place" \
-        $added $removed $resized $moved $kept $::frozen_cells [expr {100.0 * $kept / $::frozen_cells}]]
-}
-count_changes
-
-# Reroute the nets whose pins changed or moved
-set nets [dict create]
+# Route the changed nets globally
+# Their wires stay until the routing stage. Wires destroyed inside the
+# incremental session after the timing repair left a changed net that the
+# global router holds no entry for, and it stopped with Signal 11 in
+# updateDirtyRoutes.
+global_route -end_incremental -congestion_report_file $reports/kit_eco_congestion.rpt
+set reroute 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set nets $name $net
-    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { incr reroute }
 }
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]
-        && ![dict exists $changed $name]} continue
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set nets [$net getName] $net
-    }
-}
-# Route the trunk nets afresh as well
-# A new router session reads their wide segments at the layer's default
-# width, flags a same-net spacing marker at every jog (200 on the timing
-# ECO of run tap_centre) and then moves the trunk, which left it open.
+puts "kit_eco: $reroute nets with changed pins routed globally"
+
+# List the frozen cells and the ruled nets for the final checks
+set handle [open $env(STAGE_DIR)/frozen_cells.txt w]
+dict for {name entry} $before { puts $handle [list $name {*}$entry] }
+close $handle
+set handle [open $env(STAGE_DIR)/frozen_rules.txt w]
+set ruled 0
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} { dict set nets [$net getName] $net }
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    puts $handle [list [$net getName] [[$net getNonDefaultRule] getName]]
+    incr ruled
 }
+close $handle
+puts "kit_eco: $frozen_cells frozen standard cells and $ruled nets on non-default rules listed"
 
-foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "kit_eco: [dict size $nets] nets to reroute"
-global_route -end_incremental -congestion_report_file $reports/kit_eco_congestion.rpt
-
-# Keep the last routed database if a round of the router stops
-set ::kept ""
-proc keep_routed {stage message} {
-    if {$::kept eq ""} { error "kit_eco: the $stage stopped ($message) before any routed result was saved" }
-    puts "kit_eco: WARNING the $stage stopped ($message), so the last routed database is kept"
-    exit 0
-}
-
-# Route the changed nets, and reroute the nets of pins that lose access
-# The router can stop on a pin of an untouched cell beside a new one
-# (DRT-1231). That net's wires are destroyed, so that the pin is reached
-# afresh, and the route is run again.
-proc route_changes {stage} {
-    set reports $::env(STAGE_DIR)/reports
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        set log $reports/kit_eco_${stage}_route.log
-        set command [list detailed_route -output_drc $reports/kit_eco_drc.rpt -verbose 1 \
-            -droute_end_iter $::env(DROUTE_END_ITERATION)]
-        if {![catch {tee -file $log $command} message]} {
-            return
-        }
-        set handle [open $log]
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
-        close $handle
-        if {![llength $pins]} { keep_routed "$stage round" $message }
-        foreach {-> name} $pins {
-            set iterm [$::block findITerm $name]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { keep_routed "$stage round" "no net at $name" }
-            set wire [[$iterm getNet] getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-            puts "kit_eco: $name has no access point, its net is routed afresh"
-        }
-    }
-    keep_routed "$stage round" "pins still without access points after $attempt attempts"
-}
-
-proc save_eco {} {
-    save_stage 5_3_kit_eco
-    set ::kept 5_3_kit_eco
-}
-
-route_changes timing
-set violations [drt::detailed_route_num_drvs]
-set antennas [check_antennas -report_file $reports/kit_eco_antennas.rpt]
-puts "kit_eco: $violations DRC violations and $antennas antenna violations after the timing round"
-save_eco
-
-# Protect the nets that the new routes leave open to antenna damage
-for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
-    repair_antenna_nets 3 10
-    route_changes antenna$round
-    set violations [drt::detailed_route_num_drvs]
-    set antennas [check_antennas -report_file $reports/kit_eco_antennas.rpt]
-    puts "kit_eco: $violations DRC violations and $antennas antenna violations after antenna round $round"
-    save_eco
-}
-count_changes
-if {$violations > 0} {
-    puts "kit_eco: WARNING $violations DRC violations remain"
-}
+report_stage kit_placed
+save_stage 5_3_kit_placed

@@ -75,24 +75,40 @@ ECO_ENV = STAGE_DIR=$(ECO_DIR) KIT_DIR=$(KIT_DIR) ECO_SOURCE=$(ECO_SOURCE) QT_QP
     IMAGE_FILE=$(ECO_DIR)/rubicon_sfp_eco.png HOLD_SLACK_MARGIN=$(KIT_ECO_HOLD_MARGIN) $(ECO_LIBS)
 ECO_KLAYOUT_TECH = $(ECO_DIR)/klayout.lyt
 
-# The ECO repairs hold to this margin, in ns. It times on the sign-off
-# rules at each corner, so the margin covers only the new routes.
+# The placement stage repairs to these margins, in ns, on the frozen
+# extraction with the wire-load model on the changed nets. It times on the
+# sign-off rules at each corner, so the margins cover only the new routes.
+export KIT_ECO_SETUP_MARGIN = 0.05
 export KIT_ECO_HOLD_MARGIN = 0.05
 
-.PHONY: kit-eco kit-eco-final kit-eco-gds eco-checks eco-signoff
+# The routing stage extracts its routes at both corners and repairs what
+# they miss, to this margin in ns for setup and hold, at most this many
+# extractions in all.
+export KIT_ECO_ROUND_MARGIN = 0.02
+export KIT_ECO_ROUNDS = 4
+KIT_ECO_SETTINGS = KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) KIT_ECO_HOLD_MARGIN=$(KIT_ECO_HOLD_MARGIN) \
+    KIT_ECO_ROUND_MARGIN=$(KIT_ECO_ROUND_MARGIN) KIT_ECO_ROUNDS=$(KIT_ECO_ROUNDS)
 
-kit-eco: kit-update
+.PHONY: kit-eco-place kit-eco kit-eco-final kit-eco-gds eco-checks eco-signoff
+
+kit-eco-place: kit-update
 	@mkdir -p $(ECO_DIR)
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ECO_DIR)/kit_eco.stamp "$(DROUTE_SETTINGS) KIT_ECO_HOLD_MARGIN=$(KIT_ECO_HOLD_MARGIN) $(KIT_BANNED)" \
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ECO_DIR)/kit_eco.stamp "$(DROUTE_SETTINGS) $(KIT_ECO_SETTINGS) $(KIT_BANNED)" \
 	    flow/kit_eco.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(KIT_DIR)/kit.stamp $(ECO_SOURCE) -- \
 	    env $(ECO_ENV) $(ECO_OPENROAD) flow/kit_eco.tcl
 	@grep '^timing:\|^cells:\|^kit_eco:' $(ECO_DIR)/logs/kit_eco.log
 
+kit-eco: kit-eco-place
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ECO_DIR)/eco_route.stamp "$(DROUTE_SETTINGS) $(KIT_ECO_SETTINGS)" \
+	    flow/eco_route.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(ECO_DIR)/kit_eco.stamp -- \
+	    env $(ECO_ENV) $(ECO_OPENROAD) flow/eco_route.tcl
+	@grep '^eco_route:\|^diodes:' $(ECO_DIR)/logs/eco_route.log
+
 kit-eco-final: kit-eco
 	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ECO_DIR)/kit_final.stamp "FILL_CELLS=$(FILL_CELLS)" \
-	    flow/kit_final.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(ECO_DIR)/kit_eco.stamp -- \
+	    flow/kit_final.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(ECO_DIR)/eco_route.stamp -- \
 	    env $(ECO_ENV) FILL_CELLS="$(FILL_CELLS)" $(ROUTE_OPENROAD) flow/kit_final.tcl
-	@grep '^timing:\|^cells:' $(ECO_DIR)/logs/kit_final.log
+	@grep '^timing:\|^cells:\|^kit_final:' $(ECO_DIR)/logs/kit_final.log
 
 # Stream the ECO's GDS with the layer table beside its DEF
 kit-eco-gds: kit-eco-final

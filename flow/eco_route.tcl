@@ -1,0 +1,172 @@
+# Kit update ECO routing
+
+source $env(FLOW_ROOT)/flow/common.tcl
+source $env(FLOW_ROOT)/flow/route_common.tcl
+set ::clock_tree_built 1
+set reports $env(STAGE_DIR)/reports
+file mkdir $reports
+open_stage 5_3_kit_placed
+source $env(KIT_DIR)/setRC.tcl
+route_settings
+set block [ord::get_db_block]
+set start [clock seconds]
+
+proc elapsed {} {
+    return "[expr {([clock seconds] - $::start) / 60}] min"
+}
+
+# Run the router, and route afresh the nets of pins that lose access
+# The router can stop on a pin of an untouched cell beside a new one
+# (DRT-1231) while that pin's net keeps its wires. Destroying the wires
+# lets the pin be reached afresh.
+proc route_nets {label} {
+    set log $::env(STAGE_DIR)/reports/eco_route_$label.log
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set command [list detailed_route -output_drc $::env(STAGE_DIR)/reports/eco_route_drc.rpt -verbose 1 \
+            -droute_end_iter $::env(DROUTE_END_ITERATION)]
+        if {![catch {tee -file $log $command} message]} {
+            set markers [drt::detailed_route_num_drvs]
+            puts "eco_route: $markers router markers after $label, [elapsed]"
+            return $markers
+        }
+        set handle [open $log]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+        close $handle
+        if {![llength $pins]} { error "eco_route: the router stopped in $label: $message" }
+        foreach {-> name} $pins {
+            set iterm [$::block findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_route: no net at $name" }
+            set net [$iterm getNet]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            puts "eco_route: $name has no access point, [$net getName] is routed afresh"
+        }
+    }
+    error "eco_route: pins still without access points in $label after 3 attempts"
+}
+
+# Add diodes where the routes break the antenna rule and route round them
+proc antenna_rounds {label} {
+    set reports $::env(STAGE_DIR)/reports
+    set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+    puts "eco_route: $antennas antenna violations after $label"
+    for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
+        repair_antenna_nets 1 10
+        set markers [route_nets "${label}_antenna$round"]
+        set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+        puts "eco_route: $markers router markers and $antennas antenna violations after antenna round $round of $label"
+    }
+    report_diodes $label
+    return $antennas
+}
+
+# Route every signal net afresh on the ECO placement
+# The placement stage's global routes stand as guides. The frozen wires
+# are not kept, because a new router session reads the clock trunk's wide
+# segments at the layer's default width, flags a spacing marker at every
+# jog and moves the trunk, and it can stop on pins next to new cells.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+}
+puts "eco_route: wires of $cleared nets cleared, routing every signal net"
+set markers [route_nets full]
+set antennas [antenna_rounds full]
+save_stage 5_3_kit_eco
+
+# Extract the saved routes at both corners in sessions of their own
+# Extraction in this session would drop the router's patches. The slow
+# corner takes the kit's maximum rules and the fast one its minimum.
+proc extract_corners {round} {
+    foreach {corner rc} {slow max fast min} {
+        set spef $::env(STAGE_DIR)/5_3_kit_eco_$corner.spef
+        exec env EXTRACT_DB=$::env(STAGE_DIR)/5_3_kit_eco.odb \
+            EXTRACT_RULES=$::env(KIT_DIR)/rules/rules.openrcx.sky130A.$rc.calibre \
+            EXTRACT_SPEF=$spef openroad -no_init -exit $::env(FLOW_ROOT)/flow/kit_extract.tcl >@ stdout 2>@ stderr
+        read_spef -corner $corner $spef
+    }
+    read_constraints
+}
+
+# Count the slew, capacitance and fanout violators
+proc electrical_misses {report} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+    set handle [open $report]
+    set count [regexp -all {\(VIOLATED\)} [read $handle]]
+    close $handle
+    return $count
+}
+
+# Repair on the corner extractions, in this session
+# The repairs are routed here, where the router holds the trunk's wide
+# segments at their drawn width.
+for {set round 1} {$round <= $env(KIT_ECO_ROUNDS)} {incr round} {
+    extract_corners $round
+    set misses [electrical_misses $reports/eco_electrical_$round.rpt]
+    set setup [sta::worst_slack -max -corner slow]
+    set hold [sta::worst_slack -min -corner fast]
+    puts [format "eco_route: extraction %d: %d slew, capacitance or fanout misses, setup %.3f ns at slow, hold %.3f ns at fast, %d markers, %d antenna violations" \
+        $round $misses $setup $hold $markers $antennas]
+    if {$misses == 0 && $setup >= 0.0 && $hold >= 0.0} break
+    if {$round == $env(KIT_ECO_ROUNDS)} {
+        puts "eco_route: WARNING misses remain after $round extractions"
+        break
+    }
+
+    # Note every cell's master before the repair
+    set masters [dict create]
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+    global_route -start_incremental
+    if {$misses > 0} {
+        repair_design -slew_margin $env(DROUTE_ECO_MARGIN) -cap_margin $env(DROUTE_ECO_MARGIN)
+    }
+    repair_timing -setup -hold -setup_margin $env(KIT_ECO_ROUND_MARGIN) -hold_margin $env(KIT_ECO_ROUND_MARGIN)
+
+    # Legalize the new and resized cells with every other cell locked
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            dict set changed $name $inst
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    global_connect
+
+    # Route the nets of the changed cells
+    # Their wires go only after the incremental global route has ended,
+    # which stopped with Signal 11 when they went inside it.
+    set nets [dict create]
+    foreach inst [dict values $changed] {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_round_congestion.rpt
+    foreach net [dict values $nets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco_route: repair round $round: [dict size $changed] new or resized cells, [dict size $nets] nets to reroute"
+    set markers [route_nets round$round]
+    set antennas [antenna_rounds round$round]
+    save_stage 5_3_kit_eco
+}
+
+if {$markers > 0 || $antennas > 0} {
+    error "eco_route: $markers router markers and $antennas antenna violations remain"
+}
+puts "eco_route: done in [elapsed]"
