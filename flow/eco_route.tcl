@@ -5,11 +5,6 @@ source $env(FLOW_ROOT)/flow/route_common.tcl
 set ::clock_tree_built 1
 set reports $env(STAGE_DIR)/reports
 file mkdir $reports
-open_stage 5_3_kit_placed
-source $env(KIT_DIR)/setRC.tcl
-route_settings
-set block [ord::get_db_block]
-set start [clock seconds]
 
 proc elapsed {} {
     return "[expr {([clock seconds] - $::start) / 60}] min"
@@ -59,6 +54,111 @@ proc antenna_rounds {label} {
     return $antennas
 }
 
+# Extract the saved routes at both corners in sessions of their own
+# Extraction in this session would drop the router's patches. The slow
+# corner takes the kit's maximum rules and the fast one its minimum. The
+# repairs then see the extracted wires on every net that they leave alone
+# and the placement estimate on the nets that they change. Without an
+# estimate they took the wire-load model there, which read a 1.7 ns slew
+# as met and left setup at -0.95 ns after one round.
+proc extract_corners {} {
+    foreach {corner rc} {slow max fast min} {
+        exec env EXTRACT_DB=$::env(STAGE_DIR)/5_3_kit_eco.odb \
+            EXTRACT_RULES=$::env(KIT_DIR)/rules/rules.openrcx.sky130A.$rc.calibre \
+            EXTRACT_SPEF=$::env(STAGE_DIR)/5_3_kit_eco_$corner.spef \
+            openroad -no_init -exit $::env(FLOW_ROOT)/flow/kit_extract.tcl >@ stdout 2>@ stderr
+    }
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(STAGE_DIR)/5_3_kit_eco_$corner.spef
+    }
+    read_constraints
+}
+
+# Count the slew, capacitance and fanout violators
+proc electrical_misses {report} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+    set handle [open $report]
+    set count [regexp -all {\(VIOLATED\)} [read $handle]]
+    close $handle
+    return $count
+}
+
+# Split the nets whose slew is over the given limit, in ns
+# The long repeater nets of the frozen block reach 1.2 to 1.7 ns at the slow
+# corner on the kit's maximum rules, and their drivers are already buf_8 to
+# buf_16, so the wire's own resistance sets the slew. One buffer halfway
+# from the driver to the loads halves each part. A point on a macro moves
+# to the nearest edge outside its halo, so that legalization keeps it close.
+proc split_slow_nets {limit buffer} {
+    set block [ord::get_db_block]
+    set report $::env(STAGE_DIR)/reports/eco_split_slew.rpt
+    set_max_transition $limit [current_design]
+    report_check_types -max_slew -violators > $report
+    read_constraints
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+
+    set halo [dbu $::env(MACRO_HALO)]
+    set macros [lmap inst [dict values [find_macros]] { $inst getBBox }]
+    set nets [dict create]
+    foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        dict set nets [$net getName] $net
+    }
+
+    set count 0
+    foreach net [dict values $nets] {
+        set driver NULL
+        set loads {}
+        set x 0
+        set y 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+                lassign [$iterm getAvgXY] -> load_x load_y
+                set x [expr {$x + $load_x}]
+                set y [expr {$y + $load_y}]
+            }
+        }
+        if {$driver eq "NULL" || ![llength $loads] || [[[$driver getInst] getMaster] isBlock]} continue
+        lassign [$driver getAvgXY] -> driver_x driver_y
+        set x [expr {($driver_x + $x / [llength $loads]) / 2}]
+        set y [expr {($driver_y + $y / [llength $loads]) / 2}]
+        foreach box $macros {
+            set x0 [expr {[$box xMin] - $halo}]
+            set y0 [expr {[$box yMin] - $halo}]
+            set x1 [expr {[$box xMax] + $halo}]
+            set y1 [expr {[$box yMax] + $halo}]
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+            set edges [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+            lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+        }
+        set pins [lmap iterm $loads { get_pins [$iterm getName] }]
+        insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $pins \
+            -location [list [microns $x] [microns $y]] -buffer_name slew_split
+        incr count
+    }
+    puts "eco_route: split $count nets with slew over $limit ns with $buffer"
+    return $count
+}
+
+# The placement stage takes the procs above and stops here
+if {[info exists ::eco_route_library]} return
+
+open_stage 5_3_kit_placed
+source $env(KIT_DIR)/setRC.tcl
+route_settings
+set block [ord::get_db_block]
+set start [clock seconds]
+
 # Route every signal net afresh on the ECO placement
 # The placement stage's global routes stand as guides. The frozen wires
 # are not kept, because a new router session reads the clock trunk's wide
@@ -75,34 +175,11 @@ set markers [route_nets full]
 set antennas [antenna_rounds full]
 save_stage 5_3_kit_eco
 
-# Extract the saved routes at both corners in sessions of their own
-# Extraction in this session would drop the router's patches. The slow
-# corner takes the kit's maximum rules and the fast one its minimum.
-proc extract_corners {round} {
-    foreach {corner rc} {slow max fast min} {
-        set spef $::env(STAGE_DIR)/5_3_kit_eco_$corner.spef
-        exec env EXTRACT_DB=$::env(STAGE_DIR)/5_3_kit_eco.odb \
-            EXTRACT_RULES=$::env(KIT_DIR)/rules/rules.openrcx.sky130A.$rc.calibre \
-            EXTRACT_SPEF=$spef openroad -no_init -exit $::env(FLOW_ROOT)/flow/kit_extract.tcl >@ stdout 2>@ stderr
-        read_spef -corner $corner $spef
-    }
-    read_constraints
-}
-
-# Count the slew, capacitance and fanout violators
-proc electrical_misses {report} {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
-    set handle [open $report]
-    set count [regexp -all {\(VIOLATED\)} [read $handle]]
-    close $handle
-    return $count
-}
-
 # Repair on the corner extractions, in this session
 # The repairs are routed here, where the router holds the trunk's wide
 # segments at their drawn width.
 for {set round 1} {$round <= $env(KIT_ECO_ROUNDS)} {incr round} {
-    extract_corners $round
+    extract_corners
     set misses [electrical_misses $reports/eco_electrical_$round.rpt]
     set setup [sta::worst_slack -max -corner slow]
     set hold [sta::worst_slack -min -corner fast]
@@ -120,6 +197,7 @@ for {set round 1} {$round <= $env(KIT_ECO_ROUNDS)} {incr round} {
 
     global_route -start_incremental
     if {$misses > 0} {
+        split_slow_nets [expr {1.0 - $env(DROUTE_ECO_MARGIN) / 100.0}] $env(KIT_ECO_SPLIT_BUFFER)
         repair_design -slew_margin $env(DROUTE_ECO_MARGIN) -cap_margin $env(DROUTE_ECO_MARGIN)
     }
     repair_timing -setup -hold -setup_margin $env(KIT_ECO_ROUND_MARGIN) -hold_margin $env(KIT_ECO_ROUND_MARGIN)

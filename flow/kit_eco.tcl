@@ -2,6 +2,8 @@
 
 source $env(FLOW_ROOT)/flow/common.tcl
 source $env(FLOW_ROOT)/flow/route_common.tcl
+set ::eco_route_library 1
+source $env(FLOW_ROOT)/flow/eco_route.tcl
 set ::clock_tree_built 1
 set reports $env(STAGE_DIR)/reports
 file mkdir $reports
@@ -273,12 +275,33 @@ foreach inst $mux4s {
     $part setPlacementStatus PLACED
 }
 global_connect
+
+# Time the changed nets on the placement estimate and the rest on the extraction
+# Without an estimate the repairs took the wire-load model for every net
+# that they changed, which read long new nets as short. The estimate comes
+# after the edits, since the repairs stop (EST-0104) on an estimate that
+# still holds the destroyed nets.
+estimate_parasitics -placement
+read_spef -corner slow $env(STAGE_DIR)/frozen_slow.spef
+read_spef -corner fast $env(STAGE_DIR)/frozen_fast.spef
+read_constraints
+set estimated 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+    est::estimate_parasitic_net [lindex [get_nets $name] 0]
+    incr estimated
+}
+puts "kit_eco: $estimated changed nets timed on the placement estimate"
 report_stage kit_replaced
 
 # Repair what the edits and the new capacitance break
-# The frozen nets keep their extracted parasitics and the changed ones take
-# the wire-load model, so the setup margin covers the changed nets' routes.
+# The margins cover the new routes of the changed nets. The split limit
+# leaves room for the new routes of the long nets, whose slew moved by up
+# to 0.3 ns on the full reroute.
 puts "kit_eco: repairing slew, capacitance and timing"
+split_slow_nets $env(KIT_ECO_SPLIT_SLEW) $env(KIT_ECO_SPLIT_BUFFER)
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold \
     -setup_margin $env(KIT_ECO_SETUP_MARGIN) \

@@ -81,12 +81,19 @@ ECO_KLAYOUT_TECH = $(ECO_DIR)/klayout.lyt
 export KIT_ECO_SETUP_MARGIN = 0.05
 export KIT_ECO_HOLD_MARGIN = 0.05
 
+# Nets whose slew on the frozen extraction is over this, in ns, are split
+# by one buffer of this cell before the reroute. The routing stage splits
+# at the repair margin below the limit.
+export KIT_ECO_SPLIT_SLEW = 0.85
+export KIT_ECO_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
+
 # The routing stage extracts its routes at both corners and repairs what
 # they miss, to this margin in ns for setup and hold, at most this many
 # extractions in all.
 export KIT_ECO_ROUND_MARGIN = 0.02
 export KIT_ECO_ROUNDS = 4
 KIT_ECO_SETTINGS = KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) KIT_ECO_HOLD_MARGIN=$(KIT_ECO_HOLD_MARGIN) \
+    KIT_ECO_SPLIT_SLEW=$(KIT_ECO_SPLIT_SLEW) KIT_ECO_SPLIT_BUFFER=$(KIT_ECO_SPLIT_BUFFER) \
     KIT_ECO_ROUND_MARGIN=$(KIT_ECO_ROUND_MARGIN) KIT_ECO_ROUNDS=$(KIT_ECO_ROUNDS)
 
 .PHONY: kit-eco-place kit-eco kit-eco-final kit-eco-gds eco-checks eco-signoff
@@ -94,7 +101,7 @@ KIT_ECO_SETTINGS = KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) KIT_ECO_HOLD_MAR
 kit-eco-place: kit-update
 	@mkdir -p $(ECO_DIR)
 	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ECO_DIR)/kit_eco.stamp "$(DROUTE_SETTINGS) $(KIT_ECO_SETTINGS) $(KIT_BANNED)" \
-	    flow/kit_eco.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(KIT_DIR)/kit.stamp $(ECO_SOURCE) -- \
+	    flow/kit_eco.tcl flow/eco_route.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(KIT_DIR)/kit.stamp $(ECO_SOURCE) -- \
 	    env $(ECO_ENV) $(ECO_OPENROAD) flow/kit_eco.tcl
 	@grep '^timing:\|^cells:\|^kit_eco:' $(ECO_DIR)/logs/kit_eco.log
 
@@ -109,6 +116,26 @@ kit-eco-final: kit-eco
 	    flow/kit_final.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(ECO_DIR)/eco_route.stamp -- \
 	    env $(ECO_ENV) FILL_CELLS="$(FILL_CELLS)" $(ROUTE_OPENROAD) flow/kit_final.tcl
 	@grep '^timing:\|^cells:\|^kit_final:' $(ECO_DIR)/logs/kit_final.log
+
+# Show the final checks failing on a trunk net taken off its rule
+KIT_FAULT_STAGE = $(KIT_FAULT_DIR)/trunk_rule
+
+.PHONY: kit-final-fault
+
+kit-final-fault: kit-eco
+	@mkdir -p $(KIT_FAULT_STAGE)
+	@cp $(ECO_DIR)/frozen_cells.txt $(ECO_DIR)/frozen_rules.txt $(KIT_FAULT_STAGE)/
+	@FAULT_SOURCE_DB=$(ECO_DIR)/5_3_kit_eco.odb FAULT_DB=$(KIT_FAULT_STAGE)/5_3_kit_eco.odb \
+	    $(CHECKS_OPENROAD) tests/cases/kit_final_trunk_fault.tcl | grep "^fault:"
+	@log=$(KIT_FAULT_STAGE)/kit_final.log; \
+	if env $(ECO_ENV) STAGE_DIR=$(KIT_FAULT_STAGE) IMAGE_FILE=$(KIT_FAULT_STAGE)/fault.png FILL_CELLS="$(FILL_CELLS)" \
+	    $(ROUTE_OPENROAD) flow/kit_final.tcl > $$log 2>&1; then \
+	    echo "kit-final-fault: the net off its rule was not caught"; exit 1; \
+	elif grep -q "^kit_final: FAIL .* is off rule" $$log; then \
+	    grep "^kit_final: FAIL" $$log; echo "kit-final-fault: the final checks failed on the net off its rule, as they must"; \
+	else \
+	    echo "kit-final-fault: the final checks failed for another reason"; tail -n 3 $$log; exit 1; \
+	fi
 
 # Stream the ECO's GDS with the layer table beside its DEF
 kit-eco-gds: kit-eco-final
