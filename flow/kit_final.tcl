@@ -92,7 +92,11 @@ foreach entry [split [string trim $rules] \n] {
         continue
     }
     set widths [dict create]
-    foreach layer_rule [$rule getLayerRules] { dict set widths [[$layer_rule getLayer] getName] [$layer_rule getWidth] }
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} { dict set widths [$layer getName] [$layer_rule getWidth] }
+    }
     set wide 0
     set narrow 0
     set wire_shapes [odb::dbWirePathItr]
