@@ -58,5 +58,5 @@ What failed or was not run
 --------------------------
 
 * Slew at ss on two address pins of bank 3. Each SRAM driver stands 13 um above its pin, but the router reached ``addr1[4]`` over an 800 um loop of met1 and met2 round the bank's top edge, whose gcell (y 979.8 to 986.7 um) straddles the macro edge at 984 um and has no vertical room. These nets are held, so the repair rounds leave them. Laying the bank tops about 0.8 um above a gcell row, or routing such a net afresh in the repair round, is untried.
-* The setup margin at +10% met1 to met4 capacitance was not measured on this database.
+* Setup at ss has no margin for the kit update. Timed with the met1 to met4 capacitance raised 10% (the updated maximum rules and Liberty, in the kit-update ECO's first stage with 3e08c37's scripts plus the merged ECO), this database reads setup -0.489 ns (TNS -3.391 ns) and hold +0.063 ns. That stage's repair then reached +0.059 ns and +0.051 ns on its placement estimate; the rest of the ECO was not run on this database.
 * This was not a clean-clone ``make signoff``.

@@ -36,3 +36,4 @@ corner_repair_groute,global route with the ctl_clk root buffer,0.027,0.000,0.144
 corner_repair_droute,detailed route and three corner extractions with two repair rounds in the same session,0.037,0.000,0.054,,0,
 corner_repair_eco,ECO stage on the extracted routes (nothing to change),0.145,0.000,0.068,,0,721637
 corner_repair_signoff,whole signoff run on the final layout (FAIL: electrical on two SRAM address pins),0.037,0.000,0.054,,0,721637
+kit_eco_reroute,kit-update ECO on the table_group database with a full reroute (final stage stops on 47 slew pins),0.115,0.000,0.036,,0,

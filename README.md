@@ -20,7 +20,8 @@ Each figure names the run that made it (see `runs/runs.csv` and the records besi
 |---|---|---|---|
 | Core clock 12.66 ns at ss, 1.60 V, 100 C, 0.38 ns setup uncertainty, 5% OCV | setup WNS >= 0 in every mode and corner | +1.375 ns in func at ss (+3.984 tt, +4.514 ff); +11.133 ns in shift at ss | `clean_signoff`, b7dd93a |
 | Setup and hold, fixed outline | WNS >= 0 | setup +0.037 ns at ss (+3.435 tt, +4.225 ff), hold +0.054 ns at ff (+0.165 tt, +0.494 ss), both modes; slack check passes | `corner_repair` sign-off, c470eeb |
-| Setup at +10% met1 to met4 capacitance | WNS >= 0, measured | -0.494 ns at ss (TNS -1.709 ns), flow extraction with the kit update's rules | `table_group` kit ECO, 0633efa |
+| Setup at +10% met1 to met4 capacitance | WNS >= 0, measured | -0.489 ns at ss (TNS -3.391 ns), hold +0.063 ns, on the kit update's maximum and minimum rules | `corner_repair` database, kit ECO first stage, 582a756 |
+| | | -0.494 ns at ss (TNS -1.709 ns); after the kit-update ECO +0.115 ns at ss, hold +0.036 ns at ff | `table_group` database, runs `table_group` kit ECO (0633efa) and `kit_eco_reroute` (582a756) |
 | Hold, 50 ps uncertainty, at ss and ff | hold WNS >= 0 | -0.353 ns at ss, -0.206 ns at ff in both modes: a ctl_clk scan path into `u_regs/write_data_in[8]`, whose clock pin has 1.36 ns of slew | `clean_signoff`, b7dd93a |
 | Port registers near their clock's mean arrival | within 0.5 ns (sign-off's bar with macros) | core_clk 1.253 ns at ss | `clean_signoff`, b7dd93a |
 | | | own check: core_clk +0.828 ns at ss, +0.392 ns at ff; ctl_clk +0.717 ns at ss (limits 0.38 and 0.5 ns) | `clean_signoff`, b7dd93a |
@@ -83,6 +84,7 @@ Open:
 
 * Not signed off, and no clean-clone `make signoff` has run on the fixed outline. The misses stand in `signoff/pending` with their figures from `corner_repair`.
 * Slew at ss on two address pins of bank 3 (1.254 and 1.063 ns). Their SRAM drivers stand 13 um above the pins, but the gcell across the bank's top edge has no vertical room, so the router reached them over loops of up to 800 um on met1 and met2, and the nets are held. Laying the bank tops about 0.8 um above a gcell row, or routing such a net afresh in the repair round, is untried.
+* Setup at ss has no margin for the kit update's 10% capacitance rise: -0.489 ns on the `corner_repair` database, which the kit-update ECO must repair.
 * The own port-register check reads 0.382 ns at ss for `u_regs/work_offset[4]`, 2 ps over its 0.380 ns (sign-off's bar is 0.5 ns). The group means spread 0.383 ns at ss on the global routes.
 * The kit-update ECO now routes clean with a full reroute of the signal nets on the ECO placement (0 markers, 0 antennas, setup +0.115 ns at ss and hold +0.036 ns at ff on the updated rules, no banned cell), tried on the `table_group` database. Its final stage stops on 47 slew pins at ss on the scan-enable and reset trees and on SRAM input nets, so no ECO GDS or ECO sign-off exists yet.
 * The hand-off views were built only from the first pass's database; the pin table in the integration guide came from it and must be regenerated on the frozen block.
