@@ -222,7 +222,7 @@ Target         Database                                Work
 ``repair``     ``3_4_repair.odb``                      Slew, capacitance and setup repair at the slow corner
 ``cts``        ``build/route/4_1_cts.odb``             Clock trunks and local trees, setup and hold repair
 ``groute``     ``build/route/5_1_grt.odb``             Global route, slew and antenna repair, setup and hold repair
-``droute``     ``build/route/5_2_route.odb``           Detailed route
+``droute``     ``build/route/5_2_route.odb``           Detailed route, antenna rounds, repair on the corner extractions
 ``eco``        ``build/route/5_3_eco.odb``             Timing and antenna repair on the extracted routes
 ``final``      ``build/route/6_final.odb``             Fill cells, DEF, netlist, SPEF, SDC
 ``gds``        ``build/route/6_final.gds``             GDS streamed by KLayout with the kit's layer table
