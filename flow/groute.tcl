@@ -36,6 +36,7 @@ set congestion $reports/congestion_balanced.rpt
 file delete $congestion
 puts "route: global route"
 global_route -congestion_report_file $congestion -allow_congestion -verbose
+check_bank_phase
 estimate_parasitics -global_routing
 
 # Balance the clock groups again on the routes

@@ -14,6 +14,30 @@ set bank_height [dict get $plan bank_height]
 set bank_y [expr {$core_y0 + ($core_y1 - $core_y0 - $bank_height) / 2}]
 set bank_y [expr {floor(($bank_y - 0.15) / 0.68) * 0.68 + 0.15}]
 
+# Lay the bank tops just above a row of global-routing cells
+# The global router's cells are 15 met2 pitches square (6.9 um) from the
+# die's origin, and it takes every routing cell that a macro enters as
+# closed to vertical wires. With the bank tops 4.69 um into a cell (run
+# corner_repair), the driver nets of the top pins found no way up: 6
+# cells overflowed and 64 top-pin nets had guides 50 to 1,400 um longer
+# than their pins' span, two of which broke the slew limit at ss after
+# detailed routing. Global routes of the same placement with the banks
+# moved down: 1.36 to 2.72 um, no overflow, but 19 to 22 top-pin nets
+# still detoured by up to 460 um; 3.4 and 4.08 um (tops 1.29 and 0.61 um
+# into their cell), no overflow and no detour over 76 um on either face.
+# The bank height is 99 cells, so the bottom edges lie as far into their
+# cells, and the bottom pins' nets did not detour in the same trials.
+# Step down the met3 pitch until the top lies 0.5 to 1.5 um into its cell.
+set gcell [expr {15 * [microns [[[ord::get_db_tech] findLayer met2] getPitch]]}]
+set steps 0
+while {1} {
+    set phase [expr {fmod($bank_y + $bank_height, $gcell)}]
+    if {$phase >= 0.5 && $phase <= 1.5} break
+    if {[incr steps] > int($gcell / 0.68) + 1} { error "macros: no bank position puts the tops 0.5 to 1.5 um into a routing cell of $gcell um" }
+    set bank_y [expr {$bank_y - 0.68}]
+}
+puts [format "macros: bank tops %.3f um into a routing cell of %.2f um, %d met3 pitches down" $phase $gcell $steps]
+
 # Mirror the banks in pairs
 # R90 puts port 0 (write) on the east face and port 1 (read) on the west
 # face, R270 the reverse. Even banks read towards the east, odd banks towards

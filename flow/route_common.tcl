@@ -187,3 +187,25 @@ proc check_pin_overflow {congestion} {
     }
     return $count
 }
+
+# The bank tops must lie 0.5 to 1.5 um into a cell of the global router's
+# grid, as the macro placement assumed (see flow/macros.tcl); an error if
+# the grid is missing or the router laid it otherwise.
+proc check_bank_phase {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} { error "route: no global-routing grid to check the bank tops against" }
+    set lines [$grid getGridY]
+    if {[llength $lines] < 2} { error "route: global-routing grid has [llength $lines] rows" }
+    dict for {name inst} [find_macros] {
+        if {![string match bank* $name]} continue
+        set top [[$inst getBBox] yMax]
+        set below [lindex $lines 0]
+        foreach line $lines { if {$line <= $top} { set below $line } }
+        set phase [microns [expr {$top - $below}]]
+        if {$phase < 0.5 || $phase > 1.5} {
+            error [format "route: %s top lies %.3f um into its global-routing cell, 0.5 to 1.5 um planned" $name $phase]
+        }
+    }
+    puts "route: bank tops lie [format %.3f $phase] um into their global-routing cells"
+}

@@ -208,7 +208,9 @@ verdict "bank orientation" $oriented "read ports of banks 0/1, 2/3, 4/5, 6/7 fac
 verdict "bank row" [expr {$ordered && [llength [lsort -unique $bank_y]] == 1}] "banks west to east by slice at one height"
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set bank_middle [expr {[lindex $bank_y 0] + [[[dict get $banks 0] getBBox] getDY] / 2}]
-verdict "bank centring" [expr {abs($middle - $bank_middle) < 1000}] \
+# The macro placement steps the row down from the centre by up to one
+# global-routing cell (6.9 um), so that the tops lie just inside a cell.
+verdict "bank centring" [expr {abs($middle - $bank_middle) < 6900}] \
     [format "bank row centre %.2f um from the core's" [microns [expr {$bank_middle - $middle}]]]
 set placed 1
 foreach name {code_table vector_store} {
