@@ -84,12 +84,57 @@ proc electrical_misses {report} {
     return $count
 }
 
+# Split a list of points {x y item} at the widest gap along their wider
+# spread until each part spans at most span (half perimeter, DBU)
+proc eco_regions {points span} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= 1 || $width + $height <= $span} { return [list $points] }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+        if {$gap > $widest} { set widest $gap; set cut $index }
+    }
+    return [concat [eco_regions [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+        [eco_regions [lrange $sorted $cut end] $span]]
+}
+
+# Move a point (DBU) inside a macro's halo to the nearest edge outside it,
+# so that legalization keeps the new cell close
+proc eco_free_point {x y} {
+    set halo [dbu $::env(MACRO_HALO)]
+    foreach inst [dict values [find_macros]] {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $halo}]
+        set y0 [expr {[$box yMin] - $halo}]
+        set x1 [expr {[$box xMax] + $halo}]
+        set y1 [expr {[$box yMax] + $halo}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set edges [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+    }
+    return [list $x $y]
+}
+
 # Split the nets whose slew is over the given limit, in ns
 # The long repeater nets of the frozen block reach 1.2 to 1.7 ns at the slow
 # corner on the kit's maximum rules, and their drivers are already buf_8 to
-# buf_16, so the wire's own resistance sets the slew. One buffer halfway
-# from the driver to the loads halves each part. A point on a macro moves
-# to the nearest edge outside its halo, so that legalization keeps it close.
+# buf_16, so the load of the wire sets the slew. The loads are grouped
+# into regions of at most KIT_ECO_SPLIT_SPAN um (half perimeter), split at
+# the widest gap. Each region whose centre lies more than half that from
+# the driver gets a buffer at its centre, so that the driver sees one wire
+# and one pin for it. A net whose loads form one region gets one buffer
+# halfway from the driver to their centre, which halves the wire on each
+# side. One buffer halfway on every net left the fanout trees of scan_en
+# and the reset with 0.4 pF and slews of 1.0 to 1.21 ns, where a buf_8
+# drove 1,400 to 1,900 um to loads in two groups 500 um apart (run
+# kit_eco_reroute).
 proc split_slow_nets {limit buffer} {
     set block [ord::get_db_block]
     set report $::env(STAGE_DIR)/reports/eco_split_slew.rpt
@@ -100,8 +145,7 @@ proc split_slow_nets {limit buffer} {
     set text [read $handle]
     close $handle
 
-    set halo [dbu $::env(MACRO_HALO)]
-    set macros [lmap inst [dict values [find_macros]] { $inst getBBox }]
+    set span [dbu $::env(KIT_ECO_SPLIT_SPAN)]
     set nets [dict create]
     foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
         set iterm [$block findITerm $name]
@@ -112,41 +156,45 @@ proc split_slow_nets {limit buffer} {
     }
 
     set count 0
+    set buffers 0
     foreach net [dict values $nets] {
         set driver NULL
         set loads {}
-        set x 0
-        set y 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             } else {
-                lappend loads $iterm
                 lassign [$iterm getAvgXY] -> load_x load_y
-                set x [expr {$x + $load_x}]
-                set y [expr {$y + $load_y}]
+                lappend loads [list $load_x $load_y $iterm]
             }
         }
         if {$driver eq "NULL" || ![llength $loads] || [[[$driver getInst] getMaster] isBlock]} continue
         lassign [$driver getAvgXY] -> driver_x driver_y
-        set x [expr {($driver_x + $x / [llength $loads]) / 2}]
-        set y [expr {($driver_y + $y / [llength $loads]) / 2}]
-        foreach box $macros {
-            set x0 [expr {[$box xMin] - $halo}]
-            set y0 [expr {[$box yMin] - $halo}]
-            set x1 [expr {[$box xMax] + $halo}]
-            set y1 [expr {[$box yMax] + $halo}]
-            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-            set edges [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-                [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-            lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+        set parts {}
+        set regions [eco_regions $loads $span]
+        if {[llength $regions] > 1} {
+            foreach region $regions {
+                set x [expr {[tcl::mathop::+ {*}[lmap point $region {lindex $point 0}]] / [llength $region]}]
+                set y [expr {[tcl::mathop::+ {*}[lmap point $region {lindex $point 1}]] / [llength $region]}]
+                if {abs($x - $driver_x) + abs($y - $driver_y) > $span / 2} { lappend parts [list $x $y $region] }
+            }
         }
-        set pins [lmap iterm $loads { get_pins [$iterm getName] }]
-        insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $pins \
-            -location [list [microns $x] [microns $y]] -buffer_name slew_split
+        if {![llength $parts]} {
+            set x [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 0}]] / [llength $loads]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / [llength $loads]}]
+            set parts [list [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}] $loads]]
+        }
+        foreach part $parts {
+            lassign $part x y region
+            lassign [eco_free_point $x $y] x y
+            set pins [lmap point $region { get_pins [[lindex $point 2] getName] }]
+            insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $pins \
+                -location [list [microns $x] [microns $y]] -buffer_name slew_split
+            incr buffers
+        }
         incr count
     }
-    puts "eco_route: split $count nets with slew over $limit ns with $buffer"
+    puts "eco_route: split $count nets with slew over $limit ns by $buffers $buffer"
     return $count
 }
 

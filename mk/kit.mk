@@ -86,6 +86,9 @@ export KIT_ECO_HOLD_MARGIN = 0.05
 # at the repair margin below the limit.
 export KIT_ECO_SPLIT_SLEW = 0.85
 export KIT_ECO_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
+# A split net's loads are grouped into regions of at most this span (half
+# perimeter, um), and each region far from the driver gets its own buffer.
+export KIT_ECO_SPLIT_SPAN = 200
 
 # The routing stage extracts its routes at both corners and repairs what
 # they miss, to this margin in ns for setup and hold, at most this many
@@ -93,7 +96,7 @@ export KIT_ECO_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
 export KIT_ECO_ROUND_MARGIN = 0.02
 export KIT_ECO_ROUNDS = 4
 KIT_ECO_SETTINGS = KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) KIT_ECO_HOLD_MARGIN=$(KIT_ECO_HOLD_MARGIN) \
-    KIT_ECO_SPLIT_SLEW=$(KIT_ECO_SPLIT_SLEW) KIT_ECO_SPLIT_BUFFER=$(KIT_ECO_SPLIT_BUFFER) \
+    KIT_ECO_SPLIT_SLEW=$(KIT_ECO_SPLIT_SLEW) KIT_ECO_SPLIT_BUFFER=$(KIT_ECO_SPLIT_BUFFER) KIT_ECO_SPLIT_SPAN=$(KIT_ECO_SPLIT_SPAN) \
     KIT_ECO_ROUND_MARGIN=$(KIT_ECO_ROUND_MARGIN) KIT_ECO_ROUNDS=$(KIT_ECO_ROUNDS)
 
 .PHONY: kit-eco-place kit-eco kit-eco-final kit-eco-gds eco-checks eco-signoff
