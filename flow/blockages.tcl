@@ -35,26 +35,4 @@ foreach first $boxes {
 }
 puts "blockages: $gaps narrow gaps blocked"
 
-# Keep every cell out of the gap between the tables
-# The soft blockage there keeps the global placer out only at first, and
-# flops that talk to both tables still landed in the gap (two at x = 2,909
-# and 2,913 um, y = 831 and 989 um). The clock tree then put a buffer of the
-# tables' group in the gap, its north sinks were routed down and back up,
-# and the group arrived 0.624 ns from the other groups' mean at ss on the
-# global routes (run clean_r1, commit 4c8e9f6), above the trunk's 0.45 ns
-# check. A hard blockage between the tables' halos, from the halo below
-# them up to their top edge, leaves the gap to the routes.
-set west [[dict get $macros code_table] getBBox]
-set east [[dict get $macros vector_store] getBBox]
-set halo $env(MACRO_HALO)
-set gap_x0 [expr {[microns [$west xMax]] + $halo}]
-set gap_x1 [expr {[microns [$east xMin]] - $halo}]
-set gap_y0 [expr {max([microns [$west yMin]], [microns [$east yMin]]) - $halo}]
-set gap_y1 [expr {min([microns [$west yMax]], [microns [$east yMax]])}]
-if {$gap_x1 <= $gap_x0 || $gap_y1 <= $gap_y0} {
-    error "blockages: no gap between the tables ($gap_x0 to $gap_x1 um)"
-}
-create_blockage -region [list $gap_x0 $gap_y0 $gap_x1 $gap_y1]
-puts [format "blockages: tables' gap blocked from (%.2f, %.2f) to (%.2f, %.2f) um" $gap_x0 $gap_y0 $gap_x1 $gap_y1]
-
 save_stage 3_1_blockages

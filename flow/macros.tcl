@@ -84,4 +84,57 @@ foreach inst [dict values $macros] {
     create_blockage -region [list $x1 $y0 [expr {$x1 + $halo}] $y1]
 }
 
+# Keep every cell out of the gap between the tables
+# The soft blockage there keeps the global placer out only at first, and
+# flops that talk to both tables still landed in the gap (two at x = 2,909
+# and 2,913 um, y = 831 and 989 um). The clock tree then put a buffer of the
+# tables' group in the gap, its north sinks were routed down and back up,
+# and the group arrived 0.624 ns from the other groups' mean at ss on the
+# global routes (run clean_r1, commit 4c8e9f6), above the trunk's 0.45 ns
+# check. A hard blockage between the tables' halos, from the halo below
+# them up to their top edge, leaves the gap to the routes.
+set west [[dict get $macros code_table] getBBox]
+set east [[dict get $macros vector_store] getBBox]
+set gap_x0 [expr {[microns [$west xMax]] + $halo}]
+set gap_x1 [expr {[microns [$east xMin]] - $halo}]
+set gap_y0 [expr {max([microns [$west yMin]], [microns [$east yMin]]) - $halo}]
+set gap_y1 [expr {min([microns [$west yMax]], [microns [$east yMax]])}]
+if {$gap_x1 <= $gap_x0 || $gap_y1 <= $gap_y0} {
+    error "macros: no gap between the tables ($gap_x0 to $gap_x1 um)"
+}
+create_blockage -region [list $gap_x0 $gap_y0 $gap_x1 $gap_y1]
+
+# The tap placer ignores blockages, and taps in the blocked gap failed the
+# legalizer's row check (76 taps): cut every row that reaches into the gap
+# at its edges, on the site grid.
+set block [ord::get_db_block]
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [dbu $gap_y0] || [$box yMin] >= [dbu $gap_y1]} continue
+    if {[$box xMax] <= [dbu $gap_x0] || [$box xMin] >= [dbu $gap_x1]} continue
+    set site [$row getSite]
+    set width [$site getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set sites [$row getSiteCount]
+    set west_sites [expr {max(0, ([dbu $gap_x0] - $row_x) / $width)}]
+    set east_first [expr {min($sites, -((-([dbu $gap_x1] - $row_x)) / $width))}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_w $site $row_x $row_y $orient $direction $west_sites $spacing
+    }
+    if {$east_first < $sites} {
+        odb::dbRow_create $block ${name}_e $site [expr {$row_x + $east_first * $width}] $row_y \
+            $orient $direction [expr {$sites - $east_first}] $spacing
+    }
+    incr cut
+}
+if {!$cut} { error "macros: no row reaches into the tables' gap" }
+puts [format "macros: tables' gap blocked from (%.2f, %.2f) to (%.2f, %.2f) um, %d rows cut" \
+    $gap_x0 $gap_y0 $gap_x1 $gap_y1 $cut]
+
 save_stage 2_2_macros
