@@ -24,7 +24,7 @@ Note that the database of the clean sign-off run (``runs/clean_signoff.rst``) wa
 Zones
 ~~~~~
 
-The banks stand in one row across the strip, rotated and vertically centred, so that a band stays free above and below them. Even banks are placed R270 and odd banks R90, so that the read ports of banks 0 and 1, 2 and 3, 4 and 5, 6 and 7 face a shared read channel. The code table and the vector store stand mirrored about x (MX) in the centre zone, 40 um below the north edge of the core, with their lookup ports facing south. The slack beside the macros is shared out with weights of 1.5 for the west zone, 2 for each read channel and 1 for each write channel. The floorplan log gives the x range of every zone.
+The banks stand in one row across the strip, rotated, 3.4 um below the core's centre (their tops 1.29 um into a global-routing cell), so that a band stays free above and below them. Even banks are placed R270 and odd banks R90, so that the read ports of banks 0 and 1, 2 and 3, 4 and 5, 6 and 7 face a shared read channel. The code table and the vector store stand mirrored about x (MX) in the centre zone, 40 um below the north edge of the core, with their lookup ports facing south, 40 um apart; no cell stands in the gap between their keep-outs. The slack beside the macros is shared out with weights of 1.5 for the west zone, 2 for each read channel and 1 for each write channel. The floorplan log gives the x range of every zone.
 
 =================  ===========================================================================================
 Zone               Contents

@@ -347,7 +347,7 @@ Floorplan
 
 The block is a strip of aspect 4.5:1 between the motion estimator (north) and the sequencer (south). Its area gives a starting utilization of 45%, counted as sign-off counts it (standard cells, taps and macros over the core) at the first placement with scan. The macros cover 2.66 mm2 (eight banks of 683.1 x 416.5 um and two tables of 479.8 x 397.5 um).
 
-The eight banks stand in one row across the strip, rotated by 90 degrees (416.5 um wide, 683.1 um tall), vertically centred, with a band above and below. They are mirrored in pairs so that the read ports of banks 0 and 1, 2 and 3, 4 and 5, 6 and 7 face a shared read channel that holds the lane, bank pipeline and drain logic of both slices. The write ports face write channels. The centre zone between banks 3 and 4 holds the code table and the vector store near the north pins, with the input stage, coder, vector unit, drain control and distribution root below them. The register port and the control clock domain sit at the west end. The north band carries the distribution east and west, and the south band the output bytes to their pins below each read channel.
+The eight banks stand in one row across the strip, rotated by 90 degrees (416.5 um wide, 683.1 um tall), with a band above and below. The row stands 3.4 um (five met3 pitches) below the core's centre, so that the bank tops lie 1.29 um into a 6.9 um global-routing cell: with the tops 4.69 um into a cell, as centred, the cell across the top edge had almost no vertical room, and the nets into the top pins were routed round the bank (record ``bank_phase``). The global-route stage checks that phase and stops outside 0.5 to 1.5 um. They are mirrored in pairs so that the read ports of banks 0 and 1, 2 and 3, 4 and 5, 6 and 7 face a shared read channel that holds the lane, bank pipeline and drain logic of both slices. The write ports face write channels. The centre zone between banks 3 and 4 holds the code table and the vector store near the north pins, 40 um apart; the gap between their keep-outs is a hard placement blockage without rows, since flops placed there pulled a clock buffer into it and delayed the tables' clock group (record ``clean_r1``). Below them stand the input stage, coder, vector unit, drain control and distribution root. The register port and the control clock domain sit at the west end. The north band carries the distribution east and west, and the south band the output bytes to their pins below each read channel.
 
 Signals use met1 to met4, and met5 carries power only. A rotated bank's supply ring has its met4 bars along its long edges, which run east-west after rotation, so the grid lays a met5 strap exactly over each bar. The banks share their bar heights, so four full-length straps serve all eight.
 
