@@ -4,18 +4,27 @@ source $env(FLOW_ROOT)/flow/common.tcl
 source $env(FLOW_ROOT)/flow/route_common.tcl
 set ::clock_tree_built 1
 
-# Extract the routes in a session of their own
-# Extraction here would drop the router's patches and leave wires that the
-# incremental router refuses (DRT-1010).
-exec env EXTRACT_SOURCE=5_2_route openroad -no_init -exit $env(FLOW_ROOT)/flow/extract.tcl >@ stdout 2>@ stderr
-
 open_stage 5_2_route
 route_settings
 set reports $env(STAGE_DIR)/reports
 set block [ord::get_db_block]
 
-# Time on the extracted wires
-read_spef $env(STAGE_DIR)/5_2_route.spef
+# Time on the sign-off corners' extractions
+# Sign-off times the slow corner on the maximum RC rules and the fast one
+# on the minimum, as the detailed-route stage's repair rounds do; their
+# last extraction read the same hold slack as sign-off (+0.054 ns at ff,
+# run corner_repair). The flow's nominal extraction read 22 ps less hold
+# (0.044 against 0.066 ns, run clean_r2), which set off a routing round
+# for 19 hold buffers that sign-off did not need. Each extraction runs in
+# a session of its own, since here it would drop the router's patches and
+# leave wires that the incremental router refuses (DRT-1010).
+foreach {corner rc} {slow max fast min} {
+    exec env EXTRACT_DB=$env(STAGE_DIR)/5_2_route.odb \
+        EXTRACT_RULES=$env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre \
+        EXTRACT_SPEF=$env(STAGE_DIR)/5_2_route_eco_$corner.spef \
+        openroad -no_init -exit $env(FLOW_ROOT)/flow/kit_extract.tcl >@ stdout 2>@ stderr
+    read_spef -corner $corner $env(STAGE_DIR)/5_2_route_eco_$corner.spef
+}
 read_constraints
 report_stage eco_before
 set setup [sta::worst_slack -max -corner slow]

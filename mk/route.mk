@@ -64,12 +64,14 @@ droute: groute
 # hold slack than the flow's nominal extraction on the trunk run.
 export ECO_HOLD_MARGIN = 0.1
 
-# The ECO stage changes the routed database only when the flow's hold
-# slack after detailed routing is below this, in ns, or setup is negative.
-# Its routing round in a new session left 191 router markers and an open
-# trunk net on run tap_centre, where the detailed route had none, so the
-# global-route margin above is meant to leave it nothing to do.
-export ECO_HOLD_TRIGGER = 0.06
+# The ECO stage changes the routed database only when hold slack on the
+# sign-off corners' extractions is below this, in ns, or setup is below
+# the setup margin. Its routing round in a new session reads the trunk's
+# wide wires at the default width: it left 191 router markers and an open
+# trunk net on run tap_centre, and 131 markers on the trunk nets for 19
+# hold buffers on run clean_r2. The detailed-route stage repairs on the
+# same extractions, so this stage acts only on what sign-off would fail.
+export ECO_HOLD_TRIGGER = 0.0
 
 # Fill, views and GDS
 FINAL_SOURCE ?= 5_3_eco
@@ -80,7 +82,7 @@ KIT_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach macr
 
 # Repair the last timing misses on the routed database
 eco: droute
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/eco.stamp "$(DROUTE_SETTINGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_TRIGGER=$(ECO_HOLD_TRIGGER)" flow/eco.tcl flow/extract.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/droute.stamp -- \
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/eco.stamp "$(DROUTE_SETTINGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_TRIGGER=$(ECO_HOLD_TRIGGER)" flow/eco.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/droute.stamp -- \
 	    env $(ROUTE_ENV) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_TRIGGER=$(ECO_HOLD_TRIGGER) $(DROUTE_OPENROAD) flow/eco.tcl
 	@grep '^timing:\|^cells:\|^eco:' $(ROUTE_DIR)/logs/eco.log
 
