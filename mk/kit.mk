@@ -101,7 +101,7 @@ KIT_ECO_SETTINGS = KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) KIT_ECO_HOLD_MAR
 
 .PHONY: kit-eco-place kit-eco kit-eco-final kit-eco-gds eco-checks eco-signoff
 
-kit-eco-place: kit-update
+kit-eco-place: kit-update views
 	@mkdir -p $(ECO_DIR)
 	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ECO_DIR)/kit_eco.stamp "$(DROUTE_SETTINGS) $(KIT_ECO_SETTINGS) $(KIT_BANNED)" \
 	    flow/kit_eco.tcl flow/eco_route.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(KIT_DIR)/kit.stamp $(ECO_SOURCE) -- \
