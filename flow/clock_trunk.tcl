@@ -357,16 +357,30 @@ proc plan_branch {clusters names name parent parent_x levels band_y} {
 # between them to the north pins routed at 1.1 ns of slew on global routes,
 # 1 ns later than estimated. The few sinks there are hung on the local trees
 # after they are built.
+# The north band above the tables counts across the whole centre zone,
+# between the keep-outs of banks 3 and 4. An input register 10 um west of
+# the code table in that band (u_input/pin_gray[1] at 2,407, 1,257 um) was
+# left to a local tree whose leaf stood 200 um below it, got a far-sink
+# buffer of its own, and arrived 0.854 ns after the core_clk mean of the
+# port registers at ss, over sign-off's 0.5 ns (run clean_r2).
 proc split_by_tables {points} {
     set macros [find_macros]
+    set halo $::env(MACRO_HALO)
     set x0 [microns [[[dict get $macros code_table] getBBox] xMin]]
     set x1 [microns [[[dict get $macros vector_store] getBBox] xMax]]
-    set y0 [expr {[microns [[[dict get $macros code_table] getBBox] yMin]] - $::env(MACRO_HALO)}]
+    set y0 [expr {[microns [[[dict get $macros code_table] getBBox] yMin]] - $halo}]
+    set band_x0 [expr {[microns [[[dict get $macros bank3] getBBox] xMax]] + $halo}]
+    set band_x1 [expr {[microns [[[dict get $macros bank4] getBBox] xMin]] - $halo}]
+    set band_y0 [microns [[[dict get $macros code_table] getBBox] yMax]]
     set high {}
     set low {}
     foreach point $points {
         lassign $point x y
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0} { lappend high $point } else { lappend low $point }
+        if {($x >= $x0 && $x <= $x1 && $y >= $y0) || ($x >= $band_x0 && $x <= $band_x1 && $y >= $band_y0)} {
+            lappend high $point
+        } else {
+            lappend low $point
+        }
     }
     return [list $high $low]
 }
