@@ -37,3 +37,12 @@ corner_repair_droute,detailed route and three corner extractions with two repair
 corner_repair_eco,ECO stage on the extracted routes (nothing to change),0.145,0.000,0.068,,0,721637
 corner_repair_signoff,whole signoff run on the final layout (FAIL: electrical on two SRAM address pins),0.037,0.000,0.054,,0,721637
 kit_eco_reroute,kit-update ECO on the table_group database with a full reroute (final stage stops on 47 slew pins),0.115,0.000,0.036,,0,
+bank_phase,global route of the route7 tree with the bank row moved 0 to -4.08 um (no detailed route; 0 overflow from -1.36 um),,,,6 at 0 um,,
+clean_r1,clean clone of 4c8e9f6; figures after the tree; stopped at global route (core_clk group means 0.624 ns apart at ss),1.655,0.000,0.056,,,
+clean_r2_cts,clean clone of 29278bc: clock tree,1.650,0.000,0.051,,,699348
+clean_r2_groute,global route and repair,0.424,0.000,-0.044,0,,718671
+clean_r2_droute,detailed route with two antenna rounds and one corner repair round (corner extraction figures),0.545,0.000,0.066,,0,719610
+clean_r2_eco_29278bc,ECO stage before its fix (19 hold buffers; stopped),0.543,0.000,0.104,,131,719840
+clean_r2_eco,ECO stage at 4b1b5c5 on the corner extractions (nothing to change),0.545,0.000,0.066,,0,719610
+clean_r2_signoff,whole signoff run on the frozen level (FAIL: port skew 0.854 ns at ss),0.545,0.000,0.064,,0,719610
+main_tables_band,global route of the clean_r2 placement with 6fa8e28 (main build),0.495,0.000,0.087,0,,718340
