@@ -19,7 +19,7 @@ Core                        5,762.88 x 1,264.80 um
 
 You must place the block unrotated (R0), with its origin at the lower left corner of the die, so that the north pins face the motion estimator and the south pins the sequencer. The east edge has no pins.
 
-Note that the database of the clean sign-off run (``runs/clean_signoff.rst``) was built before the outline was fixed and measures 5,741.26 x 1,294.72 um. Pin positions and strap heights taken from it are therefore examples only. Take every position from the pin list of the frozen block (see `Views`_).
+The pin order table (``doc/integration_pins.rst``) and every position in this guide come from the frozen database of run ``clean_r2`` on the fixed outline. Take every position from the pin list of the frozen block (see `Views`_).
 
 Zones
 ~~~~~
@@ -162,7 +162,7 @@ Variable                 Default                 Meaning
 ``HANDOFF_DIR``          ``build/handoff``       Where the views are written
 =======================  ======================  ==========================================================
 
-Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build takes about 10 minutes.
+Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of the frozen block of run ``clean_r2`` took 14 minutes (``make handoff`` with ``HANDOFF_SOURCE`` on that run's route folder, in a second checkout of bb0bceb, on a machine shared with two flow runs). The model sessions of that build read setup slack of +0.545, +3.621 and +4.279 ns at ss, tt and ff, and hold slack of -0.026, -0.024 and -0.021 ns, where sign-off, with the ports' driving cells, reads hold of +0.064 ns or more. The path behind the models' hold figure has not been traced, so treat the models' hold arcs as unchecked.
 
 Note the following about the views:
 
@@ -176,20 +176,22 @@ Note the following about the views:
 Timing and IR drop
 ------------------
 
-Every figure below names the run that made it. The frozen block has not yet been through a whole sign-off run, so its row holds the figures of the earlier clean sign-off run (``runs/clean_signoff.rst``, on the database of b7dd93a with the earlier outline). They will be replaced by those of the frozen block's own run. The ECO has not been measured yet.
+Every figure below names the run that made it. The frozen block's figures come from the whole ``signoff run`` of run ``clean_r2`` (``runs/clean_r2.rst``), which failed on one port register's clock arrival and passed every other check. The ECO has not been measured yet.
 
 ==================================  ============================================  ==================
 Figure                              Frozen block                                  ECO
 ==================================  ============================================  ==================
-Run                                 ``clean_signoff`` (b7dd93a), to be replaced   not yet measured
-Setup, func, ss / tt / ff           +1.375 / +3.984 / +4.514 ns                   not yet measured
-Setup, shift, ss                    +11.133 ns                                    not yet measured
-Hold, func and shift, ss / tt / ff  -0.353 / -0.316 / -0.206 ns                   not yet measured
-Static IR drop per rail             0.118% (2.13 mV), estimate                    not yet measured
-Power on the workload at ss         174 mW (93 mW in the macros), estimate        not yet measured
+Run                                 ``clean_r2`` (29278bc, ECO stage 4b1b5c5)     not yet measured
+Setup, func, ss / tt / ff           +0.545 / +3.637 / +4.288 ns                   not yet measured
+Setup, shift, ss                    +10.489 ns                                    not yet measured
+Hold, func and shift, ss / tt / ff  +0.237 / +0.112 / +0.064 ns                   not yet measured
+core_clk insertion, ss / tt / ff    4.424 / 2.488 / 1.661 ns (mean)               not yet measured
+Port registers, core_clk, ss        up to 0.854 ns from the mean (0.5 allowed)    not yet measured
+Static IR drop per rail             0.075% (1.34 mV), estimate                    not yet measured
+Power on the workload at tt         170 mW (93 mW in the macros), estimate        not yet measured
 ==================================  ============================================  ==================
 
-The hold misses of the clean run lie on one ``ctl_clk`` scan path into ``u_regs/write_data_in[8]`` behind a clock slew of 1.36 ns. The block is not signed off while they stand, and the timing models of a database with such a miss carry it into your analysis.
+One input register, ``u_input/pin_gray[1]``, is clocked 0.854 ns after the ``core_clk`` mean at ss, and seven more (``u_drain/credit[0]`` to ``credit[4]``, ``u_input/pin_frame_start``, ``u_input/pin_valid``) 0.45 to 0.47 ns after it. Your input and output budgets for those ports see that arrival. The block is not signed off while the first stands.
 
 SRAM models
 -----------
@@ -211,7 +213,7 @@ Target         Database                                Work
 ``views``      ``build/views/``                        SRAM LEF with gate areas and the bank's met4 pin-band blockage, Liberty without the 0.04 ns limit
 ``synth``      ``1_synth.odb``                         Synthesis through ORFS
 ``floorplan``  ``2_1_floorplan.odb``                   Fixed outline, tracks
-``macros``     ``2_2_macros.odb``                      Banks and tables, keep-outs
+``macros``     ``2_2_macros.odb``                      Banks and tables, keep-outs, the tables' gap blocked
 ``pins``       ``2_3_pins.odb``                        Pin order above
 ``taps``       ``2_4_taps.odb``                        Tap cells
 ``scan``       ``2_5_scan.odb``                        Scan flops, scan enables on ``scan_en``
@@ -223,7 +225,7 @@ Target         Database                                Work
 ``cts``        ``build/route/4_1_cts.odb``             Clock trunks and local trees, setup and hold repair
 ``groute``     ``build/route/5_1_grt.odb``             Global route, slew and antenna repair, setup and hold repair
 ``droute``     ``build/route/5_2_route.odb``           Detailed route, antenna rounds, repair on the corner extractions
-``eco``        ``build/route/5_3_eco.odb``             Timing and antenna repair on the extracted routes
+``eco``        ``build/route/5_3_eco.odb``             Repair only where the corner extractions fail
 ``final``      ``build/route/6_final.odb``             Fill cells, DEF, netlist, SPEF, SDC
 ``gds``        ``build/route/6_final.gds``             GDS streamed by KLayout with the kit's layer table
 =============  ======================================  ===========================================================

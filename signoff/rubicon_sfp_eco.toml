@@ -38,12 +38,13 @@ start = "$frozen"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "The kit update is taken by an ECO on the frozen routed database, which the integration has placed."
 
-# At least 90% of the frozen database's 61,619 standard cells keep their
-# place, so at most 6,161 move or go
+# At least 90% of the frozen database's 58,550 placed standard cells
+# (placed_cells of run clean_r2) keep their place, so at most 5,855 move
+# or go
 [[goal]]
 figure = "eco_cells_displaced"
 value = "cells_moved + cells_removed"
-max = 6161
+max = 5855
 
 [[mode]]
 name = "func"
