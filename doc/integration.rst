@@ -162,7 +162,7 @@ Variable                 Default                 Meaning
 ``HANDOFF_DIR``          ``build/handoff``       Where the views are written
 =======================  ======================  ==========================================================
 
-Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of the frozen block of run ``clean_r2`` took 14 minutes (``make handoff`` with ``HANDOFF_SOURCE`` on that run's route folder, in a second checkout of bb0bceb, on a machine shared with two flow runs). The model sessions of that build read setup slack of +0.545, +3.621 and +4.279 ns at ss, tt and ff, and hold slack of -0.026, -0.024 and -0.021 ns, where sign-off, with the ports' driving cells, reads hold of +0.064 ns or more. The path behind the models' hold figure has not been traced, so treat the models' hold arcs as unchecked.
+Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of the frozen block of run ``clean_r2`` took 14 minutes (``make handoff`` with ``HANDOFF_SOURCE`` on that run's route folder, in a second checkout of bb0bceb, on a machine shared with two flow runs). The model sessions of that build read setup slack of +0.545, +3.621 and +4.279 ns at ss, tt and ff, and hold slack of -0.026, -0.024 and -0.021 ns, where sign-off, with the ports' driving cells, reads hold of +0.064 ns or more. At ss the worst of them runs from ``pix_frame_start`` into ``u_input/pin_frame_start``, one of the port registers that are clocked late (4.990 ns against the reference pin's 4.083 ns): with an ideal input edge the path is 0.707 ns long and misses by 0.026 ns. Your driver's delay on that port comes on top, which is what sign-off's driving cell stands for. The paths at tt and ff were not traced.
 
 Note the following about the views:
 

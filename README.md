@@ -61,7 +61,7 @@ Open:
 * The frozen level is not one clean-clone run of one commit: its ECO stage onwards ran at 4b1b5c5 after that stage's fix.
 * Setup on the updated rules has no margin at ss (-0.032 ns on the frozen database); the ECO repairs it.
 * `runs/signoff.csv` is written only by a run with `--record` on a passing layout, so the `record` check stays open.
-* The hand-off views of the frozen block of `clean_r2` were built (`make handoff`, 14 minutes) and the pin table regenerated from it, unchanged; the timing models' own sessions read hold slack of -0.021 to -0.026 ns at the three corners with the ports' driving cells removed, a path not yet traced. No ECO views exist yet.
+* The hand-off views of the frozen block of `clean_r2` were built (`make handoff`, 14 minutes) and the pin table regenerated from it, unchanged; the timing models' own sessions read hold slack of -0.021 to -0.026 ns at the three corners with the ports' driving cells removed; at ss that is `pix_frame_start` into the late port register `u_input/pin_frame_start` (-0.026 ns with an ideal input edge), the other corners were not traced. No ECO views exist yet.
 * IR drop is computed with each supply fed over all of its met5 pins, which the floorplan makes the block's supply pins.
 
 ## Using the repository
