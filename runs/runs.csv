@@ -46,3 +46,5 @@ clean_r2_eco_29278bc,ECO stage before its fix (19 hold buffers; stopped),0.543,0
 clean_r2_eco,ECO stage at 4b1b5c5 on the corner extractions (nothing to change),0.545,0.000,0.066,,0,719610
 clean_r2_signoff,whole signoff run on the frozen level (FAIL: port skew 0.854 ns at ss),0.545,0.000,0.064,,0,719610
 main_tables_band,global route of the clean_r2 placement with 6fa8e28 (main build),0.495,0.000,0.087,0,,718340
+kit_eco_regions_placed,kit-update ECO placement stage on the clean_r2 frozen database (frozen on updated rules: setup -0.032 ns),0.067,0.000,0.050,,,718323
+kit_eco_regions_route,kit-update ECO full reroute and one repair round (corner extraction 2; then signal 11 in repair_timing),-0.182,,0.034,,0,
