@@ -72,4 +72,13 @@ Own checks: the scan shift passed through all four chains (3,225, 3,224, 3,224 a
 Cause of the port-register misses
 ---------------------------------
 
-All eight registers hang on the local tree of the leaf group ``centre_west_1``, in the column between bank 3 and the code table. That group's sinks reached from below y = 780 um up to the north band at 1,257 um, so the tree builder put its first buffer at y = 996 um and the branches came back down about 150 um to the registers near y = 780 um. ``pin_gray[1]``, in the north band 10 um west of the code table, outside the tables' span that defined the tables' group, got a far-sink buffer of its own on top. Commit 6fa8e28 counts the north band above the tables across the whole centre zone into the tables' group. On the same placement it was taken through global route only (main build): 19 sinks in the tables' group, groups 0.259 ns apart at ss, setup +0.495 ns, hold +0.087 ns.
+All eight registers hang on the local tree of the leaf group ``centre_west_1``, in the column between bank 3 and the code table. That group's sinks reached from below y = 780 um up to the north band at 1,257 um, so the tree builder put its first buffer at y = 996 um and the branches came back down about 150 um to the registers near y = 780 um. ``pin_gray[1]``, in the north band 10 um west of the code table, outside the tables' span that defined the tables' group, got a far-sink buffer of its own on top. Commit 6fa8e28 counts the north band above the tables across the whole centre zone into the tables' group. On the same placement, in the main build (not a clean clone), the tables' group took 19 sinks, the groups came 0.259 ns apart at ss on the global routes, and after the detailed route (before its repair round) the own port-register check on the corner extractions passed:
+
+.. code-block:: text
+
+   port_clocks: core_clk slow: 181 port registers, insertion 4.204 to 4.682 ns, spread 0.478 ns
+   port_clocks: PASS core_clk slow: farthest port register +0.266 ns from the mean (u_regs/work_offset[4]$_DFFE_PN0P_), 0 outside 0.380 ns
+   port_clocks: PASS core_clk fast: farthest port register +0.106 ns from the mean (u_regs/work_offset[4]$_DFFE_PN0P_), 0 outside 0.380 ns
+   port_clocks: PASS ctl_clk slow: farthest port register +0.015 ns from the mean (u_regs/write_data_in[15]$_DFF_PN0_), 0 outside 0.500 ns
+
+All eight registers of the miss, the drain credits included, then lie within 0.25 ns of the mean, since the column's group no longer reaches up to the north band.

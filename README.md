@@ -10,7 +10,7 @@ The routed block of run `clean_r2` (5,783.12 x 1,286.56 um die): eight rotated b
 
 The block is **not signed off**, and release 1.0 is not tagged.
 
-* Frozen block, run `clean_r2`: `make signoff` from a clean clone of 29278bc, restarted at the ECO stage at 4b1b5c5 in the same clone after that stage's fix (record `runs/clean_r2.rst`). `signoff run` gave **SIGNOFF FAIL**: 29 checks passed, among them slack, electrical, antenna, routing, DRC, LVS, gate-level runs, IR and power; the `clocks` check failed on one input register 0.854 ns after the `core_clk` mean at ss (0.5 ns allowed); `record` is open. The own port-register check failed on that register and seven more (up to +0.472 ns against 0.380 ns); the scan shift, reset and hold-buffer checks passed. The cause is one leaf group's local tree (see Open); commit 6fa8e28 changes the grouping and has been taken through global route only.
+* Frozen block, run `clean_r2`: `make signoff` from a clean clone of 29278bc, restarted at the ECO stage at 4b1b5c5 in the same clone after that stage's fix (record `runs/clean_r2.rst`). `signoff run` gave **SIGNOFF FAIL**: 29 checks passed, among them slack, electrical, antenna, routing, DRC, LVS, gate-level runs, IR and power; the `clocks` check failed on one input register 0.854 ns after the `core_clk` mean at ss (0.5 ns allowed); `record` is open. The own port-register check failed on that register and seven more (up to +0.472 ns against 0.380 ns); the scan shift, reset and hold-buffer checks passed. The cause is one leaf group's local tree (see Open); with commit 6fa8e28 the own check passes after the detailed route (+0.266 ns at ss, main build).
 * Kit-update ECO on that frozen database, run `kit_eco_regions` (`make kit-eco-final` in a second checkout of bb0bceb, record `runs/kit_eco_regions.rst`): the ECO that `make signoff` of `clean_r2` started was stopped in its routing stage to free the cores. The ECO replaced all 417 banned instances, rerouted every signal net with 0 router markers and 0 antennas, and after one repair round had no slew, capacitance or fanout miss, but setup at ss was -0.182 ns at one clock gate's enable, and `repair_timing` stopped with signal 11 on it. No ECO database, GDS or ECO sign-off exists: the ECO level is open.
 
 ## Targets and results
@@ -57,7 +57,7 @@ Closed:
 
 Open:
 
-* Not signed off: port-register skew at ss. All eight late port registers hang on the local tree of the leaf group `centre_west_1`, in the column between bank 3 and the code table, whose sinks reached from below y = 780 um up to the north band; its first buffer stood 150 um above most of them. Commit 6fa8e28 moves the north-band sinks into the tables' group and has been taken only to global route; whether the other seven registers come within 0.380 ns needs a routed run.
+* Not signed off: port-register skew at ss. All eight late port registers hang on the local tree of the leaf group `centre_west_1`, in the column between bank 3 and the code table, whose sinks reached from below y = 780 um up to the north band; its first buffer stood 150 um above most of them. Commit 6fa8e28 moves the north-band sinks into the tables' group. On the same placement in the main build (not a clean clone), after the detailed route, the own check passes: core_clk +0.266 ns at ss, +0.106 ns at ff, the eight registers at +0.089 to +0.197 ns. No sign-off has run on that layout yet.
 * The frozen level is not one clean-clone run of one commit: its ECO stage onwards ran at 4b1b5c5 after that stage's fix.
 * Setup on the updated rules has no margin at ss (-0.032 ns on the frozen database).
 * The kit-update ECO (run `kit_eco_regions`): setup -0.182 ns at ss at the clock-gating check of `u_vector/u_window_gate`, on the core reset's fanout tree (10.4 ns of path, one ECO split buffer of 0.897 ns on it, the gate clocked 1.58 ns before the launching synchronizer), and a crash (signal 11) of `repair_timing` on that endpoint; no ECO GDS, sign-off or views.
