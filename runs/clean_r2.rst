@@ -82,3 +82,5 @@ All eight registers hang on the local tree of the leaf group ``centre_west_1``, 
    port_clocks: PASS ctl_clk slow: farthest port register +0.015 ns from the mean (u_regs/write_data_in[15]$_DFF_PN0_), 0 outside 0.500 ns
 
 All eight registers of the miss, the drain credits included, then lie within 0.25 ns of the mean, since the column's group no longer reaches up to the north band.
+
+The main build's detailed-route stage then stopped in its first repair round: after legalizing the 9 new or resized cells with every other cell locked, ``check_placement`` failed its padding check on two ``conb_1`` tie cells of bank 2's write mask (``sram_drive_bank2_wmask0_1`` and ``_2``, 2.3 um apart, both locked), DPL-0033. The same round had passed on ``clean_r2``. The cause is not yet found, so that layout has no sign-off run.

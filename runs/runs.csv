@@ -49,3 +49,4 @@ main_tables_band,global route of the clean_r2 placement with 6fa8e28 (main build
 kit_eco_regions_placed,kit-update ECO placement stage on the clean_r2 frozen database (frozen on updated rules: setup -0.032 ns),0.067,0.000,0.050,,,718323
 kit_eco_regions_route,kit-update ECO full reroute and one repair round (corner extraction 2; then signal 11 in repair_timing),-0.182,,0.034,,0,
 main_tables_band_droute,detailed route of the same with 6fa8e28 before its repair round (corner extraction; own port check +0.266 ns at ss),0.678,0.000,0.054,,0,
+main_tables_band_droute_round1,repair round 1 of the same detailed route (stopped: DPL-0033 padding check on two conb_1 tie cells at bank 2),,,,,,

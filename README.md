@@ -57,7 +57,7 @@ Closed:
 
 Open:
 
-* Not signed off: port-register skew at ss. All eight late port registers hang on the local tree of the leaf group `centre_west_1`, in the column between bank 3 and the code table, whose sinks reached from below y = 780 um up to the north band; its first buffer stood 150 um above most of them. Commit 6fa8e28 moves the north-band sinks into the tables' group. On the same placement in the main build (not a clean clone), after the detailed route, the own check passes: core_clk +0.266 ns at ss, +0.106 ns at ff, the eight registers at +0.089 to +0.197 ns. No sign-off has run on that layout yet.
+* Not signed off: port-register skew at ss. All eight late port registers hang on the local tree of the leaf group `centre_west_1`, in the column between bank 3 and the code table, whose sinks reached from below y = 780 um up to the north band; its first buffer stood 150 um above most of them. Commit 6fa8e28 moves the north-band sinks into the tables' group. On the same placement in the main build (not a clean clone), after the detailed route, the own check passes: core_clk +0.266 ns at ss, +0.106 ns at ff, the eight registers at +0.089 to +0.197 ns. That build's detailed-route stage then stopped in its first repair round on the legalizer's padding check of two tie cells at bank 2 (DPL-0033), a fault not seen on `clean_r2` and not yet traced, so no sign-off has run on that layout.
 * The frozen level is not one clean-clone run of one commit: its ECO stage onwards ran at 4b1b5c5 after that stage's fix.
 * Setup on the updated rules has no margin at ss (-0.032 ns on the frozen database).
 * The kit-update ECO (run `kit_eco_regions`): setup -0.182 ns at ss at the clock-gating check of `u_vector/u_window_gate`, on the core reset's fanout tree (10.4 ns of path, one ECO split buffer of 0.897 ns on it, the gate clocked 1.58 ns before the launching synchronizer), and a crash (signal 11) of `repair_timing` on that endpoint; no ECO GDS, sign-off or views.
