@@ -53,7 +53,7 @@ Closed:
 * On `clean_r2`: setup and hold at every corner in both modes, no slew, capacitance or fanout miss, no antenna, no router marker, DRC and LVS clean, clock-pin slew 104.8 ps at tt, hold buffers 0.50%, every gate-level run.
 * The bank row lies 1.29 um into a global-routing cell (record `bank_phase`), which removed the detours of the bank tops' pin nets; the gap between the tables is blocked (record `clean_r1`); the ECO stage acts only on what sign-off would fail.
 * The kit update applied by script to a copy of the kit, the banned-instance check, the ECO stages and their sign-off configuration, and the hand-off targets (`make handoff`, `make handoff-eco`).
-* CI from a clean clone of 9dc7d79 with an empty HOME passed in 1,507 s, on a machine shared with a flow run.
+* CI from a clean clone of 9082914 with an empty HOME passed in 1,133 s, on a machine shared with flow runs.
 
 Open:
 
