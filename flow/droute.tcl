@@ -236,18 +236,8 @@ for {set round 1} {$round <= $env(DROUTE_ECO_ROUNDS)} {incr round} {
         puts "route: the repair changed no cell, so the misses stand"
         break
     }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement -verbose
-    global_connect
+    # Legalize the new and resized cells with every other cell locked
+    legalize_changed $changed
 
     # Route the nets whose pins changed
     set nets [dict create]

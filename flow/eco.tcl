@@ -100,19 +100,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $changed] new or resized cells"
 
-# Legalize with every other cell locked, so that only these move
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-global_connect
+# Legalize the new and resized cells with every other cell locked
+legalize_changed $changed
 
 # Reroute the nets whose pins changed
 set nets {}
