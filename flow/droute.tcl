@@ -220,7 +220,9 @@ for {set round 1} {$round <= $env(DROUTE_ECO_ROUNDS)} {incr round} {
         split_slow_nets $reports/corner_electrical_$round.rpt
     }
     if {$setup < 0.0 || $hold < 0.0} {
-        repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.0
+        # Buffer removal is skipped: its slew estimate stopped a routed
+        # database's repair with signal 11 (in the kit-update ECO)
+        repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.0 -skip_buffer_removal
     }
 
     # Legalize the new and resized cells with every other cell locked

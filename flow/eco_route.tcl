@@ -248,9 +248,13 @@ for {set round 1} {$round <= $env(KIT_ECO_ROUNDS)} {incr round} {
         split_slow_nets [expr {1.0 - $env(DROUTE_ECO_MARGIN) / 100.0}] $env(KIT_ECO_SPLIT_BUFFER)
         repair_design -slew_margin $env(DROUTE_ECO_MARGIN) -cap_margin $env(DROUTE_ECO_MARGIN)
     }
-    repair_timing -setup -hold -setup_margin $env(KIT_ECO_ROUND_MARGIN) -hold_margin $env(KIT_ECO_ROUND_MARGIN)
+    # Buffer removal is skipped: its slew estimate stopped this stage with
+    # signal 11 (rsz::Resizer::stitchTrees from UnbufferMove) on the routed
+    # ECO database. Sizing and new buffers remain.
+    repair_timing -setup -hold -setup_margin $env(KIT_ECO_ROUND_MARGIN) -hold_margin $env(KIT_ECO_ROUND_MARGIN) \
+        -skip_buffer_removal
 
-    # Legalize the new and resized cells with every other cell locked
+    # Note the new and resized cells
     set changed [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
