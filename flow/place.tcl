@@ -113,7 +113,6 @@ foreach inst $leaves { $inst setPlacementStatus PLACED }
 foreach net $wide_nets {
     unset_dont_touch [get_nets [$net getName]]
     build_fanout_tree [$net getName] 24 sky130_fd_sc_hd__buf_8
-    pull_tree_toward_driver [$net getName]
 }
 
 # Stitch the scan chains by location, once a script for it is given
