@@ -351,7 +351,7 @@ The eight banks stand in one row across the strip, rotated by 90 degrees (416.5 
 
 Signals use met1 to met4, and met5 carries power only. A rotated bank's supply ring has its met4 bars along its long edges, which run east-west after rotation, so the grid lays a met5 strap exactly over each bar. The banks share their bar heights, so four full-length straps serve all eight.
 
-The synchronized core reset and ``scan_en`` reach about 6,300 and 12,900 flip-flops. Each gets a tree of ``buf_8`` of its own after global placement: the sinks are split at the median of their wider spread into groups of at most 24, level by level, with each buffer at the centre of its group. A branch can therefore run past the sinks that it serves and come back: the reset runs from its driver at the west end to a branch buffer at x = 4,555 um and back to the enable of the vector window's clock gate at x = 2,868 um, and that one path sets the setup margin at ss with met1 to met4 capacitance raised by 10% (-0.032 ns on the frozen database of run ``clean_r2``; the next endpoint has +0.63 ns). Buffers pulled to the point of their sinks' box nearest their feed removed every detour, but gathered the upper levels of both trees on the driver's row at the west end, where a clock net of the register port then detoured by 2.5 mm in the global route (record ``clean_r3``), so the trees keep their centred buffers.
+The synchronized core reset and ``scan_en`` reach about 6,300 and 12,900 flip-flops. Each gets a tree of ``buf_8`` of its own after global placement: the sinks are split at the median of their wider spread into groups of at most 24, level by level, with each buffer at the centre of its group. A branch can therefore run past the sinks that it serves and come back: the reset runs from its driver at the west end to a branch buffer at x = 4,555 um and back to the enable of the vector window's clock gate at x = 2,868 um, and that one path sets the setup margin at ss with met1 to met4 capacitance raised by 10% (-0.032 ns on the frozen database of run ``clean_r2``; the next endpoint has +0.63 ns). Buffers pulled to the point of their sinks' box nearest their feed removed every detour, but gathered the upper levels of both trees on their drivers' rows, one reset branch buffer at its driver inside the register port; in that run a clock net of the register port detoured by 2.5 mm in the global route and the flow stopped (record ``clean_r3``), so the trees keep their centred buffers.
 
 The pin order and the measured outline are given in the integration notes. Timing at placement, with scan flip-flops, clock gates, 5% OCV and the uncertainty in, must come within 5% of the period before RTL freeze.
 
