@@ -198,6 +198,9 @@ proc split_slow_nets {limit buffer} {
     return $count
 }
 
+# Setup margin of the repair rounds in ns (see the rounds below)
+set ::eco_round_setup_margin [expr {[info exists env(KIT_ECO_ROUND_SETUP_MARGIN)] ? $env(KIT_ECO_ROUND_SETUP_MARGIN) : 0.45}]
+
 # The placement stage takes the procs above and stops here
 if {[info exists ::eco_route_library]} return
 
@@ -251,7 +254,14 @@ for {set round 1} {$round <= $env(KIT_ECO_ROUNDS)} {incr round} {
     # Buffer removal is skipped: its slew estimate stopped this stage with
     # signal 11 (rsz::Resizer::stitchTrees from UnbufferMove) on the routed
     # ECO database. Sizing and new buffers remain.
-    repair_timing -setup -hold -setup_margin $env(KIT_ECO_ROUND_MARGIN) -hold_margin $env(KIT_ECO_ROUND_MARGIN) \
+    # Setup is repaired to a wider margin than hold. On the ECO of the
+    # frozen database of clean_r2 the repair of the one setup miss (a
+    # clock gate's enable behind the reset's long nets) read +0.313 and
+    # +0.332 ns on its estimate, and the next extraction -0.115 and
+    # -0.064 ns: the estimate of the resized cells' nets was about 0.4 ns
+    # optimistic. On the updated rules the next endpoint has +0.63 ns, so
+    # the wider margin reaches that one path alone.
+    repair_timing -setup -hold -setup_margin $::eco_round_setup_margin -hold_margin $env(KIT_ECO_ROUND_MARGIN) \
         -skip_buffer_removal
 
     # Note the new and resized cells

@@ -91,13 +91,17 @@ export KIT_ECO_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
 export KIT_ECO_SPLIT_SPAN = 200
 
 # The routing stage extracts its routes at both corners and repairs what
-# they miss, to this margin in ns for setup and hold, at most this many
+# they miss, to this margin in ns for hold, at most this many
 # extractions in all.
 export KIT_ECO_ROUND_MARGIN = 0.02
 export KIT_ECO_ROUNDS = 4
+# Setup margin of the routing stage's repairs, wider than the one for hold,
+# since the estimate of the nets that a repair changes read about 0.4 ns
+# optimistic on one long path (see flow/eco_route.tcl)
+export KIT_ECO_ROUND_SETUP_MARGIN = 0.45
 KIT_ECO_SETTINGS = KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) KIT_ECO_HOLD_MARGIN=$(KIT_ECO_HOLD_MARGIN) \
     KIT_ECO_SPLIT_SLEW=$(KIT_ECO_SPLIT_SLEW) KIT_ECO_SPLIT_BUFFER=$(KIT_ECO_SPLIT_BUFFER) KIT_ECO_SPLIT_SPAN=$(KIT_ECO_SPLIT_SPAN) \
-    KIT_ECO_ROUND_MARGIN=$(KIT_ECO_ROUND_MARGIN) KIT_ECO_ROUNDS=$(KIT_ECO_ROUNDS)
+    KIT_ECO_ROUND_MARGIN=$(KIT_ECO_ROUND_MARGIN) KIT_ECO_ROUND_SETUP_MARGIN=$(KIT_ECO_ROUND_SETUP_MARGIN) KIT_ECO_ROUNDS=$(KIT_ECO_ROUNDS)
 
 .PHONY: kit-eco-place kit-eco kit-eco-final kit-eco-gds eco-checks eco-signoff
 
