@@ -51,3 +51,4 @@ kit_eco_regions_route,kit-update ECO full reroute and one repair round (corner e
 main_tables_band_droute,detailed route of the same with 6fa8e28 before its repair round (corner extraction; own port check +0.266 ns at ss),0.678,0.000,0.054,,0,
 main_tables_band_droute_round1,repair round 1 of the same detailed route (stopped: DPL-0033 padding check on two conb_1 tie cells at bank 2),,,,,,
 clean_r3,make signoff from a clean clone of 733fb02 (fanout trees pulled toward their drivers): stopped at groute on ctl_clk group spread 0.939 ns at ss,0.096,0.000,-0.151,,,719601
+kit_eco_r3_route,kit-update ECO on the clean_r2 frozen database with buffer removal skipped: full reroute and three repair rounds (extraction 4),-0.064,,0.034,,0,718786
