@@ -38,13 +38,13 @@ start = "$frozen"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "The kit update is taken by an ECO on the frozen routed database, which the integration has placed."
 
-# At least 90% of the frozen database's 58,550 placed standard cells
-# (placed_cells of run clean_r2) keep their place, so at most 5,855 move
+# At least 90% of the frozen database's 58,437 placed standard cells
+# (placed_cells of run clean_r4) keep their place, so at most 5,843 move
 # or go
 [[goal]]
 figure = "eco_cells_displaced"
 value = "cells_moved + cells_removed"
-max = 5855
+max = 5843
 
 [[mode]]
 name = "func"
