@@ -52,3 +52,4 @@ main_tables_band_droute,detailed route of the same with 6fa8e28 before its repai
 main_tables_band_droute_round1,repair round 1 of the same detailed route (stopped: DPL-0033 padding check on two conb_1 tie cells at bank 2),,,,,,
 clean_r3,make signoff from a clean clone of 733fb02 (fanout trees pulled toward their drivers): stopped at groute on ctl_clk group spread 0.939 ns at ss,0.096,0.000,-0.151,,,719601
 kit_eco_r3_route,kit-update ECO on the clean_r2 frozen database with buffer removal skipped: full reroute and three repair rounds (extraction 4),-0.064,,0.034,,0,718786
+clean_r4,make signoff from a clean clone of cb14f28: SIGNOFF OPEN (30 passed; record open); all own checks pass; +0.064 ns at ss on the updated rules,0.676,0.000,0.050,0,0,719002
