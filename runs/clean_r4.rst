@@ -1,7 +1,7 @@
 Clean clone to SIGNOFF OPEN with record alone open
 ==================================================
 
-Run ``clean_r4`` was ``make signoff`` from a clean clone of cb14f28 with ``build/`` linked to an empty folder, started at 06:05. Against ``clean_r2`` it has the tables' group taking the north band above the tables (6fa8e28), one legalization procedure for the repair and ECO rounds that clears the tie cells' padding before its check (73d22d3), buffer removal skipped in the routed repair rounds (733fb02), and ``make signoff`` running the ECO level beside the frozen level's sign-off (148bc04). Every stage of the frozen level ran once, from the empty folder, at that commit. At 08:45, while the frozen level's sign-off and the ECO's placement stage ran, the clone was moved to d23d7f7 (``git pull``), which changed only the ECO's routing rounds (their setup margin), read by that stage when it started at 09:13; at 09:25 it was moved to de8a061, which changed the ECO's goal and records. Neither changed a file of the frozen level's flow, RTL, bench, constraints or configuration.
+Run ``clean_r4`` was ``make signoff`` from a clean clone of cb14f28 with ``build/`` linked to an empty folder, started at 06:05. Against ``clean_r2`` it has the tables' group taking the north band above the tables (6fa8e28), one legalization procedure for the repair and ECO rounds that clears the tie cells' padding before its check (73d22d3), buffer removal skipped in the routed repair rounds (733fb02), and ``make signoff`` running the ECO level beside the frozen level's sign-off (148bc04). Every stage of the frozen level ran once, from the empty folder, at that commit. At 08:26, while the frozen level's sign-off and the ECO's placement stage ran, the clone was moved to d23d7f7 (``git pull``), which changed only the ECO's routing rounds (their setup margin), read by that stage when it started at 08:32; at 09:21 it was moved to de8a061, which changed the ECO's goal and records. Neither changed a file of the frozen level's flow, RTL, bench, constraints or configuration.
 
 Flow figures
 ------------
