@@ -4,43 +4,43 @@ Rubicon-SFP is the motion-compensated subfield projector of a monochrome micro-L
 
 ![Routed block](runs/rubicon_sfp_route.png)
 
-The routed block of run `clean_r2` (5,783.12 x 1,286.56 um die): eight rotated banks in one row, 3.4 um below the core's centre, the code table and vector store in the centre zone under the north pins with the gap between them kept free of cells, and the lane and bank logic in the read channels. The placed picture is `runs/rubicon_sfp_placed.png` (run `fixed_outline`).
+The routed block of run `clean_r4` (5,783.12 x 1,286.56 um die): eight rotated banks in one row, 3.4 um below the core's centre, the code table and vector store in the centre zone under the north pins with the gap between them kept free of cells, and the lane and bank logic in the read channels. The placed picture is `runs/rubicon_sfp_placed.png` (run `fixed_outline`).
 
 ## Status
 
 The block is **not signed off**, and release 1.0 is not tagged.
 
-* Frozen block, run `clean_r2`: `make signoff` from a clean clone of 29278bc, restarted at the ECO stage at 4b1b5c5 in the same clone after that stage's fix (record `runs/clean_r2.rst`). `signoff run` gave **SIGNOFF FAIL**: 29 checks passed, among them slack, electrical, antenna, routing, DRC, LVS, gate-level runs, IR and power; the `clocks` check failed on one input register 0.854 ns after the `core_clk` mean at ss (0.5 ns allowed); `record` is open. The own port-register check failed on that register and seven more (up to +0.472 ns against 0.380 ns); the scan shift, reset and hold-buffer checks passed. The cause is one leaf group's local tree (see Open); with commit 6fa8e28 the own check passes after the detailed route (+0.266 ns at ss, main build).
-* Kit-update ECO on that frozen database, run `kit_eco_regions` (`make kit-eco-final` in a second checkout of bb0bceb, record `runs/kit_eco_regions.rst`): the ECO that `make signoff` of `clean_r2` started was stopped in its routing stage to free the cores. The ECO replaced all 417 banned instances, rerouted every signal net with 0 router markers and 0 antennas, and after one repair round had no slew, capacitance or fanout miss, but setup at ss was -0.182 ns at one clock gate's enable, and `repair_timing` stopped with signal 11 on it. No ECO database, GDS or ECO sign-off exists: the ECO level is open.
+* Frozen block, run `clean_r4`: one `make signoff` from a clean clone of cb14f28 with `build/` linked to an empty folder (record `runs/clean_r4.rst`). `signoff run` gave **SIGNOFF OPEN**: 30 checks passed, among them slack, clocks (port skew 0.264 ns), electrical, antenna, routing, DRC, LVS, gate-level runs, IR and power; open is `record` alone, which only a whole run with `--record` on a passing layout can close. Every own check passed: the scan shift through all four chains, the reset check on the RTL and the final netlist, the hold-buffer share (0.49%), utilization, and the port registers (core_clk +0.264 ns at ss against 0.380 ns). A whole run with `--record` on this layout was started after it.
+* Kit-update ECO: on the frozen database of `clean_r2` (run `kit_eco_r3`, record `runs/kit_eco_r3.rst`) the ECO replaced all 417 banned instances, rerouted with 0 router markers and 0 antennas and left no slew, capacitance or fanout miss, but its repair rounds took the one setup miss at ss only from -0.182 to -0.064 ns (the estimate of the resized cells' nets read 0.4 ns optimistic), so its final stage stopped and it has no GDS or sign-off. The rounds now repair setup to 0.45 ns on their estimate (d23d7f7). The ECO of `clean_r4`'s frozen database runs inside that `make signoff` with this change; no ECO sign-off exists yet.
 
 ## Targets and results
 
-Figures of the frozen block come from the `signoff run` of `clean_r2` (`build/signoff/report.json`) and the own checks of the same `make signoff`, with the flow at 29278bc and the ECO stage onwards at 4b1b5c5. ECO figures come from the corner extractions of the ECO's routing stage in run `kit_eco_regions` (flow's figures, not sign-off's), after its first repair round. Figures on SRAM paths, power and IR drop rest on the macros' typical-only Liberty and are estimates. Earlier runs are in `runs/runs.csv` and the records beside it.
+Figures of the frozen block come from the `signoff run` of `clean_r4` (`build/signoff/report.json`) and the own checks of the same `make signoff`, all at cb14f28. ECO figures come from the flow's corner extractions in run `kit_eco_r3` (flow's figures, not sign-off's), on the frozen database of `clean_r2`. Figures on SRAM paths, power and IR drop rest on the macros' typical-only Liberty and are estimates. Earlier runs are in `runs/runs.csv` and the records beside it.
 
-| Target | Required | Frozen block, `clean_r2` | Kit-update ECO |
+| Target | Required | Frozen block, `clean_r4` | Kit-update ECO, `kit_eco_r3` |
 |---|---|---|---|
-| Setup, 12.66 ns at ss with 0.38 ns uncertainty and 5% OCV | WNS >= 0 in both modes at ss, tt, ff | func +0.545 ss, +3.637 tt, +4.288 ff; shift +10.489, +11.418, +11.860 ns | -0.182 ns at ss on the updated rules (**fail**, clock-gating check of `u_vector/u_window_gate`); tt not timed |
-| Hold, 50 ps uncertainty | WNS >= 0 in both modes at every corner | +0.237 ss, +0.112 tt, +0.064 ff ns, both modes | +0.034 ns at ff |
-| Setup at +10% met1 to met4 capacitance | WNS >= 0, with margin at ss | -0.032 ns at ss on the updated rules (frozen database timed by the ECO's first stage); no margin |  |
-| Port registers near their clock's mean | within 0.5 ns (sign-off) | core_clk 0.854 ns at ss (**fail**, `u_input/pin_gray[1]`) | not measured |
-| | own check: 0.38 ns core_clk, 0.5 ns ctl_clk | core_clk +0.854 ns at ss, 8 registers over (**fail**); +0.293 ns at ff; ctl_clk 0.041 ns | |
-| Clock insertion (mean) | | core_clk 4.424 ss, 2.488 tt, 1.661 ns ff; ctl_clk 1.915, 1.063, 0.712 ns (first pass: 5.9 to 6.6 ns at ss) | |
-| Clock-pin slew at tt | at most 150 ps | 104.8 ps (first pass: 1,359 ps) | not measured |
-| Slew, capacitance, fanout | Liberty's and the SDC's 1.0 ns, both modes, every corner | no miss (first pass: 706 slew pins) | no miss at ss and ff after one repair round (17 after the reroute; 47 on run `kit_eco_reroute`) |
+| Setup, 12.66 ns at ss with 0.38 ns uncertainty and 5% OCV | WNS >= 0 in both modes at ss, tt, ff | func +0.676 ss, +3.574 tt, +4.247 ff; shift +10.733, +11.575, +11.963 ns | -0.064 ns at ss on the updated rules (**fail**, clock-gating check of `u_vector/u_window_gate`); tt not timed |
+| Hold, 50 ps uncertainty | WNS >= 0 in both modes at every corner | +0.208 ss, +0.113 tt, +0.050 ff ns, both modes | +0.034 ns at ff |
+| Setup at +10% met1 to met4 capacitance | WNS >= 0, with margin at ss | +0.064 ns at ss on the updated rules (frozen database timed by the ECO's first stage in `clean_r4`; -0.032 ns on `clean_r2`) |  |
+| Port registers near their clock's mean | within 0.5 ns (sign-off) | 0.264 ns (first pass 1.253 ns, `clean_r2` 0.854 ns) | not measured |
+| | own check: 0.38 ns core_clk, 0.5 ns ctl_clk | core_clk +0.264 ns at ss, +0.105 ns at ff; ctl_clk -0.015 ns at ss, +0.017 ns at ff | |
+| Clock insertion (mean) | | core_clk 4.418 ss, 2.486 tt, 1.657 ns ff; ctl_clk 1.929, 1.072, 0.718 ns (first pass: 5.9 to 6.6 ns at ss) | |
+| Clock-pin slew at tt | at most 150 ps | 108.5 ps (first pass: 1,359 ps) | not measured |
+| Slew, capacitance, fanout | Liberty's and the SDC's 1.0 ns, both modes, every corner | no miss (first pass: 706 slew pins) | no miss at ss and ff after the first repair round |
 | Antennas | none | 0 nets (first pass: 173) | 0 |
 | Router markers, DRC, LVS | none, clean, clean | 0 markers, DRC clean, LVS clean (first pass: 148 markers) | 0 markers; DRC and LVS not run |
-| Hold buffers | under 8% of standard-cell area (plan: under 2.5% frozen) | 0.50% (362 buffers), own check | 0.11% (140 buffers) after the placement stage, by the flow's count; the end not measured |
-| Static IR drop per rail | within 3% | 1.344 mV, 0.075% (estimate) | not measured |
-| Power | | 170.1 mW on the workload at tt, of it 34.3 mW in the clock (estimate) | not measured |
-| Outline | die 7,396,000 to 7,471,000 um2, aspect 4.455 to 4.545 | die 5,783.12 x 1,286.56 um (7,440,331 um2, 4.495:1), core 5,762.88 x 1,264.80 um | kept (`[frozen]` outline) |
+| Hold buffers | under 8% of standard-cell area (plan: under 2.5% frozen) | 0.49% (356 buffers), own check | 0.11% (141 buffers) by the flow's count at its final stage |
+| Static IR drop per rail | within 3% | 1.5 mV, 0.083% (estimate) | not measured |
+| Power | | 170.0 mW on the workload at tt, of it 34.3 mW in the clock (estimate) | not measured |
+| Outline | die 7,396,000 to 7,471,000 um2, aspect 4.455 to 4.545 | die 5,783.12 x 1,286.56 um (7,440,331 um2, 4.495:1), core 5,762.88 x 1,264.80 um | kept by construction (macros, pins and grid untouched); `[frozen]` not run |
 | Utilization | 45% at the first placement | 45.57% at legalization (run `fixed_outline`); 47.34% at the end | |
-| Cells | about 46,000 planned (34,000 first estimate) | 46,275 synthesized, 58,550 placed standard cells | banned: 340 `dlygate4sd3_1` hold cells removed, 44 `clkinv_1` and 33 `clkbuf_1` swapped; 300 new or resized cells at placement, 101 split buffers, 15 more in the repair round |
+| Cells | about 46,000 planned (34,000 first estimate) | 46,275 synthesized, 58,437 placed standard cells | banned: 340 `dlygate4sd3_1` hold cells removed, 44 `clkinv_1` and 33 `clkbuf_1` swapped, 0 `mux4`; 321 added, 340 removed, 87 resized, 9 moved; 99.40% of frozen cells unmoved |
 | Signals on met1 to met4, met5 power only | no signal above met4 | routing check passes; no wire on met5 | |
 | Scan | four chains, balanced within 10% | 3,225, 3,224, 3,224, 3,224 flops, one lockup latch; shift simulation passes through all four on the final netlist | |
 | Reset | no control output unknown after reset | passes on the RTL and the final netlist | |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30, 14 of 20 control | 16 of 16 bench items, 24 of 24 gate-level runs; 100% and 100%; 86.7%, control 90% | |
 | Line of 640 pixels; output latency | at most 720 cycles; at most 2,912 | 720; 2,175 | |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (clocks) | not run (routing stage stopped) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (record alone) | not run (final stage stopped on setup) |
 
 ## Closed and open
 
@@ -50,19 +50,18 @@ Closed:
 * The whole RTL at full size with `LANES` at 6, frozen on 2f293bc with one later change for S5 and S6; the bench with its reference model, coverage and mutants above their bars.
 * The outline fixed at RTL freeze and derived in the specification.
 * Scan: four chains stitched by location with one lockup latch, and a shift simulation through every chain of the final netlist.
-* On `clean_r2`: setup and hold at every corner in both modes, no slew, capacitance or fanout miss, no antenna, no router marker, DRC and LVS clean, clock-pin slew 104.8 ps at tt, hold buffers 0.50%, every gate-level run.
-* The bank row lies 1.29 um into a global-routing cell (record `bank_phase`), which removed the detours of the bank tops' pin nets; the gap between the tables is blocked (record `clean_r1`); the ECO stage acts only on what sign-off would fail.
-* The kit update applied by script to a copy of the kit, the banned-instance check, the ECO stages and their sign-off configuration, and the hand-off targets (`make handoff`, `make handoff-eco`).
-* CI from a clean clone of 9082914 with an empty HOME passed in 1,133 s, on a machine shared with flow runs.
+* On `clean_r4`, one clean-clone run of one commit: every sign-off check but `record`, and every own check. Setup and hold at every corner in both modes, port skew 0.264 ns, no slew, capacitance or fanout miss, no antenna, no router marker, DRC and LVS clean, clock-pin slew 108.5 ps at tt, hold buffers 0.49%, every gate-level run, and +0.064 ns of setup at ss with met1 to met4 capacitance raised by 10%.
+* The port-register skew of `clean_r2` (0.854 ns): the north band above the tables joins the tables' clock group (6fa8e28); the first repair round of the detailed route no longer stops on the legalizer's padding check beside diodes (73d22d3).
+* The kit update applied by script to a copy of the kit, the banned-instance check, the ECO stages and their sign-off configuration, and the hand-off targets (`make handoff`, `make handoff-eco`); the crash of `repair_timing` in the ECO's rounds (buffer removal skipped, 733fb02).
+* CI from a clean clone of 16451f8 with an empty HOME passed in 1,220 s, on a machine shared with flow runs.
 
 Open:
 
-* Not signed off: port-register skew at ss. All eight late port registers hang on the local tree of the leaf group `centre_west_1`, in the column between bank 3 and the code table, whose sinks reached from below y = 780 um up to the north band; its first buffer stood 150 um above most of them. Commit 6fa8e28 moves the north-band sinks into the tables' group. On the same placement in the main build (not a clean clone), after the detailed route, the own check passes: core_clk +0.266 ns at ss, +0.106 ns at ff, the eight registers at +0.089 to +0.197 ns. That build's detailed-route stage then stopped in its first repair round on the legalizer's padding check of two tie cells at bank 2 (DPL-0033), a fault not seen on `clean_r2` and not yet traced, so no sign-off has run on that layout.
-* The frozen level is not one clean-clone run of one commit: its ECO stage onwards ran at 4b1b5c5 after that stage's fix.
-* Setup on the updated rules has no margin at ss (-0.032 ns on the frozen database).
-* The kit-update ECO (run `kit_eco_regions`): setup -0.182 ns at ss at the clock-gating check of `u_vector/u_window_gate`, on the core reset's fanout tree (10.4 ns of path, one ECO split buffer of 0.897 ns on it, the gate clocked 1.58 ns before the launching synchronizer), and a crash (signal 11) of `repair_timing` on that endpoint; no ECO GDS, sign-off or views.
-* `runs/signoff.csv` is written only by a run with `--record` on a passing layout, so the `record` check stays open.
-* The hand-off views of the frozen block of `clean_r2` were built (`make handoff`, 14 minutes) and the pin table regenerated from it, unchanged; the timing models' own sessions read hold slack of -0.021 to -0.026 ns at the three corners with the ports' driving cells removed; at ss that is `pix_frame_start` into the late port register `u_input/pin_frame_start` (-0.026 ns with an ideal input edge), the other corners were not traced. No ECO views exist yet.
+* `record` on the frozen level: `runs/signoff.csv` is written only by a whole run with `--record` on a passing layout; that run on `clean_r4`'s layout was started after its `make signoff`.
+* The kit-update ECO level: no ECO sign-off yet. On `clean_r2`'s frozen database its rounds left setup at -0.064 ns at ss (run `kit_eco_r3`); the ECO of `clean_r4`'s frozen database with the wider setup margin of the rounds is running.
+* Release 1.0 is not tagged, since the ECO level is not signed off.
+* A pull of the reset and scan-enable trees' buffers toward their drivers (to shorten the reset's path to the window gate's enable) stopped run `clean_r3` at the global route and was withdrawn (record `runs/clean_r3.rst`).
+* The hand-off views were built on `clean_r2`'s frozen block in an earlier session (`make handoff`, 14 minutes); not yet on `clean_r4`, and no ECO views exist.
 * IR drop is computed with each supply fed over all of its met5 pins, which the floorplan makes the block's supply pins.
 
 ## Using the repository
