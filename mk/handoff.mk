@@ -1,8 +1,10 @@
 # Hand-off views
 
 # The frozen block is the flow's routed database. The kit-update ECO keeps
-# the same file names in a folder of its own.
-HANDOFF_SOURCE ?= $(ROUTE_DIR)
+# the same file names in a folder of its own. The path is written out, not
+# taken from ROUTE_DIR, since mk/route.mk is read after this file and the
+# rules below expand it as they are read.
+HANDOFF_SOURCE ?= $(FLOW_ROOT)/build/route
 HANDOFF_ECO_SOURCE ?= $(FLOW_ROOT)/build/eco
 HANDOFF_VIEWS ?= $(VIEWS_DIR)
 HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
