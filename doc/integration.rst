@@ -19,7 +19,7 @@ Core                        5,762.88 x 1,264.80 um
 
 You must place the block unrotated (R0), with its origin at the lower left corner of the die, so that the north pins face the motion estimator and the south pins the sequencer. The east edge has no pins.
 
-The pin order table (``doc/integration_pins.rst``) and every position in this guide come from the frozen database of run ``clean_r2`` on the fixed outline. Take every position from the pin list of the frozen block (see `Views`_).
+The pin order table (``doc/integration_pins.rst``) and every position in this guide come from the frozen database of run ``clean_r2`` on the fixed outline; run ``clean_r4`` keeps the same floorplan, pins and grid. Take every position from the pin list of the frozen block (see `Views`_).
 
 Zones
 ~~~~~
@@ -176,22 +176,22 @@ Note the following about the views:
 Timing and IR drop
 ------------------
 
-Every figure below names the run that made it. The frozen block's figures come from the whole ``signoff run`` of run ``clean_r2`` (``runs/clean_r2.rst``), which failed on one port register's clock arrival and passed every other check. The ECO has not been measured yet.
+Every figure below names the run that made it. The frozen block's figures come from the whole ``signoff run`` of run ``clean_r4`` (``runs/clean_r4.rst``), one ``make signoff`` from a clean clone of cb14f28, which passed every check but ``record``. The ECO has not been signed off yet; its figures come from the flow's corner extractions of run ``kit_eco_r3`` on the frozen database of ``clean_r2``, where setup still missed.
 
-==================================  ============================================  ==================
+==================================  ============================================  ==========================================
 Figure                              Frozen block                                  ECO
-==================================  ============================================  ==================
-Run                                 ``clean_r2`` (29278bc, ECO stage 4b1b5c5)     not yet measured
-Setup, func, ss / tt / ff           +0.545 / +3.637 / +4.288 ns                   not yet measured
-Setup, shift, ss                    +10.489 ns                                    not yet measured
-Hold, func and shift, ss / tt / ff  +0.237 / +0.112 / +0.064 ns                   not yet measured
-core_clk insertion, ss / tt / ff    4.424 / 2.488 / 1.661 ns (mean)               not yet measured
-Port registers, core_clk, ss        up to 0.854 ns from the mean (0.5 allowed)    not yet measured
-Static IR drop per rail             0.075% (1.34 mV), estimate                    not yet measured
-Power on the workload at tt         170 mW (93 mW in the macros), estimate        not yet measured
-==================================  ============================================  ==================
+==================================  ============================================  ==========================================
+Run                                 ``clean_r4`` (cb14f28)                        ``kit_eco_r3`` (flow's extraction, not sign-off)
+Setup, func, ss / tt / ff           +0.676 / +3.574 / +4.247 ns                   -0.064 ns at ss (missed); tt, ff not timed
+Setup, shift, ss                    +10.733 ns                                    not measured
+Hold, func and shift, ss / tt / ff  +0.208 / +0.113 / +0.050 ns                   +0.034 ns at ff
+core_clk insertion, ss / tt / ff    4.418 / 2.486 / 1.657 ns (mean)               not measured
+Port registers, core_clk, ss        up to 0.264 ns from the mean (0.5 allowed)    not measured
+Static IR drop per rail             0.083% (1.5 mV), estimate                     not measured
+Power on the workload at tt         170 mW (93 mW in the macros), estimate        not measured
+==================================  ============================================  ==========================================
 
-One input register, ``u_input/pin_gray[1]``, is clocked 0.854 ns after the ``core_clk`` mean at ss, and seven more (``u_drain/credit[0]`` to ``credit[4]``, ``u_input/pin_frame_start``, ``u_input/pin_valid``) 0.45 to 0.47 ns after it. Your input and output budgets for those ports see that arrival. The block is not signed off while the first stands.
+The port registers of ``core_clk`` lie within 0.264 ns of the clock's mean at ss and 0.105 ns at ff (``u_regs/work_offset[4]`` the farthest), and those of ``ctl_clk`` within 0.017 ns. Your input and output budgets see those arrivals.
 
 SRAM models
 -----------
