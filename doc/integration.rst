@@ -162,7 +162,7 @@ Variable                 Default                 Meaning
 ``HANDOFF_DIR``          ``build/handoff``       Where the views are written
 =======================  ======================  ==========================================================
 
-Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of the frozen block of run ``clean_r2`` took 14 minutes (``make handoff`` with ``HANDOFF_SOURCE`` on that run's route folder, in a second checkout of bb0bceb, on a machine shared with two flow runs). The model sessions of that build read setup slack of +0.545, +3.621 and +4.279 ns at ss, tt and ff, and hold slack of -0.026, -0.024 and -0.021 ns, where sign-off, with the ports' driving cells, reads hold of +0.064 ns or more. At ss the worst of them runs from ``pix_frame_start`` into ``u_input/pin_frame_start``, one of the port registers that are clocked late (4.990 ns against the reference pin's 4.083 ns): with an ideal input edge the path is 0.707 ns long and misses by 0.026 ns. Your driver's delay on that port comes on top, which is what sign-off's driving cell stands for. The paths at tt and ff were not traced.
+Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of the frozen block of run ``clean_r4`` took 10 minutes (``make handoff`` in that run's clone at de8a061, with ``HANDOFF_SOURCE`` on its route folder, beside the ECO's routing); its pin table equals the committed one byte for byte. The model sessions of that build read setup slack of +0.676, +3.558 and +4.238 ns at ss, tt and ff, and hold slack of -0.090, -0.049 and -0.041 ns, where sign-off, with the ports' driving cells, reads hold of +0.050 ns or more. On the build of ``clean_r2`` the worst of them at ss ran from ``pix_frame_start`` into ``u_input/pin_frame_start``, 0.707 ns long with an ideal input edge; the paths of the ``clean_r4`` build were not traced. Your driver's delay on the input ports comes on top, which is what sign-off's driving cell stands for.
 
 Note the following about the views:
 

@@ -61,7 +61,7 @@ Open:
 * The kit-update ECO level: no ECO sign-off yet. On `clean_r2`'s frozen database its rounds left setup at -0.064 ns at ss (run `kit_eco_r3`); the ECO of `clean_r4`'s frozen database with the wider setup margin of the rounds is running.
 * Release 1.0 is not tagged, since the ECO level is not signed off.
 * A pull of the reset and scan-enable trees' buffers toward their drivers (to shorten the reset's path to the window gate's enable) stopped run `clean_r3` at the global route and was withdrawn (record `runs/clean_r3.rst`).
-* The hand-off views were built on `clean_r2`'s frozen block in an earlier session (`make handoff`, 14 minutes); not yet on `clean_r4`, and no ECO views exist.
+* The hand-off views of `clean_r4`'s frozen block were built (`make handoff` in its clone, 10 minutes; the pin table came out byte for byte as committed). Its timing models' own sessions, without the ports' driving cells, read hold of -0.090, -0.049 and -0.041 ns at ss, tt and ff (sign-off with the driving cells: +0.050 ns or more); those paths were not traced. No ECO views exist.
 * IR drop is computed with each supply fed over all of its met5 pins, which the floorplan makes the block's supply pins.
 
 ## Using the repository
