@@ -1,7 +1,7 @@
 Kit-update ECO of the frozen database of clean_r4
 =================================================
 
-The ECO level of run ``clean_r4`` ran inside its ``make signoff``, beside the frozen level's sign-off, from 08:24. Its placement stage ran at cb14f28 and its routing stage at d23d7f7 (routing rounds repairing setup to 0.45 ns on their estimate; see ``runs/clean_r4.rst`` for the pulls).
+The ECO level of run ``clean_r4`` ran inside its ``make signoff``, beside the frozen level's sign-off, from 08:24 to 11:03, and stopped in its routing stage. Its placement stage ran at cb14f28 and its routing stage at d23d7f7 (routing rounds repairing setup to 0.45 ns on their estimate; see ``runs/clean_r4.rst`` for the pulls).
 
 Placement stage
 ---------------
@@ -32,6 +32,22 @@ Routing stage
    eco_route: repair round 1: 29 new or resized cells, 53 nets to reroute
    eco_route: 1 router markers and 0 antenna violations after antenna round 1 of round1
    eco_route: extraction 2: 8 slew, capacitance or fanout misses, setup -0.340 ns at slow, hold 0.028 ns at fast, 1 markers, 0 antenna violations
+
+Rounds 2 and 3 and the end of the stage:
+
+.. code-block:: text
+
+   eco_route: split 7 nets with slew over 0.9 ns by 12 sky130_fd_sc_hd__buf_8
+   eco_route: repair round 2: 17 new or resized cells, 26 nets to reroute
+   eco_route: extraction 3: 3 slew, capacitance or fanout misses, setup -0.272 ns at slow, hold 0.028 ns at fast, 1 markers, 0 antenna violations
+   eco_route: split 4 nets with slew over 0.9 ns by 5 sky130_fd_sc_hd__buf_8
+   eco_route: repair round 3: 7 new or resized cells, 13 nets to reroute
+   eco_route: extraction 4: 3 slew, capacitance or fanout misses, setup -0.073 ns at slow, hold 0.028 ns at fast, 1 markers, 0 antenna violations
+   eco_route: WARNING misses remain after 4 extractions
+   Error: eco_route.tcl, 301 eco_route: 1 router markers and 0 antenna violations remain
+   flow: eco_route FAILED after 9070 s
+
+The ECO level of ``clean_r4`` therefore has no final database, GDS, sign-off or views, and ``make signoff`` of ``clean_r4`` ended with ``eco-signoff`` failed.
 
 The one router marker is a met1 spacing marker between two nets of ``g_slice[6].u_lane`` at (5,045.8, 1,034.9) um; the routing rounds did not clear it.
 
