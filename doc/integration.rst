@@ -176,15 +176,15 @@ Note the following about the views:
 Timing and IR drop
 ------------------
 
-Every figure below names the run that made it. The frozen block's figures come from the whole ``signoff run`` of run ``clean_r4`` (``runs/clean_r4.rst``), one ``make signoff`` from a clean clone of cb14f28, which passed every check but ``record``. The ECO has not been signed off yet; its figures come from the flow's corner extractions of run ``kit_eco_r3`` on the frozen database of ``clean_r2``, where setup still missed.
+Every figure below names the run that made it. The frozen block's figures come from the whole ``signoff run`` of run ``clean_r4`` (``runs/clean_r4.rst``), one ``make signoff`` from a clean clone of cb14f28, which passed every check but ``record``. The ECO has not been signed off; its figures come from the flow's corner extractions of the ECO of ``clean_r4``'s frozen database (``runs/kit_eco_clean_r4.rst``), whose routing stage stopped with setup still missed, 3 slew misses and 1 router marker.
 
 ==================================  ============================================  ==========================================
 Figure                              Frozen block                                  ECO
 ==================================  ============================================  ==========================================
-Run                                 ``clean_r4`` (cb14f28)                        ``kit_eco_r3`` (flow's extraction, not sign-off)
-Setup, func, ss / tt / ff           +0.676 / +3.574 / +4.247 ns                   -0.064 ns at ss (missed); tt, ff not timed
+Run                                 ``clean_r4`` (cb14f28)                        ECO of ``clean_r4`` (flow's extraction)
+Setup, func, ss / tt / ff           +0.676 / +3.574 / +4.247 ns                   -0.073 ns at ss (missed); tt, ff not timed
 Setup, shift, ss                    +10.733 ns                                    not measured
-Hold, func and shift, ss / tt / ff  +0.208 / +0.113 / +0.050 ns                   +0.034 ns at ff
+Hold, func and shift, ss / tt / ff  +0.208 / +0.113 / +0.050 ns                   +0.028 ns at ff
 core_clk insertion, ss / tt / ff    4.418 / 2.486 / 1.657 ns (mean)               not measured
 Port registers, core_clk, ss        up to 0.264 ns from the mean (0.5 allowed)    not measured
 Static IR drop per rail             0.083% (1.5 mV), estimate                     not measured
