@@ -70,3 +70,15 @@ The ECO's placement stage times the frozen database on the updated kit (met1 to 
    timing: kit_frozen setup WNS 0.064 ns, TNS 0.000 ns at slow; hold WNS 0.052 ns, TNS 0.000 ns at fast
 
 The margin at ss is +0.064 ns (-0.032 ns on ``clean_r2``), on the same clock-gating check.
+
+Record and final sign-off
+-------------------------
+
+In the same clone, on the same layout, ``signoff run signoff/rubicon_sfp.toml --record --out build/signoff_record`` wrote ``runs/signoff.csv`` (16 figures). Its own verdict was FAIL on ``record`` alone, because the pending row for ``record`` then had nothing under it (``fail pending/*: nothing fails under the pending row rubicon_sfp:record:*: remove the row``). With the file committed and the row removed (78fb848), a whole run at 78fb848 (run ``clean_r4_final``, ``--out build/signoff_final``, 7 jobs) gave:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rubicon_sfp: 31 passed; not applicable: frozen, rebuilt, levels
+
+The ``make signoff`` of ``clean_r4`` itself ended failed, because its ECO level stopped in its routing stage (``runs/kit_eco_clean_r4.rst``).

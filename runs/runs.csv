@@ -55,3 +55,4 @@ kit_eco_r3_route,kit-update ECO on the clean_r2 frozen database with buffer remo
 clean_r4,make signoff from a clean clone of cb14f28: SIGNOFF OPEN (30 passed; record open); all own checks pass; +0.064 ns at ss on the updated rules,0.676,0.000,0.050,0,0,719002
 kit_eco_clean_r4_placed,kit-update ECO placement stage on the clean_r4 frozen database (frozen on updated rules: setup +0.064 ns),0.184,0.000,0.050,,,717930
 kit_eco_clean_r4_route,kit-update ECO routing stage on the clean_r4 frozen database: full reroute and three repair rounds (extraction 4; stopped on 1 router marker),-0.073,,0.028,,1,
+clean_r4_final,whole signoff run at 78fb848 on the clean_r4 layout after the --record run: SIGNOFF PASS (31 passed),0.676,0.000,0.050,0,0,719002
