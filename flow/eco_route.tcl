@@ -10,19 +10,46 @@ proc elapsed {} {
     return "[expr {([clock seconds] - $::start) / 60}] min"
 }
 
+# Nets named by the router's markers in its report
+proc marker_nets {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set nets [dict create]
+    foreach {-> name} [regexp -all -inline -line {net:(\S+)} $text] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        dict set nets $name $net
+    }
+    return [dict values $nets]
+}
+
 # Run the router, and route afresh the nets of pins that lose access
 # The router can stop on a pin of an untouched cell beside a new one
 # (DRT-1231) while that pin's net keeps its wires. Destroying the wires
-# lets the pin be reached afresh.
+# lets the pin be reached afresh. A marker that the router's own repair
+# leaves is treated the same way, twice at most: on the ECO of clean_r4's
+# frozen database one met1 spacing marker between two nets at the
+# abutment of two frozen cells stood through four routing rounds.
 proc route_nets {label} {
     set log $::env(STAGE_DIR)/reports/eco_route_$label.log
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        set command [list detailed_route -output_drc $::env(STAGE_DIR)/reports/eco_route_drc.rpt -verbose 1 \
+    set report $::env(STAGE_DIR)/reports/eco_route_drc.rpt
+    set afresh 0
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        set command [list detailed_route -output_drc $report -verbose 1 \
             -droute_end_iter $::env(DROUTE_END_ITERATION)]
         if {![catch {tee -file $log $command} message]} {
             set markers [drt::detailed_route_num_drvs]
             puts "eco_route: $markers router markers after $label, [elapsed]"
-            return $markers
+            if {$markers == 0 || $afresh >= 2} { return $markers }
+            set nets [marker_nets $report]
+            if {![llength $nets]} { return $markers }
+            foreach net $nets {
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
+            incr afresh
+            puts "eco_route: [llength $nets] nets of the markers routed afresh: [lmap net $nets {$net getName}]"
+            continue
         }
         set handle [open $log]
         set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
@@ -36,7 +63,7 @@ proc route_nets {label} {
             puts "eco_route: $name has no access point, [$net getName] is routed afresh"
         }
     }
-    error "eco_route: pins still without access points in $label after 3 attempts"
+    error "eco_route: the router did not finish $label in 5 attempts"
 }
 
 # Add diodes where the routes break the antenna rule and route round them
@@ -122,6 +149,34 @@ proc eco_free_point {x y} {
     return [list $x $y]
 }
 
+# Put a new buffer in front of the given load pins of one net, at a point
+# (DBU) moved out of any macro's halo. The loads move to the buffer's
+# output. Returns the buffer.
+proc eco_buffer_loads {net terms x y buffer} {
+    set block [ord::get_db_block]
+    while {[$block findInst slew_split$::eco_split_index] ne "NULL"
+           || [$block findNet slew_split${::eco_split_index}_net] ne "NULL"} {
+        incr ::eco_split_index
+    }
+    set name slew_split$::eco_split_index
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach term $terms {
+        $term disconnect
+        $term connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    lassign [eco_free_point $x $y] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach changed [list $net $output] {
+        est::estimate_parasitic_net [lindex [get_nets [$changed getName]] 0]
+    }
+    return $inst
+}
+set ::eco_split_index 0
+
 # Split the nets whose slew is over the given limit, in ns
 # The long repeater nets of the frozen block reach 1.2 to 1.7 ns at the slow
 # corner on the kit's maximum rules, and their drivers are already buf_8 to
@@ -129,12 +184,16 @@ proc eco_free_point {x y} {
 # into regions of at most KIT_ECO_SPLIT_SPAN um (half perimeter), split at
 # the widest gap. Each region whose centre lies more than half that from
 # the driver gets a buffer at its centre, so that the driver sees one wire
-# and one pin for it. A net whose loads form one region gets one buffer
-# halfway from the driver to their centre, which halves the wire on each
-# side. One buffer halfway on every net left the fanout trees of scan_en
-# and the reset with 0.4 pF and slews of 1.0 to 1.21 ns, where a buf_8
-# drove 1,400 to 1,900 um to loads in two groups 500 um apart (run
-# kit_eco_reroute).
+# and one pin for it; where that centre lies more than KIT_ECO_SPLIT_REACH
+# um from the driver, a second buffer halfway in front of it halves that
+# wire too. Without it, a region buffer 1,100 um from its driver had
+# 1.023 ns of slew at its input on the ECO of clean_r4's frozen database.
+# A net whose loads form one region gets one buffer halfway from the
+# driver to their centre, which halves the wire on each side. The buffers
+# are built in the database: insert_buffer with a single load pin ignores
+# its -net and -location arguments (RSZ-0069), and the three single-load
+# nets that missed at the end of that ECO had kept their long wires through
+# three rounds of it.
 proc split_slow_nets {limit buffer} {
     set block [ord::get_db_block]
     set report $::env(STAGE_DIR)/reports/eco_split_slew.rpt
@@ -146,6 +205,7 @@ proc split_slow_nets {limit buffer} {
     close $handle
 
     set span [dbu $::env(KIT_ECO_SPLIT_SPAN)]
+    set reach [dbu $::env(KIT_ECO_SPLIT_REACH)]
     set nets [dict create]
     foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
         set iterm [$block findITerm $name]
@@ -186,11 +246,13 @@ proc split_slow_nets {limit buffer} {
         }
         foreach part $parts {
             lassign $part x y region
-            lassign [eco_free_point $x $y] x y
-            set pins [lmap point $region { get_pins [[lindex $point 2] getName] }]
-            insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $pins \
-                -location [list [microns $x] [microns $y]] -buffer_name slew_split
+            set inst [eco_buffer_loads $net [lmap point $region {lindex $point 2}] $x $y $buffer]
             incr buffers
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+                eco_buffer_loads $net [list [$inst findITerm A]] \
+                    [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}] $buffer
+                incr buffers
+            }
         }
         incr count
     }

@@ -296,6 +296,18 @@ foreach net [$block getNets] {
 puts "kit_eco: $estimated changed nets timed on the placement estimate"
 report_stage kit_replaced
 
+# Move loads that a repeater chain passes on its way to them onto the
+# chain (flow/retap.tcl). On the frozen database of clean_r4 on the
+# updated kit this took the window gate's enable from +0.06 to +4.94 ns.
+source $env(FLOW_ROOT)/flow/retap.tcl
+set retapped [retap_chain_loads $env(KIT_ECO_RETAP_SLACK) $env(KIT_ECO_RETAP_DISTANCE) $env(KIT_ECO_RETAP_GAIN) \
+    $reports/kit_retap.rpt]
+set handle [open $reports/kit_retap.rpt]
+set moved [regexp -all -line {^\S+: } [read $handle]]
+close $handle
+puts "kit_eco: $moved loads moved onto earlier nets of their repeater chains ([llength $retapped] nets changed)"
+report_stage kit_retapped
+
 # Repair what the edits and the new capacitance break
 # The margins cover the new routes of the changed nets. The split limit
 # leaves room for the new routes of the long nets, whose slew moved by up

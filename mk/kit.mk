@@ -89,6 +89,17 @@ export KIT_ECO_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
 # A split net's loads are grouped into regions of at most this span (half
 # perimeter, um), and each region far from the driver gets its own buffer.
 export KIT_ECO_SPLIT_SPAN = 200
+# A region buffer farther than this from its driver (um) gets a second
+# buffer halfway in front of it.
+export KIT_ECO_SPLIT_REACH = 400
+
+# Loads on setup paths below this slack (ns, slow corner) move to an
+# earlier net of their repeater chain that passes within this distance
+# (um) of them, where its driver switches at least this gain (ns) earlier
+# (flow/retap.tcl).
+export KIT_ECO_RETAP_SLACK = 0.6
+export KIT_ECO_RETAP_DISTANCE = 150
+export KIT_ECO_RETAP_GAIN = 0.3
 
 # The routing stage extracts its routes at both corners and repairs what
 # they miss, to this margin in ns for hold, at most this many
@@ -101,6 +112,8 @@ export KIT_ECO_ROUNDS = 4
 export KIT_ECO_ROUND_SETUP_MARGIN = 0.45
 KIT_ECO_SETTINGS = KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) KIT_ECO_HOLD_MARGIN=$(KIT_ECO_HOLD_MARGIN) \
     KIT_ECO_SPLIT_SLEW=$(KIT_ECO_SPLIT_SLEW) KIT_ECO_SPLIT_BUFFER=$(KIT_ECO_SPLIT_BUFFER) KIT_ECO_SPLIT_SPAN=$(KIT_ECO_SPLIT_SPAN) \
+    KIT_ECO_SPLIT_REACH=$(KIT_ECO_SPLIT_REACH) KIT_ECO_RETAP_SLACK=$(KIT_ECO_RETAP_SLACK) \
+    KIT_ECO_RETAP_DISTANCE=$(KIT_ECO_RETAP_DISTANCE) KIT_ECO_RETAP_GAIN=$(KIT_ECO_RETAP_GAIN) \
     KIT_ECO_ROUND_MARGIN=$(KIT_ECO_ROUND_MARGIN) KIT_ECO_ROUND_SETUP_MARGIN=$(KIT_ECO_ROUND_SETUP_MARGIN) KIT_ECO_ROUNDS=$(KIT_ECO_ROUNDS)
 
 .PHONY: kit-eco-place kit-eco kit-eco-final kit-eco-gds eco-checks eco-signoff
@@ -108,7 +121,7 @@ KIT_ECO_SETTINGS = KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) KIT_ECO_HOLD_MAR
 kit-eco-place: kit-update views
 	@mkdir -p $(ECO_DIR)
 	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ECO_DIR)/kit_eco.stamp "$(DROUTE_SETTINGS) $(KIT_ECO_SETTINGS) $(KIT_BANNED)" \
-	    flow/kit_eco.tcl flow/eco_route.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(KIT_DIR)/kit.stamp $(ECO_SOURCE) -- \
+	    flow/kit_eco.tcl flow/eco_route.tcl flow/retap.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(KIT_DIR)/kit.stamp $(ECO_SOURCE) -- \
 	    env $(ECO_ENV) $(ECO_OPENROAD) flow/kit_eco.tcl
 	@grep '^timing:\|^cells:\|^kit_eco:' $(ECO_DIR)/logs/kit_eco.log
 
