@@ -95,11 +95,49 @@ proc extract_corners {} {
             EXTRACT_SPEF=$::env(STAGE_DIR)/5_3_kit_eco_$corner.spef \
             openroad -no_init -exit $::env(FLOW_ROOT)/flow/kit_extract.tcl >@ stdout 2>@ stderr
     }
+    set ::eco_spefs [list slow $::env(STAGE_DIR)/5_3_kit_eco_slow.spef fast $::env(STAGE_DIR)/5_3_kit_eco_fast.spef]
+    set ::eco_spef_pins [all_net_pins]
+    eco_parasitics
+}
+
+# The pins of a net, and of every signal net by name
+proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] { lappend pins [[$term getInst] getName]/[[$term getMTerm] getName] }
+    foreach term [$net getBTerms] { lappend pins [$term getName] }
+    return [lsort $pins]
+}
+
+proc all_net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set pins [$net getName] [net_pins $net]
+    }
+    return $pins
+}
+
+# Time the nets whose pins still equal those of the extraction
+# (::eco_spef_pins) on the extraction (::eco_spefs, corner and file) and
+# every other net on the placement estimate. It is run again after edits
+# in the database, since the repairs stop (EST-0104, inconsistent
+# parasitics state) on an estimate that still holds destroyed or lacks
+# new nets. Returns the count of estimated nets.
+proc eco_parasitics {} {
     estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(STAGE_DIR)/5_3_kit_eco_$corner.spef
+    foreach {corner spef} $::eco_spefs {
+        read_spef -corner $corner $spef
     }
     read_constraints
+    set estimated 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {[dict exists $::eco_spef_pins $name] && [dict get $::eco_spef_pins $name] eq [net_pins $net]} continue
+        est::estimate_parasitic_net [lindex [get_nets $name] 0]
+        incr estimated
+    }
+    return $estimated
 }
 
 # Count the slew, capacitance and fanout violators
@@ -170,9 +208,6 @@ proc eco_buffer_loads {net terms x y buffer} {
     lassign [eco_free_point $x $y] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    foreach changed [list $net $output] {
-        est::estimate_parasitic_net [lindex [get_nets [$changed getName]] 0]
-    }
     return $inst
 }
 set ::eco_split_index 0
@@ -257,6 +292,9 @@ proc split_slow_nets {limit buffer} {
         incr count
     }
     puts "eco_route: split $count nets with slew over $limit ns by $buffers $buffer"
+    if {$buffers} {
+        puts "eco_route: [eco_parasitics] nets timed on the placement estimate after the split"
+    }
     return $count
 }
 

@@ -80,17 +80,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-proc net_pins {net} {
-    set pins {}
-    foreach term [$net getITerms] { lappend pins [[$term getInst] getName]/[[$term getMTerm] getName] }
-    foreach term [$net getBTerms] { lappend pins [$term getName] }
-    return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set pins_before [$net getName] [net_pins $net]
-}
+set pins_before [all_net_pins]
 set frozen_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -281,18 +271,9 @@ global_connect
 # that they changed, which read long new nets as short. The estimate comes
 # after the edits, since the repairs stop (EST-0104) on an estimate that
 # still holds the destroyed nets.
-estimate_parasitics -placement
-read_spef -corner slow $env(STAGE_DIR)/frozen_slow.spef
-read_spef -corner fast $env(STAGE_DIR)/frozen_fast.spef
-read_constraints
-set estimated 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
-    est::estimate_parasitic_net [lindex [get_nets $name] 0]
-    incr estimated
-}
+set ::eco_spefs [list slow $env(STAGE_DIR)/frozen_slow.spef fast $env(STAGE_DIR)/frozen_fast.spef]
+set ::eco_spef_pins $pins_before
+set estimated [eco_parasitics]
 puts "kit_eco: $estimated changed nets timed on the placement estimate"
 report_stage kit_replaced
 
