@@ -243,8 +243,10 @@ proc split_slow_nets {limit buffer} {
     set reach [dbu $::env(KIT_ECO_SPLIT_REACH)]
     set nets [dict create]
     foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
-        set iterm [$block findITerm $name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        # The report prints names without the database's escapes
+        set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+        if {$iterm eq "NULL"} { error "eco_route: no pin $name in the database" }
+        if {[$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
         if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
         dict set nets [$net getName] $net
