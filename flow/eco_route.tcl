@@ -243,8 +243,13 @@ proc split_slow_nets {limit buffer} {
     set reach [dbu $::env(KIT_ECO_SPLIT_REACH)]
     set nets [dict create]
     foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
-        # The report prints names without the database's escapes
-        set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+        # The report prints names without the database's escapes. They
+        # belong in the instance's hierarchical name only: a macro's pin
+        # (din0[31]) keeps its brackets, and a port has no instance.
+        if {[$block findBTerm $name] ne "NULL"} continue
+        set slash [string last / $name]
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
         if {$iterm eq "NULL"} { error "eco_route: no pin $name in the database" }
         if {[$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
