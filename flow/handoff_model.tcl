@@ -38,6 +38,8 @@ read_sdc $model_constraints
 
 # Report the corner's slack, which the model carries to the top
 puts [format "handoff: worst slack at %s, setup %.3f ns, hold %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
+# The worst hold path of this session, for the integration guide
+report_checks -path_delay min -digits 3 -fields {slew cap input_pins}
 
 write_timing_model -library_name rubicon_sfp_$corner -cell_name rubicon_sfp \
     $env(HANDOFF_OUT)/rubicon_sfp_$corner.lib
