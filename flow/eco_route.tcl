@@ -169,9 +169,31 @@ proc eco_regions {points span} {
         [eco_regions [lrange $sorted $cut end] $span]]
 }
 
-# Move a point (DBU) inside a macro's halo to the nearest edge outside it,
-# so that legalization keeps the new cell close
-proc eco_free_point {x y} {
+# Wire length (DBU) between two points outside a box {x0 y0 x1 y1}: the
+# Manhattan distance, or the way round the box where it lies across both
+# of their rows or columns
+proc eco_box_distance {ax ay bx by box} {
+    lassign $box x0 y0 x1 y1
+    if {(($ax <= $x0 && $bx >= $x1) || ($bx <= $x0 && $ax >= $x1))
+        && $ay > $y0 && $ay < $y1 && $by > $y0 && $by < $y1} {
+        return [expr {abs($ax - $bx) + min(2 * $y1 - $ay - $by, $ay + $by - 2 * $y0)}]
+    }
+    if {(($ay <= $y0 && $by >= $y1) || ($by <= $y0 && $ay >= $y1))
+        && $ax > $x0 && $ax < $x1 && $bx > $x0 && $bx < $x1} {
+        return [expr {abs($ay - $by) + min(2 * $x1 - $ax - $bx, $ax + $bx - 2 * $x0)}]
+    }
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Move a point (DBU) for a buffer out of any macro's halo onto the edge of
+# the halo where the wires from the driver (from) and to the loads (to)
+# are shortest. A buffer halfway on a net (near 0) takes the edge with the
+# shorter longer side; a buffer for a group of loads (near 1) the edge
+# nearest the loads. The nearest edge to the point alone put a buffer
+# halfway between a driver east of bank 0 and a load west of it on the
+# bank's west edge, 450 um from its driver round the bank, where its input
+# slew reached 1.16 ns (ECO of the release run's frozen database).
+proc eco_free_point {x y from_x from_y to_x to_y near} {
     set halo [dbu $::env(MACRO_HALO)]
     foreach inst [dict values [find_macros]] {
         set box [$inst getBBox]
@@ -180,17 +202,24 @@ proc eco_free_point {x y} {
         set x1 [expr {[$box xMax] + $halo}]
         set y1 [expr {[$box yMax] + $halo}]
         if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-        set edges [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-        lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+        set best {}
+        foreach point [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+            lassign $point px py
+            set in [eco_box_distance $from_x $from_y $px $py [list $x0 $y0 $x1 $y1]]
+            set out [eco_box_distance $px $py $to_x $to_y [list $x0 $y0 $x1 $y1]]
+            set cost [expr {$near ? $out * 1000.0 + $in : max($in, $out) * 1000.0 + $in + $out}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $px $py] }
+        }
+        lassign $best -> x y
     }
     return [list $x $y]
 }
 
 # Put a new buffer in front of the given load pins of one net, at a point
-# (DBU) moved out of any macro's halo. The loads move to the buffer's
-# output. Returns the buffer.
-proc eco_buffer_loads {net terms x y buffer} {
+# (DBU) moved out of any macro's halo (eco_free_point, with the driver's
+# and the loads' points and the choice of edge). The loads move to the
+# buffer's output. Returns the buffer.
+proc eco_buffer_loads {net terms x y buffer from to near} {
     set block [ord::get_db_block]
     while {[$block findInst slew_split$::eco_split_index] ne "NULL"
            || [$block findNet slew_split${::eco_split_index}_net] ne "NULL"} {
@@ -205,7 +234,7 @@ proc eco_buffer_loads {net terms x y buffer} {
     }
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $output
-    lassign [eco_free_point $x $y] x y
+    lassign [eco_free_point $x $y {*}$from {*}$to $near] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     return $inst
@@ -278,21 +307,24 @@ proc split_slow_nets {limit buffer} {
             foreach region $regions {
                 set x [expr {[tcl::mathop::+ {*}[lmap point $region {lindex $point 0}]] / [llength $region]}]
                 set y [expr {[tcl::mathop::+ {*}[lmap point $region {lindex $point 1}]] / [llength $region]}]
-                if {abs($x - $driver_x) + abs($y - $driver_y) > $span / 2} { lappend parts [list $x $y $region] }
+                if {abs($x - $driver_x) + abs($y - $driver_y) > $span / 2} { lappend parts [list $x $y $region 1 $x $y] }
             }
         }
         if {![llength $parts]} {
             set x [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 0}]] / [llength $loads]}]
             set y [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / [llength $loads]}]
-            set parts [list [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}] $loads]]
+            set parts [list [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}] $loads 0 $x $y]]
         }
         foreach part $parts {
-            lassign $part x y region
-            set inst [eco_buffer_loads $net [lmap point $region {lindex $point 2}] $x $y $buffer]
+            lassign $part x y region near to_x to_y
+            set inst [eco_buffer_loads $net [lmap point $region {lindex $point 2}] $x $y $buffer \
+                [list $driver_x $driver_y] [list $to_x $to_y] $near]
             incr buffers
+            lassign [$inst getLocation] x y
             if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
                 eco_buffer_loads $net [list [$inst findITerm A]] \
-                    [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}] $buffer
+                    [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}] $buffer \
+                    [list $driver_x $driver_y] [list $x $y] 0
                 incr buffers
             }
         }

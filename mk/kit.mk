@@ -105,7 +105,7 @@ export KIT_ECO_RETAP_GAIN = 0.3
 # they miss, to this margin in ns for hold, at most this many
 # extractions in all.
 export KIT_ECO_ROUND_MARGIN = 0.02
-export KIT_ECO_ROUNDS = 4
+export KIT_ECO_ROUNDS = 5
 # Setup margin of the routing stage's repairs, wider than the one for hold,
 # since the estimate of the nets that a repair changes read about 0.4 ns
 # optimistic on one long path (see flow/eco_route.tcl)
