@@ -252,6 +252,10 @@ set ::eco_split_index 0
 # um from the driver, a second buffer halfway in front of it halves that
 # wire too. Without it, a region buffer 1,100 um from its driver had
 # 1.023 ns of slew at its input on the ECO of clean_r4's frozen database.
+# A far region of one load gets its buffer halfway from the driver
+# instead, since a buffer beside the load leaves the driver the whole wire:
+# a drive-1 flop's output (u_distribute slice_x[30]) kept 1.00 ns through
+# two such splits in the release run's ECO.
 # A net whose loads form one region gets one buffer halfway from the
 # driver to their centre, which halves the wire on each side. The buffers
 # are built in the database: insert_buffer with a single load pin ignores
@@ -307,7 +311,12 @@ proc split_slow_nets {limit buffer} {
             foreach region $regions {
                 set x [expr {[tcl::mathop::+ {*}[lmap point $region {lindex $point 0}]] / [llength $region]}]
                 set y [expr {[tcl::mathop::+ {*}[lmap point $region {lindex $point 1}]] / [llength $region]}]
-                if {abs($x - $driver_x) + abs($y - $driver_y) > $span / 2} { lappend parts [list $x $y $region 1 $x $y] }
+                if {abs($x - $driver_x) + abs($y - $driver_y) <= $span / 2} continue
+                if {[llength $region] == 1} {
+                    lappend parts [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}] $region 0 $x $y]
+                } else {
+                    lappend parts [list $x $y $region 1 $x $y]
+                }
             }
         }
         if {![llength $parts]} {
