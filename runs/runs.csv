@@ -56,3 +56,5 @@ clean_r4,make signoff from a clean clone of cb14f28: SIGNOFF OPEN (30 passed; re
 kit_eco_clean_r4_placed,kit-update ECO placement stage on the clean_r4 frozen database (frozen on updated rules: setup +0.064 ns),0.184,0.000,0.050,,,717930
 kit_eco_clean_r4_route,kit-update ECO routing stage on the clean_r4 frozen database: full reroute and three repair rounds (extraction 4; stopped on 1 router marker),-0.073,,0.028,,1,
 clean_r4_final,whole signoff run at 78fb848 on the clean_r4 layout after the --record run: SIGNOFF PASS (31 passed),0.676,0.000,0.050,0,0,719002
+rel1,make signoff from a clean clone of 0588385 (release run): frozen level SIGNOFF PASS (31 passed) and every own check passed; --release run SIGNOFF PASS,0.676,0.000,0.050,0,0,719002
+rel1_eco1,kit-update ECO of rel1's frozen database at 5a7af65: placement stage and full reroute; 6 slew misses after four extractions (split buffers moved to the far edge of a bank); stopped by hand,0.561,,0.028,,0,
