@@ -19,7 +19,7 @@ Core                        5,762.88 x 1,264.80 um
 
 You must place the block unrotated (R0), with its origin at the lower left corner of the die, so that the north pins face the motion estimator and the south pins the sequencer. The east edge has no pins.
 
-The pin order table (``doc/integration_pins.rst``) and every position in this guide come from the frozen database of run ``clean_r2`` on the fixed outline; run ``clean_r4`` keeps the same floorplan, pins and grid. Take every position from the pin list of the frozen block (see `Views`_).
+The pin order table (``doc/integration_pins.rst``) and every position in this guide come from the frozen database of run ``clean_r2`` on the fixed outline; runs ``clean_r4`` and ``rel1`` keep the same floorplan, pins and grid, and the pin table built from ``rel1``'s frozen database equals the committed one byte for byte. Take every position from the pin list of the frozen block (see `Views`_).
 
 Zones
 ~~~~~
@@ -162,7 +162,7 @@ Variable                 Default                 Meaning
 ``HANDOFF_DIR``          ``build/handoff``       Where the views are written
 =======================  ======================  ==========================================================
 
-Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of the frozen block of run ``clean_r4`` took 10 minutes (``make handoff`` in that run's clone at de8a061, with ``HANDOFF_SOURCE`` on its route folder, beside the ECO's routing); its pin table equals the committed one byte for byte. The model sessions of that build read setup slack of +0.676, +3.558 and +4.238 ns at ss, tt and ff, and hold slack of -0.090, -0.049 and -0.041 ns, where sign-off, with the ports' driving cells, reads hold of +0.050 ns or more. On the build of ``clean_r2`` the worst of them at ss ran from ``pix_frame_start`` into ``u_input/pin_frame_start``, 0.707 ns long with an ideal input edge; the paths of the ``clean_r4`` build were not traced. Your driver's delay on the input ports comes on top, which is what sign-off's driving cell stands for.
+Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of the frozen block of the release run ``rel1`` took 6 minutes (``make handoff`` in that run's clone at 41a63db); its pin table equals the committed one byte for byte. The model sessions of that build read setup slack of +0.676, +3.558 and +4.238 ns at ss, tt and ff, and hold slack of -0.090, -0.049 and -0.041 ns, where sign-off, with the ports' driving cells, reads hold of +0.050 ns or more. At all three corners the worst hold path of those sessions runs from ``pix_frame_start`` through its input buffer (``u_input/wire4384``) into ``u_input/pin_frame_start``: with an ideal edge at the port, the data reaches that flop 0.336 ns after the port's reference clock at ss, while the flop's clock arrives 0.635 ns after it. The model therefore asks for a hold time on ``pix_frame_start`` that your driver's own delay must cover, as the specification's driving cell does in sign-off; each model's log (``build/handoff/*/logs/model_CORNER.log``) prints the path.
 
 Note the following about the views:
 
@@ -176,15 +176,16 @@ Note the following about the views:
 Timing and IR drop
 ------------------
 
-Every figure below names the run that made it. The frozen block's figures come from the whole ``signoff run`` of run ``clean_r4`` (``runs/clean_r4.rst``), one ``make signoff`` from a clean clone of cb14f28, which passed every check but ``record``. The ECO has not been signed off; its figures come from the flow's corner extractions of the ECO of ``clean_r4``'s frozen database (``runs/kit_eco_clean_r4.rst``), whose routing stage stopped with setup still missed, 3 slew misses and 1 router marker.
+Every figure below names the run that made it. The frozen block's figures come from the ``--release`` run of the release run ``rel1`` (``runs/rel1.rst``): one ``make signoff`` from a clean clone of 0588385, whose sign-off and own checks all passed, then ``signoff run --release``, which passed; run ``clean_r4`` (cb14f28) gave the same figures. The ECO has not been signed off, and no ECO database has yet reached ``signoff run``; its figures come from the flow's corner extractions in the first ECO attempt of ``rel1`` (at 5a7af65), whose routing stage ended with 6 slew misses. Do not take the ECO's views: none has been built.
 
 ==================================  ============================================  ==========================================
 Figure                              Frozen block                                  ECO
 ==================================  ============================================  ==========================================
-Run                                 ``clean_r4`` (cb14f28)                        ECO of ``clean_r4`` (flow's extraction)
-Setup, func, ss / tt / ff           +0.676 / +3.574 / +4.247 ns                   -0.073 ns at ss (missed); tt, ff not timed
+Run                                 ``rel1`` (0588385), sign-off                  ``rel1`` first ECO attempt (5a7af65), flow's extraction
+Setup, func, ss / tt / ff           +0.676 / +3.574 / +4.247 ns                   +0.561 ns at ss; tt, ff not timed
 Setup, shift, ss                    +10.733 ns                                    not measured
 Hold, func and shift, ss / tt / ff  +0.208 / +0.113 / +0.050 ns                   +0.028 ns at ff
+Slew misses                         none                                          6 (up to 1.17 ns), not signed off
 core_clk insertion, ss / tt / ff    4.418 / 2.486 / 1.657 ns (mean)               not measured
 Port registers, core_clk, ss        up to 0.264 ns from the mean (0.5 allowed)    not measured
 Static IR drop per rail             0.083% (1.5 mV), estimate                     not measured

@@ -108,3 +108,31 @@ Each round's misses were the inputs of buffers that the round before had added (
 * ``slice_x[30]``, the output of a drive-1 scan flop in ``u_distribute``, read 0.96, 0.94 and 1.00 ns at three extractions: its far load was a single split buffer, and each round put another buffer next to it, which left the flop the whole 200 um wire.
 
 The ECO branch was stopped by hand at 16:27, when its final stage had started (``make signoff`` then ended with ``eco-signoff`` failed; its frozen level had passed). Two changes followed: the move out of a halo takes the edge where the wires are shortest round the macro (8463511; on the saved database the two bank cases go to the banks' north edges at x = 351.7 and 1,492.8 um), and a far group of one load gets its buffer halfway from the driver (41a63db). The routing stage may now extract five times.
+
+ECO level, second attempt (41a63db)
+-----------------------------------
+
+``make kit-eco-gds`` in the same clone at 41a63db, from 16:28 on 8 cores (the frozen database and its extraction on the updated rules as before). The placement stage:
+
+.. code-block:: text
+
+   kit_eco: 2 loads moved onto earlier nets of their repeater chains (4 nets changed)
+   timing: kit_retapped setup WNS 0.495 ns, TNS 0.000 ns at slow; hold WNS -0.117 ns, TNS -1.912 ns at fast
+   eco_route: split 143 nets with slew over 0.85 ns by 269 sky130_fd_sc_hd__buf_8
+   kit_eco: 440 new or resized cells
+   timing: kit_placed setup WNS 0.627 ns, TNS 0.000 ns at slow; hold WNS 0.050 ns, TNS 0.000 ns at fast
+   cells: kit_placed 58466 standard cells, 720163 um2; 116 hold buffers, 647 um2 (0.09%)
+
+The same 143 nets took 269 buffers (187 in the first attempt), since far groups of one load now get a buffer halfway. The legalization of the 440 new or resized cells moved one cell by up to 234 um (5,008 um in all). The full reroute ended with 0 markers, and two antenna rounds left 0 antenna violations; then:
+
+.. code-block:: text
+
+   eco_route: extraction 1: 25 slew, capacitance or fanout misses, setup -0.102 ns at slow, hold 0.027 ns at fast, 0 markers, 0 antenna violations
+
+Worse than the first attempt's 10 misses and +0.693 ns. The misses reach 2.09 ns (``slew_split163/A``) and 2.04 ns (``u_coder/wire1746/A``). Read in the saved database and the slow extraction:
+
+* 31 of the split buffers stand in one cluster north of bank 3, at x = 2,054 to 2,232 um and y = 993 to 1,015 um, just above the bank's keep-out. They are the buffers halfway on nets that run from the centre zone round bank 3: their halfway points lay inside the bank, and the new choice of edge put them all on the bank's north edge.
+* Their nets carry 0.43 to 0.48 pF at ss (``slew_split118_net`` 0.485 pF from x = 2,117 to x = 2,345 um, about 450 um apart), where the flow's layer RC of the updated kit gives 0.15 to 0.24 fF per um (met1 to met4), so 450 um of wire would carry about 0.07 to 0.11 pF: at that rate these nets hold some 2,000 to 3,000 um of wire each, and the routes detour round the cluster.
+* The repair that follows sees none of it: the split nets are timed on the placement estimate, on which ``repair_timing`` reported no setup violation after the split.
+
+So the choice of edge by wire length round one macro is right for a lone net and wrong for many: it sends every net that crosses a bank to the same few sites. The cause of both attempts' misses is that the split places buffers on straight-line geometry while the frozen routes already show each net's real path round the macros; the next attempt should put each buffer at the halfway point along the net's frozen route and spread buffers that meet in one place.
