@@ -133,6 +133,26 @@ Worse than the first attempt's 10 misses and +0.693 ns. The misses reach 2.09 ns
 
 * 31 of the split buffers stand in one cluster north of bank 3, at x = 2,054 to 2,232 um and y = 993 to 1,015 um, just above the bank's keep-out. They are the buffers halfway on nets that run from the centre zone round bank 3: their halfway points lay inside the bank, and the new choice of edge put them all on the bank's north edge.
 * Their nets carry 0.43 to 0.48 pF at ss (``slew_split118_net`` 0.485 pF from x = 2,117 to x = 2,345 um, about 450 um apart), where the flow's layer RC of the updated kit gives 0.15 to 0.24 fF per um (met1 to met4), so 450 um of wire would carry about 0.07 to 0.11 pF: at that rate these nets hold some 2,000 to 3,000 um of wire each, and the routes detour round the cluster.
+* The detailed routes confirm it (``report_wire_length -detailed_route`` on the saved database): ``slew_split118_net`` has 2,321 um of wire, ``slew_split153_net`` 2,269 um, ``slew_split129_net`` 2,304 um, ``u_regs/net1895`` 2,275 um and ``slew_split2_net`` 2,120 um. The guides of ``slew_split118_net`` reach x = 2,925.6 um and y = 1,269.6 um: from the cluster the net runs east above the code table, down the gap between the two tables and back west to its load beside bank 3, because the 78 um channel between bank 3 and the code table (x = 2,328 to 2,407 um) is full where the cluster's nets enter it. The guides of ``u_regs/net1895`` reach down to y = 289.8 um: that net runs round the south side of bank 3.
 * The repair that follows sees none of it: the split nets are timed on the placement estimate, on which ``repair_timing`` reported no setup violation after the split.
 
-So the choice of edge by wire length round one macro is right for a lone net and wrong for many: it sends every net that crosses a bank to the same few sites. The cause of both attempts' misses is that the split places buffers on straight-line geometry while the frozen routes already show each net's real path round the macros; the next attempt should put each buffer at the halfway point along the net's frozen route and spread buffers that meet in one place.
+Repair round 1 split 19 of those nets by 20 more buffers, with the other cells locked (largest legalization move 31.9 um), and rerouted the 39 nets whose pins changed:
+
+.. code-block:: text
+
+   eco_route: repair round 1: 20 new or resized cells, 39 nets to reroute
+   eco_route: 0 router markers and 0 antenna violations after antenna round 1 of round1
+   eco_route: extraction 2: 0 slew, capacitance or fanout misses, setup 0.507 ns at slow, hold 0.027 ns at fast, 0 markers, 0 antenna violations
+   eco_route: done in 83 min
+
+The final stage (fill, checks of the clock trunks' rules, views) and the GDS followed:
+
+.. code-block:: text
+
+   kit_final: setup WNS 0.507 ns at slow, hold WNS 0.027 ns at fast, 0 electrical misses, 0 antenna violations
+   kit_final: PASS
+   cells: kit_final 58577 standard cells, 720691 um2; 116 hold buffers, 647 um2 (0.09%)
+
+The ECO's layout picture is ``runs/rubicon_sfp_eco.png``, drawn by ``flow/kit_final.tcl`` in this attempt.
+
+The choice of edge by wire length round one macro is right for a lone net and wrong for many: it sent every net that crosses bank 3 to the same few sites, and only the round's split undid the detours. A later change should put each buffer halfway along the net's frozen route and spread buffers that meet in one place, so that the first extraction is not the worst one.
