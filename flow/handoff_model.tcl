@@ -4,7 +4,7 @@
 # With several corners in one session the fast model takes the slow
 # corner's clock-to-output, which would hide hold misses at the top.
 set corner $env(HANDOFF_CORNER)
-read_liberty $env(KIT_LIB_DIR)/sky130_fd_sc_hd__$corner.lib
+read_liberty $env(HANDOFF_LIB_DIR)/sky130_fd_sc_hd__$corner.lib
 foreach macro $env(SRAM_MACROS) {
     read_liberty $env(HANDOFF_VIEWS)/$macro.lib
 }

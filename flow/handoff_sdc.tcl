@@ -6,7 +6,7 @@
 # its library exists already (STA-1140).
 define_corners {*}$env(HANDOFF_CORNERS)
 foreach corner $env(HANDOFF_CORNERS) {
-    read_liberty -corner $corner $env(KIT_LIB_DIR)/sky130_fd_sc_hd__$corner.lib
+    read_liberty -corner $corner $env(HANDOFF_LIB_DIR)/sky130_fd_sc_hd__$corner.lib
     foreach macro $env(SRAM_MACROS) {
         read_liberty -corner $corner $env(HANDOFF_VIEWS)/$macro.lib
     }

@@ -11,10 +11,13 @@ HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
 HANDOFF_OPENROAD = openroad -no_init -exit -threads 2
 HANDOFF_PARTS = gds lef netlist spef sdc lib pins all
 
-# Corners and their extraction rules, as sign-off pairs them
+# Corners and their extraction rules, as sign-off pairs them. The frozen
+# block takes the installed kit's Liberty and rules; the ECO takes the
+# updated kit's (build/kit), on which it is signed off.
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES = func shift
-RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+HANDOFF_LIB_DIR ?= $(KIT_LIB_DIR)
+RC_RULES_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
 RC_RULES_ss_100C_1v60 = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 RC_RULES_tt_025C_1v80 = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 RC_RULES_ff_n40C_1v95 = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
@@ -29,7 +32,9 @@ $(addprefix handoff-,$(HANDOFF_PARTS)): handoff-%:
 	@$(MAKE) --no-print-directory handoff-build-$* HANDOFF_OUT=$(HANDOFF_DIR)/frozen
 
 $(addprefix handoff-eco-,$(HANDOFF_PARTS)): handoff-eco-%:
-	@$(MAKE) --no-print-directory handoff-build-$* HANDOFF_SOURCE=$(HANDOFF_ECO_SOURCE) HANDOFF_OUT=$(HANDOFF_DIR)/eco
+	@test -f $(KIT_DIR)/kit.stamp || { echo "handoff: the updated kit in $(KIT_DIR) is missing (make kit-update)"; exit 1; }
+	@$(MAKE) --no-print-directory handoff-build-$* HANDOFF_SOURCE=$(HANDOFF_ECO_SOURCE) HANDOFF_OUT=$(HANDOFF_DIR)/eco \
+	    HANDOFF_LIB_DIR=$(KIT_DIR)/lib RC_RULES_DIR=$(KIT_DIR)/rules
 
 # Copy the frozen block's pin table into the integration guide
 pin-table: handoff-pins
@@ -46,7 +51,7 @@ HANDOFF_LIB = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/rubicon_sfp_$(c
 HANDOFF_NETLIST = $(HANDOFF_OUT)/rubicon_sfp.v $(HANDOFF_OUT)/rubicon_sfp_power.v
 HANDOFF_PINS = $(HANDOFF_OUT)/rubicon_sfp_pins.csv $(HANDOFF_OUT)/rubicon_sfp_pins.rst
 HANDOFF_ENV = HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_VIEWS=$(HANDOFF_VIEWS) \
-    HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
+    HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_LIB_DIR=$(HANDOFF_LIB_DIR)
 
 # Run an OpenROAD script into a log: $(1) log name, $(2) script, $(3) settings
 handoff_run = mkdir -p $(HANDOFF_OUT)/logs && echo "handoff: running $(1), log in $(HANDOFF_OUT)/logs/$(1).log" && \
