@@ -99,6 +99,11 @@ from = ["u_regs.core_waiting", "u_regs.core_acknowledge", "u_regs.commit_request
 reason = "Request and acknowledge levels of the two four-phase handshakes between ctl_clk and core_clk, one for register accesses that need the core and one for the commit of new settings."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.settings_missing"]
+reason = "Level set by a core reset and cleared when the core loads a committed set. The control domain raises the commit request again while it is high."
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_request_*"]
 reason = "Address, data and kind of a core access, held in the ctl_clk domain from before the request level rises until its acknowledge falls. The core loads them on the synchronized request."
