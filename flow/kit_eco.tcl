@@ -198,12 +198,18 @@ close $chain_report
 puts "kit_eco: [llength $chains] pad chains rebuilt from clock buffers, $pads_added pads added, $pads_removed removed"
 
 # Remove the banned delay cells from the data paths
-# Hold repair below puts in allowed buffers where they are still needed.
+# Hold repair below puts in allowed buffers where they are still needed. A
+# delay cell on a port's net stands as that port's buffer, so it becomes a
+# buf_2 instead: in the release run rel1 three register-port inputs
+# (reg_wdata[2], [5] and [11]) had only their delay cell between the port
+# and a flop, hold repair needed no buffer there, and sign-off's
+# port_buffers check failed on the ECO database.
 set bypassed 0
 set swapped 0
 foreach inst $data_delays {
     set output [output_net $inst]
-    if {[llength [$output getBTerms]]} {
+    set input [input_net $inst]
+    if {[llength [$output getBTerms]] || ($input ne "NULL" && [llength [$input getBTerms]])} {
         $inst swapMaster [$db findMaster sky130_fd_sc_hd__buf_2]
         incr swapped
     } else {

@@ -4,7 +4,7 @@ source $env(FLOW_ROOT)/flow/common.tcl
 source $env(FLOW_ROOT)/flow/route_common.tcl
 set ::clock_tree_built 1
 set reports $env(STAGE_DIR)/reports
-open_stage 5_4_kit_ports
+open_stage 5_3_kit_eco
 source $env(KIT_DIR)/setRC.tcl
 set block [ord::get_db_block]
 

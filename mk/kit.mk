@@ -116,7 +116,7 @@ KIT_ECO_SETTINGS = KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) KIT_ECO_HOLD_MAR
     KIT_ECO_RETAP_DISTANCE=$(KIT_ECO_RETAP_DISTANCE) KIT_ECO_RETAP_GAIN=$(KIT_ECO_RETAP_GAIN) \
     KIT_ECO_ROUND_MARGIN=$(KIT_ECO_ROUND_MARGIN) KIT_ECO_ROUND_SETUP_MARGIN=$(KIT_ECO_ROUND_SETUP_MARGIN) KIT_ECO_ROUNDS=$(KIT_ECO_ROUNDS)
 
-.PHONY: kit-eco-place kit-eco kit-eco-ports kit-eco-final kit-eco-gds eco-checks eco-signoff
+.PHONY: kit-eco-place kit-eco kit-eco-final kit-eco-gds eco-checks eco-signoff
 
 kit-eco-place: kit-update views
 	@mkdir -p $(ECO_DIR)
@@ -131,19 +131,9 @@ kit-eco: kit-eco-place
 	    env $(ECO_ENV) $(ECO_OPENROAD) flow/eco_route.tcl
 	@grep '^eco_route:\|^diodes:' $(ECO_DIR)/logs/eco_route.log
 
-# Put a buffer between each input port and its logic where the removed
-# delay cells had been the only one (flow/eco_ports.tcl)
-export KIT_ECO_PORT_BUFFER = sky130_fd_sc_hd__buf_2
-
-kit-eco-ports: kit-eco
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ECO_DIR)/kit_ports.stamp "$(DROUTE_SETTINGS) KIT_ECO_PORT_BUFFER=$(KIT_ECO_PORT_BUFFER)" \
-	    flow/eco_ports.tcl flow/eco_route.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(ECO_DIR)/eco_route.stamp -- \
-	    env $(ECO_ENV) $(ECO_OPENROAD) flow/eco_ports.tcl
-	@grep '^eco_ports:\|^timing:' $(ECO_DIR)/logs/kit_ports.log
-
-kit-eco-final: kit-eco-ports
+kit-eco-final: kit-eco
 	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ECO_DIR)/kit_final.stamp "FILL_CELLS=$(FILL_CELLS)" \
-	    flow/kit_final.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(ECO_DIR)/kit_ports.stamp -- \
+	    flow/kit_final.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(ECO_DIR)/eco_route.stamp -- \
 	    env $(ECO_ENV) FILL_CELLS="$(FILL_CELLS)" $(ROUTE_OPENROAD) flow/kit_final.tcl
 	@grep '^timing:\|^cells:\|^kit_final:' $(ECO_DIR)/logs/kit_final.log
 
@@ -152,10 +142,10 @@ KIT_FAULT_STAGE = $(KIT_FAULT_DIR)/trunk_rule
 
 .PHONY: kit-final-fault
 
-kit-final-fault: kit-eco-ports
+kit-final-fault: kit-eco
 	@mkdir -p $(KIT_FAULT_STAGE)
 	@cp $(ECO_DIR)/frozen_cells.txt $(ECO_DIR)/frozen_rules.txt $(KIT_FAULT_STAGE)/
-	@FAULT_SOURCE_DB=$(ECO_DIR)/5_4_kit_ports.odb FAULT_DB=$(KIT_FAULT_STAGE)/5_4_kit_ports.odb \
+	@FAULT_SOURCE_DB=$(ECO_DIR)/5_3_kit_eco.odb FAULT_DB=$(KIT_FAULT_STAGE)/5_3_kit_eco.odb \
 	    $(CHECKS_OPENROAD) tests/cases/kit_final_trunk_fault.tcl | grep "^fault:"
 	@log=$(KIT_FAULT_STAGE)/kit_final.log; \
 	if env $(ECO_ENV) STAGE_DIR=$(KIT_FAULT_STAGE) IMAGE_FILE=$(KIT_FAULT_STAGE)/fault.png FILL_CELLS="$(FILL_CELLS)" \
