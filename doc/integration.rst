@@ -176,20 +176,19 @@ Note the following about the views:
 Timing and IR drop
 ------------------
 
-Every figure below names the run that made it. The frozen block's figures come from the ``--release`` run of the release run ``rel1`` (``runs/rel1.rst``): one ``make signoff`` from a clean clone of 0588385, whose sign-off and own checks all passed, then ``signoff run --release``, which passed; run ``clean_r4`` (cb14f28) gave the same figures. The ECO has not been signed off, and no ECO database has yet reached ``signoff run``; its figures come from the flow's corner extractions in the first ECO attempt of ``rel1`` (at 5a7af65), whose routing stage ended with 6 slew misses. Do not take the ECO's views: none has been built.
+Every figure below names the run that made it. The frozen block's figures come from the ``--release`` run of the release run ``rel1`` (``runs/rel1.rst``): one ``make signoff`` from a clean clone of 0588385, whose sign-off and own checks all passed, then ``signoff run --release``, which passed; run ``clean_r4`` (cb14f28) gave the same figures. The ECO has not been signed off. Its figures come from the ``--release`` run on the database of the second ECO attempt of ``rel1`` (at 41a63db), which failed on three items (a crossing entry missing from the ECO's configuration, three register-port inputs without a buffer, and one figure missing from the record); the mends are committed but not yet run through sign-off. Do not take the ECO's views yet.
 
 ==================================  ============================================  ==========================================
 Figure                              Frozen block                                  ECO
 ==================================  ============================================  ==========================================
-Run                                 ``rel1`` (0588385), sign-off                  ``rel1`` first ECO attempt (5a7af65), flow's extraction
-Setup, func, ss / tt / ff           +0.676 / +3.574 / +4.247 ns                   +0.561 ns at ss; tt, ff not timed
-Setup, shift, ss                    +10.733 ns                                    not measured
-Hold, func and shift, ss / tt / ff  +0.208 / +0.113 / +0.050 ns                   +0.028 ns at ff
-Slew misses                         none                                          6 (up to 1.17 ns), not signed off
-core_clk insertion, ss / tt / ff    4.418 / 2.486 / 1.657 ns (mean)               not measured
-Port registers, core_clk, ss        up to 0.264 ns from the mean (0.5 allowed)    not measured
-Static IR drop per rail             0.083% (1.5 mV), estimate                     not measured
-Power on the workload at tt         170 mW (93 mW in the macros), estimate        not measured
+Run                                 ``rel1`` (0588385), sign-off                  ``rel1`` ECO attempt 2 (41a63db), sign-off failed
+Setup, func, ss / tt / ff           +0.676 / +3.574 / +4.247 ns                   +0.507 / +3.608 / +4.263 ns (updated kit)
+Setup, shift, ss                    +10.733 ns                                    +10.537 ns
+Hold, func and shift, ss / tt / ff  +0.208 / +0.113 / +0.050 ns                   +0.191 / +0.090 / +0.029 ns
+core_clk insertion, ss / tt / ff    4.418 / 2.486 / 1.657 ns (mean)               4.567 / 2.569 / 1.710 ns (mean)
+Port registers, core_clk, ss        up to 0.264 ns from the mean (0.5 allowed)    up to 0.275 ns from the mean
+Static IR drop, VDD / VSS           1.44 / 1.50 mV (0.080 / 0.083%), estimate    1.50 / 1.52 mV (0.083 / 0.084%), estimate
+Power on the workload at tt         170 mW (93 mW in the macros), estimate        171 mW, estimate
 ==================================  ============================================  ==========================================
 
 The port registers of ``core_clk`` lie within 0.264 ns of the clock's mean at ss and 0.105 ns at ff (``u_regs/work_offset[4]`` the farthest), and those of ``ctl_clk`` within 0.017 ns. Your input and output budgets see those arrivals.

@@ -156,3 +156,53 @@ The final stage (fill, checks of the clock trunks' rules, views) and the GDS fol
 The ECO's layout picture is ``runs/rubicon_sfp_eco.png``, drawn by ``flow/kit_final.tcl`` in this attempt.
 
 The choice of edge by wire length round one macro is right for a lone net and wrong for many: it sent every net that crosses bank 3 to the same few sites, and only the round's split undid the detours. A later change should put each buffer halfway along the net's frozen route and spread buffers that meet in one place, so that the first extraction is not the worst one.
+
+Sign-off of the ECO database (second attempt)
+---------------------------------------------
+
+In the same clone, ``signoff run signoff/rubicon_sfp_eco.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions,goals --out build/signoff_eco_record`` (18:05 to 18:14) wrote 16 figures of ``rubicon_sfp-eco`` to ``runs/signoff.csv`` (committed in 9ad4ece); its own verdict was FAIL, on ``goals`` alone, because the goal on displaced cells needs the ``frozen`` check, which that run left out.
+
+Then ``signoff run signoff/rubicon_sfp_eco.toml --release -j 14 --out build/signoff_eco_release`` at 9ad4ece (18:15 to 19:01; the clone moved to c6c4e9c and 124affe during it, which changed hand-off and ECO stage files, not the database it judged) gave:
+
+.. code-block:: text
+
+   FAIL  crossings    7 of 8 items passed, 161 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_regs.settings_missing (core_clk) to u_regs.u_settings_missing_sync.stage[0] (ctl_clk).
+   PASS  frozen       4 of 4 items passed, 342 s
+   FAIL  electrical   18 of 19 items passed, 407 s
+           fail port_buffers: 3 ports meet logic with no buffer or pad between: reg_wdata[11], reg_wdata[2], reg_wdata[5]
+   PASS  slack        45 of 45 items passed, 413 s
+   PASS  clocks       16 of 16 items passed, 540 s
+   PASS  ir           2 of 2 items passed, 700 s
+   PASS  lvs          11 of 11 items passed, 1209 s
+   PASS  drc          3 of 3 items passed, 2385 s
+   PASS  goals        7 of 7 items passed, 0 s
+   FAIL  record       17 of 18 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): eco_cells_displaced
+   SIGNOFF FAIL rubicon_sfp-eco (not signed off): 29 passed; failed: crossings, electrical, record; not applicable: rebuilt, levels
+
+==================================  ================================================
+Figure                              ECO database, ``--release`` report
+==================================  ================================================
+Setup WNS, func                     +0.507 ns ss, +3.608 ns tt, +4.263 ns ff
+Setup WNS, shift                    +10.537 ns ss, +11.467 ns tt, +11.898 ns ff
+Hold WNS, func and shift            +0.191 ns ss, +0.090 ns tt, +0.029 ns ff
+core_clk insertion (mean)           4.567 ns ss, 2.569 ns tt, 1.710 ns ff
+Clock-pin slew at tt                112.5 ps
+Port skew                           0.275 ns
+Power on the workload at tt         171.3 mW, 34.9 mW of it in the clock (estimate)
+IR drop                             1.518 mV, 0.084% (estimate)
+Cells against the frozen database   384 added, 335 removed, 76 resized, 0 moved
+Standard cells                      58,577 placed, 720,691 um2, utilization 47.36%
+Wire                                3,676,574 um
+==================================  ================================================
+
+The three failures and their causes:
+
+* ``crossings``: the ECO's configuration is a copy of the frozen one, and it had missed the ``settings_missing`` synchroniser entry that the frozen configuration lists. Mended in 124affe (the entry copied as it stands in the frozen configuration).
+* ``electrical``, ``port_buffers``: the frozen flow's hold repair had put a ``dlygate4sd3_1`` straight behind the register-port inputs ``reg_wdata[2]``, ``[5]`` and ``[11]``, where it was also the port's only buffer. The ECO's placement stage removed it (it turned to buf_2 only delay cells that drive an output port), and hold repair needed no buffer there. Mended in 5e28193: a delay cell whose input or output is a port becomes a buf_2. This changes the placement stage, so the ECO must be rerun from it.
+* ``record``: the ``--record`` run left out the ``frozen`` check, so ``eco_cells_displaced`` has no row. The next ``--record`` run must be whole.
+
+A first mend of the ports, as a stage on the routed ECO database (124affe), was withdrawn: it buffered the three ports, but its router, in a new session on the routed database, stopped four times on ``RESET_B`` pins of untouched flops without access points (DRT-1231) and on the fifth try left 371 markers, most on the clock trunks, whose wide segments a new router session reads at the layer's default width.
+
+The ECO's hand-off views were built in the same clone (``make handoff-eco`` at c6c4e9c, with the updated kit's Liberty and rules); they are of a database that is not signed off. Their model sessions read hold of -0.136, -0.114 and -0.095 ns at ss, tt and ff, on ``pix_gray[7]`` into ``u_input/pin_gray[7]`` with an ideal input edge.

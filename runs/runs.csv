@@ -58,3 +58,6 @@ kit_eco_clean_r4_route,kit-update ECO routing stage on the clean_r4 frozen datab
 clean_r4_final,whole signoff run at 78fb848 on the clean_r4 layout after the --record run: SIGNOFF PASS (31 passed),0.676,0.000,0.050,0,0,719002
 rel1,make signoff from a clean clone of 0588385 (release run): frozen level SIGNOFF PASS (31 passed) and every own check passed; --release run SIGNOFF PASS,0.676,0.000,0.050,0,0,719002
 rel1_eco1,kit-update ECO of rel1's frozen database at 5a7af65: placement stage and full reroute; 6 slew misses after four extractions (split buffers moved to the far edge of a bank); stopped by hand,0.561,,0.028,,0,
+rel1_eco2,kit-update ECO of rel1's frozen database at 41a63db: placement stage and full reroute; 0 slew misses at the second extraction,0.507,,0.027,,0,720691
+rel1_eco2_release,signoff run --release on the rel1_eco2 database: SIGNOFF FAIL (29 passed; crossings: one entry missing from the ECO's configuration; electrical: 3 input ports without a buffer; record: one figure not recorded),0.507,0.000,0.029,0,0,720691
+rel1_eco_ports,stage buffering the three ports on the routed rel1_eco2 database (withdrawn): router stopped on pin access four times and left 371 markers on the fifth try,,,,,371,
