@@ -28,7 +28,7 @@ Frozen-block figures come from the `--release` run of `rel1` (`build/signoff_rel
 | Hold, 50 ps uncertainty | WNS >= 0 in both modes at every corner | +0.208 ss, +0.113 tt, +0.050 ff ns, both modes | +0.191 ss, +0.090 tt, +0.029 ff ns, both modes |
 | Setup at +10% met1 to met4 capacitance | WNS >= 0, with margin at ss | +0.064 ns at ss on the updated rules (frozen database timed by the ECO's first stage) | +0.507 ns at ss, as above |
 | Port registers near their clock's mean | within 0.5 ns (sign-off) | 0.264 ns | 0.275 ns |
-| | own check: 0.38 ns core_clk, 0.5 ns ctl_clk | core_clk +0.264 ns at ss, +0.105 ns at ff; ctl_clk -0.015 ns at ss, +0.017 ns at ff | |
+| | own check: 0.38 ns core_clk, 0.5 ns ctl_clk | core_clk +0.264 ns at ss, +0.105 ns at ff; ctl_clk -0.015 ns at ss, +0.017 ns at ff | not run on the ECO database |
 | Clock insertion (mean) | | core_clk 4.418 ss, 2.486 tt, 1.657 ns ff; ctl_clk 1.929, 1.072, 0.718 ns | core_clk 4.567 ss, 2.569 tt, 1.710 ns ff |
 | Clock-pin slew at tt | at most 150 ps | 108.5 ps | 112.5 ps |
 | Slew, capacitance, fanout | Liberty's and the SDC's 1.0 ns, both modes, every corner | no miss | no miss; but 3 input ports without a buffer (**fail**, `port_buffers`) |
@@ -40,11 +40,11 @@ Frozen-block figures come from the `--release` run of `rel1` (`build/signoff_rel
 | Outline | die 7,396,000 to 7,471,000 um2, aspect 4.455 to 4.545 | die 5,783.12 x 1,286.56 um (7,440,331 um2, 4.495:1), core 5,762.88 x 1,264.80 um | `frozen` check passes: ports, pins, pin order and outline as frozen; own check: macros, pins and supply wiring equal the frozen database's |
 | Utilization | 45% at the first placement | 45.57% at legalization (run `fixed_outline`); 47.34% at the end | 47.36% |
 | Cells | about 46,000 planned (34,000 first estimate) | 46,275 synthesized, 58,437 placed standard cells | against the frozen database 384 added, 335 removed, 76 resized, 0 moved: 58,102 of its 58,437 standard cells (99.43%) stay in place (goal: 335 displaced, at most 5,843); 58,577 placed |
-| Signals on met1 to met4, met5 power only | no signal above met4 | routing check passes; no wire on met5 | |
-| Scan | four chains, balanced within 10% | 3,225, 3,224, 3,224, 3,224 flops, one lockup latch; shift simulation passes through all four on the final netlist | |
-| Reset | no control output unknown after reset | passes on the RTL and the final netlist | |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30, 14 of 20 control | 16 of 16 bench items, 24 of 24 gate-level runs; 100% and 100%; 86.7%, control 90% | |
-| Line of 640 pixels; output latency | at most 720 cycles; at most 2,912 | 720; 2,175 | |
+| Signals on met1 to met4, met5 power only | no signal above met4 | routing check passes; no wire on met5 | routing check passes; no wire on met5 |
+| Scan | four chains, balanced within 10% | 3,225, 3,224, 3,224, 3,224 flops, one lockup latch; shift simulation passes through all four on the final netlist | shift simulation not run on the ECO database |
+| Reset | no control output unknown after reset | passes on the RTL and the final netlist | not run on the ECO database |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30, 14 of 20 control | 16 of 16 bench items, 24 of 24 gate-level runs; 100% and 100%; 86.7%, control 90% | 16 of 16 bench items, 24 of 24 gate-level runs on the ECO database; coverage and mutants passed in the same run |
+| Line of 640 pixels; output latency | at most 720 cycles; at most 2,912 | 720; 2,175 | 720; 2,175 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS in `make signoff` and in the `--release` run | SIGNOFF FAIL in the `--release` run: 29 passed; crossings, electrical (`port_buffers`) and record failed |
 
 ## Closed and open
