@@ -173,11 +173,29 @@ kit-eco-gds: kit-eco-final
 ECO_CHECK_DB ?= $(ECO_DIR)/6_final.odb
 ECO_SIGNOFF_CONFIG = signoff/rubicon_sfp_eco.toml
 
+# The frozen level's checks of the scan chains, the reset and the port
+# registers run on the ECO database too, each in a folder of its own; the
+# port registers are timed on the updated kit's Liberty and rules.
+ECO_CHECKS_DIR = $(FLOW_ROOT)/build/eco_checks
+ECO_OWN_CHECKS = check-banned check-fixed check-hold-share eco-scan-sim eco-xcheck-layout eco-port-clocks
+
+.PHONY: eco-scan-sim eco-xcheck-layout eco-port-clocks
+
 eco-checks:
 	@status=0; \
-	for check in check-banned check-fixed check-hold-share; do \
+	for check in $(ECO_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_DB=$(ECO_CHECK_DB) $(ECO_LIBS) || { echo "eco-checks: $$check FAILED"; status=1; }; \
 	done; exit $$status
+
+eco-scan-sim:
+	scripts/scan_shift_sim.sh $(ECO_CHECK_DB) $(STAGE_DIR)/scan_chains.txt $(ECO_CHECKS_DIR)/scan_sim
+
+eco-xcheck-layout:
+	scripts/xcheck.sh --db $(ECO_CHECK_DB) --out $(ECO_CHECKS_DIR)/xcheck_layout
+
+eco-port-clocks:
+	$(MAKE) --no-print-directory check-port-clocks CHECK_DB=$(ECO_CHECK_DB) \
+	    RCX_RULES=$(KIT_DIR)/rules/rules.openrcx.sky130A PORT_CLOCKS_DIR=$(ECO_CHECKS_DIR)/port_clocks
 
 # Macros, pins, outline and supply wiring equal the frozen database's
 # List the layout of a database: $(1) database, $(2) list
