@@ -61,3 +61,6 @@ rel1_eco1,kit-update ECO of rel1's frozen database at 5a7af65: placement stage a
 rel1_eco2,kit-update ECO of rel1's frozen database at 41a63db: placement stage and full reroute; 0 slew misses at the second extraction,0.507,,0.027,,0,720691
 rel1_eco2_release,signoff run --release on the rel1_eco2 database: SIGNOFF FAIL (29 passed; crossings: one entry missing from the ECO's configuration; electrical: 3 input ports without a buffer; record: one figure not recorded),0.507,0.000,0.029,0,0,720691
 rel1_eco_ports,stage buffering the three ports on the routed rel1_eco2 database (withdrawn): router stopped on pin access four times and left 371 markers on the fifth try,,,,,371,
+rel1_eco3,kit-update ECO of rel1's frozen database at b8f64bb (port-side delay cells to buf_2): 0 slew misses at the second extraction; whole --record run SIGNOFF PASS (31 passed); final DEF equal to rel2's,0.595,0.000,0.031,0,0,720769
+rel2,make signoff from a clean clone of b8f64bb (release run): frozen level SIGNOFF PASS (31 passed) and ECO level SIGNOFF PASS (32 passed) with every own check of both; --release at f94693e SIGNOFF PASS,0.676,0.000,0.050,0,0,719002
+rel2_eco,kit-update ECO of rel2 on the updated kit: make signoff SIGNOFF PASS (32 passed) and every own check; --release at f94693e SIGNOFF PASS (32 passed); 276 cells displaced of 58437,0.595,0.000,0.031,0,0,720769
