@@ -94,12 +94,13 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V. The cells' ``VPWR`
 
 The grid of the block has met1 rails on every row, met4 straps in pairs every 120 um over the logic zones and met5 straps in pairs across the whole core. The met5 straps are the supply pins, 1.6 um wide, and run from the west edge of the core to its east edge, so they end 10.12 um inside the die on both sides. A rotated bank has the met4 bars of its supply ring along its short edges, which then run east-west, so four straps lie exactly over those bars, at the same heights for all eight banks (``VSS`` below ``VDD`` on the lower bars, ``VDD`` below ``VSS`` on the upper ones). The regular pairs lie at a pitch of 84.83 um, one eighth of the distance between the outer bank straps, so that every regular pair lies half a pitch from the bank straps. The pin list gives the height of every strap.
 
-Your chip's met5 grid feeds the block through these straps. sky130 has no metal above met5, so your grid cannot cross the block on a layer of its own. The abstract obstructs every layer up to met4 over the whole block and has no obstruction on met5, whose only shapes are the supply pins, so any met5 of yours over the block must keep clear of every strap that it does not join. You can feed the straps in either of these ways:
+Your chip's met5 grid feeds the block through these straps. sky130 has no metal above met5, so your grid cannot cross the block on a layer of its own. The abstract obstructs every layer up to met4 over the whole block and has no obstruction on met5, whose only shapes are the supply pins, so any met5 of yours over the block must keep clear of every strap that it does not join. Your grid can reach the straps in two ways only: with met5 of its own laid on them, and across the 10.12 um margin to their ends at the west and east edges.
 
-* Run your met5 straps at exactly the heights and widths of the block's straps, so that they lie on the pins.
-* Bring met5 stubs across the 10.12 um margin to the ends of the straps at the west and east edges.
+The block's share of the 3% static drop is counted from its met5 pins down, so sign-off's IR drop figure (below) feeds each net along the whole length of every one of its straps. Fed only at the two ends of its full-width straps, the drop is far larger, since each strap is 5.76 mm of 1.6 um met5, about 103 ohm end to end, and carries about 6 mA. ``make ir-strap-ends`` measures that case with sign-off's power and IR checks and one feed point at each end of the 16 ``VDD`` and 17 ``VSS`` straps that span the core (the two short ``VDD`` pieces over the table macros get none). Run ``strap_ends`` (record ``runs/strap_ends.rst``) gave 53.7 mV (2.98%) on ``VDD`` and 51.8 mV (2.88%) on ``VSS`` for the frozen block, at bank 4 in the middle of the strip, both estimates on the SRAMs' typical views. That is almost the whole 3% for the block alone, with nothing left for your grid. So:
 
-Note that the IR drop figure below assumes that each net is fed along the whole length of every one of its straps. If you feed only the strap ends, the drop along the 5.76 mm straps is larger, and you must analyse it with your own feed points.
+* Do not feed the block through stubs at the strap ends alone.
+* Lay met5 of your own along each strap, at its height and wider than it on the side away from the other net's strap of its pair (about 80 um lie free between regular pairs, and about 37 um beside the pairs over the banks), and join it to your grid beside both edges. The drop along the straps then falls roughly in inverse proportion to the total met5 width; this is reckoned from the strap resistance, not measured.
+* Analyse the result with your own feed points: the block's drop from its pins down and your grid's drop add.
 
 Clocks and resets
 -----------------
