@@ -19,7 +19,7 @@ Core                        5,762.88 x 1,264.80 um
 
 You must place the block unrotated (R0), with its origin at the lower left corner of the die, so that the north pins face the motion estimator and the south pins the sequencer. The east edge has no pins.
 
-The pin order table (``doc/integration_pins.rst``) and every position in this guide come from the frozen database of run ``clean_r2`` on the fixed outline; runs ``clean_r4``, ``rel1`` and ``rel2`` keep the same floorplan, pins and grid, and the pin table built from the frozen database of the release run ``rel2`` equals the committed one byte for byte. Take every position from the pin list of the frozen block (see `Views`_).
+The pin order table (``doc/integration_pins.rst``) and every position in this guide come from the frozen database of run ``clean_r2`` on the fixed outline; runs ``clean_r4``, ``rel1``, ``rel2`` and ``rel3`` keep the same floorplan, pins and grid, and the pin tables built from the frozen databases of the release runs ``rel2`` and ``rel3`` equal the committed one byte for byte. Take every position from the pin list of the frozen block (see `Views`_).
 
 Zones
 ~~~~~
@@ -163,7 +163,7 @@ Variable                 Default                 Meaning
 ``HANDOFF_DIR``          ``build/handoff``       Where the views are written
 =======================  ======================  ==========================================================
 
-Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of the frozen block of the release run ``rel2`` took 6 minutes (``make handoff`` in that run's clone at f94693e), and of its ECO 5 minutes (``make handoff-eco``); the frozen pin table equals the committed one byte for byte. The model sessions of the frozen build read setup slack of +0.676, +3.558 and +4.238 ns at ss, tt and ff, and hold slack of -0.090, -0.049 and -0.041 ns; those of the ECO build read setup slack of +0.608, +3.600 and +4.254 ns and hold slack of -0.073, -0.024 and -0.034 ns. Sign-off, with the ports' driving cells, reads no hold miss (worst hold +0.050 ns frozen, +0.031 ns ECO). At all three corners of both builds the worst hold path of those sessions runs from ``pix_frame_start`` through its input buffer (``u_input/wire4384``) into ``u_input/pin_frame_start``: with an ideal edge at the port, the data reaches that flop 0.336 ns after the port's reference clock at ss, while the flop's clock arrives 0.635 ns after it (frozen block). The model therefore asks for a hold time on ``pix_frame_start`` that your driver's own delay must cover, as the specification's driving cell does in sign-off; each model's log (``build/handoff/*/logs/model_CORNER.log``) prints the path.
+Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of the frozen block of the release run ``rel3`` took 6 minutes (``make handoff`` at f144d4d), and of its ECO 5 minutes (``make handoff-eco``), as in ``rel2``; the frozen pin table equals the committed one byte for byte. The model sessions of the frozen build (``rel3``, equal to ``rel2``) read setup slack of +0.676, +3.558 and +4.238 ns at ss, tt and ff, and hold slack of -0.090, -0.049 and -0.041 ns; those of the ECO build read setup slack of +0.608, +3.600 and +4.254 ns and hold slack of -0.073, -0.024 and -0.034 ns. Sign-off, with the ports' driving cells, reads no hold miss (worst hold +0.050 ns frozen, +0.031 ns ECO). At all three corners of both builds the worst hold path of those sessions runs from ``pix_frame_start`` through its input buffer (``u_input/wire4384``) into ``u_input/pin_frame_start``: with an ideal edge at the port, the data reaches that flop 0.336 ns after the port's reference clock at ss, while the flop's clock arrives 0.635 ns after it (frozen block). The model therefore asks for a hold time on ``pix_frame_start`` that your driver's own delay must cover, as the specification's driving cell does in sign-off; each model's log (``build/handoff/*/logs/model_CORNER.log``) prints the path.
 
 Note the following about the views:
 
@@ -177,21 +177,21 @@ Note the following about the views:
 Timing and IR drop
 ------------------
 
-Every figure below names the run that made it. Both levels come from the release run ``rel2`` (``runs/rel2.rst``): one ``make signoff`` from a clean clone of b8f64bb, whose sign-off of both levels and every own check passed, then ``signoff run --release`` on each level at f94693e, both SIGNOFF PASS. The frozen figures equal those of runs ``clean_r4`` and ``rel1``. The ECO is timed on the updated kit (banned cells don't-use, met1 to met4 capacitance +10%).
+Every figure below names the run that made it. Both levels come from the release run ``rel3`` (``runs/rel3.rst``): one ``make signoff`` from a clean clone of c3caddd, whose sign-off of both levels and every own check passed, then ``signoff run --release`` on each level at f144d4d, both SIGNOFF PASS. Every figure equals that of the release run ``rel2`` (``runs/rel2.rst``), and the frozen ones those of runs ``clean_r4`` and ``rel1``. The ECO is timed on the updated kit (banned cells don't-use, met1 to met4 capacitance +10%).
 
-==================================  ============================================  ==========================================
-Figure                              Frozen block                                  ECO
-==================================  ============================================  ==========================================
-Run                                 ``rel2``, SIGNOFF PASS                        ``rel2``, SIGNOFF PASS (updated kit)
-Setup, func, ss / tt / ff           +0.676 / +3.574 / +4.247 ns                   +0.595 / +3.617 / +4.264 ns
-Setup, shift, ss                    +10.733 ns                                    +10.547 ns
-Hold, func, ss / tt / ff            +0.208 / +0.113 / +0.050 ns                   +0.253 / +0.090 / +0.031 ns
-core_clk insertion, ss / tt / ff    4.418 / 2.486 / 1.657 ns (mean)               4.568 / 2.570 / 1.711 ns (mean)
-ctl_clk insertion, ss / tt / ff     1.929 / 1.072 / 0.718 ns (mean)               1.968 / 1.095 / 0.732 ns (mean)
-Port registers, core_clk, ss        up to 0.264 ns from the mean (0.5 allowed)    up to 0.263 ns from the mean
-Static IR drop, VDD / VSS           1.44 / 1.50 mV (0.080 / 0.083%), estimate    1.51 / 1.52 mV (0.084 / 0.084%), estimate
-Power on the workload at tt         170 mW (93 mW in the macros), estimate        171 mW (93 mW in the macros), estimate
-==================================  ============================================  ==========================================
+==================================  ==========================================  =========================================
+Figure                              Frozen block                                ECO
+==================================  ==========================================  =========================================
+Run                                 ``rel3``, SIGNOFF PASS                      ``rel3``, SIGNOFF PASS (updated kit)
+Setup, func, ss / tt / ff           +0.676 / +3.574 / +4.247 ns                 +0.595 / +3.617 / +4.264 ns
+Setup, shift, ss                    +10.733 ns                                  +10.547 ns
+Hold, func, ss / tt / ff            +0.208 / +0.113 / +0.050 ns                 +0.253 / +0.090 / +0.031 ns
+core_clk insertion, ss / tt / ff    4.418 / 2.486 / 1.657 ns (mean)             4.568 / 2.570 / 1.711 ns (mean)
+ctl_clk insertion, ss / tt / ff     1.929 / 1.072 / 0.718 ns (mean)             1.968 / 1.095 / 0.732 ns (mean)
+Port registers, core_clk, ss        up to 0.264 ns from the mean (0.5 allowed)  up to 0.263 ns from the mean
+Static IR drop, VDD / VSS           1.44 / 1.50 mV (0.080 / 0.083%), estimate   1.51 / 1.52 mV (0.084 / 0.084%), estimate
+Power on the workload at tt         170 mW (93 mW in the macros), estimate      171 mW (93 mW in the macros), estimate
+==================================  ==========================================  =========================================
 
 The port registers of ``core_clk`` lie within 0.264 ns of the clock's mean at ss and 0.105 ns at ff in the frozen block, and within 0.263 and 0.107 ns in the ECO (``u_regs/work_offset[4]`` the farthest in both); those of ``ctl_clk`` lie within 0.018 ns. Your input and output budgets see those arrivals.
 

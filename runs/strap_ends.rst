@@ -19,11 +19,25 @@ Database: the frozen ``build/route/6_final.odb`` of the release run ``rel3`` (``
    drop/VDD  2.9809 % (at most 3), 53.7 mV at g_slice[4].u_bank/u_sram/u_macro (3723.01, 639.54)
    drop/VSS  2.8769 % (at most 3), 51.8 mV at g_slice[4].u_bank/u_sram/u_macro (3723.01, 639.54)
 
-==========================  ============================  ===========================
-Feed                        VDD                           VSS
-==========================  ============================  ===========================
-Whole strap (sign-off)      1.44 mV, 0.080% (``rel2``)    1.50 mV, 0.083% (``rel2``)
-Strap ends only             53.7 mV, 2.98%                51.8 mV, 2.88%
-==========================  ============================  ===========================
+The ECO level, the same way (``make ir-strap-ends-eco`` on ``rel3``'s ECO database, 02:28 to 02:38, on one core beside other runs, so its check times are longer):
 
-The worst point is bank 4, in the middle of the strip, 2.9 mm from either feed. The average drop on ``VDD`` is 34.2 mV. Each strap is 5.76 mm of 1.6 um met5 at 0.0285 ohm a square, about 103 ohm end to end, and carries about 6 mA, so the met5 alone accounts for almost all of the drop: fed at the ends, the block's own straps take nearly the whole 3% and leave nothing for the chip's grid. The integration guide (Supplies) tells how the chip should feed them.
+.. code-block:: text
+
+   strap feeds: VDD has 16 straps across the core, fed at 32 points
+   strap feeds: VSS has 17 straps across the core, fed at 34 points
+   PASS  power        4 of 4 items passed, 520 s
+   FAIL  ir           1 of 2 items passed, 638 s
+   figures: power_mw=171.34
+   drop/VDD  3.0018 % (at most 3), 54 mV at g_slice[4].u_bank/u_sram/u_macro (3723.01, 639.54)
+   drop/VSS  2.8969 % (at most 3), 52.1 mV at g_slice[4].u_bank/u_sram/u_macro (3723.01, 639.54)
+
+================================  ==============================  ==============================
+Feed                              VDD                             VSS
+================================  ==============================  ==============================
+Frozen, whole strap (sign-off)    1.44 mV, 0.080% (``rel3``)      1.50 mV, 0.083% (``rel3``)
+Frozen, strap ends only           53.7 mV, 2.98%                  51.8 mV, 2.88%
+ECO, whole strap (sign-off)       1.51 mV, 0.084% (``rel3``)      1.52 mV, 0.084% (``rel3``)
+ECO, strap ends only              54.0 mV, 3.002% (over 3%)       52.1 mV, 2.90%
+================================  ==============================  ==============================
+
+The worst point is bank 4, in the middle of the strip, 2.9 mm from either feed. The average drop on ``VDD`` is 34.2 mV. Each strap is 5.76 mm of 1.6 um met5 at 0.0285 ohm a square, about 103 ohm end to end, and carries about 6 mA, so the met5 alone accounts for almost all of the drop: fed at the ends, the block's own straps take nearly the whole 3% and leave nothing for the chip's grid; the ECO, at 1.3 mW more, goes 0.002 points over the limit on ``VDD``. Sign-off's verdicts stand on the whole-strap feed that the plan sets (the block's share counted from its met5 pins down). The integration guide (Supplies) tells how the chip should feed them.

@@ -4,24 +4,24 @@ Rubicon-SFP is the motion-compensated subfield projector of a monochrome micro-L
 
 <img src="runs/rubicon_sfp_route.png" alt="Routed block" width="720">
 
-The routed frozen block (5,783.12 x 1,286.56 um die), as the final stage of the release run `rel2` drew it (the same picture, byte for byte, as runs `clean_r4` and `rel1`): eight rotated banks in one row, 3.4 um below the core's centre, the code table and vector store in the centre zone under the north pins with the gap between them kept free of cells, and the lane and bank logic in the read channels. The placed picture is `runs/rubicon_sfp_placed.png` (run `fixed_outline`). The ECO's routed picture is `runs/rubicon_sfp_eco.png` (release run `rel2`).
+The routed frozen block (5,783.12 x 1,286.56 um die), as the final stage of the release run `rel3` drew it (the same picture, byte for byte, as runs `clean_r4`, `rel1` and `rel2`): eight rotated banks in one row, 3.4 um below the core's centre, the code table and vector store in the centre zone under the north pins with the gap between them kept free of cells, and the lane and bank logic in the read channels. The placed picture is `runs/rubicon_sfp_placed.png` (run `fixed_outline`). The ECO's routed picture is `runs/rubicon_sfp_eco.png` (release runs `rel2` and `rel3`, byte for byte).
 
 ## Status
 
-**Signed off: the frozen block and the kit-update ECO, release 1.0 (tag `v1.0`).** The release run `rel2` (record `runs/rel2.rst`) was one `make signoff` from a clean clone of b8f64bb with `build/` linked to an empty folder, started at the beginning of a session. It rebuilt the frozen block from RTL to GDS in 74 minutes (the final DEF equal byte for byte to that of `rel1`) and built the ECO on it, and it ended with no failure:
+**Signed off: the frozen block and the kit-update ECO, release 1.0 (tag `v1.0`), repeated as release 1.1 (tag `v1.1`).** The release run `rel3` (record `runs/rel3.rst`) was one `make signoff` from a clean clone of c3caddd, the commit of release 1.0, on a new machine, with `build/` linked to an empty folder, started at the beginning of a session. It rebuilt the frozen block from RTL to GDS in 67 minutes and the ECO on it, every stage with the figures of the release run `rel2` (record `runs/rel2.rst`) and both layout pictures equal to the committed ones byte for byte, and it ended with no failure:
 
 * Frozen level `rubicon_sfp`: **SIGNOFF PASS** (31 checks passed), and every own check passed (scan shift through all four chains, reset check on the RTL and the final netlist, hold buffers, utilization, port registers).
-* ECO level `rubicon_sfp-eco`, on the updated kit: **SIGNOFF PASS** (32 checks passed, `record` among them, with the clone moved to f94693e, see below), and every own check passed (no banned instance, macros, pins and supply wiring as frozen, hold buffers, and on the ECO database the scan shift, the reset check and the port registers).
+* ECO level `rubicon_sfp-eco`, on the updated kit: **SIGNOFF PASS** (32 checks passed), and every own check passed (no banned instance, macros, pins and supply wiring as frozen, hold buffers, and on the ECO database the scan shift, the reset check and the port registers).
 
-Then, in the same clone at f94693e, whose flows, RTL, bench, constraints and sign-off configurations equal b8f64bb's: `signoff run signoff/rubicon_sfp.toml --release` gave **SIGNOFF PASS** (31 passed), and `signoff run signoff/rubicon_sfp_eco.toml --release` gave **SIGNOFF PASS**. The ECO's rows of `runs/signoff.csv` come from a whole `--record` run (SIGNOFF PASS, 31 passed) on the same ECO run from `rel1`'s frozen database earlier in the session, whose final DEF equals `rel2`'s byte for byte. The hand-off views of both levels were built in the same clone (`make handoff`, `make handoff-eco`).
+Then, at f144d4d, whose flows, RTL, bench and constraints equal c3caddd's and whose two sign-off configurations take their shared entries from one included file: `signoff run signoff/rubicon_sfp.toml --release` gave **SIGNOFF PASS** (31 passed), and `signoff run signoff/rubicon_sfp_eco.toml --release` gave **SIGNOFF PASS** (32 passed), both on `rel3`'s databases. The hand-off views of both levels were built from the same databases (`make handoff`, `make handoff-eco`).
 
-There is no pending row and no waived check.
+There is no pending row and no waived check. What stays open is listed under Closed and open below: the ECO's routing stage routes every signal net afresh, not only the changed ones, and the supply fed only at the strap ends would take the whole 3% of IR drop.
 
 ## Targets and results
 
-Figures come from the `--release` runs of `rel2` at f94693e (`build/signoff_release/report.json` for the frozen block, `build/signoff_eco_release/report.json` for the ECO) and from the own checks of its `make signoff`. The frozen figures equal those of `clean_r4` and `rel1` to the last digit. Figures on SRAM paths, power and IR drop rest on the macros' typical-only Liberty and are estimates. Earlier runs are in `runs/runs.csv` and the records beside it.
+Figures come from the `--release` runs of `rel3` at f144d4d (`build/signoff_release/report.json` for the frozen block, `build/signoff_eco_release/report.json` for the ECO, in the clone that reads `rel3`'s databases) and from the own checks of `rel3`'s `make signoff`. Every figure equals that of `rel2` to the last digit, and the frozen ones those of `clean_r4` and `rel1` too. Figures on SRAM paths, power and IR drop rest on the macros' typical-only Liberty and are estimates. Earlier runs are in `runs/runs.csv` and the records beside it.
 
-| Target | Required | Frozen block, `rel2` | Kit-update ECO on the updated kit, `rel2` |
+| Target | Required | Frozen block, `rel3` | Kit-update ECO on the updated kit, `rel3` |
 |---|---|---|---|
 | Setup, 12.66 ns at ss with 0.38 ns uncertainty and 5% OCV | WNS >= 0 in both modes at ss, tt, ff | func +0.676 ss, +3.574 tt, +4.247 ff; shift +10.733, +11.575, +11.963 ns | func +0.595 ss, +3.617 tt, +4.264 ff; shift +10.547, +11.474, +11.900 ns |
 | Hold, 50 ps uncertainty | WNS >= 0 in both modes at every corner | +0.208 ss, +0.113 tt, +0.050 ff ns, both modes | func +0.253 ss, shift +0.256 ss; +0.090 tt, +0.031 ff ns, both modes |
@@ -35,6 +35,7 @@ Figures come from the `--release` runs of `rel2` at f94693e (`build/signoff_rele
 | Router markers, DRC, LVS | none, clean, clean | 0 markers, DRC clean, LVS clean | 0 markers, DRC clean, LVS clean |
 | Hold buffers | under 8% of standard-cell area (plan: under 2.5% frozen) | 0.49% (356 buffers), own check | 0.11% (138 buffers, 62 of them the `buf_2` cells that replaced port-side delay cells), own check |
 | Static IR drop per rail | within 3% | VDD 1.44 mV (0.080%), VSS 1.50 mV (0.083%) (estimate) | VDD 1.51 mV (0.084%), VSS 1.52 mV (0.084%) (estimate) |
+| Static IR drop with the supply fed only at the strap ends (for integration, not sign-off) | | VDD 53.7 mV (2.98%), VSS 51.8 mV (2.88%) (estimate, run `strap_ends`) | VDD 54.0 mV (3.002%, over 3%), VSS 52.1 mV (2.90%) (estimate, run `strap_ends`) |
 | Power | | 170.0 mW on the workload at tt, of it 34.3 mW in the clock and 93.4 mW in the macros (estimate) | 171.3 mW on the workload at tt, of it 34.9 mW in the clock and 93.4 mW in the macros (estimate) |
 | Outline | die 7,396,000 to 7,471,000 um2, aspect 4.455 to 4.545 | die 5,783.12 x 1,286.56 um (7,440,331 um2, 4.495:1), core 5,762.88 x 1,264.80 um | `frozen` check passes: ports, pins, pin order and outline as frozen; own check: macros, pins and supply wiring equal the frozen database's |
 | Utilization | 45% at the first placement | 45.57% at legalization (run `fixed_outline`); 47.34% at the end | 47.36% |
@@ -54,17 +55,17 @@ Closed:
 * The whole RTL at full size with `LANES` at 6, frozen on 2f293bc with one later change for S5 and S6; the bench with its reference model, coverage and mutants above their bars.
 * The outline fixed at RTL freeze and derived in the specification.
 * Scan: four chains stitched by location with one lockup latch, and a shift simulation through every chain of the final netlist and of the ECO's.
-* The frozen block, signed off in the release run `rel2`: setup and hold at every corner in both modes, port skew 0.264 ns, no slew, capacitance or fanout miss, no antenna, no router marker, DRC and LVS clean, clock-pin slew 108.5 ps at tt, hold buffers 0.49%, every gate-level run, and +0.064 ns of setup at ss with met1 to met4 capacitance raised by 10%. The same flow gave the same figures in `clean_r4` (cb14f28), `rel1` and `rel2`: it repeats exactly at 8 threads.
+* The frozen block, signed off in the release runs `rel2` and `rel3`: setup and hold at every corner in both modes, port skew 0.264 ns, no slew, capacitance or fanout miss, no antenna, no router marker, DRC and LVS clean, clock-pin slew 108.5 ps at tt, hold buffers 0.49%, every gate-level run, and +0.064 ns of setup at ss with met1 to met4 capacitance raised by 10%. The same flow gave the same figures in `clean_r4` (cb14f28), `rel1`, `rel2` and, on a new machine, `rel3`: it repeats exactly at 8 threads.
+* The two sign-off configurations take their shared entries (modes, macros, crossings, allowances, coverage exclusion, fault) from one included file, `signoff/rubicon_sfp.common.toml`, so that an entry cannot be missing from one level only; both passed `--release` with it in `rel3`.
 * The kit update applied by script to a copy of the kit (banned cells marked don't-use so that the frozen database can still be timed, met1 to met4 capacitance raised by 10%), and the banned-instance check, seen failing on the frozen database.
-* The kit-update ECO, signed off on the updated kit in `rel2`: the frozen database's 335 `dlygate4sd3_1` hold cells taken out (273 removed, 62 that touch a port turned into `buf_2`) and hold redone with every banned cell don't-use; 44 `clkinv_1` swapped to `inv_1` and 32 `clkbuf_1` to `buf_1`; no `mux4`, no clock pad. Setup +0.595 ns and hold +0.031 ns at the worst corners, 99.53% of the frozen standard cells in place, macros, pins and supply wiring as frozen.
-* The hand-off views of both levels (`make handoff`, `make handoff-eco` in `rel2`'s clone; the frozen pin table equals the committed one byte for byte). The timing models' own sessions, without the ports' driving cells, read hold of -0.090, -0.049 and -0.041 ns (frozen) and -0.073, -0.024 and -0.034 ns (ECO) at ss, tt and ff, on `pix_frame_start` into `u_input/pin_frame_start` with an ideal input edge (sign-off, with the ports' driving cells, reads no hold miss: worst hold +0.050 ns frozen, +0.031 ns ECO); the integration guide tells what the top must give that port.
+* The kit-update ECO, signed off on the updated kit in `rel2` and `rel3`: the frozen database's 335 `dlygate4sd3_1` hold cells taken out (273 removed, 62 that touch a port turned into `buf_2`) and hold redone with every banned cell don't-use; 44 `clkinv_1` swapped to `inv_1` and 32 `clkbuf_1` to `buf_1`; no `mux4`, no clock pad. Setup +0.595 ns and hold +0.031 ns at the worst corners, 99.53% of the frozen standard cells in place, macros, pins and supply wiring as frozen.
+* The hand-off views of both levels (`make handoff`, `make handoff-eco` on `rel2`'s and on `rel3`'s databases; the frozen pin table equals the committed one byte for byte). The timing models' own sessions, without the ports' driving cells, read hold of -0.090, -0.049 and -0.041 ns (frozen) and -0.073, -0.024 and -0.034 ns (ECO) at ss, tt and ff, on `pix_frame_start` into `u_input/pin_frame_start` with an ideal input edge (sign-off, with the ports' driving cells, reads no hold miss: worst hold +0.050 ns frozen, +0.031 ns ECO); the integration guide tells what the top must give that port.
 
 Open:
 
 * The slow-net split of the ECO places its buffers by straight-line geometry round the banks. In `rel2` its first extraction read 26 slew misses and only the repair round that follows cleared them (record `runs/rel2.rst`; in `rel1`'s second attempt 31 buffers had clustered north of bank 3). Placing each buffer halfway along the net's frozen route would make the first extraction better; not done.
-* The ECO's sign-off configuration repeats the frozen one's entries (modes, macros, crossings, allowances) instead of sharing a file; that is how it once missed the `settings_missing` crossing (`rel1`).
 * A pull of the reset and scan-enable trees' buffers toward their drivers (to shorten the reset's path to the window gate's enable) stopped run `clean_r3` at the global route and was withdrawn (record `runs/clean_r3.rst`).
-* IR drop is computed with each supply fed over all of its met5 pins, which the floorplan makes the block's supply pins.
+* Sign-off computes IR drop with each supply fed along the whole length of its met5 straps, the block's supply pins, as the plan counts the block's share from its pins down. Fed only at the two ends of the straps (`make ir-strap-ends`, run `strap_ends`), the drop is 53.7 mV (2.98%) on VDD in the frozen block and 54.0 mV (3.002%) in the ECO, at bank 4: the 5.76 mm straps alone would take the whole 3%. The integration guide asks the chip to lay met5 along the straps; the block's own straps were not widened.
 * The pin order is proposed to the neighbours; no agreement on it has been recorded.
 
 ## Using the repository
@@ -84,6 +85,8 @@ You need the installed tools of this machine: OpenROAD, Yosys with `read_slang`,
 | `make xcheck`, `xcheck-netlist`, `xcheck-layout` (and `-fault`) | The four-state reset check in Icarus on the RTL, the synthesized netlist or a database's netlist: no handshake or framing output is unknown after reset |
 | `make checks`, `checks-fault` | Hold-buffer share (under 8%), utilization as sign-off counts it, and clock arrival of the port registers against their clock's mean |
 | `make handoff`, `handoff-eco` | The hand-off views (GDS, abstract LEF, netlists, SPEF and timing model at ss, tt and ff, SDC of each mode, pin list) of the frozen block from `build/route` or of the ECO from `build/eco`, in `build/handoff/`; `make pin-table` copies the pin order into the integration guide |
+| `make ir-strap-ends`, `ir-strap-ends-eco` | Sign-off's power and IR checks on a configuration that `scripts/write_strap_feeds.tcl` generates from the final database: the level's own, with each supply fed only at the two ends of its full-width met5 straps. A figure for chip integration, not part of sign-off; it fails where the drop exceeds 3% |
+| `make eco-rerouted` | Compares the signal wiring of the frozen and the ECO's final DEF and counts the nets with changed pins and the untouched nets whose wires changed |
 | `make kit-update`, `kit-update-fault` | Writes the updated kit (banned cells marked dont_use, met1 to met4 capacitance raised by 10%) under `build/kit`, printing the cells of each banned pattern, and shows it stopping on a pattern that matches nothing and on rules whose layers it cannot find |
 | `make kit-eco`, `kit-eco-final`, `kit-eco-gds` | The kit-update ECO on the frozen final database, its fill and views, and its GDS, in `build/eco` |
 | `make eco-signoff` | Signs off the ECO level (`signoff/rubicon_sfp_eco.toml`) and runs its own checks (`eco-checks`): no banned instance, macros, pins and supply wiring as frozen, hold-buffer share, and on the ECO database the scan shift simulation, the reset X check and the port-register clock check (timed on the updated kit), each in `build/eco_checks`. It needs the frozen final database (`make gds`); `make signoff` runs it |
