@@ -181,6 +181,12 @@ ECO_OWN_CHECKS = check-banned check-fixed check-hold-share eco-scan-sim eco-xche
 
 .PHONY: eco-scan-sim eco-xcheck-layout eco-port-clocks
 
+# How many of the frozen signal nets the ECO routed differently: a report,
+# with no limit
+.PHONY: eco-rerouted
+eco-rerouted:
+	python3 scripts/report_rerouted_nets.py $(ROUTE_DIR)/6_final.def $(ECO_DIR)/6_final.def
+
 eco-checks:
 	@status=0; \
 	for check in $(ECO_OWN_CHECKS); do \

@@ -64,6 +64,7 @@ Closed:
 Open:
 
 * The slow-net split of the ECO places its buffers by straight-line geometry round the banks. In `rel2` its first extraction read 26 slew misses and only the repair round that follows cleared them (record `runs/rel2.rst`; in `rel1`'s second attempt 31 buffers had clustered north of bank 3). Placing each buffer halfway along the net's frozen route would make the first extraction better; not done.
+* The ECO's routing stage routes every signal net afresh on the frozen global routes, not only the nets whose pins changed or moved, as asked. Of the 54,690 frozen signal nets whose pins the ECO left alone, 21,081 (38.55%) come out with different wires (`make eco-rerouted` on `rel3`'s databases, record `runs/rel3.rst`): macros, pins, supply wiring and 99.53% of the cells stay, but the signal metal changes on every layer. Rerouting only the changed nets, with the frozen wires kept, left 3,529 router markers in run `kit_eco_reroute`, which is why the stage routes everything.
 * A pull of the reset and scan-enable trees' buffers toward their drivers (to shorten the reset's path to the window gate's enable) stopped run `clean_r3` at the global route and was withdrawn (record `runs/clean_r3.rst`).
 * Sign-off computes IR drop with each supply fed along the whole length of its met5 straps, the block's supply pins, as the plan counts the block's share from its pins down. Fed only at the two ends of the straps (`make ir-strap-ends`, run `strap_ends`), the drop is 53.7 mV (2.98%) on VDD in the frozen block and 54.0 mV (3.002%) in the ECO, at bank 4: the 5.76 mm straps alone would take the whole 3%. The integration guide asks the chip to lay met5 along the straps; the block's own straps were not widened.
 * The pin order is proposed to the neighbours; no agreement on it has been recorded.
