@@ -358,18 +358,51 @@ route_settings
 set block [ord::get_db_block]
 set start [clock seconds]
 
-# Route every signal net afresh on the ECO placement
-# The placement stage's global routes stand as guides. The frozen wires
-# are not kept, because a new router session reads the clock trunk's wide
-# segments at the layer's default width, flags a spacing marker at every
-# jog and moves the trunk, and it can stop on pins next to new cells.
+# Route the signal nets on the ECO placement
+# The placement stage's global routes stand as guides. KIT_ECO_REROUTE
+# chooses what is routed afresh:
+# - all (the default): every signal net. The frozen wires are not kept,
+#   because a new router session reads the clock trunk's wide segments at
+#   the layer's default width, flags a spacing marker at every jog and
+#   moves the trunk, and it can stop on pins next to new cells.
+# - changed (on trial): the nets whose pins the placement stage changed
+#   (changed_nets.txt) and the nets on a non-default rule, for the reason
+#   above. Every other net keeps its frozen wires, and the router routes
+#   afresh only the nets of pins without access and of its markers.
+set reroute_mode [expr {[info exists env(KIT_ECO_REROUTE)] ? $env(KIT_ECO_REROUTE) : "all"}]
 set cleared 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+if {$reroute_mode eq "all"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    puts "eco_route: wires of $cleared nets cleared, routing every signal net"
+} elseif {$reroute_mode eq "changed"} {
+    set handle [open $env(STAGE_DIR)/changed_nets.txt]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    if {![llength $names]} { error "eco_route: changed_nets.txt lists no net" }
+    set ruled 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco_route: changed net $name is not in the database" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
+    }
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr ruled
+    }
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} { incr kept }
+    }
+    puts "eco_route: wires of $cleared changed nets and $ruled nets on a non-default rule cleared, $kept nets keep their frozen wires"
+} else {
+    error "eco_route: KIT_ECO_REROUTE is $reroute_mode, not all or changed"
 }
-puts "eco_route: wires of $cleared nets cleared, routing every signal net"
 set markers [route_nets full]
 set antennas [antenna_rounds full]
 save_stage 5_3_kit_eco

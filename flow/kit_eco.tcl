@@ -326,11 +326,16 @@ legalize_changed $changed
 # updateDirtyRoutes.
 global_route -end_incremental -congestion_report_file $reports/kit_eco_congestion.rpt
 set reroute 0
+set handle [open $env(STAGE_DIR)/changed_nets.txt w]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { incr reroute }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        puts $handle $name
+        incr reroute
+    }
 }
+close $handle
 puts "kit_eco: $reroute nets with changed pins routed globally"
 
 # List the frozen cells and the ruled nets for the final checks

@@ -110,6 +110,10 @@ export KIT_ECO_ROUNDS = 5
 # since the estimate of the nets that a repair changes read about 0.4 ns
 # optimistic on one long path (see flow/eco_route.tcl)
 export KIT_ECO_ROUND_SETUP_MARGIN = 0.45
+# What the routing stage routes afresh: every signal net (all), or only the
+# changed nets and the trunk's ruled nets (changed, on trial; see
+# flow/eco_route.tcl)
+export KIT_ECO_REROUTE ?= all
 KIT_ECO_SETTINGS = KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN) KIT_ECO_HOLD_MARGIN=$(KIT_ECO_HOLD_MARGIN) \
     KIT_ECO_SPLIT_SLEW=$(KIT_ECO_SPLIT_SLEW) KIT_ECO_SPLIT_BUFFER=$(KIT_ECO_SPLIT_BUFFER) KIT_ECO_SPLIT_SPAN=$(KIT_ECO_SPLIT_SPAN) \
     KIT_ECO_SPLIT_REACH=$(KIT_ECO_SPLIT_REACH) KIT_ECO_RETAP_SLACK=$(KIT_ECO_RETAP_SLACK) \
@@ -126,7 +130,7 @@ kit-eco-place: kit-update views
 	@grep '^timing:\|^cells:\|^kit_eco:' $(ECO_DIR)/logs/kit_eco.log
 
 kit-eco: kit-eco-place
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ECO_DIR)/eco_route.stamp "$(DROUTE_SETTINGS) $(KIT_ECO_SETTINGS)" \
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ECO_DIR)/eco_route.stamp "$(DROUTE_SETTINGS) $(KIT_ECO_SETTINGS) KIT_ECO_REROUTE=$(KIT_ECO_REROUTE)" \
 	    flow/eco_route.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(ECO_DIR)/kit_eco.stamp -- \
 	    env $(ECO_ENV) $(ECO_OPENROAD) flow/eco_route.tcl
 	@grep '^eco_route:\|^diodes:' $(ECO_DIR)/logs/eco_route.log

@@ -64,3 +64,7 @@ rel1_eco_ports,stage buffering the three ports on the routed rel1_eco2 database 
 rel1_eco3,kit-update ECO of rel1's frozen database at b8f64bb (port-side delay cells to buf_2): 0 slew misses at the second extraction; whole --record run SIGNOFF PASS (31 passed); final DEF equal to rel2's,0.595,0.000,0.031,0,0,720769
 rel2,make signoff from a clean clone of b8f64bb (release run): frozen level SIGNOFF PASS (31 passed) and ECO level SIGNOFF PASS (32 passed) with every own check of both; --release at f94693e SIGNOFF PASS,0.676,0.000,0.050,0,0,719002
 rel2_eco,kit-update ECO of rel2 on the updated kit: make signoff SIGNOFF PASS (32 passed) and every own check; --release at f94693e SIGNOFF PASS (32 passed); 276 cells displaced of 58437,0.595,0.000,0.031,0,0,720769
+rel3,make signoff from a clean clone of c3caddd on a new machine (release run of 1.1): frozen level SIGNOFF PASS (31 passed) and every own check; --release at f144d4d SIGNOFF PASS; figures equal to rel2's,0.676,0.000,0.050,0,0,719002
+rel3_eco,kit-update ECO of rel3 on the updated kit: make signoff SIGNOFF PASS (32 passed) and every own check; --release at f144d4d SIGNOFF PASS (32 passed); 21081 of 54690 untouched nets rewired,0.595,0.000,0.031,0,0,720769
+strap_ends,power and IR of rel3's databases with the supply fed only at the strap ends (not sign-off): frozen VDD 53.7 mV (2.98%); ECO VDD 54.0 mV (3.002%),,,,,,
+kit_eco_local,trial of the ECO routing only the changed nets on rel3's frozen database (stopped): 8715 router markers after ten iterations; 15918 after the first iteration of the next start,,,,,8715,

@@ -1,0 +1,23 @@
+Trial kit_eco_local: the ECO routing only the changed nets
+==========================================================
+
+The ECO's routing stage routes every signal net afresh on the frozen global routes, so 21,081 of the 54,690 frozen nets whose pins it does not touch come out with different wires (record ``runs/rel3.rst``). This trial tried the alternative that the ECO was asked for: keep the frozen wires of every untouched net and route only what changed.
+
+``KIT_ECO_REROUTE = changed`` (``flow/eco_route.tcl``; the default, ``all``, is the stage as released) clears the wires of the nets whose pins the placement stage changed (``changed_nets.txt``, written by ``flow/kit_eco.tcl``) and of the nine trunk nets on a non-default rule, which a new router session reads at the layer's default width, and keeps every other wire. The router then routes afresh, at most twice, the nets of any pin without an access point (DRT-1231) and of its markers.
+
+Run: ``make kit-eco KIT_ECO_REROUTE=changed`` in a clone of f144d4d with the flow changes of the commit that adds this record, on copies of ``rel3``'s frozen database, kit and views, six threads on cores 8 to 14 beside other runs: the placement stage 02:31 to 02:39, the routing stage from 02:39 until it was stopped at 03:16. The placement stage repeated ``rel3``'s figures exactly (462 new or resized cells, 779 nets with changed pins, setup +0.627 ns at slow, hold +0.050 ns at fast, 138 hold buffers), so the extra file that it writes changes nothing else.
+
+.. code-block:: text
+
+   eco_route: wires of 0 changed nets and 9 nets on a non-default rule cleared, 54118 nets keep their frozen wires
+   [ERROR DRT-1231] Pin g_slice\[5\].u_lane/in_x\[5\]$_DFF_PN0_/RESET_B does not have access point
+   [ERROR DRT-1231] Pin g_slice\[4\].u_bank/merge_sweep$_DFF_PN0_/RESET_B does not have access point
+   [ERROR DRT-1231] Pin u_input/issue_x\[0\]$_DFFE_PN0P_/RESET_B does not have access point
+   [ERROR DRT-1231] Pin u_vector/frame_active$_DFF_PN0_/RESET_B does not have access point
+   eco_route: 8715 router markers after full, 25 min
+   eco_route: 2230 nets of the markers routed afresh: ...
+       Completing 100% with 15918 violations.
+
+The placement stage had already left the 779 changed nets without wires. The router stopped three times on reset pins of untouched flops without an access point; each time the stage routed that reset net afresh and started again. The fourth start ran all ten iterations and ended at 8,715 markers: 8,163 shorts, 550 spacing markers and 2 cut shorts, on met2 (3,321), met1 (3,239), met3 (1,326) and met4 (827). Many shorts lie between two nets that both kept their frozen wires (``scan_en_branch_0_1`` against ``u_regs/net4455`` on met1, for one), so the router in a new session does not take the frozen wires as they were drawn. With the 2,230 nets of the markers cleared, the next start's first iteration ended at 15,918 markers. The trial was stopped there as not converging, as run ``kit_eco_reroute`` had been at 3,529 markers.
+
+Not tried: the approach of holding the untouched nets as special wires in a scratch session from the DEF and splicing the changed nets' routes back, which keeps every other wire by construction. The released ECO keeps routing every net afresh, and this stays open in the README.

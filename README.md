@@ -64,7 +64,7 @@ Closed:
 Open:
 
 * The slow-net split of the ECO places its buffers by straight-line geometry round the banks. In `rel2` its first extraction read 26 slew misses and only the repair round that follows cleared them (record `runs/rel2.rst`; in `rel1`'s second attempt 31 buffers had clustered north of bank 3). Placing each buffer halfway along the net's frozen route would make the first extraction better; not done.
-* The ECO's routing stage routes every signal net afresh on the frozen global routes, not only the nets whose pins changed or moved, as asked. Of the 54,690 frozen signal nets whose pins the ECO left alone, 21,081 (38.55%) come out with different wires (`make eco-rerouted` on `rel3`'s databases, record `runs/rel3.rst`): macros, pins, supply wiring and 99.53% of the cells stay, but the signal metal changes on every layer. Rerouting only the changed nets, with the frozen wires kept, left 3,529 router markers in run `kit_eco_reroute`, which is why the stage routes everything.
+* The ECO's routing stage routes every signal net afresh on the frozen global routes, not only the nets whose pins changed or moved, as asked. Of the 54,690 frozen signal nets whose pins the ECO left alone, 21,081 (38.55%) come out with different wires (`make eco-rerouted` on `rel3`'s databases, record `runs/rel3.rst`): macros, pins, supply wiring and 99.53% of the cells stay, but the signal metal changes on every layer. Rerouting only the changed nets, with the frozen wires kept, left 3,529 router markers in run `kit_eco_reroute`, which is why the stage routes everything; a second trial of it on `rel3`'s database (`make kit-eco KIT_ECO_REROUTE=changed`, record `runs/kit_eco_local_trial.rst`) left 8,715 markers, mostly shorts between nets that had both kept their frozen wires, and was stopped as not converging. Holding the untouched nets as special wires in a scratch session and splicing the changed nets' routes back is not tried.
 * A pull of the reset and scan-enable trees' buffers toward their drivers (to shorten the reset's path to the window gate's enable) stopped run `clean_r3` at the global route and was withdrawn (record `runs/clean_r3.rst`).
 * Sign-off computes IR drop with each supply fed along the whole length of its met5 straps, the block's supply pins, as the plan counts the block's share from its pins down. Fed only at the two ends of the straps (`make ir-strap-ends`, run `strap_ends`), the drop is 53.7 mV (2.98%) on VDD in the frozen block and 54.0 mV (3.002%) in the ECO, at bank 4: the 5.76 mm straps alone would take the whole 3%. The integration guide asks the chip to lay met5 along the straps; the block's own straps were not widened.
 * The pin order is proposed to the neighbours; no agreement on it has been recorded.
@@ -89,7 +89,7 @@ You need the installed tools of this machine: OpenROAD, Yosys with `read_slang`,
 | `make ir-strap-ends`, `ir-strap-ends-eco` | Sign-off's power and IR checks on a configuration that `scripts/write_strap_feeds.tcl` generates from the final database: the level's own, with each supply fed only at the two ends of its full-width met5 straps. A figure for chip integration, not part of sign-off; it fails where the drop exceeds 3% |
 | `make eco-rerouted` | Compares the signal wiring of the frozen and the ECO's final DEF and counts the nets with changed pins and the untouched nets whose wires changed |
 | `make kit-update`, `kit-update-fault` | Writes the updated kit (banned cells marked dont_use, met1 to met4 capacitance raised by 10%) under `build/kit`, printing the cells of each banned pattern, and shows it stopping on a pattern that matches nothing and on rules whose layers it cannot find |
-| `make kit-eco`, `kit-eco-final`, `kit-eco-gds` | The kit-update ECO on the frozen final database, its fill and views, and its GDS, in `build/eco` |
+| `make kit-eco`, `kit-eco-final`, `kit-eco-gds` | The kit-update ECO on the frozen final database, its fill and views, and its GDS, in `build/eco`; `KIT_ECO_REROUTE=changed` keeps the untouched nets' frozen wires (a trial that does not converge, see Closed and open) |
 | `make eco-signoff` | Signs off the ECO level (`signoff/rubicon_sfp_eco.toml`) and runs its own checks (`eco-checks`): no banned instance, macros, pins and supply wiring as frozen, hold-buffer share, and on the ECO database the scan shift simulation, the reset X check and the port-register clock check (timed on the updated kit), each in `build/eco_checks`. It needs the frozen final database (`make gds`); `make signoff` runs it |
 | `make check-banned`, `check-banned-fault`, `check-fixed`, `check-fixed-fault` | No banned instance in a database, seen failing on the frozen one; macros, pins, outline and supply wiring equal to the frozen database's, seen failing on a moved macro |
 
