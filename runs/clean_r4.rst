@@ -18,9 +18,9 @@ Global route           0 overflow; groups 0.298 ns apart at ss, 0.131 ns at ff; 
                        +0.087 ns; 356 hold buffers (0.49%)
 Detailed route         0 markers; 66 antenna nets, 0 after two rounds; corner       5,496 s
                        extraction: 12 slew misses, setup +0.678, hold +0.054 ns;
-                       one repair round (9 cells, 23 nets; the padding fix let its
-                       legalization pass), then 0 misses, setup +0.676 ns at ss,
-                       hold +0.052 ns at ff, 0 markers, 0 antennas
+                       one repair round (9 cells, 23 nets; the padding fix let
+                       its legalization pass), then 0 misses, setup +0.676 ns
+                       at ss, hold +0.052 ns at ff, 0 markers, 0 antennas
 ECO stage              nothing to change                                           140 s
 Fill, GDS                                                                           165 s
 =====================  ==========================================================  ======================

@@ -23,16 +23,16 @@ Banned instances
 
 The frozen database held 492 banned instances, and no mux4:
 
-=====================  =======  ====================================================================
-Kind                   Count    Replacement
-=====================  =======  ====================================================================
-clkdlybuf4s15/18/25/50 215      71 pad chains of the clock trunks rebuilt from clkbuf_4 and clkbuf_2,
-                                each within 25 ps of the chain's measured slow-corner delay
-dlygate4sd3_1 (hold)   139      removed, hold repaired again with the banned cells dont_use
-dlymetal6s2s_1 (wire)  14       removed, slew and hold repaired again
-clkinv_1               102      inv_1 (70 of them dummy loads of the tree)
-clkbuf_1               22       buf_1, which has the same site and input capacitance
-=====================  =======  ====================================================================
+======================  =======  ====================================================================
+Kind                    Count    Replacement
+======================  =======  ====================================================================
+clkdlybuf4s15/18/25/50  215      71 pad chains of the clock trunks rebuilt from clkbuf_4 and clkbuf_2,
+                                 each within 25 ps of the chain's measured slow-corner delay
+dlygate4sd3_1 (hold)    139      removed, hold repaired again with the banned cells dont_use
+dlymetal6s2s_1 (wire)   14       removed, slew and hold repaired again
+clkinv_1                102      inv_1 (70 of them dummy loads of the tree)
+clkbuf_1                22       buf_1, which has the same site and input capacitance
+======================  =======  ====================================================================
 
 The rebuilt chains kept the clock arrivals. The spread of core_clk latency at the registers went from 5.243 to 5.121 ns and that of ctl_clk from 3.667 to 3.774 ns, measured before legalization.
 
@@ -51,7 +51,7 @@ With the frozen wires extracted by the updated rules (maximum at slow, minimum a
 ===============================  ===================  ====================
 Figure                           Frozen, updated kit  After repair
 ===============================  ===================  ====================
-Setup WNS at slow               +0.865 ns            +0.904 ns (estimate)
+Setup WNS at slow                +0.865 ns            +0.904 ns (estimate)
 Hold WNS at fast                 -0.237 ns            -0.039 ns (estimate)
 Banned instances                 492                  0
 Hold buffers                     151, 0.21%           405, 0.28%

@@ -16,16 +16,16 @@ Clock trunks
    timing: cts setup WNS 1.347 ns, TNS 0.000 ns at slow; hold WNS 0.051 ns, TNS 0.000 ns at fast
    cells: cts 53907 standard cells, 690137 um2; 58 hold buffers, 587 um2 (0.09%)
 
-==============================================  ======================  ======================
-Figure                                          Stock tree (first pass)  Trunks
-==============================================  ======================  ======================
-Hold buffers after the tree                     495 (0.73%)              58 (0.09%)
-Setup WNS after the tree, slow                  +0.375 ns                +1.347 ns
-Setup / hold WNS on the global routes           -0.745 / -0.059 ns       +0.058 / +0.046 ns
-Port registers of core_clk from the mean, slow  1.95 ns (own check)      0.739 ns (own check)
-Port registers of ctl_clk from the mean, slow   0.67 ns (own check)      0.561 ns (own check)
-Hold buffers at the end                         1,161 (1.59%)            256 (0.35%)
-==============================================  ======================  ======================
+==============================================  =======================  ======================
+Figure                                          Stock tree (first pass)   Trunks
+==============================================  =======================  ======================
+Hold buffers after the tree                     495 (0.73%)               58 (0.09%)
+Setup WNS after the tree, slow                  +0.375 ns                 +1.347 ns
+Setup / hold WNS on the global routes           -0.745 / -0.059 ns        +0.058 / +0.046 ns
+Port registers of core_clk from the mean, slow  1.95 ns (own check)       0.739 ns (own check)
+Port registers of ctl_clk from the mean, slow   0.67 ns (own check)       0.561 ns (own check)
+Hold buffers at the end                         1,161 (1.59%)             256 (0.35%)
+==============================================  =======================  ======================
 
 Note that the delay cells are among the cells that the kit update bans, so the ECO for it must balance the groups with other cells.
 
