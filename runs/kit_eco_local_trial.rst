@@ -5,7 +5,7 @@ The ECO's routing stage routes every signal net afresh on the frozen global rout
 
 ``KIT_ECO_REROUTE = changed`` (``flow/eco_route.tcl``; the default, ``all``, is the stage as released) clears the wires of the nets whose pins the placement stage changed (``changed_nets.txt``, written by ``flow/kit_eco.tcl``) and of the nine trunk nets on a non-default rule, which a new router session reads at the layer's default width, and keeps every other wire. The router then routes afresh, at most twice, the nets of any pin without an access point (DRT-1231) and of its markers.
 
-Run: ``make kit-eco KIT_ECO_REROUTE=changed`` in a clone of f144d4d with the flow changes of the commit that adds this record, on copies of ``rel3``'s frozen database, kit and views, six threads on cores 8 to 14 beside other runs: the placement stage 02:31 to 02:39, the routing stage from 02:39 until it was stopped at 03:16. The placement stage repeated ``rel3``'s figures exactly (462 new or resized cells, 779 nets with changed pins, setup +0.627 ns at slow, hold +0.050 ns at fast, 138 hold buffers), so the extra file that it writes changes nothing else.
+Run: ``make kit-eco KIT_ECO_REROUTE=changed`` in a clone of f144d4d with the flow changes of the commit that adds this record, on copies of ``rel3``'s frozen database, kit and views, six threads on cores 8 to 14 beside other runs: the placement stage 02:31 to 02:39, the routing stage from 02:39 until it was stopped at 03:11. The placement stage repeated ``rel3``'s figures exactly (462 new or resized cells, 779 nets with changed pins, setup +0.627 ns at slow, hold +0.050 ns at fast, 138 hold buffers), so the extra file that it writes changes nothing else.
 
 .. code-block:: text
 
