@@ -81,6 +81,11 @@ At f144d4d, ``signoff run signoff/rubicon_sfp_eco.toml --release -j 6 --out buil
 
 Its figures equal those of ``rel2``'s ECO ``--release`` run: setup +0.595 / +3.617 / +4.264 ns (func) and +10.547 / +11.474 / +11.900 ns (shift), hold +0.253 / +0.090 / +0.031 ns (func) and +0.256 / +0.090 / +0.031 ns (shift) at ss / tt / ff, port skew 0.263 ns, clock-pin slew 113.7 ps, IR drop 1.51 mV on VDD and 1.52 mV on VSS, power 171.3 mW, 341 cells added, 273 removed, 138 resized, 3 moved, 276 displaced.
 
+The ECO at a later commit
+-------------------------
+
+9f26f62 added a trial option to the ECO's scripts (``KIT_ECO_REROUTE``, record ``runs/kit_eco_local_trial.rst``) and made the placement stage write the list of changed nets. To show that the default stages are unchanged, ``make kit-eco-gds`` ran at 946e21c on copies of ``rel3``'s frozen database, kit and views (03:13 to 04:33, cores 7 to 14): every stage printed ``rel3``'s figures, and the final DEF (MD5 674b51bc887c6bf1ec71373d4e47cc79) and the picture equal ``rel3``'s byte for byte. No sign-off was run on it.
+
 Rerouted nets
 -------------
 

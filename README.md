@@ -15,7 +15,7 @@ The routed frozen block (5,783.12 x 1,286.56 um die), as the final stage of the 
 
 Then, at f144d4d, whose flows, RTL, bench and constraints equal c3caddd's and whose two sign-off configurations take their shared entries from one included file: `signoff run signoff/rubicon_sfp.toml --release` gave **SIGNOFF PASS** (31 passed), and `signoff run signoff/rubicon_sfp_eco.toml --release` gave **SIGNOFF PASS** (32 passed), both on `rel3`'s databases. The hand-off views of both levels were built from the same databases (`make handoff`, `make handoff-eco`).
 
-After the tag `v1.1` (b70ad1b), 9f26f62 added a trial option to the ECO's scripts (`KIT_ECO_REROUTE`, see Closed and open); with its default the ECO's stages are the released ones, and in the trial clone the placement stage gave `rel3`'s figures exactly, but the whole ECO has not been rerun at that commit.
+After the tag `v1.1` (b70ad1b), 9f26f62 added a trial option to the ECO's scripts (`KIT_ECO_REROUTE`, see Closed and open); with its default the ECO's stages are the released ones: `make kit-eco-gds` at 946e21c on a copy of `rel3`'s frozen database (03:13 to 04:33) wrote a final DEF and a picture equal to `rel3`'s byte for byte (record `runs/rel3.rst`). Its sign-off was not run again.
 
 There is no pending row and no waived check. What stays open is listed under Closed and open below: the ECO's routing stage routes every signal net afresh, not only the changed ones, and the supply fed only at the strap ends would take the whole 3% of IR drop.
 
