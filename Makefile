@@ -18,12 +18,12 @@ test:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_test
 
 # Run what CI runs: the bench with its mutants, then the flow through placement
-ci: test xcheck xcheck-fault ci-flow
+ci: test xcheck xcheck-fault ci-flow ci-strap-feeds check-strap-currents-fault
 
 # Rebuild everything to GDS and run the whole sign-off, then the
 # project's own checks of what the command does not measure; beside them
 # the kit-update ECO on the frozen database and its own sign-off
-OWN_CHECKS ?= signoff-scan-sim xcheck xcheck-layout checks
+OWN_CHECKS ?= signoff-scan-sim xcheck xcheck-layout checks check-strap-feeds check-strap-currents
 
 # Shift through every chain of the final database
 signoff-scan-sim:

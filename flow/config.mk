@@ -63,7 +63,7 @@ export SCAN_CHAINS = 4
 export RAIL_WIDTH = 0.48
 export STRAP_WIDTH_MET4 = 1.6
 export STRAP_PITCH_MET4 = 120
-export STRAP_WIDTH_MET5 = 1.6
+export STRAP_WIDTH_MET5 = 6.4
 export STRAP_PITCH_MET5 = 90
 
 # Placement

@@ -69,3 +69,40 @@ check-port-clocks-fault:
 	FAULT_SOURCE_DB=$(CHECK_FAULT_DB) FAULT_DB=$(CHECK_FAULT_DIR)/port_clocks.odb \
 	    $(CHECKS_OPENROAD) tests/cases/checks_port_clocks_fault.tcl
 	$(call check_fault,$(CHECK_FAULT_DIR)/port_clocks.odb,CHECK_OUT=$(CHECK_FAULT_DIR)/port_clocks,scripts/report_port_clocks.tcl,^port_clocks: FAIL core_clk fast.*pin_gray\[7\])
+
+# Strap-end feeds of sign-off's IR check
+# The committed feeds must match the met5 straps of the database, and every
+# shorter met5 piece must be joined through met4 to a fed strap.
+STRAP_FEEDS = signoff/rubicon_sfp.feeds.toml
+STRAP_FEEDS_DB ?= $(CHECK_DB)
+STRAP_FEEDS_FAULT_DB ?= $(STAGE_DIR)/2_6_pdn.odb
+strap_feeds = FEED_DB=$(1) FEED_CONFIG=$(2) FEED_INCLUDE=signoff/rubicon_sfp.limits.toml FEED_CHECK=$(3) \
+    $(CHECKS_OPENROAD) scripts/write_strap_feeds.tcl
+
+.PHONY: strap-feeds check-strap-feeds check-strap-feeds-fault ci-strap-feeds
+
+strap-feeds:
+	$(call strap_feeds,$(STRAP_FEEDS_DB),$(STRAP_FEEDS),0)
+
+check-strap-feeds:
+	$(call strap_feeds,$(STRAP_FEEDS_DB),$(STRAP_FEEDS),1)
+
+check-strap-feeds-fault:
+	mkdir -p $(CHECK_FAULT_DIR)
+	@$(call strap_feeds,$(STRAP_FEEDS_FAULT_DB),tests/cases/strap_feeds_stale.toml,1) > $(CHECK_FAULT_DIR)/strap_feeds_stale.log 2>&1; \
+	status=$$?; grep "FAIL\|committed\|database" $(CHECK_FAULT_DIR)/strap_feeds_stale.log | head -4; \
+	if [ $$status != 0 ] && grep -q "^strap feeds: FAIL" $(CHECK_FAULT_DIR)/strap_feeds_stale.log; then \
+	    echo "$@: the check failed on release 1.1's stale feeds, as it must"; \
+	else echo "$@: the check passed stale feeds"; exit 1; fi
+	FAULT_SOURCE_DB=$(STRAP_FEEDS_FAULT_DB) FAULT_DB=$(CHECK_FAULT_DIR)/strap_feeds_cut.odb \
+	    $(CHECKS_OPENROAD) tests/cases/strap_feeds_cut_joint.tcl
+	@$(call strap_feeds,$(CHECK_FAULT_DIR)/strap_feeds_cut.odb,$(STRAP_FEEDS),1) > $(CHECK_FAULT_DIR)/strap_feeds_cut.log 2>&1; \
+	status=$$?; grep "no met4 joint" $(CHECK_FAULT_DIR)/strap_feeds_cut.log | head -2; \
+	if [ $$status != 0 ] && grep -q "no met4 joint to a strap" $(CHECK_FAULT_DIR)/strap_feeds_cut.log; then \
+	    echo "$@: the check failed on a met5 piece cut off from the straps, as it must"; \
+	else echo "$@: the check passed a met5 piece with no joint"; exit 1; fi
+
+# The flow's own pdn stage against the committed feeds, and the faults
+ci-strap-feeds: legalize
+	$(MAKE) --no-print-directory check-strap-feeds STRAP_FEEDS_DB=$(STAGE_DIR)/2_6_pdn.odb
+	$(MAKE) --no-print-directory check-strap-feeds-fault

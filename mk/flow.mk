@@ -54,7 +54,7 @@ scan: taps
 	    $(FLOW_OPENROAD) flow/scan.tcl
 
 pdn: scan
-	@$(FLOW_STAGE) $(STAGE_DIR)/pdn.stamp "$(FLOW_PDN_SETTINGS)" flow/pdn.tcl $(FLOW_COMMON) $(STAGE_DIR)/scan.stamp -- \
+	@$(FLOW_STAGE) $(STAGE_DIR)/pdn.stamp "$(FLOW_PDN_SETTINGS)" flow/pdn.tcl flow/pdn_grid.tcl $(FLOW_COMMON) $(STAGE_DIR)/scan.stamp -- \
 	    $(FLOW_OPENROAD) flow/pdn.tcl
 
 blockages: pdn
@@ -99,3 +99,15 @@ flow-early: legalize
 	signoff run signoff/rubicon_sfp.toml --early $(STAGE_DIR)/3_3_legal.odb --out build/signoff_early
 
 ci-flow: legalize check-floorplan check-floorplan-fault flow-early
+
+# Lay the current supply grid on a finished database in place of its own
+GRID_SWAP_SOURCE ?= $(ROUTE_DIR)/6_final.odb
+GRID_SWAP_DIR ?= $(FLOW_ROOT)/build/grid_swap
+
+.PHONY: grid-swap
+
+grid-swap:
+	mkdir -p $(GRID_SWAP_DIR)
+	GRID_SWAP_SOURCE=$(GRID_SWAP_SOURCE) GRID_SWAP_DIR=$(GRID_SWAP_DIR) \
+	    $(FLOW_OPENROAD) scripts/grid_swap.tcl > $(GRID_SWAP_DIR)/grid_swap.log 2>&1 || { tail -20 $(GRID_SWAP_DIR)/grid_swap.log; exit 1; }
+	grep '^grid swap:\|^pdn:' $(GRID_SWAP_DIR)/grid_swap.log

@@ -40,29 +40,6 @@ $(addprefix handoff-eco-,$(HANDOFF_PARTS)): handoff-eco-%:
 pin-table: handoff-pins
 	cp $(HANDOFF_DIR)/frozen/rubicon_sfp_pins.rst doc/integration_pins.rst
 
-# Static IR drop with each supply fed only at the two ends of its met5
-# straps, a figure for chip integration beside sign-off's, which feeds the
-# whole length of every strap. Not part of sign-off.
-STRAP_FEEDS_DIR = build/strap_feeds
-
-.PHONY: ir-strap-ends ir-strap-ends-eco strap-feeds-run
-
-ir-strap-ends:
-	@$(MAKE) --no-print-directory strap-feeds-run FEED_DB=$(HANDOFF_SOURCE)/6_final.odb FEED_LEVEL=signoff/rubicon_sfp.toml FEED_TAG=frozen
-
-ir-strap-ends-eco:
-	@test -f $(KIT_DIR)/kit.stamp || { echo "strap feeds: the updated kit in $(KIT_DIR) is missing (make kit-update)"; exit 1; }
-	@$(MAKE) --no-print-directory strap-feeds-run FEED_DB=$(HANDOFF_ECO_SOURCE)/6_final.odb FEED_LEVEL=signoff/rubicon_sfp_eco.toml FEED_TAG=eco
-
-strap-feeds-run:
-	@test -f $(FEED_DB) || { echo "strap feeds: $(FEED_DB) is missing"; exit 1; }
-	@mkdir -p $(STRAP_FEEDS_DIR)/$(FEED_TAG)
-	@FEED_DB=$(FEED_DB) FEED_LEVEL=$(FEED_LEVEL) FEED_CONFIG=$(STRAP_FEEDS_DIR)/$(FEED_TAG)/rubicon_sfp_strap_ends.toml \
-	    openroad -no_init -exit -threads 1 scripts/write_strap_feeds.tcl > $(STRAP_FEEDS_DIR)/$(FEED_TAG)/write.log 2>&1 \
-	    || { tail -n 20 $(STRAP_FEEDS_DIR)/$(FEED_TAG)/write.log; echo "strap feeds: FAILED"; exit 1; }
-	@grep '^strap feeds:' $(STRAP_FEEDS_DIR)/$(FEED_TAG)/write.log
-	signoff run $(STRAP_FEEDS_DIR)/$(FEED_TAG)/rubicon_sfp_strap_ends.toml --only power,ir --out $(STRAP_FEEDS_DIR)/$(FEED_TAG)/signoff
-
 ifdef HANDOFF_OUT
 
 HANDOFF_FINAL = $(HANDOFF_SOURCE)/6_final.odb

@@ -181,9 +181,9 @@ ECO_SIGNOFF_CONFIG = signoff/rubicon_sfp_eco.toml
 # registers run on the ECO database too, each in a folder of its own; the
 # port registers are timed on the updated kit's Liberty and rules.
 ECO_CHECKS_DIR = $(FLOW_ROOT)/build/eco_checks
-ECO_OWN_CHECKS = check-banned check-fixed check-hold-share eco-scan-sim eco-xcheck-layout eco-port-clocks
+ECO_OWN_CHECKS = check-banned check-fixed check-hold-share eco-scan-sim eco-xcheck-layout eco-port-clocks check-strap-feeds eco-strap-currents
 
-.PHONY: eco-scan-sim eco-xcheck-layout eco-port-clocks
+.PHONY: eco-scan-sim eco-xcheck-layout eco-port-clocks eco-strap-currents
 
 # How many of the frozen signal nets the ECO routed differently: a report,
 # with no limit
@@ -202,6 +202,10 @@ eco-scan-sim:
 
 eco-xcheck-layout:
 	scripts/xcheck.sh --db $(ECO_CHECK_DB) --out $(ECO_CHECKS_DIR)/xcheck_layout
+
+eco-strap-currents:
+	$(MAKE) --no-print-directory check-strap-currents STRAP_CURRENTS_IR=build/signoff_eco/ir \
+	    STRAP_CURRENTS_TABLE=$(ECO_CHECKS_DIR)/strap_currents.csv
 
 eco-port-clocks:
 	$(MAKE) --no-print-directory check-port-clocks CHECK_DB=$(ECO_CHECK_DB) \

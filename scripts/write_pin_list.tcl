@@ -6,30 +6,36 @@ set die [$block getDieArea]
 proc microns {dbu} { return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 
 # Find the edge of every pin shape
-# Signal pins touch the die edge. Supply pins are the met5 straps over the
-# block and are listed as area pins.
+# Signal pins touch the die edge. Supply pins are the met5 straps, which
+# run from the west edge to the east edge, and a few shorter pieces, listed
+# as area pins. The short boxes that pdngen adds at both ends of a strap
+# lie inside the strap and are left out.
+proc inside {box other} {
+    expr {$box ne $other && [$box xMin] >= [$other xMin] && [$box xMax] <= [$other xMax] && [$box yMin] >= [$other yMin] && [$box yMax] <= [$other yMax]}
+}
 set rows {}
 foreach term [$block getBTerms] {
-    foreach pin [$term getBPins] {
-        foreach box [$pin getBoxes] {
-            if {[$box yMax] == [$die yMax]} {
-                set edge north
-            } elseif {[$box yMin] == [$die yMin]} {
-                set edge south
-            } elseif {[$box xMin] == [$die xMin]} {
-                set edge west
-            } elseif {[$box xMax] == [$die xMax]} {
-                set edge east
-            } elseif {[$term getSigType] in {POWER GROUND}} {
-                set edge area
-            } else {
-                error "pins: [$term getName] lies on no edge"
-            }
-            lappend rows [list [$term getName] [string tolower [$term getIoType]] [string tolower [$term getSigType]] \
-                $edge [[$box getTechLayer] getName] \
-                [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]] \
-                [microns [$box getDX]] [microns [$box getDY]]]
+    set supply [expr {[$term getSigType] in {POWER GROUND}}]
+    set boxes [concat {*}[lmap pin [$term getBPins] { $pin getBoxes }]]
+    foreach box $boxes {
+        if {$supply} {
+            if {[llength [lmap other $boxes { expr {[inside $box $other] ? 1 : [continue]} }]]} continue
+            set edge [expr {[$box xMin] == [$die xMin] && [$box xMax] == [$die xMax] ? "strap" : "area"}]
+        } elseif {[$box yMax] == [$die yMax]} {
+            set edge north
+        } elseif {[$box yMin] == [$die yMin]} {
+            set edge south
+        } elseif {[$box xMin] == [$die xMin]} {
+            set edge west
+        } elseif {[$box xMax] == [$die xMax]} {
+            set edge east
+        } else {
+            error "pins: [$term getName] lies on no edge"
         }
+        lappend rows [list [$term getName] [string tolower [$term getIoType]] [string tolower [$term getSigType]] \
+            $edge [[$box getTechLayer] getName] \
+            [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]] \
+            [microns [$box getDX]] [microns [$box getDY]]]
     }
 }
 if {![llength $rows]} { error "pins: the database has no pins" }
@@ -38,7 +44,7 @@ if {![llength $rows]} { error "pins: the database has no pins" }
 # North and south run west to east, west and east north to south, and the
 # supply straps south to north.
 set ordered {}
-foreach {edge key direction} {north 5 increasing south 5 increasing west 6 decreasing east 6 decreasing area 6 increasing} {
+foreach {edge key direction} {north 5 increasing south 5 increasing west 6 decreasing east 6 decreasing strap 6 increasing area 6 increasing} {
     set order 0
     foreach row [lsort -real -index $key -$direction [lsearch -all -inline -index 3 $rows $edge]] {
         lappend ordered [linsert $row 4 [incr order]]
@@ -79,6 +85,46 @@ foreach {edge heading sense} {north "North edge" "west to east" south "South edg
         puts $output "   * - $order"
         puts $output "     - ``$name``"
         puts $output "     - $direction"
+    }
+}
+
+# Write the supply straps as a table for the guide
+set strap_rows [lsearch -all -inline -index 3 $ordered strap]
+set area_rows [lsearch -all -inline -index 3 $ordered area]
+puts $output ""
+puts $output "Supply straps, [llength $strap_rows] on met5 from the west edge to the east edge, south to north:"
+puts $output ""
+puts $output ".. list-table::"
+puts $output "   :header-rows: 1"
+puts $output ""
+puts $output "   * - Order"
+puts $output "     - Net"
+puts $output "     - Centre line y (um)"
+puts $output "     - Width (um)"
+foreach row $strap_rows {
+    lassign $row name direction use edge order layer x y width height
+    puts $output "   * - $order"
+    puts $output "     - ``$name``"
+    puts $output "     - [format %.3f $y]"
+    puts $output "     - [format %.3f $height]"
+}
+if {[llength $area_rows]} {
+    puts $output ""
+    puts $output "Shorter supply pieces on met5, not at the edges:"
+    puts $output ""
+    puts $output ".. list-table::"
+    puts $output "   :header-rows: 1"
+    puts $output ""
+    puts $output "   * - Net"
+    puts $output "     - Centre line y (um)"
+    puts $output "     - Width (um)"
+    puts $output "     - From x to x (um)"
+    foreach row $area_rows {
+        lassign $row name direction use edge order layer x y width height
+        puts $output "   * - ``$name``"
+        puts $output "     - [format %.3f $y]"
+        puts $output "     - [format %.3f $height]"
+        puts $output "     - [format %.3f [expr {$x - $width / 2}]] to [format %.3f [expr {$x + $width / 2}]]"
     }
 }
 close $output

@@ -1,78 +1,133 @@
-# Sign-off configuration with the supply fed at the strap ends only
+# Strap-end supply feeds
 #
-# The block's supply pins are its met5 straps, which run across the whole
-# core from west to east. The level's sign-off feeds each supply over the
-# whole length of its straps. This script writes a configuration that
-# includes the level's own and feeds each strap at its two ends instead,
-# as a chip grid does that reaches the block only beside its west and east
-# edges. It is a figure for chip integration, not part of sign-off.
+# The chip feeds each met5 strap at its west and east ends, beside the die
+# edges, so sign-off's IR check is fed there. This script reads the supply
+# straps of a database and writes the feed points that both sign-off levels
+# share, with one comment line a strap. With FEED_CHECK=1 it writes them to
+# a scratch file and compares that with the committed file instead, so
+# that a changed grid cannot leave stale points.
 #
-# Settings: FEED_DB (final database), FEED_LEVEL (the level's sign-off
-# configuration), FEED_CONFIG (file to write). The written configuration
-# keeps the level's name, or takes its own file's name where the level has
-# none.
+# Settings: FEED_DB (database), FEED_CONFIG (the feeds file), FEED_INCLUDE
+# (the file that the feeds file includes), FEED_CHECK (0 or 1).
 
 read_db $env(FEED_DB)
 set block [ord::get_db_block]
-proc microns {dbu} { return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
+set die [$block getDieArea]
+set west [$die xMin]
+set east [$die xMax]
 
-# Find every supply strap
-set straps {}
-set west {}
-set east {}
-foreach term [$block getBTerms] {
-    if {[$term getSigType] ni {POWER GROUND}} continue
-    foreach pin [$term getBPins] {
-        foreach box [$pin getBoxes] {
+proc microns {dbu} { return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
+proc dbu {microns} { return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}] }
+set inset [dbu 0.8]
+proc overlaps {a b} {
+    expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+
+# Collect met5 shapes, met4 shapes and via4 cuts of each supply net
+set nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    set name [$net getName]
+    dict set nets $name {met5 {} met4 {} via4 {}}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                if {[[$via getTopLayer] getName] eq "met5"} {
+                    dict with nets $name { lappend via4 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+                }
+                continue
+            }
             set layer [[$box getTechLayer] getName]
-            if {$layer ne "met5"} {
-                error "strap feeds: supply pin [$term getName] has a shape on $layer, not met5"
+            if {$layer in {met4 met5}} {
+                dict with nets $name { lappend $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
             }
-            if {[$box getDX] <= [$box getDY]} {
-                error "strap feeds: supply pin [$term getName] has a shape that does not run west to east"
-            }
-            lappend straps [list [$term getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            if {$west eq "" || [$box xMin] < $west} { set west [$box xMin] }
-            if {$east eq "" || [$box xMax] > $east} { set east [$box xMax] }
         }
     }
 }
+if {[lsort [dict keys $nets]] ne {VDD VSS}} { error "strap feeds: expected supply nets VDD and VSS, found [dict keys $nets]" }
 
-# Feed each strap that runs the whole width at its two ends
-# A feed point sits on the strap's centre line, half a strap width in from
-# each end, so that it lies on the net's wire. A shorter piece (over the
-# table macros) cannot be reached from beside the block, so it gets none.
+# Sort straps from pieces
+# A strap reaches both die edges and gets a feed at each end. A piece
+# must be joined through a met4 shape to a strap of its net.
+set lines {}
 set feeds {}
-foreach strap $straps {
-    lassign $strap net x0 y0 x1 y1
-    if {$x0 != $west || $x1 != $east} {
-        puts [format "strap feeds: %s piece at y %.3f um, x %.3f to %.3f um, not fed" $net \
-            [microns [expr {($y0 + $y1) / 2}]] [microns $x0] [microns $x1]]
-        continue
+foreach name [lsort [dict keys $nets]] {
+    set straps {}
+    set pieces {}
+    foreach box [dict get $nets $name met5] {
+        lassign $box x0 y0 x1 y1
+        if {$y1 - $y0 >= $x1 - $x0} { error "strap feeds: $name met5 shape at [microns $x0] [microns $y0] does not run west to east" }
+        if {$x0 == $west && $x1 == $east} { lappend straps $box } else { lappend pieces $box }
     }
-    set y [microns [expr {($y0 + $y1) / 2}]]
-    set inset [expr {[microns [expr {$y1 - $y0}]] / 2.0}]
-    dict lappend feeds $net [list met5 [expr {[microns $x0] + $inset}] $y] [list met5 [expr {[microns $x1] - $inset}] $y]
-}
-foreach net [lsort [dict keys $feeds]] {
-    set count [llength [dict get $feeds $net]]
-    puts "strap feeds: $net has [expr {$count / 2}] straps across the core, fed at $count points"
-}
-if {[llength [dict keys $feeds]] != 2} { error "strap feeds: expected two fed supply nets, found [dict keys $feeds]" }
+    if {[llength $straps] == 0} { error "strap feeds: $name has no met5 strap from edge to edge" }
 
-# Write the configuration
-set output [open $env(FEED_CONFIG) w]
-puts $output "# Generated by scripts/write_strap_feeds.tcl from [file tail $env(FEED_DB)], do not edit."
-puts $output "# The level's configuration with each supply fed only at the two ends of its met5 straps."
-puts $output "include = \"$env(FEED_LEVEL)\""
-puts $output ""
-puts $output "\[power.sources\]"
-foreach net [lsort [dict keys $feeds]] {
-    set items [lmap point [dict get $feeds $net] {
-        lassign $point layer x y
-        format {["%s", %.3f, %.3f]} $layer $x $y
-    }]
-    puts $output "$net = \[[join $items {, }]\]"
+    foreach box [lsort -integer -index 1 $straps] {
+        lassign $box x0 y0 x1 y1
+        set y [expr {($y0 + $y1) / 2}]
+        lappend lines [format "# strap %s %.3f %.3f %.3f %.3f" $name [microns $y] [microns [expr {$y1 - $y0}]] [microns $x0] [microns $x1]]
+        dict lappend feeds $name [list [microns [expr {$x0 + $inset}]] [microns $y]] [list [microns [expr {$x1 - $inset}]] [microns $y]]
+    }
+
+    # Join each piece to a strap
+    foreach piece [lsort -integer -index 0 $pieces] {
+        set joined {}
+        set cuts [lmap cut [dict get $nets $name via4] { expr {[overlaps $cut $piece] ? $cut : [continue]} }]
+        foreach bar [dict get $nets $name met4] {
+            if {![llength [lmap cut $cuts { expr {[overlaps $cut $bar] ? 1 : [continue]} }]]} continue
+            foreach cut [dict get $nets $name via4] {
+                if {![overlaps $cut $bar]} continue
+                if {[llength [lmap strap $straps { expr {[overlaps $cut $strap] ? 1 : [continue]} }]]} {
+                    lappend joined [format %.3f [microns [expr {([lindex $bar 0] + [lindex $bar 2]) / 2}]]]
+                    break
+                }
+            }
+        }
+        lassign $piece x0 y0 x1 y1
+        if {[llength $joined] == 0} {
+            error [format "strap feeds: %s piece at y %.3f um, x %.3f to %.3f um, has no feed and no met4 joint to a strap" \
+                $name [microns [expr {($y0 + $y1) / 2}]] [microns $x0] [microns $x1]]
+        }
+        lappend lines [format "# piece %s %.3f %.3f %.3f %.3f joined by met4 at x %s" $name \
+            [microns [expr {($y0 + $y1) / 2}]] [microns [expr {$y1 - $y0}]] [microns $x0] [microns $x1] [join [lsort -unique -real $joined] " "]]
+    }
+    puts "strap feeds: $name has [llength $straps] straps from edge to edge, fed at [expr {2 * [llength $straps]}] points, and [llength $pieces] pieces joined through met4"
 }
-close $output
-puts "strap feeds: wrote [file tail $env(FEED_CONFIG)]"
+
+# Write the feeds
+set text "# Generated by scripts/write_strap_feeds.tcl from [file tail $env(FEED_DB)], do not edit\n"
+append text "include = \"$env(FEED_INCLUDE)\"\n"
+append text "[join $lines \n]\n\n"
+append text "\[power.sources\]\n"
+foreach name [lsort [dict keys $feeds]] {
+    set items [lmap point [dict get $feeds $name] { format {["met5", %.3f, %.3f]} {*}$point }]
+    append text "$name = \[[join $items {, }]\]\n"
+}
+if {$env(FEED_CHECK)} {
+    if {![file exists $env(FEED_CONFIG)]} { error "strap feeds: FAIL $env(FEED_CONFIG) does not exist" }
+    set handle [open $env(FEED_CONFIG)]
+    set committed [read $handle]
+    close $handle
+
+    # Ignore the source name in the title line
+    if {[regsub {^[^\n]*\n} $committed {}] ne [regsub {^[^\n]*\n} $text {}]} {
+        set old [split [regsub {^[^\n]*\n} $committed {}] \n]
+        set new [split [regsub {^[^\n]*\n} $text {}] \n]
+        set shown 0
+        for {set i 0} {$i < max([llength $old], [llength $new]) && $shown < 6} {incr i} {
+            if {[lindex $old $i] ne [lindex $new $i]} {
+                puts "strap feeds: line [expr {$i + 2}] committed: [lindex $old $i]"
+                puts "strap feeds: line [expr {$i + 2}] database:  [lindex $new $i]"
+                incr shown
+            }
+        }
+        puts "strap feeds: FAIL $env(FEED_CONFIG) does not match the straps of [file tail $env(FEED_DB)]"
+        exit 1
+    }
+    puts "strap feeds: PASS $env(FEED_CONFIG) matches the straps of [file tail $env(FEED_DB)]"
+} else {
+    set handle [open $env(FEED_CONFIG) w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "strap feeds: wrote $env(FEED_CONFIG)"
+}

@@ -2,7 +2,7 @@
 # (signoff/rubicon_sfp.toml) and the kit-update ECO
 # (signoff/rubicon_sfp_eco.toml) include this file, so that a mode, a
 # macro, a crossing or an allowance is written once for both.
-include = "signoff/rubicon_sfp.limits.toml"
+include = "signoff/rubicon_sfp.feeds.toml"
 design = "design.json"
 
 [[mode]]
