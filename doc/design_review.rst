@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second reading of the plan against the requirements added six cases (S1 to S6). Every finding below changed the plan or the specification, and each has the bench run or flow run that covers it. Bench runs are named by their ``+test`` plusarg (see the testbench page).
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each working concrete cases through it. A second reading of the plan against the requirements added six cases (S1 to S6), and the supply grid of release 1.1, read against a chip that can feed met5 only at the block's edges, four more (R12 to R15). Every finding below changed the plan or the specification, and each has the bench run or flow run that covers it. Bench runs are named by their ``+test`` plusarg (see the testbench page).
 
 =====  ================================================================  ========  ==================================================================  ====================================================
 Id     Failing case                                                      Severity  Fix                                                                 Covered by
@@ -43,6 +43,22 @@ S5     A control reset that meets a frame opening with a commit          serious
 S6     A core reset alone leaves the block disabled on 480 lines         serious   The core loads the last committed set again at most 10 ``ctl_clk``  ``+test=commit_resets`` (core reset mid-frame and
        while ``CONTROL`` reads enabled, until software commits again               cycles after the release, before its first frame. ``COMMIT`` reads  between frames, then after a control reset)
                                                                                    1 and setting writes wait until then
+R12    The chip cannot feed a met5 strap along its length, since met5    serious   Sign-off's IR check feeds each net at the two ends of every strap   Sign-off ``ir`` with the end feed at both levels of
+       is the kit's top metal. Fed only at the ends, the 1.6 um straps             (``signoff/rubicon_sfp.feeds.toml``, compared with the final        release run ``rel4``; ``make check-strap-feeds`` on
+       of release 1.1 drop 53.7 mV (2.98%) on VDD in the frozen block              database by ``make check-strap-feeds``). The straps are 6.4 um      both final databases and in CI
+       and 54.0 mV (3.002%) in the ECO, at bank 4 (run ``strap_ends``)             wide and run to the die edges
+R13    Twice the met5 width does not reach 1.5%: only the lateral part   serious   The drop is sized as 1.5 + 52.5 x 1.44 / (k + 0.44) mV at k times   End-fed IR of the frozen and ECO databases in
+       of the drop falls with the width, about 1.5 mV lies below met5              the old width in the specification (Supply grid). The straps are    ``rel4``, and of release 1.1's placement with the
+       and the met1 rails carry about 30% of the lateral current, so               four times as wide, 1.03% estimated                                 new grid (run ``grid_swap``)
+       the ECO's VDD drop at twice the width is about 32.5 mV (1.81%)
+R14    The chip's rings cannot meet both nets' strap ends on met5,       serious   The chip's rings beside the west and east edges are on met4, one a  ``make check-strap-currents`` on sign-off's IR
+       since VDD and VSS ends alternate 1.8 um apart up each edge. One             net, and each strap end crosses both as a met5 stub and joins its   currents at both levels, against the strap and a
+       via4 is rated 2.49 mA and a strap end carries about 3 mA                    own ring through a via4 array. The integration notes give each      via4 array three cuts wide; the supply table of the
+                                                                                   end's current and the via count                                     integration notes
+R15    A regular pair's straps stand 1.8 um apart edge to edge. Widened  minor     Every strap widens away from the other strap of its pair and keeps  Sign-off ``drc``, ``routing`` and ``grid`` of
+       about their centre lines to twice the width they are 0.2 um                 the 1.8 um gap, so the bank straps keep their vias on the ring      ``rel4`` at both levels, and of the grid on release
+       apart, under the 1.6 um met5 spacing, and at three times they               bars                                                                1.1's placement (``grid_swap``)
+       overlap
 =====  ================================================================  ========  ==================================================================  ====================================================
 
 Checked and found sound: the six-slot line ring, including a drain that spills into the next gap; the 720-cycle line and the 79% frame load; a latency of about 2,185 cycles against 2,912; the forwarding window of three merged words; the word fits (480 of 512, 240 of 256, 32 of 32 bits); the port budgets (7.18, 6.58 and 24.62 ns) and the macro area of 2.66 mm2.
@@ -51,35 +67,51 @@ Checked and found sound: the six-slot line ring, including a drain that spills i
 Clock plan
 ----------
 
-The binary ``core_clk`` tree that replaced the first pass's linear trunk was reviewed from its written design before it was built, by a reviewer who had only the requirements and the specification. The findings, recomputed from the kit's Liberty tables with the placement estimate for met3, are below. Rows marked open wait for the clock figures of a closing run.
+The binary ``core_clk`` tree that replaced the first pass's linear trunk was reviewed from its written design before it was built, against the requirements and the specification alone. The findings, recomputed from the kit's Liberty tables with the placement estimate for met3, are below with what the closing runs measured. A figure comes from ``clean_r4`` unless the row names another run, and the release runs ``rel2`` and ``rel3`` repeat the figures of ``clean_r4`` to the last digit, so you can check a figure in any of the three records. No row waits for a run any longer. The insertion delay (C1-3) stays outside the plan, and the spread of the group means at ss (C1-1) stays above its share of the skew budget. Where no closing run recorded a figure, the row says so.
 
 =====  ================================================================  ========  ==================================================================  ====================================================
 Id     Failing case                                                      Severity  Fix                                                                 Covered by
 =====  ================================================================  ========  ==================================================================  ====================================================
-C1-1   Laying the shorter branches longer by a tap offset adds only      serious   Branches are no longer lengthened. Every stage is balanced by       Tap and group arrivals at ss and ff on placement and
-       half the missing wire before the tap, so five of seven taps miss            measured arrivals on its load and input slew                        global routes (open)
-       the matched 2,695 um by 6 to 9%, and the extra wire on a shared
-       branch net slows its sibling (tap arrivals 0.109 to 0.139 ns
-       apart at ss)
-C1-2   The one-output branch point of the east side drives 0.044 pF      serious   The single stage stands beside its first branch point, so that its  Group arrivals of the east cluster (open)
-       against 0.14 to 0.26 pF for the others, so the east groups                  net carries the whole wire to its tap and is loaded like the
-       arrive 0.28 ns early at ss                                                  second branch points' nets
-C1-3   Insertion of about 4.3 ns at ss against the plan's 3 to 3.5 ns.   serious   Not fixed. The tree measures 4.4 to 4.8 ns at ss on placement.      Insertion at ss, tt and ff and setup WNS of the
-       5% OCV on the part below the two side drivers costs about 0.43              Setup keeps +1.5 ns at ss after the tree                            closing run (open)
-       ns, more than the 0.38 ns setup uncertainty
-C1-4   A clock gate (``sdlclkp_4``) is 0.16 to 0.22 ns slower than a     serious   Each gate is fed by a ``clkbuf_16`` of its own beside it, so gated  Gate group arrivals (open)
-       ``clkbuf_16`` leaf driver at the same load, which the balancing             and free groups are one stage apart and balanced by measurement
-       plan leaves out
-C1-5   Balancing buffers hang on trunk nets that are dont-touch and      minor     Only the band nets carry the rule. The tap nets, which carry the    Balance on the global routes (0.334 ns at ss, run
-       carry a non-default rule, so the promised rebalance on the                  balancing buffers, keep the default rule, and the global-route      ``tap_centre``), fault cases in ``make
-       global routes cannot edit them                                              stage releases them to set the taps and the groups again and stops  clock-balance-fault``
-                                                                                   above 0.45 ns
-C1-6   The ban list misses the other drive-1 clock cells,                minor     Every ``lpflow`` cell is dont-use in every stage of the flow, so    Banned-instance check of the frozen and the ECO
-       ``lpflow_clkbufkapwr_1`` and ``lpflow_clkinvkapwr_1``                       neither can appear                                                  database
-C1-7   No slew limit is stated for the trunk. Trunk slews reach 0.59 ns  minor     Not written into the plan yet                                       Clock-pin slew at tt of the closing run (open)
-       at ss, and the last level of a local tree must stay under about
-       45 fF per ``clkbuf_4`` for the 150 ps limit at the clock pins
-C1-8   The write channels hold 144 and 317 sinks, far fewer than the     minor     The write channels and end zones join the outer clusters, and       Local tree depth per group in the tree report
-       other taps, so their local trees cannot have the common depth               every leaf region holds at most 400 sinks
-       without a chain of balancing buffers
+C1-1   Laying the shorter branches longer by a tap offset adds only      serious   Branches are no longer lengthened. Every stage is balanced by       Group means 0.298 ns apart at ss and 0.131 ns at ff
+       half the missing wire before the tap, so five of seven taps miss            measured arrivals on its load and input slew, on placement and      on the global routes of ``clean_r4``. At ss that is
+       the matched 2,695 um by 6 to 9%, and the extra wire on a shared             again on the global routes                                          above the plan's 0.15 ns share of the skew budget
+       branch net slows its sibling (tap arrivals 0.109 to 0.139 ns                                                                                    and within the flow's 0.45 ns stop. Port skew
+       apart at ss)                                                                                                                                    0.264 ns (``clean_r4``, ``rel2``, ``rel3``), against
+                                                                                                                                                       1.253 ns on the first pass (``clean_signoff``). Tap
+                                                                                                                                                       arrivals were not recorded on their own
+C1-2   The one-output branch point of the east side drives 0.044 pF      serious   The single stage stands beside its first branch point, so that its  The east groups' own arrivals were not recorded.
+       against 0.14 to 0.26 pF for the others, so the east groups                  net carries the whole wire to its tap and is loaded like the        They lie within the 0.298 ns spread of all group
+       arrive 0.28 ns early at ss                                                  second branch points' nets                                          means at ss on the global routes of ``clean_r4``
+C1-3   Insertion of about 4.3 ns at ss against the plan's 3 to 3.5 ns.   serious   Not fixed, and the insertion stays outside the plan's 3 to 3.5 ns   Setup +1.652 ns at ss after the tree (``clean_r4``).
+       5% OCV on the part below the two side drivers costs about 0.43              at ss. It measures 4.418 ns at ss, 2.486 ns at tt and 1.657 ns at   Sign-off, with the OCV and the uncertainty in, gives
+       ns, more than the 0.38 ns setup uncertainty                                 ff in ``clean_r4``, against 5.9 to 6.6 ns at ss on the first        setup WNS +0.676 ns at ss and hold WNS +0.050 ns at
+                                                                                   pass's trunk (record ``binary_tree``). The ECO level reads          ff (``rel2``, ``rel3``)
+                                                                                   4.568 ns at ss in ``rel2`` and ``rel3``. ``ctl_clk`` measures
+                                                                                   1.929, 1.072 and 0.718 ns (``clean_r4``)
+C1-4   A clock gate (``sdlclkp_4``) is 0.16 to 0.22 ns slower than a     serious   Each gate is fed by a ``clkbuf_16`` of its own beside it, so gated  The gated ``core_clk`` groups' own arrivals were not
+       ``clkbuf_16`` leaf driver at the same load, which the balancing             and free groups are one stage apart and balanced by measurement     recorded. They lie within the 0.298 ns spread of all
+       plan leaves out                                                                                                                                 group means at ss on the global routes of
+                                                                                                                                                       ``clean_r4``. The ``ctl_clk`` groups, two of them
+                                                                                                                                                       behind gates, lie 0.020 ns apart there
+C1-5   Balancing buffers hang on trunk nets that are dont-touch and      minor     Only the band nets carry the rule. The tap nets, which carry the    Balance on the global routes 0.298 ns at ss and
+       carry a non-default rule, so the promised rebalance on the                  balancing buffers, keep the default rule, and the global-route      0.131 ns at ff (``clean_r4``), against 0.334 ns at
+       global routes cannot edit them                                              stage releases them to set the taps and the groups again and stops  ss in ``tap_centre``. The fault cases of ``make
+                                                                                   above 0.45 ns                                                       clock-balance-fault`` last ran in ``tap_centre``,
+                                                                                                                                                       where both stopped the rebalance, and no closing run
+                                                                                                                                                       repeated them
+C1-6   The ban list misses the other drive-1 clock cells,                minor     Every ``lpflow`` cell is dont-use in every stage of the flow, and   The clock tree stage, which stops on either cell in
+       ``lpflow_clkbufkapwr_1`` and ``lpflow_clkinvkapwr_1``                       both cells are on the trunk builder's list of banned clock cells,   a clock network, completed in ``clean_r4``, ``rel2``
+                                                                                   so neither can appear                                               and ``rel3``. The banned-instance check of the ECO
+                                                                                                                                                       database (``rel2``, ``rel3``) looks only for the kit
+                                                                                                                                                       update's patterns, and no record counts ``lpflow``
+                                                                                                                                                       instances
+C1-7   No slew limit is stated for the trunk. Trunk slews reach 0.59 ns  minor     The plan now limits a register's clock pin to 150 ps at tt and      Clock-pin slew 108.5 ps at tt in ``clean_r4``,
+       at ss, and the last level of a local tree must stay under about             lets the trunk nets reach 0.6 ns at ss (0.4 ns at tt). A local      ``rel2`` and ``rel3``, against 1,359 ps on the first
+       45 fF per ``clkbuf_4`` for the 150 ps limit at the clock pins               tree net with a register over 150 um from its driver is split into  pass (``clean_signoff``). Trunk slews were not
+                                                                                   regions of at most 120 um, each fed by a ``clkbuf_8``               recorded in a closing run. Sign-off found no slew
+                                                                                                                                                       over 1.0 ns at any corner in ``rel2`` and ``rel3``
+C1-8   The write channels hold 144 and 317 sinks, far fewer than the     minor     The write channels and end zones join the outer clusters, and       The local tree depth of each group was not recorded
+       other taps, so their local trees cannot have the common depth               every leaf region holds at most 400 sinks                           in a closing run. The balancing puts at most three
+       without a chain of balancing buffers                                                                                                            buffers in front of a group, and ``binary_tree``
+                                                                                                                                                       measured three at most, against 22 on the first pass
 =====  ================================================================  ========  ==================================================================  ====================================================

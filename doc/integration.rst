@@ -92,15 +92,19 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V. The cells' ``VPWR`` and ``VPB`` and the SRAMs' ``vccd1`` are joined to ``VDD`` inside the block, and ``VGND``, ``VNB`` and ``vssd1`` to ``VSS``. You connect your chip's core supply (``vccd1`` and ``vssd1`` in the SRAMs' naming) to these two pins.
 
-The grid of the block has met1 rails on every row, met4 straps in pairs every 120 um over the logic zones and met5 straps in pairs across the whole core. The met5 straps are the supply pins, 1.6 um wide, and run from the west edge of the core to its east edge, so they end 10.12 um inside the die on both sides. A rotated bank has the met4 bars of its supply ring along its short edges, which then run east-west, so four straps lie exactly over those bars, at the same heights for all eight banks (``VSS`` below ``VDD`` on the lower bars, ``VDD`` below ``VSS`` on the upper ones). The regular pairs lie at a pitch of 84.83 um, one eighth of the distance between the outer bank straps, so that every regular pair lies half a pitch from the bank straps. The pin list gives the height of every strap.
+The grid of the block has met1 rails on every row, met4 straps in pairs every 120 um over the logic zones and met5 straps in pairs across the whole die. The met5 straps are the supply pins, 6.4 um wide, and run from the west edge of the die to its east edge. A rotated bank has the met4 bars of its supply ring along its short edges, which then run east-west, so four straps lie over those bars, at the same heights for all eight banks (``VSS`` below ``VDD`` on the lower bars, ``VDD`` below ``VSS`` on the upper ones). The regular pairs lie at a pitch of 84.83 um, one eighth of the distance between the outer bank straps, so that every regular pair lies half a pitch from the bank straps. The two straps of a pair are 1.8 um apart. Two short ``VDD`` pieces over the table macros (y = 1,259.7 um, x = 2,352.7 to 3,434.3 um) are pins as well, but need no feed of yours, because they are joined through met4 to the straps. The pin list and the pin order section give the net, centre line and width of every strap.
 
-Your chip's met5 grid feeds the block through these straps. sky130 has no metal above met5, so your grid cannot cross the block on a layer of its own. The abstract obstructs every layer up to met4 over the whole block and has no obstruction on met5, whose only shapes are the supply pins, so any met5 of yours over the block must keep clear of every strap that it does not join. Your grid can reach the straps in two ways only: with met5 of its own laid on them, and across the 10.12 um margin to their ends at the west and east edges.
+sky130 has no metal above met5, so your grid cannot cross the block on a layer of its own, and you feed the block at the two ends of its straps:
 
-The block's share of the 3% static drop is counted from its met5 pins down, so sign-off's IR drop figure (below) feeds each net along the whole length of every one of its straps. Fed only at the two ends of its full-width straps, the drop is far larger, since each strap is 5.76 mm of 1.6 um met5, about 103 ohm end to end, and carries about 6 mA. ``make ir-strap-ends`` measures that case with sign-off's power and IR checks and one feed point at each end of the 16 ``VDD`` and 17 ``VSS`` straps that span the core (the two short ``VDD`` pieces over the table macros get none). Run ``strap_ends`` (record ``runs/strap_ends.rst``) gave 53.7 mV (2.98%) on ``VDD`` and 51.8 mV (2.88%) on ``VSS`` for the frozen block, at bank 4 in the middle of the strip, both estimates on the SRAMs' typical views. That is almost the whole 3% for the block alone, with nothing left for your grid. So:
+* Lay two met4 rings beside the west edge of the die and two beside the east edge, outside the die, one for ``VDD`` and one for ``VSS``.
+* Continue each strap end as a met5 stub across both rings of its edge, and join it to its own net's ring with a via4 array. ``VDD`` and ``VSS`` ends alternate 1.8 um apart up each edge, so a met5 ring could not meet the ends of one net alone.
+* Place no met5 of your own over the block. The abstract has no obstruction on met5, whose only shapes are the supply pins.
 
-* Do not feed the block through stubs at the strap ends alone.
-* Lay met5 of your own along each strap, at its height and wider than it on the side away from the other net's strap of its pair (about 80 um lie free between regular pairs, and about 37 um beside the pairs over the banks), and join it to your grid beside both edges. The drop along the straps then falls roughly in inverse proportion to the total met5 width; this is reckoned from the strap resistance, not measured.
-* Analyse the result with your own feed points: the block's drop from its pins down and your grid's drop add.
+Sign-off's IR check feeds each net at exactly those points, one at each end of every strap (``signoff/rubicon_sfp.feeds.toml``), so the block's drop is counted from its strap ends down to the cells. Your grid's drop from its supply to the rings and stubs comes on top, and the two together must stay within the 3% static drop per rail. The drop of the block is given under `Timing and IR drop`_.
+
+The table below gives the current of every strap end at both levels from sign-off's IR run, and the via4 cuts that it needs at 2.49 mA a cut (the kit's rating). The largest end carries 4.41 mA, so a via4 array three cuts across your ring and four across the strap (29.9 mA) carries any end, and a 6.4 um strap is rated 65 mA. The ends of the four bank straps carry the most.
+
+.. include:: integration_supply.rst
 
 Clocks and resets
 -----------------
@@ -171,7 +175,7 @@ Note the following about the views:
 * Each timing model is written in an OpenROAD session that holds its corner alone. With several corners loaded, the fast model would take the slow corner's clock-to-output and hide hold misses at your level.
 * The models are written from the functional SDC without its ``set_driving_cell`` lines (``rubicon_sfp_func_CORNER.model.sdc`` beside them), because ``write_timing_model`` adds a port's driving cell to every arc from it, the clock port's included. Your own drivers come on top of the model's arcs.
 * The written SDC holds the reference pin of every port delay. Read it only with the netlist and SPEF of the same build.
-* The pin list is comma-separated, with one line for every pin shape under a header line, and begins with a comment line that names the script and the database. Its columns are ``name``, ``direction``, ``use``, ``edge``, ``order``, ``layer``, and the centre (``x_um``, ``y_um``) and size (``width_um``, ``height_um``) of the shape. North and south pins are numbered west to east, west pins north to south, and the met5 supply straps (edge ``area``) south to north.
+* The pin list is comma-separated, with one line for every pin shape under a header line, and begins with a comment line that names the script and the database. Its columns are ``name``, ``direction``, ``use``, ``edge``, ``order``, ``layer``, and the centre (``x_um``, ``y_um``) and size (``width_um``, ``height_um``) of the shape. North and south pins are numbered west to east, west pins north to south, the met5 supply straps (edge ``strap``) south to north, and the short supply pieces have edge ``area``. The short boxes that the grid generator adds at each end of a strap lie inside it and are not listed.
 * ``make pin-table`` builds the pin list of the frozen block and copies its order table into ``doc/integration_pins.rst``, which is committed.
 
 Timing and IR drop

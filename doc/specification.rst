@@ -351,6 +351,21 @@ The eight banks stand in one row across the strip, rotated by 90 degrees (416.5 
 
 Signals use met1 to met4, and met5 carries power only. A rotated bank's supply ring has its met4 bars along its long edges, which run east-west after rotation, so the grid lays a met5 strap exactly over each bar. The banks share their bar heights, so four full-length straps serve all eight.
 
+Supply grid
+~~~~~~~~~~~
+
+The grid has met1 rails (0.48 um), met4 straps (1.6 um, in pairs at a pitch of 120 um) and met5 straps in pairs of ``VSS`` and ``VDD`` 1.8 um apart, at a pitch of 84.83 um between the bank bars. The met5 straps are the block's supply pins and run from the west edge of the die to the east edge. sky130 has no layer above met5, so the chip cannot cross the block with a grid of its own: it feeds each strap at its two ends, and the 3% static drop per rail is counted from those ends. Sign-off's IR check is fed there (``signoff/rubicon_sfp.feeds.toml``, written by ``make strap-feeds`` and compared with the final database by ``make check-strap-feeds``).
+
+Fed at its ends, a strap is a resistor loaded along its length, and its drop falls with its width. Only the lateral part of the drop does so. About 1.5 mV lies below met5 (vias, met4, rails and rings), which is the drop with the straps fed along their whole length, and the met1 rails of the bands carry about 30% of the lateral current beside met5 at 1.6 um. The ECO's drop of release 1.1, with 1.6 um straps of 103 ohm end to end, was 54.0 mV at bank 4, so its lateral part is 52.5 mV. At k times that width the drop is about
+
+  1.5 + 52.5 x 1.44 / (k + 0.44) mV
+
+which gives 1.81% at k = 2, 1.30% at k = 3 and 1.03% at k = 4. The aim is 1.5% at both levels, half the limit, because power and drop are estimates on the SRAMs' typical-only views. Three times the width leaves 0.2 points against that aim, so the straps are four times as wide, 6.4 um (25.8 ohm end to end). Each strap widens away from the other strap of its pair and keeps the 1.8 um gap, so the four straps over the bank ring bars keep their vias on the bars, and the regular pairs keep the inner edges that they had. The 33 straps cover 16% of met5, which carries no signal.
+
+Two short ``VDD`` pieces over the table macros (y = 1,259.7 um) do not reach the edges. Each is joined through a full-height met4 strap (x = 2,353.5 and 3,433.5 um) to the fed straps, which ``make check-strap-feeds`` checks.
+
+The chip joins each strap end through a via4 array on a met4 ring of its own beside the die edge (see the integration notes). A via4 is rated 2.49 mA and met5 10.17 mA per um in the kit's technology LEF, so a 6.4 um strap carries 65 mA and a via4 array three cuts across the ring and four across the strap 29.9 mA. ``make check-strap-currents`` holds the current of every strap end from sign-off's IR run against both.
+
 The synchronized core reset and ``scan_en`` reach about 6,300 and 12,900 flip-flops. Each gets a tree of ``buf_8`` of its own after global placement: the sinks are split at the median of their wider spread into groups of at most 24, level by level, with each buffer at the centre of its group. A branch can therefore run past the sinks that it serves and come back: the reset runs from its driver at the west end to a branch buffer at x = 4,555 um and back to the enable of the vector window's clock gate at x = 2,868 um, and that one path sets the setup margin at ss with met1 to met4 capacitance raised by 10% (-0.032 ns on the frozen database of run ``clean_r2``; the next endpoint has +0.63 ns). Buffers pulled to the point of their sinks' box nearest their feed removed every detour, but gathered the upper levels of both trees on their drivers' rows, one reset branch buffer at its driver inside the register port; in that run a clock net of the register port detoured by 2.5 mm in the global route and the flow stopped (record ``clean_r3``), so the trees keep their centred buffers.
 
 The pin order and the measured outline are given in the integration notes. Timing at placement, with scan flip-flops, clock gates, 5% OCV and the uncertainty in, must come within 5% of the period before RTL freeze.

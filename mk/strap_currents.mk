@@ -32,3 +32,10 @@ check-strap-currents-fault:
 	    $(CHECK_FAULT_DIR)/strap_currents_fail.log; then \
 	    echo "$@: the check failed the VSS west end over its via4 rating, as it must"; \
 	else echo "$@: the check did not report the VSS west end over its via4 rating"; exit 1; fi
+
+# Copy both levels' strap-end currents into the integration guide
+.PHONY: supply-table
+
+supply-table:
+	python3 scripts/write_supply_table.py --frozen build/checks/strap_currents.csv \
+	    --eco build/eco_checks/strap_currents.csv --out doc/integration_supply.rst
