@@ -19,7 +19,7 @@ Core                        5,762.88 x 1,264.80 um
 
 You must place the block unrotated (R0), with its origin at the lower left corner of the die, so that the north pins face the motion estimator and the south pins the sequencer. The east edge has no pins.
 
-The pin order table (``doc/integration_pins.rst``) and every position in this guide come from the frozen database of run ``clean_r2`` on the fixed outline; runs ``clean_r4``, ``rel1``, ``rel2`` and ``rel3`` keep the same floorplan, pins and grid, and the pin tables built from the frozen databases of the release runs ``rel2`` and ``rel3`` equal the committed one byte for byte. Take every position from the pin list of the frozen block (see `Views`_).
+The signal pins and every macro position in this guide come from the frozen database of run ``clean_r2`` on the fixed outline, and runs ``clean_r4``, ``rel1``, ``rel2``, ``rel3`` and ``rel4`` keep them. Release 1.2 (run ``rel4``) changed the supply grid only: its met5 straps are 6.4 um wide and reach the die edges. The pin order table (``doc/integration_pins.rst``) comes from the frozen database of ``rel4``. Take every position from the pin list of the frozen block (see `Views`_).
 
 Zones
 ~~~~~

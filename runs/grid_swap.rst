@@ -41,4 +41,13 @@ Largest strap-end current, ECO     4.01 mA                               4.43 mA
 
 The estimate of the specification for four times the width was 1.03% for the ECO's ``VDD``; the run gives 1.02%. The worst point stays at bank 4, in the middle of the strip. The end currents of each net add up to its total current (94.46 mA frozen, 95.22 mA ECO, the power at 1.8 V), and the four straps over the bank ring bars carry the most.
 
-The frozen database with the new grid passed sign-off's ``grid`` (7 of 7) and ``routing`` (6 of 6) checks. DRC: see below.
+The frozen database with the new grid, streamed again by ``make gds-only``, passed sign-off's ``grid``, ``routing`` and ``drc`` checks, which cover the widened met5 and the larger via4 arrays:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 96 s
+   PASS  routing      6 of 6 items passed, 312 s
+   PASS  drc          3 of 3 items passed, 1866 s
+           note: density was not checked
+
+The ECO database with the new grid was not run through DRC here; the release run checks both levels in full.
