@@ -102,7 +102,7 @@ sky130 has no metal above met5, so your grid cannot cross the block on a layer o
 
 Sign-off's IR check feeds each net at exactly those points, one at each end of every strap (``signoff/rubicon_sfp.feeds.toml``), so the block's drop is counted from its strap ends down to the cells. Your grid's drop from its supply to the rings and stubs comes on top, and the two together must stay within the 3% static drop per rail. The drop of the block is given under `Timing and IR drop`_.
 
-The table below gives the current of every strap end at both levels from sign-off's IR run, and the via4 cuts that it needs at 2.49 mA a cut (the kit's rating). The largest end carries 4.41 mA, so a via4 array three cuts across your ring and four across the strap (29.9 mA) carries any end, and a 6.4 um strap is rated 65 mA. The ends of the four bank straps carry the most.
+The table below gives the current of every strap end at both levels from sign-off's IR run, and the via4 cuts that it needs at 2.49 mA a cut (the kit's rating). The largest end carries 4.44 mA (ECO, run ``rel4``), so a via4 array three cuts across your ring and four across the strap (29.9 mA) carries any end, and a 6.4 um strap is rated 65 mA. The ends of the four bank straps carry the most.
 
 .. include:: integration_supply.rst
 
@@ -167,7 +167,7 @@ Variable                 Default                 Meaning
 ``HANDOFF_DIR``          ``build/handoff``       Where the views are written
 =======================  ======================  ==========================================================
 
-Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of the frozen block of the release run ``rel3`` took 6 minutes (``make handoff`` at f144d4d), and of its ECO 5 minutes (``make handoff-eco``), as in ``rel2``; the frozen pin table equals the committed one byte for byte. The model sessions of the frozen build (``rel3``, equal to ``rel2``) read setup slack of +0.676, +3.558 and +4.238 ns at ss, tt and ff, and hold slack of -0.090, -0.049 and -0.041 ns; those of the ECO build read setup slack of +0.608, +3.600 and +4.254 ns and hold slack of -0.073, -0.024 and -0.034 ns. Sign-off, with the ports' driving cells, reads no hold miss (worst hold +0.050 ns frozen, +0.031 ns ECO). At all three corners of both builds the worst hold path of those sessions runs from ``pix_frame_start`` through its input buffer (``u_input/wire4384``) into ``u_input/pin_frame_start``: with an ideal edge at the port, the data reaches that flop 0.336 ns after the port's reference clock at ss, while the flop's clock arrives 0.635 ns after it (frozen block). The model therefore asks for a hold time on ``pix_frame_start`` that your driver's own delay must cover, as the specification's driving cell does in sign-off; each model's log (``build/handoff/*/logs/model_CORNER.log``) prints the path.
+Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of the frozen block of the release run ``rel4`` took 5 minutes (``make handoff`` at cd4cb04), and of its ECO 6 minutes (``make handoff-eco``). The frozen pin table equals the committed one byte for byte, and the abstract gives every strap and short piece as a met5 rectangle of its supply pin. The model sessions of the frozen build read setup slack of +0.628, +3.559 and +4.238 ns at ss, tt and ff, and hold slack of -0.094, -0.049 and -0.041 ns; those of the ECO build read setup slack of +0.601, +3.583 and +4.245 ns and hold slack of -0.054, -0.026 and -0.025 ns. Sign-off, with the ports' driving cells, reads no hold miss (worst hold +0.051 ns frozen, +0.026 ns ECO). At all three corners of both builds the worst hold path of those sessions runs from ``pix_frame_start`` through its input buffer (``u_input/wire4384``) into ``u_input/pin_frame_start``: with an ideal edge at the port, the data reaches that flop 0.340 ns after the port's reference clock at ss, while the flop's clock arrives 0.644 ns after it (frozen block). The model therefore asks for a hold time on ``pix_frame_start`` that your driver's own delay must cover, as the specification's driving cell does in sign-off; each model's log (``build/handoff/*/logs/model_CORNER.log``) prints the path.
 
 Note the following about the views:
 
@@ -181,23 +181,24 @@ Note the following about the views:
 Timing and IR drop
 ------------------
 
-Every figure below names the run that made it. Both levels come from the release run ``rel3`` (``runs/rel3.rst``): one ``make signoff`` from a clean clone of c3caddd, whose sign-off of both levels and every own check passed, then ``signoff run --release`` on each level at f144d4d, both SIGNOFF PASS. Every figure equals that of the release run ``rel2`` (``runs/rel2.rst``), and the frozen ones those of runs ``clean_r4`` and ``rel1``. The ECO is timed on the updated kit (banned cells don't-use, met1 to met4 capacitance +10%).
+Every figure below names the run that made it. Both levels come from the release run ``rel4`` (``runs/rel4.rst``): one ``make signoff`` from a clean clone of db0d3f0, whose sign-off of both levels and every own check passed, then ``signoff run --release`` on each level at cd4cb04. The ECO is timed on the updated kit (banned cells don't-use, met1 to met4 capacitance +10%). The IR drop is fed at the two ends of every met5 strap, as your rings feed it (see `Supplies`_).
 
 ==================================  ==========================================  =========================================
 Figure                              Frozen block                                ECO
 ==================================  ==========================================  =========================================
-Run                                 ``rel3``, SIGNOFF PASS                      ``rel3``, SIGNOFF PASS (updated kit)
-Setup, func, ss / tt / ff           +0.676 / +3.574 / +4.247 ns                 +0.595 / +3.617 / +4.264 ns
-Setup, shift, ss                    +10.733 ns                                  +10.547 ns
-Hold, func, ss / tt / ff            +0.208 / +0.113 / +0.050 ns                 +0.253 / +0.090 / +0.031 ns
-core_clk insertion, ss / tt / ff    4.418 / 2.486 / 1.657 ns (mean)             4.568 / 2.570 / 1.711 ns (mean)
-ctl_clk insertion, ss / tt / ff     1.929 / 1.072 / 0.718 ns (mean)             1.968 / 1.095 / 0.732 ns (mean)
-Port registers, core_clk, ss        up to 0.264 ns from the mean (0.5 allowed)  up to 0.263 ns from the mean
-Static IR drop, VDD / VSS           1.44 / 1.50 mV (0.080 / 0.083%), estimate   1.51 / 1.52 mV (0.084 / 0.084%), estimate
+Run                                 ``rel4``, SIGNOFF PASS                      ``rel4``, SIGNOFF PASS (updated kit)
+Setup, func, ss / tt / ff           +0.628 / +3.575 / +4.247 ns                 +0.589 / +3.599 / +4.254 ns
+Setup, shift, ss                    +10.726 ns                                  +10.520 ns
+Hold, func, ss / tt / ff            +0.209 / +0.114 / +0.051 ns                 +0.254 / +0.088 / +0.026 ns
+core_clk insertion, ss / tt / ff    4.437 / 2.496 / 1.662 ns (mean)             4.588 / 2.582 / 1.718 ns (mean)
+ctl_clk insertion, ss / tt / ff     1.932 / 1.074 / 0.719 ns (mean)             1.972 / 1.097 / 0.732 ns (mean)
+Port registers, core_clk, ss        up to 0.265 ns from the mean (0.5 allowed)  up to 0.268 ns from the mean
+Static IR drop, VDD / VSS           18.2 / 17.4 mV (1.01 / 0.97%), estimate     18.3 / 17.6 mV (1.02 / 0.98%), estimate
+Largest strap-end current           4.41 mA                                     4.44 mA
 Power on the workload at tt         170 mW (93 mW in the macros), estimate      171 mW (93 mW in the macros), estimate
 ==================================  ==========================================  =========================================
 
-The port registers of ``core_clk`` lie within 0.264 ns of the clock's mean at ss and 0.105 ns at ff in the frozen block, and within 0.263 and 0.107 ns in the ECO (``u_regs/work_offset[4]`` the farthest in both); those of ``ctl_clk`` lie within 0.018 ns. Your input and output budgets see those arrivals.
+The port registers of ``core_clk`` lie within 0.265 ns of the clock's mean at ss and 0.105 ns at ff in the frozen block, and within 0.268 and 0.107 ns in the ECO (``u_regs/work_offset[4]`` the farthest in both); those of ``ctl_clk`` lie within 0.017 ns. Your input and output budgets see those arrivals. The IR drop is the block's share from its strap ends down. Your grid's drop to the strap ends adds to it within the 3%.
 
 SRAM models
 -----------

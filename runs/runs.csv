@@ -68,3 +68,6 @@ rel3,make signoff from a clean clone of c3caddd on a new machine (release run of
 rel3_eco,kit-update ECO of rel3 on the updated kit: make signoff SIGNOFF PASS (32 passed) and every own check; --release at f144d4d SIGNOFF PASS (32 passed); 21081 of 54690 untouched nets rewired,0.595,0.000,0.031,0,0,720769
 strap_ends,power and IR of rel3's databases with the supply fed only at the strap ends (not sign-off): frozen VDD 53.7 mV (2.98%); ECO VDD 54.0 mV (3.002%),,,,,,
 kit_eco_local,trial of the ECO routing only the changed nets on rel3's frozen database (stopped): 8715 router markers after ten iterations; 15918 after the first iteration of the next start,,,,,8715,
+grid_swap,the 6.4 um met5 grid laid on rel3's frozen and ECO databases (make grid-swap) and fed at the strap ends (not sign-off): VDD 18.2 mV (1.01%) frozen and 18.3 mV (1.02%) ECO; grid routing and DRC checks pass on the frozen one,,,,,0,
+rel4,make signoff from a clean clone of db0d3f0 (release run of 1.2): frozen level SIGNOFF PASS (31 passed) and every own check; IR fed at the strap ends VDD 18.2 mV (1.01%),0.628,0.000,0.051,0,0,719032
+rel4_eco,kit-update ECO of rel4 on the updated kit: make signoff SIGNOFF PASS (32 passed) and every own check; IR fed at the strap ends VDD 18.3 mV (1.02%); 21044 of 54705 untouched nets rewired,0.589,0.000,0.026,0,0,720719

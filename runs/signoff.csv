@@ -1,34 +1,34 @@
 name,figure,value
 rubicon_sfp,bench_line_cycles,720
 rubicon_sfp,bench_line_latency_cycles,2175
-rubicon_sfp,cell_area_um2,719002
+rubicon_sfp,cell_area_um2,719032
 rubicon_sfp,core_area_um2,7.28889e+06
 rubicon_sfp,die_area_um2,7.44033e+06
 rubicon_sfp,die_aspect,4.49503
 rubicon_sfp,excepted_endpoints,472
 rubicon_sfp,exceptions,14
-rubicon_sfp,hold_slack_ns,0.050037
+rubicon_sfp,hold_slack_ns,0.0507
 rubicon_sfp,max_delays_ns,12.66
 rubicon_sfp,period_ns,12.66
-rubicon_sfp,power_mw,169.981
-rubicon_sfp,setup_slack_ns,0.676207
+rubicon_sfp,power_mw,170.029
+rubicon_sfp,setup_slack_ns,0.627857
 rubicon_sfp,synth_cells,46275
 rubicon_sfp,timed_endpoints,61702
-rubicon_sfp,wire_length_um,3.70711e+06
+rubicon_sfp,wire_length_um,3.70702e+06
 rubicon_sfp-eco,bench_line_cycles,720
 rubicon_sfp-eco,bench_line_latency_cycles,2175
-rubicon_sfp-eco,cell_area_um2,720769
+rubicon_sfp-eco,cell_area_um2,720719
 rubicon_sfp-eco,core_area_um2,7.28889e+06
 rubicon_sfp-eco,die_area_um2,7.44033e+06
 rubicon_sfp-eco,die_aspect,4.49503
 rubicon_sfp-eco,eco_cells_displaced,276
 rubicon_sfp-eco,excepted_endpoints,472
 rubicon_sfp-eco,exceptions,14
-rubicon_sfp-eco,hold_slack_ns,0.030786
+rubicon_sfp-eco,hold_slack_ns,0.025913
 rubicon_sfp-eco,max_delays_ns,12.66
 rubicon_sfp-eco,period_ns,12.66
-rubicon_sfp-eco,power_mw,171.34
-rubicon_sfp-eco,setup_slack_ns,0.594985
+rubicon_sfp-eco,power_mw,171.392
+rubicon_sfp-eco,setup_slack_ns,0.588551
 rubicon_sfp-eco,synth_cells,46275
 rubicon_sfp-eco,timed_endpoints,61702
-rubicon_sfp-eco,wire_length_um,3.67637e+06
+rubicon_sfp-eco,wire_length_um,3.67559e+06

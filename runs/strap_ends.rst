@@ -41,3 +41,5 @@ ECO, strap ends only              54.0 mV, 3.002% (over 3%)       52.1 mV, 2.90%
 ================================  ==============================  ==============================
 
 The worst point is bank 4, in the middle of the strip, 2.9 mm from either feed. The average drop on ``VDD`` is 34.2 mV. Each strap is 5.76 mm of 1.6 um met5 at 0.0285 ohm a square, about 103 ohm end to end, and carries about 6 mA, so the met5 alone accounts for almost all of the drop: fed at the ends, the block's own straps take nearly the whole 3% and leave nothing for the chip's grid; the ECO, at 1.3 mW more, goes 0.002 points over the limit on ``VDD``. Sign-off's verdicts stand on the whole-strap feed that the plan sets (the block's share counted from its met5 pins down). The integration guide (Supplies) tells how the chip should feed them.
+
+Release 1.2 withdrew the whole-strap feed and ``make ir-strap-ends``. Its straps are 6.4 um wide and reach the die edges, and sign-off itself feeds them at their ends (runs ``grid_swap`` and ``rel4``).
