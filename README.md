@@ -8,7 +8,7 @@ The routed frozen block (5,783.12 x 1,286.56 um die), as the final stage of the 
 
 ## Status
 
-**Signed off: the frozen block and the kit-update ECO, release 1.2 (tag `v1.2`), with the supply fed at the strap ends.** In the design, release 1.2 changes only the supply grid of release 1.1 (tag `v1.1`). The chip can feed the block's met5 straps only at their west and east ends, since met5 is the kit's top metal, and sign-off's IR check now feeds each net there (`signoff/rubicon_sfp.feeds.toml`). The straps are 6.4 um wide, four times release 1.1's, and reach the die edges. The width is derived in the specification (Supply grid), and the grid was judged first on release 1.1's layout (record `runs/grid_swap.rst`).
+**Signed off: the frozen block and the kit-update ECO, release 1.2 (tag `v1.2` on commit a9442d3), with the supply fed at the strap ends.** In the design, release 1.2 changes only the supply grid of release 1.1 (tag `v1.1`). The chip can feed the block's met5 straps only at their west and east ends, since met5 is the kit's top metal, and sign-off's IR check now feeds each net there (`signoff/rubicon_sfp.feeds.toml`). The straps are 6.4 um wide, four times release 1.1's, and reach the die edges. The width is derived in the specification (Supply grid), and the grid was judged first on release 1.1's layout (record `runs/grid_swap.rst`).
 
 The release run `rel4` (record `runs/rel4.rst`) was one `make signoff` from a clean clone of db0d3f0, with `build/` linked to an empty folder, started at the beginning of a session. It rebuilt the frozen block from RTL to GDS and the ECO on it and ended with no failure:
 
