@@ -74,6 +74,7 @@ Open:
 * The slow-net split of the ECO places its buffers by straight-line geometry round the banks. In `rel2` and `rel3` its first extraction read 26 slew misses, and 15 in `rel4`, and only the repair round that follows cleared them (records `runs/rel2.rst`, `runs/rel4.rst`; in `rel1`'s second attempt 31 buffers had clustered north of bank 3). Placing each buffer halfway along the net's frozen route would make the first extraction better; not done.
 * The ECO's routing stage routes every signal net afresh on the frozen global routes, not only the nets whose pins changed or moved, as asked. Of the 54,705 frozen signal nets whose pins the ECO left alone, 21,044 (38.47%) come out with different wires (`make eco-rerouted` on `rel4`'s databases; 21,081 of 54,690 in `rel3`): macros, pins, supply wiring and 99.53% of the cells stay, but the signal metal changes on every layer. Rerouting only the changed nets, with the frozen wires kept, left 3,529 router markers in run `kit_eco_reroute`, which is why the stage routes everything; a second trial of it on `rel3`'s database (`make kit-eco KIT_ECO_REROUTE=changed`, record `runs/kit_eco_local_trial.rst`) left 8,715 markers, mostly shorts between nets that had both kept their frozen wires, and was stopped as not converging. Holding the untouched nets as special wires in a scratch session and splicing the changed nets' routes back is not tried.
 * A pull of the reset and scan-enable trees' buffers toward their drivers (to shorten the reset's path to the window gate's enable) stopped run `clean_r3` at the global route and was withdrawn (record `runs/clean_r3.rst`).
+* With the 6.4 um straps, the frozen block keeps only +0.009 ns of setup at ss with met1 to met4 capacitance raised by 10% (+0.064 ns in release 1.1), on the synchronized reset's path into the enable of `u_vector/u_window_gate`. The ECO repairs it (+0.589 ns), but a larger rise would leave the frozen database failing until the ECO runs; the reset tree's buffers were not moved to win the margin back.
 * The pin order is proposed to the neighbours; no agreement on it has been recorded.
 
 ## Using the repository
