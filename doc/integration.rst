@@ -172,7 +172,7 @@ Every OpenROAD session runs on two threads, and the sessions run one after the o
 Note the following about the views:
 
 * The database is flattened once, and the clock tree's escaped slashes are written plainly, so that the netlist, the SPEF and the SDC name every cell and net in the same form. The SPEF declares ``|`` as its divider, because the flat names keep their module path with a slash (``g_slice[6].u_lane/net1``). You must read it with that divider.
-* Each timing model is written in an OpenROAD session that holds its corner alone. With several corners loaded, the fast model would take the slow corner's clock-to-output and hide hold misses at your level.
+* Each timing model is written in an OpenROAD session that holds its corner alone. With several corners loaded, the fast model would take the slow corner's clock-to-output and hide hold misses at your level. The models of run ``rel4_repeat`` show it: their clock-to-output arcs span 3.001 to 10.031 ns over the tables' load points at ss, 1.622 to 4.629 ns at tt and 1.066 to 3.395 ns at ff (frozen block; ECO 3.046 to 10.261, 1.647 to 4.755 and 1.081 to 3.477 ns).
 * The models are written from the functional SDC without its ``set_driving_cell`` lines (``rubicon_sfp_func_CORNER.model.sdc`` beside them), because ``write_timing_model`` adds a port's driving cell to every arc from it, the clock port's included. Your own drivers come on top of the model's arcs.
 * The written SDC holds the reference pin of every port delay. Read it only with the netlist and SPEF of the same build.
 * The pin list is comma-separated, with one line for every pin shape under a header line, and begins with a comment line that names the script and the database. Its columns are ``name``, ``direction``, ``use``, ``edge``, ``order``, ``layer``, and the centre (``x_um``, ``y_um``) and size (``width_um``, ``height_um``) of the shape. North and south pins are numbered west to east, west pins north to south, the met5 supply straps (edge ``strap``) south to north, and the short supply pieces have edge ``area``. The short boxes that the grid generator adds at each end of a strap lie inside it and are not listed.

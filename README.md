@@ -17,6 +17,8 @@ The release run `rel4` (record `runs/rel4.rst`) was one `make signoff` from a cl
 
 Then, at cd4cb04, `signoff run signoff/rubicon_sfp.toml --release` gave **SIGNOFF PASS** and `signoff run signoff/rubicon_sfp_eco.toml --release` gave **SIGNOFF PASS**, both on `rel4`'s databases. The hand-off views of both levels were built from the same databases (`make handoff`, `make handoff-eco`).
 
+On a replaced machine of the same kind, run `rel4_repeat` (record `runs/rel4_repeat.rst`) repeated `make signoff` from a clean clone of 94e6e5e in 2 h 44 min: SIGNOFF PASS at both levels, every own check passed, and both final DEFs have `rel4`'s MD5 sums.
+
 Releases 1.0 (tag `v1.0`, c3caddd, run `rel2`) and 1.1 (tag `v1.1`, b70ad1b, run `rel3`) stay as they were: their tags point at commits that release 1.2 did not change, and their figures are in their records under `runs/`. Neither was rebuilt for release 1.2. There is no pending row and no waived check. What stays open is listed under Closed and open below.
 
 ## Targets and results
@@ -62,7 +64,7 @@ Closed:
 * The whole RTL at full size with `LANES` at 6, frozen on 2f293bc with one later change for S5 and S6; the bench with its reference model, coverage and mutants above their bars.
 * The outline fixed at RTL freeze and derived in the specification.
 * Scan: four chains stitched by location with one lockup latch, and a shift simulation through every chain of the final netlist and of the ECO's.
-* The frozen block, signed off in the release runs `rel2` and `rel3` and, with the new grid, `rel4`: setup and hold at every corner in both modes, port skew 0.265 ns, no slew, capacitance or fanout miss, no antenna, no router marker, DRC and LVS clean, clock-pin slew 108.8 ps at tt, hold buffers 0.49%, every gate-level run, and +0.009 ns of setup at ss with met1 to met4 capacitance raised by 10%. The same flow gave the same figures in `clean_r4` (cb14f28), `rel1`, `rel2` and, on a new machine, `rel3`: it repeats exactly at 8 threads.
+* The frozen block, signed off in the release runs `rel2` and `rel3` and, with the new grid, `rel4`: setup and hold at every corner in both modes, port skew 0.265 ns, no slew, capacitance or fanout miss, no antenna, no router marker, DRC and LVS clean, clock-pin slew 108.8 ps at tt, hold buffers 0.49%, every gate-level run, and +0.009 ns of setup at ss with met1 to met4 capacitance raised by 10%. The same flow gave the same figures in `clean_r4` (cb14f28), `rel1`, `rel2` and, on a new machine, `rel3`, and release 1.2's flow gave `rel4`'s final DEFs byte for byte on a replaced machine in `rel4_repeat`: it repeats exactly at 8 threads.
 * The two sign-off configurations take their shared entries (modes, macros, crossings, allowances, coverage exclusion, fault) from one included file, `signoff/rubicon_sfp.common.toml`, so that an entry cannot be missing from one level only; both passed `--release` with it in `rel3` and `rel4`.
 * The kit update applied by script to a copy of the kit (banned cells marked don't-use so that the frozen database can still be timed, met1 to met4 capacitance raised by 10%), and the banned-instance check, seen failing on the frozen database.
 * The kit-update ECO, signed off on the updated kit in `rel2`, `rel3` and `rel4`: the frozen database's 335 `dlygate4sd3_1` hold cells taken out (273 removed, 62 that touch a port turned into `buf_2`) and hold redone with every banned cell don't-use; 44 `clkinv_1` swapped to `inv_1` and 32 `clkbuf_1` to `buf_1`; no `mux4`, no clock pad. Setup +0.589 ns and hold +0.026 ns at the worst corners in `rel4`, 99.53% of the frozen standard cells in place, macros, pins and supply wiring as frozen.
