@@ -58,11 +58,11 @@ Every input is registered at its pin, and every output comes from a register bes
 Pixel input
 -----------
 
-A pixel is transferred in every cycle in which ``pix_valid`` and ``pix_ready`` are both high. ``pix_ready`` does not depend on ``pix_valid`` in the same cycle. Every line has 640 pixels, and a frame has the number of lines in the ``LINES`` register (480 by default).
+A pixel is transferred in every cycle in which ``pix_valid`` and ``pix_ready`` are both high. ``pix_ready`` does not depend on ``pix_valid`` in the same cycle. A source may lower ``pix_valid`` without a transfer, except that a pixel with ``pix_frame_start`` must be held until it is taken. Every line has 640 pixels, and a frame has the number of lines in the ``LINES`` register (480 by default).
 
 A line starts with a pixel that has ``pix_line_start`` set. A frame starts with a pixel that has both ``pix_frame_start`` and ``pix_line_start`` set. Pixel ``x`` of a line is the ``x``-th pixel transferred after its line start (the line start itself is pixel 0).
 
-After the last pixel of every line, ``pix_ready`` stays low for exactly 80 cycles while the block drains one output line. It also stays low when the vector row that the next line needs has not been received (see the vector input), and after the last line of a frame until the frame's remaining output lines have been drained. With the source always valid, the sink always ready and vectors one row ahead, consecutive lines of a frame start exactly 720 cycles apart.
+After the last pixel of every line, ``pix_ready`` stays low for exactly 80 cycles while the block drains one output line. It also stays low when the vector row that the next line needs has not been received (see the vector input), and after the last line of a frame until the frame's remaining output lines have been drained. With the source always valid, the sink always ready and vectors one row ahead, consecutive lines of a frame start exactly 720 cycles apart. A short line ends when the next line start is taken, so that line start and the pixel after it can be accepted before the 80 cycles, or before the final drains when the short line is the frame's last.
 
 Irregular input is handled as follows. Each case sets a status bit.
 
@@ -76,12 +76,14 @@ Pixels after pixel 639 and before the next line start        Discarded (long lin
 Pixels after the frame's last line, before a frame start     Discarded (late frame start).
 ===========================================================  ==========================================================================
 
-A pixel that is not a line start and comes after a line has ended is discarded. After ``core_rst_n`` is released, pixels are accepted and discarded until the first pixel with ``pix_frame_start``.
+A frame start inside a line before the last also ends that line as a short line (bits 0 and 2). Inside the last line it sets bit 2 alone, and the frame ends normally. Every pixel after the frame's last line, line starts included, sets bit 1 alone.
+
+A pixel that is not a line start and comes after a line has ended is discarded. After ``core_rst_n`` is released, pixels are accepted and discarded until the frame start of the first frame after the reset (see the vector input).
 
 Vector input
 ------------
 
-A vector is transferred in every cycle in which ``vec_valid`` and ``vec_ready`` are both high. The block accepts at most one vector every other cycle. ``vec_ready`` does not depend on ``vec_valid`` in the same cycle.
+A vector is transferred in every cycle in which ``vec_valid`` and ``vec_ready`` are both high. The block accepts at most one vector every other cycle. ``vec_ready`` does not depend on ``vec_valid`` in the same cycle. A source may lower ``vec_valid`` without a transfer.
 
 ``vec_data`` holds one 8x8 block's vector, in raster order of the blocks (80 vectors per block row, 60 rows for 480 lines).
 
@@ -95,9 +97,14 @@ Bits          Field     Meaning
 
 ``vec_frame_start`` must be high with the first vector (block row 0, column 0) of every frame and low with every other vector.
 
-The vector field runs one block row ahead of the pixels. A frame with ``R`` block rows (``R`` is ``LINES`` / 8 rounded up) needs row ``r + 1`` complete before source line ``8r + 4``. The block admits row 0 of a frame as soon as the previous frame has ended, row 1 once the frame has opened (see the registers), and row ``r + 1`` (for ``r`` of 1 or more) once source line ``8r - 4`` has started. From the frame's opening, at source line ``y``, it therefore admits the first ``min(R, floor((y + 4) / 8) + 2)`` rows of the frame. ``R`` is taken from the ``LINES`` of the frame, which is known only once the frame has opened, so only row 0 is admitted before. A line whose rows are not complete waits with ``pix_ready`` low until they are.
+The vector field runs one block row ahead of the pixels. A frame with ``R`` block rows (``R`` is ``LINES`` / 8 rounded up) needs row ``r + 1`` complete at least 21 cycles before source line ``8r + 4`` is due. A later row delays the line to 21 cycles after its last vector. The block admits row 0 of a frame as soon as the previous frame has ended, row 1 once the frame has opened (see the registers), and row ``r + 1`` (for ``r`` of 1 or more) once source line ``8r - 4`` has started. From the frame's opening, at source line ``y``, it therefore admits the first ``min(R, floor((y + 4) / 8) + 2)`` rows of the frame. ``R`` is taken from the ``LINES`` of the frame, which is known only once the frame has opened, so only row 0 is admitted before. A line whose rows are not complete waits with ``pix_ready`` low until they are. When a commit that changes ``LINES`` can take effect in either of two frames, send the rows for the larger ``LINES``.
 
-Vectors are aligned to frames by ``vec_frame_start``. After ``core_rst_n`` is released, and after every frame ends (normally or by an early frame start), the block accepts and discards vectors until one with ``vec_frame_start``, which becomes row 0, column 0 of the next frame. A vector with ``vec_frame_start`` that arrives before the current frame has ended is held, with ``vec_ready`` low, until the frame ends. Vectors beyond the frame's ``R`` rows are held in the same way and then discarded. Discarded vectors set a status bit.
+Vectors are aligned to frames by ``vec_frame_start``. After every frame ends (normally or by an early frame start), the block accepts and discards vectors until one with ``vec_frame_start``, which becomes row 0, column 0 of the next frame. A vector with ``vec_frame_start`` that arrives before the current frame has ended is held until the frame ends, at the pins with ``vec_ready`` low, or, when it is taken while a row of the current frame is admitted, in the block, which then takes no vector until the frame ends. Vectors beyond the frame's ``R`` rows are held in the same way and then discarded. Discarded vectors set a status bit. Once you have sent a vector with ``vec_frame_start``, send at least the rest of that frame's row 0 before the next one.
+
+Frames after a core reset
+-------------------------
+
+The block counts the frames that each input starts, with ``pix_frame_start`` and with ``vec_frame_start``, and a core reset leaves the counts as they are. After a core reset the first frame that the block projects is the first frame that neither input had started before the reset. The frames that one input had started are dropped at both inputs: their pixels, frame start included, are accepted and discarded, and their vectors are discarded as in a seek. The frame that was running is lost too. So a frame start waits at the pins only for its own vectors, and the sources can keep running through a core reset, provided that each of them sends every frame, one vector frame for each pixel frame, in the same order. The counts are cleared only while ``core_rst_n`` and ``ctl_rst_n`` are both asserted, and after that the next frame start at each input begins the first frame.
 
 Subfield output
 ---------------
@@ -106,7 +113,7 @@ A word is transferred in every cycle in which ``sfo_valid`` and ``sfo_ready`` ar
 
 A frame's output is its lines in order, each as 80 words, word ``w`` holding pixels ``8w`` to ``8w + 7``. ``sfo_frame_start`` is high with the first word of line 0 of every frame and low otherwise. A normal frame sends ``LINES`` lines. A frame that an early frame start ended after source line ``k`` (the last line with an accepted pixel) sends lines 0 to ``min(k + 2, LINES - 1)``. A frame during which ``core_rst_n`` was asserted sends nothing more, and the next frame starts with ``sfo_frame_start``. You must restart your line and word counters at ``sfo_frame_start``.
 
-The output registers load when ``sfo_ready`` is high or ``sfo_valid`` is low, so a word is held exactly until it is taken and the first word appears whatever the state of ``sfo_ready``. ``sfo_valid`` can fall and rise again between words of a line. Output line ``d`` has been sent at the latest 2,912 cycles after the first pixel of source line ``d`` was accepted, if you keep ``sfo_ready`` high.
+The output registers load when ``sfo_ready`` is high or ``sfo_valid`` is low, so a word is held exactly until it is taken and the first word appears whatever the state of ``sfo_ready``. ``sfo_valid`` can fall and rise again between words of a line. Output line ``d`` has been sent at the latest 2,912 cycles after the first pixel of source line ``d`` was accepted, if you keep ``sfo_ready`` high. While ``sfo_ready`` is not always high, no line rate is promised. The block holds ``pix_ready`` low as it needs and loses nothing.
 
 Register port
 -------------
@@ -118,7 +125,7 @@ The register port is a four-phase handshake on ``ctl_clk``:
 #. You lower ``reg_req``, and may change the other inputs.
 #. The block lowers ``reg_ack``. You may raise ``reg_req`` for the next access once ``reg_ack`` is low.
 
-``reg_ack`` rises at least one cycle after ``reg_req``. An access to a register in the control domain completes in two or three ``ctl_clk`` cycles. An access that needs the core (``TABLE_DATA`` and ``STATUS``) crosses into the core domain and back and takes about eight ``ctl_clk`` cycles. An access that the core has not completed when ``core_rst_n`` is asserted is not acknowledged while the core is in reset, and completes once ``core_rst_n`` has been released. One that the core completed just before can still be acknowledged in the first three ``ctl_clk`` cycles after ``core_rst_n`` falls, because its acknowledge is already in the synchronizer.
+``reg_ack`` rises at least one cycle after ``reg_req``. An access to a register in the control domain completes in two or three ``ctl_clk`` cycles. An access that needs the core (``TABLE_DATA`` and ``STATUS``) crosses into the core domain and back and takes about eight ``ctl_clk`` cycles. An access that the core has not completed when ``core_rst_n`` is asserted is not acknowledged while the core is in reset, and completes once ``core_rst_n`` has been released. One that the core completed just before can still be acknowledged in the first three ``ctl_clk`` cycles after ``core_rst_n`` falls, because its acknowledge is already in the synchronizer. A ``TABLE_DATA`` write is in the table by the time it is acknowledged.
 
 Registers
 ---------
@@ -140,9 +147,9 @@ Address  Name             Access  Reset        Fields
          ``OFFSET7``
 =======  ===============  ======  ===========  ================================================================
 
-``CONTROL``, ``LINES``, ``THRESHOLD`` and ``OFFSET0`` to ``OFFSET7`` are settings. A write changes only the control domain's copy. A write of 1 to ``COMMIT`` bit 0 marks the settings for transfer. The core copies them when it opens the next frame and then clears the pending bit. A frame opens once the previous frame has ended, the banks have been cleared after a core reset, a pixel with ``pix_frame_start`` is waiting at the pins and row 0 of the frame's vectors is stored. The block then loads the vectors for line 0 and accepts that pixel at most 40 ``core_clk`` cycles after the opening, so that line 0 starts without a bubble. A commit that is acknowledged at least 10 ``ctl_clk`` cycles before a frame's first pixel is accepted takes effect in that frame. One acknowledged after the first pixel is accepted takes effect in a later frame. While a commit is pending, a write to a setting or to ``COMMIT`` is acknowledged only after the commit has completed. The core keeps its working copies through a control reset.
+``CONTROL``, ``LINES``, ``THRESHOLD`` and ``OFFSET0`` to ``OFFSET7`` are settings. A write changes only the control domain's copy. A write of 1 to ``COMMIT`` bit 0 marks the settings for transfer. The core copies them at the next frame start and then clears the pending bit. A frame whose first pixel waits at the pins opens once the previous frame has ended, the banks have been cleared after a core reset, the 80 cycles after a line's last pixel have passed and row 0 of the frame's vectors is stored. The block then loads the vectors for line 0 and accepts that pixel at most 40 ``core_clk`` cycles after the opening, so that line 0 starts without a bubble, and the frame takes the commit that is pending at the opening. A frame start that is accepted while ``pix_ready`` is high waits in the block with the pixel after it, and ``pix_ready`` stays low until line 0 can start. Such a frame takes the commit that is pending when its frame start is accepted. A commit that is acknowledged at least 10 ``ctl_clk`` cycles before a frame's first pixel is accepted takes effect in that frame. One acknowledged after the first pixel is accepted takes effect in a later frame. While a commit is pending, a write to a setting or to ``COMMIT`` is acknowledged only after the commit has completed. The core keeps its working copies through a control reset.
 
-A core reset alone clears the working copies, and the core then takes the last committed set again without waiting for video. The control domain sees the working copies cleared and marks a commit pending, and the core loads the committed set as soon as it sees that request. ``COMMIT`` reads 1 from at most 4 ``ctl_clk`` cycles after ``core_rst_n`` falls until at most 10 ``ctl_clk`` cycles after it is released, and writes to settings and to ``COMMIT`` wait until then, as for any pending commit. No frame can open that early, so the first frame after the reset runs with the settings that were committed before it. In the same way, any commit that the core sees before its first frame after a core reset is loaded at once, and later commits wait for a frame start. After a control reset, and until the first commit that follows it, there is nothing to take again, and a core reset leaves the working copies at their reset values.
+A core reset alone clears the working copies, and the core then takes the last committed set again without waiting for video. The control domain sees the working copies cleared and marks a commit pending, and the core loads the committed set as soon as it sees that request. ``COMMIT`` reads 1 from at most 4 ``ctl_clk`` cycles after ``core_rst_n`` falls until at most 10 ``ctl_clk`` cycles after it is released, and writes to settings and to ``COMMIT`` wait until then, as for any pending commit. No frame can open that early, so the first frame after the reset runs with the settings that were committed before it. Only a commit that reaches the core while its working copies are still cleared is loaded at once. A commit held behind the reload, and every later one, waits for a frame start. After a control reset, and until the first commit that follows it, there is nothing to take again, and a core reset leaves the working copies at their reset values.
 
 ``STATUS`` bits (each set by its event, cleared by writing 1 or by ``core_rst_n``):
 
@@ -152,9 +159,10 @@ Bit  Event
 0    Early frame start
 1    Late frame start (pixels discarded after the frame's last line)
 2    Short line
-3    Long line, or pixels discarded outside a line
+3    Long line, or pixels discarded outside a line. Pixels discarded after a core reset, before the frame start of the
+     first frame after it, set no bit
 4    Vectors discarded while seeking ``vec_frame_start``
-5    A line waited for its vector row
+5    A line waited for its vector row after its drain gap, or line 0 after its frame opened
 8    Read only: the working ``ENABLE``
 ===  =======================================================================
 
@@ -169,8 +177,12 @@ The outcome is fixed wherever two requests can meet on one address or resource:
 Requests                                                        Outcome
 ==============================================================  ==========================================================================
 Code table write and a lookup of the same entry                 A pixel accepted after ``reg_ack`` rose for the write uses the new entry.
-                                                                A pixel accepted before ``reg_req`` rose uses the old one. Between the two
-                                                                either can be used. No pixel is ever stalled by a write.
+                                                                A pixel accepted before ``reg_req`` rose uses the old one, except that the
+                                                                lookup is made when a pixel is issued: a line or frame start taken before
+                                                                its line may start (after a short line, an early frame start or discarded
+                                                                pixels) is issued only when the line starts. Such a pixel, and the pixel
+                                                                after it, may use either entry. Between the two either can be used. No
+                                                                pixel is ever stalled by a write.
 Two pixels of one frame on the same destination entry           The higher weight stays. On equal weights the earlier pixel in source order
                                                                 stays.
 Two pixels on different entries of one bank word                Both are kept. Their order does not matter.
@@ -207,11 +219,13 @@ Reset              Minimum length                              Effect
 ``core_rst_n``     4 ``ctl_clk`` cycles (200 ns)               Clears the core, its working settings (the committed set is loaded again at most
                                                                10 ``ctl_clk`` cycles after release) and status. ``pix_ready``, ``vec_ready``
                                                                and ``sfo_valid`` go low at once. After release every bank is cleared (480
-                                                               cycles), and then pixels are discarded until a frame start and vectors until
-                                                               ``vec_frame_start``. The code table keeps its contents. The control domain
+                                                               cycles), and pixels and vectors are discarded until the first frame that
+                                                               neither input had started before the reset (see Frames after a core
+                                                               reset). The code table keeps its contents. The control domain
                                                                keeps running.
 ``ctl_rst_n``      2 ``ctl_clk`` cycles (100 ns)               Clears the register file to its reset values. ``reg_ack`` goes low at once.
-                                                               The core keeps running with its working settings.
+                                                               The core keeps running with its working settings. Asserted together with
+                                                               ``core_rst_n``, it also clears the frame counts.
 =================  ==========================================  ================================================================================
 
 The core's minimum covers the synchronizer of its acknowledge into the control domain, so that an interrupted core access starts again cleanly. The control reset's minimum covers eight ``core_clk`` cycles, so the core sees the request fall.

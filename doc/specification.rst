@@ -157,7 +157,9 @@ When a drain spills into the next line because ``sfo_ready`` was low, the third 
 Frame control
 ~~~~~~~~~~~~~
 
-A frame opens when all output lines of the previous frame have been issued, the banks have been cleared after a core reset, a pixel with ``pix_frame_start`` is waiting at the pins and row 0 of the frame's vectors is stored. At that point the core copies committed settings into its working copies, and the vector unit loads the window for line 0 before the pixel is accepted, so line 0 starts without a bubble. The frame ends after ``LINES`` source lines and the drain of its last lines, or at an early frame start, which ends the frame and drains every written line first. Between the end of a frame and the next frame start, pixels are discarded.
+A frame opens when all output lines of the previous frame have been issued, the banks have been cleared after a core reset, a pixel with ``pix_frame_start`` is waiting at the pins after the 80-cycle gap of the last line there, and row 0 of the frame's vectors is stored. At that point the core copies committed settings into its working copies, and the vector unit loads the window for line 0 before the pixel is accepted, so line 0 starts without a bubble. A frame start that is accepted while the frame before it still runs (inside a line, after a line's gap, after discarded pixels or after a short last line) waits in the input buffer, and its frame opens as soon as the frame before it has ended. Whether such a frame takes a pending commit is decided when its frame start is accepted, so that the commit rule of the interface holds for every frame. A frame start offered between lines after line 0 is accepted without waiting for rows, drains or the window, because it ends the frame. The frame ends after ``LINES`` source lines and the drain of its last lines, or at an early frame start, which ends the frame and drains every written line first. Between the end of a frame and the next frame start, pixels are discarded.
+
+The input stage counts the frame starts taken at the pixel and the vector input, in two-bit counters and a two-bit first-frame number that only a reset of both domains clears. At the release of a core reset it sets the first frame after the reset to one more than the larger count, since the vector input can lead by up to two frames (its next frame start can be taken into the vector unit while a row is still short) and the pixel input by one (a frame start taken into the input buffer before its vectors). Until each input reaches that frame, its frame starts are discarded like other pixels or vectors, so the two inputs stay paired whatever point of the frame the reset hits.
 
 Vector store
 ~~~~~~~~~~~~
@@ -169,7 +171,7 @@ The vector unit keeps the four vectors of the current column pair for the curren
 Code table
 ~~~~~~~~~~
 
-The code table is a 256x32 macro. Pixel lookups use port 1 in every issue cycle. Register accesses use port 0 in the core domain: a write is done in the cycle it arrives from the register port, with no stall, and a lookup of the same address in that cycle takes the written entry through a bypass.
+The code table is a 256x32 macro. Pixel lookups use port 1 in every issue cycle. Register accesses use port 0 in the core domain: a write is done in the cycle it arrives from the register port, with no stall, and a lookup of the same address in that cycle takes the written entry through a bypass. The port's inputs come from registers without reset, so a core reset changes them only at a clock edge, and the macro takes a write at the edge that raises the core's acknowledge. A write cut by a core reset is done once more after it.
 
 Clocks, resets and modes
 ------------------------
@@ -183,12 +185,12 @@ Mode              ``core_clk``     ``ctl_clk``       Case analysis
 
 Setup uncertainty is 0.38 ns and hold uncertainty 50 ps in both modes. Every crossing between the domains is a two-stage synchronizer or held data qualified by one, bounded by ``set_max_delay`` of one core period.
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. ``test_mode`` forces the synchronized resets inactive, so the scan chains control every flip-flop.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The control reset has a second synchronizer in the core domain, and the input stage's frame counts are cleared only while both synchronized resets are asserted. ``test_mode`` forces the synchronized resets inactive, so the scan chains control every flip-flop.
 
 The register port crosses into the core with two four-phase handshakes, each a request level synchronized into the core and an acknowledge level synchronized back, with the data held by the control side:
 
 * Core access (``TABLE_DATA``, ``STATUS``): address, write flag and data are held while the request is high. The core does the access, holds the read data and raises its acknowledge.
-* Commit: the control domain copies the settings into a committed set, held while the request is high. The core copies that set into its working registers at the next frame start, or at once before its first frame after a core reset, and then acknowledges.
+* Commit: the control domain copies the settings into a committed set, held while the request is high. The core copies that set into its working registers at the next frame start, or at once while its working copies are cleared after a core reset, and then acknowledges.
 
 A reset of one domain alone leaves the other running. A control reset drops the request, so the core sees it fall and drops its acknowledge. A core reset drops the acknowledge, and an access that was waiting starts again after the reset. The minimum reset lengths in the interface description cover these synchronizers.
 

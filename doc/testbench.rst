@@ -12,7 +12,7 @@ The bench contains these parts:
 
 * Clocks. ``core_clk`` runs at the period given by ``+period_ns``. ``ctl_clk`` runs at 50 ns with a phase between 1 and 49 ns drawn from ``+seed``, so every run crosses the domains at a different alignment.
 * A pixel source that sends frames line by line, always valid, with random gaps, or with fixed gaps of 0 to 3 cycles. It can shorten, lengthen, add and drop lines, and it can place given gray levels and gaps on given pixels.
-* A vector source that plays the motion estimator. It sends each frame's rows in raster order with ``vec_frame_start`` on the first vector and obeys ``vec_ready``. It can send at full rate, at a random pace, at the slowest legal pace (row ``r + 1`` spread over the eight lines from line ``8r - 4``, finishing about 400 cycles before line ``8r + 4``) or with one row late.
+* A vector source that plays the motion estimator. It sends each frame's rows in raster order with ``vec_frame_start`` on the first vector and obeys ``vec_ready``. It can send at full rate, at a random pace, at the slowest legal pace (row ``r + 1`` spread over the eight lines from line ``8r - 4``, finishing about 400 cycles before line ``8r + 4``), at a timed pace of 45 to 72 cycles a vector (one row in five to eight lines, as an estimator that runs at its own pace) or with one row late.
 * A sink with seven ``sfo_ready`` patterns. These are always ready, random every cycle, ready only after it has seen ``sfo_valid``, random long stalls, a stall of set length from pixel 620 of every line, a single hold until a given cycle, and a hold of set length once a given frame has only its last 17 words left to send.
 * A register master for the four-phase handshake on ``ctl_clk``. Accesses from several test threads are queued and run one at a time.
 * Monitors on both clocks, which feed every transfer to the reference model and check the handshake rules.
@@ -28,7 +28,8 @@ The reference model (package ``sfp_reference``) is fed only with what the monito
 * the control-domain register file, the commit rule and the working settings of each frame,
 * the code table, with the time of each write, so that the switch-over rule is applied to every pixel,
 * the line and frame rules of the pixel input, including short, long, early and late cases and the discards after a reset,
-* the vector rules, covering discards until ``vec_frame_start`` and the rows admitted per source line,
+* the vector rules, covering discards until ``vec_frame_start``, a ``vec_frame_start`` taken and held while a frame is open, and the rows admitted per source line,
+* the frame starts counted at each input, which a core reset keeps and a reset of both domains clears, and the frames that either input had started before a core reset, which are dropped at both inputs,
 * projection, collisions, hole fill and the output words of every slice,
 * the ``STATUS`` bits, each with the window in which either value is allowed.
 
@@ -37,13 +38,13 @@ An output line is computed when its first word is transferred. By then every sou
 Commit timing
 ~~~~~~~~~~~~~
 
-The core takes a commit when it opens a frame, and it accepts the frame's first pixel at most 40 cycles later. The bench cannot see the opening, only that pixel, so the model applies the rule of the interface description (Registers) in this way:
+The core takes a commit when it opens a frame whose first pixel waits at the pins, and it accepts that pixel at most 40 cycles later. A frame whose first pixel is accepted while ``pix_ready`` is high takes the commit that is pending at that transfer. The bench cannot see the opening, only the first pixel, so the model applies the rule of the interface description (Registers) in this way:
 
 * A commit acknowledged at least 10 ``ctl_clk`` cycles before the frame's first pixel is accepted is taken by that frame. One acknowledged after that pixel is taken by a later frame.
 * A commit acknowledged within the last 10 cycles may be taken by either frame. The model allows both settings until ``COMMIT`` is read. A 0 read during the frame means that the frame took the commit. A 1 read more than 20 ``ctl_clk`` cycles after line 1 began means that it did not. The bench makes this read by itself, and the frame must not reach line 2 before it.
 * A setting write held by a pending commit, or a ``COMMIT`` read of 0, can complete before the model has seen the frame that takes the commit. The first pixel of the next frame must then be accepted within 40 cycles of that acknowledge.
 * A control reset with a commit pending lets the next frame take the whole committed set if its first pixel is accepted within 45 cycles of the reset (4 for the core to see the request fall, 40 for the opening and one of margin). ``COMMIT`` is cleared by that reset, so the bench reads ``STATUS`` during line 1 instead and settles the frame by bit 8, which works only when the two sets differ in ``ENABLE``. A later frame keeps the working copies.
-* A core reset makes the last committed set pending again, unless a control reset came after the last commit. The model loads it at the release and allows either value of ``COMMIT`` and ``STATUS`` bit 8 for the next 10 ``ctl_clk`` cycles. Setting and ``COMMIT`` writes requested in that time may be held, and must be acknowledged within 13 cycles of the release. A commit made after a core reset and before the first frame is loaded at once.
+* A core reset makes the last committed set pending again, unless a control reset came after the last commit. The model loads it at the release and allows either value of ``COMMIT`` and ``STATUS`` bit 8 for the next 10 ``ctl_clk`` cycles. Setting and ``COMMIT`` writes requested in that time may be held, and must be acknowledged within 13 cycles of the release. A commit made while the working copies are still cleared after a core reset (with no committed set to take again) is loaded at once. A commit held behind the reload, and every later one, waits for a frame start.
 
 Row 1 of a frame's vectors may be admitted only after the frame opens. Since the opening is not visible either, a row 1 vector accepted before the model has seen the frame start must be followed by the frame's first pixel within 40 cycles.
 
@@ -137,14 +138,26 @@ Run                      What it does                                           
                          resets that still runs on the working settings, then a new commit
 ``+test=core_reset``     Core reset at line 3 of a 24-line frame while row 2 is still to come, during core   R6, S3, S4
                          accesses, just before an access in its first cycle, and while the last lines
-                         drain
+                         drain. A core reset swept from 2 to 6 ``ctl_clk`` cycles after ``reg_req`` of a
+                         ``TABLE_DATA`` write in steps of half a ``core_clk`` cycle, each point on its own
+                         entry, with the entry, ``TABLE_INDEX`` and a frame of those gray levels checked.
+                         Core resets in the blanking after part of the next frame's row 0 has been taken
+                         and its frame start waits at the pins, with six 16-line frames at full vector
+                         rate and six 8-line frames at the timed pace. The next frame is dropped and
+                         every later one runs with its own vectors
 ``+test=frame_edges``    Early frame starts inside lines 9 and 0, a late frame start with a short and a      R6, S4, commit
                          long line, destinations off all four edges, a commit 10 ``ctl_clk`` cycles before   timing
                          a frame, a write held by a pending commit, a commit while a frame start waits for
                          row 0, a commit and held write while the next frame start waits for the end of
-                         the frame (a disabled frame), and two commits inside the 10-cycle lead
-``+test=resets``         Each reset at its minimum length, alone and with the other, swept over 12 cycles    Resets
-                         of a core access, then from random states of traffic, each followed by a frame
+                         the frame (a disabled frame), and two commits inside the 10-cycle lead. Frame
+                         starts taken while ``pix_ready`` is high (after a line's gap, inside a line,
+                         after a long line, after a short last line), each followed at once by a commit
+                         that changes ``LINES``. Early frame starts offered while line 4 waits for a drain
+                         and while line 12 waits for row 2, which is never sent
+``+test=resets``         Each reset at its minimum length, alone and with the other, swept over 12 cycles    Resets, S3
+                         of a core access, then from random states of traffic, each followed by a frame.
+                         Core resets mid-frame with the next ``vec_frame_start`` held at the pins and
+                         taken into the block
 ``+test=bank_hazards``   Equal weights, 8-pixel folds onto one entry, pixels 1 to 4 cycles apart with        Bank pipeline
                          drains forced between pixel writes by a 200-cycle sink stall at the end of every
                          line, weights of 1 and 7 at the same distances, and the model counterexamples
@@ -155,7 +168,9 @@ Run                      What it does                                           
                          disabled set of 9 lines that differ in every setting. Each frame runs on one whole
                          set, the next frame keeps it, the register file reads its reset values and lines
                          start exactly 720 cycles apart. Then core resets mid-frame and between frames with
-                         settings committed, and one after a control reset with no commit
+                         settings committed, and one after a control reset with no commit. A commit right
+                         after a late line of 640 pixels, and after a whole line discarded after a core
+                         reset, taken by the frame that starts next
 =======================  ==================================================================================  =====================
 
 Model counterexamples

@@ -1,7 +1,7 @@
 Unit interfaces
 ===============
 
-Every unit runs on ``core_clk`` with the synchronized core reset (``reset_n``, asynchronous assertion), except the control side of ``sfp_regs``. Widths are in bits. A pulse is high for one cycle.
+Every unit runs on ``core_clk`` with the synchronized core reset (``reset_n``, asynchronous assertion), except the control side of ``sfp_regs``, and the frame counts of ``sfp_input``, which take ``alignment_reset_n`` from ``sfp_regs`` (asserted only while both resets are). Widths are in bits. A pulse is high for one cycle.
 
 Hierarchy
 ---------
@@ -24,7 +24,7 @@ Each SRAM wrapper holds the macro as ``u_macro``. ``sfp_clock_gate`` (``clock``,
 Working settings
 ----------------
 
-``sfp_regs`` holds the core's working settings, loaded from the committed set on ``frame_open`` while a commit is pending.
+``sfp_regs`` holds the core's working settings, loaded from the committed set on ``frame_open`` while a commit is pending. When ``frame_decide`` comes before ``frame_open``, the frame takes the commit only if it was pending at ``frame_decide``.
 
 ===================  =====  ==================================
 Signal               Width  Meaning
@@ -49,6 +49,8 @@ Line and frame control
 Signal                     From       Meaning
 =========================  =========  ===================================================================
 ``frame_open``             input      Pulse: a frame begins (settings load in the same cycle)
+``frame_decide``           input      Pulse: the frame's commit is chosen. With ``frame_open`` for a frame start
+                                      waiting at the pins, else when a frame start is taken into the buffer
 ``frame_end``              input      Pulse: the frame has ended and every output line has been issued
 ``current_line``           input      9, the source line being issued or about to be issued
 ``line_advance``           input      Pulse: ``current_line`` has just changed (the gap begins)
@@ -60,6 +62,9 @@ Signal                     From       Meaning
 ``sweep_done``             drain      Level: the 480 sweep operations after reset have been issued
 ``rows_complete``          vector     7, rows of the current frame stored in full
 ``window_ready``           vector     Level: the four vectors for pixel 0 of ``current_line`` are in place
+``vector_start_taken``     vector     Pulse: a vector with ``vec_frame_start`` is transferred at the pins
+``vector_skip``            input      Level: the frame start held by the vector unit belongs to a frame that is
+                                      dropped after a core reset, so the seek goes on
 =========================  =========  ===================================================================
 
 ``sfp_input`` issues the first pixel of line ``n + 1`` only when ``drained_lines`` is at least ``n - 2``, the line's lower vector row is complete and ``window_ready`` is high.

@@ -69,6 +69,10 @@ module rubicon_sfp #(
 
   // Line and frame control
   logic            frame_open;
+  logic            frame_decide;
+  logic            alignment_reset_n;
+  logic            vector_start_taken;
+  logic            vector_skip;
   logic            frame_end;
   logic            frame_closed;
   logic [8:0]      frame_last_line;
@@ -147,9 +151,11 @@ module rubicon_sfp #(
     .core_clk             (core_clk),
     .core_rst_n           (core_rst_n),
     .core_reset_n         (reset_n),
+    .alignment_reset_n    (alignment_reset_n),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
     .frame_open           (frame_open),
+    .frame_decide         (frame_decide),
     .work_enable          (work_enable),
     .work_lines           (work_lines),
     .work_threshold       (work_threshold),
@@ -171,6 +177,7 @@ module rubicon_sfp #(
   sfp_input u_input (
     .clock              (core_clk),
     .reset_n            (reset_n),
+    .alignment_reset_n  (alignment_reset_n),
     .pix_valid          (pix_valid),
     .pix_ready          (pix_ready),
     .pix_gray           (pix_gray),
@@ -181,11 +188,14 @@ module rubicon_sfp #(
     .sweep_done         (sweep_done),
     .rows_complete      (rows_complete),
     .window_ready       (window_ready),
+    .vector_start_taken (vector_start_taken),
+    .vector_skip        (vector_skip),
     .issue_valid        (issue_valid),
     .issue_x            (issue_x),
     .issue_y            (issue_y),
     .issue_gray         (issue_gray),
     .frame_open         (frame_open),
+    .frame_decide       (frame_decide),
     .frame_end          (frame_end),
     .frame_closed       (frame_closed),
     .frame_last_line    (frame_last_line),
@@ -230,6 +240,8 @@ module rubicon_sfp #(
     .vec_frame_start      (vec_frame_start),
     .work_lines           (work_lines),
     .work_threshold       (work_threshold),
+    .vector_skip          (vector_skip),
+    .vector_start_taken   (vector_start_taken),
     .frame_open           (frame_open),
     .frame_end            (frame_end),
     .current_line         (current_line),

@@ -3,6 +3,7 @@
 module sfp_input (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        alignment_reset_n,
 
   input  logic        pix_valid,
   output logic        pix_ready,
@@ -15,6 +16,8 @@ module sfp_input (
   input  logic        sweep_done,
   input  logic [6:0]  rows_complete,
   input  logic        window_ready,
+  input  logic        vector_start_taken,
+  output logic        vector_skip,
 
   output logic        issue_valid,
   output logic [9:0]  issue_x,
@@ -22,6 +25,7 @@ module sfp_input (
   output logic [7:0]  issue_gray,
 
   output logic        frame_open,
+  output logic        frame_decide,
   output logic        frame_end,
   output logic        frame_closed,
   output logic [8:0]  frame_last_line,
@@ -54,6 +58,7 @@ module sfp_input (
   logic        transfer;
   logic        pin_last_pixel;
   logic        offer_frame;
+  logic        frame_taken;
 
   // Skid entries
   logic [1:0]  skid_count;
@@ -101,6 +106,17 @@ module sfp_input (
   logic [9:0]  output_plus;
   logic [9:0]  output_lines;
 
+  // Frame alignment after a core reset
+  logic [1:0]  pixel_frames;
+  logic [1:0]  vector_frames;
+  logic [1:0]  first_frame;
+  logic [1:0]  frames_lead;
+  logic        released;
+  logic        pixel_realign;
+  logic        vector_realign;
+  logic        drop_frame;
+  logic        start_waiting;
+
   // Decisions
   logic        pop;
   logic        issue_now;
@@ -126,10 +142,51 @@ module sfp_input (
       pin_frame_start <= 1'b0;
     end else begin
       pin_valid <= transfer;
-      offer_frame <= pix_valid && pix_frame_start;
+      offer_frame <= pix_valid && pix_frame_start && !drop_frame;
       pin_gray <= pix_gray;
       pin_line_start <= pix_line_start;
-      pin_frame_start <= pix_frame_start;
+      pin_frame_start <= pix_frame_start && !drop_frame;
+    end
+  end
+
+  // Count frame starts at both inputs
+  // The counts and the first frame survive a core reset and clear only when
+  // both resets are asserted together. After a core reset they tell which
+  // frames one input had started before it, and both inputs drop those.
+  assign frame_taken = transfer && pix_frame_start;
+  assign frames_lead = vector_frames - pixel_frames;
+
+  always_ff @(posedge clock or negedge alignment_reset_n) begin
+    if (!alignment_reset_n) begin
+      pixel_frames <= '0;
+      vector_frames <= '0;
+      first_frame <= 2'd1;
+    end else begin
+      pixel_frames <= pixel_frames + 2'(frame_taken);
+      vector_frames <= vector_frames + 2'(vector_start_taken);
+      if (!released) begin
+        first_frame <= ((frames_lead == 2'd3) ? pixel_frames : vector_frames) + 2'd1;
+      end
+    end
+  end
+
+  // Skip the frames started before a core reset
+  assign drop_frame = pixel_realign && (pixel_frames + 2'd1 != first_frame);
+  assign vector_skip = vector_realign && (vector_frames != first_frame);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      released <= 1'b0;
+      pixel_realign <= 1'b1;
+      vector_realign <= 1'b1;
+    end else begin
+      released <= 1'b1;
+      if (released && pixel_frames == first_frame) begin
+        pixel_realign <= 1'b0;
+      end
+      if (released && vector_frames == first_frame) begin
+        vector_realign <= 1'b0;
+      end
     end
   end
 
@@ -193,7 +250,7 @@ module sfp_input (
           end else begin
             discard = 1'b1;
           end
-        end else if (offer_frame && rows_ok && settled && sweep_done) begin
+        end else if (offer_frame && rows_ok && settled && sweep_done && (pin_gap == 7'd0)) begin
           open_now = 1'b1;
         end
       end
@@ -270,14 +327,27 @@ module sfp_input (
 
   // Take pixels only while the next line or frame can start. Between
   // frames only pixels offered without pix_frame_start are taken, because
-  // they are discarded and a frame start has to wait for its window.
+  // they are discarded and a frame start has to wait for its window. A
+  // frame start offered between lines after line 0 ends the frame early, so
+  // it is taken without waiting for rows or drains.
   always_comb begin
     accept_ok = 1'b0;
     case (frame_state)
-      FRAME_IDLE: accept_ok = pix_valid && !pix_frame_start;
-      FRAME_OPEN: accept_ok = line_active || wait_ok;
+      FRAME_IDLE: accept_ok = pix_valid && (!pix_frame_start || drop_frame);
+      FRAME_OPEN: accept_ok = line_active || wait_ok || (offer_frame && (line != 9'd0));
       default: accept_ok = 1'b0;
     endcase
+  end
+
+  // Note a frame opened for the frame start at the pins
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      start_waiting <= 1'b0;
+    end else if (open_now && !head_valid) begin
+      start_waiting <= 1'b1;
+    end else if (frame_taken) begin
+      start_waiting <= 1'b0;
+    end
   end
 
   // Raise pix_ready only when the skid can take every pixel in flight.
@@ -417,6 +487,7 @@ module sfp_input (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       frame_open <= 1'b0;
+      frame_decide <= 1'b0;
       frame_end <= 1'b0;
       frame_closed <= 1'b0;
       line_issued <= 1'b0;
@@ -428,6 +499,10 @@ module sfp_input (
       event_vector_wait <= 1'b0;
     end else begin
       frame_open <= open_now;
+
+      // Decide on a pending commit when the frame opens for its start at the
+      // pins, else when its start is taken, which is earlier
+      frame_decide <= (open_now && !head_valid) || (frame_taken && !start_waiting && !drop_frame);
       frame_end <= finish_frame;
       frame_closed <= close_frame;
       line_issued <= end_line;

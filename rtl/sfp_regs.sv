@@ -14,10 +14,12 @@ module sfp_regs (
   input  logic            core_clk,
   input  logic            core_rst_n,
   output logic            core_reset_n,
+  output logic            alignment_reset_n,
   input  logic            test_mode,
   input  logic            scan_en,
 
   input  logic            frame_open,
+  input  logic            frame_decide,
   output logic            work_enable,
   output logic [8:0]      work_lines,
   output logic [4:0]      work_threshold,
@@ -74,6 +76,18 @@ module sfp_regs (
 
   assign control_reset_n = control_reset_synced | test_mode;
   assign core_reset_n = core_reset_synced | test_mode;
+
+  // Clear the frame alignment only while both resets are asserted
+  logic control_reset_core;
+
+  sfp_sync u_alignment_reset_sync (
+    .clock    (core_clk),
+    .reset_n  (ctl_rst_n),
+    .data_in  (1'b1),
+    .data_out (control_reset_core)
+  );
+
+  assign alignment_reset_n = core_reset_n | control_reset_core;
 
   // Handshake levels between the domains
   logic        core_request;
@@ -360,9 +374,24 @@ module sfp_regs (
   // Until the first frame after a core reset, load as soon as the request arrives. The reload then completes
   // without video, and no frame can be running yet.
   logic commit_load;
+  logic commit_waiting;
+  logic commit_chosen;
   logic frame_opened;
 
-  assign commit_load = (frame_open | (settings_missing & ~frame_opened)) & commit_request_synced & ~commit_acknowledge;
+  assign commit_waiting = commit_request_synced & ~commit_acknowledge;
+  assign commit_load = ((frame_open & (frame_decide | commit_chosen)) | (settings_missing & ~frame_opened)) & commit_waiting;
+
+  // Choose the commit when the frame start is taken
+  // A frame start taken while the frame before it still runs opens its frame only when that one has finished, so
+  // the commit that it takes is chosen at the transfer. Else the frame decides as it opens.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n)
+      commit_chosen <= 1'b0;
+    else if (frame_open)
+      commit_chosen <= 1'b0;
+    else if (frame_decide)
+      commit_chosen <= commit_waiting;
+  end
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -418,13 +447,19 @@ module sfp_regs (
                        | ((access_state == ACCESS_READ_WAIT) & table_read_valid);
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+    if (!core_reset_n)
       access_table <= 1'b0;
-      access_write <= 1'b0;
-      access_address <= '0;
-      access_data <= '0;
-    end else if (access_start) begin
+    else if (access_start)
       access_table <= core_request_table;
+  end
+
+  // Drive the table's write port from registers without reset
+  // A core reset would otherwise change the macro's inputs between clock edges, inside its setup window. The
+  // select is high in the cycle of ACCESS_ACTIVE, so the macro takes the write at the edge that raises the
+  // acknowledge, and a reset in that cycle lets the write complete unacknowledged, to be repeated after it.
+  always_ff @(posedge core_clk) begin
+    table_request <= access_start & core_request_table;
+    if (access_start) begin
       access_write <= core_request_write;
       access_address <= core_request_address;
       access_data <= core_request_data;
@@ -434,10 +469,8 @@ module sfp_regs (
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       access_state <= ACCESS_IDLE;
-      table_request <= 1'b0;
       core_acknowledge <= 1'b0;
     end else begin
-      table_request <= (access_state == ACCESS_ACTIVE) & access_table;
       core_acknowledge <= core_request_synced & (core_acknowledge | access_finish);
       case (access_state)
         ACCESS_IDLE:

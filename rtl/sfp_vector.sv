@@ -12,6 +12,8 @@ module sfp_vector (
 
   input  logic [8:0]  work_lines,
   input  logic [4:0]  work_threshold,
+  input  logic        vector_skip,
+  output logic        vector_start_taken,
   input  logic        frame_open,
   input  logic        frame_end,
   input  logic [8:0]  current_line,
@@ -54,6 +56,7 @@ module sfp_vector (
   logic        pin_frame_start;
 
   assign vector_transfer = vec_valid & vec_ready;
+  assign vector_start_taken = vector_transfer & vec_frame_start;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -82,9 +85,11 @@ module sfp_vector (
 
   assign seek_now = seeking | frame_end;
   assign start_vector = pin_valid & pin_frame_start;
-  assign take_start = start_vector & seek_now;
+  // A frame start that the pixel input drops after a core reset is
+  // discarded, and the seek goes on
+  assign take_start = start_vector & seek_now & ~vector_skip;
   assign hold_start = start_vector & ~seek_now;
-  assign discard_vector = pin_valid & ~pin_frame_start & seek_now;
+  assign discard_vector = pin_valid & (~pin_frame_start | vector_skip) & seek_now;
   assign store_next = pin_valid & ~pin_frame_start & ~seek_now;
   assign store_vector = take_start | store_next;
   assign row_end = store_next & (load_column == 7'(COLUMNS - 1));

@@ -26,6 +26,7 @@ package sfp_bench;
   localparam int PACE_FAST = 0;
   localparam int PACE_RANDOM = 1;
   localparam int PACE_SLOW = 2;
+  localparam int PACE_TIMED = 3;
 
   localparam int TABLE_MAIN = 0;
   localparam int TABLE_RELOAD = 1;
@@ -543,6 +544,8 @@ module rubicon_sfp_tb;
     core_resets++;
     core_reset_seen = 1;
     model.core_reset($realtime);
+    if (!ctl_rst_n)
+      model.clear_frame_counts();
     #0.5;
     if (pix_ready !== 1'b0 || vec_ready !== 1'b0 || sfo_valid !== 1'b0)
       stim.fail($sformatf("core reset: pix_ready %b vec_ready %b sfo_valid %b, expected low at once", pix_ready, vec_ready, sfo_valid));
@@ -563,6 +566,8 @@ module rubicon_sfp_tb;
     reg_req = 0;
     master_abort = 1;
     model.ctl_reset($realtime);
+    if (!core_rst_n)
+      model.clear_frame_counts();
     #0.5;
     if (reg_ack !== 1'b0)
       stim.fail("control reset: reg_ack not low at once");
@@ -600,6 +605,28 @@ module rubicon_sfp_tb;
   int case_frame = -1;
   longint case_accept [int];
   bit [63:0] case_output [int];
+  int lines_sent [int];
+  longint start_offer_cycle = -1;
+  int start_wait = 0;
+  int start_wait_max = 0;
+  bit start_wait_check = 0;
+
+  // Measure the wait of a frame start from the cycle in which the rules let it be taken,
+  // which is after the bank sweep and, for a frame that opens, after its row 0
+  function automatic void check_start_wait(longint row0_cycle);
+    longint ready;
+    ready = start_offer_cycle;
+    if (core_release_cycle + SWEEP_CYCLES > ready)
+      ready = core_release_cycle + SWEEP_CYCLES;
+    if (row0_cycle > ready)
+      ready = row0_cycle;
+    start_wait = int'(cycle - ready);
+    if (start_wait_check && start_wait > start_wait_max)
+      start_wait_max = start_wait;
+    if (start_wait_check && start_wait > LINE_CYCLE_LIMIT)
+      stim.fail($sformatf("frame start taken %0d cycles after it could be, more than a line time", start_wait));
+    start_offer_cycle = -1;
+  endfunction
 
   bit reset_at_last_edge = 0;
 
@@ -615,6 +642,14 @@ module rubicon_sfp_tb;
       if (pix_ready === 1'b1 && cycle - core_release_cycle < SWEEP_CYCLES)
         stim.fail($sformatf("pix_ready high %0d cycles after core reset release, before the bank sweep", cycle - core_release_cycle));
 
+      // Frame start at the pins
+      if (pix_valid && pix_frame_start) begin
+        if (start_offer_cycle < 0)
+          start_offer_cycle = cycle;
+        if (pix_ready !== 1'b1)
+          model.frame_start_offered($realtime);
+      end
+
       // Pixel transfer
       if (pix_ready === 1'b1 && cycle <= gap_until)
         stim.fail($sformatf("pix_ready high %0d cycles after the last pixel of a line", DRAIN_GAP - (gap_until - cycle)));
@@ -622,6 +657,8 @@ module rubicon_sfp_tb;
         int x, y;
         last_activity = cycle;
         y = model.pixel(pix_gray, pix_line_start, pix_frame_start, $realtime, cycle, x);
+        if (pix_frame_start)
+          check_start_wait((y == 0) ? model.current_row0_cycle() : -1);
         if (y >= 0) begin
           if (model.current_frame_number() != monitor_frame) begin
             monitor_frame = model.current_frame_number();
@@ -681,6 +718,8 @@ module rubicon_sfp_tb;
         last_activity = cycle;
         output_words++;
         void'(model.output_word(sfo_data, sfo_frame_start, $realtime, cycle, latency_check, LATENCY_LIMIT));
+        if (model.last_word == WORDS - 1)
+          lines_sent[model.last_frame] = model.last_line + 1;
 
         // With the source always valid and the sink always ready, a line drains in one go
         if (pace_check && model.last_word > 0 && cycle != last_word_cycle + 1)
@@ -978,6 +1017,7 @@ module rubicon_sfp_tb;
   bit vector_has_plan = 0;
   int vector_index = 0;
   int vector_gap = 0;
+  int timed_spacing = 54;
 
   // A vector may go out once the source line it waits for has started, spread so that
   // the row completes about 400 cycles before the line that first needs it.
@@ -1006,6 +1046,13 @@ module rubicon_sfp_tb;
     if (vector_taken) begin
       vector_index++;
       vector_gap = (vector_plan.pace == PACE_RANDOM) ? stim.random_range(0, 14) : 0;
+
+      // Draw a row time of 5 to 8 lines for the timed pace
+      if (vector_plan.pace == PACE_TIMED) begin
+        if (vector_index % COLUMNS == 0)
+          timed_spacing = 9 * stim.random_range(5, 8);
+        vector_gap = timed_spacing - 1;
+      end
       if (vector_index == vector_plan.rows * COLUMNS)
         vector_has_plan = 0;
     end
@@ -1664,7 +1711,58 @@ module rubicon_sfp_tb;
     configure(8, 2, offsets, 1);
     stim.push_frame(IMAGE_RANDOM, 8, 100, 50);
     wait_frame_done();
+    run_table_write_at_reset();
     require_checked(4);
+    run_blanking_reset(0);
+    run_blanking_reset(1);
+  endtask
+
+  // Core reset in the blanking after frame 2's vec_frame_start and part of its row 0 have
+  // been taken, with frame 2's frame start waiting at the pins. Frame 2 is dropped at both
+  // inputs, frame 3 is the first frame after the reset, and six frames are queued.
+  task automatic run_blanking_reset(bit slow);
+    int offsets [SLICES];
+    int target, checked, dropped, lines, taken;
+    string label;
+    watchdog_ns = $realtime + 2.0e6;
+    label = slow ? "core_reset: blanking reset, vector rows every 5 to 8 lines" : "core_reset: blanking reset, vectors at full rate";
+    lines = slow ? 8 : 16;
+    offsets_set(offsets, 26, -30, 32, -14, 20, -32, 8, 30);
+    configure(lines, 1, offsets, 1);
+    target = model.frame_count;
+    checked = model.frames_checked;
+    dropped = model.frames_dropped;
+    for (int f = 0; f < 6; f++) begin
+      stim.push_vectors(lines / 8, FIELD_RANDOM, slow ? PACE_TIMED : PACE_FAST);
+      stim.push_frame(IMAGE_RANDOM, lines, 100, 0);
+    end
+    $display("%s: six frames of %0d lines queued", label, lines);
+
+    // Reset with part of frame 2's row 0 in
+    taken = stim.random_range(8, 60);
+    wait_frame_closed(target);
+    while (model.unclaimed_vectors() < taken)
+      @(posedge core_clk);
+    if (!(pix_valid && pix_frame_start) || model.frame_count != target + 1) begin
+      stim.fail($sformatf("%s: frame 2's frame start is not waiting at the pins", label));
+      return;
+    end
+    $display("%s: core reset at cycle %0d, %0d vectors of frame 2 taken, its frame start waiting %0d cycles", label,
+             cycle, taken, cycle - start_offer_cycle);
+    pulse_core_reset(CORE_RESET_MIN);
+    start_wait_check = 1;
+    start_wait_max = 0;
+
+    // Frame 3 opens with its own vectors
+    wait_frame_line(target + 1, 2);
+    $display("%s: frame 3 at line 2, cycle %0d", label, cycle);
+    expect_status(6'h10, 6'h0f);
+    wait_frame_done();
+    start_wait_check = 0;
+    if (model.frames_dropped != dropped + 1)
+      stim.fail($sformatf("%s: %0d frames dropped after the reset, expected 1", label, model.frames_dropped - dropped));
+    require_checked(checked + 5);
+    $display("%s: frames 3 to 6 checked, longest frame start wait %0d cycles", label, start_wait_max);
   endtask
 
   task automatic run_frame_edges();
@@ -1793,6 +1891,119 @@ module rubicon_sfp_tb;
     wait_frame_done();
     expect_status(6'h00, 6'h0f);
     require_checked(11);
+    run_commit_after_frame_start();
+    run_early_start_waits();
+  endtask
+
+  // Frame start at the pins
+
+  localparam int START_DEADLINE = 4 * LINE_CYCLE_LIMIT;
+
+  task automatic wait_start_offered();
+    while (start_offer_cycle < 0)
+      @(posedge core_clk);
+  endtask
+
+  // A frame runs once its second pixel is in. The block may take the frame start itself
+  // early, while it drains the frame that the start has ended.
+  function automatic bit frame_running(int frame);
+    if (model.current_frame_number() != frame)
+      return model.current_frame_number() > frame;
+    return model.current_closed() || model.current_position() >= 2;
+  endfunction
+
+  // Stop the run when frame `frame` is not running `limit` cycles after `from`, since a
+  // block that misses the frame start at its pins never moves again
+  task automatic check_start_taken(string label, int frame, longint from, string since, int limit);
+    while (!frame_running(frame) && !stop_requested) begin
+      @(posedge core_clk);
+      if (cycle - from > limit && !stop_requested) begin
+        stim.fail($sformatf("%s: frame %0d not running %0d cycles after %s (pix_ready %b, vec_ready %b)",
+                            label, frame, cycle - from, since, pix_ready, vec_ready));
+        stop_requested = 1;
+      end
+    end
+    if (!stop_requested)
+      $display("%s: frame %0d running %0d cycles after %s", label, frame, cycle - from, since);
+  endtask
+
+  // Early frame starts that reach the pins while the block waits between lines of a
+  // 24-line frame: for the drain of line 0 under a held sink, right after line 11 while
+  // line 12 waits for a row 2 that never comes, and 400 cycles into that wait
+  task automatic run_early_start_waits();
+    int offsets [SLICES];
+    int target, checked;
+    longint release_cycle;
+    string label;
+    watchdog_ns = $realtime + 1.0e6;
+    checked = model.frames_checked;
+    reg_write_task(ADDR_STATUS, 32'h3f);
+    offsets_set(offsets, 30, -22, 14, -6, 32, -32, 18, -10);
+    configure(24, 2, offsets, 1);
+    target = model.frame_count;
+    stim.push_vectors(2, FIELD_FOLD, PACE_FAST, 11);
+    stim.push_frame(IMAGE_RANDOM, 4, 100, 0);
+    stim.push_vectors(2, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 12, 100, 0);
+    stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 12, 100, 0);
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 400);
+
+    // Hold the sink from the end of line 2, so that line 4 waits for the drain of line 0
+    label = "frame_edges: frame start while line 4 waits for a drain";
+    wait_frame_pixel(target, 2, PIXELS);
+    sink_mode = SINK_HOLD;
+    sink_hold_until = 64'h7fff_ffff_ffff;
+    wait_start_offered();
+    $display("%s: frame start at the pins at cycle %0d after line 3, pix_ready %b, sfo_ready low", label,
+             start_offer_cycle, pix_ready);
+    wait_cycles(LINE_CYCLE_LIMIT);
+    if (model.frame_count > target + 1)
+      $display("%s: frame start taken while the sink was held", label);
+    release_cycle = cycle;
+    sink_hold_until = cycle;
+    check_start_taken(label, target + 1, release_cycle, "the sink was released", START_DEADLINE);
+    if (stop_requested)
+      return;
+    sink_mode = SINK_READY;
+    wait_frame_line(target + 1, 2);
+    expect_status(6'h01, 6'h0e);
+
+    // Frame start right after line 11, then line 12 waits for row 2
+    label = "frame_edges: frame start while line 12 waits for row 2";
+    wait_frame_closed(target + 1);
+    $display("%s: frame start at the pins at cycle %0d, pix_ready %b", label, start_offer_cycle, pix_ready);
+    check_start_taken(label, target + 2, start_offer_cycle, "its frame start reached the pins", START_DEADLINE);
+    if (stop_requested)
+      return;
+    wait_frame_line(target + 2, 1);
+    configure(8, 2, offsets, 1);
+    expect_status(6'h01, 6'h0e);
+
+    // Frame start 400 cycles after line 11, while line 12 waits for row 2
+    label = "frame_edges: frame start 400 cycles after line 11, while line 12 waits for row 2";
+    wait_frame_closed(target + 2);
+    $display("%s: frame start at the pins at cycle %0d, pix_ready %b", label, start_offer_cycle, pix_ready);
+    check_start_taken(label, target + 3, start_offer_cycle, "its frame start reached the pins", START_DEADLINE);
+    if (stop_requested)
+      return;
+    wait_frame_done();
+    expect_status(6'h01, 6'h0e);
+    require_checked(checked + 4);
+    check_lines_sent(target, 6);
+    check_lines_sent(target + 1, 14);
+    check_lines_sent(target + 2, 14);
+    check_lines_sent(target + 3, 8);
+  endtask
+
+  task automatic check_lines_sent(int frame, int lines);
+    int sent;
+    sent = lines_sent.exists(frame) ? lines_sent[frame] : 0;
+    if (sent != lines)
+      stim.fail($sformatf("frame %0d sent %0d lines, expected %0d", frame, sent, lines));
+    else
+      $display("%s: frame %0d sent lines 0 to %0d", test_name, frame, lines - 1);
   endtask
 
   task automatic run_resets();
@@ -1878,6 +2089,67 @@ module rubicon_sfp_tb;
       wait_frame_done();
     end
     require_checked(5);
+    run_mid_frame_resets();
+  endtask
+
+  // Core resets in the middle of a frame while the next frame's vectors are at the pins.
+  // An 8-line frame may hold the next vec_frame_start with vec_ready low or take it and
+  // hold it, and the model follows what the ports show. A 16-line frame whose vector frame
+  // has one row must take it, because row 1 is admitted once the frame has opened.
+  task automatic run_mid_frame_resets();
+    int offsets [SLICES];
+    int target, checked, dropped;
+    bit taken;
+    watchdog_ns = $realtime + 1.5e6;
+    offsets_set(offsets, -28, 12, -32, 32, -6, 24, 30, -18);
+    configure(8, 2, offsets, 1);
+
+    // Reset at line 4 of an 8-line frame
+    target = model.frame_count;
+    checked = model.frames_checked;
+    dropped = model.frames_dropped;
+    for (int f = 0; f < 3; f++) begin
+      stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+      stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
+    end
+    wait_frame_pixel(target, 4, 200);
+    taken = model.vector_starts > model.pixel_starts;
+    $display("resets: core reset at line 4 of an 8-line frame, the next vec_frame_start %s",
+             taken ? "taken and held" : "waiting at the pins");
+    pulse_core_reset(CORE_RESET_MIN);
+    start_wait_check = 1;
+    start_wait_max = 0;
+    wait_frame_done();
+    if (model.frames_dropped != dropped + int'(taken))
+      stim.fail($sformatf("resets: %0d frames dropped after the reset at line 4, expected %0d", model.frames_dropped - dropped, taken));
+    require_checked(checked + 2 - int'(taken));
+    expect_status(6'h00, 6'h05);
+
+    // Reset at line 2 of a 16-line frame with the next vec_frame_start held
+    configure(16, 2, offsets, 1);
+    target = model.frame_count;
+    checked = model.frames_checked;
+    dropped = model.frames_dropped;
+    for (int f = 0; f < 4; f++)
+      stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 4, 100, 0);
+    wait_frame_pixel(target, 2, 300);
+    if (model.vector_starts <= model.pixel_starts) begin
+      stim.fail("resets: the next vec_frame_start was not taken while row 1 of a 16-line frame was admitted");
+      return;
+    end
+    $display("resets: core reset at line 2 of a 16-line frame with a one-row vector frame, the next vec_frame_start held");
+    pulse_core_reset(CORE_RESET_MIN);
+    configure(8, 2, offsets, 1);
+    for (int f = 0; f < 3; f++)
+      stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
+    wait_frame_done();
+    start_wait_check = 0;
+    if (model.frames_dropped != dropped + 1)
+      stim.fail($sformatf("resets: %0d frames dropped after the reset at line 2, expected 1", model.frames_dropped - dropped));
+    require_checked(checked + 2);
+    expect_status(6'h10, 6'h05);
+    $display("resets: frames after the mid-frame resets checked, longest frame start wait %0d cycles", start_wait_max);
   endtask
 
   task automatic run_bank_hazards();
@@ -2405,7 +2677,329 @@ module rubicon_sfp_tb;
     load_table(TABLE_MAIN);
     run_commit_at_ctl_reset();
     run_core_reset_reload();
+    run_commit_after_discards();
     require_checked(4);
+  endtask
+
+  // Register steps with recorded times
+
+  task automatic run_setting_writes(settings_t set);
+    reg_write_task(ADDR_LINES, set.lines);
+    reg_write_task(ADDR_THRESHOLD, set.threshold);
+    for (int s = 0; s < SLICES; s++)
+      reg_write_task(8'(ADDR_OFFSET0 + s), 32'(set.offset[s]) & 32'h7f);
+    reg_write_task(ADDR_CONTROL, 32'(set.enable));
+  endtask
+
+  task automatic run_timed_commit(output realtime request_time, output realtime ack_time);
+    fork
+      reg_write_task(ADDR_COMMIT, 1);
+      begin
+        wait (reg_req === 1'b1 && reg_write === 1'b1 && reg_addr == ADDR_COMMIT);
+        request_time = $realtime;
+        wait (reg_ack === 1'b1);
+        ack_time = $realtime;
+      end
+    join
+  endtask
+
+  // Next frame start, offered and taken
+  task automatic run_frame_start_watch(output realtime offered, output realtime accepted);
+    offered = -1.0;
+    accepted = -1.0;
+    while (accepted < 0.0) begin
+      @(posedge core_clk);
+      if (pix_valid && pix_frame_start) begin
+        if (offered < 0.0)
+          offered = $realtime;
+        if (pix_ready === 1'b1)
+          accepted = $realtime;
+      end
+    end
+  endtask
+
+  // Table write across a core reset
+
+  localparam int TABLE_SWEEP_ENTRY = 130;
+  localparam real TABLE_SWEEP_FIRST = 2.0 * CTL_PERIOD;
+  localparam real TABLE_SWEEP_LAST = 6.0 * CTL_PERIOD;
+
+  // Sweep a core reset of minimum length over a TABLE_DATA write, in steps of half a
+  // core_clk cycle. Every point writes its own entry with the subfield bits inverted, so
+  // that one frame after the sweep codes all of them.
+  task automatic run_table_write_at_reset();
+    int points, acked_before, acked_during, acked_after, checked;
+    points = int'($floor((TABLE_SWEEP_LAST - TABLE_SWEEP_FIRST) / (core_period / 2.0))) + 1;
+    acked_before = 0;
+    acked_during = 0;
+    acked_after = 0;
+    checked = model.frames_checked;
+    $display("core_reset: core reset swept over a TABLE_DATA write at %0d points", points);
+    for (int k = 0; k < points; k++) begin
+      int index;
+      real delay;
+      bit [31:0] value, entry, neighbour;
+      realtime request_time, reset_time, release_time, ack_time;
+      bit done;
+      string when;
+      index = TABLE_SWEEP_ENTRY + 2 * k;
+      delay = TABLE_SWEEP_FIRST + real'(k) * core_period / 2.0;
+      entry = model.table_entry[index] ^ 32'h0000_00ff;
+      neighbour = model.table_entry[index + 1];
+      reg_write_task(ADDR_TABLE_INDEX, index);
+
+      // Write the entry with a core reset at the delay
+      fork
+        reg_access(1, ADDR_TABLE_DATA, entry, value, done);
+        begin
+          wait (reg_req === 1'b1);
+          request_time = $realtime;
+          #(delay);
+          reset_time = $realtime;
+          pulse_core_reset(CORE_RESET_MIN);
+          release_time = $realtime;
+        end
+        begin
+          wait (reg_req === 1'b1);
+          wait (reg_ack === 1'b1);
+          ack_time = $realtime;
+        end
+      join
+      if (!done)
+        stim.fail($sformatf("core_reset: TABLE_DATA write to entry %0d not completed", index));
+      if (ack_time < reset_time) begin
+        when = "before the reset";
+        acked_before++;
+      end
+      else if (ack_time < release_time) begin
+        when = "during the reset";
+        acked_during++;
+      end
+      else begin
+        when = "after the release";
+        acked_after++;
+      end
+      $display("core_reset: entry %0d, core reset %0.1f ns (%0.2f ctl_clk cycles) after reg_req, write acknowledged %s", index,
+               delay, delay / CTL_PERIOD, when);
+
+      // Read back the index and both entries
+      reg_read_task(ADDR_TABLE_INDEX, value);
+      if (value != index + 1)
+        stim.fail($sformatf("core_reset: TABLE_INDEX reads %0d after one acknowledged TABLE_DATA write at %0d", value, index));
+      reg_write_task(ADDR_TABLE_INDEX, index);
+      reg_read_task(ADDR_TABLE_DATA, value);
+      if (value != entry)
+        stim.fail($sformatf("core_reset: entry %0d reads %08h, but the write of %08h was acknowledged %s (core reset %0.1f ns after reg_req)",
+                            index, value, entry, when, delay));
+      reg_read_task(ADDR_TABLE_DATA, value);
+      if (value != neighbour)
+        stim.fail($sformatf("core_reset: entry %0d reads %08h after the write to entry %0d, expected %08h", index + 1, value, index, neighbour));
+    end
+    $display("core_reset: writes acknowledged before the reset %0d times, during it %0d times, after the release %0d times", acked_before,
+             acked_during, acked_after);
+    if (acked_after == 0 || acked_before + acked_during == 0)
+      stim.fail("core_reset: the sweep did not cross the point at which the core completes the write");
+
+    // Code a frame with the entries just written
+    stim.case_gray.delete();
+    for (int y = 0; y < 8; y++)
+      for (int x = 0; x < PIXELS; x++)
+        stim.case_gray[y * 1024 + x] = 8'(TABLE_SWEEP_ENTRY + 2 * ((x / 4 + 3 * y) % points));
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_CASES, 8, 100, 0);
+    $display("core_reset: frame coded with the %0d entries written across core resets", points);
+    wait_frame_done();
+    stim.case_gray.delete();
+    if (model.frames_checked != checked + 1)
+      stim.fail("core_reset: the frame coded with the rewritten entries was not sent in full");
+  endtask
+
+  // Commits acknowledged just after a frame start that is taken at once
+
+  localparam real COMMIT_AFTER_CTL = 5.0;
+
+  // A frame start taken while pix_ready is high can come before the block opens the
+  // frame. Four such starts end frames of two sets that differ in LINES, and each is
+  // followed at once by a commit of the other set. The frame must keep its set, so a
+  // wrong choice cuts it against its source, and the commit goes to the frame after.
+  task automatic run_commit_after_frame_start();
+    settings_t sets [2];
+    string cases [4] = '{"at a line boundary", "inside a line", "after a long line", "after a short last line"};
+    int first, checked;
+    sets[0].enable = 1;
+    sets[0].lines = 12;
+    sets[0].threshold = 3;
+    offsets_set(sets[0].offset, 21, -9, 32, -27, 14, -32, 6, 25);
+    sets[1].enable = 1;
+    sets[1].lines = 8;
+    sets[1].threshold = 12;
+    offsets_set(sets[1].offset, -18, 30, -6, 17, -31, 9, 28, -14);
+    checked = model.frames_checked;
+    run_setting_writes(sets[0]);
+    reg_write_task(ADDR_COMMIT, 1);
+    first = model.frame_count;
+    for (int c = 0; c < 4; c++) begin
+      settings_t old_set, new_set;
+      int event_frame;
+      realtime offered, accepted, request_time, ack_time;
+      real distance;
+      bit [31:0] value;
+      old_set = sets[c % 2];
+      new_set = sets[1 - c % 2];
+      event_frame = first + 2 * c;
+
+      // Event frame, ended by the frame start of a full frame
+      stim.push_vectors((old_set.lines + 7) / 8, FIELD_WORKLOAD, PACE_FAST);
+      stim.push_frame((c % 2) ? IMAGE_RANDOM : IMAGE_TEXTURE, (c == 3) ? old_set.lines : 5, 100, 0);
+      if (c == 1 || c == 3)
+        stim.line_queue[stim.line_queue.size() - 1].length = 300;
+      if (c == 2)
+        stim.line_queue[stim.line_queue.size() - 1].length = 700;
+      stim.push_vectors((old_set.lines + 7) / 8, FIELD_RANDOM, PACE_FAST);
+      stim.push_frame(IMAGE_RANDOM, old_set.lines, 100, 0);
+      $display("frame_edges: frame start %s of frame %0d with LINES %0d, then a commit of LINES %0d", cases[c], event_frame,
+               old_set.lines, new_set.lines);
+
+      // Commit the other set once the next frame start has been taken
+      wait_frame_line(event_frame, 0);
+      run_setting_writes(new_set);
+      run_frame_start_watch(offered, accepted);
+      run_timed_commit(request_time, ack_time);
+      distance = (ack_time - accepted) / CTL_PERIOD;
+      $display("frame_edges: frame %0d start taken %0d cycles after it was offered, COMMIT acknowledged %0.2f ctl_clk cycles after that",
+               event_frame + 1, int'((accepted - offered) / core_period + 0.5), distance);
+      if (ack_time <= accepted || distance > COMMIT_AFTER_CTL)
+        stim.fail($sformatf("frame_edges: COMMIT acknowledged %0.2f ctl_clk cycles after the frame start was taken, outside the intended 0 to %0.0f",
+                            distance, COMMIT_AFTER_CTL));
+
+      // The frame keeps its set and the commit stays pending
+      wait_frame_line(event_frame + 1, 2);
+      reg_read_task(ADDR_COMMIT, value);
+      if (value[0] != 1)
+        stim.fail($sformatf("frame_edges: frame %0d took the commit acknowledged %0.2f ctl_clk cycles after its first pixel was accepted",
+                            event_frame + 1, distance));
+    end
+
+    // The last commit goes to the frame after
+    stim.push_vectors((sets[0].lines + 7) / 8, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, sets[0].lines, 100, 0);
+    wait_frame_done();
+    if (model.frames_checked < checked + 9)
+      stim.fail($sformatf("frame_edges: %0d of the 9 frames around the commits were sent in full", model.frames_checked - checked));
+  endtask
+
+  // Commits acknowledged after a whole discarded line
+
+  localparam int OFFER_MARGIN = 2;
+
+  // Count the 640 discarded pixels from now, write the new set meanwhile, and commit it
+  // as soon as the last of them has been taken. The frame start comes right after that
+  // pixel. The frame may open only once the 80-cycle gap after that last pixel has
+  // passed, so the block must take the frame start within the gap, the opening time and
+  // OFFER_MARGIN cycles for the input register.
+  task automatic check_commit_after_discards(string label, int frame, settings_t new_set);
+    realtime offered, accepted, line_end, request_time, ack_time;
+    int taken, waited, after_gap;
+    real after_line, lead;
+    bit [31:0] value;
+    fork
+      run_frame_start_watch(offered, accepted);
+      begin
+        fork
+          begin
+            taken = 0;
+            while (taken < PIXELS) begin
+              @(posedge core_clk);
+              if (pix_valid && pix_ready === 1'b1)
+                taken++;
+            end
+            line_end = $realtime;
+            if (model.unclaimed_vectors() < COLUMNS)
+              stim.fail($sformatf("%s: row 0 of frame %0d not stored at the end of the discarded line", label, frame));
+          end
+          run_setting_writes(new_set);
+        join
+        run_timed_commit(request_time, ack_time);
+      end
+    join
+    waited = int'((accepted - offered) / core_period + 0.5);
+    after_gap = int'((accepted - line_end) / core_period + 0.5) - DRAIN_GAP;
+    after_line = (ack_time - line_end) / CTL_PERIOD;
+    lead = (accepted - ack_time) / CTL_PERIOD;
+    $display("%s: frame %0d start offered %0.1f ns after the last discarded pixel and taken %0d cycles later", label, frame,
+             offered - line_end, waited);
+    $display("%s: COMMIT acknowledged %0.2f ctl_clk cycles after the last discarded pixel, %0.2f ctl_clk cycles before the frame start was taken",
+             label, after_line, lead);
+
+    // Stimulus as intended
+    if (offered > line_end + core_period + 1.0)
+      stim.fail($sformatf("%s: frame start offered %0.1f ns after the last discarded pixel, not right after it", label, offered - line_end));
+    if (ack_time <= offered || after_line > COMMIT_AFTER_CTL)
+      stim.fail($sformatf("%s: COMMIT acknowledged %0.2f ctl_clk cycles after the last discarded pixel, outside the intended 0 to %0.0f",
+                          label, after_line, COMMIT_AFTER_CTL));
+
+    // Opening time and the frame that takes the commit
+    if (after_gap > OPENING_CYCLES + OFFER_MARGIN)
+      stim.fail($sformatf("%s: frame start taken %0d cycles after the gap that followed the discarded line, limit %0d", label,
+                          after_gap, OPENING_CYCLES + OFFER_MARGIN));
+    if (lead >= COMMIT_LEAD_CTL)
+      $display("%s: frame %0d must take the commit", label, frame);
+    else if (lead > 0.0)
+      $display("%s: the commit fell inside the %0d-cycle lead, so frame %0d may take either set", label, COMMIT_LEAD_CTL, frame);
+    else
+      $display("%s: the commit came after the frame start, so it belongs to a later frame", label);
+    wait_frame_line(frame, 2);
+    reg_read_task(ADDR_COMMIT, value);
+    if (lead >= COMMIT_LEAD_CTL && value[0] != 0)
+      stim.fail($sformatf("%s: frame %0d did not take the commit acknowledged %0.2f ctl_clk cycles before its first pixel was accepted",
+                          label, frame, lead));
+    if (lead <= 0.0 && value[0] != 1)
+      stim.fail($sformatf("%s: frame %0d took the commit acknowledged %0.2f ctl_clk cycles after its first pixel was accepted", label,
+                          frame, -lead));
+    $display("%s: frame %0d checked against LINES %0d", label, frame, model.current.settings.lines);
+  endtask
+
+  task automatic run_commit_after_discards();
+    settings_t old_set, new_set;
+    int target, checked;
+    old_set.enable = 1;
+    old_set.lines = 8;
+    old_set.threshold = 6;
+    offsets_set(old_set.offset, 17, -25, 30, -11, -32, 22, 4, -19);
+    new_set.enable = 1;
+    new_set.lines = 12;
+    new_set.threshold = 15;
+    offsets_set(new_set.offset, -29, 12, -20, 32, 7, -15, 26, -3);
+    checked = model.frames_checked;
+
+    // Normal frame, one late line of 640 pixels and a frame start right after it
+    run_setting_writes(old_set);
+    reg_write_task(ADDR_COMMIT, 1);
+    target = model.frame_count;
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, old_set.lines, 100, 0);
+    stim.push_lines(IMAGE_RANDOM, old_set.lines, 1);
+    stim.push_vectors((new_set.lines + 7) / 8, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, new_set.lines, 100, 0);
+    $display("commit_resets: late line of %0d pixels after frame %0d, then a commit of LINES %0d", PIXELS, target, new_set.lines);
+    wait_frame_closed(target);
+    check_commit_after_discards("commit_resets: late line", target + 1, new_set);
+    wait_frame_done();
+
+    // Whole line discarded after a core reset, before the first frame start
+    run_setting_writes(old_set);
+    reg_write_task(ADDR_COMMIT, 1);
+    $display("commit_resets: core reset with LINES %0d committed, a discarded line of %0d pixels, then a commit of LINES %0d",
+             old_set.lines, PIXELS, new_set.lines);
+    pulse_core_reset(CORE_RESET_MIN);
+    target = model.frame_count;
+    stim.push_lines(IMAGE_RANDOM, 0, 1);
+    stim.push_vectors((new_set.lines + 7) / 8, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, new_set.lines, 100, 0);
+    check_commit_after_discards("commit_resets: line discarded after a core reset", target, new_set);
+    wait_frame_done();
+    if (model.frames_checked < checked + 3)
+      stim.fail($sformatf("commit_resets: %0d of the 3 frames around the discarded lines were sent in full", model.frames_checked - checked));
   endtask
 
   initial begin

@@ -99,10 +99,12 @@ package sfp_reference;
   class sfp_vector_set;
     bit [15:0] data [$];
     int owner;
+    longint row0_cycle;
     longint row1_cycle;
 
     function new();
       owner = -1;
+      row0_cycle = -1;
       row1_cycle = -1;
     endfunction
   endclass
@@ -238,6 +240,21 @@ package sfp_reference;
     bit vector_seeking;
     bit vector_lenient;
 
+    // A vec_frame_start taken while the open frame still waits for rows, kept for the
+    // next frame. The flag mirrors the handle. One taken before the model has seen the
+    // frame start must be followed by the frame's first pixel within the opening window.
+    sfp_vector_set held_set;
+    bit vector_held;
+    longint held_cycle;
+
+    // Frame starts taken at each input. A core reset keeps the counts, and frames that
+    // either input had started before it are dropped at both.
+    int pixel_starts;
+    int vector_starts;
+    int first_kept;
+    bit dropping;
+    int frames_dropped;
+
     // status
     bit status_has_event [STATUS_BITS];
     bit status_set [STATUS_BITS];
@@ -318,6 +335,14 @@ package sfp_reference;
       active_set = null;
       vector_seeking = 1;
       vector_lenient = 0;
+      held_set = null;
+      vector_held = 0;
+      held_cycle = -1;
+      pixel_starts = 0;
+      vector_starts = 0;
+      first_kept = 0;
+      dropping = 0;
+      frames_dropped = 0;
       for (int b = 0; b < STATUS_BITS; b++) begin
         status_has_event[b] = 0;
         status_set[b] = 0;
@@ -667,6 +692,8 @@ package sfp_reference;
       if (active_set != null)
         if (active_set.owner < 0 && active_set.row1_cycle >= 0)
           error($sformatf("vector row 1 accepted at cycle %0d, but no frame opened", active_set.row1_cycle));
+      if (vector_held && held_cycle >= 0)
+        error($sformatf("vec_frame_start accepted at cycle %0d with row 0 of the next frame unclaimed, but no frame opened", held_cycle));
     endfunction
 
     // Core reset
@@ -679,6 +706,14 @@ package sfp_reference;
       active_set = null;
       vector_seeking = 1;
       vector_lenient = 0;
+      held_set = null;
+      vector_held = 0;
+      held_cycle = -1;
+      dropping = 0;
+      first_kept = (pixel_starts > vector_starts) ? pixel_starts : vector_starts;
+      if (pixel_starts != vector_starts)
+        $display("model: core reset after %0d pixel and %0d vector frame starts, so frame starts from %0d on are kept",
+                 pixel_starts, vector_starts, first_kept);
       if (working.enable)
         enable_change_time = now;
       working = reset_settings();
@@ -705,6 +740,14 @@ package sfp_reference;
       undecided = null;
       undecided_by_reset = 0;
       reset_commit = 0;
+    endfunction
+
+    // Both resets asserted together clear the counts, and the next frame start at each
+    // input then begins the first frame
+    function void clear_frame_counts();
+      pixel_starts = 0;
+      vector_starts = 0;
+      first_kept = 0;
     endfunction
 
     function void core_release(realtime now);
@@ -829,6 +872,10 @@ package sfp_reference;
         if (active_set.row1_cycle >= 0 && cycle - active_set.row1_cycle > OPENING_CYCLES)
           error($sformatf("frame %0d: vector row 1 accepted %0d cycles before the frame's first pixel, before the frame opened",
                           frame.number, cycle - active_set.row1_cycle));
+        if (vector_held && held_cycle >= 0 && cycle - held_cycle > OPENING_CYCLES)
+          error($sformatf("frame %0d: the next vec_frame_start accepted %0d cycles before the frame's first pixel, before the frame opened",
+                          frame.number, cycle - held_cycle));
+        held_cycle = -1;
       end
       frames.push_back(frame);
       current = frame;
@@ -848,6 +895,32 @@ package sfp_reference;
       if (verbose > 0)
         $display("model: frame %0d closed%s after line %0d, %0d lines to send", current.number, early ? " early" : "", current.last_line, current.sent_lines);
       after_frame = 1;
+
+      // Release a held vec_frame_start as row 0 of the next frame
+      if (vector_held) begin
+        active_set = held_set;
+        held_set = null;
+        vector_held = 0;
+        vector_seeking = 0;
+        vector_lenient = 0;
+      end
+    endfunction
+
+    // A frame start at the pins, not yet taken, ends the open frame as pixel() does when
+    // it takes one
+    function void frame_start_offered(realtime now);
+      if (!frame_open())
+        return;
+      if (current.current_line == current.settings.lines - 1) begin
+        status_event(STATUS_SHORT_LINE, now, 0);
+        status_event(STATUS_EARLY_FRAME, now, 0);
+        close_frame(0, now);
+        return;
+      end
+      if (current.line_open)
+        status_event(STATUS_SHORT_LINE, now, 0);
+      status_event(STATUS_EARLY_FRAME, now, 1);
+      close_frame(1, now);
     endfunction
 
     function void record_pixel(bit [7:0] gray, realtime now, longint cycle);
@@ -879,15 +952,40 @@ package sfp_reference;
         bench_error("pix_frame_start without pix_line_start");
         return -1;
       end
+
+      // Drop a frame that either input had started before the core reset
+      if (frame_start) begin
+        pixel_starts++;
+        dropping = pixel_starts <= first_kept;
+        if (dropping) begin
+          frames_dropped++;
+          pixels_discarded++;
+          $display("model: frame start %0d dropped at cycle %0d, because it was started before the core reset",
+                   pixel_starts - 1, cycle);
+          return -1;
+        end
+      end
+      if (dropping) begin
+        pixels_discarded++;
+        return -1;
+      end
+
       if (frame_start) begin
         if (frame_open()) begin
-          if (current.current_line == current.settings.lines - 1)
-            bench_error("frame start during the last line of a frame");
-          if (current.line_open) begin
+          // A frame start inside the last line ends that line short and the frame in
+          // full. The interface leaves open which status bits this sets.
+          if (current.current_line == current.settings.lines - 1) begin
             status_event(STATUS_SHORT_LINE, now, 0);
+            status_event(STATUS_EARLY_FRAME, now, 0);
+            close_frame(0, now);
           end
-          status_event(STATUS_EARLY_FRAME, now, 1);
-          close_frame(1, now);
+          else begin
+            if (current.line_open) begin
+              status_event(STATUS_SHORT_LINE, now, 0);
+            end
+            status_event(STATUS_EARLY_FRAME, now, 1);
+            close_frame(1, now);
+          end
         end
         start_frame(now, cycle);
         current.current_line = 0;
@@ -897,14 +995,11 @@ package sfp_reference;
         record_pixel(gray, now, cycle);
         return 0;
       end
+      // Pixels discarded after a core reset, before the first frame after it, set no bit
       if (!frame_open()) begin
         pixels_discarded++;
         if (after_frame) begin
           status_event(STATUS_LATE_FRAME, now, 1);
-          status_event(STATUS_LONG_LINE, now, 0);
-        end
-        else begin
-          status_event(STATUS_LATE_FRAME, now, 0);
           status_event(STATUS_LONG_LINE, now, 0);
         end
         return -1;
@@ -954,11 +1049,35 @@ package sfp_reference;
     function void vector(bit [15:0] data, bit frame_start, realtime now, longint cycle);
       sfp_frame owner;
       int index;
+      if (vector_held) begin
+        error($sformatf("vector accepted at cycle %0d while a vec_frame_start is held for the next frame", cycle));
+        return;
+      end
       if (frame_start) begin
-        if (set_unclaimed())
-          error("second vec_frame_start accepted before a frame took the first");
-        if (frame_open() ? current.vectors != null : 1'b0)
-          error($sformatf("vec_frame_start accepted while frame %0d is open", current.number));
+        vector_starts++;
+
+        // Discard a vector frame that either input had started before the core reset
+        if (vector_starts <= first_kept) begin
+          vectors_discarded++;
+          status_event(STATUS_VECTOR_DISCARD, now, 1);
+          vector_seeking = 1;
+          $display("model: vec_frame_start %0d discarded at cycle %0d, because it was started before the core reset",
+                   vector_starts - 1, cycle);
+          return;
+        end
+
+        // Hold the start while the open frame, or the one about to open, has its own vectors
+        if (set_unclaimed() || (frame_open() ? current.vectors != null : 1'b0)) begin
+          held_set = new();
+          held_set.data.push_back(data);
+          vector_held = 1;
+          held_cycle = set_unclaimed() ? cycle : -1;
+          if (set_unclaimed())
+            $display("model: vec_frame_start held at cycle %0d before the frame that owns row 0 has started", cycle);
+          else
+            $display("model: vec_frame_start held at cycle %0d while frame %0d is open", cycle, current.number);
+          return;
+        end
         if (verbose > 0)
           $display("model: vec_frame_start accepted at cycle %0d, frame %0d %s", cycle, current_frame_number(), frame_open() ? "open" : "closed");
         active_set = new();
@@ -1012,6 +1131,8 @@ package sfp_reference;
         error($sformatf("vector row %0d accepted at source line %0d, only %0d rows may be admitted", index / COLUMNS,
                         (owner == null) ? -1 : owner.current_line, admitted_rows(owner)));
       active_set.data.push_back(data);
+      if (active_set.data.size() == COLUMNS)
+        active_set.row0_cycle = cycle;
     endfunction
 
     // Projection
@@ -1176,7 +1297,10 @@ package sfp_reference;
       bit [63:0] expected;
       retire_frames();
       if (frames.size() == 0) begin
-        error($sformatf("output word %016h with no frame to send", data));
+        if (frames_dropped > 0)
+          error($sformatf("output word %016h with no frame to send, after a frame start was dropped at a core reset", data));
+        else
+          error($sformatf("output word %016h with no frame to send", data));
         return 0;
       end
       frame = frames[0];
@@ -1357,6 +1481,15 @@ package sfp_reference;
 
     function int current_frame_number();
       return (current == null) ? -1 : current.number;
+    endfunction
+
+    // Cycle at which row 0 of the open frame was complete, or -1
+    function longint current_row0_cycle();
+      if (!frame_open())
+        return -1;
+      if (current.vectors == null)
+        return -1;
+      return current.vectors.row0_cycle;
     endfunction
 
     function int current_source_line();
