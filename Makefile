@@ -23,7 +23,7 @@ ci: test xcheck xcheck-fault ci-flow ci-strap-feeds check-strap-currents-fault
 # Rebuild everything to GDS and run the whole sign-off, then the
 # project's own checks of what the command does not measure; beside them
 # the kit-update ECO on the frozen database and its own sign-off
-OWN_CHECKS ?= signoff-scan-sim xcheck xcheck-layout checks check-strap-feeds check-strap-currents
+OWN_CHECKS ?= signoff-scan-sim xcheck xcheck-layout checks check-dont-use check-strap-feeds check-strap-currents
 
 # Shift through every chain of the final database
 signoff-scan-sim:

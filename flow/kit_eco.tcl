@@ -225,6 +225,8 @@ puts "kit_eco: $bypassed data delay cells removed, $swapped at ports swapped to 
 set replacements {
     sky130_fd_sc_hd__clkbuf_1 {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_2}
     sky130_fd_sc_hd__clkinv_1 {sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__clkinv_2}
+    sky130_fd_sc_hd__lpflow_clkbufkapwr_1 {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_2}
+    sky130_fd_sc_hd__lpflow_clkinvkapwr_1 {sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__clkinv_2}
 }
 set resized [dict create]
 foreach inst $drive_one {

@@ -9,14 +9,15 @@ KIT_LAYER_RC = $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 # The yield review's ban and the wire-capacitance rise
 export KIT_BANNED = sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf* \
-    sky130_fd_sc_hd__mux4_* sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1
+    sky130_fd_sc_hd__mux4_* sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1 \
+    sky130_fd_sc_hd__lpflow_clkbufkapwr_1 sky130_fd_sc_hd__lpflow_clkinvkapwr_1
 KIT_CAPACITANCE_LAYERS = met1 met2 met3 met4
 KIT_CAPACITANCE_SCALE = 1.10
 
 KIT_UPDATE = $(PYTHON_EXE) scripts/kit_update.py --ban $(KIT_BANNED) \
     --tech-lef $(KIT_TECH_LEF) --layers $(KIT_CAPACITANCE_LAYERS) --scale $(KIT_CAPACITANCE_SCALE)
 
-.PHONY: kit-update kit-update-fault check-banned check-banned-fault
+.PHONY: kit-update kit-update-fault check-banned check-banned-fault check-dont-use
 
 kit-update:
 	@flow/stage.sh $(KIT_DIR)/kit.stamp "$(KIT_BANNED) $(KIT_CAPACITANCE_LAYERS) $(KIT_CAPACITANCE_SCALE)" \
@@ -52,11 +53,15 @@ kit-update-fault:
 
 # No banned cell in a database
 check-banned:
-	CHECK_DB=$(CHECK_DB) $(CHECKS_OPENROAD) scripts/check_banned.tcl
+	CHECK_DB=$(CHECK_DB) CHECK_PATTERNS="$(KIT_BANNED)" $(CHECKS_OPENROAD) scripts/check_banned.tcl
+
+# No cell of the flow's own dont-use list in the frozen database
+check-dont-use:
+	CHECK_DB=$(CHECK_DB) CHECK_PATTERNS="$(DONT_USE_CELLS)" $(CHECKS_OPENROAD) scripts/check_banned.tcl
 
 check-banned-fault:
 	@log=$(CHECKS_DIR)/banned_frozen.log; mkdir -p $(CHECKS_DIR); \
-	if CHECK_DB=$(ROUTE_DIR)/6_final.odb $(CHECKS_OPENROAD) scripts/check_banned.tcl > $$log 2>&1; then \
+	if CHECK_DB=$(ROUTE_DIR)/6_final.odb CHECK_PATTERNS="$(KIT_BANNED)" $(CHECKS_OPENROAD) scripts/check_banned.tcl > $$log 2>&1; then \
 	    echo "check-banned-fault: the frozen database passed"; exit 1; \
 	elif grep -q "^banned: FAIL [0-9]* banned instances" $$log; then \
 	    grep "^banned:" $$log; echo "check-banned-fault: the check failed on the frozen database, as it must"; \
@@ -181,7 +186,7 @@ ECO_SIGNOFF_CONFIG = signoff/rubicon_sfp_eco.toml
 # registers run on the ECO database too, each in a folder of its own; the
 # port registers are timed on the updated kit's Liberty and rules.
 ECO_CHECKS_DIR = $(FLOW_ROOT)/build/eco_checks
-ECO_OWN_CHECKS = check-banned check-fixed check-hold-share eco-scan-sim eco-xcheck-layout eco-port-clocks check-strap-feeds eco-strap-currents
+ECO_OWN_CHECKS = check-banned check-dont-use check-fixed check-hold-share eco-scan-sim eco-xcheck-layout eco-port-clocks check-strap-feeds eco-strap-currents
 
 .PHONY: eco-scan-sim eco-xcheck-layout eco-port-clocks eco-strap-currents
 

@@ -3,7 +3,7 @@
 source $::env(FLOW_ROOT)/scripts/check_session.tcl
 
 if {[catch {
-    set patterns [check_setting KIT_BANNED]
+    set patterns [check_setting CHECK_PATTERNS]
     open_check_database
 
     # Count the instances of each banned master
