@@ -992,6 +992,31 @@ proc balance_groups {} {
     }
 }
 
+# Rebalance the groups on the global routes, numbering the passes from first
+proc reroute_groups {congestion first} {
+    set last [expr {$first + $::reroute_passes - 1}]
+    for {set pass $first} {$pass <= $last} {incr pass} {
+        estimate_parasitics -global_routing
+        lassign [plan_balance "reroute pass $pass"] worst changes
+        if {$worst <= $::balance_tolerance || ![dict size $changes] || $pass == $last} break
+        global_route -start_incremental
+        apply_balance $changes
+        detailed_placement
+        global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+    }
+}
+
+# Move each group's bare arrival by the change that a tap setting made to
+# its arrival, with its own setting unchanged
+proc shift_bare {before after} {
+    foreach group $::trunk_groups {
+        set name [dict get $group name]
+        if {![dict exists $::trunk_history $name bare]} continue
+        set change [expr {[dict get $after $name] - [dict get $before $name]}]
+        dict set ::trunk_history $name bare [expr {[dict get $::trunk_history $name bare] + $change}]
+    }
+}
+
 # Balance the groups again on the global routes, since the local trees
 # under the tables route far heavier than estimated. Only leaf drivers and
 # the buffers in front of them change, inside an incremental route, so the
@@ -1010,15 +1035,20 @@ proc rebalance_groups {congestion} {
     if {[llength $trunk]} { unset_dont_touch $trunk }
     balance_taps global_routing $congestion
     if {[llength $trunk]} { set_dont_touch $trunk }
-    for {set pass 1} {$pass <= $::reroute_passes} {incr pass} {
-        estimate_parasitics -global_routing
-        lassign [plan_balance "reroute pass $pass"] worst changes
-        if {$worst <= $::balance_tolerance || ![dict size $changes] || $pass == $::reroute_passes} break
-        global_route -start_incremental
-        apply_balance $changes
-        detailed_placement
-        global_route -end_incremental -allow_congestion -congestion_report_file $congestion
-    }
+    reroute_groups $congestion 1
+
+    # Set the taps again and rebalance the groups below them. The first tap
+    # setting measures the groups with the padding that placement estimates
+    # gave them, and once the groups are rebalanced the taps can be a
+    # buffer or more off, which the groups' own padding cannot take up.
+    estimate_parasitics -global_routing
+    set before [group_arrivals slow]
+    if {[llength $trunk]} { unset_dont_touch $trunk }
+    balance_taps global_routing $congestion
+    estimate_parasitics -global_routing
+    shift_bare $before [group_arrivals slow]
+    if {[llength $trunk]} { set_dont_touch $trunk }
+    reroute_groups $congestion [expr {$::reroute_passes + 1}]
     set_dont_touch $taps
 
     # Estimate on placement once before the routes again. The estimate on the
@@ -1254,7 +1284,11 @@ proc build_clock_trunks {} {
         -sink_clustering_enable \
         -repair_clock_nets \
         -apply_ndr none
+
+    # Restore the flow's own dont-use list, which holds the lpflow cells
+    # that the unset above also releases
     unset_dont_use $::banned_cells
+    set_dont_use $::env(DONT_USE_CELLS)
 
     # Hang the macros and the sinks beside the tables on the trees, and
     # check the sinks and cells
