@@ -33,8 +33,11 @@ S1     A sequencer that waits for ``sfo_valid`` before raising           serious
 S2     A fast pan (+62 pixels per frame at offset +1/2) leaves columns   serious   Each slot keeps its leftmost written entry, which fills the holes   ``+test=holes`` (white image, uniform pan)
        0 to 30 without a left neighbour, and a fill from above copies              on its left
        0 through the whole frame
-S3     The vector port has no frame marker, so after a core reset or a   serious   ``vec_frame_start`` marks the first vector of a frame. After a      ``+test=core_reset`` (core reset mid-frame with the
-       short frame the stored rows stay offset from the pixels                     reset or frame end, vectors are discarded until it arrives          vector source running)
+S3     The vector port has no frame marker, so after a core reset or a   serious   ``vec_frame_start`` marks the first vector of a frame. After a      ``+test=core_reset`` (core reset mid-frame and in the
+       short frame the stored rows stay offset from the pixels                     reset or frame end, vectors are discarded until it arrives. The     blanking with the vector source running at full rate
+                                                                                   frame starts of both inputs are counted through a core reset, and   and at its own pace), ``+test=resets`` (next
+                                                                                   the frames that either input had started before it are dropped at   ``vec_frame_start`` held at the pins and in the block)
+                                                                                   both
 S4     After a short frame or core reset, the sequencer can find a       serious   ``sfo_frame_start`` marks the first word of each frame              ``+test=frame_edges``, ``+test=core_reset``
        frame boundary only by counting, so the image stays displaced
 S5     A control reset that meets a frame opening with a commit          serious   The committed set has no reset. A frame that opens before the core  ``+test=commit_resets`` (control reset swept over a

@@ -205,27 +205,27 @@ Each case is named in the log of ``bank_hazards`` with its word and the spacing 
 Results
 -------
 
-These are the results on the current RTL (``LANES`` = 6). Every run passes. The workload prints ``line_cycles`` 720 and ``line_latency_cycles`` 2,175. The times were taken with the bench built as sign-off builds it, one run after another, on a lightly loaded build machine.
+These are the results on the current RTL (``LANES`` = 6). Every run passes. The workload prints ``line_cycles`` 720 and ``line_latency_cycles`` 2,175. The times are the CPU seconds that Verilator reports for each run, with the bench built as sign-off builds it, taken while layout runs shared the machine.
 
 =======================  ======  ======  ======  ======  =========  ========
 Run                      Result  Words   Lines   Frames  Cycles     Time (s)
 =======================  ======  ======  ======  ======  =========  ========
-``workload``             pass    38,400  480     1       357,272    7.6
-``backpressure``         pass    5,120   64      6       82,150     1.2
-``holes``                pass    5,120   64      5       60,084     1.1
-``vectors``              pass    5,760   72      5       66,262     1.0
-``table_reload``         pass    4,480   56      7       56,979     1.1
-``ctl_reset``            pass    3,200   40      3       43,628     0.6
-``core_reset``           pass    3,707   46      4       54,993     0.8
-``frame_edges``          pass    7,600   95      11      88,912     1.6
-``resets``               pass    3,478   43      5       66,655     1.3
-``bank_hazards``         pass    5,120   64      7       95,683     2.7
-``soak``                 pass    6,160   77      8       108,377    2.7
-``commit_resets``        pass    10,480  131     16      159,525    2.3
-Total                                                    1,240,520  24.1
+``workload``             pass    38,400  480     1       357,272    7.3
+``backpressure``         pass    5,120   64      6       82,150     1.6
+``holes``                pass    5,120   64      5       60,084     1.2
+``vectors``              pass    5,760   72      5       66,262     1.4
+``table_reload``         pass    4,480   56      7       56,979     1.2
+``ctl_reset``            pass    3,200   40      3       43,628     0.8
+``core_reset``           pass    13,947  174     15      198,394    3.9
+``frame_edges``          pass    17,440  218     24      175,642    3.5
+``resets``               pass    6,198   77      9       107,262    2.1
+``bank_hazards``         pass    5,120   64      7       95,683     1.7
+``soak``                 pass    6,160   77      8       108,377    2.0
+``commit_resets``        pass    13,040  163     19      185,936    3.1
+Total                                                    1,537,669  29.8
 =======================  ======  ======  ======  ======  =========  ========
 
-The eleven runs simulate 1.08 million core cycles, against 1.64 million before the frames were shortened. The disabled frame behind a held sink added 19,079 cycles and about 0.1 s to ``backpressure``. Sign-off, which runs three at a time, reports 27.0 s of simulation for all eleven. ``commit_resets`` adds 159,525 cycles, and with ``-j 4`` sign-off reported 27.8 s and 30.2 s for all twelve in two runs. In ``frame_edges`` the frame released at the acknowledge took its commit, and the frame released at the request left it to the next frame. In ``commit_resets`` a control reset up to the cycle of the release left the working set in place, and one asserted 1 to 3 cycles after it let the frame take the committed set.
+The phases for the frame start between lines, the table write at a core reset, the frames after a core reset and the commit around the frame opening add 297,149 cycles to ``core_reset``, ``frame_edges``, ``resets`` and ``commit_resets``. Sign-off, with ``-j 6``, passed all twelve runs in 54 s of wall time beside the layout runs. In ``frame_edges`` the frame released at the acknowledge took its commit, and the frame released at the request left it to the next frame. In ``commit_resets`` a control reset up to the cycle of the release left the working set in place, and one asserted 1 to 3 cycles after it let the frame take the committed set.
 
 Fault injection
 ---------------
@@ -275,14 +275,13 @@ The line shift fault cannot be seen at the ports. With ``vy`` clipped to 4 and t
 Sign-off mutants
 ----------------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. The bench catches 26 of the 30 (86.7%, against a bar of 85%) and 18 of the 20 (90%, against 70%). The control draw was 19 of 20 before the first frame after a core reset was made to wait for row 0 and the bank sweep, which changed the draw. The disabled frame behind a held sink in ``backpressure`` catches ``work_enable`` stuck at 1 in the credit test of the drain control (``sfp_drain.sv``, line 84), which survived before. Before the case for a held write at the end of a frame was added to ``frame_edges``, the control draw stood at 18 of 20. That case catches a shortened settle count in the input stage (``sfp_input.sv``, line 341). Under that mutant the frame opened and took its commit about 155 cycles before its first pixel was accepted.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. The bench catches 26 of the 30 (86.7%, against a bar of 85%) and 19 of the 20 (95%, against 70%), counted after sign-off replaced four mutants that it proved change no output. The control draw stood at 18 of 20 before the core repairs, which changed the draw of the input stage. The disabled frame behind a held sink in ``backpressure`` catches ``work_enable`` stuck at 1 in the credit test of the drain control (``sfp_drain.sv``, line 84), which survived before. The case for a held write at the end of a frame in ``frame_edges`` catches a shortened settle count in the input stage, under which the frame opened and took its commit about 155 cycles before its first pixel was accepted.
 
 These survivors cannot be caught at the ports:
 
 * ``sfp_sram_512x32.sv`` line 18, ``csb1`` of bank 3 stuck at 0. Port 1 then also reads in idle cycles, and nothing uses that data. Sign-off sets such mutants aside by rule, but its analysis did not finish for this one.
 * ``sfp_coder.sv`` line 86, bit 10 of the captured table entry stuck at 1. That is the top weight bit of subfield 0. With six lanes slice 0 writes every pixel at its own position, so its weights never meet in a collision.
-* ``sfp_lane.sv`` line 210 (``lane_valid`` of slice 0) and ``sfp_vector.sv`` line 443 (``partial_valid``), each never reset. Each reloads at the first clock edge of a reset from a register that is already cleared, while everything it feeds stays in reset for at least two more cycles.
-* ``sfp_input.sv`` line 357, ``rows_ok`` never reset. It keeps its old value only until the first clock edge after the release, when it is loaded from the cleared row count, and no frame can open until the bank sweep has ended 480 cycles later.
+* ``sfp_lane.sv`` line 210 (``lane_valid`` of slice 0) and ``sfp_vector.sv`` line 448 (``partial_valid``), each never reset. Each reloads at the first clock edge of a reset from a register that is already cleared, while everything it feeds stays in reset for at least two more cycles.
 * ``sfp_sync.sv`` line 14, the core request synchronizer never reset. It follows the request during a core reset, so a waiting core access starts up to two cycles sooner after the release. No rule at the ports bounds that delay.
 
 Known weaknesses
@@ -302,3 +301,8 @@ Known weaknesses
 * For an entry whose value changes, the code table switch-over is checked only for pixels accepted before ``reg_req`` and after ``reg_ack``. Between the two, the bench sends no pixel of that entry.
 * The bench does not check ``sfo_data`` while ``sfo_valid`` is low, and holds ``scan_in``, ``scan_en`` and ``test_mode`` at 0. Scan has its own shift simulation.
 * Verilator has no unknown values, so the SRAM model's undefined read data becomes a random value. The bench finds its use through the data check, not through an X on ``sfo_data``.
+* The early frame start cases in ``frame_edges`` give the next frame 2,880 cycles (four line times) from its frame start at the pins to run. The interface description gives no such time, and the block needs about 700 cycles. The three cases run one after another, so a hang in one hides the cases after it. The case that waits for a drain did not hang before the input stage took such frame starts, so it guards the rule rather than shows the hang.
+* The sweep of a core reset over a ``TABLE_DATA`` write reaches the cycle in which the macro takes the write at one of its 32 points with seed 7, because the ``ctl_clk`` phase is fixed by the seed.
+* The commit after a discarded line is checked against an opening that waits for the 80-cycle gap after the line's last pixel, with the frame start accepted at most 42 cycles after the gap. A commit acknowledged within that time may be taken by either frame, so the case relies on the acknowledge coming about 2.5 ``ctl_clk`` cycles after the line.
+* No case applies a core reset while a frame start that was accepted early waits in the block for its vectors, which is the case of a pixel input one frame ahead of the vector input.
+* ``commit_resets`` simulates 2.35 ms against its watchdog of 3.0 ms, and ``frame_edges`` 1.85 ms.

@@ -72,3 +72,5 @@ grid_swap,the 6.4 um met5 grid laid on rel3's frozen and ECO databases (make gri
 rel4,make signoff from a clean clone of db0d3f0 (release run of 1.2): frozen level SIGNOFF PASS (31 passed) and every own check; IR fed at the strap ends VDD 18.2 mV (1.01%),0.628,0.000,0.051,0,0,719032
 rel4_eco,kit-update ECO of rel4 on the updated kit: make signoff SIGNOFF PASS (32 passed) and every own check; IR fed at the strap ends VDD 18.3 mV (1.02%); 21044 of 54705 untouched nets rewired,0.589,0.000,0.026,0,0,720719
 rel4_repeat,make signoff from a clean clone of 94e6e5e on a replaced machine: both levels SIGNOFF PASS (31 and 32 passed) and every own check; both final DEFs equal rel4's (MD5); IR fed at the strap ends VDD 18.2 mV (1.01%) frozen and 18.3 mV (1.02%) ECO,0.628,0.000,0.051,0,0,719032
+repair_groute,global route of the repaired RTL (stopped: core_clk group means spread 0.575 ns at ss after the taps were set once),,,,,,
+retap,global route of the same placement with the taps set again after four group passes: core_clk group means spread 0.340 ns at ss (stopped in the repair after it),,,,,,
