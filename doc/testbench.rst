@@ -157,7 +157,11 @@ Run                      What it does                                           
 ``+test=resets``         Each reset at its minimum length, alone and with the other, swept over 12 cycles    Resets, S3
                          of a core access, then from random states of traffic, each followed by a frame.
                          Core resets mid-frame with the next ``vec_frame_start`` held at the pins and
-                         taken into the block
+                         taken into the block. A core reset while the pixel input is one frame ahead: a
+                         16-line frame ends after line 5 when the next frame start is taken at the end of
+                         the line's gap, with that frame's vectors held back at the source, and the reset
+                         comes while the frame waits for row 0. That frame is dropped at both inputs, and
+                         the two 16-line frames after it run with their own vectors
 ``+test=bank_hazards``   Equal weights, 8-pixel folds onto one entry, pixels 1 to 4 cycles apart with        Bank pipeline
                          drains forced between pixel writes by a 200-cycle sink stall at the end of every
                          line, weights of 1 and 7 at the same distances, and the model counterexamples
@@ -210,22 +214,22 @@ These are the results on the current RTL (``LANES`` = 6). Every run passes. The 
 =======================  ======  ======  ======  ======  =========  ========
 Run                      Result  Words   Lines   Frames  Cycles     Time (s)
 =======================  ======  ======  ======  ======  =========  ========
-``workload``             pass    38,400  480     1       357,272    7.3
+``workload``             pass    38,400  480     1       357,272    7.6
 ``backpressure``         pass    5,120   64      6       82,150     1.6
 ``holes``                pass    5,120   64      5       60,084     1.2
-``vectors``              pass    5,760   72      5       66,262     1.4
-``table_reload``         pass    4,480   56      7       56,979     1.2
-``ctl_reset``            pass    3,200   40      3       43,628     0.8
-``core_reset``           pass    13,947  174     15      198,394    3.9
+``vectors``              pass    5,760   72      5       66,262     1.3
+``table_reload``         pass    4,480   56      7       56,979     1.1
+``ctl_reset``            pass    3,200   40      3       43,628     1.0
+``core_reset``           pass    13,947  174     15      198,394    3.8
 ``frame_edges``          pass    17,440  218     24      175,642    3.5
-``resets``               pass    6,198   77      9       107,262    2.1
-``bank_hazards``         pass    5,120   64      7       95,683     1.7
+``resets``               pass    9,398   117     12      148,137    2.8
+``bank_hazards``         pass    5,120   64      7       95,683     1.8
 ``soak``                 pass    6,160   77      8       108,377    2.0
-``commit_resets``        pass    13,040  163     19      185,936    3.1
-Total                                                    1,537,669  29.8
+``commit_resets``        pass    13,040  163     19      185,936    3.5
+Total                                                    1,578,544  31.2
 =======================  ======  ======  ======  ======  =========  ========
 
-The phases for the frame start between lines, the table write at a core reset, the frames after a core reset and the commit around the frame opening add 297,149 cycles to ``core_reset``, ``frame_edges``, ``resets`` and ``commit_resets``. Sign-off, with ``-j 6``, passed all twelve runs in 54 s of wall time beside the layout runs. In ``frame_edges`` the frame released at the acknowledge took its commit, and the frame released at the request left it to the next frame. In ``commit_resets`` a control reset up to the cycle of the release left the working set in place, and one asserted 1 to 3 cycles after it let the frame take the committed set.
+The phases for the frame start between lines, the table write at a core reset, the frames after a core reset and the commit around the frame opening add 338,024 cycles to ``core_reset``, ``frame_edges``, ``resets`` and ``commit_resets``. Sign-off, with ``-j 6``, passed all twelve runs in 54 s of wall time beside the layout runs. In ``frame_edges`` the frame released at the acknowledge took its commit, and the frame released at the request left it to the next frame. In ``commit_resets`` a control reset up to the cycle of the release left the working set in place, and one asserted 1 to 3 cycles after it let the frame take the committed set.
 
 Fault injection
 ---------------
@@ -304,5 +308,5 @@ Known weaknesses
 * The early frame start cases in ``frame_edges`` give the next frame 2,880 cycles (four line times) from its frame start at the pins to run. The interface description gives no such time, and the block needs about 700 cycles. The three cases run one after another, so a hang in one hides the cases after it. The case that waits for a drain did not hang before the input stage took such frame starts, so it guards the rule rather than shows the hang.
 * The sweep of a core reset over a ``TABLE_DATA`` write reaches the cycle in which the macro takes the write at one of its 32 points with seed 7, because the ``ctl_clk`` phase is fixed by the seed.
 * The commit after a discarded line is checked against an opening that waits for the 80-cycle gap after the line's last pixel, with the frame start accepted at most 42 cycles after the gap. A commit acknowledged within that time may be taken by either frame, so the case relies on the acknowledge coming about 2.5 ``ctl_clk`` cycles after the line.
-* No case applies a core reset while a frame start that was accepted early waits in the block for its vectors, which is the case of a pixel input one frame ahead of the vector input.
+* The core reset with the pixel input one frame ahead comes after the ended frame has drained, and the waiting frame's ``vec_frame_start`` arrives during the bank sweep. A reset while the ended frame still drains, and vectors that arrive only after the next frame start waits at the pins, are not covered. Only a lead of one frame is tested, in either direction.
 * ``commit_resets`` simulates 2.35 ms against its watchdog of 3.0 ms, and ``frame_edges`` 1.85 ms.

@@ -29,3 +29,10 @@ After, on db1d263, all twelve runs pass, with 1,537,669 cycles against 1,240,520
            note: survivor 91 (control): rtl/sfp_vector.sv:448: u_vector.partial_valid is never reset
 
 One check of the new phases was changed after a first run on the mended RTL. The commit after a discarded line had required the frame start to be accepted within 42 cycles of its offer. The interface description now lets that frame open only after the 80-cycle gap that the discarded line's last pixel starts at the pins, as every other line's does, so the check counts the 42 cycles from the end of that gap. It still fails on 0036079, where the frame took the old set.
+
+A further phase of ``resets`` applies a core reset while the pixel input is one frame ahead: a frame start taken at the end of a line's gap ends a 16-line frame, its vectors are held back, and the reset comes while its frame waits for row 0. It passes on the mended RTL (148,137 cycles for ``resets``, 1,578,544 for all twelve runs). On 0036079 ``resets`` already fails in the phase before it. With the input stage changed in a scratch copy to ignore a lead of the pixel input (``first_frame`` taken from the vector count alone), the old bench passed all twelve runs and the new one failed ``resets``:
+
+.. code-block:: text
+
+   ERROR 1593221.61 ns: STATUS 100, expected bits 10 set and 0f clear
+   ERROR 1600965.11 ns: frame 15: source line 0 was issued before vector row 0 arrived

@@ -2090,6 +2090,7 @@ module rubicon_sfp_tb;
     end
     require_checked(5);
     run_mid_frame_resets();
+    run_pixel_ahead_reset();
   endtask
 
   // Core resets in the middle of a frame while the next frame's vectors are at the pins.
@@ -2150,6 +2151,108 @@ module rubicon_sfp_tb;
     require_checked(checked + 2);
     expect_status(6'h10, 6'h05);
     $display("resets: frames after the mid-frame resets checked, longest frame start wait %0d cycles", start_wait_max);
+  endtask
+
+  // Core reset while the pixel input is one frame ahead. Frame A of 16 lines ends after
+  // line 5, when frame B's start is taken after the line's gap, and B's vectors are held
+  // back so that B waits in the block for row 0 when the reset comes. B is dropped at both
+  // inputs, and C and D run with their own vectors.
+  task automatic run_pixel_ahead_reset();
+    int offsets [SLICES];
+    int target, checked, starts, position, pixels_before, vectors_before, discarded;
+    longint offered, accepted;
+    string label;
+    label = "resets: pixel input one frame ahead";
+    watchdog_ns = $realtime + 1.0e6;
+    offsets_set(offsets, 22, -30, 10, -18, 32, -8, -32, 16);
+    configure(16, 2, offsets, 1);
+    target = model.frame_count;
+    checked = model.frames_checked;
+    starts = model.vector_starts;
+    if (model.pixel_starts != starts)
+      stim.fail($sformatf("%s: %0d pixel and %0d vector frame starts before frame A, expected equal counts", label,
+                          model.pixel_starts, starts));
+
+    // Queue A with its vectors, and the pixels of B, C and D
+    stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 6, 100, 0);
+    stim.push_frame(IMAGE_RANDOM, 16, 100, 0);
+    stim.push_frame(IMAGE_TEXTURE, 16, 100, 0);
+    stim.push_frame(IMAGE_RANDOM, 16, 100, 0);
+    $display("%s: frame %0d of 16 lines sends lines 0 to 5, frame %0d's vectors held back", label, target, target + 1);
+
+    // Watch B's start, offered after line 5 and taken when the gap ends
+    wait_frame_line(target, 1);
+    offered = -1;
+    accepted = -1;
+    while (accepted < 0) begin
+      @(posedge core_clk);
+      if (pix_valid && pix_frame_start) begin
+        if (offered < 0)
+          offered = cycle;
+        if (pix_ready === 1'b1)
+          accepted = cycle;
+      end
+      if (offered >= 0 && accepted < 0 && cycle - offered > LINE_CYCLE_LIMIT) begin
+        stim.fail($sformatf("%s: frame %0d start not taken %0d cycles after it was offered, with its vectors held back", label,
+                            target + 1, cycle - offered));
+        stop_requested = 1;
+        return;
+      end
+    end
+    $display("%s: frame %0d start taken %0d cycles after it was offered, with no vector of it sent", label, target + 1,
+             accepted - offered);
+
+    // Let A drain, then reset while B waits for row 0
+    wait_drained();
+    expect_status(6'h01, 6'h0e);
+    wait_cycles(stim.random_range(0, 200));
+    if (model.current_frame_number() != target + 1 || model.current_position() < 0 || model.current_position() >= 1024 ||
+        pix_ready !== 1'b0) begin
+      stim.fail($sformatf("%s: frame %0d is not waiting for row 0 at line 0 (frame %0d, position %0d, pix_ready %b)", label,
+                          target + 1, model.current_frame_number(), model.current_position(), pix_ready));
+      return;
+    end
+    if (model.vector_starts != starts + 1 || vec_valid || vector_has_plan)
+      stim.fail($sformatf("%s: %0d vec_frame_start transferred since frame %0d, vec_valid %b, expected only that frame's", label,
+                          model.vector_starts - starts, target, vec_valid));
+    position = model.current_position();
+    pixels_before = model.pixels_discarded;
+    vectors_before = model.vectors_discarded;
+    $display("%s: core reset at cycle %0d, frame %0d waiting %0d cycles for row 0 with %0d pixels taken, %0d pixel and %0d vector frame starts from frame %0d on",
+             label, cycle, target + 1, cycle - accepted, position, model.pixel_starts - starts, model.vector_starts - starts, target);
+    pulse_core_reset(CORE_RESET_MIN);
+    $display("%s: model counts %0d pixel and %0d vector frame starts at the reset, so frame starts from %0d on are kept", label,
+             model.pixel_starts, model.vector_starts, model.first_kept);
+    if (model.pixel_starts != model.vector_starts + 1)
+      stim.fail($sformatf("%s: the pixel input was not one frame ahead at the reset", label));
+    start_wait_check = 1;
+    start_wait_max = 0;
+
+    // Send B's vectors, then C's and D's
+    for (int f = 0; f < 3; f++)
+      stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
+    wait_frame_line(target + 2, 2);
+    $display("%s: frame %0d at line 2, cycle %0d", label, target + 2, cycle);
+    expect_status(6'h10, 6'h0f);
+    wait_frame_done();
+    start_wait_check = 0;
+
+    // Check that B was dropped at both inputs and that C and D were sent in full
+    discarded = model.pixels_discarded - pixels_before;
+    $display("%s: frame %0d dropped with %0d pixels and %0d vectors discarded after the reset", label, target + 1, discarded,
+             model.vectors_discarded - vectors_before);
+    if (discarded != 16 * PIXELS - position)
+      stim.fail($sformatf("%s: %0d pixels discarded after the reset, expected the %0d left of frame %0d", label, discarded,
+                          16 * PIXELS - position, target + 1));
+    if (model.vectors_discarded - vectors_before != 2 * COLUMNS)
+      stim.fail($sformatf("%s: %0d vectors discarded after the reset, expected the %0d of frame %0d", label,
+                          model.vectors_discarded - vectors_before, 2 * COLUMNS, target + 1));
+    check_lines_sent(target, 8);
+    check_lines_sent(target + 2, 16);
+    check_lines_sent(target + 3, 16);
+    require_checked(checked + 3);
+    $display("%s: frames %0d and %0d checked, longest frame start wait %0d cycles", label, target + 2, target + 3, start_wait_max);
   endtask
 
   task automatic run_bank_hazards();
