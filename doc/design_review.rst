@@ -96,18 +96,19 @@ C1-4   A clock gate (``sdlclkp_4``) is 0.16 to 0.22 ns slower than a     serious
        plan leaves out                                                                                                                                 group means at ss on the global routes of
                                                                                                                                                        ``clean_r4``. The ``ctl_clk`` groups, two of them
                                                                                                                                                        behind gates, lie 0.020 ns apart there
-C1-5   Balancing buffers hang on trunk nets that are dont-touch and      minor     Only the band nets carry the rule. The tap nets, which carry the    Balance on the global routes 0.298 ns at ss and
-       carry a non-default rule, so the promised rebalance on the                  balancing buffers, keep the default rule, and the global-route      0.131 ns at ff (``clean_r4``), against 0.334 ns at
-       global routes cannot edit them                                              stage releases them to set the taps and the groups again and stops  ss in ``tap_centre``. The fault cases of ``make
-                                                                                   above 0.45 ns                                                       clock-balance-fault`` last ran in ``tap_centre``,
+C1-5   Balancing buffers hang on trunk nets that are dont-touch and      minor     Only the band nets carry the rule. The tap nets, which carry the    Balance on the global routes 0.340 ns at ss and
+       carry a non-default rule, so the promised rebalance on the                  balancing buffers, keep the default rule, and the global-route      0.134 ns at ff (``rel5``; a single tap setting left
+       global routes cannot edit them                                              stage releases them to set the taps and the groups, then the taps   0.575 ns at ss on the same placement, run
+                                                                                   and the groups once more, and stops above 0.45 ns                   ``repair_groute``), against 0.298 ns at ss in
+                                                                                                                                                       ``clean_r4``. The fault cases of ``make
+                                                                                                                                                       clock-balance-fault`` last ran in ``tap_centre``,
                                                                                                                                                        where both stopped the rebalance, and no closing run
                                                                                                                                                        repeated them
-C1-6   The ban list misses the other drive-1 clock cells,                minor     Every ``lpflow`` cell is dont-use in every stage of the flow, and   The clock tree stage, which stops on either cell in
-       ``lpflow_clkbufkapwr_1`` and ``lpflow_clkinvkapwr_1``                       both cells are on the trunk builder's list of banned clock cells,   a clock network, completed in ``clean_r4``, ``rel2``
-                                                                                   so neither can appear                                               and ``rel3``. The banned-instance check of the ECO
-                                                                                                                                                       database (``rel2``, ``rel3``) looks only for the kit
-                                                                                                                                                       update's patterns, and no record counts ``lpflow``
-                                                                                                                                                       instances
+C1-6   The ban list misses the other drive-1 clock cells,                minor     Both cells are in the kit update's ban, so the updated Liberty      ``make check-dont-use`` on the frozen final database
+       ``lpflow_clkbufkapwr_1`` and ``lpflow_clkinvkapwr_1``                       marks them dont-use and the banned-instance check names them. The   (every ``lpflow`` cell) and on the ECO database (the
+                                                                                   trunk builder sets the flow's own dont-use list, which holds every  same with the kit's ban), and ``make check-banned``
+                                                                                   ``lpflow`` cell, again after the local trees, so the repair in the  with the full ban on the ECO database, in ``rel5``
+                                                                                   clock tree stage cannot use them
 C1-7   No slew limit is stated for the trunk. Trunk slews reach 0.59 ns  minor     The plan now limits a register's clock pin to 150 ps at tt and      Clock-pin slew 108.5 ps at tt in ``clean_r4``,
        at ss, and the last level of a local tree must stay under about             lets the trunk nets reach 0.6 ns at ss (0.4 ns at tt). A local      ``rel2`` and ``rel3``, against 1,359 ps on the first
        45 fF per ``clkbuf_4`` for the 150 ps limit at the clock pins               tree net with a register over 150 um from its driver is split into  pass (``clean_signoff``). Trunk slews were not

@@ -19,7 +19,7 @@ Core                        5,762.88 x 1,264.80 um
 
 You must place the block unrotated (R0), with its origin at the lower left corner of the die, so that the north pins face the motion estimator and the south pins the sequencer. The east edge has no pins.
 
-The signal pins and every macro position in this guide come from the frozen database of run ``clean_r2`` on the fixed outline, and runs ``clean_r4``, ``rel1``, ``rel2``, ``rel3`` and ``rel4`` keep them. Release 1.2 (run ``rel4``) changed the supply grid only: its met5 straps are 6.4 um wide and reach the die edges. The pin order table (``doc/integration_pins.rst``) comes from the frozen database of ``rel4``. Take every position from the pin list of the frozen block (see `Views`_).
+The signal pins and every macro position in this guide come from the frozen database of run ``clean_r2`` on the fixed outline, and runs ``clean_r4``, ``rel1`` to ``rel4`` and ``rel5`` keep them. Release 1.2 (run ``rel4``) changed the supply grid: its met5 straps are 6.4 um wide and reach the die edges. Release 1.3 (run ``rel5``) changes the core's logic and keeps the outline, pins, macros and grid. The pin order table (``doc/integration_pins.rst``) comes from the frozen database of ``rel5`` and equals that of ``rel4``. Take every position from the pin list of the frozen block (see `Views`_).
 
 Zones
 ~~~~~
@@ -102,7 +102,7 @@ sky130 has no metal above met5, so your grid cannot cross the block on a layer o
 
 Sign-off's IR check feeds each net at exactly those points, one at each end of every strap (``signoff/rubicon_sfp.feeds.toml``), so the block's drop is counted from its strap ends down to the cells. Your grid's drop from its supply to the rings and stubs comes on top, and the two together must stay within the 3% static drop per rail. The drop of the block is given under `Timing and IR drop`_.
 
-The table below gives the current of every strap end at both levels from sign-off's IR run, and the via4 cuts that it needs at 2.49 mA a cut (the kit's rating). The largest end carries 4.44 mA (ECO, run ``rel4``), so a via4 array three cuts across your ring and four across the strap (29.9 mA) carries any end, and a 6.4 um strap is rated 65 mA. The ends of the four bank straps carry the most.
+The table below gives the current of every strap end at both levels from sign-off's IR run, and the via4 cuts that it needs at 2.49 mA a cut (the kit's rating). The largest end carries 4.43 mA (ECO, run ``rel5``), so a via4 array three cuts across your ring and four across the strap (29.9 mA) carries any end, and a 6.4 um strap is rated 65 mA. The ends of the four bank straps carry the most.
 
 .. include:: integration_supply.rst
 
@@ -125,7 +125,7 @@ Both resets, ``core_rst_n`` and ``ctl_rst_n``, are asserted low asynchronously a
 Scan
 ----
 
-Every flip-flop is a scan flip-flop, on four chains of 3,223 flops each, stitched by location so that both ends of every chain lie near the scan pins on the west edge. Chain 0 starts with the 275 ``ctl_clk`` flops and passes into ``core_clk`` through a lockup latch (``scan_lockup_0_0``), which is why ``scan_in[0]`` is timed on ``ctl_clk``. The flow writes the order of every chain to ``build/flow/scan_chains.txt``.
+Every flip-flop is a scan flip-flop, on four chains of 3,228, 3,228, 3,228 and 3,227 flops (run ``rel5``), stitched by location so that both ends of every chain lie near the scan pins on the west edge. Chain 0 starts with the 278 ``ctl_clk`` flops and passes into ``core_clk`` through a lockup latch (``scan_lockup_0_0``), which is why ``scan_in[0]`` is timed on ``ctl_clk``. The flow writes the order of every chain to ``build/flow/scan_chains.txt``.
 
 =============  ==========================  ==========================================
 Pin            Functional mode             Shift mode
@@ -167,7 +167,7 @@ Variable                 Default                 Meaning
 ``HANDOFF_DIR``          ``build/handoff``       Where the views are written
 =======================  ======================  ==========================================================
 
-Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of the frozen block of the release run ``rel4`` took 5 minutes (``make handoff`` at cd4cb04), and of its ECO 6 minutes (``make handoff-eco``). The frozen pin table equals the committed one byte for byte, and the abstract gives every strap and short piece as a met5 rectangle of its supply pin. The model sessions of the frozen build read setup slack of +0.628, +3.559 and +4.238 ns at ss, tt and ff, and hold slack of -0.094, -0.049 and -0.041 ns; those of the ECO build read setup slack of +0.601, +3.583 and +4.245 ns and hold slack of -0.054, -0.026 and -0.025 ns. Sign-off, with the ports' driving cells, reads no hold miss (worst hold +0.051 ns frozen, +0.026 ns ECO). At all three corners of both builds the worst hold path of those sessions runs from ``pix_frame_start`` through its input buffer (``u_input/wire4384``) into ``u_input/pin_frame_start``: with an ideal edge at the port, the data reaches that flop 0.340 ns after the port's reference clock at ss, while the flop's clock arrives 0.644 ns after it (frozen block). The model therefore asks for a hold time on ``pix_frame_start`` that your driver's own delay must cover, as the specification's driving cell does in sign-off; each model's log (``build/handoff/*/logs/model_CORNER.log``) prints the path.
+Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of the frozen block of the release run ``rel5`` took 7 minutes beside the sign-off runs (``make handoff``), and of its ECO 7 minutes (``make handoff-eco``). The frozen pin table equals the committed one byte for byte, and the abstract gives every strap and short piece as a met5 rectangle of its supply pin. The model sessions of the frozen build read setup slack of +0.696, +3.582 and +4.261 ns at ss, tt and ff, and hold slack of -0.096, -0.097 and -0.085 ns; those of the ECO build read setup slack of +0.677, +3.537 and +4.227 ns and hold slack of -0.138, -0.125 and -0.099 ns. Sign-off, with the ports' driving cells, reads no hold miss (worst hold +0.062 ns frozen, +0.052 ns ECO). At all three corners of both builds the worst hold path of those sessions runs from ``pix_gray[7]`` into ``u_input/pin_gray[7]`` with an ideal edge at the port. The model therefore asks for a hold time on the pixel input that your driver's own delay must cover, as the specification's driving cell does in sign-off; each model's log (``build/handoff/*/logs/model_CORNER.log``) prints the path.
 
 Note the following about the views:
 
@@ -181,24 +181,24 @@ Note the following about the views:
 Timing and IR drop
 ------------------
 
-Every figure below names the run that made it. Both levels come from the release run ``rel4`` (``runs/rel4.rst``): one ``make signoff`` from a clean clone of db0d3f0, whose sign-off of both levels and every own check passed, then ``signoff run --release`` on each level at cd4cb04. The ECO is timed on the updated kit (banned cells don't-use, met1 to met4 capacitance +10%). The IR drop is fed at the two ends of every met5 strap, as your rings feed it (see `Supplies`_).
+Every figure below names the run that made it. Both levels come from the release run ``rel5`` (``runs/rel5.rst``): one ``make signoff`` from a clean clone of c5c2207, then a whole sign-off run of each level at e1aa0a1 on its databases, which gave SIGNOFF PASS at both. The ECO is timed on the updated kit (banned cells don't-use, met1 to met4 capacitance +10%). The IR drop is fed at the two ends of every met5 strap, as your rings feed it (see `Supplies`_).
 
 ==================================  ==========================================  =========================================
 Figure                              Frozen block                                ECO
 ==================================  ==========================================  =========================================
-Run                                 ``rel4``, SIGNOFF PASS                      ``rel4``, SIGNOFF PASS (updated kit)
-Setup, func, ss / tt / ff           +0.628 / +3.575 / +4.247 ns                 +0.589 / +3.599 / +4.254 ns
-Setup, shift, ss                    +10.726 ns                                  +10.520 ns
-Hold, func, ss / tt / ff            +0.209 / +0.114 / +0.051 ns                 +0.254 / +0.088 / +0.026 ns
-core_clk insertion, ss / tt / ff    4.437 / 2.496 / 1.662 ns (mean)             4.588 / 2.582 / 1.718 ns (mean)
-ctl_clk insertion, ss / tt / ff     1.932 / 1.074 / 0.719 ns (mean)             1.972 / 1.097 / 0.732 ns (mean)
-Port registers, core_clk, ss        up to 0.265 ns from the mean (0.5 allowed)  up to 0.268 ns from the mean
-Static IR drop, VDD / VSS           18.2 / 17.4 mV (1.01 / 0.97%), estimate     18.3 / 17.6 mV (1.02 / 0.98%), estimate
-Largest strap-end current           4.41 mA                                     4.44 mA
+Run                                 ``rel5``, SIGNOFF PASS                      ``rel5``, SIGNOFF PASS (updated kit)
+Setup, func, ss / tt / ff           +0.684 / +3.598 / +4.270 ns                 +0.665 / +3.553 / +4.236 ns
+Setup, shift, ss                    +10.234 ns                                  +10.130 ns
+Hold, func, ss / tt / ff            +0.270 / +0.162 / +0.062 ns                 +0.280 / +0.112 / +0.052 ns
+core_clk insertion, ss / tt / ff    4.277 / 2.409 / 1.606 ns (mean)             4.436 / 2.499 / 1.662 ns (mean)
+ctl_clk insertion, ss / tt / ff     1.916 / 1.063 / 0.713 ns (mean)             1.956 / 1.086 / 0.727 ns (mean)
+Port registers, core_clk, ss        up to 0.447 ns from the mean (0.5 allowed)  up to 0.483 ns from the mean
+Static IR drop, VDD / VSS           18.2 / 17.4 mV (1.01 / 0.97%), estimate     18.3 / 17.5 mV (1.02 / 0.97%), estimate
+Largest strap-end current           4.40 mA                                     4.43 mA
 Power on the workload at tt         170 mW (93 mW in the macros), estimate      171 mW (93 mW in the macros), estimate
 ==================================  ==========================================  =========================================
 
-The port registers of ``core_clk`` lie within 0.265 ns of the clock's mean at ss and 0.105 ns at ff in the frozen block, and within 0.268 and 0.107 ns in the ECO (``u_regs/work_offset[4]`` the farthest in both); those of ``ctl_clk`` lie within 0.017 ns. Your input and output budgets see those arrivals. The IR drop is the block's share from its strap ends down. Your grid's drop to the strap ends adds to it within the 3%.
+The port registers of ``core_clk`` lie within 0.447 ns of the clock's mean at ss and 0.138 ns at ff in the frozen block, and within 0.483 and 0.149 ns in the ECO (``u_input/pin_gray[5]`` the farthest at ss in both); those of ``ctl_clk`` lie within 0.020 ns. Your input and output budgets see those arrivals. The registers of ``pix_gray[4]`` to ``[6]`` and ``sfo_ready`` thus take their clock up to 0.45 ns after the mean at ss, beyond the 0.38 ns that the block's own rule allows, and ask your drivers for that much more hold time. The IR drop is the block's share from its strap ends down. Your grid's drop to the strap ends adds to it within the 3%.
 
 SRAM models
 -----------

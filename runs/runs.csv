@@ -74,3 +74,5 @@ rel4_eco,kit-update ECO of rel4 on the updated kit: make signoff SIGNOFF PASS (3
 rel4_repeat,make signoff from a clean clone of 94e6e5e on a replaced machine: both levels SIGNOFF PASS (31 and 32 passed) and every own check; both final DEFs equal rel4's (MD5); IR fed at the strap ends VDD 18.2 mV (1.01%) frozen and 18.3 mV (1.02%) ECO,0.628,0.000,0.051,0,0,719032
 repair_groute,global route of the repaired RTL (stopped: core_clk group means spread 0.575 ns at ss after the taps were set once),,,,,,
 retap,global route of the same placement with the taps set again after four group passes: core_clk group means spread 0.340 ns at ss (stopped in the repair after it),,,,,,
+rel5,make signoff from a clean clone of c5c2207 (release run of 1.3): frozen level 30 passed and record failed on excepted_endpoints; whole run at e1aa0a1 after --record SIGNOFF PASS (31 passed); own port-register check fails (+0.447 ns against 0.380),0.684,0.000,0.062,0,0,724351
+rel5_eco,kit-update ECO of rel5 on the updated kit: whole run at e1aa0a1 with --record SIGNOFF PASS (31 passed); own port-register check fails (+0.483 ns); 19944 of 54496 untouched nets rewired,0.665,0.000,0.052,0,0,724997
