@@ -16,7 +16,7 @@ The release run `rel5` (record `runs/rel5.rst`) was one `make signoff` from a cl
 
 * ECO level `rubicon_sfp-eco`, on the updated kit: the ECO was built inside `make signoff` (setup +0.665 ns, hold +0.045 ns after its routing stage). Its sign-off in `make signoff` was stopped after its first checks, since its `record` rows would also have needed renewing, and a whole run with `--record` at e1aa0a1 on the same databases gave **SIGNOFF PASS** (31 checks passed, `record` not compared because that run wrote the ECO rows of `runs/signoff.csv`). Every own check passed except the port registers: no instance of the full ban or of the flow's dont-use list, macros, pins and supply wiring as frozen, hold buffers, and on the ECO database the scan shift, the reset check, the strap feeds and the strap-end currents (the last run again on the whole run's IR files).
 
-**Not signed off in full:** the project's own port-register check fails on the frozen block. Six `core_clk` port registers (`u_input/pin_gray[4]` to `[6]`, `u_drain/credit[1]` to `[3]`) arrive up to 0.447 ns after the clock's mean at ss, where the own check allows 0.38 ns (3% of the period) and sign-off's `clocks` check allows 0.5 ns. The miss stands in `signoff/pending` with its figure. No layout run has moved these registers yet.
+**Not signed off in full:** the project's own port-register check fails at both levels. Six `core_clk` port registers (`u_input/pin_gray[4]` to `[6]`, `u_drain/credit[1]` to `[3]`) arrive up to 0.447 ns after the clock's mean at ss in the frozen block, and up to 0.483 ns (8 registers) in the ECO, where the own check allows 0.38 ns (3% of the period) and sign-off's `clocks` check allows 0.5 ns. The miss stands in `signoff/pending` with its figure. No layout run has moved these registers yet.
 
 Releases 1.0 (tag `v1.0`, c3caddd, run `rel2`), 1.1 (tag `v1.1`, b70ad1b, run `rel3`) and 1.2 (tag `v1.2`, a9442d3, run `rel4`) stay as they were at their tags, with their figures in their records under `runs/`. What stays open is listed under Closed and open below.
 
