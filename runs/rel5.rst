@@ -3,7 +3,7 @@ Release run rel5 (release 1.3)
 
 Release 1.3 rebuilds the block with the core repairs of db1d263 (record ``runs/core_repairs.rst``), the kit update's ban of ``lpflow_clkbufkapwr_1`` and ``lpflow_clkinvkapwr_1`` with the flow's dont-use list set again after the local trees (94b063e, c5c2207), and the second tap setting on the global routes (c5c2207, record ``runs/retap.rst``). The supply grid, outline, pins and macros are release 1.2's.
 
-Run ``rel5`` is ``make signoff`` from a clean clone of c5c2207 with ``build/`` linked to an empty folder under ``/var/cache``, started at 00:16 on cores 0 to 14, 1 h 25 min into the session. The frozen block's GDS was written at 02:48. The detailed route took 112 minutes against 44 in ``rel4``: each of its two repair rounds ran up to three antenna rounds of the detailed router, and a CI run shared the machine for 18 minutes of it.
+Run ``rel5`` is ``make signoff`` from a clean clone of c5c2207 with ``build/`` linked to an empty folder under ``/var/cache``, started at 00:16 on cores 0 to 14, 1 h 25 min into the session. The frozen block's GDS was written at 02:48, and ``make signoff`` ended at 04:31 with exit status 2: the frozen sign-off failed ``record``, the own port-register check failed at both levels, and the ECO's sign-off had been stopped (see below). The detailed route took 112 minutes against 44 in ``rel4``: each of its two repair rounds ran up to three antenna rounds of the detailed router, and a CI run shared the machine for 18 minutes of it.
 
 Frozen level
 ------------
