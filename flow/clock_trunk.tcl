@@ -51,7 +51,16 @@ set ::balance_tolerance 0.02
 # window of 0.5 ns for the port registers, above which no local tree can
 # recover it.
 set ::balance_limit 0.45
-set ::reroute_passes 4
+# Group passes in each of the two rounds on the global routes. A round ends
+# earlier once no group is off by more than the tolerance or none has a
+# better setting. With four, the last pass of run rel5 still found
+# leaf_core_centre_west_1 0.171 ns late with five groups to change, and the
+# group means ended 0.340 ns apart at ss; that group holds the port
+# registers of pix_gray[4] to [6] and of sfo_ready, which came out 0.447 ns
+# after the port registers' mean on the extracted routes. With six, on the
+# same clock tree database the second round ended with no group to change,
+# 0.167 ns apart at ss (run reroute_passes).
+set ::reroute_passes 6
 
 set ::trunk_cells {}
 set ::trunk_nets {}
