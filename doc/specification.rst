@@ -268,7 +268,7 @@ Balancing
 
 The arrivals are balanced at ss on placement estimates, in two steps. First each tap is set for the mean arrival of its groups against the latest tap, with up to two ``clkbuf_8`` in front of it; the tap itself stays a ``clkbuf_16``. Then each group, the sinks under one leaf driver, is set for the latest group by the size of its leaf driver (``clkbuf_16`` or ``clkbuf_8``, or ``sdlclkp_4`` or ``sdlclkp_2`` for a gate, which starts at ``sdlclkp_4``) and at most three balancing buffers in front of it (``clkbuf_2`` or ``clkbuf_8``). Taps and leaf drivers drive the long nets and keep strong cells, because the delay of a weak cell on such a net rests on a wire length that placement does not know; the balancing buffers stand beside the input that they feed, on nets of a few um. A balancing buffer also sharpens the leaf driver's input edge, so its gain differs from its own delay (0.31 to 0.35 ns at ss). The balancing measures the gain of every setting that it tries and interpolates between them.
 
-The skew budget is the port-register window of 0.38 ns at every corner. At most 0.15 ns of it goes to the spread of the group means at ss and at ff, and the rest to the skew inside the local trees. The tree misses that budget at ss (0.158 ns on placement and 0.334 ns on the global routes in run ``tap_centre``, 0.298 ns on the global routes in ``clean_r4``; 0.078, 0.134 and 0.131 ns at ff), so the trunk builder stops only above 0.45 ns, where the spread alone would break the sign-off window of 0.5 ns. The clock tree stage builds and balances the tree. The global-route stage sets the taps again on the routes, then the groups, with taps, leaf drivers and the buffers in front of them only, and checks the same limit.
+The skew budget is the port-register window of 0.38 ns at every corner. At most 0.15 ns of it goes to the spread of the group means at ss and at ff, and the rest to the skew inside the local trees. The tree misses that budget at ss (0.158 ns on placement and 0.334 ns on the global routes in run ``tap_centre``, 0.167 ns on the global routes in ``reroute_passes``; 0.078, 0.134 and 0.076 ns at ff), so the trunk builder stops only above 0.45 ns, where the spread alone would break the sign-off window of 0.5 ns. The clock tree stage builds and balances the tree. The global-route stage sets the taps on the routes, balances the groups in up to six passes, sets the taps again and balances the groups in up to six more, with taps, leaf drivers and the buffers in front of them only, and checks the same limit. The balancing works on the global routes' estimate, which errs by region: on the extracted routes of release run ``rel6`` the group means spread 0.490 ns at ss and 0.153 ns at ff, the groups of the east half arriving earlier than the estimate put them by more than those of the west half. The port registers are held to their window on the extracted routes by the project's own check.
 
 No cell that the kit update bans is used in either clock network: the delay cells (``dlygate*``, ``dlymetal*``, ``clkdlybuf*``), the ``mux4`` family, ``clkbuf_1``, ``clkinv_1``, ``lpflow_clkbufkapwr_1`` and ``lpflow_clkinvkapwr_1``. They are dont-use while the tree builder runs, the flow's own list keeps every ``lpflow`` cell out, and the trunk builder stops if it finds one in either network after the tree, after the balancing and at the end of the clock tree stage.
 

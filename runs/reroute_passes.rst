@@ -1,12 +1,12 @@
 Run reroute_passes: group passes on the global routes and the port registers
 ============================================================================
 
-Release run ``rel5`` left the own port-register check failing at ss: ``u_input/pin_gray[4]`` to ``[6]`` and ``u_drain/credit[1]`` to ``[3]`` arrived 0.432 to 0.447 ns after the mean of the ``core_clk`` port registers on the extracted routes, where the check allows 0.38 ns. All six hang on the leaf driver ``leaf_core_centre_west_1``. This run looked for the cause on ``rel5``'s clock tree database and tried one change.
+Release run ``rel5`` left the own port-register check failing at ss: ``u_input/pin_gray[4]`` to ``[6]`` and ``u_drain/credit[1]`` to ``[3]`` arrived 0.432 to 0.447 ns after the mean of all ``core_clk`` registers on the extracted routes, where the check allows 0.38 ns. All six hang on the leaf driver ``leaf_core_centre_west_1``. This run looked for the cause on ``rel5``'s clock tree database and tried one change.
 
 Method
 ------
 
-Two scratch sessions started from ``rel5``'s ``4_1_cts.odb`` (built from c5c2207) and took the global-route stage's own steps up to the balancing on the routes: port buffers, ``repair_design`` on placement estimates, the global route and ``rebalance_groups``, with the balancing's per-group lines printed. Each ran on four threads. Session ``passes4`` used the committed script; session ``passes6`` differed only in ``::reroute_passes`` (six in place of four). After the balancing each session timed the 187 ``core_clk`` port registers that ``rel5``'s own check lists, on the same global routes, and reported each register's clock arrival (midway between early and late) against their mean at ss and ff. Both sessions saved their database after the balancing.
+Two scratch sessions started from ``rel5``'s ``4_1_cts.odb`` (built from c5c2207) and took the global-route stage's own steps up to the balancing on the routes: port buffers, ``repair_design`` on placement estimates, the global route and ``rebalance_groups``, with the balancing's per-group lines printed. Each ran on four threads. Session ``passes4`` used the committed script; session ``passes6`` differed only in ``::reroute_passes`` (six in place of four). After the balancing each session timed the 187 ``core_clk`` port registers that ``rel5``'s own check lists, on the same global routes, and reported each register's clock arrival (midway between early and late) against the mean of those 187 registers at ss and ff. (On ``rel5``'s extraction that mean lies 0.005 ns from the mean of all ``core_clk`` registers, against which the own check measures.) Both sessions saved their database after the balancing.
 
 A third session read ``rel5``'s final database with the extractions of its own port-register check (``rules.openrcx.sky130A.max.calibre`` and ``min.calibre``) and measured the mean arrival under each leaf driver.
 
@@ -43,7 +43,7 @@ Port registers from their mean, ff              -0.050 to +0.118 ns     -0.046 t
 Latest port register, ss                        ``table_write_data[8]``  ``table_write_data[8]``
 ==============================================  ======================  ======================
 
-The global routes' figures are not the final ones. On ``rel5``'s extraction the leaf groups' means spread 0.620 ns at ss (4.080 ns at ``leaf_core_east_0`` to 4.700 ns at ``leaf_core_centre_west_1``) and 0.190 ns at ff, against 0.340 and 0.134 ns on its global routes. From the global routes to the extraction the groups of the east half came 0.58 to 0.70 ns earlier, those of the west half 0.30 to 0.55 ns earlier, and ``leaf_core_centre_west_1`` only 0.27 ns earlier, so its port registers moved from +0.236 to +0.447 ns against the mean. The same database routed globally again from scratch in one session, without the stage's incremental passes, put the same registers at +0.77 to +0.89 ns in both sessions: the routes of this group's local tree, in the north band between the pins and the tables, vary more than the others'.
+The global routes' figures are not the final ones. On ``rel5``'s extraction the leaf groups' means spread 0.620 ns at ss (4.080 ns at ``leaf_core_east_0`` to 4.700 ns at ``leaf_core_centre_west_1``) and 0.190 ns at ff, against 0.340 and 0.134 ns on its global routes. From the global routes to the extraction the groups of the east half came 0.58 to 0.70 ns earlier, those of the west half 0.30 to 0.55 ns earlier, and ``leaf_core_centre_west_1`` only 0.27 ns earlier, so its port registers moved from +0.236 ns against the port registers' mean on the global routes to +0.447 ns against the clock's mean on the extraction. The same database routed globally again from scratch in one session, without the stage's incremental passes, put the same registers at +0.77 to +0.89 ns in both sessions: the routes of this group's local tree, in the north band between the pins and the tables, vary more than the others'.
 
 Change and what it is expected to give
 --------------------------------------
