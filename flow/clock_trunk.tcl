@@ -57,7 +57,7 @@ set ::balance_limit 0.45
 # leaf_core_centre_west_1 0.171 ns late with five groups to change, and the
 # group means ended 0.340 ns apart at ss; that group holds the port
 # registers of pix_gray[4] to [6] and of sfo_ready, which came out 0.447 ns
-# after the clock's mean on the extracted routes. With six, on the
+# after the port registers' mean on the extracted routes. With six, on the
 # same clock tree database the second round ended with no group to change,
 # 0.167 ns apart at ss (run reroute_passes).
 set ::reroute_passes 6
