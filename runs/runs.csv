@@ -77,3 +77,4 @@ retap,global route of the same placement with the taps set again after four grou
 rel5,make signoff from a clean clone of c5c2207 (release run of 1.3): frozen level 30 passed and record failed on excepted_endpoints; whole run at e1aa0a1 after --record SIGNOFF PASS (31 passed); own port-register check fails (+0.447 ns against 0.380),0.684,0.000,0.062,0,0,724351
 rel5_eco,kit-update ECO of rel5 on the updated kit: whole run at e1aa0a1 with --record SIGNOFF PASS (31 passed); own port-register check fails (+0.483 ns); 19944 of 54496 untouched nets rewired,0.665,0.000,0.052,0,0,724997
 reroute_passes,global route of rel5's clock tree database with four and with six group passes a round: core_clk group means 0.340 / 0.167 ns at ss; port registers -0.168 to +0.269 / -0.137 to +0.243 ns from their mean on the global routes (stopped after the balancing),,,,,,
+rel6,make signoff from a clean clone of a7655db (release run of 1.3 with six group passes a round): frozen level SIGNOFF PASS (31 passed with record); every own check passes (port registers +0.311 ns at ss against 0.380); ECO branch stopped in its routing stage on one router marker,0.610,0.000,0.055,0,0,725162
