@@ -94,4 +94,11 @@ Scan chains                        3,228 / 3,228 / 3,228 / 3,227        3,228 / 
 
 Setup at ss with met1 to met4 capacitance raised by 10% is the ECO's first stage, which times the frozen database on the updated rules. Power, IR drop and SRAM paths rest on the SRAMs' typical-only views and are estimates. The final DEF's MD5 sum is ecef3d2e903291b36059f9c0025b045f, and the routed picture is committed as ``runs/rubicon_sfp_route.png``.
 
-A ``signoff run signoff/rubicon_sfp.toml --release`` on the same databases started at 09:25, in a second clone of a20c1a9 (the pending row removed; flow inputs equal to a7655db's) whose ``build/`` links to ``rel6``'s.
+``signoff run signoff/rubicon_sfp.toml --release`` on the same databases, from 09:25 to 10:05 in a second clone of a20c1a9 (the pending row removed; flow inputs equal to a7655db's) whose ``build/`` links to ``rel6``'s, gave the same verdict with the release bars:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2512 s
+   PASS  faults       1 of 1 items passed, 81 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rubicon_sfp: 31 passed; not applicable: frozen, rebuilt, levels

@@ -12,7 +12,7 @@ The routed frozen block (5,783.12 x 1,286.56 um die), as the final stage of the 
 
 The release run `rel6` (record `runs/rel6.rst`) was one `make signoff` from a clean clone of a7655db, with `build/` linked to an empty folder, started 35 minutes into the session. It rebuilt the frozen block from RTL to GDS:
 
-* Frozen level `rubicon_sfp`: **SIGNOFF PASS** in `make signoff` (31 checks passed, `record` among them), and every own check passed: scan shift through all four chains, reset check on the RTL and the final netlist, hold buffers, utilization, the port registers (`core_clk` at most +0.311 ns from the mean at ss, where 0.38 ns is allowed; +0.447 ns in `rel5`), no `lpflow` cell, strap feeds and strap-end currents.
+* Frozen level `rubicon_sfp`: **SIGNOFF PASS** in `make signoff` (31 checks passed, `record` among them), and again with `signoff run --release` at a20c1a9 on the same databases (31 passed); every own check passed: scan shift through all four chains, reset check on the RTL and the final netlist, hold buffers, utilization, the port registers (`core_clk` at most +0.311 ns from the mean at ss, where 0.38 ns is allowed; +0.447 ns in `rel5`), no `lpflow` cell, strap feeds and strap-end currents.
 
 * ECO level `rubicon_sfp-eco`: the ECO's routing stage in `make signoff` kept one router marker (a met1 short between a lane net and the VSS rail at a frozen cell's pin) through three routings of that net alone, and the branch was stopped. With 532b758 the stage routes the nets of the cells beside a marker afresh as well, and the ECO is being rebuilt from its placement stage in the same checkout. Until its sign-off is recorded here, the ECO level's last signed-off figures are those of `rel5` (below and `runs/rel5.rst`), built on `rel5`'s frozen block.
 
