@@ -24,46 +24,13 @@ proc marker_nets {report} {
     return [dict values $nets]
 }
 
-# Signal nets of the cells within margin um of a marker's box
-proc marker_neighbours {report margin} {
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    set units [$::block getDbUnitsPerMicron]
-    set reach [expr {round($margin * $units)}]
-    set boxes {}
-    foreach {-> x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-        lappend boxes [list [expr {round($x1 * $units) - $reach}] [expr {round($y1 * $units) - $reach}] \
-            [expr {round($x2 * $units) + $reach}] [expr {round($y2 * $units) + $reach}]]
-    }
-    if {![llength $boxes]} { error "eco_route: no marker box read from $report" }
-    set nets [dict create]
-    foreach inst [$::block getInsts] {
-        set box [$inst getBBox]
-        foreach area $boxes {
-            lassign $area x1 y1 x2 y2
-            if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    return [dict values $nets]
-}
-
 # Run the router, and route afresh the nets of pins that lose access
 # The router can stop on a pin of an untouched cell beside a new one
 # (DRT-1231) while that pin's net keeps its wires. Destroying the wires
 # lets the pin be reached afresh. A marker that the router's own repair
 # leaves is treated the same way, twice at most: on the ECO of clean_r4's
 # frozen database one met1 spacing marker between two nets at the
-# abutment of two frozen cells stood through four routing rounds. The
-# second time, the nets of every cell within 5 um of a marker are routed
-# afresh too: in rel6's ECO a met1 short between a lane net and the VSS
-# rail, at a pin of a frozen nand4_1, came back three times when only
-# its own net was routed afresh.
+# abutment of two frozen cells stood through four routing rounds.
 proc route_nets {label} {
     set log $::env(STAGE_DIR)/reports/eco_route_$label.log
     set report $::env(STAGE_DIR)/reports/eco_route_drc.rpt
@@ -77,11 +44,6 @@ proc route_nets {label} {
             if {$markers == 0 || $afresh >= 2} { return $markers }
             set nets [marker_nets $report]
             if {![llength $nets]} { return $markers }
-            if {$afresh == 1} {
-                set own [llength $nets]
-                set nets [lsort -unique [concat $nets [marker_neighbours $report 5.0]]]
-                puts "eco_route: [expr {[llength $nets] - $own}] more nets of the cells beside the markers routed afresh"
-            }
             foreach net $nets {
                 if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
             }
