@@ -96,8 +96,8 @@ C1-4   A clock gate (``sdlclkp_4``) is 0.16 to 0.22 ns slower than a     serious
        plan leaves out                                                                                                                                 group means at ss on the global routes of
                                                                                                                                                        ``clean_r4``. The ``ctl_clk`` groups, two of them
                                                                                                                                                        behind gates, lie 0.020 ns apart there
-C1-5   Balancing buffers hang on trunk nets that are dont-touch and      minor     Only the band nets carry the rule. The tap nets, which carry the    Balance on the global routes 0.340 ns at ss and
-       carry a non-default rule, so the promised rebalance on the                  balancing buffers, keep the default rule, and the global-route      0.134 ns at ff (``rel5``; a single tap setting left
+C1-5   Balancing buffers hang on trunk nets that are dont-touch and      minor     Only the band nets carry the rule. The tap nets, which carry the    Balance on the global routes 0.167 ns at ss and
+       carry a non-default rule, so the promised rebalance on the                  balancing buffers, keep the default rule, and the global-route      0.076 ns at ff (``rel6``; a single tap setting left
        global routes cannot edit them                                              stage releases them to set the taps and the groups, then the taps   0.575 ns at ss on the same placement, run
                                                                                    and the groups once more, and stops above 0.45 ns                   ``repair_groute``), against 0.298 ns at ss in
                                                                                                                                                        ``clean_r4``. The fault cases of ``make

@@ -102,3 +102,42 @@ Setup at ss with met1 to met4 capacitance raised by 10% is the ECO's first stage
    PASS  faults       1 of 1 items passed, 81 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS rubicon_sfp: 31 passed; not applicable: frozen, rebuilt, levels
+
+ECO level
+---------
+
+The ECO branch of ``make signoff`` started at 08:23 on the frozen final database: the kit update, the placement stage and the routing stage. The placement stage times the frozen database on the updated rules at +0.165 ns (+0.244 ns in ``rel5``) and removes more delay cells than in ``rel5``, since the frozen block has more:
+
+.. code-block:: text
+
+   timing: kit_frozen setup WNS 0.165 ns, TNS 0.000 ns at slow; hold WNS 0.071 ns, TNS 0.000 ns at fast
+   kit_eco: banned instances: 0 clock pads, 300 data delay cells, 80 drive-1 clock cells, 0 mux4
+   kit_eco: 237 data delay cells removed, 63 at ports swapped to buf_2
+   kit_eco: 31 clkinv_1 -> inv_1
+   kit_eco: 49 clkbuf_1 -> buf_1
+   eco_route: split 111 nets with slew over 0.85 ns by 208 sky130_fd_sc_hd__buf_8
+   timing: kit_placed setup WNS 0.734 ns, TNS 0.000 ns at slow; hold WNS 0.050 ns, TNS 0.000 ns at fast
+
+The routing stage, which routes every signal net afresh on the placement stage's global routes, left one router marker after its first routing, and routing that marker's net afresh twice left it in place:
+
+.. code-block:: text
+
+   eco_route: wires of 53905 nets cleared, routing every signal net
+   eco_route: 1 router markers after full, 24 min
+   eco_route: 1 nets of the markers routed afresh: {g_slice\[2\].u_lane/_2077_}
+   eco_route: 1 router markers after full, 31 min
+   eco_route: 1 nets of the markers routed afresh: {g_slice\[2\].u_lane/_2077_}
+   eco_route: 1 router markers after full, 38 min
+   eco_route: 40 antenna violations after full
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:g_slice\[2\].u_lane/_2077_ net:VSS
+           bbox = (1738.0400, 1104.0800) - (1738.1800, 1104.5600) on Layer met1
+
+The short is a met1 shape of the net across the VSS rail between rows 401 and 402, beside pin ``A`` of the frozen ``nand4_1`` ``g_slice[2].u_lane/_3219_``, in the filler space east of it. The cells within 15 um of the marker are the same cells, with the same masters and places, in the frozen and the ECO's placed database, the net's pins are not among the 650 that the ECO changed, and the frozen block routes the same connection on met2 (``met1 ( 1737650 1105510 ) ( 1739030 * )``, then met2 down at x = 1739.03 um). The marker comes from the new router session, not from an ECO edit beside it.
+
+The branch was stopped at 09:22. 532b758 then routed afresh, the second time a marker stays, the nets of every cell within 5 um of it as well (22 more nets here), and the ECO was rerun from its placement stage in the same checkout from 09:27 (the placement stage gave the same figures). The short came back in the same place after that routing too (43 min into the stage), so 654c59f took the change back. The rerun stage was left running to its end.
+
+The ECO level of ``rel6`` is therefore not signed off. The last signed-off ECO is ``rel5``'s, built on ``rel5``'s frozen block (``runs/rel5.rst``).

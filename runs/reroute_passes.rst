@@ -31,17 +31,17 @@ With six passes the second round ended at pass 11 with no group left to change. 
    clock_trunk: core_clk group means spread 0.167 ns at slow
    clock_trunk: core_clk group means spread 0.076 ns at fast
 
-==============================================  ======================  ======================
-Global-route stage on rel5's clock tree         ``passes4``             ``passes6``
-==============================================  ======================  ======================
-Group passes, first / second round              4 / 4                   6 / 5 (no change left)
-core_clk group means, ss / ff                   0.340 / 0.134 ns        0.167 / 0.076 ns
-Mean of the port registers, ss                  4.778 ns                5.008 ns
-Port registers from their mean, ss              -0.168 to +0.269 ns     -0.137 to +0.243 ns
-Port registers from their mean, ff              -0.050 to +0.118 ns     -0.046 to +0.108 ns
-``pin_gray[4..6]`` / ``credit[1..3]``, ss       +0.236 / +0.201 ns      under +0.072 ns
-Latest port register, ss                        ``table_write_data[8]``  ``table_write_data[8]``
-==============================================  ======================  ======================
+==============================================  ==========================  ==========================
+Global-route stage on rel5's clock tree         ``passes4``                 ``passes6``
+==============================================  ==========================  ==========================
+Group passes, first / second round              4 / 4                       6 / 5 (no change left)
+core_clk group means, ss / ff                   0.340 / 0.134 ns            0.167 / 0.076 ns
+Mean of the port registers, ss                  4.778 ns                    5.008 ns
+Port registers from their mean, ss              -0.168 to +0.269 ns         -0.137 to +0.243 ns
+Port registers from their mean, ff              -0.050 to +0.118 ns         -0.046 to +0.108 ns
+``pin_gray[4..6]`` / ``credit[1..3]``, ss       +0.236 / +0.201 ns          under +0.072 ns
+Latest port register, ss                        ``table_write_data[8]``     ``table_write_data[8]``
+==============================================  ==========================  ==========================
 
 The global routes' figures are not the final ones. On ``rel5``'s extraction the leaf groups' means spread 0.620 ns at ss (4.080 ns at ``leaf_core_east_0`` to 4.700 ns at ``leaf_core_centre_west_1``) and 0.190 ns at ff, against 0.340 and 0.134 ns on its global routes. From the global routes to the extraction the groups of the east half came 0.58 to 0.70 ns earlier, those of the west half 0.30 to 0.55 ns earlier, and ``leaf_core_centre_west_1`` only 0.27 ns earlier, so its port registers moved from +0.236 ns against the port registers' mean on the global routes to +0.447 ns against the clock's mean on the extraction. The same database routed globally again from scratch in one session, without the stage's incremental passes, put the same registers at +0.77 to +0.89 ns in both sessions: the routes of this group's local tree, in the north band between the pins and the tables, vary more than the others'.
 

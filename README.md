@@ -8,19 +8,19 @@ The routed frozen block (5,783.12 x 1,286.56 um die), as the final stage of the 
 
 ## Status
 
-**Release 1.3: the frozen block and the kit-update ECO rebuilt with the core repairs and the full drive-1 clock-cell ban.** Five faults of the core are mended in the RTL (db1d263): an early frame start that hung the block while the frame waited between lines, a `TABLE_DATA` write lost at a core reset, frames paired with the next frame's vectors after a core reset, and a commit taken by the wrong frame on either side of the frame opening. The interface description (Frames after a core reset, Registers) says what the block does now, and each mend has a bench phase that fails on the RTL before it (record `runs/core_repairs.rst`). The kit update now also bans `lpflow_clkbufkapwr_1` and `lpflow_clkinvkapwr_1`, and the clock tree stage sets the flow's own dont-use list (every `lpflow` cell) again after the local trees. The global-route stage sets the clock taps twice (record `runs/retap.rst`) and balances the groups in up to six passes after each tap setting (a7655db, record `runs/reroute_passes.rst`), which brought the port registers inside the own 0.38 ns window.
+**Release 1.3 (not yet tagged): the frozen block rebuilt with the core repairs and the full drive-1 clock-cell ban and signed off with every own check; its kit-update ECO not yet signed off.** Five faults of the core are mended in the RTL (db1d263): an early frame start that hung the block while the frame waited between lines, a `TABLE_DATA` write lost at a core reset, frames paired with the next frame's vectors after a core reset, and a commit taken by the wrong frame on either side of the frame opening. The interface description (Frames after a core reset, Registers) says what the block does now, and each mend has a bench phase that fails on the RTL before it (record `runs/core_repairs.rst`). The kit update now also bans `lpflow_clkbufkapwr_1` and `lpflow_clkinvkapwr_1`, and the clock tree stage sets the flow's own dont-use list (every `lpflow` cell) again after the local trees. The global-route stage sets the clock taps twice (record `runs/retap.rst`) and balances the groups in up to six passes after each tap setting (a7655db, record `runs/reroute_passes.rst`), which brought the port registers inside the own 0.38 ns window.
 
 The release run `rel6` (record `runs/rel6.rst`) was one `make signoff` from a clean clone of a7655db, with `build/` linked to an empty folder, started 35 minutes into the session. It rebuilt the frozen block from RTL to GDS:
 
 * Frozen level `rubicon_sfp`: **SIGNOFF PASS** in `make signoff` (31 checks passed, `record` among them), and again with `signoff run --release` at a20c1a9 on the same databases (31 passed); every own check passed: scan shift through all four chains, reset check on the RTL and the final netlist, hold buffers, utilization, the port registers (`core_clk` at most +0.311 ns from the mean at ss, where 0.38 ns is allowed; +0.447 ns in `rel5`), no `lpflow` cell, strap feeds and strap-end currents.
 
-* ECO level `rubicon_sfp-eco`: the ECO's routing stage in `make signoff` kept one router marker (a met1 short between a lane net and the VSS rail at a frozen cell's pin) through three routings of that net alone, and the branch was stopped. With 532b758 the stage routes the nets of the cells beside a marker afresh as well, and the ECO is being rebuilt from its placement stage in the same checkout. Until its sign-off is recorded here, the ECO level's last signed-off figures are those of `rel5` (below and `runs/rel5.rst`), built on `rel5`'s frozen block.
+* ECO level `rubicon_sfp-eco`: **not signed off on `rel6`.** The ECO's routing stage, which routes every signal net afresh, kept one router marker: a met1 short between the lane net `g_slice[2].u_lane/_2077_` and the VSS rail beside a frozen cell's pin, where the frozen block routes the same connection on met2. Routing that net afresh, and in a second try (532b758, taken back by 654c59f) the 22 other nets of the cells within 5 um of it too, left the short in place, so the ECO has no final database and no sign-off. The last signed-off ECO is `rel5`'s, built on `rel5`'s frozen block (SIGNOFF PASS at e1aa0a1, own port-register check failing at +0.483 ns); its figures stand in the table below. Record `runs/rel6.rst`.
 
 Run `rel5` (record `runs/rel5.rst`) built release 1.3 first, from c5c2207: SIGNOFF PASS at both levels, with the own port-register check failing at +0.447 ns (frozen) and +0.483 ns (ECO). Releases 1.0 (tag `v1.0`, c3caddd, run `rel2`), 1.1 (tag `v1.1`, b70ad1b, run `rel3`) and 1.2 (tag `v1.2`, a9442d3, run `rel4`) stay as they were at their tags, with their figures in their records under `runs/`. What stays open is listed under Closed and open below.
 
 ## Targets and results
 
-Figures of the frozen block come from the whole sign-off run of `make signoff` in `rel6` at a7655db (`build/signoff/report.json`) and from its own checks. Figures of the ECO are still those of `rel5`, from its whole sign-off run at e1aa0a1 (`build/signoff_eco_final/report.json` of `rel5`) on `rel5`'s frozen block, until the ECO of `rel6` is signed off. Figures on SRAM paths, power and IR drop rest on the macros' typical-only Liberty and are estimates. Release 1.2's figures are in `runs/rel4.rst`, the first build of release 1.3 in `runs/rel5.rst`, and earlier runs in `runs/runs.csv` and the records beside it.
+Figures of the frozen block come from the whole sign-off run of `make signoff` in `rel6` at a7655db (`build/signoff/report.json`) and from its own checks. Figures of the ECO are those of `rel5`, from its whole sign-off run at e1aa0a1 (`build/signoff_eco_final/report.json` of `rel5`) on `rel5`'s frozen block, since the ECO of `rel6` did not finish its routing stage. Figures on SRAM paths, power and IR drop rest on the macros' typical-only Liberty and are estimates. Release 1.2's figures are in `runs/rel4.rst`, the first build of release 1.3 in `runs/rel5.rst`, and earlier runs in `runs/runs.csv` and the records beside it.
 
 | Target | Required | Frozen block, `rel6` | Kit-update ECO on the updated kit, `rel5` (on `rel5`'s frozen block) |
 |---|---|---|---|
@@ -72,7 +72,7 @@ Closed:
 
 Open:
 
-* The ECO level of `rel6` is not yet signed off: its routing stage kept one router marker in `make signoff` and is being rebuilt with 532b758 (see Status). On `rel5`'s ECO, the own port-register check failed at +0.483 ns (8 registers over 0.38 ns).
+* The ECO level of `rel6` is not signed off: its routing stage leaves one met1 short between `g_slice[2].u_lane/_2077_` and the VSS rail (see Status), which neither routing the net afresh nor routing its neighbours afresh cleared. A fix in the ECO's routing stage and a rebuild of the ECO from its placement stage on `rel6`'s frozen block are next. On `rel5`'s ECO, the own port-register check failed at +0.483 ns (8 registers over 0.38 ns).
 * The clock balancing works on the global routes' estimate, which errs by region: on the extracted routes of `rel6` the leaf groups' means spread 0.490 ns at ss and 0.153 ns at ff, against the specification's budget of 0.15 ns, the east half arriving earlier than the estimate put it (record `runs/reroute_passes.rst`). The port registers pass their window, but a balancing on extracted routes is not tried.
 * The table port takes a core reset only at clock edges, but a reset asserted inside a flip-flop's setup window at the edge that starts a table access can still leave the select and the port registers' enable metastable for that edge, as for any asynchronous reset assertion. No synchronizer of the reset's assertion was added for it.
 * The frame counts that pair the two inputs after a core reset are cleared only while both resets are asserted. After such a reset with the sources still running, the first frame start at each input is paired, which is right only if both sources start a new frame. The counts are two bits wide, enough for the leads that the interface allows (the vector input up to two frames ahead, the pixel input one).
