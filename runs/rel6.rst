@@ -138,6 +138,6 @@ The routing stage, which routes every signal net afresh on the placement stage's
 
 The short is a met1 shape of the net across the VSS rail between rows 401 and 402, beside pin ``A`` of the frozen ``nand4_1`` ``g_slice[2].u_lane/_3219_``, in the filler space east of it. The cells within 15 um of the marker are the same cells, with the same masters and places, in the frozen and the ECO's placed database, the net's pins are not among the 650 that the ECO changed, and the frozen block routes the same connection on met2 (``met1 ( 1737650 1105510 ) ( 1739030 * )``, then met2 down at x = 1739.03 um). The marker comes from the new router session, not from an ECO edit beside it.
 
-The branch was stopped at 09:22. 532b758 then routed afresh, the second time a marker stays, the nets of every cell within 5 um of it as well (22 more nets here), and the ECO was rerun from its placement stage in the same checkout from 09:27 (the placement stage gave the same figures). The short came back in the same place after that routing too (43 min into the stage), so 654c59f took the change back. The rerun stage was left running to its end.
+The branch was stopped at 09:22. 532b758 then routed afresh, the second time a marker stays, the nets of every cell within 5 um of it as well (22 more nets here), and the ECO was rerun from its placement stage in the same checkout from 09:27 (the placement stage gave the same figures). The short came back in the same place after that routing too (43 min into the stage), so 654c59f took the change back. A scratch session on a copy of the ECO's placed database, with the stage's script and ``-or_seed 7`` added to every ``detailed_route``, left the same short in the same box after its first routing (30 min) and was stopped. The marker does not hang on the router's rip-up order. Not tried: keeping the frozen wires of the marker's net, whose pins the ECO does not change (for example by ``read_def -incremental`` from the frozen DEF before the last routing), and the router's pin-access options. The rerun of the routing stage was still in its antenna rounds, with the marker, when this record was written.
 
 The ECO level of ``rel6`` is therefore not signed off. The last signed-off ECO is ``rel5``'s, built on ``rel5``'s frozen block (``runs/rel5.rst``).

@@ -78,3 +78,4 @@ rel5,make signoff from a clean clone of c5c2207 (release run of 1.3): frozen lev
 rel5_eco,kit-update ECO of rel5 on the updated kit: whole run at e1aa0a1 with --record SIGNOFF PASS (31 passed); own port-register check fails (+0.483 ns); 19944 of 54496 untouched nets rewired,0.665,0.000,0.052,0,0,724997
 reroute_passes,global route of rel5's clock tree database with four and with six group passes a round: core_clk group means 0.340 / 0.167 ns at ss; port registers -0.168 to +0.269 / -0.137 to +0.243 ns from their mean on the global routes (stopped after the balancing),,,,,,
 rel6,make signoff from a clean clone of a7655db (release run of 1.3 with six group passes a round): frozen level SIGNOFF PASS (31 passed with record); every own check passes (port registers +0.311 ns at ss against 0.380); ECO branch stopped in its routing stage on one router marker,0.610,0.000,0.055,0,0,725162
+rel6_eco,kit-update ECO of rel6: routing stage keeps one met1 short (g_slice[2].u_lane/_2077_ to VSS) through afresh routings of the net and of its 22 neighbours and with -or_seed 7; no final database; not signed off,,,,,1,

@@ -72,7 +72,7 @@ Closed:
 
 Open:
 
-* The ECO level of `rel6` is not signed off: its routing stage leaves one met1 short between `g_slice[2].u_lane/_2077_` and the VSS rail (see Status), which neither routing the net afresh nor routing its neighbours afresh cleared. A fix in the ECO's routing stage and a rebuild of the ECO from its placement stage on `rel6`'s frozen block are next. On `rel5`'s ECO, the own port-register check failed at +0.483 ns (8 registers over 0.38 ns).
+* The ECO level of `rel6` is not signed off: its routing stage leaves one met1 short between `g_slice[2].u_lane/_2077_` and the VSS rail (see Status), which neither routing the net afresh, nor routing its neighbours afresh, nor another rip-up seed (`-or_seed 7`, scratch session) cleared. Keeping the frozen wires of that net, whose pins the ECO leaves alone, or the router's pin-access options are not tried yet; with a fix in the ECO's routing stage the ECO must be rebuilt from its placement stage on `rel6`'s frozen block and signed off. On `rel5`'s ECO, the own port-register check failed at +0.483 ns (8 registers over 0.38 ns).
 * The clock balancing works on the global routes' estimate, which errs by region: on the extracted routes of `rel6` the leaf groups' means spread 0.490 ns at ss and 0.153 ns at ff, against the specification's budget of 0.15 ns, the east half arriving earlier than the estimate put it (record `runs/reroute_passes.rst`). The port registers pass their window, but a balancing on extracted routes is not tried.
 * The table port takes a core reset only at clock edges, but a reset asserted inside a flip-flop's setup window at the edge that starts a table access can still leave the select and the port registers' enable metastable for that edge, as for any asynchronous reset assertion. No synchronizer of the reset's assertion was added for it.
 * The frame counts that pair the two inputs after a core reset are cleared only while both resets are asserted. After such a reset with the sources still running, the first frame start at each input is paired, which is right only if both sources start a new frame. The counts are two bits wide, enough for the leads that the interface allows (the vector input up to two frames ahead, the pixel input one).
