@@ -68,7 +68,7 @@ Closed:
 * The kit update applied by script to a copy of the kit (banned cells marked don't-use so that the frozen database can still be timed, met1 to met4 capacitance raised by 10%), with `lpflow_clkbufkapwr_1` and `lpflow_clkinvkapwr_1` in the ban since release 1.3, and the banned-instance check, seen failing on the frozen database. The clock tree stage keeps every `lpflow` cell dont-use, and `make check-dont-use` holds both final databases to it.
 * The kit-update ECO of `rel5` on the updated kit: the frozen database's 286 `dlygate4sd3_1` hold cells taken out (226 removed, 60 that touch a port turned into `buf_2`) and hold redone with every banned cell don't-use; 31 `clkinv_1` swapped to `inv_1` and 49 `clkbuf_1` to `buf_1`; no `mux4`, no clock pad, no `lpflow` cell. Setup +0.665 ns and hold +0.045 ns after its routing stage, 58,079 of the 58,305 frozen standard cells (99.61%) in place, macros, pins and supply wiring as frozen.
 * The supply grid fed at the strap ends (release 1.2): met5 straps 6.4 um wide, reaching the die's west and east edges; sign-off's IR check fed at the 66 strap ends at both levels (`signoff/rubicon_sfp.feeds.toml`, compared with each final database by `make check-strap-feeds`, seen failing on release 1.1's feeds and on a short piece cut off from the straps); the strap-end currents rated by `make check-strap-currents` (seen failing on a case over the via4 rating); drop 1.01% on VDD in the frozen block of `rel5`.
-* The hand-off views of both levels (`make handoff`, `make handoff-eco` on `rel5`'s databases). The frozen pin table equals the committed one byte for byte. The timing models' own sessions, without the ports' driving cells, read hold of -0.096, -0.097 and -0.085 ns (frozen) at ss, tt and ff, on `pix_gray[7]` into `u_input/pin_gray[7]` with an ideal input edge (sign-off, with the ports' driving cells, reads no hold miss); the integration guide tells what the top must give the pixel input.
+* The hand-off views of the frozen block of `rel6` (`make handoff`) and of `rel5`'s ECO (`make handoff-eco`). The frozen pin table equals the committed one byte for byte. The frozen timing models' own sessions, without the ports' driving cells, read hold of +0.125, +0.015 and -0.010 ns at ss, tt and ff (-0.096, -0.097 and -0.085 ns in `rel5`), on `pix_gray[7]` into `u_input/pin_gray[7]` with an ideal input edge (sign-off, with the ports' driving cells, reads no hold miss); the integration guide tells what the top must give the pixel input.
 
 Open:
 
