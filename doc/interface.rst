@@ -62,7 +62,7 @@ A pixel is transferred in every cycle in which ``pix_valid`` and ``pix_ready`` a
 
 A line starts with a pixel that has ``pix_line_start`` set. A frame starts with a pixel that has both ``pix_frame_start`` and ``pix_line_start`` set. Pixel ``x`` of a line is the ``x``-th pixel transferred after its line start (the line start itself is pixel 0).
 
-After the last pixel of every line, ``pix_ready`` stays low for exactly 80 cycles while the block drains one output line. It also stays low when the vector row that the next line needs has not been received (see the vector input), and after the last line of a frame until the frame's remaining output lines have been drained. With the source always valid, the sink always ready and vectors one row ahead, consecutive lines of a frame start exactly 720 cycles apart. A short line ends when the next line start is taken, so that line start and the pixel after it can be accepted before the 80 cycles, or before the final drains when the short line is the frame's last.
+After the last pixel of every line, ``pix_ready`` stays low for exactly 80 cycles while the block drains one output line. It also stays low when the vector row that the next line needs has not been received (see the vector input), unless the block holds the next frame's ``vec_frame_start`` while that row is short: the row can then no longer come, and until a frame start every pixel is accepted and discarded, line starts included (status bit 3), so that the frame start reaches the block and ends the frame as an early frame start. It stays low after the last line of a frame until the frame's remaining output lines have been drained. With the source always valid, the sink always ready and vectors one row ahead, consecutive lines of a frame start exactly 720 cycles apart. A short line ends when the next line start is taken, so that line start and the pixel after it can be accepted before the 80 cycles, or before the final drains when the short line is the frame's last.
 
 Irregular input is handled as follows. Each case sets a status bit.
 
@@ -97,7 +97,7 @@ Bits          Field     Meaning
 
 ``vec_frame_start`` must be high with the first vector (block row 0, column 0) of every frame and low with every other vector.
 
-The vector field runs one block row ahead of the pixels. A frame with ``R`` block rows (``R`` is ``LINES`` / 8 rounded up) needs row ``r + 1`` complete at least 21 cycles before source line ``8r + 4`` is due. A later row delays the line to 21 cycles after its last vector. The block admits row 0 of a frame as soon as the previous frame has ended, row 1 once the frame has opened (see the registers), and row ``r + 1`` (for ``r`` of 1 or more) once source line ``8r - 4`` has started. From the frame's opening, at source line ``y``, it therefore admits the first ``min(R, floor((y + 4) / 8) + 2)`` rows of the frame. ``R`` is taken from the ``LINES`` of the frame, which is known only once the frame has opened, so only row 0 is admitted before. A line whose rows are not complete waits with ``pix_ready`` low until they are. When a commit that changes ``LINES`` can take effect in either of two frames, send the rows for the larger ``LINES``.
+The vector field runs one block row ahead of the pixels. A frame with ``R`` block rows (``R`` is ``LINES`` / 8 rounded up) needs row ``r + 1`` complete at least 21 cycles before source line ``8r + 4`` is due. A later row delays the line to 21 cycles after its last vector. The block admits row 0 of a frame as soon as the previous frame has ended, row 1 once the frame has opened (see the registers), and row ``r + 1`` (for ``r`` of 1 or more) once source line ``8r - 4`` has started. From the frame's opening, at source line ``y``, it therefore admits the first ``min(R, floor((y + 4) / 8) + 2)`` rows of the frame. ``R`` is taken from the ``LINES`` of the frame, which is known only once the frame has opened, so only row 0 is admitted before. A line whose rows are not complete waits with ``pix_ready`` low until they are, or until the block holds the next frame's ``vec_frame_start`` (see the pixel input). When a commit that changes ``LINES`` can take effect in either of two frames, send the rows for the larger ``LINES``.
 
 Vectors are aligned to frames by ``vec_frame_start``. After every frame ends (normally or by an early frame start), the block accepts and discards vectors until one with ``vec_frame_start``, which becomes row 0, column 0 of the next frame. A vector with ``vec_frame_start`` that arrives before the current frame has ended is held until the frame ends, at the pins with ``vec_ready`` low, or, when it is taken while a row of the current frame is admitted, in the block, which then takes no vector until the frame ends. Vectors beyond the frame's ``R`` rows are held in the same way and then discarded. Discarded vectors set a status bit. Once you have sent a vector with ``vec_frame_start``, send at least the rest of that frame's row 0 before the next one.
 
@@ -105,6 +105,8 @@ Frames after a core reset
 -------------------------
 
 The block counts the frames that each input starts, with ``pix_frame_start`` and with ``vec_frame_start``, and a core reset leaves the counts as they are. After a core reset the first frame that the block projects is the first frame that neither input had started before the reset. The frames that one input had started are dropped at both inputs: their pixels, frame start included, are accepted and discarded, and their vectors are discarded as in a seek. The frame that was running is lost too. So a frame start waits at the pins only for its own vectors, and the sources can keep running through a core reset, provided that each of them sends every frame, one vector frame for each pixel frame, in the same order. The counts are cleared only while ``core_rst_n`` and ``ctl_rst_n`` are both asserted, and after that the next frame start at each input begins the first frame.
+
+The counts are four bits wide and the block reads their difference as signed, so it tells which input is ahead by up to seven frames. The pixel input can be ahead by up to two frames: an early frame start taken inside a line and, in the next cycle, the next frame's start both wait in the block. The vector input can be ahead by up to two frames while frames run (the next frame's ``vec_frame_start`` held in the block while the frame's own pixel frame start waits at the pins), and by up to three after a core reset, while row 0 of the first frame after the reset waits for the pixel input to drop the frames before it. Each further core reset that comes before the pixel input reaches that frame can add one to the vector input's lead, so the pairing holds only while the vector source runs at most seven frames ahead of the pixel source.
 
 Subfield output
 ---------------

@@ -157,9 +157,9 @@ When a drain spills into the next line because ``sfo_ready`` was low, the third 
 Frame control
 ~~~~~~~~~~~~~
 
-A frame opens when all output lines of the previous frame have been issued, the banks have been cleared after a core reset, a pixel with ``pix_frame_start`` is waiting at the pins after the 80-cycle gap of the last line there, and row 0 of the frame's vectors is stored. At that point the core copies committed settings into its working copies, and the vector unit loads the window for line 0 before the pixel is accepted, so line 0 starts without a bubble. A frame start that is accepted while the frame before it still runs (inside a line, after a line's gap, after discarded pixels or after a short last line) waits in the input buffer, and its frame opens as soon as the frame before it has ended. Whether such a frame takes a pending commit is decided when its frame start is accepted, so that the commit rule of the interface holds for every frame. A frame start offered between lines after line 0 is accepted without waiting for rows, drains or the window, because it ends the frame. The frame ends after ``LINES`` source lines and the drain of its last lines, or at an early frame start, which ends the frame and drains every written line first. Between the end of a frame and the next frame start, pixels are discarded.
+A frame opens when all output lines of the previous frame have been issued, the banks have been cleared after a core reset, a pixel with ``pix_frame_start`` is waiting at the pins after the 80-cycle gap of the last line there, and row 0 of the frame's vectors is stored. At that point the core copies committed settings into its working copies, and the vector unit loads the window for line 0 before the pixel is accepted, so line 0 starts without a bubble. A frame start that is accepted while the frame before it still runs (inside a line, after a line's gap, after discarded pixels or after a short last line) waits in the input buffer, and its frame opens as soon as the frame before it has ended. Whether such a frame takes a pending commit is decided when its frame start is accepted, so that the commit rule of the interface holds for every frame. A frame start offered between lines after line 0 is accepted without waiting for rows, drains or the window, because it ends the frame. Between lines after line 0, once the vector unit holds the next frame's ``vec_frame_start`` while the rows of the next line are short, those rows cannot come, since the vector unit takes no vector until the frame ends: the input stage then accepts every pixel and discards all but a frame start, line starts included, so that a source that holds a stray pixel until it is taken still brings the frame start that ends the frame. The held start is judged a cycle after the stored-row count has caught up with the row's last vector. The frame ends after ``LINES`` source lines and the drain of its last lines, or at an early frame start, which ends the frame and drains every written line first. Between the end of a frame and the next frame start, pixels are discarded.
 
-The input stage counts the frame starts taken at the pixel and the vector input, in two-bit counters and a two-bit first-frame number that only a reset of both domains clears. At the release of a core reset it sets the first frame after the reset to one more than the larger count, since the vector input can lead by up to two frames (its next frame start can be taken into the vector unit while a row is still short) and the pixel input by one (a frame start taken into the input buffer before its vectors). Until each input reaches that frame, its frame starts are discarded like other pixels or vectors, so the two inputs stay paired whatever point of the frame the reset hits.
+The input stage counts the frame starts taken at the pixel and the vector input, in four-bit counters and a four-bit first-frame number that only a reset of both domains clears. At the release of a core reset it sets the first frame after the reset to one more than the larger count, judged by the sign of the counts' difference. The pixel input can lead by up to two frames: an early frame start taken inside a line and the next frame's start in the following cycle wait in the input buffer together, while the vector input may not yet have started either. The vector input can lead by up to two frames while frames run (its next frame start taken into the vector unit while a row is still short, with the frame's own pixel frame start still at the pins), and by three after a core reset: it takes row 0 of the first frame while the pixel input still drops the frames before it. Each core reset in that window can raise its lead by one more, and the four-bit difference holds leads from seven frames of the vector input to eight of the pixel input. Until each input reaches the first frame, a frame start whose number is below it is discarded like other pixels or vectors; the pixel input numbers a frame start at its pins, one above its count, and the vector unit after its pin register has counted it, and the same comparison ends the realignment, so a frame start in the cycle after the first one is kept. The two inputs stay paired whatever point of the frame the reset hits.
 
 Vector store
 ~~~~~~~~~~~~

@@ -72,6 +72,7 @@ module rubicon_sfp #(
   logic            frame_decide;
   logic            alignment_reset_n;
   logic            vector_start_taken;
+  logic            vector_start_held;
   logic            vector_skip;
   logic            frame_end;
   logic            frame_closed;
@@ -189,6 +190,7 @@ module rubicon_sfp #(
     .rows_complete      (rows_complete),
     .window_ready       (window_ready),
     .vector_start_taken (vector_start_taken),
+    .vector_start_held  (vector_start_held),
     .vector_skip        (vector_skip),
     .issue_valid        (issue_valid),
     .issue_x            (issue_x),
@@ -242,6 +244,7 @@ module rubicon_sfp #(
     .work_threshold       (work_threshold),
     .vector_skip          (vector_skip),
     .vector_start_taken   (vector_start_taken),
+    .vector_start_held    (vector_start_held),
     .frame_open           (frame_open),
     .frame_end            (frame_end),
     .current_line         (current_line),

@@ -17,6 +17,7 @@ module sfp_input (
   input  logic [6:0]  rows_complete,
   input  logic        window_ready,
   input  logic        vector_start_taken,
+  input  logic        vector_start_held,
   output logic        vector_skip,
 
   output logic        issue_valid,
@@ -100,6 +101,8 @@ module sfp_input (
   logic        drained_ok;
   logic        window_ok;
   logic        wait_ok;
+  logic        start_held_seen;
+  logic        rows_stuck;
 
   // Frame end condition
   logic [8:0]  final_line;
@@ -107,10 +110,12 @@ module sfp_input (
   logic [9:0]  output_lines;
 
   // Frame alignment after a core reset
-  logic [1:0]  pixel_frames;
-  logic [1:0]  vector_frames;
-  logic [1:0]  first_frame;
-  logic [1:0]  frames_lead;
+  logic [3:0]  pixel_frames;
+  logic [3:0]  vector_frames;
+  logic [3:0]  first_frame;
+  logic [3:0]  frames_lead;
+  logic [3:0]  pixel_position;
+  logic [3:0]  vector_position;
   logic        released;
   logic        pixel_realign;
   logic        vector_realign;
@@ -153,6 +158,9 @@ module sfp_input (
   // The counts and the first frame survive a core reset and clear only when
   // both resets are asserted together. After a core reset they tell which
   // frames one input had started before it, and both inputs drop those.
+  // The difference of the counts is read as signed: the pixel input leads by
+  // up to two frames and the vector input by up to three, and four bits keep
+  // the sign through further core resets while the inputs realign.
   assign frame_taken = transfer && pix_frame_start;
   assign frames_lead = vector_frames - pixel_frames;
 
@@ -160,19 +168,25 @@ module sfp_input (
     if (!alignment_reset_n) begin
       pixel_frames <= '0;
       vector_frames <= '0;
-      first_frame <= 2'd1;
+      first_frame <= 4'd1;
     end else begin
-      pixel_frames <= pixel_frames + 2'(frame_taken);
-      vector_frames <= vector_frames + 2'(vector_start_taken);
+      pixel_frames <= pixel_frames + 4'(frame_taken);
+      vector_frames <= vector_frames + 4'(vector_start_taken);
       if (!released) begin
-        first_frame <= ((frames_lead == 2'd3) ? pixel_frames : vector_frames) + 2'd1;
+        first_frame <= (frames_lead[3] ? pixel_frames : vector_frames) + 4'd1;
       end
     end
   end
 
   // Skip the frames started before a core reset
-  assign drop_frame = pixel_realign && (pixel_frames + 2'd1 != first_frame);
-  assign vector_skip = vector_realign && (vector_frames != first_frame);
+  // Both inputs use one rule: a frame start is dropped while its number is
+  // below the first frame. The pixel input numbers the frame start at its
+  // pins, one above its count; the vector unit judges a frame start after
+  // its pin register has counted it.
+  assign pixel_position = pixel_frames + 4'd1 - first_frame;
+  assign vector_position = vector_frames - first_frame;
+  assign drop_frame = pixel_realign && pixel_position[3];
+  assign vector_skip = vector_realign && vector_position[3];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -181,10 +195,10 @@ module sfp_input (
       vector_realign <= 1'b1;
     end else begin
       released <= 1'b1;
-      if (released && pixel_frames == first_frame) begin
+      if (released && !pixel_position[3] && (pixel_position != 4'd0)) begin
         pixel_realign <= 1'b0;
       end
-      if (released && vector_frames == first_frame) begin
+      if (released && !vector_position[3]) begin
         vector_realign <= 1'b0;
       end
     end
@@ -267,7 +281,7 @@ module sfp_input (
             end
           end else if (head_frame_start && (line != 9'd0)) begin
             early_close = 1'b1;
-          end else if (head_start) begin
+          end else if (head_start && !(rows_stuck && (line != 9'd0))) begin
             start_line = gap_zero && wait_ok;
           end else begin
             discard = 1'b1;
@@ -329,12 +343,15 @@ module sfp_input (
   // frames only pixels offered without pix_frame_start are taken, because
   // they are discarded and a frame start has to wait for its window. A
   // frame start offered between lines after line 0 ends the frame early, so
-  // it is taken without waiting for rows or drains.
+  // it is taken without waiting for rows or drains. Once the vector unit
+  // holds the next frame's start while the next line's rows are short, those
+  // rows cannot come: every pixel is taken, and all but a frame start are
+  // discarded, so that the frame start that ends the frame reaches the pins.
   always_comb begin
     accept_ok = 1'b0;
     case (frame_state)
       FRAME_IDLE: accept_ok = pix_valid && (!pix_frame_start || drop_frame);
-      FRAME_OPEN: accept_ok = line_active || wait_ok || (offer_frame && (line != 9'd0));
+      FRAME_OPEN: accept_ok = line_active || wait_ok || ((offer_frame || rows_stuck) && (line != 9'd0));
       default: accept_ok = 1'b0;
     endcase
   end
@@ -439,17 +456,24 @@ module sfp_input (
   end
 
   // Drain and window conditions
+  // The stored-row count moves two cycles after the vector unit takes a
+  // row's last vector, so a start held in the next possible transfer is
+  // judged against rows_ok a cycle later, when rows_ok counts that row.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       drained_limit <= '0;
       drained_ok <= 1'b0;
       window_ok <= 1'b0;
       wait_ok <= 1'b0;
+      start_held_seen <= 1'b0;
+      rows_stuck <= 1'b0;
     end else begin
       drained_limit <= drained_lines + 10'd3;
       drained_ok <= ({1'b0, line} <= drained_limit);
       window_ok <= window_ready;
       wait_ok <= rows_ok && drained_ok && window_ok && settled && !restart;
+      start_held_seen <= vector_start_held;
+      rows_stuck <= start_held_seen && vector_start_held && !rows_ok && settled && !restart;
     end
   end
 

@@ -14,6 +14,7 @@ module sfp_vector (
   input  logic [4:0]  work_threshold,
   input  logic        vector_skip,
   output logic        vector_start_taken,
+  output logic        vector_start_held,
   input  logic        frame_open,
   input  logic        frame_end,
   input  logic [8:0]  current_line,
@@ -89,6 +90,7 @@ module sfp_vector (
   // discarded, and the seek goes on
   assign take_start = start_vector & seek_now & ~vector_skip;
   assign hold_start = start_vector & ~seek_now;
+  assign vector_start_held = hold_start;
   assign discard_vector = pin_valid & (~pin_frame_start | vector_skip) & seek_now;
   assign store_next = pin_valid & ~pin_frame_start & ~seek_now;
   assign store_vector = take_start | store_next;
