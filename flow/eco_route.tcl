@@ -24,31 +24,118 @@ proc marker_nets {report} {
     return [dict values $nets]
 }
 
+# Read a net's pins and routing from the frozen block's DEF
+# Returns the pins (inst/pin or port, sorted) and the routing statements.
+proc frozen_def_net {name} {
+    set handle [open [file rootname $::env(ECO_SOURCE)].def]
+    set section ""
+    set text ""
+    while {[gets $handle line] >= 0} {
+        if {$text eq ""} {
+            if {[regexp {^(\S+) \d+ ;} $line -> heading]} { set section $heading }
+            if {$section ne "NETS" || [string first "- $name " $line] != 4} continue
+        }
+        append text " " [string trim $line]
+        if {[string index [string trim $line] end] eq ";"} break
+    }
+    close $handle
+    if {$text eq ""} { return {} }
+    set head [string range $text 0 [expr {[string first "+ " $text] - 1}]]
+    set pins {}
+    foreach {-> inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $head] {
+        lappend pins [expr {$inst eq "PIN" ? $pin : "$inst/$pin"}]
+    }
+    set start [string first "+ ROUTED " $text]
+    if {$start < 0} { return [list [lsort $pins] {}] }
+    set body [string trimright [string trim [string range $text [expr {$start + 9}] end]] ";"]
+    set statements [lmap piece [split [string map {" NEW " "\x01"} $body] "\x01"] {string trim $piece}]
+    return [list [lsort $pins] $statements]
+}
+
+# Rebuild a net's wire from DEF routing statements
+# Only plain segments and vias are read: a statement of any other form
+# (a patch rectangle, a mask or a rule) stops the stage.
+proc encode_def_wire {net statements} {
+    set tech [[ord::get_db] getTech]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach statement $statements {
+        set tokens [regexp -all -inline {\S+} [string map {( " " ) " "} $statement]]
+        lassign $tokens layer_name x y
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL" || ![string is integer -strict $x] || ![string is integer -strict $y]} {
+            error "eco_route: routing of [$net getName] not understood: $statement"
+        }
+        $encoder newPath $layer ROUTED
+        $encoder addPoint $x $y
+        set rest [lrange $tokens 3 end]
+        if {[llength $rest] == 2 && [regexp {^(\d+|\*)$} [lindex $rest 0]] && [regexp {^(\d+|\*)$} [lindex $rest 1]]} {
+            lassign $rest to_x to_y
+            $encoder addPoint [expr {$to_x eq "*" ? $x : $to_x}] [expr {$to_y eq "*" ? $y : $to_y}]
+        } elseif {[llength $rest] == 1 && [$tech findVia [lindex $rest 0]] ne "NULL"} {
+            $encoder addTechVia [$tech findVia [lindex $rest 0]]
+        } else {
+            $encoder end
+            error "eco_route: routing of [$net getName] not understood: $statement"
+        }
+    }
+    $encoder end
+}
+
+# Give the nets of standing markers their frozen wires
+# Only nets whose pins equal the frozen block's are restored. Returns the
+# count restored.
+proc restore_frozen_wires {nets} {
+    set restored 0
+    foreach net $nets {
+        lassign [frozen_def_net [$net getName]] pins statements
+        if {![llength $statements] || $pins ne [net_pins $net]} {
+            puts "eco_route: [$net getName] has no frozen wire with the same pins"
+            continue
+        }
+        encode_def_wire $net $statements
+        puts "eco_route: [$net getName] takes its frozen wire, [llength $statements] segments and vias"
+        incr restored
+    }
+    return $restored
+}
+
 # Run the router, and route afresh the nets of pins that lose access
 # The router can stop on a pin of an untouched cell beside a new one
 # (DRT-1231) while that pin's net keeps its wires. Destroying the wires
 # lets the pin be reached afresh. A marker that the router's own repair
 # leaves is treated the same way, twice at most: on the ECO of clean_r4's
 # frozen database one met1 spacing marker between two nets at the
-# abutment of two frozen cells stood through four routing rounds.
+# abutment of two frozen cells stood through four routing rounds. A marker
+# that stands after that gets its nets' frozen wires, where their pins are
+# unchanged, and one more routing: on the ECO of rel6's frozen database a
+# met1 short to VSS beside a frozen nand4_1 came back in the same place
+# through every fresh routing of its net, and went with the frozen wire.
 proc route_nets {label} {
     set log $::env(STAGE_DIR)/reports/eco_route_$label.log
     set report $::env(STAGE_DIR)/reports/eco_route_drc.rpt
     set afresh 0
-    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set restored 0
+    for {set attempt 1} {$attempt <= 6} {incr attempt} {
         set command [list detailed_route -output_drc $report -verbose 1 \
             -droute_end_iter $::env(DROUTE_END_ITERATION)]
         if {![catch {tee -file $log $command} message]} {
             set markers [drt::detailed_route_num_drvs]
             puts "eco_route: $markers router markers after $label, [elapsed]"
-            if {$markers == 0 || $afresh >= 2} { return $markers }
+            if {$markers == 0 || $restored} { return $markers }
             set nets [marker_nets $report]
             if {![llength $nets]} { return $markers }
-            foreach net $nets {
-                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            if {$afresh < 2} {
+                foreach net $nets {
+                    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                }
+                incr afresh
+                puts "eco_route: [llength $nets] nets of the markers routed afresh: [lmap net $nets {$net getName}]"
+                continue
             }
-            incr afresh
-            puts "eco_route: [llength $nets] nets of the markers routed afresh: [lmap net $nets {$net getName}]"
+            set restored [restore_frozen_wires $nets]
+            if {!$restored} { return $markers }
             continue
         }
         set handle [open $log]
@@ -63,7 +150,7 @@ proc route_nets {label} {
             puts "eco_route: $name has no access point, [$net getName] is routed afresh"
         }
     }
-    error "eco_route: the router did not finish $label in 5 attempts"
+    error "eco_route: the router did not finish $label in 6 attempts"
 }
 
 # Add diodes where the routes break the antenna rule and route round them

@@ -136,7 +136,7 @@ kit-eco-place: kit-update views
 
 kit-eco: kit-eco-place
 	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ECO_DIR)/eco_route.stamp "$(DROUTE_SETTINGS) $(KIT_ECO_SETTINGS) KIT_ECO_REROUTE=$(KIT_ECO_REROUTE)" \
-	    flow/eco_route.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(ECO_DIR)/kit_eco.stamp -- \
+	    flow/eco_route.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(ECO_DIR)/kit_eco.stamp $(basename $(ECO_SOURCE)).def -- \
 	    env $(ECO_ENV) $(ECO_OPENROAD) flow/eco_route.tcl
 	@grep '^eco_route:\|^diodes:' $(ECO_DIR)/logs/eco_route.log
 
