@@ -62,7 +62,7 @@ A pixel is transferred in every cycle in which ``pix_valid`` and ``pix_ready`` a
 
 A line starts with a pixel that has ``pix_line_start`` set. A frame starts with a pixel that has both ``pix_frame_start`` and ``pix_line_start`` set. Pixel ``x`` of a line is the ``x``-th pixel transferred after its line start (the line start itself is pixel 0).
 
-After the last pixel of every line, ``pix_ready`` stays low for exactly 80 cycles while the block drains one output line. It also stays low when the vector row that the next line needs has not been received (see the vector input), unless the block holds the next frame's ``vec_frame_start`` while that row is short: the row can then no longer come, and until a frame start every pixel is accepted and discarded, line starts included (status bit 3), so that the frame start reaches the block and ends the frame as an early frame start. It stays low after the last line of a frame until the frame's remaining output lines have been drained. With the source always valid, the sink always ready and vectors one row ahead, consecutive lines of a frame start exactly 720 cycles apart. A short line ends when the next line start is taken, so that line start and the pixel after it can be accepted before the 80 cycles, or before the final drains when the short line is the frame's last.
+After the last pixel of every line, ``pix_ready`` stays low for exactly 80 cycles while the block drains one output line. It also stays low when the vector row that the next line needs has not been received (see the vector input), unless the block holds the next frame's ``vec_frame_start`` while that row is short: the row can then no longer come, and until a frame start every pixel is accepted and discarded, line starts included (status bit 3), so that the frame start reaches the block and ends the frame as an early frame start. A line start that already waits in the block for that row, after a short line, is discarded in the same way. It stays low after the last line of a frame until the frame's remaining output lines have been drained. With the source always valid, the sink always ready and vectors one row ahead, consecutive lines of a frame start exactly 720 cycles apart. A short line ends when the next line start is taken, so that line start and the pixel after it can be accepted before the 80 cycles, or before the final drains when the short line is the frame's last.
 
 Irregular input is handled as follows. Each case sets a status bit.
 

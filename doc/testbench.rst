@@ -27,7 +27,7 @@ The reference model (package ``sfp_reference``) is fed only with what the monito
 
 * the control-domain register file, the commit rule and the working settings of each frame,
 * the code table, with the time of each write, so that the switch-over rule is applied to every pixel,
-* the line and frame rules of the pixel input, including short, long, early and late cases and the discards after a reset,
+* the line and frame rules of the pixel input, including short, long, early and late cases, the discards after a reset, and the discard of every pixel but a frame start, line starts included, while the next frame's ``vec_frame_start`` is held and the next line's rows are short,
 * the vector rules, covering discards until ``vec_frame_start``, a ``vec_frame_start`` taken and held while a frame is open, and the rows admitted per source line,
 * the frame starts counted at each input, which a core reset keeps and a reset of both domains clears, and the frames that either input had started before a core reset, which are dropped at both inputs,
 * projection, collisions, hole fill and the output words of every slice,
@@ -97,6 +97,15 @@ Disabled frame pace                             With ``ENABLE`` at 0, the source
                                                 last 17 words of the frame before
 Latency                                         Output line ``d`` complete at most 2,912 cycles after source line ``d`` began,
                                                 under the same conditions
+Row wait                                        With a row made late on purpose and no next ``vec_frame_start`` held, stray
+                                                pixels after line 11 are not taken before the row's last vector is in, and line
+                                                12 then runs in full
+Frame start reach                               A frame start that ends a frame between lines, offered at once or behind stray
+                                                pixels, lets its frame run within four line times (2,880 cycles) of reaching the
+                                                pins or of the end of the line before the stray pixels
+Frames and discards                             Exact counts, in the directed frame edge and reset cases, of the lines that each
+                                                frame sends, the frames dropped at the pixel input, and the pixels and vectors
+                                                discarded after a core reset
 ==============================================  ==================================================================================
 
 The slot reuse limit is the output capacity of 17 words (16 in the byte buffer and one in the output register) and 3 more for drains that can be issued while the line's first pixel waits in the input stage. Pixel 3 is used because the input register and the skid buffer take the first three pixels of the line that ends a short line before that line may start.
@@ -136,32 +145,52 @@ Run                      What it does                                           
 ``+test=ctl_reset``      Register reset values and field widths, control resets mid-frame and during         R5
                          control and core accesses with an access right after each, a frame after the
                          resets that still runs on the working settings, then a new commit
-``+test=core_reset``     Core reset at line 3 of a 24-line frame while row 2 is still to come, during core   R6, S3, S4
-                         accesses, just before an access in its first cycle, and while the last lines
-                         drain. A core reset swept from 2 to 6 ``ctl_clk`` cycles after ``reg_req`` of a
-                         ``TABLE_DATA`` write in steps of half a ``core_clk`` cycle, each point on its own
-                         entry, with the entry, ``TABLE_INDEX`` and a frame of those gray levels checked.
-                         Core resets in the blanking after part of the next frame's row 0 has been taken
-                         and its frame start waits at the pins, with six 16-line frames at full vector
-                         rate and six 8-line frames at the timed pace. The next frame is dropped and
+``+test=core_reset``     The first frame after power-up, and again after core resets alone with equal frame  R6, S3, S4
+                         counts, is a single pixel, and the next frame's start follows in the next cycle.
+                         That start must end the first frame as an early frame start (lines 0 to 2 sent,
+                         status bits 0 and 2), and the two frames after it run whole with their own
+                         vectors. Core reset at line 3 of a 24-line frame while row 2 is still to come,
+                         during core accesses, just before an access in its first cycle, and while the last
+                         lines drain. A core reset swept from 2 to 6 ``ctl_clk`` cycles after ``reg_req``
+                         of a ``TABLE_DATA`` write in steps of half a ``core_clk`` cycle, each point on its
+                         own entry, with the entry, ``TABLE_INDEX`` and a frame of those gray levels
+                         checked. Core resets in the blanking after part of the next frame's row 0 has been
+                         taken and its frame start waits at the pins, with six 16-line frames at full
+                         vector rate and six 8-line frames at the timed pace. The next frame is dropped and
                          every later one runs with its own vectors
-``+test=frame_edges``    Early frame starts inside lines 9 and 0, a late frame start with a short and a      R6, S4, commit
-                         long line, destinations off all four edges, a commit 10 ``ctl_clk`` cycles before   timing
+``+test=frame_edges``    Early frame starts inside lines 9 and 0, a late frame start with a short and a      R6, S4, commit timing
+                         long line, destinations off all four edges, a commit 10 ``ctl_clk`` cycles before
                          a frame, a write held by a pending commit, a commit while a frame start waits for
-                         row 0, a commit and held write while the next frame start waits for the end of
-                         the frame (a disabled frame), and two commits inside the 10-cycle lead. Frame
-                         starts taken while ``pix_ready`` is high (after a line's gap, inside a line,
-                         after a long line, after a short last line), each followed at once by a commit
-                         that changes ``LINES``. Early frame starts offered while line 4 waits for a drain
-                         and while line 12 waits for row 2, which is never sent
+                         row 0, a commit and held write while the next frame start waits for the end of the
+                         frame (a disabled frame), and two commits inside the 10-cycle lead. Frame starts
+                         taken while ``pix_ready`` is high (after a line's gap, inside a line, after a long
+                         line, after a short last line), each followed at once by a commit that changes
+                         ``LINES``. Early frame starts offered while line 4 waits for a drain and while
+                         line 12 waits for row 2, which is never sent. Stray pixels in 24-line frames whose
+                         line 12 lacks row 2 while the next frame's ``vec_frame_start`` is held in the
+                         block. One to five pixels without a line start come before the next frame start,
+                         which must still end the frame after line 11 (lines 0 to 13 sent, status bits 0
+                         and 3), and in a second such frame line starts come among them and are discarded
+                         too. A whole frame runs between the two, with its row 2 sent 200 to 500 cycles
+                         after line 11 and stray pixels before line 12, which must wait with ``pix_ready``
+                         low until the row is in
 ``+test=resets``         Each reset at its minimum length, alone and with the other, swept over 12 cycles    Resets, S3
                          of a core access, then from random states of traffic, each followed by a frame.
-                         Core resets mid-frame with the next ``vec_frame_start`` held at the pins and
-                         taken into the block. A core reset while the pixel input is one frame ahead: a
-                         16-line frame ends after line 5 when the next frame start is taken at the end of
-                         the line's gap, with that frame's vectors held back at the source, and the reset
-                         comes while the frame waits for row 0. That frame is dropped at both inputs, and
-                         the two 16-line frames after it run with their own vectors
+                         Core resets mid-frame with the next ``vec_frame_start`` held at the pins and taken
+                         into the block. A core reset while the pixel input is one frame ahead: a 16-line
+                         frame ends after line 5 when the next frame start is taken at the end of the
+                         line's gap, with that frame's vectors held back at the source, and the reset comes
+                         while the frame waits for row 0. That frame is dropped at both inputs, and the two
+                         16-line frames after it run with their own vectors. A core reset while the pixel
+                         input is two frames ahead, after a 16-line frame has ended inside line 4 at a
+                         one-pixel frame whose next frame starts in the following cycle. The reset comes
+                         once the ended frame has drained, before any vector of the two waiting frames is
+                         sent. Both are dropped, and the three frames after them run with their own
+                         vectors. Three core resets that raise the vector input's lead to three, the first
+                         at line 2 of a 16-line frame with one-row vector frames and each later one once
+                         the next kept vector frame has its row 0 in, with no pixel frame start in between.
+                         The pixel input then drops three frames, and the two after them run with their own
+                         vectors
 ``+test=bank_hazards``   Equal weights, 8-pixel folds onto one entry, pixels 1 to 4 cycles apart with        Bank pipeline
                          drains forced between pixel writes by a 200-cycle sink stall at the end of every
                          line, weights of 1 and 7 at the same distances, and the model counterexamples
@@ -214,27 +243,27 @@ These are the results on the current RTL (``LANES`` = 6). Every run passes. The 
 =======================  ======  ======  ======  ======  =========  ========
 Run                      Result  Words   Lines   Frames  Cycles     Time (s)
 =======================  ======  ======  ======  ======  =========  ========
-``workload``             pass    38,400  480     1       357,272    7.6
-``backpressure``         pass    5,120   64      6       82,150     1.6
-``holes``                pass    5,120   64      5       60,084     1.2
+``workload``             pass    38,400  480     1       357,272    5.1
+``backpressure``         pass    5,120   64      6       82,150     1.5
+``holes``                pass    5,120   64      5       60,084     1.1
 ``vectors``              pass    5,760   72      5       66,262     1.3
 ``table_reload``         pass    4,480   56      7       56,979     1.1
-``ctl_reset``            pass    3,200   40      3       43,628     1.0
-``core_reset``           pass    13,947  174     15      198,394    3.8
-``frame_edges``          pass    17,440  218     24      175,642    3.5
-``resets``               pass    9,398   117     12      148,137    2.8
-``bank_hazards``         pass    5,120   64      7       95,683     1.8
-``soak``                 pass    6,160   77      8       108,377    2.0
-``commit_resets``        pass    13,040  163     19      185,936    3.5
-Total                                                    1,578,544  31.2
+``ctl_reset``            pass    3,200   40      3       43,628     0.5
+``core_reset``           pass    17,046  213     21      223,076    3.5
+``frame_edges``          pass    22,240  278     28      218,613    4.0
+``resets``               pass    17,638  220     19      241,696    3.7
+``bank_hazards``         pass    5,120   64      7       95,683     1.7
+``soak``                 pass    6,160   77      8       108,377    1.8
+``commit_resets``        pass    13,040  163     19      185,936    3.2
+Total                                                    1,739,756  28.5
 =======================  ======  ======  ======  ======  =========  ========
 
-The phases for the frame start between lines, the table write at a core reset, the frames after a core reset and the commit around the frame opening add 338,024 cycles to ``core_reset``, ``frame_edges``, ``resets`` and ``commit_resets``. Sign-off, with ``-j 6``, passed all twelve runs in 54 s of wall time beside the layout runs. In ``frame_edges`` the frame released at the acknowledge took its commit, and the frame released at the request left it to the next frame. In ``commit_resets`` a control reset up to the cycle of the release left the working set in place, and one asserted 1 to 3 cycles after it let the frame take the committed set.
+The phases for the frame start between lines, the table write at a core reset, the frames after a core reset and the commit around the frame opening add 338,024 cycles to ``core_reset``, ``frame_edges``, ``resets`` and ``commit_resets``. The stray pixels between lines, the pixel input two frames ahead, the vector input three frames ahead and the one-pixel first frames add 161,212 cycles to ``frame_edges``, ``resets`` and ``core_reset``. Sign-off, with ``-j 3`` on three cores beside the layout runs, passed all twelve runs in 141 s of wall time, the build included. In ``frame_edges`` the frame released at the acknowledge took its commit, and the frame released at the request left it to the next frame. In ``commit_resets`` a control reset up to the cycle of the release left the working set in place, and one asserted 1 to 3 cycles after it let the frame take the committed set.
 
 Fault injection
 ---------------
 
-Each fault below was put into a private copy of the RTL, and all eleven runs were made against it, apart from the last four.
+Each fault below was put into a private copy of the RTL, and all eleven runs were made against it, apart from the four from ``Commit without opening`` to ``No reload after a core reset``. The last three were made against all twelve runs.
 
 ===============================  ===========================================================  =================================
 Fault                            Change                                                       Runs that failed
@@ -270,22 +299,31 @@ Commit without opening           Settings taken as soon as the commit arrives   
 Row 1 before opening             Two rows admitted before the frame opens                     ``vectors``, ``core_reset``
 Committed lines reset            ``committed_lines`` cleared to 480 by ``ctl_rst_n``          ``commit_resets``
 No reload after a core reset     The RTL before the S6 change (commit ``47c6be2``)            ``commit_resets`` (12 runs made)
+Input stage before its repair    The RTL before stray pixels were taken behind a held         ``core_reset``, ``frame_edges``,
+                                 ``vec_frame_start`` and the frame counts grew to four bits   ``resets`` (12 runs made)
+                                 (commit ``eee140c``)
+Line starts kept behind a hold   A line start waits for its rows while the next               ``frame_edges`` (12 runs made)
+                                 ``vec_frame_start`` is held
+Discard without a held start     Stray pixels taken whenever the next line's rows are short   ``frame_edges``, ``vectors`` (12 runs
+                                                                                              made)
 ===============================  ===========================================================  =================================
 
 The credit fault is kept as a patch, ``tests/cases/disabled_frame_credit.patch``, for the sign-off fault check. Under it line 4 of the disabled frame starts 4,209 cycles after line 3.
 
 The line shift fault cannot be seen at the ports. With ``vy`` clipped to 4 and the offset to 32, the line shift never exceeds 2, so the clip in the lane is redundant. Commit without opening was run against ``frame_edges`` only, and row 1 before opening against ``backpressure``, ``holes``, ``vectors`` and ``core_reset``. Under the committed lines fault the frame that took the committed set at a control reset 1 cycle after the release ran on 480 lines, so the frame after it waited 1,223 cycles for line 1 and ``STATUS`` showed an early frame start. Under the RTL before the S6 change, ``STATUS`` bit 8 read 0 after the first core reset and the frame after it sent nothing (``ENABLE not loaded again after a core reset with settings committed``), and the other eleven runs passed.
 
+Under the RTL before the repair of the input stage, ``frame_edges`` stopped when the frame after the stray pixels was not running 2,881 cycles after line 11, with ``pix_ready`` low. In ``resets`` the three frames after the reset with the pixel input two frames ahead were never sent and ``STATUS`` bit 4 read 0, and in ``core_reset`` the one-pixel frame after power-up ran on with the next frame's pixels as its later lines, so its line 0 differed from the model from the first word. Each run stops at its first failing case, so a copy of the bench without the earlier new case of each run was also run against that RTL. It failed at the line starts among stray pixels (the frame after them not running after 2,881 cycles), at the third core reset with the vector input three frames ahead (vectors accepted while the model held a ``vec_frame_start``) and at the frame pair after a core reset alone (wrong words in line 0). The other nine runs passed. Under the two faults made on the repaired RTL, ``frame_edges`` stopped at the line starts among stray pixels, or found a stray pixel taken 80 cycles after line 11, before the late row 2 was in.
+
 Sign-off mutants
 ----------------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. The bench catches 26 of the 30 (86.7%, against a bar of 85%) and 19 of the 20 (95%, against 70%), counted after sign-off replaced four mutants that it proved change no output. The control draw stood at 18 of 20 before the core repairs, which changed the draw of the input stage. The disabled frame behind a held sink in ``backpressure`` catches ``work_enable`` stuck at 1 in the credit test of the drain control (``sfp_drain.sv``, line 84), which survived before. The case for a held write at the end of a frame in ``frame_edges`` catches a shortened settle count in the input stage, under which the frame opened and took its commit about 155 cycles before its first pixel was accepted.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. The bench catches 26 of the 30 (86.7%, against a bar of 85%) and 18 of the 20 (90%, against 70%), counted after sign-off replaced three mutants that it proved change no output. The control draw stood at 19 of 20 before the repair of the input stage for stray pixels and frame counts, which changed the draw and brought in ``rows_ok`` never reset, a survivor that cannot be caught (see below). The disabled frame behind a held sink in ``backpressure`` catches ``work_enable`` stuck at 1 in the credit test of the drain control (``sfp_drain.sv``, line 84), which survived before. The case for a held write at the end of a frame in ``frame_edges`` catches a shortened settle count in the input stage, under which the frame opened and took its commit about 155 cycles before its first pixel was accepted.
 
 These survivors cannot be caught at the ports:
 
 * ``sfp_sram_512x32.sv`` line 18, ``csb1`` of bank 3 stuck at 0. Port 1 then also reads in idle cycles, and nothing uses that data. Sign-off sets such mutants aside by rule, but its analysis did not finish for this one.
 * ``sfp_coder.sv`` line 86, bit 10 of the captured table entry stuck at 1. That is the top weight bit of subfield 0. With six lanes slice 0 writes every pixel at its own position, so its weights never meet in a collision.
-* ``sfp_lane.sv`` line 210 (``lane_valid`` of slice 0) and ``sfp_vector.sv`` line 448 (``partial_valid``), each never reset. Each reloads at the first clock edge of a reset from a register that is already cleared, while everything it feeds stays in reset for at least two more cycles.
+* ``sfp_lane.sv`` line 210 (``lane_valid`` of slice 0), ``sfp_vector.sv`` line 450 (``partial_valid``) and ``sfp_input.sv`` line 444 (``rows_ok``), each never reset. Each reloads at the first clock edge of a reset from registers that are already cleared, while everything it feeds stays in reset for at least two more cycles.
 * ``sfp_sync.sv`` line 14, the core request synchronizer never reset. It follows the request during a core reset, so a waiting core access starts up to two cycles sooner after the release. No rule at the ports bounds that delay.
 
 Known weaknesses
@@ -305,8 +343,11 @@ Known weaknesses
 * For an entry whose value changes, the code table switch-over is checked only for pixels accepted before ``reg_req`` and after ``reg_ack``. Between the two, the bench sends no pixel of that entry.
 * The bench does not check ``sfo_data`` while ``sfo_valid`` is low, and holds ``scan_in``, ``scan_en`` and ``test_mode`` at 0. Scan has its own shift simulation.
 * Verilator has no unknown values, so the SRAM model's undefined read data becomes a random value. The bench finds its use through the data check, not through an X on ``sfo_data``.
-* The early frame start cases in ``frame_edges`` give the next frame 2,880 cycles (four line times) from its frame start at the pins to run. The interface description gives no such time, and the block needs about 700 cycles. The three cases run one after another, so a hang in one hides the cases after it. The case that waits for a drain did not hang before the input stage took such frame starts, so it guards the rule rather than shows the hang.
+* The early frame start and stray pixel cases in ``frame_edges`` give the next frame four line times to run (see frame start reach under Checks). The interface description gives no such time, and the block needs about 700 cycles. The cases run one after another, so a hang in one hides the cases after it, and the line starts among stray pixels are reached only when the stray pixels without them pass. The case that waits for a drain did not hang before the input stage took such frame starts, so it guards the rule rather than shows the hang.
 * The sweep of a core reset over a ``TABLE_DATA`` write reaches the cycle in which the macro takes the write at one of its 32 points with seed 7, because the ``ctl_clk`` phase is fixed by the seed.
 * The commit after a discarded line is checked against an opening that waits for the 80-cycle gap after the line's last pixel, with the frame start accepted at most 42 cycles after the gap. A commit acknowledged within that time may be taken by either frame, so the case relies on the acknowledge coming about 2.5 ``ctl_clk`` cycles after the line.
-* The core reset with the pixel input one frame ahead comes after the ended frame has drained, and the waiting frame's ``vec_frame_start`` arrives during the bank sweep. A reset while the ended frame still drains, and vectors that arrive only after the next frame start waits at the pins, are not covered. Only a lead of one frame is tested, in either direction.
-* ``commit_resets`` simulates 2.35 ms against its watchdog of 3.0 ms, and ``frame_edges`` 1.85 ms.
+* The core reset with the pixel input one frame ahead comes after the ended frame has drained, and the waiting frame's ``vec_frame_start`` arrives during the bank sweep. A reset while the ended frame still drains, and vectors that arrive only after the next frame start waits at the pins, are not covered. The pixel input two frames ahead is reached only with the reset after the ended frame has drained and before any vector of the two waiting frames is sent. The vector input three frames ahead is reached with three core resets and the pixel source held back between them, and no larger lead is tested.
+* A line start that ends a short line is judged by the model when it is transferred, and by the block only after the line's gap. A ``vec_frame_start`` taken into the block in between, while the next line lacks its rows, would make the two differ, so the model reports it as a bench error. No run sends a short line just before a line that can no longer get its rows, so that path of the discard is not covered.
+* The held ``vec_frame_start`` that stops a frame's rows is reached only with a vector frame that ends after row 1 of a 24-line frame. A frame whose line 4 waits for row 1 behind a held start is not covered.
+* The one-pixel first frame after a reset is tested with 8-line frames and one-row vector frames only.
+* ``commit_resets`` simulates 2.35 ms against its watchdog of 3.0 ms. ``frame_edges``, ``resets`` and ``core_reset`` simulate 2.77, 3.06 and 2.82 ms, and each moves its watchdog forward as its later phases begin.

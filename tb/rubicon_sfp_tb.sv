@@ -216,6 +216,21 @@ package sfp_bench;
       end
     endfunction
 
+    // Pixels between lines of the frame pushed last, the first of them a line start
+    // when asked
+    function void push_stray(int image, int count, bit line_start);
+      line_plan_t plan;
+      plan.frame = image_frame - 1;
+      plan.y = 0;
+      plan.length = count;
+      plan.frame_start = 0;
+      plan.line_start = line_start;
+      plan.image = image;
+      plan.valid_percent = 100;
+      plan.idle_before = 0;
+      line_queue.push_back(plan);
+    endfunction
+
     function bit [15:0] make_vector(int vx, int vy, int confidence);
       bit [6:0] x_field;
       bit [3:0] y_field;
@@ -607,6 +622,7 @@ module rubicon_sfp_tb;
   bit [63:0] case_output [int];
   int lines_sent [int];
   longint start_offer_cycle = -1;
+  longint taken_offer_cycle = -1;
   int start_wait = 0;
   int start_wait_max = 0;
   bit start_wait_check = 0;
@@ -625,7 +641,14 @@ module rubicon_sfp_tb;
       start_wait_max = start_wait;
     if (start_wait_check && start_wait > LINE_CYCLE_LIMIT)
       stim.fail($sformatf("frame start taken %0d cycles after it could be, more than a line time", start_wait));
+    taken_offer_cycle = start_offer_cycle;
     start_offer_cycle = -1;
+  endfunction
+
+  // Cycle in which the latest frame start reached the pins. A start taken in that
+  // same cycle has already cleared start_offer_cycle, so its own record is used.
+  function automatic longint latest_start_offer();
+    return (start_offer_cycle >= 0) ? start_offer_cycle : taken_offer_cycle;
   endfunction
 
   bit reset_at_last_edge = 0;
@@ -1640,6 +1663,7 @@ module rubicon_sfp_tb;
 
   task automatic run_core_reset();
     int offsets [SLICES];
+    int target;
     bit [31:0] value;
     bit done;
     watchdog_ns = 2.0e6;
@@ -1648,6 +1672,7 @@ module rubicon_sfp_tb;
     offsets_set(offsets, -32, 20, -12, 4, 32, -20, 12, -4);
     configure(8, 2, offsets, 1);
     model.status_allow(STATUS_VECTOR_WAIT);
+    run_first_frame_pair("core_reset: first frames after power-up");
     stim.push_vectors(1, FIELD_WORKLOAD, PACE_RANDOM);
     stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
     wait_frame_done();
@@ -1655,10 +1680,11 @@ module rubicon_sfp_tb;
     // Mid-line reset in a 24-line frame while row 2 is still to come from the vector
     // source. Lines after the reset are discarded, so only six are sent.
     configure(24, 2, offsets, 1);
+    target = model.frame_count;
     stim.push_vectors(3, FIELD_WORKLOAD, PACE_RANDOM);
     stim.push_vectors(2, FIELD_RANDOM, PACE_RANDOM);
     stim.push_frame(IMAGE_RANDOM, 6, 100, 100);
-    wait_frame_pixel(1, 3, 300);
+    wait_frame_pixel(target, 3, 300);
     $display("core_reset: core reset at source line 3, pixel %0d, vector %0d", model.current_position() % 1024, vector_index);
     pulse_core_reset(CORE_RESET_MIN + real'(stim.random_range(0, 100)));
     configure(16, 2, offsets, 1);
@@ -1696,6 +1722,7 @@ module rubicon_sfp_tb;
 
     // A frame after the resets, which uses the changed entry
     configure(8, 2, offsets, 1);
+    run_first_frame_pair("core_reset: first frames after a core reset alone");
     stim.push_vectors(1, FIELD_RANDOM, PACE_RANDOM);
     stim.push_frame(IMAGE_RANDOM, 8, 100, 50);
     wait_frame_done();
@@ -1715,6 +1742,56 @@ module rubicon_sfp_tb;
     require_checked(4);
     run_blanking_reset(0);
     run_blanking_reset(1);
+  endtask
+
+  // The first frame after a reset is one pixel, and the next frame's start follows in the
+  // next cycle. That start ends the first frame as an early frame start, and a third
+  // frame follows. Every frame has a one-row vector frame of its own, sent at full rate.
+  task automatic run_first_frame_pair(string label);
+    int target, checked;
+    longint first_start, second_start;
+    if (model.pixel_starts != model.vector_starts)
+      stim.fail($sformatf("%s: %0d pixel and %0d vector frame starts, expected equal counts", label, model.pixel_starts,
+                          model.vector_starts));
+    target = model.frame_count;
+    checked = model.frames_checked;
+    stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 1, 100, 0);
+    stim.line_queue[stim.line_queue.size() - 1].length = 1;
+    stim.push_vectors(1, FIELD_EDGES, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 8, 100, 0);
+    stim.push_vectors(1, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
+
+    // Watch the two frame starts
+    first_start = -1;
+    second_start = -1;
+    while (second_start < 0 && !stop_requested) begin
+      @(posedge core_clk);
+      if (pix_valid && pix_frame_start && pix_ready === 1'b1) begin
+        if (first_start < 0)
+          first_start = cycle;
+        else
+          second_start = cycle;
+      end
+      if (first_start >= 0 && cycle - first_start > LINE_CYCLE_LIMIT && second_start < 0) begin
+        stim.fail($sformatf("%s: second frame start not taken %0d cycles after the first", label, cycle - first_start));
+        stop_requested = 1;
+      end
+    end
+    if (stop_requested)
+      return;
+    $display("%s: frame starts taken at cycles %0d and %0d", label, first_start, second_start);
+    if (second_start != first_start + 1)
+      stim.fail($sformatf("%s: second frame start taken %0d cycles after the first, expected the next cycle", label,
+                          second_start - first_start));
+    wait_frame_line(target + 1, 2);
+    expect_status(6'h05, 6'h1a);
+    wait_frame_done();
+    check_lines_sent(target, 3);
+    check_lines_sent(target + 1, 8);
+    check_lines_sent(target + 2, 8);
+    require_checked(checked + 3);
   endtask
 
   // Core reset in the blanking after frame 2's vec_frame_start and part of its row 0 have
@@ -1893,6 +1970,8 @@ module rubicon_sfp_tb;
     require_checked(11);
     run_commit_after_frame_start();
     run_early_start_waits();
+    if (!stop_requested)
+      run_stray_pixel_waits();
   endtask
 
   // Frame start at the pins
@@ -1933,7 +2012,7 @@ module rubicon_sfp_tb;
   task automatic run_early_start_waits();
     int offsets [SLICES];
     int target, checked;
-    longint release_cycle;
+    longint release_cycle, offered;
     string label;
     watchdog_ns = $realtime + 1.0e6;
     checked = model.frames_checked;
@@ -1973,8 +2052,10 @@ module rubicon_sfp_tb;
     // Frame start right after line 11, then line 12 waits for row 2
     label = "frame_edges: frame start while line 12 waits for row 2";
     wait_frame_closed(target + 1);
-    $display("%s: frame start at the pins at cycle %0d, pix_ready %b", label, start_offer_cycle, pix_ready);
-    check_start_taken(label, target + 2, start_offer_cycle, "its frame start reached the pins", START_DEADLINE);
+    offered = latest_start_offer();
+    $display("%s: frame start at the pins at cycle %0d, %s", label, offered,
+             (start_offer_cycle < 0) ? "taken in that cycle" : $sformatf("waiting with pix_ready %b", pix_ready));
+    check_start_taken(label, target + 2, offered, "its frame start reached the pins", START_DEADLINE);
     if (stop_requested)
       return;
     wait_frame_line(target + 2, 1);
@@ -1984,8 +2065,10 @@ module rubicon_sfp_tb;
     // Frame start 400 cycles after line 11, while line 12 waits for row 2
     label = "frame_edges: frame start 400 cycles after line 11, while line 12 waits for row 2";
     wait_frame_closed(target + 2);
-    $display("%s: frame start at the pins at cycle %0d, pix_ready %b", label, start_offer_cycle, pix_ready);
-    check_start_taken(label, target + 3, start_offer_cycle, "its frame start reached the pins", START_DEADLINE);
+    offered = latest_start_offer();
+    $display("%s: frame start at the pins at cycle %0d, %s", label, offered,
+             (start_offer_cycle < 0) ? "taken in that cycle" : $sformatf("waiting with pix_ready %b", pix_ready));
+    check_start_taken(label, target + 3, offered, "its frame start reached the pins", START_DEADLINE);
     if (stop_requested)
       return;
     wait_frame_done();
@@ -1993,6 +2076,136 @@ module rubicon_sfp_tb;
     require_checked(checked + 4);
     check_lines_sent(target, 6);
     check_lines_sent(target + 1, 14);
+    check_lines_sent(target + 2, 14);
+    check_lines_sent(target + 3, 8);
+  endtask
+
+  // Stray pixels between lines of 24-line frames. Frame A sends lines 0 to 11 and only
+  // rows 0 and 1 of its vectors, so B's vec_frame_start is held in the block while line
+  // 12 waits for row 2. One to five pixels without a line start then come before B's
+  // frame start. B runs whole with its row 2 late and stray pixels before line 12, which
+  // must wait for the row. A second pair repeats the first with line starts among the
+  // stray pixels, and its second frame runs on 8 lines.
+  task automatic run_stray_pixel_waits();
+    int offsets [SLICES];
+    int target, checked, strays, leading, trailing, with_start, mixed, late, discarded;
+    longint line_end, row_cycle, first_taken;
+    bit offered;
+    string label;
+    watchdog_ns = $realtime + 1.2e6;
+    checked = model.frames_checked;
+    offsets_set(offsets, -26, 18, -10, 2, 32, -32, 26, -14);
+    configure(24, 2, offsets, 1);
+    reg_write_task(ADDR_STATUS, 32'h3f);
+    target = model.frame_count;
+    strays = stim.random_range(1, 5);
+    late = stim.random_range(200, 500);
+    leading = stim.random_range(1, 3);
+    with_start = stim.random_range(1, 3);
+    trailing = stim.random_range(1, 3);
+    mixed = leading + with_start + 1 + trailing;
+
+    // Queue A and B, then the second pair
+    stim.push_vectors(2, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 12, 100, 0);
+    stim.push_stray(IMAGE_RANDOM, strays, 0);
+    stim.push_vectors(3, FIELD_RANDOM, PACE_FAST);
+    stim.vector_queue[stim.vector_queue.size() - 1].late_row = 2;
+    stim.vector_queue[stim.vector_queue.size() - 1].late_cycles = late;
+    stim.push_frame(IMAGE_TEXTURE, 12, 100, 0);
+    stim.push_stray(IMAGE_TEXTURE, strays, 0);
+    stim.push_lines(IMAGE_TEXTURE, 12, 12);
+    stim.push_vectors(2, FIELD_FOLD, PACE_FAST, 7);
+    stim.push_frame(IMAGE_TEXTURE, 12, 100, 0);
+    stim.push_stray(IMAGE_TEXTURE, leading, 0);
+    stim.push_stray(IMAGE_TEXTURE, with_start, 1);
+    stim.push_stray(IMAGE_TEXTURE, 1, 1);
+    stim.push_stray(IMAGE_TEXTURE, trailing, 0);
+    stim.push_vectors(1, FIELD_EDGES, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 8, 100, 0);
+
+    // Offer stray pixels while the held start leaves line 12 without row 2
+    label = "frame_edges: stray pixels while line 12 waits behind a held vec_frame_start";
+    wait_frame_pixel(target, 11, PIXELS);
+    line_end = cycle;
+    discarded = model.pixels_discarded;
+    if (!model.vector_held || model.current_rows_stored() != 2) begin
+      stim.fail($sformatf("%s: no vec_frame_start held with 2 rows in after line 11 (held %0d, rows %0d)", label,
+                          model.vector_held, model.current_rows_stored()));
+      return;
+    end
+    $display("%s: line 11 ended at cycle %0d, stray pixels %0d", label, line_end, strays);
+    check_start_taken(label, target + 1, line_end, "line 11 ended", START_DEADLINE);
+    if (stop_requested)
+      return;
+    if (model.pixels_discarded - discarded != strays)
+      stim.fail($sformatf("%s: %0d pixels discarded before the frame start, expected %0d", label,
+                          model.pixels_discarded - discarded, strays));
+    wait_frame_line(target + 1, 2);
+    expect_status(6'h09, 6'h06);
+
+    // Offer stray pixels while row 2 is only late. They must wait with pix_ready low.
+    label = "frame_edges: stray pixels while line 12 waits for a late row 2";
+    wait_frame_pixel(target + 1, 11, PIXELS);
+    line_end = cycle;
+    discarded = model.pixels_discarded;
+    row_cycle = -1;
+    first_taken = -1;
+    offered = 0;
+    while (model.current_frame_number() == target + 1 && model.current_position() < 12 * 1024 && !stop_requested) begin
+      @(posedge core_clk);
+      if (row_cycle < 0 && model.current_rows_stored() == 3)
+        row_cycle = cycle;
+      if (pix_valid && pix_ready !== 1'b1 && row_cycle < 0 && cycle > line_end + DRAIN_GAP)
+        offered = 1;
+      if (pix_valid && pix_ready === 1'b1 && first_taken < 0)
+        first_taken = cycle;
+      if (cycle - line_end > START_DEADLINE && !stop_requested) begin
+        stim.fail($sformatf("%s: line 12 not started %0d cycles after line 11", label, cycle - line_end));
+        stop_requested = 1;
+      end
+    end
+    if (stop_requested)
+      return;
+    if (row_cycle < 0 || first_taken < row_cycle)
+      stim.fail($sformatf("%s: pixel taken %0d cycles after line 11, before row 2 was in", label, first_taken - line_end));
+    else
+      $display("%s: row 2 in %0d cycles after line 11, first stray pixel taken %0d cycles after it, line 12 at cycle %0d",
+               label, row_cycle - line_end, first_taken - row_cycle, cycle);
+    if (!offered)
+      stim.fail($sformatf("%s: no stray pixel waited at the pins for row 2", label));
+    if (model.pixels_discarded - discarded != strays)
+      stim.fail($sformatf("%s: %0d pixels discarded before line 12, expected %0d", label, model.pixels_discarded - discarded,
+                          strays));
+    wait_frame_line(target + 1, 16);
+    expect_status(6'h28, 6'h07);
+
+    // Offer line starts among the stray pixels, after a commit of 8 lines for the next frame
+    label = "frame_edges: line starts among stray pixels behind a held vec_frame_start";
+    wait_frame_line(target + 2, 1);
+    configure(8, 2, offsets, 1);
+    wait_frame_pixel(target + 2, 11, PIXELS);
+    line_end = cycle;
+    discarded = model.pixels_discarded;
+    if (!model.vector_held || model.current_rows_stored() != 2) begin
+      stim.fail($sformatf("%s: no vec_frame_start held with 2 rows in after line 11 (held %0d, rows %0d)", label,
+                          model.vector_held, model.current_rows_stored()));
+      return;
+    end
+    $display("%s: stray pixels after line 11 in groups of %0d, %0d from a line start, 1 line start alone and %0d", label,
+             leading, with_start, trailing);
+    check_start_taken(label, target + 3, line_end, "line 11 ended", START_DEADLINE);
+    if (stop_requested)
+      return;
+    if (model.pixels_discarded - discarded != mixed)
+      stim.fail($sformatf("%s: %0d pixels discarded before the frame start, expected %0d", label,
+                          model.pixels_discarded - discarded, mixed));
+    wait_frame_line(target + 3, 2);
+    expect_status(6'h09, 6'h06);
+    wait_frame_done();
+    require_checked(checked + 4);
+    check_lines_sent(target, 14);
+    check_lines_sent(target + 1, 24);
     check_lines_sent(target + 2, 14);
     check_lines_sent(target + 3, 8);
   endtask
@@ -2091,6 +2304,8 @@ module rubicon_sfp_tb;
     require_checked(5);
     run_mid_frame_resets();
     run_pixel_ahead_reset();
+    run_pixel_two_ahead_reset();
+    run_vector_three_ahead_resets();
   endtask
 
   // Core resets in the middle of a frame while the next frame's vectors are at the pins.
@@ -2253,6 +2468,178 @@ module rubicon_sfp_tb;
     check_lines_sent(target + 3, 16);
     require_checked(checked + 3);
     $display("%s: frames %0d and %0d checked, longest frame start wait %0d cycles", label, target + 2, target + 3, start_wait_max);
+  endtask
+
+  // Core reset while the pixel input is two frames ahead. Frame A of 16 lines ends inside
+  // line 4 at frame B's start, B is that one pixel, and frame C's start follows in the
+  // next cycle. Both wait in the block, with no vector of B sent, when the reset comes.
+  // B and C are dropped at both inputs, and D, E and F run with their own vectors.
+  task automatic run_pixel_two_ahead_reset();
+    int offsets [SLICES];
+    int target, checked, starts, pixels_before, vectors_before;
+    longint watch_from, first_start, second_start;
+    string label;
+    label = "resets: pixel input two frames ahead";
+    watchdog_ns = $realtime + 1.2e6;
+    offsets_set(offsets, -18, 28, -4, 12, -32, 32, 20, -26);
+    configure(16, 2, offsets, 1);
+    target = model.frame_count;
+    checked = model.frames_checked;
+    starts = model.vector_starts;
+    if (model.pixel_starts != starts)
+      stim.fail($sformatf("%s: %0d pixel and %0d vector frame starts before the case, expected equal counts", label,
+                          model.pixel_starts, starts));
+
+    // Queue frame 0 and A with their vectors, and the pixels of B and C
+    stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 16, 100, 0);
+    stim.push_vectors(2, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_frame(IMAGE_TEXTURE, 5, 100, 0);
+    stim.line_queue[stim.line_queue.size() - 1].length = stim.random_range(100, 500);
+    stim.push_frame(IMAGE_RANDOM, 1, 100, 0);
+    stim.line_queue[stim.line_queue.size() - 1].length = 1;
+    stim.push_frame(IMAGE_TEXTURE, 16, 100, 0);
+    $display("%s: frame %0d ends inside line 4 at the one-pixel frame %0d, and frame %0d starts in the next cycle", label,
+             target + 1, target + 2, target + 3);
+
+    // Watch the starts of B and C
+    wait_frame_line(target + 1, 4);
+    watch_from = cycle;
+    first_start = -1;
+    second_start = -1;
+    while (second_start < 0) begin
+      @(posedge core_clk);
+      if (pix_valid && pix_frame_start && pix_ready === 1'b1) begin
+        if (first_start < 0)
+          first_start = cycle;
+        else
+          second_start = cycle;
+      end
+      if (cycle - watch_from > LINE_CYCLE_LIMIT) begin
+        stim.fail($sformatf("%s: frame starts of %0d and %0d not taken inside line 4", label, target + 2, target + 3));
+        stop_requested = 1;
+        return;
+      end
+    end
+    if (second_start != first_start + 1)
+      stim.fail($sformatf("%s: frame %0d start taken %0d cycles after frame %0d start, expected the next cycle", label,
+                          target + 3, second_start - first_start, target + 2));
+
+    // Let A drain, then reset while B waits for its row 0
+    while (!(lines_sent.exists(target + 1) && lines_sent[target + 1] == 7)) begin
+      @(posedge core_clk);
+      if (cycle - second_start > START_DEADLINE) begin
+        stim.fail($sformatf("%s: frame %0d not drained %0d cycles after it ended", label, target + 1, cycle - second_start));
+        stop_requested = 1;
+        return;
+      end
+    end
+    wait_cycles(stim.random_range(0, 200));
+    if (model.pixel_starts - model.vector_starts != 2 || pix_ready !== 1'b0 || vec_valid || vector_has_plan)
+      stim.fail($sformatf("%s: %0d pixel and %0d vector frame starts, pix_ready %b, vec_valid %b, expected the pixel input two ahead",
+                          label, model.pixel_starts, model.vector_starts, pix_ready, vec_valid));
+    pixels_before = model.pixels_discarded;
+    vectors_before = model.vectors_discarded;
+    $display("%s: core reset at cycle %0d with %0d pixel and %0d vector frame starts", label, cycle, model.pixel_starts,
+             model.vector_starts);
+    pulse_core_reset(CORE_RESET_MIN);
+
+    // Both sources carry on, the vector source from B
+    for (int f = 0; f < 5; f++)
+      stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 16, 100, 0);
+    stim.push_frame(IMAGE_TEXTURE, 16, 100, 0);
+    stim.push_frame(IMAGE_RANDOM, 16, 100, 0);
+    wait_frame_line(target + 4, 2);
+    $display("%s: frame %0d at line 2, cycle %0d", label, target + 4, cycle);
+    expect_status(6'h10, 6'h0f);
+    wait_frame_done();
+
+    // Check that B and C were dropped and that D, E and F were sent in full
+    $display("%s: %0d pixels and %0d vectors discarded after the reset", label, model.pixels_discarded - pixels_before,
+             model.vectors_discarded - vectors_before);
+    if (model.pixels_discarded - pixels_before != 16 * PIXELS - 1)
+      stim.fail($sformatf("%s: %0d pixels discarded after the reset, expected the %0d left of frame %0d", label,
+                          model.pixels_discarded - pixels_before, 16 * PIXELS - 1, target + 3));
+    if (model.vectors_discarded - vectors_before != 4 * COLUMNS)
+      stim.fail($sformatf("%s: %0d vectors discarded after the reset, expected the %0d of frames %0d and %0d", label,
+                          model.vectors_discarded - vectors_before, 4 * COLUMNS, target + 2, target + 3));
+    if (lines_sent.exists(target + 2) || lines_sent.exists(target + 3))
+      stim.fail($sformatf("%s: frame %0d or %0d sent a line", label, target + 2, target + 3));
+    check_lines_sent(target, 16);
+    check_lines_sent(target + 1, 7);
+    check_lines_sent(target + 4, 16);
+    check_lines_sent(target + 5, 16);
+    check_lines_sent(target + 6, 16);
+    require_checked(checked + 5);
+  endtask
+
+  // Core resets that raise the vector input's lead to three. Frame M of 16 lines has a
+  // one-row vector frame, so M+1's vec_frame_start is held when the first reset comes at
+  // line 2. After each reset the next vector frame is the first one kept, and its row 0
+  // is stored while the pixel source is held back, which adds one to the lead. The third
+  // reset comes at a lead of three. The pixel input then drops M+1 to M+3, and M+4 and
+  // M+5 run with their own vectors.
+  task automatic run_vector_three_ahead_resets();
+    int offsets [SLICES];
+    int target, checked, starts, dropped;
+    longint release_cycle;
+    string label;
+    label = "resets: vector input three frames ahead";
+    watchdog_ns = $realtime + 1.0e6;
+    offsets_set(offsets, 24, -12, 32, -32, 4, -20, 14, -6);
+    configure(16, 2, offsets, 1);
+    target = model.frame_count;
+    checked = model.frames_checked;
+    dropped = model.frames_dropped;
+    starts = model.vector_starts;
+    if (model.pixel_starts != starts)
+      stim.fail($sformatf("%s: %0d pixel and %0d vector frame starts before the case, expected equal counts", label,
+                          model.pixel_starts, starts));
+    for (int f = 0; f < 4; f++)
+      stim.push_vectors(1, FIELD_RANDOM, PACE_FAST);
+    stim.push_vectors(2, FIELD_WORKLOAD, PACE_FAST);
+    stim.push_vectors(2, FIELD_RANDOM, PACE_FAST);
+    stim.push_frame(IMAGE_RANDOM, 4, 100, 0);
+
+    // Reset at line 2 of M, then each time the next kept frame has its row 0 in
+    wait_frame_pixel(target, 2, 300);
+    for (int lead = 1; lead <= 3; lead++) begin
+      if (model.vector_starts - model.pixel_starts != lead) begin
+        stim.fail($sformatf("%s: %0d pixel and %0d vector frame starts, expected the vector input %0d ahead", label,
+                            model.pixel_starts, model.vector_starts, lead));
+        return;
+      end
+      $display("%s: core reset at cycle %0d, vector input ahead by %0d", label, cycle, lead);
+      pulse_core_reset(CORE_RESET_MIN);
+      if (lead == 3)
+        break;
+      release_cycle = cycle;
+      while (!(model.vector_starts == starts + lead + 2 && model.unclaimed_vectors() == COLUMNS)) begin
+        @(posedge core_clk);
+        if (cycle - release_cycle > LINE_CYCLE_LIMIT) begin
+          stim.fail($sformatf("%s: row 0 of the first frame after the reset not in %0d cycles after it", label,
+                              cycle - release_cycle));
+          stop_requested = 1;
+          return;
+        end
+      end
+    end
+
+    // Send the pixels of M+1 to M+5
+    for (int f = 0; f < 3; f++)
+      stim.push_frame(IMAGE_TEXTURE, 1, 100, 0);
+    stim.push_frame(IMAGE_RANDOM, 16, 100, 0);
+    stim.push_frame(IMAGE_TEXTURE, 16, 100, 0);
+    wait_frame_line(target + 1, 2);
+    $display("%s: frame %0d at line 2, cycle %0d", label, target + 1, cycle);
+    expect_status(6'h00, 6'h1f);
+    wait_frame_done();
+    if (model.frames_dropped - dropped != 3)
+      stim.fail($sformatf("%s: %0d frames dropped at the pixel input, expected 3", label, model.frames_dropped - dropped));
+    check_lines_sent(target + 1, 16);
+    check_lines_sent(target + 2, 16);
+    require_checked(checked + 2);
   endtask
 
   task automatic run_bank_hazards();

@@ -1011,6 +1011,17 @@ package sfp_reference;
           bench_error("line start after a short last line");
           return -1;
         end
+
+        // Discard a line start whose rows can no longer come
+        if (rows_stuck(current.current_line + 1)) begin
+          current.line_open = 0;
+          pixels_discarded++;
+          status_event(STATUS_LONG_LINE, now, 1);
+          if (verbose > 0)
+            $display("model: line start discarded at cycle %0d, line %0d waits for a row behind a held vec_frame_start",
+                     cycle, current.current_line + 1);
+          return -1;
+        end
         current.current_line++;
         current.next_x = 0;
         current.line_open = 1;
@@ -1028,6 +1039,23 @@ package sfp_reference;
       x = current.next_x;
       record_pixel(gray, now, cycle);
       return y;
+    endfunction
+
+    // Rows that source line y needs, with row r + 1 from line 8r + 4 on
+    function int needed_rows(sfp_frame frame, int y);
+      int rows;
+      rows = (y + 4) / 8 + 1;
+      return (rows < frame.rows) ? rows : frame.rows;
+    endfunction
+
+    // Once the next frame's vec_frame_start is held in the block, the vector input takes
+    // nothing more for the open frame. A line whose rows are short then never starts.
+    function bit rows_stuck(int y);
+      int stored;
+      if (!vector_held)
+        return 0;
+      stored = (current.vectors == null) ? 0 : current.vectors.data.size() / COLUMNS;
+      return stored < needed_rows(current, y);
     endfunction
 
     // Vector input
@@ -1072,6 +1100,13 @@ package sfp_reference;
           held_set.data.push_back(data);
           vector_held = 1;
           held_cycle = set_unclaimed() ? cycle : -1;
+
+          // A line start already taken for a line that still waits for its rows would now
+          // be discarded by the block, after the model has counted it as a line
+          if (frame_open() ? current.vectors != null : 1'b0)
+            if (current.line_open && current.vectors.data.size() / COLUMNS < needed_rows(current, current.current_line))
+              bench_error($sformatf("vec_frame_start held at cycle %0d while line %0d waits for its rows after its line start",
+                                    cycle, current.current_line));
           if (set_unclaimed())
             $display("model: vec_frame_start held at cycle %0d before the frame that owns row 0 has started", cycle);
           else
@@ -1490,6 +1525,15 @@ package sfp_reference;
       if (current.vectors == null)
         return -1;
       return current.vectors.row0_cycle;
+    endfunction
+
+    // Complete vector rows of the open frame
+    function int current_rows_stored();
+      if (!frame_open())
+        return 0;
+      if (current.vectors == null)
+        return 0;
+      return current.vectors.data.size() / COLUMNS;
     endfunction
 
     function int current_source_line();
