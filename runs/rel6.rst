@@ -141,3 +141,18 @@ The short is a met1 shape of the net across the VSS rail between rows 401 and 40
 The branch was stopped at 09:22. 532b758 then routed afresh, the second time a marker stays, the nets of every cell within 5 um of it as well (22 more nets here), and the ECO was rerun from its placement stage in the same checkout from 09:27 (the placement stage gave the same figures). The short came back in the same place after that routing too (43 min into the stage), so 654c59f took the change back. A scratch session on a copy of the ECO's placed database, with the stage's script and ``-or_seed 7`` added to every ``detailed_route``, left the same short in the same box after its first routing (30 min) and was stopped. The marker does not hang on the router's rip-up order. Not tried: keeping the frozen wires of the marker's net, whose pins the ECO does not change (for example by ``read_def -incremental`` from the frozen DEF before the last routing), and the router's pin-access options. The rerun of the routing stage was still in its antenna rounds, with the marker, when this record was written.
 
 The ECO level of ``rel6`` is therefore not signed off. The last signed-off ECO is ``rel5``'s, built on ``rel5``'s frozen block (``runs/rel5.rst``).
+
+Frozen wire trial
+-----------------
+
+A later scratch session took the routing stage's saved database with the marker (``5_3_kit_eco.odb`` of the rerun, after its second antenna round), rebuilt the marker net's wire from the frozen DEF's entry (62 segments and vias; the database wrote it back equal to that entry) and ran one ``detailed_route`` with the stage's settings at 4 threads. The router met 163 violations in its first iteration, where the frozen wire crossed the ECO's new routes, and ended with none:
+
+.. code-block:: text
+
+   restore: g_slice\[2\].u_lane/_2077_ rebuilt from 62 frozen segments
+   [INFO DRT-0199]   Number of violations = 163.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   restore: 0 router markers
+
+abc4487 puts this into the routing stage: a marker that stands after two fresh routings of its nets gets those nets' frozen wires, where their pins equal the frozen block's, and one more routing. A second scratch session, which ran the stage's new routing procedure at 6 threads on the same saved database without any edit, also ended with no marker (125 violations in the new session's first iteration, 0 in its fourth), so that session never reached the frozen-wire step: a new router session on the finished routes cleared the short as well. The frozen-wire step itself is checked only by the first session and by a unit session that rebuilt the net and wrote back the frozen entry.
