@@ -2,6 +2,12 @@
 
 source $env(FLOW_ROOT)/flow/common.tcl
 source $env(FLOW_ROOT)/flow/route_common.tcl
+
+# The net split by load regions and the parasitics of changed nets come
+# from the kit update's routing stage; the procs of the same names below
+# replace that stage's extraction, miss count and antenna rounds
+set ::eco_route_library 1
+source $env(FLOW_ROOT)/flow/eco_route.tcl
 set reports $env(STAGE_DIR)/reports
 file mkdir $reports
 
@@ -80,6 +86,8 @@ proc extract_corners {} {
             openroad -no_init -exit $::env(FLOW_ROOT)/flow/kit_extract.tcl >@ stdout 2>@ stderr
         read_spef -corner $corner $::env(STAGE_DIR)/5_2_route_$corner.spef
     }
+    set ::eco_spefs [list slow $::env(STAGE_DIR)/5_2_route_slow.spef fast $::env(STAGE_DIR)/5_2_route_fast.spef]
+    set ::eco_spef_pins [all_net_pins]
     read_constraints
 }
 
@@ -96,99 +104,106 @@ proc electrical_misses {report} {
 # Split the routed nets whose far pins see too much slew
 # repair_design only resizes their drivers: such a net detours round a
 # bank and is slow through its own wire, and the Steiner estimate that the
-# repair buffers by sees none of the detour. A buffer goes at the point of
-# the route farthest from both the driver and the slow pin, and takes the
-# slow pin and the loads nearer to it than to the driver, so that each
-# half carries about half the wire. Clock, supply and dont-touch nets are left alone.
-proc slow_pins {report} {
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    set pins {}
-    set section ""
-    foreach line [split $text \n] {
-        if {[regexp {^max (\w+)} $line -> section]} continue
-        if {$section eq "slew" && [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
-    }
-    return $pins
-}
+# repair buffers by sees none of the detour. The loads are split into
+# regions, each far region fed by a buffer at its centre (split_slow_nets
+# of the kit update's routing stage). A single buffer at the route point
+# farthest from the driver and the slow pin, as this stage placed it
+# before, left a 14-load reset branch at 1.14 to 1.27 ns after its last
+# round in run rel7, worse than the 1.02 ns that it split.
 
-proc route_points {net} {
-    set points {}
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op == $odb::dbWireDecoder_POINT} {
-            lappend points [$decoder getPoint]
-        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-            lappend points [lrange [$decoder getPoint_ext] 0 1]
-        }
-    }
-    return $points
-}
-
-proc inside_macro {x y} {
-    foreach inst [dict values [find_macros]] {
-        set box [$inst getBBox]
-        if {$x > [$box xMin] - [dbu 10.0] && $x < [$box xMax] + [dbu 10.0] &&
-            $y > [$box yMin] - [dbu 10.0] && $y < [$box yMax] + [dbu 10.0]} { return 1 }
-    }
-    return 0
-}
-
-proc split_slow_nets {report} {
-    set block [ord::get_db_block]
-    set done {}
-    set count 0
-    foreach name [slow_pins $report] {
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} continue
+# Register clock pins over the clock-slew limit at the slow corner
+# Each is written to the report with its slew, and returned as a pin of
+# the database.
+proc slow_clock_pins {limit report} {
+    set handle [open $report w]
+    set iterms {}
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $limit} continue
+        puts $handle [format "%s %.3f" [get_full_name $pin] $slew]
         set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL"} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [dict exists $done [$net getName]]} continue
-        dict set done [$net getName] 1
-        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getWire] eq "NULL" || [llength [$net getBTerms]]} continue
-        set driver ""
-        set loads {}
-        foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
-            set term [sta::sta_to_db_pin $net_pin]
-            if {[$term isOutputSignal]} { set driver $term } elseif {[$term isInputSignal]} { lappend loads [list $term $net_pin] }
-        }
-        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend iterms $iterm }
+    }
+    close $handle
+    return $iterms
+}
 
-        # Find the route point farthest from both ends
-        lassign [$driver getAvgXY] -> dx dy
-        lassign [$iterm getAvgXY] -> lx ly
-        set best ""
-        set reach -1
-        foreach point [route_points $net] {
-            lassign $point x y
-            if {[inside_macro $x $y]} continue
-            set gap [expr {min(abs($x - $dx) + abs($y - $dy), abs($x - $lx) + abs($y - $ly))}]
-            if {$gap > $reach} {
-                set reach $gap
-                set best $point
+# Give the far part of a slow clock net's sinks a copy of its driver
+# The sinks are split in two at the widest gap along their wider spread,
+# and the part farther from the driver moves to a new buffer of the same
+# cell on the same input net, placed at that part's centre. The sinks keep
+# the depth of their tree. A leaf net of rel7 drove 8 registers over
+# 228 um (half perimeter) with 143 fF from a clkbuf_16, 239 ps of slew at
+# ss and 151.6 ps at tt, where 150 ps is allowed.
+proc clone_clock_drivers {iterms} {
+    set block [ord::get_db_block]
+    set done [dict create]
+    set clones 0
+    foreach iterm $iterms {
+        set net [$iterm getNet]
+        if {[dict exists $done [$net getName]]} continue
+        dict set done [$net getName] 1
+        set driver ""
+        set sinks {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            } else {
+                lassign [$term getAvgXY] -> x y
+                lappend sinks [list $x $y $term]
             }
         }
-        if {$best eq ""} continue
-        lassign $best bx by
+        if {$driver eq "" || [llength $sinks] < 2} continue
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {![string match sky130_fd_sc_hd__clkbuf_* [$master getName]]} continue
+        set input [[$inst findITerm A] getNet]
 
-        # Move the loads nearer the split point than the driver
-        set moved {}
-        foreach load $loads {
-            lassign $load term net_pin
-            lassign [$term getAvgXY] -> x y
-            if {$term eq $iterm || abs($x - $bx) + abs($y - $by) < abs($x - $dx) + abs($y - $dy)} { lappend moved $net_pin }
+        # Split the sinks at their widest gap
+        set xs [lmap sink $sinks {lindex $sink 0}]
+        set ys [lmap sink $sinks {lindex $sink 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $sinks]
+        set cut 1
+        set widest -1
+        for {set index 1} {$index < [llength $sorted]} {incr index} {
+            set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+            if {$gap > $widest} { set widest $gap; set cut $index }
         }
-        if {![llength $moved]} continue
-        incr count
-        set name slew_split_${::eco_round}_$count
-        insert_buffer -buffer_cell $::env(DROUTE_ECO_BUFFER) -load_pins $moved -location [list [microns $bx] [microns $by]] \
-            -buffer_name $name -net_name ${name}_net
-        puts [format "route: split %s at (%.1f, %.1f) um, %d loads moved" [$net getName] [microns $bx] [microns $by] [llength $moved]]
+
+        # Move the part farther from the driver
+        lassign [$driver getAvgXY] -> driver_x driver_y
+        set best ""
+        foreach part [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
+            set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / [llength $part]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$best eq "" || $distance > [lindex $best 0]} { set best [list $distance $x $y $part] }
+        }
+        lassign $best -> x y part
+        set index 0
+        while {[$block findInst clock_clone_$index] ne "NULL" || [$block findNet clock_clone_${index}_net] ne "NULL"} {
+            incr index
+        }
+        set clone [odb::dbInst_create $block $master clock_clone_$index]
+        set output [odb::dbNet_create $block clock_clone_${index}_net]
+        $output setSigType CLOCK
+        if {[$net getNonDefaultRule] ne "NULL"} { $output setNonDefaultRule [$net getNonDefaultRule] }
+        [$clone findITerm A] connect $input
+        [$clone findITerm X] connect $output
+        foreach sink $part {
+            set term [lindex $sink 2]
+            $term disconnect
+            $term connect $output
+        }
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        puts [format "route: clock net %s: %d of its %d sinks moved to clock_clone_%d (%s) at (%.1f, %.1f) um" \
+            [$net getName] [llength $part] [llength $sinks] $index [$master getName] [microns $x] [microns $y]]
+        incr clones
     }
-    return $count
+    return $clones
 }
 
 # Keep the congestion report's path in a variable of its own
@@ -201,10 +216,12 @@ for {set round 1} {$round <= $env(DROUTE_ECO_ROUNDS)} {incr round} {
     set ::eco_round $round
     extract_corners
     set misses [electrical_misses $reports/corner_electrical_$round.rpt]
+    set clock_pins [slow_clock_pins $env(DROUTE_CLOCK_SLEW) $reports/corner_clock_slew_$round.rpt]
     set setup [sta::worst_slack -max -corner slow]
     set hold [sta::worst_slack -min -corner fast]
-    puts [format "route: corner extraction: %d slew, capacitance or fanout misses, setup %.3f ns, hold %.3f ns" $misses $setup $hold]
-    if {$misses == 0 && $setup >= 0.0 && $hold >= 0.0} break
+    puts [format "route: corner extraction: %d slew, capacitance or fanout misses, %d clock pins over %s ns, setup %.3f ns, hold %.3f ns" \
+        $misses [llength $clock_pins] $env(DROUTE_CLOCK_SLEW) $setup $hold]
+    if {$misses == 0 && ![llength $clock_pins] && $setup >= 0.0 && $hold >= 0.0} break
     if {$round == $env(DROUTE_ECO_ROUNDS)} {
         puts "route: WARNING misses remain after $env(DROUTE_ECO_ROUNDS) repair rounds"
         break
@@ -215,9 +232,12 @@ for {set round 1} {$round <= $env(DROUTE_ECO_ROUNDS)} {incr round} {
     foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
     global_route -start_incremental
+    if {[llength $clock_pins] && [clone_clock_drivers $clock_pins]} {
+        puts "route: [eco_parasitics] nets timed on the placement estimate after the clock split"
+    }
     if {$misses > 0} {
+        split_slow_nets [expr {1.0 - $env(DROUTE_ECO_MARGIN) / 100.0}] $env(DROUTE_ECO_BUFFER)
         repair_design -slew_margin $env(DROUTE_ECO_MARGIN) -cap_margin $env(DROUTE_ECO_MARGIN)
-        split_slow_nets $reports/corner_electrical_$round.rpt
     }
     if {$setup < 0.0 || $hold < 0.0} {
         # Buffer removal is skipped: its slew estimate stopped a routed

@@ -8,7 +8,8 @@ ROUTE_MEMORY_KB = 16777216
 ROUTE_COMMON = flow/common.tcl flow/route_common.tcl flow/stage.sh constraints/rubicon_sfp_func.sdc constraints/rubicon_sfp_flow.sdc
 CTS_SETTINGS = $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO,$(name)=$($(name)))
 ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) PORT_BUFFER=$(PORT_BUFFER)
-DROUTE_SETTINGS = $(ROUTE_SETTINGS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION) DROUTE_ECO_ROUNDS=$(DROUTE_ECO_ROUNDS) DROUTE_ECO_MARGIN=$(DROUTE_ECO_MARGIN) DROUTE_ECO_BUFFER=$(DROUTE_ECO_BUFFER)
+DROUTE_SETTINGS = $(ROUTE_SETTINGS) DROUTE_END_ITERATION=$(DROUTE_END_ITERATION) DROUTE_ECO_ROUNDS=$(DROUTE_ECO_ROUNDS) DROUTE_ECO_MARGIN=$(DROUTE_ECO_MARGIN) DROUTE_ECO_BUFFER=$(DROUTE_ECO_BUFFER) \
+    DROUTE_CLOCK_SLEW=$(DROUTE_CLOCK_SLEW) KIT_ECO_SPLIT_SPAN=$(KIT_ECO_SPLIT_SPAN) KIT_ECO_SPLIT_REACH=$(KIT_ECO_SPLIT_REACH)
 
 # Detailed routing starts only from a global route whose setup WNS is at
 # least this, in ns.
@@ -21,10 +22,17 @@ export DROUTE_END_ITERATION = 10
 # The detailed-route stage extracts its routes at the slow and fast corners
 # and repairs what they miss: slew, capacitance and fanout to this margin
 # in percent, setup and hold to zero. This many extractions at most, so
-# one fewer repair rounds.
-export DROUTE_ECO_ROUNDS = 3
+# one fewer repair rounds. The split nets' load regions take the kit
+# update's span and reach (mk/kit.mk).
+export DROUTE_ECO_ROUNDS = 4
 export DROUTE_ECO_MARGIN = 10
 export DROUTE_ECO_BUFFER = sky130_fd_sc_hd__buf_8
+
+# Register clock pins over this slew at ss, in ns, get a copy of their
+# leaf driver in the same rounds. Sign-off allows 150 ps at tt, and a leaf
+# net of rel7 read 239 ps at ss for 151.6 ps at tt (1.58 times), so
+# 0.225 ns at ss keeps about 7 ps at tt.
+export DROUTE_CLOCK_SLEW = 0.225
 
 .PHONY: route-copy cts groute droute
 
@@ -55,7 +63,7 @@ groute: cts
 	@grep '^timing:\|^cells:\|^route:\|^diodes:' $(ROUTE_DIR)/logs/groute.log
 
 droute: groute
-	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/droute.stamp "$(DROUTE_SETTINGS)" flow/droute.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/groute.stamp -- \
+	@ulimit -v $(ROUTE_MEMORY_KB); flow/stage.sh $(ROUTE_DIR)/droute.stamp "$(DROUTE_SETTINGS)" flow/droute.tcl flow/eco_route.tcl flow/kit_extract.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/groute.stamp -- \
 	    env $(ROUTE_ENV) $(DROUTE_OPENROAD) flow/droute.tcl
 	@grep '^timing:\|^cells:\|^route:\|^diodes:' $(ROUTE_DIR)/logs/droute.log
 
