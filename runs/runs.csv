@@ -79,3 +79,6 @@ rel5_eco,kit-update ECO of rel5 on the updated kit: whole run at e1aa0a1 with --
 reroute_passes,global route of rel5's clock tree database with four and with six group passes a round: core_clk group means 0.340 / 0.167 ns at ss; port registers -0.168 to +0.269 / -0.137 to +0.243 ns from their mean on the global routes (stopped after the balancing),,,,,,
 rel6,make signoff from a clean clone of a7655db (release run of 1.3 with six group passes a round): frozen level SIGNOFF PASS (31 passed with record); every own check passes (port registers +0.311 ns at ss against 0.380); ECO branch stopped in its routing stage on one router marker,0.610,0.000,0.055,0,0,725162
 rel6_eco,kit-update ECO of rel6: routing stage keeps one met1 short (g_slice[2].u_lane/_2077_ to VSS) through afresh routings of the net and of its 22 neighbours and with -or_seed 7; no final database; not signed off,,,,,1,
+rel7a,first pass of rel7 (make signoff from a clean clone of 0b89fdf): frozen level failed electrical (5 slew pins on one reset branch after the stage's farthest-point split; worst 1.269 ns) and clocks (one clock pin 151.55 ps at tt) besides the bench items of the older bench and record; every own check passed (port registers +0.289 ns),0.273,0.000,0.097,0,0,721922
+eco_stage_trial,scratch trial of both repairs in the ECO stage's new router session on rel7a's routed database: the trunk was rerouted and its pins read 1.44 to 1.50 ns; setup -0.817 ns and hold -0.445 ns after the round (stopped),-0.817,,-0.445,,0,
+rel7,make signoff from a clean clone of 0b89fdf continued at 75fbe8b from the detailed-route stage (release run of 1.4): frozen level SIGNOFF PASS in a whole run with --record (30 passed); every own check passes (port registers +0.286 ns at ss against 0.380),0.239,0.000,0.103,0,0,722836
