@@ -19,7 +19,7 @@ Core                        5,762.88 x 1,264.80 um
 
 You must place the block unrotated (R0), with its origin at the lower left corner of the die, so that the north pins face the motion estimator and the south pins the sequencer. The east edge has no pins.
 
-The signal pins and every macro position in this guide come from the frozen database of run ``clean_r2`` on the fixed outline, and runs ``clean_r4``, ``rel1`` to ``rel4``, ``rel5`` and ``rel6`` keep them. Release 1.2 (run ``rel4``) changed the supply grid: its met5 straps are 6.4 um wide and reach the die edges. Release 1.3 (runs ``rel5`` and ``rel6``) changes the core's logic and keeps the outline, pins, macros and grid. The pin order table (``doc/integration_pins.rst``) comes from the frozen database of ``rel5`` and equals those of ``rel4`` and ``rel6``. Take every position from the pin list of the frozen block (see `Views`_).
+The signal pins and every macro position in this guide come from the frozen database of run ``clean_r2`` on the fixed outline, and runs ``clean_r4``, ``rel1`` to ``rel4`` and ``rel5`` to ``rel7`` keep them. Release 1.2 (run ``rel4``) changed the supply grid: its met5 straps are 6.4 um wide and reach the die edges. Releases 1.3 (runs ``rel5`` and ``rel6``) and 1.4 (run ``rel7``) change the core's logic and keep the outline, pins, macros and grid. The pin order table (``doc/integration_pins.rst``) comes from the frozen database of ``rel5`` and equals those of ``rel4``, ``rel6`` and ``rel7``. Take every position from the pin list of the frozen block (see `Views`_).
 
 Zones
 ~~~~~
@@ -125,7 +125,7 @@ Both resets, ``core_rst_n`` and ``ctl_rst_n``, are asserted low asynchronously a
 Scan
 ----
 
-Every flip-flop is a scan flip-flop, on four chains of 3,228, 3,228, 3,228 and 3,227 flops (runs ``rel5`` and ``rel6``), stitched by location so that both ends of every chain lie near the scan pins on the west edge. Chain 0 starts with the 278 ``ctl_clk`` flops and passes into ``core_clk`` through a lockup latch (``scan_lockup_0_0``), which is why ``scan_in[0]`` is timed on ``ctl_clk``. The flow writes the order of every chain to ``build/flow/scan_chains.txt``.
+Every flip-flop is a scan flip-flop, on four chains of 3,230, 3,230, 3,230 and 3,229 flops (run ``rel7``), stitched by location so that both ends of every chain lie near the scan pins on the west edge. Chain 0 starts with the 278 ``ctl_clk`` flops and passes into ``core_clk`` through a lockup latch (``scan_lockup_0_0``), which is why ``scan_in[0]`` is timed on ``ctl_clk``. The flow writes the order of every chain to ``build/flow/scan_chains.txt``.
 
 =============  ==========================  ==========================================
 Pin            Functional mode             Shift mode
@@ -167,7 +167,7 @@ Variable                 Default                 Meaning
 ``HANDOFF_DIR``          ``build/handoff``       Where the views are written
 =======================  ======================  ==========================================================
 
-Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of the frozen block of the release run ``rel6`` took 10 minutes beside the sign-off runs (``make handoff``); the ECO's views are still those of ``rel5`` (``make handoff-eco``, 7 minutes), since the ECO of ``rel6`` has no final database. The frozen pin table equals the committed one byte for byte, and the abstract gives every strap and short piece as a met5 rectangle of its supply pin. The model sessions of the frozen build read setup slack of +0.622, +3.688 and +4.346 ns at ss, tt and ff, and hold slack of +0.125, +0.015 and -0.010 ns; those of ``rel5``'s ECO build read setup slack of +0.677, +3.537 and +4.227 ns and hold slack of -0.138, -0.125 and -0.099 ns. Sign-off, with the ports' driving cells, reads no hold miss (worst hold +0.055 ns frozen, +0.052 ns ``rel5``'s ECO). At all three corners of both builds the worst hold path of those sessions runs from ``pix_gray[7]`` into ``u_input/pin_gray[7]`` with an ideal edge at the port. The model therefore asks for a hold time on the pixel input that your driver's own delay must cover, as the specification's driving cell does in sign-off; each model's log (``build/handoff/*/logs/model_CORNER.log``) prints the path.
+Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of the frozen block of the release run ``rel7`` took 11 minutes beside the ECO's runs (``make handoff``); the ECO's views are still those of ``rel5`` (``make handoff-eco``, 7 minutes), since the ECO of ``rel7`` was not signed off when this was written. The frozen pin table equals the committed one byte for byte, and the abstract gives every strap and short piece as a met5 rectangle of its supply pin. The model sessions of the frozen build read setup slack of +0.252, +3.512 and +4.217 ns at ss, tt and ff, and hold slack of +0.494, +0.182 and +0.083 ns, the worst hold at ff on the removal check of ``u_regs/offset[40]`` behind the control reset's synchronizer. Those of ``rel5``'s ECO build read setup slack of +0.677, +3.537 and +4.227 ns and hold slack of -0.138, -0.125 and -0.099 ns, the worst hold at all three corners from ``pix_gray[7]`` into ``u_input/pin_gray[7]`` with an ideal edge at the port, which asks for a hold time on the pixel input that your driver's own delay must cover, as the specification's driving cell does in sign-off. Sign-off, with the ports' driving cells, reads no hold miss (worst hold +0.103 ns frozen, +0.052 ns ``rel5``'s ECO). Each model's log (``build/handoff/*/logs/model_CORNER.log``) prints its paths.
 
 Note the following about the views:
 
@@ -181,24 +181,24 @@ Note the following about the views:
 Timing and IR drop
 ------------------
 
-Every figure below names the run that made it. The frozen block comes from the release run ``rel6`` (``runs/rel6.rst``): one ``make signoff`` from a clean clone of a7655db, whose sign-off gave SIGNOFF PASS, as did ``signoff run --release`` on the same databases. The ECO of ``rel6`` did not finish its routing stage, so the ECO's figures are those of ``rel5`` (``runs/rel5.rst``), built on ``rel5``'s frozen block and signed off by a whole run at e1aa0a1. The ECO is timed on the updated kit (banned cells don't-use, met1 to met4 capacitance +10%). The IR drop is fed at the two ends of every met5 strap, as your rings feed it (see `Supplies`_).
+Every figure below names the run that made it. The frozen block comes from the release run ``rel7`` (``runs/rel7.rst``): ``make signoff`` from a clean clone of 0b89fdf, continued at 75fbe8b from the detailed-route stage, whose whole sign-off with ``--record`` gave SIGNOFF PASS. The ECO of ``rel7`` was not signed off when this was written, so the ECO's figures are those of ``rel5`` (``runs/rel5.rst``), built on ``rel5``'s frozen block and signed off by a whole run at e1aa0a1. The ECO is timed on the updated kit (banned cells don't-use, met1 to met4 capacitance +10%). The IR drop is fed at the two ends of every met5 strap, as your rings feed it (see `Supplies`_).
 
 ==================================  ==========================================  =========================================
 Figure                              Frozen block                                ECO
 ==================================  ==========================================  =========================================
-Run                                 ``rel6``, SIGNOFF PASS                      ``rel5``, SIGNOFF PASS (updated kit)
-Setup, func, ss / tt / ff           +0.610 / +3.703 / +4.355 ns                 +0.665 / +3.553 / +4.236 ns
-Setup, shift, ss                    +10.200 ns                                  +10.130 ns
-Hold, func, ss / tt / ff            +0.278 / +0.153 / +0.055 ns                 +0.280 / +0.112 / +0.052 ns
-core_clk insertion, ss / tt / ff    4.489 / 2.524 / 1.681 ns (mean)             4.436 / 2.499 / 1.662 ns (mean)
-ctl_clk insertion, ss / tt / ff     1.925 / 1.069 / 0.716 ns (mean)             1.956 / 1.086 / 0.727 ns (mean)
-Port registers, core_clk, ss        up to 0.311 ns from the mean (0.5 allowed)  up to 0.483 ns from the mean
-Static IR drop, VDD / VSS           18.2 / 17.4 mV (1.01 / 0.97%), estimate     18.3 / 17.5 mV (1.02 / 0.97%), estimate
-Largest strap-end current           4.40 mA                                     4.43 mA
+Run                                 ``rel7``, SIGNOFF PASS                      ``rel5``, SIGNOFF PASS (updated kit)
+Setup, func, ss / tt / ff           +0.239 / +3.530 / +4.227 ns                 +0.665 / +3.553 / +4.236 ns
+Setup, shift, ss                    +10.620 ns                                  +10.130 ns
+Hold, func, ss / tt / ff            +0.513 / +0.218 / +0.103 ns                 +0.280 / +0.112 / +0.052 ns
+core_clk insertion, ss / tt / ff    4.395 / 2.468 / 1.646 ns (mean)             4.436 / 2.499 / 1.662 ns (mean)
+ctl_clk insertion, ss / tt / ff     1.938 / 1.078 / 0.721 ns (mean)             1.956 / 1.086 / 0.727 ns (mean)
+Port registers, core_clk, ss        up to 0.286 ns from the mean (0.5 allowed)  up to 0.483 ns from the mean
+Static IR drop, VDD / VSS           18.2 / 17.5 mV (1.01 / 0.97%), estimate     18.3 / 17.5 mV (1.02 / 0.97%), estimate
+Largest strap-end current           4.41 mA                                     4.43 mA
 Power on the workload at tt         170 mW (93 mW in the macros), estimate      171 mW (93 mW in the macros), estimate
 ==================================  ==========================================  =========================================
 
-The port registers of ``core_clk`` lie within 0.311 ns of the clock's mean at ss and 0.131 ns at ff in the frozen block of ``rel6`` (``u_regs/table_write_data[8]``, the first flop of scan chain 1, the farthest at both), inside the 0.38 ns that the block's own rule allows; those of ``ctl_clk`` lie within 0.021 ns. Your input and output budgets see those arrivals. In ``rel5``'s ECO the registers of ``pix_gray[4]`` to ``[6]`` and ``sfo_ready`` took their clock up to 0.483 ns after the mean at ss (0.149 ns at ff), beyond the own rule's 0.38 ns. The IR drop is the block's share from its strap ends down. Your grid's drop to the strap ends adds to it within the 3%.
+The port registers of ``core_clk`` lie within 0.286 ns of the clock's mean at ss and 0.096 ns at ff in the frozen block of ``rel7`` (``u_vector/pin_data[0]`` the farthest at both), inside the 0.38 ns that the block's own rule allows; those of ``ctl_clk`` lie within 0.033 ns. Your input and output budgets see those arrivals. In ``rel5``'s ECO the registers of ``pix_gray[4]`` to ``[6]`` and ``sfo_ready`` took their clock up to 0.483 ns after the mean at ss (0.149 ns at ff), beyond the own rule's 0.38 ns. The IR drop is the block's share from its strap ends down. Your grid's drop to the strap ends adds to it within the 3%.
 
 SRAM models
 -----------

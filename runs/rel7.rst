@@ -104,6 +104,8 @@ Power at tt                        169.8 mW (34.0 mW clock)             170.4 mW
 Scan chains                        3,228 / 3,228 / 3,228 / 3,227        3,230 / 3,230 / 3,230 / 3,229
 =================================  ===================================  ===================================
 
+The leaf groups' means on the corner extractions of the own port-register check spread 0.412 ns at ss, from 4.185 ns at ``leaf_core_west_2`` to 4.597 ns at ``leaf_core_centre_west_1``, and 0.130 ns at ff (0.490 and 0.153 ns in ``rel6``), against 0.256 and 0.109 ns on the global routes after the balancing.
+
 Setup at ss with met1 to met4 capacitance raised by 10% is the ECO's first stage, which times the frozen database on the updated rules. Power, IR drop and SRAM paths rest on the SRAMs' typical-only views and are estimates. The final DEF's MD5 sum is dff50d42f4572ed5df852f7dc187ccb8, and the routed picture is committed as ``runs/rubicon_sfp_route.png``.
 
 ECO level

@@ -69,12 +69,12 @@ Closed:
 * The kit update applied by script to a copy of the kit (banned cells marked don't-use so that the frozen database can still be timed, met1 to met4 capacitance raised by 10%), with `lpflow_clkbufkapwr_1` and `lpflow_clkinvkapwr_1` in the ban since release 1.3, and the banned-instance check, seen failing on the frozen database. The clock tree stage keeps every `lpflow` cell dont-use, and `make check-dont-use` holds both final databases to it.
 * The kit-update ECO of `rel5` on the updated kit: the frozen database's 286 `dlygate4sd3_1` hold cells taken out (226 removed, 60 that touch a port turned into `buf_2`) and hold redone with every banned cell don't-use; 31 `clkinv_1` swapped to `inv_1` and 49 `clkbuf_1` to `buf_1`; no `mux4`, no clock pad, no `lpflow` cell. Setup +0.665 ns and hold +0.045 ns after its routing stage, 58,079 of the 58,305 frozen standard cells (99.61%) in place, macros, pins and supply wiring as frozen.
 * The supply grid fed at the strap ends (release 1.2): met5 straps 6.4 um wide, reaching the die's west and east edges; sign-off's IR check fed at the 66 strap ends at both levels (`signoff/rubicon_sfp.feeds.toml`, compared with each final database by `make check-strap-feeds`, seen failing on release 1.1's feeds and on a short piece cut off from the straps); the strap-end currents rated by `make check-strap-currents` (seen failing on a case over the via4 rating); drop 1.01% on VDD in the frozen block of `rel5`.
-* The hand-off views of the frozen block of `rel6` (`make handoff`) and of `rel5`'s ECO (`make handoff-eco`). The frozen pin table equals the committed one byte for byte. The frozen timing models' own sessions, without the ports' driving cells, read hold of +0.125, +0.015 and -0.010 ns at ss, tt and ff (-0.096, -0.097 and -0.085 ns in `rel5`), on `pix_gray[7]` into `u_input/pin_gray[7]` with an ideal input edge (sign-off, with the ports' driving cells, reads no hold miss); the integration guide tells what the top must give the pixel input.
+* The hand-off views of the frozen block of `rel7` (`make handoff`) and of `rel5`'s ECO (`make handoff-eco`). The frozen pin table equals the committed one byte for byte. The frozen timing models' own sessions, without the ports' driving cells, read setup of +0.252, +3.512 and +4.217 ns and hold of +0.494, +0.182 and +0.083 ns at ss, tt and ff (hold -0.010 ns at ff on `pix_gray[7]` in `rel6`); the integration guide tells what the top must give the pixel input for `rel5`'s ECO models.
 
 Open:
 
 * The ECO level of `rel7` is not yet signed off (row `eco_level` in `signoff/pending`). Its routing stage now gives the nets of a marker that stands after two fresh routings their frozen wires and routes once more (abc4487); on `rel6`'s ECO database that cleared the one met1 short that had stopped it, but on `rel7` the step was not needed by the time this was written. On `rel5`'s ECO, the last one signed off, the own port-register check failed at +0.483 ns (8 registers over 0.38 ns).
-* The clock balancing works on the global routes' estimate, which errs by region: on the extracted routes of `rel6` the leaf groups' means spread 0.490 ns at ss and 0.153 ns at ff (`rel7`: `clock_skew_ns` 1.363 ns over all registers), against the specification's budget of 0.15 ns, the east half arriving earlier than the estimate put it (record `runs/reroute_passes.rst`). The port registers pass their window, but a balancing on extracted routes is not tried.
+* The clock balancing works on the global routes' estimate, which errs by region: on the extracted routes of `rel7` the leaf groups' means spread 0.412 ns at ss (from 4.185 ns at `leaf_core_west_2` to 4.597 ns at `leaf_core_centre_west_1`) and 0.130 ns at ff (0.490 and 0.153 ns in `rel6`), against the specification's budget of 0.15 ns, the east half arriving earlier than the estimate put it (record `runs/reroute_passes.rst`). The port registers pass their window, but a balancing on extracted routes is not tried.
 * The table port takes a core reset only at clock edges, but a reset asserted inside a flip-flop's setup window at the edge that starts a table access can still leave the select and the port registers' enable metastable for that edge, as for any asynchronous reset assertion. No synchronizer of the reset's assertion was added for it.
 * The frame counts that pair the two inputs after a core reset are cleared only while both resets are asserted. After such a reset with the sources still running, the first frame start at each input is paired, which is right only if both sources start a new frame. The counts are four bits wide: legal input gives the pixel input a lead of up to two frames and the vector input up to three after a core reset, and each further core reset before the pixel input reaches the first frame can add one to the vector input's lead, so the pairing fails once the vector source runs more than seven frames ahead of the pixel source. Leads above three are not tested.
 * The bench's weaknesses around the new phases are listed on the testbench page (Known weaknesses): the early frame start's deadline is the bench's own, the table-write sweep reaches the edge of the write at one point, a line start waiting in the block behind a short line when the rows stop is not driven (the model would report it as a bench error), the held start that stops a frame's rows is reached only after row 1 of a 24-line frame, and the one-pixel first frame only with 8-line frames. Mutant survivor `sfp_input.sv:444` (`rows_ok` never reset) reloads from cleared registers at the first edge after a reset and changes no port; it is listed with the other survivors there.
