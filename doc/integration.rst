@@ -102,7 +102,7 @@ sky130 has no metal above met5, so your grid cannot cross the block on a layer o
 
 Sign-off's IR check feeds each net at exactly those points, one at each end of every strap (``signoff/rubicon_sfp.feeds.toml``), so the block's drop is counted from its strap ends down to the cells. Your grid's drop from its supply to the rings and stubs comes on top, and the two together must stay within the 3% static drop per rail. The drop of the block is given under `Timing and IR drop`_.
 
-The table below gives the current of every strap end at both levels from sign-off's IR run, and the via4 cuts that it needs at 2.49 mA a cut (the kit's rating). The largest end carries 4.43 mA (ECO, run ``rel5``), so a via4 array three cuts across your ring and four across the strap (29.9 mA) carries any end, and a 6.4 um strap is rated 65 mA. The ends of the four bank straps carry the most.
+The table below gives the current of every strap end at both levels from sign-off's IR run, and the via4 cuts that it needs at 2.49 mA a cut (the kit's rating). The largest end carries 4.44 mA (ECO, run ``rel7``), so a via4 array three cuts across your ring and four across the strap (29.9 mA) carries any end, and a 6.4 um strap is rated 65 mA. The ends of the four bank straps carry the most.
 
 .. include:: integration_supply.rst
 
@@ -167,7 +167,7 @@ Variable                 Default                 Meaning
 ``HANDOFF_DIR``          ``build/handoff``       Where the views are written
 =======================  ======================  ==========================================================
 
-Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of the frozen block of the release run ``rel7`` took 11 minutes beside the ECO's runs (``make handoff``); the ECO's views are still those of ``rel5`` (``make handoff-eco``, 7 minutes), since the ECO of ``rel7`` was not signed off when this was written. The frozen pin table equals the committed one byte for byte, and the abstract gives every strap and short piece as a met5 rectangle of its supply pin. The model sessions of the frozen build read setup slack of +0.252, +3.512 and +4.217 ns at ss, tt and ff, and hold slack of +0.494, +0.182 and +0.083 ns, the worst hold at ff on the removal check of ``u_regs/offset[40]`` behind the control reset's synchronizer. Those of ``rel5``'s ECO build read setup slack of +0.677, +3.537 and +4.227 ns and hold slack of -0.138, -0.125 and -0.099 ns, the worst hold at all three corners from ``pix_gray[7]`` into ``u_input/pin_gray[7]`` with an ideal edge at the port, which asks for a hold time on the pixel input that your driver's own delay must cover, as the specification's driving cell does in sign-off. Sign-off, with the ports' driving cells, reads no hold miss (worst hold +0.103 ns frozen, +0.052 ns ``rel5``'s ECO). Each model's log (``build/handoff/*/logs/model_CORNER.log``) prints its paths.
+Every OpenROAD session runs on two threads, and the sessions run one after the other. A whole build of each level of the release run ``rel7`` took 10 to 11 minutes beside other runs (``make handoff``, ``make handoff-eco``). Both pin tables equal the committed one byte for byte, and the abstract gives every strap and short piece as a met5 rectangle of its supply pin. The model sessions of the frozen build read setup slack of +0.252, +3.512 and +4.217 ns at ss, tt and ff, and hold slack of +0.494, +0.182 and +0.083 ns, the worst hold at ff on the removal check of ``u_regs/offset[40]`` behind the control reset's synchronizer. Those of the ECO build read setup slack of +0.646, +3.556 and +4.234 ns and hold slack of +0.027, -0.019 and -0.037 ns, the worst at ff from ``pix_gray[3]`` into ``u_input/pin_gray[3]`` with an ideal edge at the port. The ECO's model therefore asks for a hold time on the pixel input that your driver's own delay must cover, as the specification's driving cell does in sign-off, which reads no hold miss (worst hold +0.103 ns frozen, +0.046 ns ECO). Each model's log (``build/handoff/*/logs/model_CORNER.log``) prints its paths.
 
 Note the following about the views:
 
@@ -181,24 +181,24 @@ Note the following about the views:
 Timing and IR drop
 ------------------
 
-Every figure below names the run that made it. The frozen block comes from the release run ``rel7`` (``runs/rel7.rst``): ``make signoff`` from a clean clone of 0b89fdf, continued at 75fbe8b from the detailed-route stage, whose whole sign-off with ``--record`` gave SIGNOFF PASS. The ECO of ``rel7`` was not signed off when this was written, so the ECO's figures are those of ``rel5`` (``runs/rel5.rst``), built on ``rel5``'s frozen block and signed off by a whole run at e1aa0a1. The ECO is timed on the updated kit (banned cells don't-use, met1 to met4 capacitance +10%). The IR drop is fed at the two ends of every met5 strap, as your rings feed it (see `Supplies`_).
+Every figure below names the run that made it. The frozen block comes from the release run ``rel7`` (``runs/rel7.rst``): ``make signoff`` from a clean clone of 0b89fdf, continued at 75fbe8b from the detailed-route stage, whose whole sign-off with ``--record`` gave SIGNOFF PASS. The ECO is built on that frozen block in the same run and signed off by a whole run with ``--record`` at 75fbe8b. The ECO is timed on the updated kit (banned cells don't-use, met1 to met4 capacitance +10%). The IR drop is fed at the two ends of every met5 strap, as your rings feed it (see `Supplies`_).
 
 ==================================  ==========================================  =========================================
 Figure                              Frozen block                                ECO
 ==================================  ==========================================  =========================================
-Run                                 ``rel7``, SIGNOFF PASS                      ``rel5``, SIGNOFF PASS (updated kit)
-Setup, func, ss / tt / ff           +0.239 / +3.530 / +4.227 ns                 +0.665 / +3.553 / +4.236 ns
-Setup, shift, ss                    +10.620 ns                                  +10.130 ns
-Hold, func, ss / tt / ff            +0.513 / +0.218 / +0.103 ns                 +0.280 / +0.112 / +0.052 ns
-core_clk insertion, ss / tt / ff    4.395 / 2.468 / 1.646 ns (mean)             4.436 / 2.499 / 1.662 ns (mean)
-ctl_clk insertion, ss / tt / ff     1.938 / 1.078 / 0.721 ns (mean)             1.956 / 1.086 / 0.727 ns (mean)
-Port registers, core_clk, ss        up to 0.286 ns from the mean (0.5 allowed)  up to 0.483 ns from the mean
-Static IR drop, VDD / VSS           18.2 / 17.5 mV (1.01 / 0.97%), estimate     18.3 / 17.5 mV (1.02 / 0.97%), estimate
-Largest strap-end current           4.41 mA                                     4.43 mA
-Power on the workload at tt         170 mW (93 mW in the macros), estimate      171 mW (93 mW in the macros), estimate
+Run                                 ``rel7``, SIGNOFF PASS                      ``rel7``, SIGNOFF PASS (updated kit)
+Setup, func, ss / tt / ff           +0.239 / +3.530 / +4.227 ns                 +0.646 / +3.574 / +4.244 ns
+Setup, shift, ss                    +10.620 ns                                  +10.514 ns
+Hold, func, ss / tt / ff            +0.513 / +0.218 / +0.103 ns                 +0.282 / +0.107 / +0.046 ns
+core_clk insertion, ss / tt / ff    4.395 / 2.468 / 1.646 ns (mean)             4.570 / 2.567 / 1.708 ns (mean)
+ctl_clk insertion, ss / tt / ff     1.938 / 1.078 / 0.721 ns (mean)             1.977 / 1.099 / 0.734 ns (mean)
+Port registers, core_clk, ss        up to 0.286 ns from the mean (0.5 allowed)  up to 0.250 ns from the mean
+Static IR drop, VDD / VSS           18.2 / 17.5 mV (1.01 / 0.97%), estimate     18.4 / 17.6 mV (1.02 / 0.98%), estimate
+Largest strap-end current           4.41 mA                                     4.44 mA
+Power on the workload at tt         170 mW (93 mW in the macros), estimate      172 mW (93 mW in the macros), estimate
 ==================================  ==========================================  =========================================
 
-The port registers of ``core_clk`` lie within 0.286 ns of the clock's mean at ss and 0.096 ns at ff in the frozen block of ``rel7`` (``u_vector/pin_data[0]`` the farthest at both), inside the 0.38 ns that the block's own rule allows; those of ``ctl_clk`` lie within 0.033 ns. Your input and output budgets see those arrivals. In ``rel5``'s ECO the registers of ``pix_gray[4]`` to ``[6]`` and ``sfo_ready`` took their clock up to 0.483 ns after the mean at ss (0.149 ns at ff), beyond the own rule's 0.38 ns. The IR drop is the block's share from its strap ends down. Your grid's drop to the strap ends adds to it within the 3%.
+The port registers of ``core_clk`` lie within 0.286 ns of the clock's mean at ss and 0.096 ns at ff in the frozen block of ``rel7`` (``u_vector/pin_data[0]`` the farthest at both), inside the 0.38 ns that the block's own rule allows; those of ``ctl_clk`` lie within 0.033 ns. Your input and output budgets see those arrivals. In the ECO they lie within 0.250 ns at ss and 0.086 ns at ff (``u_vector/pin_data[0]``), timed on the updated kit. The IR drop is the block's share from its strap ends down. Your grid's drop to the strap ends adds to it within the 3%.
 
 SRAM models
 -----------

@@ -36,6 +36,8 @@ Every own check passed on it: scan shift through the four chains (3,228, 3,228, 
 
 The five slow pins are on one reset branch, ``reset_n_branch_1_400``: a ``clkbuf_16`` at (1882, 626) um drives 14 loads, ten within 320 um west and north of it and four 450 um east. Its second extraction read those four at 1.01 to 1.02 ns. The stage's split then put one buffer at the point of the net's route farthest from the driver and the slow pin, (2235, 247) um, and moved two loads to it. After that round the four east loads read 1.14 to 1.20 ns and the new buffer's own input 1.27 ns, and the stage had used its three extractions. The slow clock pin is on the leaf net ``clknet_2_0_0_clknet_leaf_core_east_0``: a ``clkbuf_16`` drives 8 registers spread over 228 um (half perimeter) with 143 fF, 239 ps at ss and 151.55 ps at tt.
 
+The ECO branch of that pass was stopped a minute into its placement stage, since the frozen database had to change.
+
 A scratch trial repaired both in the ECO stage instead, which runs in a new router session on the saved database (a clone of the slow leaf's driver for its two farthest registers, and the kit update's split by load regions, 45 ``buf_8`` on 17 nets). The router of that session rerouted the clock trunk's wide nets, and its extraction read ``pad_tap_core_read1_1/A`` at 1.50 ns and ``tap_core_centre_west/A`` at 1.44 ns, setup -0.817 ns and hold -0.445 ns. The trial was stopped, and the ECO stage stayed as it was.
 
 75fbe8b moves both repairs into the detailed-route stage, whose repairs are routed in the session that routed the trunk: slow nets are split by load regions as in the kit update's routing stage, a register clock pin over 0.225 ns at ss gives the farther half of its leaf net's registers a copy of the leaf driver on the same input net, and the stage takes up to four extractions.
@@ -134,3 +136,73 @@ Its routing stage routed every signal net afresh with no router marker, so the f
    eco_route: 0 router markers and 0 antenna violations after antenna round 1 of full
    eco_route: extraction 1: 2 slew, capacitance or fanout misses, setup 0.646 ns at slow, hold 0.038 ns at fast, 0 markers, 0 antenna violations
    eco_route: repair round 1: 6 new or resized cells, 10 nets to reroute
+   eco_route: 0 router markers after round1, 33 min
+   eco_route: extraction 2: 0 slew, capacitance or fanout misses, setup 0.646 ns at slow, hold 0.038 ns at fast, 0 markers, 0 antenna violations
+   eco_route: done in 40 min
+   kit_final: setup WNS 0.646 ns at slow, hold WNS 0.038 ns at fast, 0 electrical misses, 0 antenna violations
+
+``signoff run signoff/rubicon_sfp_eco.toml --record`` on the ECO's databases, at 75fbe8b, passed every check and wrote the ECO's rows of ``runs/signoff.csv`` (``eco_cells_displaced`` moves from 226 in ``rel5`` to 264):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 267 s
+   PASS  electrical   19 of 19 items passed, 383 s
+   PASS  slack        45 of 45 items passed, 389 s
+   PASS  clocks       16 of 16 items passed, 559 s
+   PASS  drc          3 of 3 items passed, 1817 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS rubicon_sfp-eco: 31 passed; not applicable: rebuilt, levels, record
+
+Its own checks (``make eco-checks``), all passed:
+
+.. code-block:: text
+
+   banned: PASS no instance of sky130_fd_sc_hd__dlygate*, sky130_fd_sc_hd__dlymetal*, sky130_fd_sc_hd__clkdlybuf*, sky130_fd_sc_hd__mux4_*, sky130_fd_sc_hd__clkbuf_1, sky130_fd_sc_hd__clkinv_1, sky130_fd_sc_hd__lpflow_clkbufkapwr_1, sky130_fd_sc_hd__lpflow_clkinvkapwr_1 among 589059
+   fixed_layout: PASS macros, pins, outline and supply wiring equal the frozen database's
+   hold_share: PASS hold buffers are 0.10% of the standard-cell area, limit under 8.0%
+   scan_shift: PASS, 4 chains of 3230 3230 3230 3229 flops
+   xcheck layout: PASS
+   port_clocks: PASS core_clk slow: farthest port register +0.250 ns from the mean (u_vector/pin_data[0]$_DFFE_PN0P_), 0 outside 0.380 ns
+   port_clocks: PASS core_clk fast: farthest port register +0.086 ns from the mean (u_vector/pin_data[0]$_DFFE_PN0P_), 0 outside 0.380 ns
+   port_clocks: PASS ctl_clk slow: farthest port register +0.044 ns from the mean (u_regs/offset[11]$_DFFE_PN0P_), 0 outside 0.500 ns
+   port_clocks: PASS ctl_clk fast: farthest port register +0.019 ns from the mean (u_regs/reg_rdata[22]$_DFFE_PN0P_), 0 outside 0.500 ns
+   strap feeds: PASS signoff/rubicon_sfp.feeds.toml matches the straps of 6_final.odb
+   strap_currents: PASS every one of 66 ends within its strap and via4 ratings, largest 4.436 mA (VDD east end at y 306.020)
+
+=================================  ===================================  ===================================
+ECO figure                         ``rel5`` (on ``rel5``'s block)       ``rel7``
+=================================  ===================================  ===================================
+Setup at ss / tt / ff, func        +0.665 / +3.553 / +4.236 ns          +0.646 / +3.574 / +4.244 ns
+Hold at ss / tt / ff               +0.280 / +0.112 / +0.052 ns          +0.282 / +0.107 / +0.046 ns
+Port registers from the mean, ss   0.483 ns (own check failed)          0.250 ns
+clock_skew_ns                      1.189 ns                             1.404 ns
+Clock-pin slew at tt               108.2 ps                             120.8 ps
+Hold buffers                       121 (0.09%)                          130 (0.10%)
+Frozen cells in place              58,079 of 58,305 (99.61%)            58,190 of 58,454 (99.55%)
+IR drop VDD / VSS                  18.3 / 17.5 mV                       18.4 / 17.6 mV
+Power at tt                        171.0 mW                             171.7 mW
+Untouched nets rewired             19,944 of 54,496 (36.60%)            20,313 of 54,620 (37.19%)
+=================================  ===================================  ===================================
+
+The ECO's routing stage routed every signal net afresh and left no marker, so the frozen-wire step of abc4487 never ran here. The rewired count is ``make eco-rerouted`` on the two final DEFs. Power, IR drop and SRAM paths are estimates on the SRAMs' typical-only views.
+
+Hand-off views
+--------------
+
+``make handoff`` (11 minutes) and ``make handoff-eco`` (10 minutes) rebuilt the views of both levels; both pin tables equal ``doc/integration_pins.rst`` byte for byte. The timing models' own sessions, without the ports' driving cells:
+
+.. code-block:: text
+
+   frozen: worst slack at ss_100C_1v60, setup 0.252 ns, hold 0.494 ns
+   frozen: worst slack at tt_025C_1v80, setup 3.512 ns, hold 0.182 ns
+   frozen: worst slack at ff_n40C_1v95, setup 4.217 ns, hold 0.083 ns
+   eco:    worst slack at ss_100C_1v60, setup 0.646 ns, hold 0.027 ns
+   eco:    worst slack at tt_025C_1v80, setup 3.556 ns, hold -0.019 ns
+   eco:    worst slack at ff_n40C_1v95, setup 4.234 ns, hold -0.037 ns
+
+The ECO's worst hold path at ff runs from ``pix_gray[3]`` into ``u_input/pin_gray[3]`` with an ideal edge at the port; sign-off, with the specification's driving cell, reads +0.046 ns there at worst.
+
+Not done in this run
+--------------------
+
+No ``signoff run --release`` was made on ``rel7``'s databases when this record was written. The first pass's frozen sign-off ran the older bench (0b89fdf's), so its bench items failed on the case that f6590a5 repairs; the second pass ran f6590a5's bench.

@@ -82,3 +82,4 @@ rel6_eco,kit-update ECO of rel6: routing stage keeps one met1 short (g_slice[2].
 rel7a,first pass of rel7 (make signoff from a clean clone of 0b89fdf): frozen level failed electrical (5 slew pins on one reset branch after the stage's farthest-point split; worst 1.269 ns) and clocks (one clock pin 151.55 ps at tt) besides the bench items of the older bench and record; every own check passed (port registers +0.289 ns),0.273,0.000,0.097,0,0,721922
 eco_stage_trial,scratch trial of both repairs in the ECO stage's new router session on rel7a's routed database: the trunk was rerouted and its pins read 1.44 to 1.50 ns; setup -0.817 ns and hold -0.445 ns after the round (stopped),-0.817,,-0.445,,0,
 rel7,make signoff from a clean clone of 0b89fdf continued at 75fbe8b from the detailed-route stage (release run of 1.4): frozen level SIGNOFF PASS in a whole run with --record (30 passed); every own check passes (port registers +0.286 ns at ss against 0.380),0.239,0.000,0.103,0,0,722836
+rel7_eco,kit-update ECO of rel7 on the updated kit: whole run at 75fbe8b with --record SIGNOFF PASS (31 passed); every own check passes (port registers +0.250 ns); 0 router markers after the full routing; 20313 of 54620 untouched nets rewired,0.646,0.000,0.046,0,0,722603
