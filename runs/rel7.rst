@@ -202,7 +202,19 @@ Hand-off views
 
 The ECO's worst hold path at ff runs from ``pix_gray[3]`` into ``u_input/pin_gray[3]`` with an ideal edge at the port; sign-off, with the specification's driving cell, reads +0.046 ns there at worst.
 
-Not done in this run
---------------------
+Release bars
+------------
 
-No ``signoff run --release`` was made on ``rel7``'s databases when this record was written. The first pass's frozen sign-off ran the older bench (0b89fdf's), so its bench items failed on the case that f6590a5 repairs; the second pass ran f6590a5's bench.
+``signoff run --release`` on the same databases, at 9a8e0a8 in the run's own checkout (flow inputs equal to 75fbe8b's, and ``runs/signoff.csv`` holding the rows of the two ``--record`` runs), from 17:19 to 17:52 with four jobs for each level side by side, gave both levels the verdict with the release bars and ``record`` compared:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1647 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rubicon_sfp: 31 passed; not applicable: frozen, rebuilt, levels
+
+   PASS  drc          3 of 3 items passed, 1601 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rubicon_sfp-eco: 32 passed; not applicable: rebuilt, levels
+
+The first pass's frozen sign-off ran the older bench (0b89fdf's), so its bench items failed on the case that f6590a5 repairs; the second pass and the release runs ran f6590a5's bench.

@@ -12,9 +12,9 @@ The routed frozen block (5,783.12 x 1,286.56 um die), as the final stage of the 
 
 The release run `rel7` (record `runs/rel7.rst`) was `make signoff` from a clean clone of 0b89fdf, with `build/` linked to an empty folder, started 5 minutes into the session. Its first pass failed sign-off's `electrical` and `clocks` checks on six pins. The checkout was fast-forwarded to 75fbe8b, which changes only the detailed-route stage and the ECO's routing stage, and the run went on from the detailed-route stage with the earlier stages' databases, whose inputs are the same at both commits.
 
-* Frozen level `rubicon_sfp`: **SIGNOFF PASS** in a whole `signoff run --record` at 75fbe8b (30 passed, `record` writing the new rows); every own check passed: scan shift through all four chains, reset check on the RTL and the final netlist, hold buffers, utilization, the port registers (`core_clk` at most +0.286 ns from the mean at ss, where 0.38 ns is allowed), no `lpflow` cell, strap feeds and strap-end currents.
+* Frozen level `rubicon_sfp`: **SIGNOFF PASS** in a whole `signoff run --record` at 75fbe8b (30 passed, `record` writing the new rows), and with `signoff run --release` at 9a8e0a8 on the same databases (31 passed, `record` among them); every own check passed: scan shift through all four chains, reset check on the RTL and the final netlist, hold buffers, utilization, the port registers (`core_clk` at most +0.286 ns from the mean at ss, where 0.38 ns is allowed), no `lpflow` cell, strap feeds and strap-end currents.
 
-* ECO level `rubicon_sfp-eco`: **SIGNOFF PASS** in a whole `signoff run --record` at 75fbe8b on the ECO built from that frozen block (31 passed, `record` writing the new rows); every own check passed: no banned instance, macros, pins and supply wiring as frozen, hold buffers 0.10%, and on the ECO database the scan shift, the reset check, the port registers (`core_clk` at most +0.250 ns from the mean at ss on the updated kit), strap feeds and strap-end currents. Its routing stage routed every signal net afresh with no router marker, so the frozen-wire step of abc4487 was not needed.
+* ECO level `rubicon_sfp-eco`: **SIGNOFF PASS** in a whole `signoff run --record` at 75fbe8b on the ECO built from that frozen block (31 passed, `record` writing the new rows), and with `signoff run --release` at 9a8e0a8 (32 passed); every own check passed: no banned instance, macros, pins and supply wiring as frozen, hold buffers 0.10%, and on the ECO database the scan shift, the reset check, the port registers (`core_clk` at most +0.250 ns from the mean at ss on the updated kit), strap feeds and strap-end currents. Its routing stage routed every signal net afresh with no router marker, so the frozen-wire step of abc4487 was not needed.
 
 Runs `rel5` and `rel6` (records `runs/rel5.rst`, `runs/rel6.rst`) built release 1.3, which was never tagged: SIGNOFF PASS on both frozen blocks and on `rel5`'s ECO, while `rel6`'s ECO stopped on one router marker. Releases 1.0 (tag `v1.0`, c3caddd, run `rel2`), 1.1 (tag `v1.1`, b70ad1b, run `rel3`) and 1.2 (tag `v1.2`, a9442d3, run `rel4`) stay as they were at their tags, with their figures in their records under `runs/`. What stays open is listed under Closed and open below.
 
@@ -95,7 +95,7 @@ You need the installed tools of this machine: OpenROAD, Yosys with `read_slang`,
 | `make bench` | The bench alone through sign-off |
 | `make model` | The Murphi models of the bank pipeline (outside CI) |
 | `make synth`, `floorplan`, `macros`, `pins`, `taps`, `scan`, `pdn`, `blockages`, `place`, `legalize`, `repair` | One flow stage each in `build/flow`, from the stage before; a stage reruns when the content of its inputs changes |
-| `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | The stages from the clock tree to GDS, in `build/route`; `groute` routes, balances the clock on the routes (saved as `5_0_grt_balanced.odb`), then adds diodes and repairs in the same session |
+| `make cts`, `groute`, `droute`, `eco`, `final`, `gds` | The stages from the clock tree to GDS, in `build/route`; `groute` routes, balances the clock on the routes (saved as `5_0_grt_balanced.odb`), then adds diodes and repairs in the same session; `droute` routes in detail and, in the same session, repairs slew (nets split by load regions), clock-pin slew (a copy of a slow leaf's driver), setup and hold on the corner extractions |
 | `make clock-trunk-fault`, `clock-balance-fault` | Show the trunk builder and its rebalance on the global routes stopping on faulty groups |
 | `make signoff` | Rebuilds everything to GDS, runs the whole `signoff run signoff/rubicon_sfp.toml`, then the project's own checks below; beside them it builds and signs off the ECO level (`make eco-signoff`, log in `build/eco_signoff.log`); it fails while any of them fails |
 | `make scan-sim`, `scan-sim-fault` | Shifts a pattern through every chain of a database's netlist in Icarus, and shows it failing on a broken chain |
